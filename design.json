@@ -1,0 +1,34 @@
+{
+  "top": "echo_canceller",
+  "files": [
+    "rtl/ec_pkg.sv",
+    "rtl/tech/sky130/ec_clock_gate.sv",
+    "rtl/tech/sky130/ec_sram_512x32.sv",
+    "rtl/tech/sky130/ec_sram_256x32.sv",
+    "rtl/ec_sync.sv",
+    "rtl/ec_reset_sync.sv",
+    "rtl/echo_canceller.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 12.152, "target_ns": 12.152},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "tb_echo_canceller",
+    "files": ["tb/tb_echo_canceller.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ec_model_pkg.sv",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "placed_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
