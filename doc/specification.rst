@@ -1,0 +1,422 @@
+Echo canceller specification
+============================
+
+The echo canceller sits between the receiver's sample path and the modulator
+of a DVB-T2 on-channel repeater. It keeps a history of the transmitted samples,
+estimates the part of the repeater's own output that couples back into the
+receive antenna, and subtracts that estimate from every received sample. The
+estimate is a complex FIR over a window of the transmit history. Its
+coefficients are tracked from the pilots that the chip's OFDM demodulator finds
+in the residual, and each new set is swapped in at an OFDM symbol boundary.
+
+The block runs at 82.29 MHz, nine clocks per sample of the 9.142857 MS/s
+stream, and is built from the same RTL for sky130 and for IHP SG13G2. This
+document describes what you see at the ports and the arithmetic that the
+reference model repeats bit for bit. The ports and registers are listed in
+the interface description. Integration rules are in the integration notes.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Drives
+   * - Core clock
+     - ``clk``
+     - 12.152 ns
+     - every datapath unit and all six SRAMs
+   * - Fabric clock
+     - ``hclk``
+     - 20 ns
+     - AHB-Lite slave and register file, asynchronous to ``clk``
+   * - Scan shift clock
+     - ``clk`` and ``hclk``
+     - 50 ns
+     - mode ``shift`` only, both ports in phase
+
+``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
+are active low and asserted asynchronously.
+
+``rst_n`` is released through a two-stage reset synchronizer. Call E1 the
+first rising edge of ``clk`` at which ``rst_n`` is high. Strobes on
+``rx_valid``, ``tx_valid`` and transfers on the pilot link that are sampled at
+E1 and E1+1 are ignored. A strobe sampled at E1+2 or later is accepted.
+``pil_ready`` stays low after reset until both spectra have been cleared
+(512 clocks).
+
+``hresetn`` is used directly by the AHB slave, since the fabric releases it on
+an ``hclk`` edge. The slave accepts an address phase in the first ``hclk``
+cycle after ``hresetn`` rises.
+
+The minimum length of each reset is 40 ns, two periods of the slower clock.
+A reset of one domain alone is seen by the other domain through a reset
+synchronizer whose assertion is asynchronous, so a pulse of the minimum
+length clears both halves of every handshake.
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` alone clears the history, coefficients, spectra and the ``clk``
+  copy of the register set. While it is asserted, an AHB access to a ``clk``
+  domain register (status, taps) ends with an ERROR response, and a tap read
+  that was waiting ends with ERROR. Two ``hclk`` cycles after the ``hclk``
+  side sees ``rst_n`` released, the last committed register set is sent
+  again, so the ``clk`` side returns to the set that software last committed,
+  never to values that were written but not committed.
+* ``hresetn`` alone returns the register file and its committed copy to
+  their reset values. The ``clk`` side drops a set transfer that the reset
+  interrupts and keeps its own copy. The canceller goes on with the set it
+  had.
+
+``test_mode`` bypasses both reset synchronizers. In mode ``shift``,
+``test_mode`` and ``scan_en`` are 1, every clock gate is enabled through its
+test input and both resets are held inactive.
+
+Sample path
+-----------
+
+Received and transmitted samples arrive as 12-bit two's complement I and Q
+with a strobe (``rx_valid``, ``tx_valid``) that is high for one clock in every
+nine. The residual leaves in the same format with ``res_valid``.
+
+Pairing of samples
+~~~~~~~~~~~~~~~~~~
+
+Transmitted samples are numbered from 0, the first one accepted after
+``rst_n``, and written into the 1,024-sample history. A history sample with a
+negative number reads as zero.
+
+For each received sample the block needs the number of the newest transmitted
+sample at or before it. The pairing is fixed once and then counted, never
+measured again from the clock of arrival. At the first accepted ``rx_valid``
+strobe after ``rst_n`` and at every rephasing strobe (see below), call that
+strobe r and let m(r) be the number of the newest transmitted sample accepted
+at or before the clock of strobe r (-1 when there is none). A strobe sampled in
+the same clock as ``tx_valid`` counts that transmitted sample. Every later
+received sample r+j is then paired with m(r)+j.
+
+The loop delay D (register ``LOOP_DELAY``) is the coupling delay from the
+transmit port to the receive port in samples. The estimate for received sample
+n with pairing m(n) is
+
+.. math::
+
+   y(n) = \sum_{k=0}^{TAPS-1} w_k \, x(m(n) - D - k)
+
+with coefficients ``w`` and transmit history ``x``, both complex. D is taken
+as 4 when the register holds less than 4 and as 1,020 when it holds more.
+
+Residual arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+Coefficients are 16-bit two's complement I and Q with 14 fraction bits.
+The sum is exact:
+
+.. math::
+
+   a = \sum_k w_k x_k, \qquad e = \mathrm{sat}_{12}(r - ((a + 2^{13}) \gg 14))
+
+where ``>>`` is an arithmetic shift (floor), computed separately on I and Q,
+r is the received sample and sat12 clamps to -2048..2047. The complex product
+is (wi xi - wq xq) + j (wi xq + wq xi).
+
+The estimate is forced to zero, so that e equals r, in these cases:
+
+* ``CTRL.CANCEL_EN`` is 0 in the active set;
+* the received sample is one of the first TAPS + 4 accepted strobes after the
+  first strobe after ``rst_n``, after a rephasing strobe, or after a change of
+  loop delay, transmit delay or window takes effect (the strobe that starts
+  the count is the first of them).
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+The residual of a received sample leaves exactly four clocks after its
+``rx_valid`` strobe: a strobe sampled at edge t gives ``res_valid`` sampled
+high at edge t+4. One residual leaves for every accepted strobe, so the
+residual rate is the received rate.
+
+Schedule errors
+~~~~~~~~~~~~~~~
+
+An accepted ``rx_valid`` strobe that does not come exactly nine clocks after
+the previous accepted strobe is a rephasing strobe, except the first one after
+``rst_n``. It sets the sticky bit ``STATUS.RX_SCHEDULE_ERROR``, the slot
+counter takes its phase, the pairing is fixed again at it, and the next TAPS+4
+residuals, starting with its own, are uncancelled. The coefficients are kept.
+The residual of every strobe, on schedule or not, leaves four clocks after it.
+
+``tx_valid`` must be on a nine-clock schedule. The block does not check it.
+
+Pilot path
+----------
+
+The demodulator delivers pilots in carrier order over ``pil_valid`` and
+``pil_ready``. A pilot is accepted in a clock where both are high. The block
+accepts at most one pilot in every two clocks: ``pil_ready`` is never high in
+two successive clocks. ``pil_ready`` is also low while ``rst_n`` is asserted,
+while the spectra are being cleared, and from the clock after the last pilot of
+a symbol (``pil_last``) is accepted until the transform has read both spectra.
+
+Each pilot carries ``pil_i``, ``pil_q`` (12-bit two's complement),
+``pil_carrier`` (carrier index k, 0 to 32,767), ``pil_p2`` (1 for a P2 pilot,
+0 for a scattered pilot) and ``pil_ref`` (the reference bit of the PRBS that
+the demodulator uses for its own channel estimate). ``pil_last`` marks the last
+pilot of a symbol.
+
+Reference and boost removal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With gain g from ``GAIN.P2`` for a P2 pilot and ``GAIN.SCATTERED`` otherwise
+(16-bit unsigned, set to round(65536 / boost)):
+
+.. math::
+
+   q = (p \cdot g) \gg 14, \qquad u = \begin{cases} q & \text{pil\_ref} = 0 \\ -q & \text{pil\_ref} = 1 \end{cases}
+
+on I and Q separately, where p is the pilot value. q lies in -8192..8191, so u
+needs no saturation. u is the unrotated pilot.
+
+Sign class
+~~~~~~~~~~
+
+With ``CTRL.MISO`` at 0 every pilot is in class 0. With MISO on, the class is
+bit 0 of floor(k / 3) for a P2 pilot and bit ``OFDM.DX_SHIFT`` of floor(k / 3)
+for a scattered pilot, where ``DX_SHIFT`` is log2(Dx / 3) of the pilot
+pattern. Class 0 then holds H1 + H2 and class 1 holds H1 - H2.
+
+Main-path gain
+~~~~~~~~~~~~~~
+
+For each class c a complex gain G_c tracks the unrotated pilots. Each pilot of
+class c updates it as
+
+.. math::
+
+   G_c \leftarrow G_c + ((u - G_c) \gg 5)
+
+on I and Q separately, with 16-bit two's complement G_c. G_c is cleared
+together with the spectra.
+
+Rotation and bin
+~~~~~~~~~~~~~~~~
+
+Let N = 1024 << ``OFDM.FFT_LOG`` (``FFT_LOG`` above 5 counts as 5), let
+kr = k - ``OFDM.CENTER`` (a signed number) and let T = D + ``TX_DELAY`` be the
+total echo delay, with D as limited above. The phase index and bin are
+
+.. math::
+
+   i = ((kr \cdot T) \gg (\log_2 N - 9)) \bmod 512, \qquad
+   b = (kr \gg (\log_2 N - 9)) \bmod 512
+
+with arithmetic shifts. With the table values C(i) = round(16384 cos(2 pi i /
+512)) and S(i) = round(16384 sin(2 pi i / 512)), the rotated pilot v is
+
+.. math::
+
+   v_I = (u_I C - u_Q S) \gg 14, \qquad v_Q = (u_I S + u_Q C) \gg 14
+
+which fits 16 bits without saturation. The rotation takes out the phase slope
+of an echo at the total delay T, so that the averaging in a bin keeps it and
+the transformed response shows the echo at tap index 0 onwards.
+
+Spectrum averaging
+~~~~~~~~~~~~~~~~~~
+
+Each class has a spectrum of 512 complex 16-bit bins in its own SRAM (I in
+bits 15:0, Q in bits 31:16). Every accepted pilot updates its class's bin b,
+in the order of acceptance, as
+
+.. math::
+
+   X_b \leftarrow \mathrm{sat}_{16}(X_b + ((v - X_b) \gg A))
+
+on I and Q separately, with A = ``STEP.AVERAGE``. Every pilot counts, also
+when successive pilots fall into one bin. The spectra are zero after
+``rst_n`` and after a change of loop delay, transmit delay or window.
+
+Update
+------
+
+After ``pil_last`` is accepted, the block makes an update from both spectra if
+``CTRL.UPDATE_EN`` is set in the active set and no update is running. A
+``pil_last`` that comes while an update runs starts no update. The update takes
+the spectra as they are after the pilot marked ``pil_last``, the gains G_c at
+that pilot, the active coefficient set and the active register set at its
+start. A shadow set that is ready and not yet swapped in when an update starts
+is discarded.
+
+Transform
+~~~~~~~~~
+
+For each class the block computes a 512-point inverse transform of the
+spectrum, scaled by 1/512, in fixed point. Define the arrays z of 512 complex
+16-bit values and the functions
+
+* sat16(v): clamp to -32768..32767;
+* mul(a, t, s) for a complex a with wide integer parts, a table index t and a
+  shift s: ((a_I C(t) - a_Q S(t)) >> s, (a_I S(t) + a_Q C(t)) >> s), each
+  part then sat16.
+
+Pass 0 (radix 2) reads the spectrum X into z. For j = 0 .. 255:
+
+.. math::
+
+   z_j = \mathrm{sat}_{16}((X_j + X_{j+256}) \gg 1), \qquad
+   z_{j+256} = \mathrm{mul}(X_j - X_{j+256},\ j,\ 15)
+
+Passes 1 to 4 (radix 4) have spans L = 64, 16, 4, 1 and sub-transform length
+M = 4L. For every group base g (a multiple of M within 0..511) and j = 0 ..
+L-1, with a_q = z_{g + j + qL}:
+
+.. math::
+
+   \begin{aligned}
+   c_0 &= a_0 + a_1 + a_2 + a_3 \\
+   c_1 &= a_0 + \mathrm{j}\,a_1 - a_2 - \mathrm{j}\,a_3 \\
+   c_2 &= a_0 - a_1 + a_2 - a_3 \\
+   c_3 &= a_0 - \mathrm{j}\,a_1 - a_2 + \mathrm{j}\,a_3
+   \end{aligned}
+
+computed exactly, where j a = (-a_Q, a_I). Then
+z_{g + j + pL} = mul(c_p, (p j (512 / M)) mod 512, 16) for p = 0 .. 3. For
+p = 0 the table index is 0, so C = 16384 and S = 0, and the formula still
+applies. Each pass reads every z of the previous pass before writing any.
+
+After pass 4, transform output h(t) for t = 0 .. 511 stands in z at the digit
+reversed address
+
+.. math::
+
+   \rho(t) = t_0 \cdot 256 + t_1 \cdot 64 + t_2 \cdot 16 + t_3 \cdot 4 + t_4
+
+where t = t_0 + 2 t_1 + 8 t_2 + 32 t_3 + 128 t_4 with t_0 in {0, 1} and
+t_1 .. t_4 in 0..3. The update reads h(t) for t = 0 .. TAPS-1 only.
+
+Group separation and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Call h0 and h1 the window taps of class 0 and class 1, and G0, G1 the class
+gains. With MISO off there is one group with taps s0 = h0 and gain M0 = G0.
+With MISO on there are two groups:
+
+.. math::
+
+   s_0 = (h_0 + h_1) \gg 1, \quad s_1 = (h_0 - h_1) \gg 1, \quad
+   M_0 = (G_0 + G_1) \gg 1, \quad M_1 = (G_0 - G_1) \gg 1
+
+Each group's taps are divided by that group's main-path gain, measured before
+any rotation, so that the loop converges at any main-path phase. The division
+is a multiplication by the conjugate gain and a shift by the size of the
+squared magnitude. With P = M_I^2 + M_Q^2, let sh = max(floor(log2 P) - 14, 0)
+(sh = 0 when P = 0). For each tap:
+
+.. math::
+
+   n_I = \mathrm{sat}_{16}((s_I M_I + s_Q M_Q) \gg sh), \qquad
+   n_Q = \mathrm{sat}_{16}((s_Q M_I - s_I M_Q) \gg sh)
+
+With MISO off, the correction is n = n0. With MISO on, it is the mean of the
+two groups' corrections, n = (n0 + n1) >> 1.
+
+Step and window
+~~~~~~~~~~~~~~~
+
+For tap t = 0 .. TAPS-1, with window length W = ``WINDOW`` (values above TAPS
+count as TAPS) and step shift s = ``STEP.STEP``, the shadow set becomes
+
+.. math::
+
+   w'_t = \begin{cases} \mathrm{sat}_{16}(w_t + (n_t \gg s)) & t < W \\ 0 & t \ge W \end{cases}
+
+where w is the active set at the start of the update.
+
+Timing of the update
+~~~~~~~~~~~~~~~~~~~~
+
+The shadow set is ready between 3,000 and 3,600 clocks after the clock in
+which the ``pil_last`` pilot was accepted. ``UPDATE_COUNT`` counts finished
+updates.
+
+Symbol boundary and swap
+------------------------
+
+The demodulator asserts ``pil_symbol_start`` in the clock of the ``rx_valid``
+strobe that comes four samples before the first received sample of a symbol.
+Call that strobe n. If a shadow set is ready at the clock of strobe n, it
+becomes the active set for received sample n+4 and every later sample; samples
+up to n+3 use the old set. No estimate mixes two sets. If an update is running
+and not ready at strobe n, ``STATUS.MISS_COUNT`` counts one, and its set waits
+for the next boundary.
+
+``pil_symbol_start`` is read only in a clock with an accepted ``rx_valid``
+strobe.
+
+Register sets
+-------------
+
+Software writes the registers in the ``hclk`` domain and then writes
+``COMMIT``. The commit copies the register file into a committed snapshot in
+the ``hclk`` domain and sends it to the ``clk`` domain by a request and
+acknowledge handshake. ``COMMIT.BUSY`` is 1 from the commit until the
+acknowledge returns. A commit while ``BUSY`` is 1 ends with an ERROR response
+and changes nothing.
+
+The ``clk`` side holds the set that arrived as pending. The pending set becomes
+the active set at the next boundary strobe (``pil_symbol_start``), with these
+exceptions:
+
+* ``CTRL.CANCEL_EN`` takes effect at the first ``rx_valid`` strobe after the
+  set arrives, without waiting for a boundary.
+* A set that arrives less than 16 clocks before a boundary strobe may take
+  effect at that boundary or at the next one.
+
+When the loop delay, transmit delay or window of the new active set differs
+from the old one, both coefficient sets and both spectra are cleared, the
+class gains are cleared, a running update is dropped, and the TAPS+4 strobes
+starting with strobe n+4 are uncancelled. Pilots are held off while the
+spectra are cleared.
+
+The new set becomes active, and cleared coefficients take effect, at the
+start of the lane schedule for sample n+4, which lies between 10 and 30 clocks
+after strobe n. A pilot that is accepted at least 40 clocks after a boundary
+strobe is processed with the set that became active there. One that is
+accepted before the strobe is processed with the old set.
+
+Tap readback
+------------
+
+A read of ``TAP[t]`` returns active coefficient t as it is at the ``clk``
+clock in which the read reaches that domain. A read that meets a swap returns
+the whole old or the whole new value of that tap. Which one is free.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Contents
+     - sky130 macro
+     - Ports used
+   * - history 0, 1
+     - transmitted samples (I in bits 11:0, Q in 23:12)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - read and write on the read/write port, in different clocks
+   * - spectrum 0, 1
+     - spectrum of class 0, 1
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - read and write on the read/write port
+   * - work 0, 1
+     - transform banks, word z_a in bank parity(a) at word a >> 1
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - write on the read/write port, read on the read port
+
+Every macro sits behind a wrapper with one clock of read latency and a capture
+register that loads only in the clock after a read. The RTL never reads and
+writes one address of one macro in the same clock.
