@@ -1,0 +1,229 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it, recomputed its budgets and reported only faults
+that they could show with a failing case. Findings R1 to R13 come from that
+review. Findings S1 to S5 come from a second review of the revised plan, made
+in the same way by reading. The reviewers also recomputed and found sound the
+macro and core area, the height of the central band, the half-period SRAM
+read, the four-stage received-to-residual latency, the lane throughput, the
+port budgets, the pin and track counts, the bank parity rule, history reads
+at the largest delay and the direction of the lockup latch. The table keeps
+each finding with its fix and the test or run that covers it. Tests are named
+by the plusarg of their testbench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 16 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - MISO with PP2 (Dx 6, Dy 2). Every scattered pilot of one symbol has
+       the same parity of k / Dx, so pairing neighbouring pilots gave H1 + H2
+       or H1 - H2 as group 0 and about zero as group 1.
+     - high
+     - Each pilot goes to the sign class that the MISO rule gives it, each
+       class has its own spectrum, and the groups are the half-sum and
+       half-difference of the class taps (the specification, sections Sign
+       class and Group separation and normalization).
+     - ``test=miso``
+     - not yet run
+   * - R2
+     - Carrier 852 falls in bin +213 in 1K and at -199.7 in 32K normal mode,
+       and the 8K normal and extended centres differ by 3 bins, which turns
+       tap 100 by 211 degrees and makes the update diverge. No register gave
+       the FFT size, carrier mode, pilot pattern or boost.
+     - high
+     - Registers ``OFDM`` and ``GAIN`` hold them and are applied with the
+       committed set at a symbol boundary (the specification, sections
+       Rotation and bin and Register sets).
+     - ``test=modes``
+     - not yet run
+   * - R3
+     - ``pil_symbol_start`` came with the first sample s0 of symbol m+2. The
+       estimates of s0 and s0+1 had already started from the old set, and the
+       copy landed one clock into the estimate of s0+2, which then used tap 0
+       old and taps 1 to 7 new.
+     - high
+     - The marker leads the first sample by four strobes, and the swap is
+       made at the start of the lane schedule for that sample (the
+       specification, section Symbol boundary and swap).
+     - ``test=swap``
+     - not yet run
+   * - R4
+     - Nine radix-2 passes took about 5,450 clocks and left the demodulator
+       3,792 clocks in 1K with guard 1/16. A 1K in-place FFT at one butterfly
+       per clock needs 5,120 clocks before its first output.
+     - high
+     - One radix-2 and four radix-4 passes take about 3,400 clocks against
+       3,600 allowed, and the demodulator gets 6,156 clocks (the
+       specification, sections Transform and Timing of the update, and the
+       integration notes, section Demodulator link).
+     - ``test=workload`` with the last pilot at the latest time
+       (``FIGURE tap_latency_symbols`` at most 2)
+     - not yet run
+   * - R5
+     - 32K MISO P2 puts about ten successive pilots in one bin at one pilot
+       per clock. Pilot j reads bin b at t and writes at t+3, and pilot j+1
+       reads at t+2, so its write erases pilot j.
+     - high
+     - The pending write is forwarded to the next read of the same bin, and
+       every pilot counts (the specification, section Spectrum averaging).
+     - ``test=spectrum``
+     - not yet run
+   * - R6
+     - At ss, a buf_8 driving a bare 6.9 fF address pin gives 44.5 ps against
+       the macro limit of 0.04 ns, on about 68 used pins. Repair only adds
+       buffers.
+     - high
+     - Each used address and mask pin gets its own final inverter of the
+       strongest class within about 50 um, kept from resizing, and masks are
+       tied where writes are full words. A pin still over the limit is listed
+       under ``[[timing.macro_pin]]`` with its measured slew.
+     - macro pin slew report of the placed and routed design
+       (``make report-macro-slew``)
+     - not yet run on a routed design
+   * - R7
+     - The plan put the read-only port wholly on the top face. In the LEF,
+       addr1[2:6] and csb1 lie on the right face, addr1[7:8] on the bottom
+       face, and addr0[2:8], csb0, web0 and clk0 on the left face. A macro
+       flush with the die margin on such a face cannot be driven within the
+       slew limit.
+     - high
+     - Orientations follow the real faces (history R180 and MX, spectrum MY
+       and R0, work MX and R0). Every face with a used pin has rows at least
+       25 um deep beside it, and 30 um of rows lie east of the work column.
+     - floorplan check (``make check-floorplan``, in CI), which fails when a
+       used pin lies more than 50 um from the nearest row
+     - not yet run
+   * - R8
+     - A 3:2 core of 2,020 x 1,347 um with a 20 um margin gives a die of
+       1.485:1, and only 0.078 mm2 of the keep-out lies in the core. The
+       arrangement needs a core about 2,000 um wide, which 45% utilization
+       gives only from about 0.48 mm2 of cells.
+     - medium
+     - The die is 3:2 and the core sits inside it. If the first synthesis
+       gives less cell area, another arrangement is chosen before the first
+       placement and recorded here.
+     - floorplan check (``make check-floorplan``, in CI), which compares the
+       die aspect with 1.5 and recomputes the starting utilization
+     - not yet run
+   * - R9
+     - ``hresetn`` released at E0 through a two-flop synchronizer left the
+       slave in reset at E1 and E2 with ``hreadyout`` high, so a write whose
+       address phase fell in the first cycle completed OKAY and was lost.
+     - high
+     - The AHB slave uses ``hresetn`` directly. ``rst_n`` keeps its
+       synchronizer, strobes at E1 and E1+1 are ignored and the first is
+       accepted at E1+2 (the specification, section Clocks and resets).
+     - ``test=reset_hclk``, ``test=reset_clk``
+     - not yet run
+   * - R10
+     - ``rst_n`` alone left the ``clk`` copy at reset values while the bus
+       read back the programmed set. A tap read pending across ``rst_n`` held
+       ``hreadyout`` low for the whole reset, and for good if ``clk`` stops.
+       ``hresetn`` during a set transfer let ``clk`` capture a half-reset set.
+     - high
+     - Each reset's assertion reaches the other half of every handshake.
+       Reads of the ``clk`` domain end with ERROR at once while ``rst_n`` is
+       asserted, the committed set is sent again after ``rst_n``, and the
+       ``clk`` side drops a transfer that ``hresetn`` interrupts (the
+       specification, section Clocks and resets).
+     - ``test=reset_both``, ``test=reset_clk``
+     - not yet run
+   * - R11
+     - Taps converged at delay 100, and software writes 101. The residual
+       echo power becomes 1.62 times the echo's, 2.1 dB worse than no
+       cancellation, and recovering 30 dB takes about 107 updates. Delay and
+       window written on either side of a boundary applied half a set.
+     - high
+     - A commit applies the whole set at one boundary. A change of delay,
+       transmit delay or window clears the coefficients, spectra and gains,
+       drops the update in flight and passes TAPS + 4 samples uncancelled.
+       ``CANCEL_EN`` applies at the next strobe (the specification, section
+       Register sets).
+     - ``test=config``
+     - not yet run
+   * - R12
+     - Received strobes at clocks 0, 9, 18 and 22. The delay line shifted at
+       18 and 22 with no transmitted sample between, held a duplicate, and
+       every later sample was paired with x(n - D - 1). Only the strobe at 22
+       was flagged.
+     - medium
+     - Pairing is counted and fixed again at a rephasing strobe, which sets
+       ``STATUS.RX_SCHEDULE_ERROR`` and leaves TAPS + 4 residuals
+       uncancelled (the specification, sections Pairing of samples and
+       Schedule errors).
+     - ``test=rephase``
+     - not yet run
+   * - R13
+     - The sky130 SRAM model drives its read data to X from 1 ns after each
+       rising edge, and the IHP model holds it. A register that loads read
+       data in any clock but the one after a read gives X in one netlist and
+       a value in the other.
+     - medium
+     - Capture registers load only in the clock after a read (the
+       specification, section Memories).
+     - comparison of the sky130 and IHP netlists' residual streams, cycle
+       for cycle
+     - not yet built
+   * - S1
+     - The coefficient update ignored the phase of the main path. At 180
+       degrees the error grows by the factor 1 + step x A at every update,
+       where A is the main-path amplitude.
+     - high
+     - Each group's window taps are multiplied by the conjugate of its
+       main-path gain, measured from unrotated pilots, and shifted by the
+       size of the squared magnitude (the specification, sections Main-path
+       gain and Group separation and normalization).
+     - ``test=miso``
+     - not yet run
+   * - S2
+     - One loop delay served both the history (transmit port to receive
+       port) and the estimator's window, which also includes the path from
+       the residual port to the transmit port. With 20 samples of coupling
+       and 60 from the residual port to the transmit port, the window at 20
+       never sees the echo at 80.
+     - high
+     - Register ``TX_DELAY`` holds the second delay, and the estimator
+       rotates by the total delay T = D + ``TX_DELAY`` (the specification,
+       section Rotation and bin).
+     - ``test=spectrum``
+     - not yet run
+   * - S3
+     - Averaging carriers into 512 bins removes echoes at long delays. In
+       32K a bin holds 64 carriers, an echo at 512 samples turns by 2 pi
+       across it, and the bin mean keeps 7 to 12% of the echo.
+     - high
+     - Each pilot is rotated by the phase slope of the total delay T before
+       averaging, so the window starts at transform index 0 (the
+       specification, section Rotation and bin).
+     - ``test=modes``
+     - not yet run
+   * - S4
+     - Pairing by count from reset made the loop delay depend on the reset
+       phase. With received strobes at phase 0 and transmitted strobes at
+       phase 4 of nine, it came to 9D + 5 or 9D - 4 clocks.
+     - medium
+     - Delay 0 is the newest transmitted sample at or before the received
+       strobe, fixed at the first strobe after reset and at every rephasing
+       strobe (the specification, section Pairing of samples).
+     - ``test=rephase``
+     - not yet run
+   * - S5
+     - After ``rst_n`` alone, values that were written but not committed
+       could take effect, because the register file was the only copy in the
+       ``hclk`` domain.
+     - high
+     - A committed snapshot in the ``hclk`` domain, loaded only by a commit,
+       is sent first and again after ``rst_n`` (the specification, sections
+       Clocks and resets and Register sets).
+     - ``test=reset_clk``
+     - not yet run
