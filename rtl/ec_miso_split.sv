@@ -1,0 +1,203 @@
+// Sign class and main-path gains
+
+module ec_miso_split (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        config_clear,
+
+  // Pilot stream in
+  input  logic        pilot_valid,
+  input  logic [31:0] pilot_unrotated,
+  input  logic [31:0] pilot_rotated,
+  input  logic [8:0]  pilot_bin,
+  input  logic [14:0] pilot_carrier,
+  input  logic        pilot_p2,
+  input  logic        pilot_last,
+  input  logic        pilot_miso,
+  input  logic [1:0]  pilot_dx_shift,
+  input  logic [3:0]  pilot_average,
+
+  // Pilot stream out
+  output logic        split_valid,
+  output logic        split_class,
+  output logic [31:0] split_rotated,
+  output logic [8:0]  split_bin,
+  output logic        split_last,
+  output logic [3:0]  split_average,
+
+  // Class gains
+  output logic [31:0] gain0,
+  output logic [31:0] gain1
+);
+
+  // Stage valid bits
+  logic partial_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      split_valid <= 1'b0;
+    end else if (config_clear) begin
+      partial_valid <= 1'b0;
+      split_valid <= 1'b0;
+    end else begin
+      partial_valid <= pilot_valid;
+      split_valid <= partial_valid;
+    end
+  end
+
+  // Stage 1: partial sums of k * 21846
+  // floor(k / 3) equals (k * 21846) >> 16 for every k below 2^15. Only
+  // quotient bits 3:0 are used, so the sums are kept modulo 2^20.
+  logic        partial_clk;
+  logic [19:0] carrier_wide;
+  logic [19:0] partial_high;
+  logic [19:0] partial_low;
+  logic [31:0] partial_unrotated;
+  logic [31:0] partial_rotated;
+  logic [8:0]  partial_bin;
+  logic        partial_p2;
+  logic        partial_last;
+  logic        partial_miso;
+  logic [1:0]  partial_dx_shift;
+  logic [3:0]  partial_average;
+
+  assign carrier_wide = {5'b00000, pilot_carrier};
+
+  ec_clock_gate u_partial_gate (
+    .clk     (clk),
+    .enable  (pilot_valid),
+    .scan_en (scan_en),
+    .gclk    (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
+    partial_high <= (carrier_wide << 14) + (carrier_wide << 12) + (carrier_wide << 10) + (carrier_wide << 8);
+    partial_low <= (carrier_wide << 6) + (carrier_wide << 4) + (carrier_wide << 2) + (carrier_wide << 1);
+    partial_unrotated <= pilot_unrotated;
+    partial_rotated <= pilot_rotated;
+    partial_bin <= pilot_bin;
+    partial_p2 <= pilot_p2;
+    partial_last <= pilot_last;
+    partial_miso <= pilot_miso;
+    partial_dx_shift <= pilot_dx_shift;
+    partial_average <= pilot_average;
+  end
+
+  // Stage 2: class
+  logic        split_clk;
+  logic [3:0]  third;
+  logic        class_bit;
+  logic [31:0] split_unrotated;
+
+  assign third = 4'((partial_high + partial_low) >> 16);
+
+  // Apply the MISO rule
+  always_comb begin
+    if (!partial_miso) begin
+      class_bit = 1'b0;
+    end else if (partial_p2) begin
+      class_bit = third[0];
+    end else begin
+      class_bit = third[partial_dx_shift];
+    end
+  end
+
+  ec_clock_gate u_split_gate (
+    .clk     (clk),
+    .enable  (partial_valid),
+    .scan_en (scan_en),
+    .gclk    (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split_class <= class_bit;
+    split_unrotated <= partial_unrotated;
+    split_rotated <= partial_rotated;
+    split_bin <= partial_bin;
+    split_last <= partial_last;
+    split_average <= partial_average;
+  end
+
+  // Gain update
+  // The new gain lies between the old one and u, so the 16-bit result
+  // never overflows.
+  logic signed [15:0] unrotated_i;
+  logic signed [15:0] unrotated_q;
+  logic signed [15:0] gain0_i;
+  logic signed [15:0] gain0_q;
+  logic signed [15:0] gain1_i;
+  logic signed [15:0] gain1_q;
+  logic signed [15:0] gain_i;
+  logic signed [15:0] gain_q;
+  logic signed [16:0] difference_i;
+  logic signed [16:0] difference_q;
+  logic signed [15:0] step_i;
+  logic signed [15:0] step_q;
+  logic signed [15:0] next_i;
+  logic signed [15:0] next_q;
+
+  assign unrotated_i = split_unrotated[15:0];
+  assign unrotated_q = split_unrotated[31:16];
+
+  // Step the selected class gain
+  assign gain_i = split_class ? gain1_i : gain0_i;
+  assign gain_q = split_class ? gain1_q : gain0_q;
+  assign difference_i = 17'(unrotated_i) - 17'(gain_i);
+  assign difference_q = 17'(unrotated_q) - 17'(gain_q);
+  assign step_i = 16'(difference_i >>> 5);
+  assign step_q = 16'(difference_q >>> 5);
+  assign next_i = gain_i + step_i;
+  assign next_q = gain_q + step_q;
+
+  // Class 0 gain
+  logic gain0_clk;
+
+  ec_clock_gate u_gain0_gate (
+    .clk     (clk),
+    .enable  (config_clear | (split_valid & ~split_class)),
+    .scan_en (scan_en),
+    .gclk    (gain0_clk)
+  );
+
+  always_ff @(posedge gain0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain0_i <= '0;
+      gain0_q <= '0;
+    end else if (config_clear) begin
+      gain0_i <= '0;
+      gain0_q <= '0;
+    end else begin
+      gain0_i <= next_i;
+      gain0_q <= next_q;
+    end
+  end
+
+  // Class 1 gain
+  logic gain1_clk;
+
+  ec_clock_gate u_gain1_gate (
+    .clk     (clk),
+    .enable  (config_clear | (split_valid & split_class)),
+    .scan_en (scan_en),
+    .gclk    (gain1_clk)
+  );
+
+  always_ff @(posedge gain1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain1_i <= '0;
+      gain1_q <= '0;
+    end else if (config_clear) begin
+      gain1_i <= '0;
+      gain1_q <= '0;
+    end else begin
+      gain1_i <= next_i;
+      gain1_q <= next_q;
+    end
+  end
+
+  assign gain0 = {gain0_q, gain0_i};
+  assign gain1 = {gain1_q, gain1_i};
+
+endmodule
