@@ -1,0 +1,89 @@
+# Echo canceller build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include flow/settings.mk
+
+BUILD ?= build/echo_canceller
+export RESULTS := $(BUILD)/results
+export REPORTS := $(BUILD)/reports
+export LOGS := $(BUILD)/logs
+export KIT := $(BUILD)/kit
+export THREADS ?= 4
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+export RTL_FILES
+
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/$(macro).lef)
+export MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/$(macro).lib)
+export SYNTH_LIBS := $(LIB_SLOW) $(MACRO_LIBS)
+export STAGES_DIR := $(RESULTS)/1_synth_stages
+export NETLIST := $(RESULTS)/1_synth.v
+
+EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean
+
+all: detail
+
+$(RESULTS) $(REPORTS) $(LOGS) $(KIT):
+	mkdir -p $@
+
+# Kit views
+$(MACRO_LEFS) $(MACRO_LIBS) &: flow/kit_views.tcl | $(KIT)
+	tclsh flow/kit_views.tcl $(KIT) $(SRAM_DIR) $(MACROS)
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(SDC_FILE) $(MACRO_LIBS) | $(RESULTS) $(REPORTS) $(LOGS)
+	rm -rf $(STAGES_DIR)
+	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+
+# Floorplan, power grid and scan flops
+floorplan: $(RESULTS)/2_3_scan.odb
+$(RESULTS)/2_1_floorplan.odb: $(NETLIST) flow/common.tcl flow/floorplan.tcl
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
+$(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_2_pdn.log
+$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_pdn.odb flow/scan_swap.tcl
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_3_scan.log
+
+# Global placement with the chains stitched
+place: $(RESULTS)/3_1_global.odb
+$(RESULTS)/3_1_global.odb $(RESULTS)/3_1_global.def $(RESULTS)/3_1_global.v &: $(RESULTS)/2_3_scan.odb flow/global_place.tcl
+	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log
+
+# Repair and detailed placement
+detail: $(RESULTS)/3_3_detail.odb
+$(RESULTS)/3_2_resize.odb: $(RESULTS)/3_1_global.odb flow/resize.tcl
+	$(LAYOUT) flow/resize.tcl 2>&1 | tee $(LOGS)/3_2_resize.log
+$(RESULTS)/3_3_detail.odb $(RESULTS)/3_3_detail.def $(RESULTS)/3_3_detail.v &: $(RESULTS)/3_2_resize.odb flow/detail_place.tcl
+	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail.log
+
+# Floorplan and scan targets, on the placed design
+CHECK_DEF ?= $(RESULTS)/3_3_detail.def
+check-floorplan: $(CHECK_DEF) $(NETLIST)
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(NETLIST) CHECK_REPORT=$(REPORTS)/check_floorplan.txt \
+	  $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Constraints and taps of the placed design, in every mode and corner
+early: $(RESULTS)/3_3_detail.def
+	signoff run signoff/$(DESIGN_TOP).toml --early $(RESULTS)/3_3_detail.def 2>&1 | tee $(LOGS)/early.log
+
+# Continuous integration: the sources' sign-off checks, then the flow
+# through detailed placement with its equivalence, early sign-off and
+# floorplan check
+ci: ci-sources ci-flow
+ci-sources:
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+ci-flow: detail
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,64 @@
+# Shared steps of the layout scripts
+
+# Read the libraries of the slow corner and the LEF views
+proc read_kit {} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+  read_liberty $::env(LIB_SLOW)
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# Read constraints, wire values and cell limits for a loaded design, with
+# the test pins left free so that scan paths are timed too
+proc read_constraints {} {
+  set ::env(TEST_PINS_FREE) 1
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Load the checkpoint of an earlier stage
+proc load_stage {name} {
+  read_kit
+  read_db $::env(RESULTS)/$name.odb
+  read_constraints
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Write the checkpoint of this stage, and a DEF where other tools read it
+proc save_stage {name {def 0}} {
+  write_db $::env(RESULTS)/$name.odb
+  if {$def} {
+    write_def $::env(RESULTS)/$name.def
+    write_verilog $::env(RESULTS)/$name.v
+  }
+  puts "stage $name written"
+}
+
+# Microns to database units and back
+proc to_dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc to_microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Instances whose name fits a pattern, sorted by name; exactly count of them
+proc find_macros {pattern count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  set found [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+  if {[llength $found] != $count} {
+    error "expected $count macros matching $pattern, found [llength $found]"
+  }
+  return $found
+}

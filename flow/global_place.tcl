@@ -1,0 +1,194 @@
+# Global placement and scan stitching
+
+source flow/common.tcl
+load_stage 2_3_scan
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Place once without timing, to find where the flops go
+global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Output net of an instance pin, made where the pin drives nothing
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Port whose clock reaches a pin, through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match *sdlclkp* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {__(buf|clkbuf)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  error "clock_port: no clock port reaches [[$iterm getInst] getName]"
+}
+
+# Collect the scan flops with their clock domains
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+    set domain($inst) [clock_port [$inst findITerm CLK]]
+    lappend flops $inst
+  }
+}
+puts "global_place: [llength $flops] scan flops"
+
+# Keep a flop that feeds only the next flop's data pin just ahead of it in
+# the chain, so that no chain ends on a synchronizer's first stage and
+# every synchronizer stage but the last still feeds one flop alone
+foreach inst $flops {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set load [lindex $loads 0]
+  set next [$load getInst]
+  if {[[$load getMTerm] getName] eq "D" && [info exists domain($next)] && ![info exists previous($next)]
+      && $domain($next) eq $domain($inst) && $next ne $inst} {
+    set following($inst) $next
+    set previous($next) $inst
+  }
+}
+
+# Group the flops into runs that stay together
+set runs {}
+foreach inst $flops {
+  if {[info exists previous($inst)]} {
+    continue
+  }
+  set run [list $inst]
+  while {[info exists following([lindex $run end])]} {
+    lappend run $following([lindex $run end])
+  }
+  lappend runs $run
+}
+
+# Order the runs of each clock by a snake over bands of the die, hclk first,
+# so that the only change of clock in a chain goes from hclk to clk
+set band [to_dbu 100]
+set keyed {}
+foreach run $runs {
+  lassign [[lindex $run 0] getLocation] x y
+  set row [expr {$y / $band}]
+  set along [expr {$row % 2 ? -$x : $x}]
+  set rank [expr {$domain([lindex $run 0]) eq "hclk" ? 0 : 1}]
+  lappend keyed [list $rank $row $along $run]
+}
+set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {lindex $item 3}]
+
+# Cut the ordered runs into chains of equal length
+set chains $::env(SCAN_CHAINS)
+set total [llength $flops]
+set chain 0
+set members {}
+set count 0
+foreach run $ordered {
+  if {$count >= ($chain + 1) * double($total) / $chains && $chain < $chains - 1} {
+    incr chain
+  }
+  foreach inst $run {
+    lappend member($chain) $inst
+    incr count
+  }
+}
+
+# Stitch each chain from its scan_in port to its scan_out port, with a
+# lockup latch on the falling phase of hclk where the chain enters clk
+set lockup [$db findMaster $::env(LOCKUP_CELL)]
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set source [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set last ""
+  foreach inst $member($chain) {
+    if {$last ne "" && $domain($last) ne $domain($inst)} {
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+      $latch setLocation {*}[$last getLocation]
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $source
+      [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+      set source [pin_net $latch Q]
+      incr latches
+    }
+    [$inst findITerm SCD] connect $source
+    set source [pin_net $inst Q]
+    set last $inst
+  }
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  lappend tied [$port getNet]
+  $port disconnect
+  $port connect $source
+  puts "global_place: chain $chain has [llength $member($chain)] flops, from $domain([lindex $member($chain) 0]) to $domain($last)"
+}
+puts "global_place: $latches lockup latches"
+
+# Remove the ties that drove the scan outputs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(TIE_CELL)} {
+    continue
+  }
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] + [[$iterm getNet] getBTermCount] > 1} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    puts "global_place: removing [$inst getName]"
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Drop or rename the tie nets that bore the scan outputs' names
+set index 0
+foreach net [lsort -unique $tied] {
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getITermCount] + [$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+  } else {
+    $net rename "scan_tie_[incr index]"
+  }
+}
+global_connect
+
+# Place again for timing, with the chains in
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage 3_1_global 1

@@ -1,0 +1,81 @@
+# Repair of slew, load and fanout
+
+source flow/common.tcl
+load_stage 3_1_global
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Constant nets, also behind buffers and inverters
+proc is_constant {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::env(TIE_CELL)} {
+      return 1
+    }
+    if {![regexp {__(clk)?(buf|inv)_} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Give every used SRAM address pin a strong driver of its own beside the
+# pin, kept from resizing, since the macros' Liberty asks for a slew that
+# only a short wire from the strongest cells comes near
+set drivers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match addr* [[$iterm getMTerm] getName]] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[is_constant $net]} {
+      continue
+    }
+
+    # Step 5 um off the macro edge that holds the pin
+    lassign [$iterm getAvgXY] found x y
+    set step [to_dbu 5]
+    if {$x <= [$box xMin] + $step} {
+      set x [expr {[$box xMin] - $step}]
+    } elseif {$x >= [$box xMax] - $step} {
+      set x [expr {[$box xMax] + $step}]
+    } elseif {$y <= [$box yMin] + $step} {
+      set y [expr {[$box yMin] - $step}]
+    } else {
+      set y [expr {[$box yMax] + $step}]
+    }
+    set name "sram_driver_[regsub -all {[^A-Za-z0-9]} "[$inst getName]_[[$iterm getMTerm] getName]" _]"
+    set buffer [insert_buffer -buffer_cell $::env(SRAM_PIN_DRIVER) \
+      -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -location [list [to_microns $x] [to_microns $y]] -buffer_name $name -net_name $name]
+    set_dont_touch $buffer
+    incr drivers
+  }
+}
+puts "resize: $drivers SRAM address drivers"
+
+# Repair the limits of every net
+repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max
+report_design_area
+
+save_stage 3_2_resize

@@ -1,0 +1,64 @@
+# Layout settings
+
+# Kit
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+export KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export LIB_SLOW = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export LIB_FAST = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export POWER_NET = vccd1
+export GROUND_NET = vssd1
+export SITE = unithd
+export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TIE_CELL = sky130_fd_sc_hd__conb_1
+
+# Cells that the flow never uses: probes, low-power cells, flip-flops
+# without a plain scan twin and the clock gate without a test enable
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* \
+  sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* \
+  sky130_fd_sc_hd__dlclkp_*
+
+# Synthesis
+export DESIGN_TOP = echo_canceller
+export SDC_FILE = constraints/func.sdc
+
+# Scan flops and latches come from the flow, never from synthesis
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* \
+  sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* \
+  sky130_fd_sc_hd__dlrb*
+
+# Floorplan
+export CORE_UTILIZATION = 45
+export DIE_ASPECT = 1.5
+export CORE_MARGIN = 20
+export KEEPOUT_SIZE = 300
+export MACRO_CHANNEL = 60
+export WORK_SOUTH_ROWS = 60
+export WORK_EAST_ROWS = 30
+export HISTORY_MACROS = *u_history*u_macro
+export SPECTRUM_MACROS = *u_spectrum*u_macro
+export WORK_MACROS = *u_work*u_macro
+export PIN_LAYER_HORIZONTAL = met3
+export PIN_LAYER_VERTICAL = met2
+
+# Power grid
+export RAIL_WIDTH = 0.48
+export STRIPE_WIDTH = 1.6
+export STRIPE_PITCH = 27.14
+export STRAP_WIDTH = 1.6
+export STRAP_PITCH = 27.2
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PLACE_SEED = 1
+export SCAN_CHAINS = 8
+export LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
+export SRAM_PIN_DRIVER = sky130_fd_sc_hd__buf_16
