@@ -8,37 +8,13 @@ package ec_model_pkg;
     int q;
   } cplx_t;
 
-  localparam real PI = 3.14159265358979323846;
-
-  // The model keeps four times the block's 1,024 samples so that the testbench
-  // can take an estimate some samples after its strobe.
-  localparam int HISTORY_DEPTH = 4096;
-
-  // Saturation and sign extension
-  function automatic int sat16(longint value);
-    if (value > 32767) return 32767;
-    if (value < -32768) return -32768;
-    return int'(value);
-  endfunction
-
-  function automatic int sat12(longint value);
-    if (value > 2047) return 2047;
-    if (value < -2048) return -2048;
-    return int'(value);
-  endfunction
-
-  function automatic int sign12(int value);
-    logic signed [11:0] field;
-    field = value[11:0];
-    return int'(field);
-  endfunction
-
-  function automatic int round_away(real value);
-    if (value >= 0.0) return $rtoi($floor(value + 0.5));
-    return -$rtoi($floor(-value + 0.5));
-  endfunction
-
   class ec_model;
+    localparam real PI = 3.14159265358979323846;
+
+    // Keep four times the block's 1,024 samples so that the testbench can
+    // take an estimate some samples after its strobe.
+    localparam int HISTORY_DEPTH = 4096;
+
     ec_config_t cfg;
     cplx_t      active[TAPS];
     cplx_t      shadow[TAPS];
@@ -53,6 +29,30 @@ package ec_model_pkg;
     local cplx_t samples[HISTORY_DEPTH];
     local int    cos_table[BINS];
     local int    sin_table[BINS];
+
+    // Saturation and sign extension
+    local static function int sat16(longint value);
+      if (value > 32767) return 32767;
+      if (value < -32768) return -32768;
+      return int'(value);
+    endfunction
+
+    local static function int sat12(longint value);
+      if (value > 2047) return 2047;
+      if (value < -2048) return -2048;
+      return int'(value);
+    endfunction
+
+    local static function int sign12(int value);
+      logic signed [11:0] field;
+      field = value[11:0];
+      return int'(field);
+    endfunction
+
+    local static function int round_away(real value);
+      if (value >= 0.0) return $rtoi($floor(value + 0.5));
+      return -$rtoi($floor(-value + 0.5));
+    endfunction
 
     function new();
       for (int index = 0; index < BINS; index++) begin
