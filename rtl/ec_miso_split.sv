@@ -49,11 +49,14 @@ module ec_miso_split (
 
   // Stage 1: partial sums of k * 21846
   // floor(k / 3) equals (k * 21846) >> 16 for every k below 2^15. Only
-  // quotient bits 3:0 are used, so the sums are kept modulo 2^20.
+  // quotient bits 3:0 are used, so the sums are kept modulo 2^20. Bits 7:0
+  // of the upper sum are zero and pass no carry, so both keep bits 19:8.
   logic        partial_clk;
   logic [19:0] carrier_wide;
-  logic [19:0] partial_high;
-  logic [19:0] partial_low;
+  logic [11:0] sum_high;
+  logic [11:0] sum_low;
+  logic [11:0] partial_high;
+  logic [11:0] partial_low;
   logic [31:0] partial_unrotated;
   logic [31:0] partial_rotated;
   logic [8:0]  partial_bin;
@@ -64,6 +67,8 @@ module ec_miso_split (
   logic [3:0]  partial_average;
 
   assign carrier_wide = {5'b00000, pilot_carrier};
+  assign sum_high = 12'(((carrier_wide << 14) + (carrier_wide << 12) + (carrier_wide << 10) + (carrier_wide << 8)) >> 8);
+  assign sum_low = 12'(((carrier_wide << 6) + (carrier_wide << 4) + (carrier_wide << 2) + (carrier_wide << 1)) >> 8);
 
   ec_clock_gate u_partial_gate (
     .clk     (clk),
@@ -73,8 +78,8 @@ module ec_miso_split (
   );
 
   always_ff @(posedge partial_clk) begin
-    partial_high <= (carrier_wide << 14) + (carrier_wide << 12) + (carrier_wide << 10) + (carrier_wide << 8);
-    partial_low <= (carrier_wide << 6) + (carrier_wide << 4) + (carrier_wide << 2) + (carrier_wide << 1);
+    partial_high <= sum_high;
+    partial_low <= sum_low;
     partial_unrotated <= pilot_unrotated;
     partial_rotated <= pilot_rotated;
     partial_bin <= pilot_bin;
@@ -91,7 +96,7 @@ module ec_miso_split (
   logic        class_bit;
   logic [31:0] split_unrotated;
 
-  assign third = 4'((partial_high + partial_low) >> 16);
+  assign third = 4'((partial_high + partial_low) >> 8);
 
   // Apply the MISO rule
   always_comb begin

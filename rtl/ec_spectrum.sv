@@ -140,14 +140,38 @@ module ec_spectrum (
   assign forward1 = memory1_en & memory1_we & (memory1_addr == wait_bin);
   assign forward = wait_class ? forward1 : forward0;
 
+  // Split the averaging at bit A
+  // X + ((v - X) >>> A) equals X - (X >>> A) + (v >>> A) - borrow, where
+  // the borrow is set when the low A bits of v are below those of X. The
+  // terms of v are formed a clock early to shorten the path from the SRAM.
+  logic signed [15:0] wait_i;
+  logic signed [15:0] wait_q;
+  logic signed [15:0] wait_high_i;
+  logic signed [15:0] wait_high_q;
+  logic [14:0]        wait_mask;
+  logic [3:0]         select;
+
+  assign wait_i = wait_rotated[15:0];
+  assign wait_q = wait_rotated[31:16];
+  assign wait_high_i = wait_i >>> wait_average;
+  assign wait_high_q = wait_q >>> wait_average;
+  assign wait_mask = ~(15'h7fff << wait_average);
+
+  // Choose the stored or the forwarded word ahead of the data
+  assign select = {wait_class & forward, wait_class & ~forward, ~wait_class & forward, ~wait_class & ~forward};
+
   // Stage 3: bin update
   logic        compute_clk;
   logic        compute_class;
-  logic [31:0] compute_rotated;
   logic [8:0]  compute_bin;
   logic        compute_last;
   logic [3:0]  compute_average;
-  logic        compute_forward;
+  logic [14:0] compute_mask;
+  logic [15:0] compute_high_i;
+  logic [15:0] compute_high_q;
+  logic [14:0] compute_low_i;
+  logic [14:0] compute_low_q;
+  logic [3:0]  compute_select;
 
   ec_clock_gate u_compute_gate (
     .clk     (clk),
@@ -158,11 +182,15 @@ module ec_spectrum (
 
   always_ff @(posedge compute_clk) begin
     compute_class <= wait_class;
-    compute_rotated <= wait_rotated;
     compute_bin <= wait_bin;
     compute_last <= wait_last;
     compute_average <= wait_average;
-    compute_forward <= forward;
+    compute_mask <= wait_mask;
+    compute_high_i <= wait_high_i;
+    compute_high_q <= wait_high_q;
+    compute_low_i <= wait_rotated[14:0] & wait_mask;
+    compute_low_q <= wait_rotated[30:16] & wait_mask;
+    compute_select <= select;
   end
 
   // Average the bin
@@ -171,33 +199,24 @@ module ec_spectrum (
   logic [31:0]        current;
   logic signed [15:0] current_i;
   logic signed [15:0] current_q;
-  logic signed [15:0] rotated_i;
-  logic signed [15:0] rotated_q;
-  logic signed [16:0] difference_i;
-  logic signed [16:0] difference_q;
-  logic signed [15:0] step_i;
-  logic signed [15:0] step_q;
+  logic signed [15:0] current_high_i;
+  logic signed [15:0] current_high_q;
+  logic               borrow_i;
+  logic               borrow_q;
   logic [31:0]        average;
 
-  // Select the stored or the forwarded value
-  always_comb begin
-    case ({compute_class, compute_forward})
-      2'b00: current = memory0_rdata;
-      2'b01: current = memory0_wdata;
-      2'b10: current = memory1_rdata;
-      default: current = memory1_wdata;
-    endcase
-  end
-
+  assign current = ({32{compute_select[0]}} & memory0_rdata)
+                 | ({32{compute_select[1]}} & memory0_wdata)
+                 | ({32{compute_select[2]}} & memory1_rdata)
+                 | ({32{compute_select[3]}} & memory1_wdata);
   assign current_i = current[15:0];
   assign current_q = current[31:16];
-  assign rotated_i = compute_rotated[15:0];
-  assign rotated_q = compute_rotated[31:16];
-  assign difference_i = 17'(rotated_i) - 17'(current_i);
-  assign difference_q = 17'(rotated_q) - 17'(current_q);
-  assign step_i = 16'(difference_i >>> compute_average);
-  assign step_q = 16'(difference_q >>> compute_average);
-  assign average = {current_q + step_q, current_i + step_i};
+  assign current_high_i = current_i >>> compute_average;
+  assign current_high_q = current_q >>> compute_average;
+  assign borrow_i = (current[14:0] & compute_mask) > compute_low_i;
+  assign borrow_q = (current[30:16] & compute_mask) > compute_low_q;
+  assign average[15:0] = current_i - current_high_i + compute_high_i - {15'd0, borrow_i};
+  assign average[31:16] = current_q - current_high_q + compute_high_q - {15'd0, borrow_q};
 
   // Report the last pilot once its write is made
   logic last_write;
