@@ -269,6 +269,7 @@ package ec_model_pkg;
       longint power;
       int     shift;
       power = longint'(main_gain.i) * main_gain.i + longint'(main_gain.q) * main_gain.q;
+      // Take sh as floor(log2 P) - 14, or 0 while P is below 2^15
       shift = 0;
       while ((power >>> (shift + 15)) != 0) shift++;
       for (int t = 0; t < TAPS; t++) begin
