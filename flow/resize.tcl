@@ -69,8 +69,9 @@ foreach inst [$block getInsts] {
 }
 puts "resize: $drivers SRAM address drivers"
 
-# Repair the limits of every net
+# Repair the limits of every net, then setup under ideal clocks
 repair_design
+repair_timing -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_tns

@@ -222,10 +222,11 @@ proc is_constant {net} {
   return 0
 }
 set row_boxes [lmap row [$block getRows] {box_of [$row getBBox]}]
-set worst 0.0
 foreach inst $macros {
   lassign [box_of [$inst getBBox]] mx0 my0 mx1 my1
   set faces {}
+  set far {}
+  set worst 0.0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -248,14 +249,16 @@ foreach inst $macros {
     }
     set worst [expr {max($worst, $nearest)}]
     dict incr faces $face
-    puts $report [format "pin %s/%s face %s row %.1f um" [$inst getName] [[$iterm getMTerm] getName] $face $nearest]
+    set pin [[$iterm getMTerm] getName]
+    puts $report [format "pin %s/%s face %s row %.1f um" [$inst getName] $pin $face $nearest]
     if {$nearest > $pin_row_distance} {
-      verdict 0 macro_pin_row [format "%s/%s on face %s is %.1f um from a row" [$inst getName] [[$iterm getMTerm] getName] $face $nearest]
+      lappend far "$pin ($face)"
     }
   }
-  puts "check_floorplan: [$inst getName] [$inst getOrient] used pins by face: $faces"
+  verdict [expr {[llength $far] == 0}] macro_pins_[$inst getName] \
+    [format "%s, used pins by face %s, farthest %.1f um from a row against %.1f, %d beyond: %s" \
+      [$inst getOrient] $faces $worst $pin_row_distance [llength $far] [lrange $far 0 3]]
 }
-verdict [expr {$worst <= $pin_row_distance}] macro_pin_rows [format "farthest used pin %.1f um from a row against %.1f" $worst $pin_row_distance]
 
 # Pin sides
 foreach {patterns edge} $port_edges {

@@ -45,3 +45,11 @@ name = ["test_mode", "scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 4.9]
 output_ns = [0.0, 4.9]
+
+# The floorplan check catches an SRAM turned from its orientation
+[[fault]]
+name = "turned_history_macro"
+build = "tclsh tests/faults/turn_history_macro.tcl build/echo_canceller/results/3_3_detail.def"
+command = "make -o build/echo_canceller/results/3_3_detail.def -o build/echo_canceller/results/1_synth.v check-floorplan"
+says = "FAIL macro_orientation_history"
+needs = ["build/echo_canceller/results/3_3_detail.def", "build/echo_canceller/results/1_synth.v", "build/echo_canceller/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef", "build/echo_canceller/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"]
