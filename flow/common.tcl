@@ -2,6 +2,7 @@
 
 # Read the libraries of the slow corner and the LEF views
 proc read_kit {} {
+  set_thread_count $::env(THREADS)
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(MACRO_LEFS) {
@@ -61,4 +62,21 @@ proc find_macros {pattern count} {
     error "expected $count macros matching $pattern, found [llength $found]"
   }
   return $found
+}
+
+# Cells with one input pin A and one output, such as buffers and inverters
+proc is_repeater {master} {
+  set inputs {}
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      lappend inputs [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs eq "A" && $outputs == 1}]
 }

@@ -38,7 +38,7 @@ proc clock_port {iterm} {
     set master [[$driver getMaster] getName]
     if {[string match *sdlclkp* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {__(buf|clkbuf)_} $master]} {
+    } elseif {[is_repeater [$driver getMaster]]} {
       set net [[$driver findITerm A] getNet]
     } else {
       break

@@ -21,7 +21,7 @@ proc is_constant {net} {
     if {$master eq $::env(TIE_CELL)} {
       return 1
     }
-    if {![regexp {__(clk)?(buf|inv)_} $master]} {
+    if {![is_repeater [$driver getMaster]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]

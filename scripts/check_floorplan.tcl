@@ -195,6 +195,23 @@ set column_east [tcl::mathfunc::max {*}[lmap inst $macros {expr {[string match $
 set rows_east [expr {[um [$core xMax]] - $column_east}]
 verdict [expr {$rows_east >= $east_rows - 0.5}] east_rows [format "%.1f um of rows east of the work column against %.1f" $rows_east $east_rows]
 
+# Cells with one input pin A and one output, such as buffers and inverters
+proc is_repeater {master} {
+  set inputs {}
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      lappend inputs [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  return [expr {$inputs eq "A" && $outputs == 1}]
+}
+
 # Used macro pins: face after orientation and distance to the nearest row
 proc is_constant {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -214,7 +231,7 @@ proc is_constant {net} {
     if {[string match *conb* $master]} {
       return 1
     }
-    if {![regexp {__(clk)?(buf|inv)_} $master]} {
+    if {![is_repeater [$driver getMaster]]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
@@ -338,7 +355,7 @@ proc clock_port {iterm} {
     set master [[$driver getMaster] getName]
     if {[string match *dlclkp* $master]} {
       set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?buf_} $master]} {
+    } elseif {[is_repeater [$driver getMaster]]} {
       set net [[$driver findITerm A] getNet]
     } else {
       break
@@ -371,7 +388,7 @@ proc scan_successor {net port} {
         set master [[[$term getInst] getMaster] getName]
         if {($pin eq "SCD" && [regexp {__s(e)?df} $master]) || ($pin eq "D" && [string match *dlxtn* $master])} {
           set found [$term getInst]
-        } elseif {$pin eq "A" && [regexp {__(clk)?(buf|inv)_} $master]} {
+        } elseif {$pin eq "A" && [is_repeater [[$term getInst] getMaster]]} {
           lappend further [[lindex [lmap t [[$term getInst] getITerms] {expr {[$t isOutputSignal] ? $t : [continue]}}] 0] getNet]
         }
       }
