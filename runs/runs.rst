@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow on the full RTL. Slack is at the slow corner
+(ss, 1.60 V, 100 C) with ideal clocks and parasitics estimated from the
+placement, so it is an estimate ahead of the clock tree. Area is the area of
+all cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`01_first_placement` (before)
+     - detailed placement
+     - -1.11
+     - -28.77
+     - not checked
+     - placement 0.099
+     - not run
+     - 2,093,783
+   * - :doc:`01_first_placement` (after)
+     - detailed placement
+     - +0.32
+     - 0.00
+     - not checked
+     - placement 0.099
+     - not run
+     - 2,096,980
+   * - :doc:`02_scan_port_budgets`
+     - detailed placement
+     - +0.53
+     - 0.00
+     - not checked
+     - placement 0.099, trial global route within the real capacity
+     - not run
+     - 2,096,502
