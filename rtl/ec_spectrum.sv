@@ -26,8 +26,14 @@ module ec_spectrum (
 );
 
   // Clearing
+  // Keep the finished state, whose reset value is 0. A start from all
+  // zeros, as a two-state simulator gives under a reset that never toggles,
+  // then still clears both SRAMs.
   logic       count_clk;
+  logic       cleared;
   logic [8:0] clear_address;
+
+  assign clearing = ~cleared;
 
   ec_clock_gate u_count_gate (
     .clk     (clk),
@@ -39,13 +45,13 @@ module ec_spectrum (
   // Step through every bin after reset and on a clear
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      clearing <= 1'b1;
+      cleared <= 1'b0;
       clear_address <= '0;
     end else if (config_clear) begin
-      clearing <= 1'b1;
+      cleared <= 1'b0;
       clear_address <= '0;
     end else begin
-      clearing <= (clear_address != 9'd511);
+      cleared <= (clear_address == 9'd511);
       clear_address <= clear_address + 9'd1;
     end
   end
