@@ -1,7 +1,7 @@
 # Tool commands and their own options
 
 # Synthesis
-SYNTHESIZE = gatesyn --run-record $(REPORTS)/1_synth.run.json tools/synth.tcl
+SYNTHESIZE = gatesyn --run-record "$$REPORTS/1_synth.run.json" tools/synth.tcl
 SYNTHESIZE_REFERENCE = gatesyn ref
 
 # Layout, which runs OpenROAD scripts
