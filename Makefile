@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean
+.PHONY: all synth synth-ihp tech-map floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean
 
 all: detail
 
@@ -42,6 +42,24 @@ synth: $(NETLIST)
 $(NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(SDC_FILE) $(MACRO_LIBS) | $(RESULTS) $(REPORTS) $(LOGS)
 	rm -rf $(STAGES_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
+
+# Reference synthesis for IHP SG13G2, from the same RTL with the IHP wrappers
+IHP := $(BUILD)/ihp
+IHP_RTL_FILES := $(subst rtl/tech/sky130/,rtl/tech/ihp/,$(RTL_FILES))
+IHP_LIBS := $(IHP_LIB_SLOW) $(foreach macro,$(IHP_MACROS),$(IHP_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+synth-ihp: $(IHP)/1_synth.v
+$(IHP)/1_synth.v: $(IHP_RTL_FILES) design.json tools/synth.tcl $(SDC_FILE)
+	mkdir -p $(IHP)/reports $(IHP)/stages
+	rm -rf $(IHP)/stages
+	SYNTH_LIBS="$(IHP_LIBS)" TECH_LEF=$(IHP_TECH_LEF) SC_LEF=$(IHP_SC_LEF) \
+	  MACRO_LEFS="$(foreach macro,$(IHP_MACROS),$(IHP_DIR)/sg13g2_sram/lef/$(macro).lef)" \
+	  PLATFORM_DIR=$(IHP_PLATFORM_DIR) SYNTH_DONT_USE_CELLS="$(IHP_DONT_USE_CELLS)" \
+	  RTL_FILES="$(IHP_RTL_FILES)" NETLIST=$@ STAGES_DIR=$(IHP)/stages REPORTS=$(IHP)/reports \
+	  REFERENCE_KIT=ihp-sg13g2 $(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth_ihp.log
+
+# Pair the IHP reference's macros and clock gates with the sky130 netlist
+tech-map: $(NETLIST) $(IHP)/1_synth.v
+	tclsh scripts/tech_map.tcl $(NETLIST) $(IHP)/1_synth.v $(REPORTS)/tech_map.tsv 2>&1 | tee $(LOGS)/tech_map.log
 
 # Floorplan, power grid and scan flops
 floorplan: $(RESULTS)/2_3_scan.odb
@@ -76,7 +94,7 @@ early: $(RESULTS)/3_3_detail.def
 
 # Continuous integration: the sources' sign-off checks, then the flow
 # through detailed placement with its equivalence, early sign-off and
-# floorplan check
+# floorplan check, and the technology map of the IHP reference
 ci: ci-sources ci-flow
 ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
@@ -84,6 +102,7 @@ ci-flow: detail
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) tech-map
 
 clean:
 	rm -rf $(BUILD)

@@ -18,8 +18,16 @@ if {![info exists ::env(TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
+# Kit cells, those of IHP SG13G2 for the reference synthesis
+set port_driver sky130_fd_sc_hd__buf_4
+set sram_cells */sky130_sram_*
+if {[info exists ::env(REFERENCE_KIT)]} {
+  set port_driver sg13g2_buf_4
+  set sram_cells */RM_IHPSG13_*
+}
+
 # Drivers and loads
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell $port_driver -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 0.75 [current_design]
 
@@ -27,8 +35,8 @@ set_max_transition 0.75 [current_design]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 # Derate the SRAMs by 10%, because their timing exists at the typical corner only
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells $sram_cells]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells $sram_cells]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

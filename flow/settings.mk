@@ -31,6 +31,15 @@ export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* \
   sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* \
   sky130_fd_sc_hd__dlrb*
 
+# Reference synthesis for IHP SG13G2
+export IHP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export IHP_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export IHP_TECH_LEF = $(IHP_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export IHP_SC_LEF = $(IHP_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export IHP_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export IHP_LIB_SLOW = $(IHP_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export IHP_DONT_USE_CELLS = sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
+
 # Floorplan
 export CORE_UTILIZATION = 45
 export DIE_ASPECT = 1.5

@@ -106,3 +106,11 @@ from = ["hresetn"]
 to = ["u_regs_sync.u_hresetn_clk.stage1", "u_regs_sync.u_hresetn_clk.stage2"]
 modes = ["func"]
 reason = "hresetn reaches the clk half of every handshake through a reset synchronizer"
+
+# The technology map catches a clock gate missing from the IHP reference
+[[fault]]
+name = "dropped_ihp_clock_gate"
+build = "tclsh tests/faults/drop_ihp_clock_gate.tcl build/echo_canceller/ihp/1_synth.v"
+command = "make -o build/echo_canceller/ihp/1_synth.v -o build/echo_canceller/results/1_synth.v tech-map"
+says = "has no IHP counterpart"
+needs = ["build/echo_canceller/ihp/1_synth.v", "build/echo_canceller/results/1_synth.v"]
