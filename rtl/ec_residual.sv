@@ -114,7 +114,7 @@ module ec_residual
     end
   end
 
-  // Stage 2: subtract the estimate
+  // Subtract the estimate in stage 2
   ec_clock_gate u_error_gate (
     .clk     (clk),
     .enable  (rx_strobe),
@@ -130,8 +130,9 @@ module ec_residual
     error_bypass <= bypass;
   end
 
-  // Stage 3: pass the received sample when uncancelled; cancel_en is
-  // taken in the clock after rx_strobe, where its switch becomes visible
+  // Pass the received sample in stage 3 when uncancelled. cancel_en is
+  // taken in the clock after rx_strobe, so that a switch made at that
+  // strobe already applies to it.
   ec_clock_gate u_crossing_gate (
     .clk     (clk),
     .enable  (error_valid),
@@ -149,7 +150,7 @@ module ec_residual
     end
   end
 
-  // Stage 4: east output registers
+  // Load the east output registers
   ec_clock_gate u_output_gate (
     .clk     (clk),
     .enable  (crossing_valid),

@@ -161,8 +161,8 @@ module ec_sample_in
     end
   end
 
-  // Place the swap point in the third idle clock after the boundary,
-  // which ends the last estimate of sample n+3
+  // Place the swap point in the third idle clock after the boundary. The
+  // last tap of sample n+3 is read before it and the first of n+4 after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_wait <= 2'd0;
