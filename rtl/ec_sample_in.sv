@@ -34,7 +34,6 @@ module ec_sample_in
   output logic [10:0] pair_count,
 
   // Slot schedule
-  output logic [3:0]  slot_phase,
   output logic [2:0]  tap_select,
   output logic        tap_valid,
   output logic        history_read,
@@ -50,6 +49,7 @@ module ec_sample_in
   localparam logic [3:0] SUM_PHASE = 4'd8;
 
   logic       symbol_start;
+  logic [3:0] slot_phase;
   logic [3:0] phase_count;
   logic       slot_live;
   logic       started;
