@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: all synth synth-ihp tech-map floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean
+.PHONY: all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean
 
 all: detail
 
@@ -87,6 +87,12 @@ CHECK_DEF ?= $(RESULTS)/3_3_detail.def
 check-floorplan: $(CHECK_DEF) $(NETLIST)
 	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(NETLIST) CHECK_REPORT=$(REPORTS)/check_floorplan.txt \
 	  $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Slew at the SRAM address and mask pins of a stage, with its SPEF if given
+SLEW_STAGE ?= 3_3_detail
+sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
+	SLEW_STAGE=$(SLEW_STAGE) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(REPORTS)/sram_pin_slew_$(SLEW_STAGE).txt \
+	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(RESULTS)/3_3_detail.def

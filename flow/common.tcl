@@ -80,3 +80,27 @@ proc is_repeater {master} {
   }
   return [expr {$inputs eq "A" && $outputs == 1}]
 }
+
+# Constant nets, also behind buffers and inverters
+proc is_constant {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {$master eq $::env(TIE_CELL)} {
+      return 1
+    }
+    if {![is_repeater [$driver getMaster]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}

@@ -5,6 +5,98 @@ load_stage 2_3_scan
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Rows of the core, and what already stands in them
+set rows [$block getRows]
+foreach row $rows {
+  set taken($row) {}
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row $rows {
+    if {[[$row getBBox] yMin] == [$box yMin]} {
+      lappend taken($row) [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+
+# Free place in a row nearest to x for a cell of a width, or -1
+proc free_place {row x width} {
+  global taken
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [$box xMin]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach side {1 -1} {
+      set left [expr {$origin + (($x - $origin) / $site + $side * $step) * $site}]
+      set right [expr {$left + $width}]
+      if {$left < $origin || $right > [$box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach span $taken($row) {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $left
+      }
+    }
+  }
+  return -1
+}
+
+# Place each capture register of the SRAM read ports in one of the three
+# rows beside its read data pin and fix it there, so that every read
+# reaches its register within the half period after the falling edge
+set captured 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set above [lsort -integer -index 1 [lmap row $rows {expr {[[$row getBBox] yMin] >= [$box yMax] && [[$row getBBox] xMin] <= [$box xMax] && [[$row getBBox] xMax] >= [$box xMin] ? [list $row [[$row getBBox] yMin]] : [continue]}}]]
+  set below [lsort -integer -decreasing -index 1 [lmap row $rows {expr {[[$row getBBox] yMax] <= [$box yMin] && [[$row getBBox] xMin] <= [$box xMax] && [[$row getBBox] xMax] >= [$box xMin] ? [list $row [[$row getBBox] yMin]] : [continue]}}]]
+  set bit 0
+  foreach iterm [$inst getITerms] {
+    if {![string match dout* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set side [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? $above : $below}]
+    foreach term [[$iterm getNet] getITerms] {
+      set flop [$term getInst]
+      if {![$term isInputSignal] || [[$term getMTerm] getName] ne "D" || [$flop getPlacementStatus] eq "FIRM"} {
+        continue
+      }
+      set width [[$flop getMaster] getWidth]
+      set placed 0
+      foreach candidate [lrange $side [expr {$bit % 3}] end] {
+        set row [lindex $candidate 0]
+        set left [free_place $row [expr {$x - $width / 2}] $width]
+        if {$left >= 0} {
+          $flop setOrient [$row getOrient]
+          $flop setLocation $left [[$row getBBox] yMin]
+          $flop setPlacementStatus FIRM
+          lappend taken($row) [list $left [expr {$left + $width}]]
+          set placed 1
+          incr captured
+          break
+        }
+      }
+      if {!$placed} {
+        error "global_place: no room beside [$inst getName] for [$flop getName]"
+      }
+      incr bit
+    }
+  }
+}
+puts "global_place: $captured capture registers fixed beside their read data pins"
+
 # Place once without timing, to find where the flops go
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 

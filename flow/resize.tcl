@@ -5,30 +5,6 @@ load_stage 3_1_global
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Constant nets, also behind buffers and inverters
-proc is_constant {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      }
-    }
-    if {$driver eq "" || [llength [$net getBTerms]]} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {$master eq $::env(TIE_CELL)} {
-      return 1
-    }
-    if {![is_repeater [$driver getMaster]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
 # Give every used SRAM address pin a strong driver of its own beside the
 # pin, kept from resizing, since the macros' Liberty asks for a slew that
 # only a short wire from the strongest cells comes near

@@ -11,6 +11,8 @@ set chain_count 8
 set chain_balance 0.10
 set routing_layers {met1 met4}
 set pin_row_distance 50.0
+set address_driver_distance 50.0
+set capture_distance 100.0
 set macro_channel 60.0
 set east_rows 30.0
 set macro_orientations {
@@ -275,6 +277,59 @@ foreach inst $macros {
   verdict [expr {[llength $far] == 0}] macro_pins_[$inst getName] \
     [format "%s, used pins by face %s, farthest %.1f um from a row against %.1f, %d beyond: %s" \
       [$inst getOrient] $faces $worst $pin_row_distance [llength $far] [lrange $far 0 3]]
+}
+
+# SRAM address drivers and capture registers
+proc distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  return [um [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+foreach inst $macros {
+  set drivers {}
+  set captures {}
+  set worst_driver 0.0
+  set worst_capture 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[string match addr* $pin] && ![is_constant $net]} {
+      set source [lmap term [$net getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}]
+      set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+      if {[llength $source] != 1 || [llength $loads] != 1} {
+        lappend drivers "$pin shares its driver"
+        continue
+      }
+      set gap [distance [lindex $source 0] $iterm]
+      set worst_driver [expr {max($worst_driver, $gap)}]
+      if {$gap > $address_driver_distance} {
+        lappend drivers [format "%s %.1f um" $pin $gap]
+      }
+    }
+    if {[string match dout* $pin] && [$net getITermCount] > 1} {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        if {[[$term getMTerm] getName] ne "D" || ![regexp {__s(e)?df} [[[$term getInst] getMaster] getName]]} {
+          lappend captures "$pin feeds [[$term getInst] getName]"
+          continue
+        }
+        set gap [distance $term $iterm]
+        set worst_capture [expr {max($worst_capture, $gap)}]
+        if {$gap > $capture_distance} {
+          lappend captures [format "%s %.1f um" $pin $gap]
+        }
+      }
+    }
+  }
+  verdict [expr {[llength $drivers] == 0}] address_drivers_[$inst getName] \
+    [format "own driver of each used address pin, farthest %.1f um against %.1f: %s" $worst_driver $address_driver_distance [lrange $drivers 0 3]]
+  verdict [expr {[llength $captures] == 0}] capture_registers_[$inst getName] \
+    [format "a flop first on each read data pin, farthest %.1f um against %.1f: %s" $worst_capture $capture_distance [lrange $captures 0 3]]
 }
 
 # Pin sides
