@@ -169,6 +169,17 @@ the flops are stitched by location into eight chains:
 
 The first stitched design has chains of 1,022 to 1,026 flops.
 
+SRAM capture registers
+----------------------
+
+The sky130 SRAMs give read data after the falling edge, so a read has half
+a period, 6.1 ns, to reach its capture register, and each read data pin
+allows only 27.6 fF. Before the first global placement, every capture
+register is placed in one of the three rows beside its read data pin and
+fixed there, the bits of a port taking the rows in turn. Nothing else stands
+between a read data pin and its register. With the first synthesis all 176
+capture registers lie within 17.2 um of their pins.
+
 SRAM address drivers
 --------------------
 
@@ -206,6 +217,9 @@ Each stage is one script in ``flow/`` and writes its checkpoint to
    * - ``make detail``
      - ``resize.tcl``, ``detail_place.tcl``
      - ``3_2_resize``, ``3_3_detail`` (with DEF and netlist)
+   * - ``make synth-ihp``
+     - synthesis of the IHP SG13G2 reference
+     - ``ihp/1_synth.v``
 
 The layout reads the functional constraints with ``TEST_PINS_FREE`` set, so
 that ``test_mode`` and ``scan_en`` are left free and the scan paths are
@@ -216,7 +230,13 @@ setup under ideal clocks. Hold is repaired after the clock tree.
 ``make ci`` runs what CI runs: the sign-off checks of the sources (lock,
 design, bench), the flow through detailed placement, the equivalence proof
 of the placed netlist against the RTL in the functional mode, the early
-sign-off on the placed DEF, and the floorplan check.
+sign-off on the placed DEF, the floorplan check and the technology map.
+
+``make tech-map`` pairs every SRAM and clock gate instance of the IHP
+reference netlist with the instance of the same name in the sky130 netlist
+and fails on any instance left unpaired in either. ``make sram-slew``
+reports the slew at every driven SRAM address pin of a stage
+(``SLEW_STAGE``, with ``SLEW_SPEF`` for extracted parasitics).
 
 Floorplan check
 ---------------
@@ -233,7 +253,9 @@ these:
 * a macro in another orientation than the table above, outside the core,
   not fixed, closer than 60 um to another macro, or with less than 30 um of
   rows east of the work column
-* a used macro pin more than 50 um from the nearest row
+* a used macro pin more than 50 um from the nearest row, a used address
+  pin without its own driver within 50 um, or a read data pin whose first
+  cell is not a flop within 100 um
 * a port off its edge or in the keep-out
 * signal layers other than met1 to met4
 * a chain that is broken, changes clock without a lockup latch or ends on a

@@ -41,3 +41,11 @@ all cells and macros.
      - placement 0.099, trial global route within the real capacity
      - not run
      - 2,096,502
+   * - :doc:`03_capture_registers`
+     - detailed placement
+     - +0.51
+     - 0.00
+     - not checked
+     - placement 0.099
+     - not run
+     - 2,091,090
