@@ -183,12 +183,18 @@ module ec_regs_sync
 
   // Receive the set in clk
   // The set is taken in one clock and made valid in the next, so that a
-  // transfer that hresetn cuts while its data changes is never used.
+  // transfer that hresetn cuts while its data changes is never used. A tag
+  // that toggles with every load of the pending set marks which load was
+  // made valid, because a reset at the loading edge can stop the handshake
+  // logic but not the clock gate that has already opened.
   logic       set_request_clk;
   logic       arriving;
   logic       capture;
   logic       swap_window;
+  logic       pending_arrived;
   logic       pending_valid;
+  logic       load_tag;
+  logic       valid_tag;
   logic       cancel_due;
   ec_config_t pending;
   logic       pending_clock;
@@ -224,10 +230,14 @@ module ec_regs_sync
   always_ff @(posedge pending_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending <= RESET_CONFIG;
+      load_tag <= 1'b0;
     end else begin
       pending <= committed;
+      load_tag <= !load_tag;
     end
   end
+
+  assign pending_valid = pending_arrived && (valid_tag == load_tag);
 
   // Switch sets at the swap point
   logic swap;
@@ -236,13 +246,14 @@ module ec_regs_sync
   logic active_clock;
 
   assign swap = swap_point && pending_valid;
-  assign cancel_apply = rx_strobe && cancel_due;
+  assign cancel_apply = rx_strobe && cancel_due && (valid_tag == load_tag);
   assign active_enable = swap || cancel_apply;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_window <= 1'b0;
-      pending_valid <= 1'b0;
+      pending_arrived <= 1'b0;
+      valid_tag <= 1'b0;
       cancel_due <= 1'b0;
     end else begin
       if (boundary) begin
@@ -251,17 +262,14 @@ module ec_regs_sync
         swap_window <= 1'b0;
       end
 
-      if (capture) begin
-        pending_valid <= 1'b0;
-      end else if (arriving) begin
-        pending_valid <= 1'b1;
+      if (arriving) begin
+        pending_arrived <= 1'b1;
+        valid_tag <= load_tag;
       end else if (swap) begin
-        pending_valid <= 1'b0;
+        pending_arrived <= 1'b0;
       end
 
-      if (capture) begin
-        cancel_due <= 1'b0;
-      end else if (arriving) begin
+      if (arriving) begin
         cancel_due <= 1'b1;
       end else if (rx_strobe) begin
         cancel_due <= 1'b0;
