@@ -91,12 +91,15 @@ negative number reads as zero.
 
 For each received sample the block needs the number of the newest transmitted
 sample at or before it. The pairing is fixed once and then counted, never
-measured again from the clock of arrival. At the first accepted ``rx_valid``
-strobe after ``rst_n`` and at every rephasing strobe (see below), call that
-strobe r and let m(r) be the number of the newest transmitted sample accepted
-at or before the clock of strobe r (-1 when there is none). A strobe sampled in
-the same clock as ``tx_valid`` counts that transmitted sample. Every later
-received sample r+j is then paired with m(r)+j.
+measured again from the clock of arrival. For an accepted ``rx_valid`` strobe
+r, let m(r) be the number of the newest transmitted sample accepted at or
+before the clock of strobe r (-1 when there is none). A strobe sampled in the
+same clock as ``tx_valid`` counts that transmitted sample. The pairing is
+fixed at every rephasing strobe (see below) and at every accepted strobe from
+the first one after ``rst_n`` up to and including the first one with
+m(r) >= 0. Every later received sample r+j is then paired with m(r)+j. In a
+repeater the transmitted stream starts after the received one, so without the
+wait for m(r) >= 0 the count would lead the transmitted samples for good.
 
 The loop delay D (register ``LOOP_DELAY``) is the coupling delay from the
 transmit port to the receive port in samples. The estimate for received sample
@@ -126,10 +129,10 @@ is (wi xi - wq xq) + j (wi xq + wq xi).
 The estimate is forced to zero, so that e equals r, in these cases:
 
 * ``CTRL.CANCEL_EN`` is 0 in the active set;
-* the received sample is one of the first TAPS + 4 accepted strobes after the
-  first strobe after ``rst_n``, after a rephasing strobe, or after a change of
-  loop delay, transmit delay or window takes effect (the strobe that starts
-  the count is the first of them).
+* the received sample is one of the TAPS + 4 accepted strobes that start with
+  a strobe at which the pairing is fixed, or with strobe n+4 of the boundary
+  at which a change of loop delay, transmit delay or window takes effect.
+  Every strobe at which the pairing is fixed starts the count again.
 
 Latency and rate
 ~~~~~~~~~~~~~~~~

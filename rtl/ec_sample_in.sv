@@ -53,7 +53,10 @@ module ec_sample_in
   logic [3:0] phase_count;
   logic       slot_live;
   logic       started;
+  logic       paired;
   logic       on_schedule;
+  logic       off_schedule;
+  logic [10:0] tx_seen;
   logic [1:0] swap_wait;
   logic [10:0] tx_count;
   logic       tx_clk;
@@ -87,8 +90,13 @@ module ec_sample_in
 
   // Check the schedule against the previous accepted strobe
   assign on_schedule = slot_live & (phase_count == 4'd0);
-  assign pair_start = rx_strobe & ~on_schedule;
-  assign rephase = pair_start & started;
+  assign off_schedule = rx_strobe & ~on_schedule;
+  assign rephase = off_schedule & started;
+
+  // Fix the pairing again at every strobe until a transmitted sample has
+  // come, since a count fixed before the first one would lead for good
+  assign tx_seen = tx_strobe ? advance(tx_count) : tx_count;
+  assign pair_start = rx_strobe & (off_schedule | ~paired);
 
   // Keep the slot counter phased to rx_strobe
   assign slot_phase = rx_strobe ? 4'd0 : phase_count;
@@ -108,6 +116,14 @@ module ec_sample_in
       if (rx_strobe) begin
         started <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paired <= 1'b0;
+    end else if (pair_start) begin
+      paired <= (tx_seen != 11'd0);
     end
   end
 
@@ -154,10 +170,8 @@ module ec_sample_in
       pair_count <= '0;
     end else if (!pair_start) begin
       pair_count <= advance(pair_count);
-    end else if (tx_strobe) begin
-      pair_count <= advance(tx_count);
     end else begin
-      pair_count <= tx_count;
+      pair_count <= tx_seen;
     end
   end
 

@@ -68,7 +68,6 @@ module echo_canceller (
   logic        pair_start;
   logic        swap_point;
   logic [10:0] pair_count;
-  logic [3:0]  slot_phase;
   logic [2:0]  tap_select;
   logic        tap_valid;
   logic        history_read;
@@ -180,7 +179,6 @@ module echo_canceller (
     .pair_start       (pair_start),
     .swap_point       (swap_point),
     .pair_count       (pair_count),
-    .slot_phase       (slot_phase),
     .tap_select       (tap_select),
     .tap_valid        (tap_valid),
     .history_read     (history_read),
