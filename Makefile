@@ -101,14 +101,24 @@ early: $(RESULTS)/3_3_detail.def
 # Continuous integration: the sources' sign-off checks, then the flow
 # through detailed placement with its equivalence, early sign-off and
 # floorplan check, and the technology map of the IHP reference
-ci: ci-sources ci-flow
+ci:
+	passed=0; failed=0; \
+	for part in ci-sources ci-flow; do \
+	  echo "ci: running $$part"; \
+	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
 ci-flow: detail
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) tech-map
+	passed=0; failed=0; \
+	for check in equiv early check-floorplan tech-map; do \
+	  echo "ci-flow: running $$check"; \
+	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
+	done; \
+	echo "ci-flow: $$passed checks passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

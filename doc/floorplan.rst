@@ -139,7 +139,8 @@ edges), in these stretches of the edges:
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - south
-     - between history 1 and the keep-out, where the PLL is
+     - between history 1 and the keep-out, where the PLL is, with ``clk``
+       10 um west of the keep-out
 
 Power grid
 ----------
@@ -256,7 +257,8 @@ these:
 * a used macro pin more than 50 um from the nearest row, a used address
   pin without its own driver within 50 um, or a read data pin whose first
   cell is not a flop within 100 um
-* a port off its edge or in the keep-out
+* a port off its edge or in the keep-out, or ``clk`` more than 50 um west
+  of the keep-out
 * signal layers other than met1 to met4
 * a chain that is broken, changes clock without a lockup latch or ends on a
   flop that feeds one flop alone, a scan flop in no chain, or chain lengths

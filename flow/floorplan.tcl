@@ -142,12 +142,15 @@ set west_pins [get_ports {rx_* tx_*}]
 set east_pins [get_ports res_*]
 set pilot_pins [get_ports pil_*]
 set bus_pins [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp}]
-set south_pins [get_ports {clk rst_n test_mode scan_en scan_in* scan_out*}]
+set south_pins [get_ports {rst_n test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west_pins -region left:[format %.1f-%.1f $band_bottom $band_top]
 set_io_pin_constraint -pin_names $east_pins -region right:[format %.1f-%.1f $keepout $work1_y]
 set_io_pin_constraint -pin_names $pilot_pins -region top:[format %.1f-%.1f [expr {$x0 + $large_width}] $centre_x]
 set_io_pin_constraint -pin_names $bus_pins -region top:[format %.1f-%.1f $spectrum1_right [expr {$die_width - $margin}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.1f-%.1f $history1_right $keepout_x]
+
+# Put the core clock just west of the keep-out, where the PLL is
+place_pin -pin_name clk -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {$keepout_x - 10.0}] 0] -force_to_die_boundary
 place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 10
 
 save_stage 2_1_floorplan

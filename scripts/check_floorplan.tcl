@@ -13,6 +13,7 @@ set routing_layers {met1 met4}
 set pin_row_distance 50.0
 set address_driver_distance 50.0
 set capture_distance 100.0
+set clock_keepout_distance 50.0
 set macro_channel 60.0
 set east_rows 30.0
 set macro_orientations {
@@ -359,6 +360,13 @@ foreach {patterns edge} $port_edges {
   verdict [expr {$count > 0 && [llength $wrong] == 0}] pins_[lindex $patterns 0] \
     "$count ports on the $edge edge, off it: [lrange $wrong 0 5]"
 }
+
+# Core clock beside the PLL
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set clock_box [box_of [[lindex [$clock_pin getBoxes] 0] getBox]]
+set clock_gap [expr {[lindex $keepout_box 0] - [lindex $clock_box 2]}]
+verdict [expr {$clock_gap >= 0 && $clock_gap <= $clock_keepout_distance}] clock_pin \
+  [format "clk stands %.1f um west of the keep-out against %.1f" $clock_gap $clock_keepout_distance]
 
 # Routing layers
 set lowest [[[$db getTech] findLayer [lindex $routing_layers 0]] getRoutingLevel]
