@@ -31,8 +31,10 @@ proc load_stage {name} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-# Write the checkpoint of this stage, and a DEF where other tools read it
+# Write the checkpoint of this stage, and a DEF where other tools read it,
+# with the supply pins of new cells joined to their nets
 proc save_stage {name {def 0}} {
+  global_connect
   write_db $::env(RESULTS)/$name.odb
   if {$def} {
     write_def $::env(RESULTS)/$name.def

@@ -15,6 +15,11 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# Check that every cell reaches the grid
+global_connect
+check_power_grid -net $::env(POWER_NET)
+check_power_grid -net $::env(GROUND_NET)
+
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
