@@ -224,6 +224,11 @@ module ec_spectrum (
   assign average[15:0] = current_i - current_high_i + compute_high_i - {15'd0, borrow_i};
   assign average[31:16] = current_q - current_high_q + compute_high_q - {15'd0, borrow_q};
 
+  // Check that a bin read never shares a clock with a bin write
+  // The pilot handshake keeps acceptances an even number of clocks apart,
+  // which puts every read and every write on clocks of opposite parity.
+  assert property (@(posedge clk) !(pilot_valid && compute_valid));
+
   // Report the last pilot once its write is made
   logic last_write;
 
