@@ -1,4 +1,4 @@
-# Global placement and scan stitching
+# Capture registers, global placement and scan stitching
 
 source flow/common.tcl
 load_stage 2_3_scan
@@ -175,15 +175,20 @@ foreach inst $flops {
   }
 }
 
-# Group the flops into runs that stay together
+# Group the flops into runs that stay together, and open any ring of flops
+# that feed each other at one of its flops
 set runs {}
-foreach inst $flops {
-  if {[info exists previous($inst)]} {
+foreach start [concat [lmap inst $flops {expr {[info exists previous($inst)] ? [continue] : $inst}}] $flops] {
+  if {[info exists chained($start)]} {
     continue
   }
-  set run [list $inst]
-  while {[info exists following([lindex $run end])]} {
-    lappend run $following([lindex $run end])
+  set run {}
+  for {set inst $start} {![info exists chained($inst)]} {set inst $following($inst)} {
+    lappend run $inst
+    set chained($inst) 1
+    if {![info exists following($inst)]} {
+      break
+    }
   }
   lappend runs $run
 }
@@ -208,7 +213,7 @@ set chain 0
 set members {}
 set count 0
 foreach run $ordered {
-  if {$count >= ($chain + 1) * double($total) / $chains && $chain < $chains - 1} {
+  if {$count + [llength $run] / 2.0 >= ($chain + 1) * double($total) / $chains && $chain < $chains - 1} {
     incr chain
   }
   foreach inst $run {
