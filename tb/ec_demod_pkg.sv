@@ -45,6 +45,7 @@ package ec_demod_pkg;
     int  delay;
     int  kind_p2;
     int  scattered_index;
+    int  mode_kmax;
   } symbol_state_t;
 
   // Xorshift source, so that every run repeats from its seed

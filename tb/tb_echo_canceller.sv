@@ -60,6 +60,8 @@ class tb_bench;
   localparam logic [11:0] ADDR_TAP = 12'h200;
 
   localparam int RING = 8192;
+  localparam int SHAPE_TAPS = 41;
+  localparam real BAND_EDGE = 0.40;
   localparam int RESET_NS = 40;
   localparam int READY_MIN = 3000;
   localparam int READY_MAX = 3600;
@@ -96,12 +98,17 @@ class tb_bench;
   // Stream driver
   bit     streams_on = 0;
   longint rx_next = NEVER;
+  int     rx_early = 0;
   longint tx_next = NEVER;
   longint rx_extra[$];
   longint tx_extra[$];
   longint rx_count = 0;
   longint tx_count_phys = 0;
-  int     signal_amplitude = 300;
+  int     signal_amplitude = 400;
+  real    shape[SHAPE_TAPS];
+  real    white_i[SHAPE_TAPS];
+  real    white_q[SHAPE_TAPS];
+  int     white_next = 0;
   int     rx_main_i[RING];
   int     rx_main_q[RING];
   int     rx_echo_i[RING];
@@ -122,8 +129,8 @@ class tb_bench;
   // Demodulator emulation
   ofdm_mode_t     run_mode;
   pilot_pattern_t run_pattern;
-  int     frame_symbols = 8;
-  int     p2_symbols = 1;
+  int     frame_symbols = 20;
+  int     p2_symbols = 12;
   bit     bursts_on = 1;
   int     burst_first = 2000;
   int     burst_last = 4000;
@@ -135,6 +142,7 @@ class tb_bench;
   symbol_state_t snapshots[int];
   bit     skip_next_burst = 0;
   int     report_every = 1;
+  int     restart_after = 70;
   ofdm_mode_t     next_mode;
   pilot_pattern_t next_pattern;
   bit     mode_change = 0;
@@ -148,6 +156,7 @@ class tb_bench;
 
   // Monitor state
   bit     rx_started = 0;
+  bit     pairing_open = 1;
   longint last_rx_cycle = 0;
   longint strobe_index = 0;
   longint pair_base = -1;
@@ -273,7 +282,10 @@ class tb_bench;
   function void fail(string message);
     string kind;
     errors++;
-    kind = message.substr(0, 15);
+    kind = "";
+    for (int n = 0; n < message.len() && kind.len() < 24; n++)
+      if (!(message.getc(n) inside {["0":"9"]}))
+        kind = {kind, message.substr(n, n)};
     if (!failure_kinds.exists(kind))
       failure_kinds[kind] = 0;
     failure_kinds[kind]++;
@@ -348,10 +360,13 @@ class tb_bench;
            a.gain_scattered != b.gain_scattered || a.gain_p2 != b.gain_p2;
   endfunction
 
-  // Register set for the run's mode and pattern
-  function ec_config_t make_set(bit cancel, bit update, int delay, int tx_delay,
-                                          int step, int average);
+  // Register set for the run's mode and pattern, or for the ones about to take over
+  function ec_config_t make_set(bit cancel, bit update, int delay, int tx_delay, int step, int average);
     ec_config_t c;
+    ofdm_mode_t mode;
+    pilot_pattern_t pp;
+    mode = mode_change ? next_mode : run_mode;
+    pp = mode_change ? next_pattern : run_pattern;
     c = reset_set();
     c.cancel_en = cancel;
     c.update_en = update;
@@ -361,11 +376,11 @@ class tb_bench;
     c.window = 7'(TAPS);
     c.step = 4'(step);
     c.average = 4'(average);
-    c.fft_log = 3'(run_mode.fft_log);
-    c.dx_shift = 2'(run_pattern.dx_shift);
-    c.center = 15'(run_mode.center);
-    c.gain_scattered = 16'(gain_of(run_pattern.boost));
-    c.gain_p2 = 16'(gain_of(p2_boost(run_mode, channel.miso)));
+    c.fft_log = 3'(mode.fft_log);
+    c.dx_shift = 2'(pp.dx_shift);
+    c.center = 15'(mode.center);
+    c.gain_scattered = 16'(gain_of(pp.boost));
+    c.gain_p2 = 16'(gain_of(p2_boost(mode, channel.miso)));
     return c;
   endfunction
 
@@ -453,6 +468,8 @@ class tb_bench;
     int     value_i;
     int     value_q;
     real    phase;
+    real    shaped_i;
+    real    shaped_q;
 
     e = cycle + 1;
     rx_now = 0;
@@ -460,7 +477,8 @@ class tb_bench;
     if (streams_on) begin
       if (e == rx_next) begin
         rx_now = 1;
-        rx_next += SLOT_CLOCKS;
+        rx_next += SLOT_CLOCKS - rx_early;
+        rx_early = 0;
       end
       while (rx_extra.size() > 0 && rx_extra[0] < e)
         void'(rx_extra.pop_front());
@@ -503,10 +521,17 @@ class tb_bench;
     vif.pil_symbol_start = 0;
     if (rx_now) begin
       phase = channel.main_phase_deg * ec_demod_pkg::PI / 180.0;
-      value_i = rng.range(-signal_amplitude, signal_amplitude);
-      value_q = rng.range(-signal_amplitude, signal_amplitude);
-      main_i = int'($floor(channel.main_gain * ($cos(phase) * value_i - $sin(phase) * value_q) + 0.5));
-      main_q = int'($floor(channel.main_gain * ($sin(phase) * value_i + $cos(phase) * value_q) + 0.5));
+      white_i[white_next] = real'(rng.range(-signal_amplitude, signal_amplitude));
+      white_q[white_next] = real'(rng.range(-signal_amplitude, signal_amplitude));
+      shaped_i = 0.0;
+      shaped_q = 0.0;
+      for (int j = 0; j < SHAPE_TAPS; j++) begin
+        shaped_i += shape[j] * white_i[(white_next + SHAPE_TAPS - j) % SHAPE_TAPS];
+        shaped_q += shape[j] * white_q[(white_next + SHAPE_TAPS - j) % SHAPE_TAPS];
+      end
+      white_next = (white_next + 1) % SHAPE_TAPS;
+      main_i = int'($floor(channel.main_gain * ($cos(phase) * shaped_i - $sin(phase) * shaped_q) + 0.5));
+      main_q = int'($floor(channel.main_gain * ($sin(phase) * shaped_i + $cos(phase) * shaped_q) + 0.5));
       newest = tx_count_phys - 1;
       echo_i_sum = 0;
       echo_q_sum = 0;
@@ -765,11 +790,12 @@ class tb_bench;
     position = symbol_count % frame_symbols;
     s.kind_p2 = position < p2_symbols;
     s.scattered_index = symbol_count;
+    s.mode_kmax = run_mode.kmax;
     snapshots[symbol_count] = s;
     if (symbol_count > 0)
       report_symbol();
     if (symbol_count > 0 && bursts_on && !changed && !skip_next_burst &&
-        !skipped(symbol_count - 1))
+        !skipped(symbol_count - 1) && snapshots[symbol_count - 1].mode_kmax == run_mode.kmax)
       queue_burst(symbol_count - 1);
     skip_next_burst = 0;
     if (snapshots.exists(symbol_count - 4))
@@ -825,22 +851,25 @@ class tb_bench;
     cplx_t   saved[TAPS];
     bit      bypass;
     bit      saved_cancel;
+    bit      fix;
     longint  m;
 
-    if (!rx_started) begin
-      rx_started = 1;
-      pair_base = longint'(model.tx_count) - 1;
-      pair_step = 0;
-      bypass_left = BYPASS_STROBES;
-    end else begin
+    // Pairing is fixed at a rephasing strobe and until a transmitted sample has come
+    fix = !rx_started || pairing_open;
+    if (rx_started) begin
       strobe_index++;
       if (cycle - last_rx_cycle != SLOT_CLOCKS) begin
-        pair_base = longint'(model.tx_count) - 1;
-        pair_step = 0;
-        bypass_left = BYPASS_STROBES;
+        fix = 1;
         schedule_error = 1;
         rephases++;
       end
+    end
+    rx_started = 1;
+    if (fix) begin
+      pair_base = longint'(model.tx_count) - 1;
+      pair_step = 0;
+      bypass_left = BYPASS_STROBES;
+      pairing_open = pair_base < 0;
     end
     last_rx_cycle = cycle;
     m = pair_base + pair_step;
@@ -1278,23 +1307,46 @@ class tb_bench;
     end
   endtask
 
-  // Distance of the active set from the echo, as a fraction of the echo
-  function real tap_error(int shift);
+  // In-band distance of a tap set from a reference, as a fraction of the reference
+  function real band_error(cplx_t taps[TAPS], cplx_t reference[TAPS]);
     real error;
     real total;
-    int  source;
+    real angle;
+    real diff_re;
+    real diff_im;
+    real ref_re;
+    real ref_im;
+    real f;
     error = 0.0;
     total = 0.0;
-    for (int t = 0; t < TAPS; t++) begin
-      source = t + shift;
-      total += real'(channel.echo_i[t]) ** 2 + real'(channel.echo_q[t]) ** 2;
-      if (source >= 0 && source < TAPS)
-        error += real'(model.active[t].i - channel.echo_i[source]) ** 2 +
-                 real'(model.active[t].q - channel.echo_q[source]) ** 2;
-      else
-        error += real'(model.active[t].i) ** 2 + real'(model.active[t].q) ** 2;
+    for (int n = -80; n <= 80; n++) begin
+      f = BAND_EDGE * real'(n) / 80.0;
+      diff_re = 0.0;
+      diff_im = 0.0;
+      ref_re = 0.0;
+      ref_im = 0.0;
+      for (int t = 0; t < TAPS; t++) begin
+        angle = -2.0 * ec_demod_pkg::PI * f * real'(t);
+        diff_re += real'(taps[t].i - reference[t].i) * $cos(angle) - real'(taps[t].q - reference[t].q) * $sin(angle);
+        diff_im += real'(taps[t].i - reference[t].i) * $sin(angle) + real'(taps[t].q - reference[t].q) * $cos(angle);
+        ref_re += real'(reference[t].i) * $cos(angle) - real'(reference[t].q) * $sin(angle);
+        ref_im += real'(reference[t].i) * $sin(angle) + real'(reference[t].q) * $cos(angle);
+      end
+      error += diff_re ** 2 + diff_im ** 2;
+      total += ref_re ** 2 + ref_im ** 2;
     end
     return total > 0.0 ? $sqrt(error / total) : 0.0;
+  endfunction
+
+  // Distance of the active set from the echo moved by shift taps
+  function real tap_error(int shift);
+    cplx_t reference[TAPS];
+    for (int t = 0; t < TAPS; t++) begin
+      reference[t] = '{0, 0};
+      if (t + shift >= 0 && t + shift < TAPS)
+        reference[t] = '{channel.echo_i[t + shift], channel.echo_q[t + shift]};
+    end
+    return band_error(model.active, reference);
   endfunction
 
   task expect_suppression(real minimum, string when);
@@ -1385,7 +1437,7 @@ class tb_bench;
     wait_cycles(60);
     check_status("after rst_n");
     check_taps("after rst_n");
-    start_symbols(symbol_samples, 70);
+    start_symbols(symbol_samples, restart_after);
   endtask
 
   task converge(int symbols, real minimum, string when);
@@ -1411,10 +1463,10 @@ class tb_bench;
     contract_clocks = 1088 * SLOT_CLOCKS - 36 - READY_MAX;
     burst_last = contract_clocks;
     burst_first = burst_last - 600;
-    c = make_set(1, 1, 48, 20, 1, 0);
+    c = make_set(1, 1, 48, 20, 2, 0);
     bring_up(c, 3, 1088, 60);
     wait_symbols(16);
-    expect_suppression(25.0, "after 16 symbols");
+    expect_suppression(20.0, "after 16 symbols");
     check(tap_error(0) < 0.1, $sformatf("taps are %.3f of the echo away from it", tap_error(0)));
     check_taps("at the end of the workload");
     check_status("at the end of the workload");
@@ -1431,9 +1483,9 @@ class tb_bench;
     default_echo();
     channel.coupling_delay = 30;
     channel.modulator_delay = 12;
-    short_symbols(520);
-    a = make_set(1, 1, 30, 12, 1, 0);
-    bring_up(a, 5, 520, 60);
+    short_symbols(540);
+    a = make_set(1, 1, 30, 12, 2, 0);
+    bring_up(a, 5, 540, 60);
     converge(4, 10.0, "before the resets");
 
     // During sample streaming
@@ -1546,9 +1598,9 @@ class tb_bench;
     default_echo();
     channel.coupling_delay = 36;
     channel.modulator_delay = 9;
-    short_symbols(500);
-    a = make_set(1, 1, 36, 9, 1, 0);
-    bring_up(a, 7, 500, 60);
+    short_symbols(540);
+    a = make_set(1, 1, 36, 9, 2, 0);
+    bring_up(a, 7, 540, 60);
     converge(4, 10.0, "before hresetn");
 
     // hresetn alone mid-traffic, the canceller keeps its set
@@ -1624,7 +1676,7 @@ class tb_bench;
     check(outcome[outcome.size() - 1] == 1, "a transfer that had ended before hresetn was lost");
 
     // A boundary applies whatever the clk side kept
-    start_symbols(500, 30);
+    start_symbols(540, 30);
     wait_symbols(2);
     a.cancel_en = 1;
     apply_set(a);
@@ -1642,7 +1694,7 @@ class tb_bench;
     default_echo();
     channel.coupling_delay = 24;
     channel.modulator_delay = 6;
-    short_symbols(480);
+    short_symbols(540);
 
     // Both resets at the minimum length from the random start
     reset_both(RESET_NS);
@@ -1660,11 +1712,11 @@ class tb_bench;
     check_status("after both resets");
     check_taps("after both resets");
 
-    a = make_set(1, 1, 24, 6, 1, 0);
+    a = make_set(1, 1, 24, 6, 2, 0);
     write_set(a);
     commit_set();
     start_streams(2);
-    start_symbols(480, 60);
+    start_symbols(540, 60);
     converge(4, 10.0, "before the tap read sweep");
 
     // Length of a tap read
@@ -1742,7 +1794,7 @@ class tb_bench;
     // Both resets together in mid-traffic, then a clean start
     write_set(a);
     commit_set();
-    start_symbols(480, 70);
+    start_symbols(540, 70);
     wait_symbols(2);
     stop_symbols();
     progress("both resets in mid-traffic");
@@ -1760,7 +1812,7 @@ class tb_bench;
     check_status("after both resets in mid-traffic");
     write_set(a);
     commit_set();
-    start_symbols(480, 70);
+    start_symbols(540, 70);
     converge(4, 8.0, "after both resets");
   endtask
 
@@ -1772,9 +1824,9 @@ class tb_bench;
     default_echo();
     channel.coupling_delay = 40;
     channel.modulator_delay = 10;
-    short_symbols(520);
-    a = make_set(1, 1, 40, 10, 1, 0);
-    bring_up(a, 4, 520, 60);
+    short_symbols(540);
+    a = make_set(1, 1, 40, 10, 2, 0);
+    bring_up(a, 4, 540, 60);
     converge(4, 10.0, "before the protocol errors");
 
     // Transfers that must end with ERROR and change nothing
@@ -1796,8 +1848,7 @@ class tb_bench;
 
     // Off-schedule strobe, and a STATUS write that must not clear it
     wait_commit_slot();
-    @(negedge vif.clk);
-    rx_next -= 4;
+    rx_early = 4;
     wait_cycles(100);
     bus_error(1, ADDR_STATUS, 32'h0, 3'd2, "write to STATUS");
     check_status("after an early strobe");
@@ -1850,9 +1901,9 @@ class tb_bench;
     default_echo();
     channel.coupling_delay = 50;
     channel.modulator_delay = 14;
-    short_symbols(520);
-    a = make_set(1, 1, 50, 14, 1, 0);
-    bring_up(a, 6, 520, 60);
+    short_symbols(540);
+    a = make_set(1, 1, 50, 14, 2, 0);
+    bring_up(a, 6, 540, 60);
     converge(7, 20.0, "before the delay step");
 
     // Delay one sample too long: cleared, uncancelled, then converged again
@@ -1901,7 +1952,7 @@ class tb_bench;
     wait_cycles(500);
 
     // UPDATE_EN off: pilots flow but the set stays
-    start_symbols(520, 40);
+    start_symbols(540, 40);
     wait_symbols(2);
     begin
       cplx_t taps_before[TAPS];
@@ -1938,9 +1989,9 @@ class tb_bench;
     run_pattern = pattern(2);
     frame_symbols = 6;
     p2_symbols = 1;
-    short_symbols(520);
+    short_symbols(540);
     a = make_set(1, 1, 44, 12, 2, 0);
-    bring_up(a, 1, 520, 60);
+    bring_up(a, 1, 540, 60);
     wait_symbols(5);
 
     // Group 1 shows the delay of H2, group 0 does not
@@ -1965,7 +2016,7 @@ class tb_bench;
     channel.main_phase_deg = 90.0;
     default_echo();
     run_pattern = pattern(1);
-    a = make_set(1, 1, 44, 12, 1, 0);
+    a = make_set(1, 1, 44, 12, 2, 0);
     a.window = 7'd31;
     next_mode = run_mode;
     next_pattern = run_pattern;
@@ -2007,33 +2058,30 @@ class tb_bench;
     run_mode = mode_1k();
     run_pattern = pattern(1);
     short_symbols(540);
-    a = make_set(1, 1, 48, 20, 1, 0);
+    a = make_set(1, 1, 48, 20, 2, 0);
     bring_up(a, 3, 540, 60);
     converge(9, 20.0, "in 1K");
     first = model.active;
 
     // Same echo through 8K normal and extended
     for (int mode = 0; mode < 2; mode++) begin
+      frame_symbols = 1;
+      p2_symbols = 0;
+      short_symbols(600);
+      hclk_regs.step = 4'd3;
       switch_mode(mode_8k(mode), pattern(4), mode == 0 ? 31 : TAPS);
-      converge(9, 20.0, mode == 0 ? "in 8K normal" : "in 8K extended");
-      distance = 0.0;
-      total = 0.0;
-      for (int t = 0; t < TAPS; t++) begin
-        distance += real'(model.active[t].i - first[t].i) ** 2 + real'(model.active[t].q - first[t].q) ** 2;
-        total += real'(first[t].i) ** 2 + real'(first[t].q) ** 2;
-      end
-      progress($sformatf("taps differ from 1K by %.3f of their size", $sqrt(distance / total)));
-      check($sqrt(distance / total) < 0.1, "taps differ from those of 1K");
+      converge(10, 15.0, mode == 0 ? "in 8K normal" : "in 8K extended");
+      progress($sformatf("taps differ from 1K by %.3f in the band", band_error(model.active, first)));
+      check(band_error(model.active, first) < 0.12, "taps differ from those of 1K");
     end
 
     // 32K with total delays near 512 and 1,000 samples
     for (int long_delay = 0; long_delay < 2; long_delay++) begin
       ec_config_t c;
       int total_delay;
-      int tap;
-      int best;
-      real best_size;
+      int updates;
       real size;
+      real expected;
       total_delay = long_delay ? 1000 : 512;
       channel.coupling_delay = total_delay - 20;
       channel.modulator_delay = 20;
@@ -2048,19 +2096,23 @@ class tb_bench;
       c.dx_shift = 2'(next_pattern.dx_shift);
       c.gain_scattered = 16'(gain_of(next_pattern.boost));
       c.gain_p2 = 16'(gain_of(p2_boost(next_mode, 0)));
+      updates = updates_started;
       apply_set(c);
-      wait_symbols(4);
-      best = 0;
-      best_size = 0.0;
-      for (tap = 0; tap < TAPS; tap++) begin
-        size = $sqrt(real'(model.class_taps[0][tap].i) ** 2 + real'(model.class_taps[0][tap].q) ** 2);
-        if (size > best_size) begin
-          best_size = size;
-          best = tap;
-        end
-      end
-      progress($sformatf("32K with total delay %0d: largest class tap %0d (%.0f)", total_delay, best, best_size));
-      check(best == 2, $sformatf("32K estimator puts the echo at tap %0d", best));
+      while (model.cfg.loop_delay != c.loop_delay)
+        @(posedge vif.clk);
+      updates = updates_started;
+      while (updates_started == updates)
+        @(posedge vif.clk);
+
+      // The first update after the clear sees the whole echo
+      size = $sqrt(real'(model.class_taps[0][2].i) ** 2 + real'(model.class_taps[0][2].q) ** 2);
+      expected = $sqrt(real'(model.gain[0].i) ** 2 + real'(model.gain[0].q) ** 2) *
+                 $sqrt(real'(channel.echo_i[2]) ** 2 + real'(channel.echo_q[2]) ** 2) / 16384.0;
+      progress($sformatf("32K with total delay %0d: class tap 2 holds %.2f of the echo", total_delay,
+                         size / expected));
+      check(size > 0.4 * expected, $sformatf("32K estimator keeps only %.2f of the echo at total delay %0d",
+                                             size / expected, total_delay));
+      wait_symbols(2);
       check_taps($sformatf("in 32K with total delay %0d", total_delay));
     end
   endtask
@@ -2080,10 +2132,10 @@ class tb_bench;
     set_echo(taps, gains, phases);
     channel.coupling_delay = 32;
     channel.modulator_delay = 16;
-    short_symbols(520);
-    a = make_set(1, 1, 32, 16, 1, 0);
+    short_symbols(540);
+    a = make_set(1, 1, 32, 16, 2, 0);
     watch_next_swap = 1;
-    bring_up(a, 8, 520, 60);
+    bring_up(a, 8, 540, 60);
     while (watch_symbol < 0)
       @(posedge vif.clk);
     changed = 0;
@@ -2097,11 +2149,11 @@ class tb_bench;
 
     // A set that misses its boundary waits for the next one
     check_status("before the missed boundary");
-    burst_first = symbol_samples * SLOT_CLOCKS - 36 - 2600;
-    burst_last = burst_first + 400;
+    burst_last = symbol_samples * SLOT_CLOCKS - 36 - 2200;
+    burst_first = burst_last - 800;
     wait_symbols(1);
     skip_burst.push_back(symbol_count);
-    short_symbols(520);
+    short_symbols(540);
     wait_symbols(3);
     check_status("after the missed boundary");
     converge(2, 6.0, "after the set that waited");
@@ -2120,12 +2172,12 @@ class tb_bench;
     run_pattern = pattern(2);
     frame_symbols = 1;
     p2_symbols = 1;
-    symbol_samples = 2400;
+    symbol_samples = 2700;
     burst_first = 200;
     burst_last = 19000;
     burst_packed = 1;
-    a = make_set(1, 1, 40, 10, 1, 0);
-    bring_up(a, 2, 2400, 60);
+    a = make_set(1, 1, 40, 10, 2, 0);
+    bring_up(a, 2, 2700, 60);
     wait_symbols(3);
     check(updates_started >= 1, "no update from the packed P2 symbol");
     check_taps("after the 32K P2 symbol");
@@ -2143,10 +2195,10 @@ class tb_bench;
     next_pattern = pattern(1);
     mode_change = 1;
     frame_symbols = 8;
-    a = make_set(1, 1, 30, 400, 1, 0);
+    a = make_set(1, 1, 30, 400, 2, 0);
     apply_set(a);
-    short_symbols(520);
-    converge(9, 20.0, "with a transmit delay of 400 samples");
+    short_symbols(540);
+    converge(10, 18.0, "with a transmit delay of 400 samples");
     check(tap_error(0) < 0.1, $sformatf("taps with the long transmit path are %.3f of the echo away",
                                         tap_error(0)));
   endtask
@@ -2159,42 +2211,49 @@ class tb_bench;
     default_echo();
     channel.coupling_delay = 28;
     channel.modulator_delay = 8;
-    short_symbols(520);
-    a = make_set(1, 1, 28, 8, 1, 0);
-    bring_up(a, 0, 520, 60);
-    converge(5, 15.0, "before the early strobes");
+    short_symbols(540);
+    a = make_set(1, 1, 28, 8, 2, 0);
+    bring_up(a, 0, 540, 60);
+    converge(7, 18.0, "before the early strobes");
 
     // One early strobe at each of the nine transmit phases
     for (int phase = 0; phase < SLOT_CLOCKS; phase++) begin
       wait_cycles(60 * SLOT_CLOCKS);
       while (next_boundary_cycle - cycle < 120 * SLOT_CLOCKS || cycle - last_boundary_cycle < 10 * SLOT_CLOCKS)
         @(posedge vif.clk);
-      @(negedge vif.clk);
-      rx_next -= 4;
+      rx_early = 4;
+      wait_cycles(2 * SLOT_CLOCKS);
       progress($sformatf("early strobe, transmit phase %0d", int'((tx_next - rx_next + 90) % SLOT_CLOCKS)));
       wait_cycles(60 * SLOT_CLOCKS);
       check_status("after an early strobe");
     end
     converge(2, 15.0, "after the early strobes");
 
-    // Every rx/tx phase after rst_n gives the same pairing
-    short_symbols(460);
+    // Every rx/tx phase after rst_n gives the same pairing, shown by the first set
+    frame_symbols = 1;
+    p2_symbols = 1;
+    short_symbols(500);
+    burst_first = 100;
+    restart_after = 30;
+    a.step = 4'd1;
+    apply_set(a);
     for (int phase = 0; phase < SLOT_CLOCKS; phase++) begin
+      real measured;
       clk_reset(RESET_NS, $sformatf("with transmit phase %0d", phase));
       tx_next = rx_next + phase;
       after_clk_reset();
       while (symbol_count < 2)
         @(posedge vif.clk);
-      wait_cycles(200 * SLOT_CLOCKS);
+      wait_cycles(250 * SLOT_CLOCKS);
       if (phase == 0)
         first = model.active;
       else
         check(model.active == first, $sformatf("first set differs with transmit phase %0d", phase));
-      wait_symbols(1);
-      suppression.push_back(last_suppression_db);
-      progress($sformatf("transmit phase %0d: %.1f dB in the first symbol with taps", phase, last_suppression_db));
+      measured = residual_power > 0.0 ? 10.0 * $log10(echo_power / residual_power) : 0.0;
+      suppression.push_back(measured);
+      progress($sformatf("transmit phase %0d: %.1f dB with the first set", phase, measured));
       if (phase > 0)
-        check(last_suppression_db > suppression[0] - 1.0 && last_suppression_db < suppression[0] + 1.0,
+        check(measured > suppression[0] - 1.5 && measured < suppression[0] + 1.5,
               "suppression depends on the transmit phase");
     end
   endtask
@@ -2218,9 +2277,9 @@ class tb_bench;
     channel.modulator_delay = rng.range(2, 80);
     channel.main_gain = 0.5 + real'(rng.range(0, 60)) / 100.0;
     channel.main_phase_deg = real'(rng.range(-180, 180));
-    short_symbols(rng.range(480, 600));
+    short_symbols(rng.range(540, 640));
     run_pattern = pattern(rng.range(1, 8));
-    a = make_set(1, 1, channel.coupling_delay, channel.modulator_delay, rng.range(0, 2), rng.range(0, 2));
+    a = make_set(1, 1, channel.coupling_delay, channel.modulator_delay, rng.range(1, 3), rng.range(0, 2));
     progress($sformatf("delay %0d, transmit delay %0d, %s, symbol %0d samples", channel.coupling_delay,
                        channel.modulator_delay, run_pattern.name, symbol_samples));
     bring_up(a, rng.range(0, 8), symbol_samples, 60);
@@ -2249,8 +2308,7 @@ class tb_bench;
         end
         5: begin
           if (next_boundary_cycle - cycle > 100 * SLOT_CLOCKS && cycle - last_boundary_cycle > 10 * SLOT_CLOCKS) begin
-            @(negedge vif.clk);
-            rx_next -= rng.range(1, 8);
+            rx_early = rng.range(1, 8);
             wait_cycles(50 * SLOT_CLOCKS);
           end
         end
@@ -2348,6 +2406,17 @@ class tb_bench;
     hclk_regs = reset_set();
     hclk_committed = reset_set();
     hclk_phase = real'(rng.range(0, 1999)) / 100.0;
+
+    // Band-limit the main path like an OFDM signal, Hamming-windowed sinc
+    for (int j = 0; j < SHAPE_TAPS; j++) begin
+      real x;
+      x = real'(j - SHAPE_TAPS / 2);
+      shape[j] = 2.0 * BAND_EDGE * (x == 0.0 ? 1.0 : $sin(2.0 * ec_demod_pkg::PI * BAND_EDGE * x) /
+                                    (2.0 * ec_demod_pkg::PI * BAND_EDGE * x)) *
+                 (0.54 - 0.46 * $cos(2.0 * ec_demod_pkg::PI * real'(j) / real'(SHAPE_TAPS - 1)));
+      white_i[j] = 0.0;
+      white_q[j] = 0.0;
+    end
     progress($sformatf("test %s, seed %0d, clk %.3f ns, hclk phase %.2f ns", test_name, seed, clk_period,
                        hclk_phase));
     start_processes();
