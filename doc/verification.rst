@@ -1,0 +1,214 @@
+Echo canceller verification
+===========================
+
+The top-level testbench ``tb_echo_canceller`` drives the block as a repeater
+would and compares everything it sees with the reference model, bit for bit
+and clock for clock where the specification fixes the timing. It was written
+from the specification and the interface description, without reading the
+RTL units, so a test fails when the RTL and the documents disagree.
+
+How the testbench works
+-----------------------
+
+The bench closes the repeater loop around the block. Every transmitted sample
+is the expected residual of a received sample, delayed by the modulator delay
+(the bench's value of ``TX_DELAY``). Every received sample is a main-path
+signal plus the echo of the transmitted stream, which passes through the
+bench's echo channel at the coupling delay (the bench's value of
+``LOOP_DELAY``). The main-path signal is complex noise, band-limited to
+0.4 of the sample rate like an OFDM signal, so that the echo left in the
+residual can be measured where the estimator sees it. The gain and phase of
+the main path, the MISO second group and the echo taps are set per run.
+
+The demodulator is emulated in the frequency domain. At each symbol start the
+bench notes the active coefficients and register set. During the next symbol
+it offers that symbol's pilots, whose values are the main-path response times
+one plus the residual echo response, with the DVB-T2 reference sign and boost,
+quantized to 12 bits. The residual echo is the bench's echo channel minus the
+active coefficients, both at their total delay. In MISO the second group is
+added or subtracted by the sign class of the carrier. The bench offers P2
+pilots on every third carrier and scattered pilots of the pattern in use
+(PP1 to PP8), with reference bits from an 11-bit PRBS of its own. A pilot
+stays offered until the block takes it.
+
+The scoreboard follows the specification's timing rules:
+
+* Each accepted ``rx_valid`` strobe gives one expected residual, which must
+  leave exactly four clocks later. The pairing, the uncancelled strobes and
+  the active set are those of the sections Pairing of samples, Residual
+  arithmetic and Symbol boundary and swap.
+* The model makes an update when ``pil_last`` is taken. The bench never
+  places a boundary strobe between 3,000 and 3,600 clocks after that, so a
+  set is either ready at a boundary (swapped in from strobe n+4) or counted
+  as a miss.
+* A commit is kept at least 64 clocks away from every boundary strobe, and
+  no pilot is taken within 40 clocks after a boundary that changes the set.
+* After a commit that changes ``CTRL.CANCEL_EN``, either behaviour is
+  accepted until the strobe after ``COMMIT.BUSY`` clears, but the residuals
+  must switch exactly once.
+* Tap reads are compared with every value the active tap could have had
+  while the read was in flight. ``STATUS`` is read only away from boundaries,
+  and its update count is checked against the range of updates that can
+  have finished.
+* ``pil_ready`` must never be high in two successive clocks, and must stay
+  low while ``rst_n`` is asserted, for 512 clocks after its release, for
+  1,024 clocks after a ``pil_last`` that starts an update and while the
+  spectra are cleared after a change of delay or window.
+* Every AHB response is checked for its wait states and for the two-cycle
+  form of ERROR.
+
+A run prints progress lines (the echo suppression of every symbol, resets,
+switches of mode) and ends with ``BENCH PASS`` only when no check failed
+and at least 1,000 checks ran. A watchdog ends every run with
+``BENCH FAIL`` when it passes its budget of clocks.
+
+Runs
+----
+
+The runs below are the entries of ``bench.plusargs`` in ``design.json``.
+Except in the workload, symbols are shortened to 460 to 2,700 samples, which
+the block cannot tell from real ones, so that each run stays short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 30 10
+
+   * - Plusargs
+     - Stimulus
+     - Checks
+     - Covers
+   * - ``+test=workload``
+     - 1K, guard 1/16 (1,088 samples), 12 P2 and 8 PP1 symbols a frame,
+       16 symbols, last pilot taken 6,156 clocks after the symbol start
+     - every residual, echo suppression of 20 dB, taps, status, no set
+       used later than two symbol starts after its pilots
+     - R4, figures
+   * - ``+test=reset_clk``
+     - ``rst_n`` alone for 40 ns during streaming, a pilot burst, an update
+       and a tap read, and held while the bus reads ``COMMIT``, ``STATUS``
+       and ``TAP``. Strobes come at E1, E1+1 and E1+2 after every pulse, and a
+       set is written but not committed before the last one
+     - strobes at E1 and E1+1 ignored, ERROR for the tap read and for reads
+       in the first ``hclk`` cycle, ``CLK_RESET``, ``pil_ready`` low for
+       512 clocks, the committed set in use afterwards
+     - R9, R10, S5
+   * - ``+test=reset_hclk``
+     - ``hresetn`` alone for 40 ns mid-traffic, writes with address phases
+       in the first and second cycle after it, ``hresetn`` swept over every
+       cycle of a register-set transfer
+     - writes read back, register file at reset values, the canceller keeps
+       its set, a cut transfer arrives whole or not at all
+     - R9, R10
+   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+5``
+     - both resets at 40 ns from a random state and again mid-traffic,
+       ``rst_n`` and ``hresetn`` each swept over every cycle of a tap read,
+       a tap read across ``rst_n`` with ``clk`` stopped
+     - reset values, ``pil_ready`` rises after the clear, ERROR or the right
+       value for every cut read, clean reads after ``hresetn``
+     - R10
+   * - ``+test=protocol``
+     - byte, halfword and doubleword transfers, unmapped addresses, tap
+       index 32 and above, writes to read-only registers, a commit while
+       ``BUSY``, an early strobe, pilots held while ``pil_ready`` is low
+     - ERROR in two cycles with no effect, ``RX_SCHEDULE_ERROR`` set and
+       cleared by a read, first commit kept
+     - interface description, section AHB-Lite transfers
+   * - ``+test=config``
+     - loop delay stepped by one with the echo converged, delay and window
+       written on either side of a boundary and committed once,
+       ``CANCEL_EN`` cleared, set again with ``pil_symbol_start`` stopped,
+       ``UPDATE_EN`` off
+     - coefficients cleared, 36 strobes uncancelled, convergence to the
+       shifted echo, the whole set at one boundary, the enable at the next
+       strobe, no update with ``UPDATE_EN`` off
+     - R11
+   * - ``+test=miso``
+     - MISO with PP2, H1 flat and H2 a pure delay of T + 9 samples, then
+       SISO with the main path at 90 and at 180 degrees
+     - the model's group 1 taps peak at tap 9 and group 0's do not, the block
+       matches the model, 20 dB of suppression at both phases
+     - R1, S1
+   * - ``+test=modes``
+     - one echo through 1K, 8K normal and 8K extended, then 32K with total
+       delays of 512 and 1,000 samples
+     - the 8K taps within 0.12 of the 1K taps in the band, the first 32K
+       update keeps at least 0.4 of the echo at its tap
+     - R2, S3
+   * - ``+test=swap``
+     - an echo on all 32 taps, then a symbol whose last pilot comes 2,200
+       clocks before the boundary and a symbol without pilots
+     - samples s0-1 to s0+3 of the first swap against the old and the new
+       set, ``MISS_COUNT`` of 1, the late set in use one boundary later
+     - R3
+   * - ``+test=spectrum``
+     - a 32K P2 symbol with ``pil_valid`` held high (about 21 pilots in a
+       row per bin), then 1K with ``TX_DELAY`` of 400 samples
+     - taps after the update equal the model's, convergence with the long
+       transmit path
+     - R5, S2
+   * - ``+test=rephase``
+     - one strobe four clocks early at each of the nine transmit phases,
+       then ``rst_n`` with each of the nine rx/tx phases
+     - the 48 residuals after each early strobe and the steady state,
+       ``RX_SCHEDULE_ERROR``, the same first set and suppression within
+       1.5 dB at every phase
+     - R12, S4
+   * - ``+test=random +seed=3``
+     - random echo, delays, main path, pattern and symbol length, then
+       random commits, tap, register and status reads and early strobes
+     - every residual and read against the model
+     - all of the above together
+
+The workload run prints the three figures that the limits hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+   * - ``residual_interval_clocks``
+     - the longest interval between successive ``res_valid`` strobes after
+       the first
+   * - ``residual_latency_clocks``
+     - the longest time from an accepted ``rx_valid`` strobe to its
+       ``res_valid``
+   * - ``tap_latency_symbols``
+     - the largest count of symbol starts from the symbol whose pilots made a
+       set to the symbol in which the block's residuals first match that set
+       and differ from the old one
+
+Building the testbench
+----------------------
+
+The bench consists of ``tb/ec_model_pkg.sv``, ``tb/ec_demod_pkg.sv`` and
+``tb/tb_echo_canceller.sv``, compiled after the RTL. To run it on its own,
+add the kit's SRAM models and ``tb/sky130_clock_gate_model.sv``, which is a
+simulation model of ``sky130_fd_sc_hd__sdlclkp_4`` for this build only. The
+sign-off run brings the kit's own cell models, so the clock gate model is not
+listed in ``design.json``. For example:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module tb_echo_canceller \
+     $SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+     $SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+     tb/sky130_clock_gate_model.sv <RTL files> \
+     tb/ec_model_pkg.sv tb/ec_demod_pkg.sv tb/tb_echo_canceller.sv
+   obj_dir/Vtb_echo_canceller +test=workload +period_ns=12.152
+
+The kit's SRAM models print every access. Use a copy with ``VERBOSE`` set to
+0 when you run the bench by hand, because the printing takes most of the
+run time.
+
+Limits of the bench
+-------------------
+
+The demodulator emulation uses one plus the residual echo response in place
+of the closed-loop response, and it does not model noise, Doppler or timing
+errors of a real demodulator. The main path adds a leak into the estimator's
+window that depends on the total delay T. The runs use values of T that
+keep it small, and the 32K run with T = 512 and T = 1,000 measures the echo
+tap against the gain instead of against the main path.
+
+The IHP netlist comparison of review finding R13, the scan shift, and the
+SRAM slew and floorplan findings R6 to R8 are not covered by this bench.
