@@ -26,20 +26,43 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean
+.PHONY: all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
 $(RESULTS) $(REPORTS) $(LOGS) $(KIT):
 	mkdir -p $@
 
+# Content stamps
+#
+# A stage depends on its stamp, not on its inputs. The stamp is checked on
+# every run and rewritten only when an input's hash differs, so a fresh
+# checkout or a touched file redoes nothing.
+STAMPS := $(BUILD)/stamps
+$(STAMPS)/%.sha256: FORCE
+	@scripts/content_stamp.sh $@ $(filter-out FORCE,$^)
+
+# Write the values of the settings, so that one given on the command line
+# counts and a comment in flow/settings.mk does not
+SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
+$(STAMPS)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(SETTINGS),'$(name)=$($(name))') >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "content_stamp: settings have new values"; mv $@.new $@; fi
+
+# Count the sign-off helper that the SDC files source as constraints
+SDC_INPUTS := $(SDC_FILE) /opt/signoff/sdc.tcl
+LAYOUT_INPUTS := $(STAMPS)/settings.txt flow/common.tcl $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
+
 # Kit views
-$(MACRO_LEFS) $(MACRO_LIBS) &: flow/kit_views.tcl | $(KIT)
+$(STAMPS)/0_kit.sha256: flow/kit_views.tcl $(STAMPS)/settings.txt
+$(MACRO_LEFS) $(MACRO_LIBS) &: $(STAMPS)/0_kit.sha256 | $(KIT)
 	tclsh flow/kit_views.tcl $(KIT) $(SRAM_DIR) $(MACROS)
 
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) design.json tools/synth.tcl $(SDC_FILE) $(MACRO_LIBS) | $(RESULTS) $(REPORTS) $(LOGS)
+$(STAMPS)/1_synth.sha256: $(RTL_FILES) design.json tools/synth.tcl $(STAMPS)/settings.txt $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
+$(NETLIST): $(STAMPS)/1_synth.sha256 | $(RESULTS) $(REPORTS) $(LOGS)
 	rm -rf $(STAGES_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
 
@@ -48,7 +71,8 @@ IHP := $(BUILD)/ihp
 IHP_RTL_FILES := $(subst rtl/tech/sky130/,rtl/tech/ihp/,$(RTL_FILES))
 IHP_LIBS := $(IHP_LIB_SLOW) $(foreach macro,$(IHP_MACROS),$(IHP_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 synth-ihp: $(IHP)/1_synth.v
-$(IHP)/1_synth.v: $(IHP_RTL_FILES) design.json tools/synth.tcl $(SDC_FILE)
+$(STAMPS)/1_synth_ihp.sha256: $(IHP_RTL_FILES) design.json tools/synth.tcl $(STAMPS)/settings.txt $(SDC_INPUTS)
+$(IHP)/1_synth.v: $(STAMPS)/1_synth_ihp.sha256 | $(LOGS)
 	mkdir -p $(IHP)/reports $(IHP)/stages
 	rm -rf $(IHP)/stages
 	SYNTH_LIBS="$(IHP_LIBS)" TECH_LEF=$(IHP_TECH_LEF) SC_LEF=$(IHP_SC_LEF) \
@@ -63,23 +87,29 @@ tech-map: $(NETLIST) $(IHP)/1_synth.v
 
 # Floorplan, power grid and scan flops
 floorplan: $(RESULTS)/2_3_scan.odb
-$(RESULTS)/2_1_floorplan.odb: $(NETLIST) flow/common.tcl flow/floorplan.tcl
+$(STAMPS)/2_1_floorplan.sha256: $(NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha256
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
-$(RESULTS)/2_2_pdn.odb: $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl
+$(STAMPS)/2_2_pdn.sha256: $(RESULTS)/2_1_floorplan.odb flow/pdn.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/2_2_pdn.odb: $(STAMPS)/2_2_pdn.sha256
 	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/2_2_pdn.log
-$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_pdn.odb flow/scan_swap.tcl
+$(STAMPS)/2_3_scan.sha256: $(RESULTS)/2_2_pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/2_3_scan.odb: $(STAMPS)/2_3_scan.sha256
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_3_scan.log
 
 # Global placement with the chains stitched
 place: $(RESULTS)/3_1_global.odb
-$(RESULTS)/3_1_global.odb $(RESULTS)/3_1_global.def $(RESULTS)/3_1_global.v &: $(RESULTS)/2_3_scan.odb flow/global_place.tcl
+$(STAMPS)/3_1_global.sha256: $(RESULTS)/2_3_scan.odb flow/global_place.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/3_1_global.odb $(RESULTS)/3_1_global.def $(RESULTS)/3_1_global.v &: $(STAMPS)/3_1_global.sha256
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log
 
 # Repair and detailed placement
 detail: $(RESULTS)/3_3_detail.odb
-$(RESULTS)/3_2_resize.odb: $(RESULTS)/3_1_global.odb flow/resize.tcl
+$(STAMPS)/3_2_resize.sha256: $(RESULTS)/3_1_global.odb flow/resize.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/3_2_resize.odb: $(STAMPS)/3_2_resize.sha256
 	$(LAYOUT) flow/resize.tcl 2>&1 | tee $(LOGS)/3_2_resize.log
-$(RESULTS)/3_3_detail.odb $(RESULTS)/3_3_detail.def $(RESULTS)/3_3_detail.v &: $(RESULTS)/3_2_resize.odb flow/detail_place.tcl
+$(STAMPS)/3_3_detail.sha256: $(RESULTS)/3_2_resize.odb flow/detail_place.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/3_3_detail.odb $(RESULTS)/3_3_detail.def $(RESULTS)/3_3_detail.v &: $(STAMPS)/3_3_detail.sha256
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail.log
 
 # Floorplan and scan targets, on the placed design
