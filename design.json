@@ -7,28 +7,79 @@
     "rtl/tech/sky130/ec_sram_256x32.sv",
     "rtl/ec_sync.sv",
     "rtl/ec_reset_sync.sv",
+    "rtl/ec_sine_table.sv",
+    "rtl/ec_sample_in.sv",
+    "rtl/ec_history.sv",
+    "rtl/ec_delay_line.sv",
+    "rtl/ec_coeff_bank.sv",
+    "rtl/ec_fir_lane.sv",
+    "rtl/ec_residual.sv",
+    "rtl/ec_pilot_in.sv",
+    "rtl/ec_miso_split.sv",
+    "rtl/ec_spectrum.sv",
+    "rtl/ec_transform.sv",
+    "rtl/ec_update.sv",
+    "rtl/ec_ahb_slave.sv",
+    "rtl/ec_regs.sv",
+    "rtl/ec_regs_sync.sv",
     "rtl/echo_canceller.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.152, "target_ns": 12.152},
-    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.152,
+      "target_ns": 12.152
+    },
+    {
+      "port": "hclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tb_echo_canceller",
-    "files": ["tb/tb_echo_canceller.sv"],
+    "files": [
+      "tb/tb_echo_canceller.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/ec_model_pkg.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "placed_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
