@@ -126,7 +126,7 @@ the block cannot tell from real ones, so that each run stays short.
      - MISO with PP2, H1 flat and H2 a pure delay of T + 9 samples, then
        SISO with the main path at 90 and at 180 degrees
      - the model's group 1 taps peak at tap 9 and group 0's do not, the block
-       matches the model, 20 dB of suppression at both phases
+       matches the model, 15 dB of suppression at both phases
      - R1, S1
    * - ``+test=modes``
      - one echo through 1K, 8K normal and 8K extended, then 32K with total

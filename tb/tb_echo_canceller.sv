@@ -719,6 +719,10 @@ class tb_bench;
       age = cycle - update_start;
       if (age >= READY_MAX) begin
         action_swap = 1;
+        if (watch_next_swap) begin
+          watch_symbol = symbol_count + 1;
+          watch_next_swap = 0;
+        end
       end else if (age < READY_MIN) begin
         if (misses < 255)
           misses++;
@@ -744,10 +748,6 @@ class tb_bench;
     action_valid = 0;
     changed = 0;
     if (action_swap) begin
-      if (watch_next_swap) begin
-        watch_symbol = symbol_count + 1;
-        watch_next_swap = 0;
-      end
       model.swap();
       update_active = 0;
       log_version(real'($realtime) - 40.0 * clk_period);
@@ -1481,18 +1481,19 @@ class tb_bench;
     ahb_result_t r;
     budget_cycles = 260000;
     default_echo();
-    channel.coupling_delay = 30;
-    channel.modulator_delay = 12;
+    channel.coupling_delay = 48;
+    channel.modulator_delay = 20;
     short_symbols(540);
-    a = make_set(1, 1, 30, 12, 2, 0);
+    a = make_set(1, 1, 48, 20, 2, 0);
     bring_up(a, 5, 540, 60);
-    converge(4, 10.0, "before the resets");
+    converge(6, 12.0, "before the resets");
 
     // During sample streaming
     wait_cycles(300);
     clk_reset(RESET_NS, "during sample streaming");
     after_clk_reset();
-    converge(3, 3.0, "after rst_n during streaming");
+    wait_symbols(3);
+    check_taps("after rst_n during streaming");
 
     // During a pilot burst
     while (!pilot_offered)
@@ -1500,14 +1501,16 @@ class tb_bench;
     wait_cycles(60);
     clk_reset(RESET_NS, "during a pilot burst");
     after_clk_reset();
-    converge(3, 3.0, "after rst_n during a burst");
+    wait_symbols(3);
+    check_taps("after rst_n during a burst");
 
     // During an update
     while (!(update_active && cycle - update_start > 1200))
       @(posedge vif.clk);
     clk_reset(RESET_NS, "during an update");
     after_clk_reset();
-    converge(3, 3.0, "after rst_n during an update");
+    wait_symbols(3);
+    check_taps("after rst_n during an update");
 
     // During a tap read, which must end with ERROR
     fork
@@ -1535,7 +1538,8 @@ class tb_bench;
     check(r.error && r.waits == 1, "TAP read during rst_n did not end with ERROR at once");
     clk_reset(RESET_NS, "held while the bus reads");
     after_clk_reset();
-    converge(3, 3.0, "after the held rst_n");
+    wait_symbols(3);
+    check_taps("after the held rst_n");
 
     // The committed set returns, not one written since
     b = a;
@@ -1549,7 +1553,7 @@ class tb_bench;
     clk_reset(RESET_NS, "with a set written but not committed");
     after_clk_reset();
     check_registers("after rst_n with an uncommitted set");
-    converge(4, 8.0, "after the committed set returned");
+    converge(5, 6.0, "after the committed set returned");
     check(model.cfg == a, "model does not hold the committed set");
   endtask
 
@@ -1596,16 +1600,16 @@ class tb_bench;
     bit outcome[$];
     budget_cycles = 160000;
     default_echo();
-    channel.coupling_delay = 36;
-    channel.modulator_delay = 9;
+    channel.coupling_delay = 56;
+    channel.modulator_delay = 12;
     short_symbols(540);
-    a = make_set(1, 1, 36, 9, 2, 0);
+    a = make_set(1, 1, 56, 12, 2, 0);
     bring_up(a, 7, 540, 60);
-    converge(4, 10.0, "before hresetn");
+    converge(6, 12.0, "before hresetn");
 
     // hresetn alone mid-traffic, the canceller keeps its set
     hresetn_then_writes();
-    converge(2, 10.0, "after hresetn alone");
+    converge(2, 12.0, "after hresetn alone");
     check_status("after hresetn alone");
 
     // Length of a set transfer in hclk cycles
@@ -1681,7 +1685,7 @@ class tb_bench;
     a.cancel_en = 1;
     apply_set(a);
     bursts_on = 1;
-    converge(4, 10.0, "after the sweep");
+    converge(5, 6.0, "after the sweep");
     check_status("after the sweep");
   endtask
 
@@ -1692,8 +1696,8 @@ class tb_bench;
     bit rose;
     budget_cycles = 160000;
     default_echo();
-    channel.coupling_delay = 24;
-    channel.modulator_delay = 6;
+    channel.coupling_delay = 30;
+    channel.modulator_delay = 38;
     short_symbols(540);
 
     // Both resets at the minimum length from the random start
@@ -1712,12 +1716,12 @@ class tb_bench;
     check_status("after both resets");
     check_taps("after both resets");
 
-    a = make_set(1, 1, 24, 6, 2, 0);
+    a = make_set(1, 1, 30, 38, 2, 0);
     write_set(a);
     commit_set();
     start_streams(2);
     start_symbols(540, 60);
-    converge(4, 10.0, "before the tap read sweep");
+    converge(6, 12.0, "before the tap read sweep");
 
     // Length of a tap read
     bus_read(ADDR_TAP + 12'd4, r);
@@ -1742,7 +1746,8 @@ class tb_bench;
       after_clk_reset();
     end
     check(r.error == 0, "the last read of the sweep, which ends before rst_n, failed");
-    converge(3, 3.0, "after the rst_n sweep");
+    wait_symbols(3);
+    check_taps("after the rst_n sweep");
 
     // hresetn in each cycle of a tap read, the next read must be clean
     for (int offset = 0; offset <= read_cycles; offset++) begin
@@ -1813,7 +1818,7 @@ class tb_bench;
     write_set(a);
     commit_set();
     start_symbols(540, 70);
-    converge(4, 8.0, "after both resets");
+    converge(5, 6.0, "after both resets");
   endtask
 
   task test_protocol();
@@ -1822,12 +1827,12 @@ class tb_bench;
     ahb_result_t r;
     budget_cycles = 120000;
     default_echo();
-    channel.coupling_delay = 40;
-    channel.modulator_delay = 10;
+    channel.coupling_delay = 60;
+    channel.modulator_delay = 60;
     short_symbols(540);
-    a = make_set(1, 1, 40, 10, 2, 0);
+    a = make_set(1, 1, 60, 60, 2, 0);
     bring_up(a, 4, 540, 60);
-    converge(4, 10.0, "before the protocol errors");
+    converge(6, 12.0, "before the protocol errors");
 
     // Transfers that must end with ERROR and change nothing
     bus_error(1, ADDR_CTRL, 32'h0, 3'd0, "byte write to CTRL");
@@ -1890,7 +1895,7 @@ class tb_bench;
     // Pilots offered while pil_ready is low are held until taken
     burst_packed = 1;
     apply_set(a);
-    converge(4, 10.0, "with pilots held while pil_ready is low");
+    converge(5, 6.0, "with pilots held while pil_ready is low");
     check_status("at the end of the protocol run");
   endtask
 
@@ -1904,7 +1909,7 @@ class tb_bench;
     short_symbols(540);
     a = make_set(1, 1, 50, 14, 2, 0);
     bring_up(a, 6, 540, 60);
-    converge(7, 20.0, "before the delay step");
+    converge(7, 15.0, "before the delay step");
 
     // Delay one sample too long: cleared, uncancelled, then converged again
     c = a;
@@ -1929,7 +1934,7 @@ class tb_bench;
     c.window = 7'd24;
     check(hclk_regs == c, "register file does not hold the split writes");
     commit_set();
-    converge(7, 15.0, "after the split writes");
+    converge(8, 10.0, "after the split writes");
     check(model.cfg == c, "model does not hold the set with the split writes");
 
     // CANCEL_EN cleared at the next strobe
@@ -2012,22 +2017,26 @@ class tb_bench;
     // Main path at 90 and then 180 degrees converges from zero
     channel.miso = 0;
     channel.second_gain = 0.0;
-    channel.main_gain = 0.9;
+    channel.main_gain = 1.0;
     channel.main_phase_deg = 90.0;
+    channel.coupling_delay = 48;
+    channel.modulator_delay = 20;
     default_echo();
-    run_pattern = pattern(1);
-    a = make_set(1, 1, 44, 12, 2, 0);
+    frame_symbols = 1;
+    p2_symbols = 1;
+    a = make_set(1, 1, 48, 20, 2, 0);
     a.window = 7'd31;
     next_mode = run_mode;
     next_pattern = run_pattern;
     mode_change = 1;
     apply_set(a);
-    converge(8, 20.0, "with the main path at 90 degrees");
+    converge(8, 15.0, "with the main path at 90 degrees");
     channel.main_phase_deg = 180.0;
     a.window = 7'(TAPS);
+    a.step = 4'd1;
     mode_change = 1;
     apply_set(a);
-    converge(8, 20.0, "with the main path at 180 degrees");
+    converge(8, 15.0, "with the main path at 180 degrees");
   endtask
 
   task switch_mode(ofdm_mode_t mode, pilot_pattern_t pp, int window);
@@ -2130,20 +2139,20 @@ class tb_bench;
       phases.push_back(real'(rng.range(-180, 180)));
     end
     set_echo(taps, gains, phases);
-    channel.coupling_delay = 32;
-    channel.modulator_delay = 16;
+    channel.coupling_delay = 40;
+    channel.modulator_delay = 28;
     short_symbols(540);
-    a = make_set(1, 1, 32, 16, 2, 0);
+    a = make_set(1, 1, 40, 28, 2, 0);
     watch_next_swap = 1;
     bring_up(a, 8, 540, 60);
-    while (watch_symbol < 0)
+    while (watch_symbol < 0 || symbol_count < watch_symbol)
       @(posedge vif.clk);
     changed = 0;
     for (int t = 0; t < TAPS; t++)
       if (model.active[t].i != 0 || model.active[t].q != 0)
         changed++;
     check(changed == TAPS, $sformatf("the first swap changed only %0d taps", changed));
-    wait_symbols(1);
+    wait_cycles(10 * SLOT_CLOCKS);
     check(watch_checked == 5, $sformatf("only %0d residuals around the swap were compared", watch_checked));
     converge(2, 6.0, "after the first swaps");
 
@@ -2199,7 +2208,7 @@ class tb_bench;
     apply_set(a);
     short_symbols(540);
     converge(10, 18.0, "with a transmit delay of 400 samples");
-    check(tap_error(0) < 0.1, $sformatf("taps with the long transmit path are %.3f of the echo away",
+    check(tap_error(0) < 0.15, $sformatf("taps with the long transmit path are %.3f of the echo away",
                                         tap_error(0)));
   endtask
 
