@@ -930,6 +930,7 @@ class tb_bench;
     int      error_q;
     bit      match;
     bit      match_alt;
+    string   note;
 
     if (vif.res_valid !== 1'b1) begin
       if (expected.size() > 0 && expected[0].rx_cycle + 4 <= cycle) begin
@@ -970,9 +971,14 @@ class tb_bench;
       value_q = x.alt_q;
       progress($sformatf("CANCEL_EN %0d in use from the strobe at cycle %0d", cancel_new, x.rx_cycle));
     end else if (!match) begin
+      note = "";
+      if (x.has_alt)
+        note = $sformatf(" or (%0d, %0d)", x.alt_i, x.alt_q);
+      if (x.has_candidate && got_i == x.base_i && got_q == x.base_q &&
+          (x.base_i != x.value_i || x.base_q != x.value_q))
+        note = {note, ", as the set before the last update gives"};
       fail($sformatf("residual of sample %0d (strobe at cycle %0d, symbol %0d) is (%0d, %0d), model (%0d, %0d)%s",
-                     x.rx_number, x.rx_cycle, x.symbol, got_i, got_q, x.value_i, x.value_q,
-                     x.has_alt ? $sformatf(" or (%0d, %0d)", x.alt_i, x.alt_q) : ""));
+                     x.rx_number, x.rx_cycle, x.symbol, got_i, got_q, x.value_i, x.value_q, note));
     end
     resid_i[x.rx_number % RING] = value_i;
     resid_q[x.rx_number % RING] = value_q;
@@ -1471,6 +1477,7 @@ class tb_bench;
     check_taps("at the end of the workload");
     check_status("at the end of the workload");
     check(sets_observed >= 10, $sformatf("only %0d new sets were seen in use", sets_observed));
+    progress($sformatf("%0d new sets seen in use", sets_observed));
     check(tap_latency_max <= 2, $sformatf("a set was first used %0d symbol starts after its pilots",
                                           tap_latency_max));
   endtask
