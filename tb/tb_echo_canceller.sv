@@ -1363,9 +1363,10 @@ class tb_bench;
   task finish_run();
     wait_cycles(20);
     if (test_name == "workload") begin
-      $display("FIGURE residual_interval_clocks %0d", interval_max);
-      $display("FIGURE residual_latency_clocks %0d", latency_max);
-      $display("FIGURE tap_latency_symbols %0d", tap_latency_max);
+      // A figure that could not be measured is reported as the whole run
+      $display("FIGURE residual_interval_clocks %0d", res_last_cycle >= 0 ? interval_max : cycle);
+      $display("FIGURE residual_latency_clocks %0d", res_last_cycle >= 0 ? latency_max : cycle);
+      $display("FIGURE tap_latency_symbols %0d", sets_observed > 0 ? tap_latency_max : symbol_count + 1);
       $display("FIGURE cycles %0d", cycle);
     end
     progress($sformatf("%0d checks, %0d errors, %0d pilots, %0d updates, %0d cycles",
@@ -1652,7 +1653,6 @@ class tb_bench;
 
     // Sweep hresetn over every cycle of a transfer
     for (int offset = 0; offset <= transfer_cycles + 2; offset++) begin
-      x = hclk_regs;
       x = a;
       x.cancel_en = !model.cfg.cancel_en;
       write_set(x);
