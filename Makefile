@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -124,6 +124,12 @@ sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
 	SLEW_STAGE=$(SLEW_STAGE) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(REPORTS)/sram_pin_slew_$(SLEW_STAGE).txt \
 	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
 
+# Slow-corner timing of the placed design in each mode
+timing: detail
+	for mode in func shift; do \
+	  TIMING_MODE=$$mode $(LAYOUT) flow/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log; \
+	done
+
 # Constraints and taps of the placed design, in every mode and corner
 early: $(RESULTS)/3_3_detail.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $(RESULTS)/3_3_detail.def 2>&1 | tee $(LOGS)/early.log
@@ -143,7 +149,7 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
 ci-flow: detail
 	passed=0; failed=0; \
-	for check in equiv early check-floorplan tech-map; do \
+	for check in timing equiv early check-floorplan tech-map; do \
 	  echo "ci-flow: running $$check"; \
 	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
 	done; \
