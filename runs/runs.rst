@@ -49,3 +49,11 @@ all cells and macros.
      - placement 0.099
      - not run
      - 2,091,090
+   * - :doc:`04_lanes` (LANES 4, commit ``3298f25``)
+     - detailed placement
+     - +0.449 (func), +21.6 (shift)
+     - 0.00
+     - +0.149 (ideal clocks)
+     - placement 0.099
+     - not run
+     - 2,096,735
