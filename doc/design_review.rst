@@ -6,7 +6,8 @@ part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets and reported only faults
 that they could show with a failing case. Findings R1 to R13 come from that
 review. Findings S1 to S5 come from a second review of the revised plan, made
-in the same way by reading. The reviewers also recomputed and found sound the
+in the same way by reading. Findings I1 and I2 were found while the design
+was built, and were reviewed against the plan in the same way. The reviewers also recomputed and found sound the
 macro and core area, the height of the central band, the half-period SRAM
 read, the four-stage received-to-residual latency, the lane throughput, the
 port budgets, the pin and track counts, the bank parity rule, history reads
@@ -213,8 +214,9 @@ by the plusarg of their testbench run.
        phase 4 of nine, it came to 9D + 5 or 9D - 4 clocks.
      - medium
      - Delay 0 is the newest transmitted sample at or before the received
-       strobe, fixed at the first strobe after reset and at every rephasing
-       strobe (the specification, section Pairing of samples).
+       strobe, fixed at the first strobe after reset that has a transmitted
+       sample at or before it and at every rephasing strobe (the
+       specification, section Pairing of samples).
      - ``test=rephase``
      - not yet run
    * - S5
@@ -227,3 +229,27 @@ by the plusarg of their testbench run.
        Clocks and resets and Register sets).
      - ``test=reset_clk``
      - not yet run
+   * - I1
+     - In a repeater the transmitted stream starts after the received one,
+       since it is the residual delayed by the modulator. A pairing fixed at
+       the first received strobe after reset, with no transmitted sample yet,
+       led the history by that gap for good, so every read was that many
+       samples off.
+     - high
+     - The pairing is fixed again at every strobe until one has a
+       transmitted sample at or before it, and the bypass count restarts with
+       each (the specification, section Pairing of samples).
+     - ``test=workload`` and ``test=reset_clk``, whose transmitted stream
+       follows the residual
+     - not yet run
+   * - I2
+     - With three lanes, the lane count whose placed cells come nearest
+       38,000, the core at 45% is about 1,976 x 1,303 um. The planned
+       arrangement needs 1,996 um of width, the work banks in the central
+       band need a band of 517 um where it is 470 um, and a north row with
+       one work bank needs 1,991 um.
+     - medium
+     - Four lanes, the plan's own sizing, which keeps the outline at 45% and
+       the arrangement of the plan. The placed count then lies above 38,000.
+     - the LANES run record and the floorplan check
+     - the floorplan check passes at four lanes; the placed count is open
