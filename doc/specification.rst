@@ -201,8 +201,9 @@ class c updates it as
 
    G_c \leftarrow G_c + ((u - G_c) \gg 5)
 
-on I and Q separately, with 16-bit two's complement G_c. G_c is cleared
-together with the spectra.
+on I and Q separately, with 16-bit two's complement G_c. The gain also takes
+the main path out of each pilot before its rotation (see Rotation and bin).
+G_c is cleared together with the spectra.
 
 Rotation and bin
 ~~~~~~~~~~~~~~~~
@@ -216,16 +217,27 @@ total echo delay, with D as limited above. The phase index and bin are
    i = ((kr \cdot T) \gg (\log_2 N - 9)) \bmod 512, \qquad
    b = (kr \gg (\log_2 N - 9)) \bmod 512
 
-with arithmetic shifts. With the table values C(i) = round(16384 cos(2 pi i /
-512)) and S(i) = round(16384 sin(2 pi i / 512)), the rotated pilot v is
+with arithmetic shifts. With G_c the gain of the pilot's class after this
+pilot's own update (see Main-path gain), the main path is taken out as
 
 .. math::
 
-   v_I = (u_I C - u_Q S) \gg 14, \qquad v_Q = (u_I S + u_Q C) \gg 14
+   d = u - G_c
 
-which fits 16 bits without saturation. The rotation takes out the phase slope
-of an echo at the total delay T, so that the averaging in a bin keeps it and
-the transformed response shows the echo at tap index 0 onwards.
+on I and Q separately, with a 17-bit intermediate. With the table
+values C(i) = round(16384 cos(2 pi i / 512)) and S(i) = round(16384 sin(2 pi
+i / 512)), the rotated pilot v is
+
+.. math::
+
+   v_I = (d_I C - d_Q S) \gg 14, \qquad v_Q = (d_I S + d_Q C) \gg 14
+
+Because u and G_c both lie in -8192..8192, each part of d lies in
+-16384..16384, and v fits 16 bits without saturation. The main path is
+removed before averaging, so that only the echo error is averaged and
+transformed. The rotation takes out the phase slope of an echo at the total
+delay T, so that the averaging in a bin keeps it and the transformed response
+shows the echo at tap index 0 onwards.
 
 Spectrum averaging
 ~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Sign class and main-path gains
+// Sign class, main-path gains and rotation
 
 module ec_miso_split (
   input  logic        clk,
@@ -9,7 +9,7 @@ module ec_miso_split (
   // Pilot stream in
   input  logic        pilot_valid,
   input  logic [31:0] pilot_unrotated,
-  input  logic [31:0] pilot_rotated,
+  input  logic [8:0]  pilot_phase,
   input  logic [8:0]  pilot_bin,
   input  logic [14:0] pilot_carrier,
   input  logic        pilot_p2,
@@ -33,17 +33,29 @@ module ec_miso_split (
 
   // Stage valid bits
   logic partial_valid;
+  logic sorted_valid;
+  logic removed_valid;
+  logic product_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
+      sorted_valid <= 1'b0;
+      removed_valid <= 1'b0;
+      product_valid <= 1'b0;
       split_valid <= 1'b0;
     end else if (config_clear) begin
       partial_valid <= 1'b0;
+      sorted_valid <= 1'b0;
+      removed_valid <= 1'b0;
+      product_valid <= 1'b0;
       split_valid <= 1'b0;
     end else begin
       partial_valid <= pilot_valid;
-      split_valid <= partial_valid;
+      sorted_valid <= partial_valid;
+      removed_valid <= sorted_valid;
+      product_valid <= removed_valid;
+      split_valid <= product_valid;
     end
   end
 
@@ -58,7 +70,7 @@ module ec_miso_split (
   logic [11:0] partial_high;
   logic [11:0] partial_low;
   logic [31:0] partial_unrotated;
-  logic [31:0] partial_rotated;
+  logic [8:0]  partial_phase;
   logic [8:0]  partial_bin;
   logic        partial_p2;
   logic        partial_last;
@@ -81,7 +93,7 @@ module ec_miso_split (
     partial_high <= sum_high;
     partial_low <= sum_low;
     partial_unrotated <= pilot_unrotated;
-    partial_rotated <= pilot_rotated;
+    partial_phase <= pilot_phase;
     partial_bin <= pilot_bin;
     partial_p2 <= pilot_p2;
     partial_last <= pilot_last;
@@ -91,10 +103,15 @@ module ec_miso_split (
   end
 
   // Stage 2: class
-  logic        split_clk;
+  logic        sorted_clk;
   logic [3:0]  third;
   logic        class_bit;
-  logic [31:0] split_unrotated;
+  logic        sorted_class;
+  logic [31:0] sorted_unrotated;
+  logic [8:0]  sorted_phase;
+  logic [8:0]  sorted_bin;
+  logic        sorted_last;
+  logic [3:0]  sorted_average;
 
   assign third = 4'((partial_high + partial_low) >> 8);
 
@@ -109,20 +126,20 @@ module ec_miso_split (
     end
   end
 
-  ec_clock_gate u_split_gate (
+  ec_clock_gate u_sorted_gate (
     .clk     (clk),
     .enable  (partial_valid),
     .scan_en (scan_en),
-    .gclk    (split_clk)
+    .gclk    (sorted_clk)
   );
 
-  always_ff @(posedge split_clk) begin
-    split_class <= class_bit;
-    split_unrotated <= partial_unrotated;
-    split_rotated <= partial_rotated;
-    split_bin <= partial_bin;
-    split_last <= partial_last;
-    split_average <= partial_average;
+  always_ff @(posedge sorted_clk) begin
+    sorted_class <= class_bit;
+    sorted_unrotated <= partial_unrotated;
+    sorted_phase <= partial_phase;
+    sorted_bin <= partial_bin;
+    sorted_last <= partial_last;
+    sorted_average <= partial_average;
   end
 
   // Gain update
@@ -136,23 +153,23 @@ module ec_miso_split (
   logic signed [15:0] gain1_q;
   logic signed [15:0] gain_i;
   logic signed [15:0] gain_q;
-  logic signed [16:0] difference_i;
-  logic signed [16:0] difference_q;
+  logic signed [16:0] offset_i;
+  logic signed [16:0] offset_q;
   logic signed [15:0] step_i;
   logic signed [15:0] step_q;
   logic signed [15:0] next_i;
   logic signed [15:0] next_q;
 
-  assign unrotated_i = split_unrotated[15:0];
-  assign unrotated_q = split_unrotated[31:16];
+  assign unrotated_i = sorted_unrotated[15:0];
+  assign unrotated_q = sorted_unrotated[31:16];
 
   // Step the selected class gain
-  assign gain_i = split_class ? gain1_i : gain0_i;
-  assign gain_q = split_class ? gain1_q : gain0_q;
-  assign difference_i = 17'(unrotated_i) - 17'(gain_i);
-  assign difference_q = 17'(unrotated_q) - 17'(gain_q);
-  assign step_i = 16'(difference_i >>> 5);
-  assign step_q = 16'(difference_q >>> 5);
+  assign gain_i = sorted_class ? gain1_i : gain0_i;
+  assign gain_q = sorted_class ? gain1_q : gain0_q;
+  assign offset_i = 17'(unrotated_i) - 17'(gain_i);
+  assign offset_q = 17'(unrotated_q) - 17'(gain_q);
+  assign step_i = 16'(offset_i >>> 5);
+  assign step_q = 16'(offset_q >>> 5);
   assign next_i = gain_i + step_i;
   assign next_q = gain_q + step_q;
 
@@ -161,7 +178,7 @@ module ec_miso_split (
 
   ec_clock_gate u_gain0_gate (
     .clk     (clk),
-    .enable  (config_clear | (split_valid & ~split_class)),
+    .enable  (config_clear | (sorted_valid & ~sorted_class)),
     .scan_en (scan_en),
     .gclk    (gain0_clk)
   );
@@ -184,7 +201,7 @@ module ec_miso_split (
 
   ec_clock_gate u_gain1_gate (
     .clk     (clk),
-    .enable  (config_clear | (split_valid & split_class)),
+    .enable  (config_clear | (sorted_valid & sorted_class)),
     .scan_en (scan_en),
     .gclk    (gain1_clk)
   );
@@ -204,5 +221,102 @@ module ec_miso_split (
 
   assign gain0 = {gain0_q, gain0_i};
   assign gain1 = {gain1_q, gain1_i};
+
+  // Stage 3: main path removed, table values
+  // Subtract the gain after this pilot's update, formed as offset - step
+  // (equal to u - next) so that the path skips the gain adder. Each part
+  // lies within -15872..15872.
+  logic               removed_clk;
+  logic signed [15:0] main_removed_i;
+  logic signed [15:0] main_removed_q;
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic signed [15:0] removed_i;
+  logic signed [15:0] removed_q;
+  logic signed [15:0] removed_cosine;
+  logic signed [15:0] removed_sine;
+  logic               removed_class;
+  logic [8:0]         removed_bin;
+  logic               removed_last;
+  logic [3:0]         removed_average;
+
+  assign main_removed_i = 16'(offset_i - 17'(step_i));
+  assign main_removed_q = 16'(offset_q - 17'(step_q));
+
+  ec_sine_table u_sine_table (
+    .index  (sorted_phase),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  ec_clock_gate u_removed_gate (
+    .clk     (clk),
+    .enable  (sorted_valid),
+    .scan_en (scan_en),
+    .gclk    (removed_clk)
+  );
+
+  always_ff @(posedge removed_clk) begin
+    removed_i <= main_removed_i;
+    removed_q <= main_removed_q;
+    removed_cosine <= cosine;
+    removed_sine <= sine;
+    removed_class <= sorted_class;
+    removed_bin <= sorted_bin;
+    removed_last <= sorted_last;
+    removed_average <= sorted_average;
+  end
+
+  // Stage 4: rotation products
+  logic               product_clk;
+  logic signed [31:0] product_ic;
+  logic signed [31:0] product_qs;
+  logic signed [31:0] product_is;
+  logic signed [31:0] product_qc;
+  logic               product_class;
+  logic [8:0]         product_bin;
+  logic               product_last;
+  logic [3:0]         product_average;
+
+  ec_clock_gate u_product_gate (
+    .clk     (clk),
+    .enable  (removed_valid),
+    .scan_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_ic <= removed_i * removed_cosine;
+    product_qs <= removed_q * removed_sine;
+    product_is <= removed_i * removed_sine;
+    product_qc <= removed_q * removed_cosine;
+    product_class <= removed_class;
+    product_bin <= removed_bin;
+    product_last <= removed_last;
+    product_average <= removed_average;
+  end
+
+  // Stage 5: rotated pilot
+  logic               split_clk;
+  logic signed [15:0] rotated_i;
+  logic signed [15:0] rotated_q;
+
+  assign rotated_i = 16'((product_ic - product_qs) >>> 14);
+  assign rotated_q = 16'((product_is + product_qc) >>> 14);
+
+  ec_clock_gate u_split_gate (
+    .clk     (clk),
+    .enable  (product_valid),
+    .scan_en (scan_en),
+    .gclk    (split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split_class <= product_class;
+    split_rotated <= {rotated_q, rotated_i};
+    split_bin <= product_bin;
+    split_last <= product_last;
+    split_average <= product_average;
+  end
 
 endmodule

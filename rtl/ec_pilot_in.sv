@@ -1,4 +1,4 @@
-// Pilot intake and rotation
+// Pilot intake and phase index
 
 module ec_pilot_in
   import ec_pkg::*;
@@ -28,7 +28,7 @@ module ec_pilot_in
   // Pilot stream
   output logic        pilot_valid,
   output logic [31:0] pilot_unrotated,
-  output logic [31:0] pilot_rotated,
+  output logic [8:0]  pilot_phase,
   output logic [8:0]  pilot_bin,
   output logic [14:0] pilot_carrier,
   output logic        pilot_p2,
@@ -79,7 +79,7 @@ module ec_pilot_in
   end
 
   // Stage valid bits
-  logic [7:1] stage_valid;
+  logic [4:1] stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +87,7 @@ module ec_pilot_in
     end else if (config_clear) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:1], accept};
+      stage_valid <= {stage_valid[3:1], accept};
     end
   end
 
@@ -240,17 +240,7 @@ module ec_pilot_in
   end
 
   // Stage 4: phase index
-  logic               indexed_clk;
-  logic [8:0]         indexed_phase;
-  logic signed [15:0] indexed_i;
-  logic signed [15:0] indexed_q;
-  logic [8:0]         indexed_bin;
-  logic [14:0]        indexed_carrier;
-  logic               indexed_p2;
-  logic               indexed_last;
-  logic               indexed_miso;
-  logic [1:0]         indexed_dx_shift;
-  logic [3:0]         indexed_average;
+  logic indexed_clk;
 
   ec_clock_gate u_indexed_gate (
     .clk     (clk),
@@ -260,127 +250,17 @@ module ec_pilot_in
   );
 
   always_ff @(posedge indexed_clk) begin
-    indexed_phase <= 9'(unrotated_phase >> unrotated_shift);
-    indexed_i <= unrotated_i;
-    indexed_q <= unrotated_q;
-    indexed_bin <= unrotated_bin;
-    indexed_carrier <= unrotated_carrier;
-    indexed_p2 <= unrotated_p2;
-    indexed_last <= unrotated_last;
-    indexed_miso <= unrotated_miso;
-    indexed_dx_shift <= unrotated_dx_shift;
-    indexed_average <= unrotated_average;
+    pilot_phase <= 9'(unrotated_phase >> unrotated_shift);
+    pilot_unrotated <= {unrotated_q, unrotated_i};
+    pilot_bin <= unrotated_bin;
+    pilot_carrier <= unrotated_carrier;
+    pilot_p2 <= unrotated_p2;
+    pilot_last <= unrotated_last;
+    pilot_miso <= unrotated_miso;
+    pilot_dx_shift <= unrotated_dx_shift;
+    pilot_average <= unrotated_average;
   end
 
-  // Stage 5: table values
-  logic               table_clk;
-  logic signed [15:0] cosine;
-  logic signed [15:0] sine;
-  logic signed [15:0] table_cosine;
-  logic signed [15:0] table_sine;
-  logic signed [15:0] table_i;
-  logic signed [15:0] table_q;
-  logic [8:0]         table_bin;
-  logic [14:0]        table_carrier;
-  logic               table_p2;
-  logic               table_last;
-  logic               table_miso;
-  logic [1:0]         table_dx_shift;
-  logic [3:0]         table_average;
-
-  ec_sine_table u_sine_table (
-    .index  (indexed_phase),
-    .cosine (cosine),
-    .sine   (sine)
-  );
-
-  ec_clock_gate u_table_gate (
-    .clk     (clk),
-    .enable  (stage_valid[4]),
-    .scan_en (scan_en),
-    .gclk    (table_clk)
-  );
-
-  always_ff @(posedge table_clk) begin
-    table_cosine <= cosine;
-    table_sine <= sine;
-    table_i <= indexed_i;
-    table_q <= indexed_q;
-    table_bin <= indexed_bin;
-    table_carrier <= indexed_carrier;
-    table_p2 <= indexed_p2;
-    table_last <= indexed_last;
-    table_miso <= indexed_miso;
-    table_dx_shift <= indexed_dx_shift;
-    table_average <= indexed_average;
-  end
-
-  // Stage 6: rotation products
-  logic               product_clk;
-  logic signed [31:0] product_ic;
-  logic signed [31:0] product_qs;
-  logic signed [31:0] product_is;
-  logic signed [31:0] product_qc;
-  logic signed [15:0] product_i;
-  logic signed [15:0] product_q;
-  logic [8:0]         product_bin;
-  logic [14:0]        product_carrier;
-  logic               product_p2;
-  logic               product_last;
-  logic               product_miso;
-  logic [1:0]         product_dx_shift;
-  logic [3:0]         product_average;
-
-  ec_clock_gate u_product_gate (
-    .clk     (clk),
-    .enable  (stage_valid[5]),
-    .scan_en (scan_en),
-    .gclk    (product_clk)
-  );
-
-  always_ff @(posedge product_clk) begin
-    product_ic <= table_i * table_cosine;
-    product_qs <= table_q * table_sine;
-    product_is <= table_i * table_sine;
-    product_qc <= table_q * table_cosine;
-    product_i <= table_i;
-    product_q <= table_q;
-    product_bin <= table_bin;
-    product_carrier <= table_carrier;
-    product_p2 <= table_p2;
-    product_last <= table_last;
-    product_miso <= table_miso;
-    product_dx_shift <= table_dx_shift;
-    product_average <= table_average;
-  end
-
-  // Stage 7: rotated pilot
-  logic               rotated_clk;
-  logic signed [15:0] rotated_i;
-  logic signed [15:0] rotated_q;
-
-  assign rotated_i = 16'((product_ic - product_qs) >>> 14);
-  assign rotated_q = 16'((product_is + product_qc) >>> 14);
-
-  ec_clock_gate u_rotated_gate (
-    .clk     (clk),
-    .enable  (stage_valid[6]),
-    .scan_en (scan_en),
-    .gclk    (rotated_clk)
-  );
-
-  always_ff @(posedge rotated_clk) begin
-    pilot_rotated <= {rotated_q, rotated_i};
-    pilot_unrotated <= {product_q, product_i};
-    pilot_bin <= product_bin;
-    pilot_carrier <= product_carrier;
-    pilot_p2 <= product_p2;
-    pilot_last <= product_last;
-    pilot_miso <= product_miso;
-    pilot_dx_shift <= product_dx_shift;
-    pilot_average <= product_average;
-  end
-
-  assign pilot_valid = stage_valid[7];
+  assign pilot_valid = stage_valid[4];
 
 endmodule

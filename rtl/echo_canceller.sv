@@ -105,7 +105,7 @@ module echo_canceller (
   logic        last_accepted;
   logic        pilot_valid;
   logic [31:0] pilot_unrotated;
-  logic [31:0] pilot_rotated;
+  logic [8:0]  pilot_phase;
   logic [8:0]  pilot_bin;
   logic [14:0] pilot_carrier;
   logic        pilot_p2;
@@ -276,7 +276,7 @@ module echo_canceller (
     .last_accepted   (last_accepted),
     .pilot_valid     (pilot_valid),
     .pilot_unrotated (pilot_unrotated),
-    .pilot_rotated   (pilot_rotated),
+    .pilot_phase     (pilot_phase),
     .pilot_bin       (pilot_bin),
     .pilot_carrier   (pilot_carrier),
     .pilot_p2        (pilot_p2),
@@ -293,7 +293,7 @@ module echo_canceller (
     .config_clear    (config_clear),
     .pilot_valid     (pilot_valid),
     .pilot_unrotated (pilot_unrotated),
-    .pilot_rotated   (pilot_rotated),
+    .pilot_phase     (pilot_phase),
     .pilot_bin       (pilot_bin),
     .pilot_carrier   (pilot_carrier),
     .pilot_p2        (pilot_p2),

@@ -161,6 +161,8 @@ package ec_model_pkg;
       longint total;
       int     index;
       int     bin;
+      longint di;
+      longint dq;
       longint vi;
       longint vq;
       longint xi;
@@ -194,9 +196,11 @@ package ec_model_pkg;
       index = int'(((kr * total) >>> shift) & 511);
       bin = int'((kr >>> shift) & 511);
 
-      // Rotate
-      vi = (ui * cos_table[index] - uq * sin_table[index]) >>> 14;
-      vq = (ui * sin_table[index] + uq * cos_table[index]) >>> 14;
+      // Take out the main path with the new gain and rotate
+      di = ui - longint'(gain[cls].i);
+      dq = uq - longint'(gain[cls].q);
+      vi = (di * cos_table[index] - dq * sin_table[index]) >>> 14;
+      vq = (di * sin_table[index] + dq * cos_table[index]) >>> 14;
 
       // Average into the bin
       average = int'(cfg.average);
