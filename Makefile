@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -129,6 +129,12 @@ timing: detail
 	for mode in func shift; do \
 	  TIMING_MODE=$$mode $(LAYOUT) flow/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log; \
 	done
+
+# Picture of the placed design for the README
+picture: detail
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_3_detail.def PICTURE_PNG=$(REPORTS)/placed_full.png \
+	  openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	convert $(REPORTS)/placed_full.png -colors 48 PNG8:$(REPORTS)/placed.png
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(RESULTS)/3_3_detail.def
