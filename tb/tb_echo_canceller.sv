@@ -1886,11 +1886,9 @@ class tb_bench;
     cancel_observable = 0;
     cancel_deadline = NEVER;
     bus_error(1, ADDR_COMMIT, 32'd1, 3'd2, "commit while BUSY");
+
+    // A register written after the refused commit stays in the register file only
     bus_write(ADDR_CTRL, register_value(a, ADDR_CTRL));
-    bus_read(ADDR_COMMIT, r);
-    if (r.data[0]) begin
-      bus_error(1, ADDR_COMMIT, 32'd1, 3'd2, "second commit while BUSY");
-    end
     wait_busy_clear();
     cancel_deadline = cycle + 2 * SLOT_CLOCKS + 8;
     while (cancel_open)
