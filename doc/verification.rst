@@ -205,10 +205,12 @@ Limits of the bench
 
 The demodulator emulation uses one plus the residual echo response in place
 of the closed-loop response, and it does not model noise, Doppler or timing
-errors of a real demodulator. The main path adds a leak into the estimator's
-window that depends on the total delay T. The runs use values of T that
-keep it small, and the 32K run with T = 512 and T = 1,000 measures the echo
-tap against the gain instead of against the main path.
+errors of a real demodulator. Because the normalization shifts by whole
+powers of two, the loop gain of an update lies anywhere between one and two
+times its nominal value, depending on the main-path gain and on the total
+delay. Each converging run therefore uses a delay, main-path gain and step
+that were seen to converge within its length, and its suppression limit has
+some margin below what the reference model reaches.
 
 The IHP netlist comparison of review finding R13, the scan shift, and the
 SRAM slew and floorplan findings R6 to R8 are not covered by this bench.
