@@ -109,7 +109,8 @@ the block cannot tell from real ones, so that each run stays short.
    * - ``+test=protocol``
      - byte, halfword and doubleword transfers, unmapped addresses, tap
        index 32 and above, writes to read-only registers, a commit while
-       ``BUSY``, an early strobe, pilots held while ``pil_ready`` is low
+       ``BUSY``, an early strobe, pilots offered back to back and again
+       right after ``pil_last``, held while ``pil_ready`` is low
      - ERROR in two cycles with no effect, ``RX_SCHEDULE_ERROR`` set and
        cleared by a read, first commit kept
      - interface description, section AHB-Lite transfers

@@ -135,6 +135,7 @@ class tb_bench;
   int     burst_first = 2000;
   int     burst_last = 4000;
   bit     burst_packed = 0;
+  bit     refill_after_last = 0;
   int     skip_burst[$];
   pilot_t pilot_queue[$];
   bit     pilot_offered = 0;
@@ -668,8 +669,11 @@ class tb_bench;
       fail("bench placed a pilot within 40 clocks of a boundary that changed the set");
     symbol = pilot_queue.size() > 0 ? pilot_queue[0].symbol : -1;
     model.pilot(signed12(vif.pil_i), signed12(vif.pil_q), int'(vif.pil_carrier), vif.pil_p2, vif.pil_ref);
-    if (vif.pil_last)
+    if (vif.pil_last) begin
       start_update(symbol);
+      if (refill_after_last && snapshots.exists(symbol))
+        queue_refill(symbol);
+    end
   endtask
 
   task start_update(int symbol);
@@ -808,6 +812,17 @@ class tb_bench;
         return 1;
     return 0;
   endfunction
+
+  // Offer part of a symbol's pilots again at once, so that they wait out the spectra read
+  task queue_refill(int symbol);
+    pilot_t pilots[$];
+    channel.make_pilots(run_mode, run_pattern, snapshots[symbol], symbol, pilots);
+    for (int p = 0; p < 40 && p < pilots.size(); p++) begin
+      pilots[p].last = 0;
+      pilots[p].not_before = cycle + 1;
+      pilot_queue.push_back(pilots[p]);
+    end
+  endtask
 
   task queue_burst(int symbol);
     pilot_t pilots[$];
@@ -1899,6 +1914,7 @@ class tb_bench;
 
     // Pilots offered while pil_ready is low are held until taken
     burst_packed = 1;
+    refill_after_last = 1;
     apply_set(a);
     converge(5, 6.0, "with pilots held while pil_ready is low");
     check_status("at the end of the protocol run");
