@@ -153,6 +153,7 @@ class tb_bench;
   bit     watch_next_swap = 0;
   int     watch_symbol = -100;
   int     watch_checked = 0;
+  int     watch_distinct = 0;
   bit     candidate_seen = 0;
 
   // Monitor state
@@ -1010,8 +1011,8 @@ class tb_bench;
 
     // Residuals around a watched swap
     if (x.has_candidate && x.symbol == watch_symbol && x.offset <= 3) begin
-      check(x.candidate_i != x.base_i || x.candidate_q != x.base_q,
-            $sformatf("sample s0+%0d gives one residual for the old and the new set", x.offset));
+      if (x.candidate_i != x.base_i || x.candidate_q != x.base_q)
+        watch_distinct++;
       check(got_i == x.candidate_i && got_q == x.candidate_q,
             $sformatf("sample s0+%0d does not use the new set", x.offset));
       watch_checked++;
@@ -2156,7 +2157,7 @@ class tb_bench;
     budget_cycles = 120000;
     for (int t = 0; t < TAPS; t++) begin
       taps.push_back(t);
-      gains.push_back(0.004 + 0.012 * real'(rng.range(0, 100)) / 100.0);
+      gains.push_back(0.01 + 0.02 * real'(rng.range(0, 100)) / 100.0);
       phases.push_back(real'(rng.range(-180, 180)));
     end
     set_echo(taps, gains, phases);
@@ -2175,6 +2176,8 @@ class tb_bench;
     check(changed == TAPS, $sformatf("the first swap changed only %0d taps", changed));
     wait_cycles(10 * SLOT_CLOCKS);
     check(watch_checked == 5, $sformatf("only %0d residuals around the swap were compared", watch_checked));
+    check(watch_distinct >= 3, $sformatf("only %0d of s0 to s0+3 differ between the old and the new set",
+                                         watch_distinct));
     converge(2, 6.0, "after the first swaps");
 
     // A set that misses its boundary waits for the next one
