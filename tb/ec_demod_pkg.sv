@@ -73,10 +73,6 @@ package ec_demod_pkg;
       span = longint'(hi) - longint'(lo) + 1;
       return lo + int'(next() % span);
     endfunction
-
-    function bit coin();
-      return next()[40];
-    endfunction
   endclass
 
   function automatic ofdm_mode_t mode_1k();

@@ -86,9 +86,8 @@ class tb_bench;
   longint checks = 0;
   int     mismatches_shown = 0;
 
-  // Clock counters
+  // Clock counter
   longint cycle = 0;
-  longint hcycle = 0;
 
   // Reset state seen by the monitor
   bit     in_reset = 1;
@@ -141,7 +140,6 @@ class tb_bench;
   bit     pilot_offered = 0;
   bit     pilot_taken = 0;
   symbol_state_t snapshots[int];
-  bit     skip_next_burst = 0;
   int     report_every = 1;
   int     restart_after = 70;
   ofdm_mode_t     next_mode;
@@ -185,7 +183,6 @@ class tb_bench;
   ec_config_t pending_set;
   longint     pending_cycle = 0;
   longint     config_change_cycle = -100000;
-  longint     last_commit_cycle = -100000;
 
   // Update tracking
   bit     update_active = 0;
@@ -195,7 +192,6 @@ class tb_bench;
   int     updates_started = 0;
   int     misses = 0;
   bit     schedule_error = 0;
-  int     rephases = 0;
 
   // CANCEL_EN change window
   bit     cancel_open = 0;
@@ -799,10 +795,9 @@ class tb_bench;
     snapshots[symbol_count] = s;
     if (symbol_count > 0)
       report_symbol();
-    if (symbol_count > 0 && bursts_on && !changed && !skip_next_burst &&
+    if (symbol_count > 0 && bursts_on && !changed &&
         !skipped(symbol_count - 1) && snapshots[symbol_count - 1].mode_kmax == run_mode.kmax)
       queue_burst(symbol_count - 1);
-    skip_next_burst = 0;
     if (snapshots.exists(symbol_count - 4))
       snapshots.delete(symbol_count - 4);
   endtask
@@ -877,7 +872,6 @@ class tb_bench;
       if (cycle - last_rx_cycle != SLOT_CLOCKS) begin
         fix = 1;
         schedule_error = 1;
-        rephases++;
       end
     end
     rx_started = 1;
@@ -1185,7 +1179,6 @@ class tb_bench;
     pending_valid = 1;
     pending_set = hclk_regs;
     pending_cycle = cycle;
-    last_commit_cycle = cycle;
     if (hclk_regs.cancel_en != model.cfg.cancel_en) begin
       cancel_open = 1;
       cancel_new = hclk_regs.cancel_en;
@@ -1279,23 +1272,6 @@ class tb_bench;
     @(negedge vif.clk);
     vif.rst_n = 1;
     bus_idle();
-  endtask
-
-  // Pulse rst_n alone, released between two clock edges
-  task pulse_rst_n(real length_ns);
-    vif.rst_n = 0;
-    #(length_ns);
-    if (vif.clk_run)
-      @(negedge vif.clk);
-    vif.rst_n = 1;
-  endtask
-
-  task pulse_hresetn(real length_ns);
-    vif.hresetn = 0;
-    #(length_ns);
-    @(posedge vif.hclk);
-    #0.5;
-    vif.hresetn = 1;
   endtask
 
   // Start both streams, tx_offset clocks after rx
@@ -2389,10 +2365,6 @@ class tb_bench;
       begin
         #(hclk_phase);
         forever #10.0 vif.hclk = ~vif.hclk;
-      end
-      forever begin
-        @(posedge vif.hclk);
-        hcycle++;
       end
       forever begin
         @(negedge vif.rst_n);
