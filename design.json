@@ -52,13 +52,26 @@
   "bench": {
     "top": "tb_echo_canceller",
     "files": [
+      "tb/ec_model_pkg.sv",
+      "tb/ec_demod_pkg.sv",
       "tb/tb_echo_canceller.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=protocol",
+      "+test=config",
+      "+test=miso",
+      "+test=modes",
+      "+test=swap",
+      "+test=spectrum",
+      "+test=rephase",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,14 +60,14 @@ module ec_ahb_slave
   logic       remote;
   logic       failure;
 
-  assign request = hsel && hready && htrans[1];
-  assign address_word = haddr[11:2];
-  assign is_local = (address_word[9:4] == 6'd0) && (address_word[3:0] <= ADDR_COMMIT);
-  assign is_status = address_word == ADDR_STATUS;
-  assign is_tap = (address_word[9:7] == 3'b001) && (address_word[6:0] < 7'(TAPS));
-  assign remote = is_status || is_tap;
-
+  // Decode in one block, so that every term follows the address at once
   always_comb begin
+    request = hsel && hready && htrans[1];
+    address_word = haddr[11:2];
+    is_local = (address_word[9:4] == 6'd0) && (address_word[3:0] <= ADDR_COMMIT);
+    is_status = address_word == ADDR_STATUS;
+    is_tap = (address_word[9:7] == 3'b001) && (address_word[6:0] < 7'(TAPS));
+    remote = is_status || is_tap;
     failure = 1'b0;
     if (hsize != 3'd2 || haddr[1:0] != 2'd0) begin
       failure = 1'b1;

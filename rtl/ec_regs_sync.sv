@@ -244,6 +244,9 @@ module ec_regs_sync
   logic cancel_apply;
   logic active_enable;
   logic active_clock;
+  logic cancel_clock;
+  ec_config_t active_rest;
+  logic active_cancel_en;
 
   assign swap = swap_point && pending_valid;
   assign cancel_apply = rx_strobe && cancel_due && (valid_tag == load_tag);
@@ -277,21 +280,41 @@ module ec_regs_sync
     end
   end
 
+  // Load the set at a swap and the enable at a swap or its own strobe. Each
+  // gated register only loads, so that no decode runs on the gated clock.
   ec_clock_gate u_active_gate (
     .clk     (clk),
-    .enable  (active_enable),
+    .enable  (swap),
     .scan_en (scan_en),
     .gclk    (active_clock)
   );
 
   always_ff @(posedge active_clock or negedge rst_n) begin
     if (!rst_n) begin
-      active <= RESET_CONFIG;
-    end else if (swap) begin
-      active <= pending;
+      active_rest <= RESET_CONFIG;
     end else begin
-      active.cancel_en <= pending.cancel_en;
+      active_rest <= pending;
     end
+  end
+
+  ec_clock_gate u_cancel_gate (
+    .clk     (clk),
+    .enable  (active_enable),
+    .scan_en (scan_en),
+    .gclk    (cancel_clock)
+  );
+
+  always_ff @(posedge cancel_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      active_cancel_en <= RESET_CONFIG.cancel_en;
+    end else begin
+      active_cancel_en <= pending.cancel_en;
+    end
+  end
+
+  always_comb begin
+    active = active_rest;
+    active.cancel_en = active_cancel_en;
   end
 
   assign config_clear = swap && (pending.loop_delay != active.loop_delay
