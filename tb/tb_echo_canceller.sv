@@ -7,6 +7,29 @@ interface ec_bench_if;
   logic        clk = 1'b0;
   logic        hclk = 1'b0;
   bit          clk_run = 1;
+
+  // Clock generators
+  // The clocks toggle here and not from the bench class, because the
+  // simulator left combinational logic unsettled at clock edges that class
+  // code made through the virtual interface.
+  real         clk_half = 6.076;
+  real         hclk_phase = 1.0;
+  bit          clocks_go = 0;
+
+  initial begin
+    wait (clocks_go);
+    fork
+      forever begin
+        #(clk_half);
+        if (clk_run || clk)
+          clk = ~clk;
+      end
+      begin
+        #(hclk_phase);
+        forever #10.0 hclk = ~hclk;
+      end
+    join
+  end
   logic        rst_n = 1'b1;
   logic        hresetn = 1'b1;
   logic [11:0] rx_i = '0;
@@ -2357,14 +2380,10 @@ class tb_bench;
 
   task start_processes();
     fork
-      forever begin
-        #(clk_period / 2.0);
-        if (vif.clk_run || vif.clk)
-          vif.clk = ~vif.clk;
-      end
       begin
-        #(hclk_phase);
-        forever #10.0 vif.hclk = ~vif.hclk;
+        vif.clk_half = clk_period / 2.0;
+        vif.hclk_phase = hclk_phase;
+        vif.clocks_go = 1;
       end
       forever begin
         @(negedge vif.rst_n);
