@@ -148,9 +148,10 @@ These transfers end with ERROR and change nothing:
 * an address that the map below does not list, or a tap index of TAPS or more;
 * a write to a read-only register;
 * a ``COMMIT`` write while ``COMMIT.BUSY`` is 1;
-* a read of ``STATUS`` or ``TAP[t]`` while ``rst_n`` is asserted, or as seen
-  by the ``hclk`` side, during the two ``hclk`` cycles after its release. A
-  read that waits when ``rst_n`` is asserted ends with ERROR at once.
+* a read of ``STATUS`` or ``TAP[t]`` while ``COMMIT.CLK_RESET`` is 1: from
+  one or two ``hclk`` edges after ``rst_n`` asserts until the fourth ``hclk``
+  edge after it is released. A read that is waiting when ``CLK_RESET`` rises
+  ends with ERROR within about three ``hclk`` edges.
 
 Register map
 ------------
@@ -225,7 +226,7 @@ Where requests meet
      - both count, in the order of acceptance; the second reads the first's result
    * - spectrum SRAM
      - pilot update and transform read
-     - never together: ``pil_ready`` is low from the accepted ``pil_last`` until the transform has read both spectra
+     - never together: after an accepted ``pil_last`` that starts an update, ``pil_ready`` is low until the transform has read both spectra
    * - spectrum SRAM
      - pilot update and clearing
      - never together: ``pil_ready`` is low while the spectra are cleared

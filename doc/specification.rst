@@ -162,7 +162,10 @@ The demodulator delivers pilots in carrier order over ``pil_valid`` and
 accepts at most one pilot in every two clocks: ``pil_ready`` is never high in
 two successive clocks. ``pil_ready`` is also low while ``rst_n`` is asserted,
 while the spectra are being cleared, and from the clock after the last pilot of
-a symbol (``pil_last``) is accepted until the transform has read both spectra.
+a symbol (``pil_last``) is accepted until its bin has been written. If that
+pilot starts an update, ``pil_ready`` stays low until the transform has read
+both spectra, about 2,160 clocks after the acceptance. Each pilot is processed
+with the active set of the clock in which it is accepted.
 
 Each pilot carries ``pil_i``, ``pil_q`` (12-bit two's complement),
 ``pil_carrier`` (carrier index k, 0 to 32,767), ``pil_p2`` (1 for a P2 pilot,
@@ -354,8 +357,11 @@ Timing of the update
 ~~~~~~~~~~~~~~~~~~~~
 
 The shadow set is ready between 3,000 and 3,600 clocks after the clock in
-which the ``pil_last`` pilot was accepted. ``UPDATE_COUNT`` counts finished
-updates.
+which the ``pil_last`` pilot was accepted. The RTL takes 3,297 clocks: 14 until
+the pilot's bin is written, then 1,637 for the transform of each class and
+the rest for the step. ``UPDATE_COUNT`` counts finished updates. Both classes
+are transformed also with MISO off, so the time does not depend on the
+mode.
 
 Symbol boundary and swap
 ------------------------
@@ -378,8 +384,10 @@ Software writes the registers in the ``hclk`` domain and then writes
 ``COMMIT``. The commit copies the register file into a committed snapshot in
 the ``hclk`` domain and sends it to the ``clk`` domain by a request and
 acknowledge handshake. ``COMMIT.BUSY`` is 1 from the commit until the
-acknowledge returns. A commit while ``BUSY`` is 1 ends with an ERROR response
-and changes nothing.
+acknowledge returns, and also while ``COMMIT.CLK_RESET`` is 1 and while the
+set is sent again after ``rst_n``. A commit while ``BUSY`` is 1 ends with an
+ERROR response and changes nothing. A new set replaces one that is still
+pending.
 
 The ``clk`` side holds the set that arrived as pending. The pending set becomes
 the active set at the next boundary strobe (``pil_symbol_start``), with these
@@ -390,8 +398,8 @@ exceptions:
 * A set that arrives less than 16 clocks before a boundary strobe may take
   effect at that boundary or at the next one.
 
-When the loop delay, transmit delay or window of the new active set differs
-from the old one, both coefficient sets and both spectra are cleared, the
+When the loop delay, transmit delay or window field of the new active set
+differs from the old one (the fields as written, before any limit), both coefficient sets and both spectra are cleared, the
 class gains are cleared, a running update is dropped, and the TAPS+4 strobes
 starting with strobe n+4 are uncancelled. Pilots are held off while the
 spectra are cleared.
