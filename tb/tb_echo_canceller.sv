@@ -420,6 +420,16 @@ class tb_bench;
 
   function bit tap_possible(int t, logic [31:0] data, real start_ns, real end_ns);
     real valid_until;
+
+    // Between a boundary strobe and strobe n+4 the block may already hold the new set
+    if (action_valid) begin
+      if (action_swap && data[15:0] == 16'(model.shadow[t].i) && data[31:16] == 16'(model.shadow[t].q))
+        return 1;
+      if (action_config && data == 32'd0 &&
+          (action_set.loop_delay != model.cfg.loop_delay || action_set.tx_delay != model.cfg.tx_delay ||
+           action_set.window != model.cfg.window))
+        return 1;
+    end
     for (int v = 0; v < versions.size(); v++) begin
       valid_until = (v + 1 < versions.size()) ? versions[v + 1].from_max : 1.0e30;
       if (versions[v].from_min <= end_ns && valid_until >= start_ns &&
