@@ -147,6 +147,7 @@ class tb_bench;
   longint next_boundary_rx = NEVER;
   longint next_boundary_cycle = NEVER;
   longint last_boundary_cycle = -100000;
+  longint boundary_driven_cycle = -100000;
 
   // Demodulator emulation
   ofdm_mode_t     run_mode;
@@ -477,6 +478,9 @@ class tb_bench;
   function void on_rst_n_release();
     pending_valid = 1;
     pending_set = hclk_committed;
+
+    // The resent CANCEL_EN applies before the first boundary, with the coefficients still zero
+    model.cfg.cancel_en = hclk_committed.cancel_en;
     pending_cycle = cycle + 40;
   endfunction
 
@@ -586,6 +590,7 @@ class tb_bench;
       current_rx = rx_count;
       if (boundaries_on && rx_count == next_boundary_rx) begin
         vif.pil_symbol_start = 1;
+        boundary_driven_cycle = e;
         next_boundary_rx += symbol_samples;
       end
       rx_count++;
@@ -610,7 +615,7 @@ class tb_bench;
     end
     if (!pilot_offered && pilot_queue.size() > 0 && pilot_queue[0].not_before <= e) begin
       ahead = next_boundary_cycle - e;
-      since = e - last_boundary_cycle;
+      since = e - boundary_driven_cycle;
       allowed = since > 44 && (ahead > (pilot_queue[0].last ? 44 : 8));
       if (allowed) begin
         vif.pil_i = 12'(pilot_queue[0].value_i);
@@ -793,6 +798,8 @@ class tb_bench;
         run_pattern = next_pattern;
         mode_change = 0;
       end
+      // CANCEL_EN follows the newest set that arrived, which may be newer than this one
+      action_set.cancel_en = model.cfg.cancel_en;
       cleared = model.apply_config(action_set);
       if (cleared) begin
         bypass_left = BYPASS_STROBES;
@@ -1196,7 +1203,7 @@ class tb_bench;
     forever begin
       if (!boundaries_on)
         break;
-      if (next_boundary_cycle - cycle > 160 && cycle - last_boundary_cycle > 70)
+      if (next_boundary_cycle - cycle > 160 && cycle - boundary_driven_cycle > 70)
         break;
       @(posedge vif.hclk);
     end
@@ -1252,7 +1259,7 @@ class tb_bench;
     int high;
     longint start;
     forever begin
-      if (!boundaries_on || (next_boundary_cycle - cycle > 120 && cycle - last_boundary_cycle > 60))
+      if (!boundaries_on || (next_boundary_cycle - cycle > 120 && cycle - boundary_driven_cycle > 60))
         break;
       @(posedge vif.hclk);
     end
@@ -2261,7 +2268,7 @@ class tb_bench;
     // One early strobe at each of the nine transmit phases
     for (int phase = 0; phase < SLOT_CLOCKS; phase++) begin
       wait_cycles(60 * SLOT_CLOCKS);
-      while (next_boundary_cycle - cycle < 120 * SLOT_CLOCKS || cycle - last_boundary_cycle < 10 * SLOT_CLOCKS)
+      while (next_boundary_cycle - cycle < 120 * SLOT_CLOCKS || cycle - boundary_driven_cycle < 10 * SLOT_CLOCKS)
         @(posedge vif.clk);
       rx_early = 4;
       wait_cycles(2 * SLOT_CLOCKS);
@@ -2349,7 +2356,7 @@ class tb_bench;
           check(!r.error, "random tap read ended with ERROR");
         end
         5: begin
-          if (next_boundary_cycle - cycle > 100 * SLOT_CLOCKS && cycle - last_boundary_cycle > 10 * SLOT_CLOCKS) begin
+          if (next_boundary_cycle - cycle > 100 * SLOT_CLOCKS && cycle - boundary_driven_cycle > 10 * SLOT_CLOCKS) begin
             rx_early = rng.range(1, 8);
             wait_cycles(50 * SLOT_CLOCKS);
           end
