@@ -45,7 +45,8 @@ The scoreboard follows the specification's timing rules:
   no pilot is taken within 40 clocks after a boundary that changes the set.
 * After a commit that changes ``CTRL.CANCEL_EN``, either behaviour is
   accepted until the strobe after ``COMMIT.BUSY`` clears, but the residuals
-  must switch exactly once.
+  must switch exactly once. ``CANCEL_EN`` stays that of the newest set to
+  arrive, also when an older set becomes active at a boundary after it.
 * Tap reads are compared with every value the active tap could have had
   while the read was in flight. ``STATUS`` is read only away from boundaries,
   and its update count is checked against the range of updates that can
