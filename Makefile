@@ -152,7 +152,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 ci-sources:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 ci-flow: detail
 	passed=0; failed=0; \
 	for check in timing equiv early check-floorplan tech-map; do \
