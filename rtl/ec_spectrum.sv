@@ -227,7 +227,7 @@ module ec_spectrum (
   // Check that a bin read never shares a clock with a bin write
   // The pilot handshake keeps acceptances an even number of clocks apart,
   // which puts every read and every write on clocks of opposite parity.
-  assert property (@(posedge clk) !(pilot_valid && compute_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pilot_valid && compute_valid));
 
   // Report the last pilot once its write is made
   logic last_write;
