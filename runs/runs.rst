@@ -57,3 +57,11 @@ all cells and macros.
      - placement 0.099
      - not run
      - 2,096,735
+   * - :doc:`05_bench_on_rtl` (commit ``f5881b9``)
+     - detailed placement
+     - +0.514 (func), +22.6 (shift)
+     - 0.00
+     - -0.544 (func, ``hresetn`` removal, ideal clocks)
+     - placement 0.099
+     - not run
+     - 2,091,285
