@@ -35,7 +35,7 @@ by the plusarg of their testbench run.
        half-difference of the class taps (the specification, sections Sign
        class and Group separation and normalization).
      - ``test=miso``
-     - not yet run
+     - passes at ``f5881b9``
    * - R2
      - Carrier 852 falls in bin +213 in 1K and at -199.7 in 32K normal mode,
        and the 8K normal and extended centres differ by 3 bins, which turns
@@ -46,7 +46,7 @@ by the plusarg of their testbench run.
        committed set at a symbol boundary (the specification, sections
        Rotation and bin and Register sets).
      - ``test=modes``
-     - not yet run
+     - passes at ``f5881b9``
    * - R3
      - ``pil_symbol_start`` came with the first sample s0 of symbol m+2. The
        estimates of s0 and s0+1 had already started from the old set, and the
@@ -57,7 +57,7 @@ by the plusarg of their testbench run.
        made at the start of the lane schedule for that sample (the
        specification, section Symbol boundary and swap).
      - ``test=swap``
-     - not yet run
+     - passes at ``f5881b9``
    * - R4
      - Nine radix-2 passes took about 5,450 clocks and left the demodulator
        3,792 clocks in 1K with guard 1/16. A 1K in-place FFT at one butterfly
@@ -69,7 +69,7 @@ by the plusarg of their testbench run.
        integration notes, section Demodulator link).
      - ``test=workload`` with the last pilot at the latest time
        (``FIGURE tap_latency_symbols`` at most 2)
-     - not yet run
+     - passes at ``f5881b9``: 2 symbols
    * - R5
      - 32K MISO P2 puts about ten successive pilots in one bin at one pilot
        per clock. Pilot j reads bin b at t and writes at t+3, and pilot j+1
@@ -78,7 +78,7 @@ by the plusarg of their testbench run.
      - The pending write is forwarded to the next read of the same bin, and
        every pilot counts (the specification, section Spectrum averaging).
      - ``test=spectrum``
-     - not yet run
+     - passes at ``f5881b9``
    * - R6
      - At ss, a buf_8 driving a bare 6.9 fF address pin gives 44.5 ps against
        the macro limit of 0.04 ns, on about 68 used pins. Repair only adds
@@ -89,8 +89,8 @@ by the plusarg of their testbench run.
        tied where writes are full words. A pin still over the limit is listed
        under ``[[timing.macro_pin]]`` with its measured slew.
      - macro pin slew report of the placed and routed design
-       (``make report-macro-slew``)
-     - not yet run on a routed design
+       (``make sram-slew``)
+     - placed design: a ``buf_16`` beside each pin gives 0.0725 ns at most with placement parasitics (an estimate), so the pins stay listed under ``[[timing.macro_pin]]``; routed design not built yet
    * - R7
      - The plan put the read-only port wholly on the top face. In the LEF,
        addr1[2:6] and csb1 lie on the right face, addr1[7:8] on the bottom
@@ -103,7 +103,7 @@ by the plusarg of their testbench run.
        25 um deep beside it, and 30 um of rows lie east of the work column.
      - floorplan check (``make check-floorplan``, in CI), which fails when a
        used pin lies more than 50 um from the nearest row
-     - not yet run
+     - passes at ``f5881b9``
    * - R8
      - A 3:2 core of 2,020 x 1,347 um with a 20 um margin gives a die of
        1.485:1, and only 0.078 mm2 of the keep-out lies in the core. The
@@ -115,7 +115,7 @@ by the plusarg of their testbench run.
        placement and recorded here.
      - floorplan check (``make check-floorplan``, in CI), which compares the
        die aspect with 1.5 and recomputes the starting utilization
-     - not yet run
+     - passes at ``f5881b9``
    * - R9
      - ``hresetn`` released at E0 through a two-flop synchronizer left the
        slave in reset at E1 and E2 with ``hreadyout`` high, so a write whose
@@ -125,7 +125,7 @@ by the plusarg of their testbench run.
        synchronizer, strobes at E1 and E1+1 are ignored and the first is
        accepted at E1+2 (the specification, section Clocks and resets).
      - ``test=reset_hclk``, ``test=reset_clk``
-     - not yet run
+     - passes at ``f5881b9``
    * - R10
      - ``rst_n`` alone left the ``clk`` copy at reset values while the bus
        read back the programmed set. A tap read pending across ``rst_n`` held
@@ -138,7 +138,7 @@ by the plusarg of their testbench run.
        ``clk`` side drops a transfer that ``hresetn`` interrupts (the
        specification, section Clocks and resets).
      - ``test=reset_both``, ``test=reset_clk``
-     - not yet run
+     - passes at ``f5881b9``
    * - R11
      - Taps converged at delay 100, and software writes 101. The residual
        echo power becomes 1.62 times the echo's, 2.1 dB worse than no
@@ -151,7 +151,7 @@ by the plusarg of their testbench run.
        ``CANCEL_EN`` applies at the next strobe (the specification, section
        Register sets).
      - ``test=config``
-     - not yet run
+     - passes at ``f5881b9``
    * - R12
      - Received strobes at clocks 0, 9, 18 and 22. The delay line shifted at
        18 and 22 with no transmitted sample between, held a duplicate, and
@@ -163,7 +163,7 @@ by the plusarg of their testbench run.
        uncancelled (the specification, sections Pairing of samples and
        Schedule errors).
      - ``test=rephase``
-     - not yet run
+     - passes at ``f5881b9``
    * - R13
      - The sky130 SRAM model drives its read data to X from 1 ns after each
        rising edge, and the IHP model holds it. A register that loads read
@@ -174,7 +174,7 @@ by the plusarg of their testbench run.
        specification, section Memories).
      - comparison of the sky130 and IHP netlists' residual streams, cycle
        for cycle
-     - not yet built
+     - not built yet: the IHP netlist is synthesized and its macros and clock gates are paired, but the two netlists have not run the bench
    * - S1
      - The coefficient update ignored the phase of the main path. At 180
        degrees the error grows by the factor 1 + step x A at every update,
@@ -185,7 +185,7 @@ by the plusarg of their testbench run.
        size of the squared magnitude (the specification, sections Main-path
        gain and Group separation and normalization).
      - ``test=miso``
-     - not yet run
+     - passes at ``f5881b9``
    * - S2
      - One loop delay served both the history (transmit port to receive
        port) and the estimator's window, which also includes the path from
@@ -197,7 +197,7 @@ by the plusarg of their testbench run.
        rotates by the total delay T = D + ``TX_DELAY`` (the specification,
        section Rotation and bin).
      - ``test=spectrum``
-     - not yet run
+     - passes at ``f5881b9``
    * - S3
      - Averaging carriers into 512 bins removes echoes at long delays. In
        32K a bin holds 64 carriers, an echo at 512 samples turns by 2 pi
@@ -207,7 +207,7 @@ by the plusarg of their testbench run.
        averaging, so the window starts at transform index 0 (the
        specification, section Rotation and bin).
      - ``test=modes``
-     - not yet run
+     - passes at ``f5881b9``
    * - S4
      - Pairing by count from reset made the loop delay depend on the reset
        phase. With received strobes at phase 0 and transmitted strobes at
@@ -218,7 +218,7 @@ by the plusarg of their testbench run.
        sample at or before it and at every rephasing strobe (the
        specification, section Pairing of samples).
      - ``test=rephase``
-     - not yet run
+     - passes at ``f5881b9``
    * - S5
      - After ``rst_n`` alone, values that were written but not committed
        could take effect, because the register file was the only copy in the
@@ -228,7 +228,7 @@ by the plusarg of their testbench run.
        is sent first and again after ``rst_n`` (the specification, sections
        Clocks and resets and Register sets).
      - ``test=reset_clk``
-     - not yet run
+     - passes at ``f5881b9``
    * - I1
      - In a repeater the transmitted stream starts after the received one,
        since it is the residual delayed by the modulator. A pairing fixed at
@@ -241,7 +241,7 @@ by the plusarg of their testbench run.
        each (the specification, section Pairing of samples).
      - ``test=workload`` and ``test=reset_clk``, whose transmitted stream
        follows the residual
-     - not yet run
+     - passes at ``f5881b9``
    * - I2
      - With three lanes, the lane count whose placed cells come nearest
        38,000, the core at 45% is about 1,976 x 1,303 um. The planned
