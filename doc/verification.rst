@@ -216,3 +216,18 @@ some margin below what the reference model reaches.
 
 The IHP netlist comparison of review finding R13, the scan shift, and the
 SRAM slew and floorplan findings R6 to R8 are not covered by this bench.
+
+The clocks are toggled in the interface and not from the bench class. With
+class code toggling them through the virtual interface, the simulator left
+combinational logic of the block unsettled at clock edges, and every run
+failed while the four-state simulator passed the same runs.
+
+Two weaknesses are known and open. On the RTL as Yosys reads it, which the
+mutant check simulates, the runs fail before any mutant is drawn: reads of
+``STATUS`` and ``TAP[t]`` end with ERROR, as they did before the clock fix,
+and the failure goes away when the simulator keeps every signal public. The
+mutant check is therefore listed as open. From a random start, when
+``rst_n`` falls before the reset synchronizer has filled with ones, the
+synchronized reset never falls in simulation, so flops behind closed clock
+gates keep their random state (``reset_both`` with seeds 12, 15 and 16 fail;
+the committed seed 5 passes).
