@@ -1097,15 +1097,21 @@ class tb_bench;
     vif.hsize = size;
 
     // Address phase
-    forever begin
-      @(posedge vif.hclk);
+    // The slave's outputs are read in the middle of the cycle, where they
+    // are settled, and the transfer then moves at the next rising edge
+    while (vif.hreadyout !== 1'b1) begin
+      @(negedge vif.hclk);
       if (!vif.hresetn) begin
         r.lost = 1;
         bus_idle();
         return;
       end
-      if (vif.hreadyout === 1'b1)
-        break;
+    end
+    @(posedge vif.hclk);
+    if (!vif.hresetn) begin
+      r.lost = 1;
+      bus_idle();
+      return;
     end
     r.start_ns = $realtime;
     @(negedge vif.hclk);
@@ -1115,7 +1121,6 @@ class tb_bench;
     // Data phase
     error_seen = 0;
     forever begin
-      @(posedge vif.hclk);
       if (!vif.hresetn) begin
         r.lost = 1;
         return;
@@ -1129,10 +1134,16 @@ class tb_bench;
         r.lost = 1;
         return;
       end
+      @(negedge vif.hclk);
     end
-    r.end_ns = $realtime;
     r.error = vif.hresp === 1'b1;
     r.data = vif.hrdata;
+    @(posedge vif.hclk);
+    if (!vif.hresetn) begin
+      r.lost = 1;
+      return;
+    end
+    r.end_ns = $realtime;
     if (r.error)
       check(error_seen, $sformatf("ERROR response to 0x%03h without its first cycle", addr));
     else
