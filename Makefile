@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -145,7 +145,7 @@ early: $(RESULTS)/3_3_detail.def
 # floorplan check, and the technology map of the IHP reference
 ci:
 	passed=0; failed=0; \
-	for part in ci-sources ci-flow; do \
+	for part in ci-sources bench-4state ci-flow; do \
 	  echo "ci: running $$part"; \
 	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
