@@ -394,7 +394,9 @@ the active set at the next boundary strobe (``pil_symbol_start``), with these
 exceptions:
 
 * ``CTRL.CANCEL_EN`` takes effect at the first ``rx_valid`` strobe after the
-  set arrives, without waiting for a boundary.
+  set arrives, without waiting for a boundary. When a set becomes active at a
+  boundary after a newer set has already arrived, the enable keeps the newer
+  set's value.
 * A set that arrives less than 16 clocks before a boundary strobe may take
   effect at that boundary or at the next one.
 
