@@ -2530,4 +2530,34 @@ module tb_echo_canceller;
     bench.run();
   end
 
+  // Log the residual stream
+  // With +residual_log=FILE, every clk cycle after the first release of rst_n
+  // writes one line: the cycle, rst_n, res_valid, res_i and res_q as the
+  // rising edge left them. They are read at the falling edge, which races
+  // neither the flops nor the $finish that the bench calls at a rising edge.
+  int    residual_file = 0;
+  int    residual_cycle = 0;
+  bit    residual_started = 0;
+  string residual_name;
+
+  initial
+    if ($value$plusargs("residual_log=%s", residual_name))
+      residual_file = $fopen(residual_name, "w");
+
+  always @(negedge bus.clk) begin
+    if (residual_file != 0) begin
+      if (bus.rst_n === 1'b1 && bench != null && bench.reset_seen)
+        residual_started = 1;
+      if (residual_started) begin
+        $fwrite(residual_file, "%0d %b %b %h %h\n", residual_cycle, bus.rst_n, bus.res_valid, bus.res_i,
+                bus.res_q);
+        residual_cycle++;
+      end
+    end
+  end
+
+  final
+    if (residual_file != 0)
+      $fclose(residual_file);
+
 endmodule
