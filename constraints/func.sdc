@@ -11,10 +11,14 @@ set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # Test pins
-if {![info exists ::env(TEST_PINS_FREE)]} {
-  # Hold test_mode and scan_en low, since the functional mode never shifts.
-  # The layout flow sets TEST_PINS_FREE to leave them free, so that the
-  # scan paths get hold repair at the functional clocks as well.
+# Hold test_mode and scan_en low, since the functional mode never shifts.
+# The layout flow sets TEST_PINS_FREE to leave scan_en free, so that the
+# scan paths get hold repair at the functional clocks as well; test_mode
+# stays low there, because its reset bypass would time the reset ports
+# straight into every flop.
+if {[info exists ::env(TEST_PINS_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+} else {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 
@@ -81,6 +85,11 @@ set_output_delay {*}$core_edge -max 4.9 [get_ports scan_out*]
 set_max_delay 12.152 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check applies to an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
+
+# hresetn reaches clk flops only through the reset synchronizer of the
+# handshake, so its bound into clk is one hclk period from the port's own
+# budget, not a core period
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer or is held by a handshake, so
