@@ -6,8 +6,8 @@ part in it and were given only the requirements and the plan. They worked
 concrete cases through it, recomputed its budgets and reported only faults
 that they could show with a failing case. Findings R1 to R13 come from that
 review. Findings S1 to S5 come from a second review of the revised plan, made
-in the same way by reading. Findings I1 and I2 were found while the design
-was built, and were reviewed against the plan in the same way. The reviewers also recomputed and found sound the
+in the same way by reading. Findings I1 to I3 came up while the design was
+built, each with the case that shows it. The reviewers also recomputed and found sound the
 macro and core area, the height of the central band, the half-period SRAM
 read, the four-stage received-to-residual latency, the lane throughput, the
 port budgets, the pin and track counts, the bank parity rule, history reads
@@ -253,3 +253,19 @@ by the plusarg of their testbench run.
        the arrangement of the plan. The placed count then lies above 38,000.
      - the LANES run record and the floorplan check
      - the floorplan check passes at four lanes; the placed count is open
+   * - I3
+     - In the first global route of the full design, logic stood in every
+       channel and in the pocket west of the keep-out, which only the
+       channel east of history 1 reaches. The route overflowed by about
+       9,200 tracks, and a 190 um net of the update unit became a 0.44 pF
+       detour through that channel (setup -3.8 ns after repair).
+     - high
+     - Soft placement blockages over the channels beside the macros, the
+       strips round the work column and the pocket. The work banks turned
+       (work 0 in R0, work 1 in MX), so that both read/write faces look into
+       the channel between them. Together these cut the overflow to about
+       200 tracks, and the turn alone cut it from 255 to 205 and the wire
+       demand by 2%.
+     - the global route of the layout run record and the floorplan check
+     - routed with no router violations; a residual global route overflow
+       stands in the run record

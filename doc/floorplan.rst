@@ -91,18 +91,35 @@ face and a few address pins at the right end of the bottom face.
      - south (data), west (address)
    * - work 0
      - east column, 60 um above work 1
-     - MX
-     - all four
+     - R0
+     - all four, read/write data south
    * - work 1
      - east column, 60 um above the keep-out
-     - R0
-     - all four
+     - MX
+     - all four, read/write data north
 
 The east column stands 30 um inside the east edge of the core, so that the
-work banks have rows on all four sides. With the first synthesis the
+work banks have rows on all four sides. Both read/write faces, 64 data pins
+each, face the channel between the banks, and the read-only data leaves
+work 0 to the north and work 1 to the south. The plan had the banks the
+other way round (work 0 in MX, work 1 in R0), which sends twice as many
+data wires round the column; see finding I3 of the design review. With the first synthesis the
 central band is 502 um high and the channel between the centre macros and
 the east column is 89 um wide. Every used macro pin lies within 3.2 um of a
 row.
+
+Channels
+--------
+
+Soft placement blockages keep logic out of the channels beside the macros
+(between the two history SRAMs, between the two spectrum SRAMs, and between
+the centre SRAMs and the east column, down to the die's south edge), out of
+the three strips round the work column, and out of the pocket west of the
+keep-out, which is reached only through the channel east of history 1.
+These channels carry the wires between the central band and the macros' pins
+and the north and south pins. Fixed cells, such as the capture registers and
+the SRAM address drivers, and the cells that repair and the clock tree add
+later may still stand in them.
 
 Keep-out
 --------

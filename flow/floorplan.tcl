@@ -104,8 +104,33 @@ put_macro [lindex $history 0] $x0 $y0 R180
 put_macro [lindex $history 1] $centre_x $y0 MX
 put_macro [lindex $spectrum 0] $x0 [snap_y [expr {$y1 - $large_height}]] MY
 put_macro [lindex $spectrum 1] $centre_x [snap_y [expr {$y1 - $large_height}]] R0
-put_macro [lindex $work 0] $column_x $work0_y MX
-put_macro [lindex $work 1] $column_x $work1_y R0
+put_macro [lindex $work 0] $column_x $work0_y R0
+put_macro [lindex $work 1] $column_x $work1_y MX
+
+# Keep logic out of the channels beside the macros and of the strips round
+# the work column, because the macros' data and address pins face them and
+# every wire between the central band and the die's north and south edges
+# runs through them. The pocket west of the keep-out is reached only through
+# the channel east of history 1, so it is kept clear too. The blockages are
+# soft, so that legalization may still use them
+set work_right [expr {$column_x + $small_width}]
+set work1_top [expr {$work1_y + $small_height}]
+set south_top [expr {$y0 + $large_height}]
+set north_bottom [expr {$y1 - $large_height}]
+set channel_left [expr {$x0 + $large_width}]
+set centre_right [expr {$centre_x + $large_width}]
+foreach region [list \
+    [list $channel_left $y0 $centre_x $south_top] \
+    [list $channel_left $north_bottom $centre_x $y1] \
+    [list $centre_right $y0 $column_x $south_top] \
+    [list $column_x $y0 [expr {$x1 + $margin - $keepout}] $keepout] \
+    [list $centre_right $north_bottom $column_x $y1] \
+    [list $work_right $work1_y $x1 [expr {$work0_y + $small_height}]] \
+    [list $column_x $work1_top $x1 $work0_y] \
+    [list $column_x $keepout $x1 $work1_y]] {
+  create_blockage -region $region -soft
+  puts [format "floorplan: soft blockage over %.1f %.1f %.1f %.1f" {*}$region]
+}
 
 # Block the keep-out for cells, and for wires on met1 to met3
 set keepout_x [expr {$die_width - $keepout}]

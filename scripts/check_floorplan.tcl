@@ -19,7 +19,7 @@ set east_rows 30.0
 set macro_orientations {
   history  {R180 MX}
   spectrum {MY R0}
-  work     {MX R0}
+  work     {R0 MX}
 }
 set port_edges {
   {rx_* tx_*} west
