@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
 
 include tools/tools.mk
 
-.PHONY: bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -112,6 +112,61 @@ $(STAMPS)/3_3_detail.sha256: $(RESULTS)/3_2_resize.odb flow/detail_place.tcl $(L
 $(RESULTS)/3_3_detail.odb $(RESULTS)/3_3_detail.def $(RESULTS)/3_3_detail.v &: $(STAMPS)/3_3_detail.sha256
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail.log
 
+# Clock tree with setup and hold repair
+cts: $(RESULTS)/4_1_cts.odb
+$(STAMPS)/4_1_cts.sha256: $(RESULTS)/3_3_detail.odb flow/cts.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/4_1_cts.odb $(RESULTS)/4_1_cts.def $(RESULTS)/4_1_cts.v &: $(STAMPS)/4_1_cts.sha256
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+# Hold repair in the shift mode
+$(STAMPS)/4_2_shift_hold.sha256: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
+$(RESULTS)/4_2_shift_hold.odb: $(STAMPS)/4_2_shift_hold.sha256
+	$(LAYOUT) flow/shift_hold.tcl 2>&1 | tee $(LOGS)/4_2_shift_hold.log
+
+# Global routing with repair and antenna diodes
+groute: $(RESULTS)/5_1_groute.odb
+$(STAMPS)/5_1_groute.sha256: $(RESULTS)/4_2_shift_hold.odb flow/global_route.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/5_1_groute.odb: $(STAMPS)/5_1_groute.sha256
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_groute.log
+
+# Detailed routing with antenna repair
+route: $(RESULTS)/5_2_route.odb
+$(STAMPS)/5_2_route.sha256: $(RESULTS)/5_1_groute.odb flow/detail_route.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sha256
+	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+
+# Repair of the routed design, in the functional mode and then in the
+# shift mode, each on its extracted routes
+eco: $(RESULTS)/5_4_eco_shift.odb
+$(STAMPS)/5_3_eco_func.sha256: $(RESULTS)/5_2_route.odb flow/eco.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/5_3_eco_func.odb: $(STAMPS)/5_3_eco_func.sha256
+	ECO_MODE=func ECO_FROM=5_2_route ECO_TO=5_3_eco_func $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_func.log
+$(STAMPS)/5_4_eco_shift.sha256: $(RESULTS)/5_3_eco_func.odb flow/eco.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
+$(RESULTS)/5_4_eco_shift.odb: $(STAMPS)/5_4_eco_shift.sha256
+	ECO_MODE=shift ECO_FROM=5_3_eco_func ECO_TO=5_4_eco_shift $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_shift.log
+
+# Fill, the final database and its GDS with the cells' and SRAMs' layouts
+finish: $(RESULTS)/6_final.gds
+$(STAMPS)/6_final.sha256: $(RESULTS)/5_4_eco_shift.odb flow/finish.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/6_final.sha256
+	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+$(STAMPS)/6_final_gds.sha256: $(RESULTS)/6_final.def scripts/merge_gds.py $(MACRO_LEFS) $(STAMPS)/settings.txt
+$(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sha256
+	MERGE_DEF=$(RESULTS)/6_final.def MERGE_GDS=$@ MERGE_LYT=$(LAYOUT_TECH) \
+	  MERGE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  MERGE_CELL_GDS="$(SC_GDS) $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)" \
+	  $(PYTHON_EXE) scripts/merge_gds.py 2>&1 | tee $(LOGS)/6_final_gds.log
+
+# Clock tree skew, insertion delay, SRAM and port registers, and
+# utilization, per corner, of a stage from the tree on
+REPORT_STAGE ?= 4_1_cts
+clock-report: $(RESULTS)/$(REPORT_STAGE).odb
+	for corner in slow fast; do \
+	  REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_SPEF=$(REPORT_SPEF) \
+	    REPORT_FILE=$(REPORTS)/clock_tree_$(REPORT_STAGE)_$$corner.txt \
+	    $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$(REPORT_STAGE)_$$corner.log; \
+	done
+
 # Floorplan and scan targets, on the placed design
 CHECK_DEF ?= $(RESULTS)/3_3_detail.def
 check-floorplan: $(CHECK_DEF) $(NETLIST)
@@ -123,6 +178,11 @@ SLEW_STAGE ?= 3_3_detail
 sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
 	SLEW_STAGE=$(SLEW_STAGE) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(REPORTS)/sram_pin_slew_$(SLEW_STAGE).txt \
 	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
+
+# Any layout script with the flow's settings, for inspection
+SCRIPT ?=
+layout-script:
+	$(LAYOUT) $(SCRIPT)
 
 # Slow-corner timing of the placed design in each mode
 timing: detail
@@ -164,3 +224,6 @@ ci-flow: detail
 
 clean:
 	rm -rf $(BUILD)
+
+# Simulations of the layout and reference netlists
+include tools/reference_sim.mk

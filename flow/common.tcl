@@ -1,34 +1,58 @@
 # Shared steps of the layout scripts
 
-# Read the libraries of the slow corner and the LEF views
-proc read_kit {} {
+# Read the LEF views and the libraries of the slow corner, or of the slow
+# and fast corners; the SRAMs have a typical view only, which serves both
+proc read_kit {{corners slow}} {
   set_thread_count $::env(THREADS)
   read_lef $::env(TECH_LEF)
   read_lef $::env(SC_LEF)
   foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
   }
-  read_liberty $::env(LIB_SLOW)
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    read_liberty $::env(LIB_SLOW)
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::env(LIB_[string toupper $corner])
+    foreach lib $::env(MACRO_LIBS) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
 # Read constraints, wire values and cell limits for a loaded design, with
 # the test pins left free so that scan paths are timed too
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
   set ::env(TEST_PINS_FREE) 1
-  read_sdc $::env(SDC_FILE)
+  read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# Load the checkpoint of an earlier stage
-proc load_stage {name} {
-  read_kit
+# Load the checkpoint of an earlier stage; once the clock tree stands, the
+# constraints are read with the tree's latencies
+proc load_stage {name {corners slow} {sdc ""}} {
+  read_kit $corners
   read_db $::env(RESULTS)/$name.odb
-  read_constraints
+  read_constraints $sdc
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Read the constraints again with the clock tree built, so that the port
+# budgets count from the mean arrival of the tree
+proc read_constraints_after_tree {{sdc ""}} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
 }
 
 # Write the checkpoint of this stage, and a DEF where other tools read it,

@@ -45,7 +45,9 @@ foreach inst [$block getInsts] {
 }
 puts "resize: $drivers SRAM address drivers"
 
-# Repair the limits of every net, then setup under ideal clocks
+# Buffer the ports, then repair the limits of every net and setup under
+# ideal clocks
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 repair_design
 repair_timing -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators

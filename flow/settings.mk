@@ -71,3 +71,22 @@ export PLACE_SEED = 1
 export SCAN_CHAINS = 8
 export LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 export SRAM_PIN_DRIVER = sky130_fd_sc_hd__buf_16
+export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+
+# Clock tree
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 20
+export CTS_MAX_SKEW = 0.15
+export SETUP_MARGIN = 0.1
+export HOLD_MARGIN = 0.1
+
+# Global routing
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.15 met3 0.1 met4 0.0
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN = 30
+
+# Fill and GDS
+export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export LAYOUT_TECH = $(PLATFORM_DIR)/sky130hd.lyt
