@@ -61,6 +61,62 @@ interface ec_bench_if;
   logic [31:0] hrdata;
   logic        hresp;
   logic [7:0]  scan_out;
+
+  // Pins of the block
+  // The bench class writes the inputs above through the virtual interface,
+  // and these copies drive the block, 10 ps after each edge of their clock.
+  // The simulator left the block's combinational logic unsettled after
+  // writes that class code made through the virtual interface, in netlists
+  // and in synthesis's reading of the RTL, so the block sees only writes
+  // made here.
+  logic [11:0] rx_i_pin = '0;
+  logic [11:0] rx_q_pin = '0;
+  logic        rx_valid_pin = 1'b0;
+  logic [11:0] tx_i_pin = '0;
+  logic [11:0] tx_q_pin = '0;
+  logic        tx_valid_pin = 1'b0;
+  logic        pil_valid_pin = 1'b0;
+  logic [11:0] pil_i_pin = '0;
+  logic [11:0] pil_q_pin = '0;
+  logic [14:0] pil_carrier_pin = '0;
+  logic        pil_p2_pin = 1'b0;
+  logic        pil_ref_pin = 1'b0;
+  logic        pil_last_pin = 1'b0;
+  logic        pil_symbol_start_pin = 1'b0;
+  logic        hsel_pin = 1'b0;
+  logic [11:0] haddr_pin = '0;
+  logic [1:0]  htrans_pin = '0;
+  logic        hwrite_pin = 1'b0;
+  logic [2:0]  hsize_pin = 3'd2;
+  logic [31:0] hwdata_pin = '0;
+
+  always @(clk) begin
+    #0.01;
+    rx_i_pin = rx_i;
+    rx_q_pin = rx_q;
+    rx_valid_pin = rx_valid;
+    tx_i_pin = tx_i;
+    tx_q_pin = tx_q;
+    tx_valid_pin = tx_valid;
+    pil_valid_pin = pil_valid;
+    pil_i_pin = pil_i;
+    pil_q_pin = pil_q;
+    pil_carrier_pin = pil_carrier;
+    pil_p2_pin = pil_p2;
+    pil_ref_pin = pil_ref;
+    pil_last_pin = pil_last;
+    pil_symbol_start_pin = pil_symbol_start;
+  end
+
+  always @(hclk) begin
+    #0.01;
+    hsel_pin = hsel;
+    haddr_pin = haddr;
+    htrans_pin = htrans;
+    hwrite_pin = hwrite;
+    hsize_pin = hsize;
+    hwdata_pin = hwdata;
+  end
 endinterface
 
 import ec_pkg::*;
@@ -2491,30 +2547,30 @@ module tb_echo_canceller;
     .rst_n            (bus.rst_n),
     .hclk             (bus.hclk),
     .hresetn          (bus.hresetn),
-    .rx_i             (bus.rx_i),
-    .rx_q             (bus.rx_q),
-    .rx_valid         (bus.rx_valid),
-    .tx_i             (bus.tx_i),
-    .tx_q             (bus.tx_q),
-    .tx_valid         (bus.tx_valid),
+    .rx_i             (bus.rx_i_pin),
+    .rx_q             (bus.rx_q_pin),
+    .rx_valid         (bus.rx_valid_pin),
+    .tx_i             (bus.tx_i_pin),
+    .tx_q             (bus.tx_q_pin),
+    .tx_valid         (bus.tx_valid_pin),
     .res_i            (bus.res_i),
     .res_q            (bus.res_q),
     .res_valid        (bus.res_valid),
-    .pil_valid        (bus.pil_valid),
+    .pil_valid        (bus.pil_valid_pin),
     .pil_ready        (bus.pil_ready),
-    .pil_i            (bus.pil_i),
-    .pil_q            (bus.pil_q),
-    .pil_carrier      (bus.pil_carrier),
-    .pil_p2           (bus.pil_p2),
-    .pil_ref          (bus.pil_ref),
-    .pil_last         (bus.pil_last),
-    .pil_symbol_start (bus.pil_symbol_start),
-    .hsel             (bus.hsel),
-    .haddr            (bus.haddr),
-    .htrans           (bus.htrans),
-    .hwrite           (bus.hwrite),
-    .hsize            (bus.hsize),
-    .hwdata           (bus.hwdata),
+    .pil_i            (bus.pil_i_pin),
+    .pil_q            (bus.pil_q_pin),
+    .pil_carrier      (bus.pil_carrier_pin),
+    .pil_p2           (bus.pil_p2_pin),
+    .pil_ref          (bus.pil_ref_pin),
+    .pil_last         (bus.pil_last_pin),
+    .pil_symbol_start (bus.pil_symbol_start_pin),
+    .hsel             (bus.hsel_pin),
+    .haddr            (bus.haddr_pin),
+    .htrans           (bus.htrans_pin),
+    .hwrite           (bus.hwrite_pin),
+    .hsize            (bus.hsize_pin),
+    .hwdata           (bus.hwdata_pin),
     .hready           (bus.hready),
     .hreadyout        (bus.hreadyout),
     .hrdata           (bus.hrdata),
@@ -2531,33 +2587,26 @@ module tb_echo_canceller;
   end
 
   // Log the residual stream
-  // With +residual_log=FILE, every clk cycle after the first release of rst_n
-  // writes one line: the cycle, rst_n, res_valid, res_i and res_q as the
+  // With +residual_log, every clk cycle after the first release of rst_n
+  // prints one line: the cycle, rst_n, res_valid, res_i and res_q as the
   // rising edge left them. They are read at the falling edge, which races
   // neither the flops nor the $finish that the bench calls at a rising edge.
-  int    residual_file = 0;
-  int    residual_cycle = 0;
-  bit    residual_started = 0;
-  string residual_name;
+  bit residual_log = 0;
+  int residual_cycle = 0;
+  bit residual_started = 0;
 
   initial
-    if ($value$plusargs("residual_log=%s", residual_name))
-      residual_file = $fopen(residual_name, "w");
+    residual_log = $test$plusargs("residual_log");
 
   always @(negedge bus.clk) begin
-    if (residual_file != 0) begin
+    if (residual_log) begin
       if (bus.rst_n === 1'b1 && bench != null && bench.reset_seen)
         residual_started = 1;
       if (residual_started) begin
-        $fwrite(residual_file, "%0d %b %b %h %h\n", residual_cycle, bus.rst_n, bus.res_valid, bus.res_i,
-                bus.res_q);
+        $display("RESIDUAL %0d %b %b %h %h", residual_cycle, bus.rst_n, bus.res_valid, bus.res_i, bus.res_q);
         residual_cycle++;
       end
     end
   end
-
-  final
-    if (residual_file != 0)
-      $fclose(residual_file);
 
 endmodule
