@@ -23,6 +23,7 @@ IHP_SRAM_MODELS := $(IHP_DIR)/sg13g2_sram/verilog
 # edge, and both netlists fail there.
 COMPARE_FLOP_DELAY := 0.1
 
+# The bench prints the stream with +residual_log, since it writes no files.
 # Every bench run of the design description is compared, or those named in
 # COMPARE_TESTS (for example COMPARE_TESTS="workload miso"). All twelve runs
 # of both netlists took 73 to 89 s, with the two netlists side by side at two
@@ -72,12 +73,13 @@ compare-ihp: $(COMPARE_NETLIST) $(COMPARE_REFERENCE) rtl/ec_pkg.sv $(BENCH_FILES
 	  start=$$SECONDS; \
 	  for netlist in sky130 ihp; do \
 	    { $(SIMULATE) -f $(COMPARE)/$$netlist.f --top tb_echo_canceller --seed 1 --threads 2 $$args \
-	        +period_ns=12.152 +residual_log=$$dir/$$netlist.res > $$dir/$$netlist.log 2>&1; \
+	        +period_ns=12.152 +residual_log > $$dir/$$netlist.log 2>&1; \
 	      echo $$? > $$dir/$$netlist.exit; } & \
 	  done; \
 	  wait; \
 	  for netlist in sky130 ihp; do \
-	    last=$$(grep -v '^\s*$$' $$dir/$$netlist.log | grep -v '^poppy:' | tail -n 1 || true); \
+	    sed -n 's/^RESIDUAL //p' $$dir/$$netlist.log > $$dir/$$netlist.res; \
+	    last=$$(grep -v '^\s*$$' $$dir/$$netlist.log | grep -v '^poppy:' | grep -v '^RESIDUAL ' | tail -n 1 || true); \
 	    if [ "$$(cat $$dir/$$netlist.exit)" != 0 ]; then \
 	      echo "fail: exit code $$(cat $$dir/$$netlist.exit), see $$dir/$$netlist.log" > $$dir/$$netlist.status; \
 	    elif [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$dir/$$netlist.log; then \
