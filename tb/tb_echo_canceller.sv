@@ -69,6 +69,8 @@ interface ec_bench_if;
   // writes that class code made through the virtual interface, in netlists
   // and in synthesis's reading of the RTL, so the block sees only writes
   // made here.
+  logic        rst_n_pin = 1'b1;
+  logic        hresetn_pin = 1'b1;
   logic [11:0] rx_i_pin = '0;
   logic [11:0] rx_q_pin = '0;
   logic        rx_valid_pin = 1'b0;
@@ -89,6 +91,18 @@ interface ec_bench_if;
   logic        hwrite_pin = 1'b0;
   logic [2:0]  hsize_pin = 3'd2;
   logic [31:0] hwdata_pin = '0;
+
+  // The resets follow within 0.5 ns, since the bench changes them at and
+  // between edges; a process that waits on the class's writes is not woken
+  // by them
+  initial
+    forever begin
+      #0.5;
+      if (rst_n_pin !== rst_n)
+        rst_n_pin = rst_n;
+      if (hresetn_pin !== hresetn)
+        hresetn_pin = hresetn;
+    end
 
   always @(clk) begin
     #0.01;
@@ -2544,9 +2558,9 @@ module tb_echo_canceller;
 
   echo_canceller dut (
     .clk              (bus.clk),
-    .rst_n            (bus.rst_n),
+    .rst_n            (bus.rst_n_pin),
     .hclk             (bus.hclk),
-    .hresetn          (bus.hresetn),
+    .hresetn          (bus.hresetn_pin),
     .rx_i             (bus.rx_i_pin),
     .rx_q             (bus.rx_q_pin),
     .rx_valid         (bus.rx_valid_pin),
