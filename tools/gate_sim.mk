@@ -1,7 +1,7 @@
 # Gate-level and four-state checks in the simulator
 
 GATESIM := $(BUILD)/gatesim
-SCAN_NETLIST ?= $(RESULTS)/3_3_detail.v
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_REPORT ?= $(REPORTS)/check_floorplan.txt
 RESET_NETLIST ?= $(SCAN_NETLIST)
 GATE_THREADS ?= 4

@@ -4,7 +4,7 @@
 # (COMPARE_REFERENCE) each run the testbench, and their residual streams must
 # be equal cycle for cycle. Include this file after the IHP rules.
 COMPARE := $(BUILD)/compare
-COMPARE_NETLIST ?= $(RESULTS)/3_3_detail.v
+COMPARE_NETLIST ?= $(RESULTS)/6_final.v
 COMPARE_REFERENCE ?= $(IHP)/1_synth.v
 COMPARE_TESTS ?=
 SKY130_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
