@@ -22,11 +22,11 @@ export SYNTH_LIBS := $(LIB_SLOW) $(MACRO_LIBS)
 export STAGES_DIR := $(RESULTS)/1_synth_stages
 export NETLIST := $(RESULTS)/1_synth.v
 
-EQUIV_NETLIST ?= $(RESULTS)/3_3_detail.v
+EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -200,12 +200,24 @@ picture: detail
 early: $(RESULTS)/3_3_detail.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $(RESULTS)/3_3_detail.def 2>&1 | tee $(LOGS)/early.log
 
-# Continuous integration: the sources' sign-off checks, then the flow
-# through detailed placement with its equivalence, early sign-off and
-# floorplan check, and the technology map of the IHP reference
+# The project's own checks of the finished layout, in order, each reported
+# and counted; scan-shift reads the chain lengths of the floorplan check
+LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp tech-map clock-report
+layout-checks: finish
+	passed=0; failed=0; \
+	for check in $(LAYOUT_CHECKS); do \
+	  echo "layout-checks: running $$check"; \
+	  if $(MAKE) $$check REPORT_STAGE=6_final; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "layout-checks: $$check failed"; fi; \
+	done; \
+	echo "layout-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Continuous integration: the sources' sign-off checks, the bench in the
+# four-state simulator, then the flow to GDS with the project's own checks
 ci:
 	passed=0; failed=0; \
-	for part in ci-sources bench-4state ci-flow; do \
+	for part in ci-sources bench-4state layout-checks; do \
 	  echo "ci: running $$part"; \
 	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
@@ -213,17 +225,20 @@ ci:
 	test $$failed -eq 0
 ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
-ci-flow: detail
-	passed=0; failed=0; \
-	for check in timing equiv early check-floorplan tech-map; do \
-	  echo "ci-flow: running $$check"; \
-	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
-	done; \
-	echo "ci-flow: $$passed checks passed, $$failed failed"; \
-	test $$failed -eq 0
+
+# Sign-off: the whole flow to GDS, the project's own checks, then every
+# check of the sign-off command; the command's verdict is the last line
+signoff:
+	status=0; \
+	$(MAKE) bench-4state || status=1; \
+	$(MAKE) layout-checks || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 
 # Simulations of the layout and reference netlists
+include tools/gate_sim.mk
 include tools/reference_sim.mk

@@ -7,6 +7,8 @@ load_stage $stage [list $corner]
 read_constraints_after_tree
 if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
+} elseif {[string match {[56]_*} $stage]} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
 }
