@@ -46,6 +46,15 @@ proc load_stage {name {corners slow} {sdc ""}} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
+# Repair slew, load and fanout with test_mode free, since these limits hold
+# in every mode and a net held constant would be left as it is; a margin
+# covers the difference between the flow's parasitics and sign-off's
+proc repair_limits {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+}
+
 # Read the constraints again with the clock tree built, so that the port
 # budgets count from the mean arrival of the tree
 proc read_constraints_after_tree {{sdc ""}} {

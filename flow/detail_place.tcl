@@ -10,7 +10,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 # repair buffers placed over macros can land some hundred microns away
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_limits
 detailed_placement
 optimize_mirroring
 check_placement -verbose

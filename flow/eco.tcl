@@ -20,7 +20,7 @@ extract
 # functional mode repairs setup and hold, the shift mode hold alone
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design
+  repair_limits
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

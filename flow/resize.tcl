@@ -45,10 +45,14 @@ foreach inst [$block getInsts] {
 }
 puts "resize: $drivers SRAM address drivers"
 
+# Give each tied pin its own tie cell, since one tie across a macro's
+# unused pins breaks the slew limit
+repair_tie_fanout
+
 # Buffer the ports, then repair the limits of every net and setup under
 # ideal clocks
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
-repair_design
+repair_limits
 repair_timing -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max

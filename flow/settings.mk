@@ -16,8 +16,9 @@ export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL = sky130_fd_sc_hd__conb_1
 
 # Cells that the flow never uses: probes, low-power cells, flip-flops
-# without a plain scan twin and the clock gate without a test enable
-export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+# without a plain scan twin, the clock gate without a test enable, and
+# and2_0, whose npc layer breaks the kit's npc.2 spacing beside several cells
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__and2_0 \
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* \
   sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* \
   sky130_fd_sc_hd__dlclkp_*
@@ -72,6 +73,8 @@ export SCAN_CHAINS = 8
 export LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 export SRAM_PIN_DRIVER = sky130_fd_sc_hd__buf_16
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # Clock tree
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
