@@ -190,11 +190,11 @@ timing: detail
 	  TIMING_MODE=$$mode $(LAYOUT) flow/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log; \
 	done
 
-# Picture of the placed design for the README
-picture: detail
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/3_3_detail.def PICTURE_PNG=$(REPORTS)/placed_full.png \
-	  openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	convert $(REPORTS)/placed_full.png -colors 48 PNG8:$(REPORTS)/placed.png
+# Picture of the final layout for the README
+picture: $(RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(REPORTS)/layout_full.png \
+	  PICTURE_LAYERS="met4" openroad -gui -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	convert $(REPORTS)/layout_full.png -colors 48 PNG8:$(REPORTS)/layout.png
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(RESULTS)/3_3_detail.def

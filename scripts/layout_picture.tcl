@@ -8,10 +8,22 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells and macros, without the routing layers that hide them
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/met4" visible true
-gui::set_display_controls "Layers/met5" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
+# Draw cells and macros, with the routing layers asked for; names of
+# controls differ between releases, so a missing one is only reported
+proc show {control visible} {
+  if {[catch {gui::set_display_controls $control visible $visible} message]} {
+    puts "layout_picture: no display control $control"
+  }
+}
+show "Layers" false
+foreach layer $::env(PICTURE_LAYERS) {
+  show "Layers/$layer" true
+}
+show "Nets/Power" false
+show "Misc/Rows" false
+show "Rows" false
+show "Nets/Ground" false
+show "Shape Types/Obstructions" false
+show "Instances/*" true
+show "Misc/Instances/*" true
 save_image -resolution 2.5 $::env(PICTURE_PNG)
