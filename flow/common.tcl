@@ -47,12 +47,13 @@ proc load_stage {name {corners slow} {sdc ""}} {
 }
 
 # Repair slew, load and fanout with test_mode free, since these limits hold
-# in every mode and a net held constant would be left as it is; a margin
-# covers the difference between the flow's parasitics and sign-off's
-proc repair_limits {} {
+# in every mode and a net held constant would be left as it is. A margin
+# covers the difference between the flow's parasitics and sign-off's, which
+# reached 0.18 ns on a 540 um net
+proc repair_limits {{test_mode 0}} {
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis $test_mode [get_ports test_mode]
 }
 
 # Read the constraints again with the clock tree built, so that the port

@@ -6,9 +6,9 @@ load_stage $::env(ECO_FROM) {slow fast} constraints/$mode.sdc
 read_constraints_after_tree constraints/$mode.sdc
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
-# Time the extracted routes
+# Time the routes as extracted with the kit's maximum RC rules
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES) -for_timing
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -17,13 +17,17 @@ proc extract {} {
 extract
 
 # Repair limits and timing, then route the changed nets again; the
-# functional mode repairs setup and hold, the shift mode hold alone
+# functional mode repairs setup and hold, the shift mode hold, and both the
+# limits
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_limits
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {$mode eq "shift"} {
+  repair_limits 1
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

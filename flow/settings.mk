@@ -73,7 +73,7 @@ export SCAN_CHAINS = 8
 export LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
 export SRAM_PIN_DRIVER = sky130_fd_sc_hd__buf_16
 export PORT_BUFFER = sky130_fd_sc_hd__buf_4
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10
 
 # Clock tree
@@ -83,6 +83,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SKEW = 0.15
 export SETUP_MARGIN = 0.1
 export HOLD_MARGIN = 0.1
+
+# Extraction of the routed design, with the kit's maximum RC rules
+export EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # Global routing
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.15 met3 0.1 met4 0.0

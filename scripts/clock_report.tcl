@@ -8,7 +8,7 @@ read_constraints_after_tree
 if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
   read_spef $::env(REPORT_SPEF)
 } elseif {[string match {[56]_*} $stage]} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES) -for_timing
 } else {
   estimate_parasitics -placement
 }
@@ -147,8 +147,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[string match *tapvpwrvgnd* $name]} {
     incr kinds(tap)
-  } elseif {[string match clkbuf_* [$inst getName]] || [string match *clkbuf* $name]} {
-    incr kinds(clock)
+  } elseif {[string match clkbuf_* [$inst getName]]} {
+    incr kinds(clock_tree)
   } else {
     incr kinds(logic)
   }
