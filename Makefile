@@ -11,7 +11,7 @@ export RESULTS := $(BUILD)/results
 export REPORTS := $(BUILD)/reports
 export LOGS := $(BUILD)/logs
 export KIT := $(BUILD)/kit
-export THREADS ?= 4
+export THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 export RTL_FILES
