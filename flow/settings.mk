@@ -89,6 +89,7 @@ export EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 
 # Global routing
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.15 met3 0.1 met4 0.0
+export CELL_AREA_LAYERS = met2
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 
