@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 set mode $::env(ECO_MODE)
+set test_mode [expr {$mode eq "shift"}]
 load_stage $::env(ECO_FROM) {slow fast} constraints/$mode.sdc
 read_constraints_after_tree constraints/$mode.sdc
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
@@ -14,6 +15,23 @@ proc extract {} {
   report_tns
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
+
+# Route the changed nets, then cure what antenna rules they break
+proc route_changes {} {
+  set drc $::env(REPORTS)/$::env(ECO_TO)_drc.rpt
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc -verbose 1
+  if {[check_antennas -report_file $::env(REPORTS)/$::env(ECO_TO)_antenna.rpt]} {
+    repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+      -output_drc $drc -verbose 1
+  }
+}
+
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+}
 extract
 
 # Repair limits and timing, then route the changed nets again; the
@@ -21,25 +39,35 @@ extract
 # limits
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_limits
+  repair_limits $test_mode
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 if {$mode eq "shift"} {
-  repair_limits 1
+  repair_limits $test_mode
 }
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS)/$::env(ECO_TO)_drc.rpt -verbose 1
-set violations [check_antennas -report_file $::env(REPORTS)/$::env(ECO_TO)_antenna.rpt]
-if {$violations} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORTS)/$::env(ECO_TO)_drc.rpt -verbose 1
-}
-
+route_changes
 extract
+
+# A new route can detour round a crowded channel and break a limit again, so
+# repair and route once more while any limit is broken
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set broken [limit_violations]
+  puts "eco: round $round, $broken pins over their limits"
+  if {$broken == 0} {
+    break
+  }
+  global_route -start_incremental
+  repair_limits $test_mode
+  detailed_placement
+  global_route -end_incremental
+  route_changes
+  extract
+}
+puts "eco: [limit_violations] pins over their limits at the end"
+
 report_design_area
 save_stage $::env(ECO_TO)

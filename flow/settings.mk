@@ -93,6 +93,9 @@ export CELL_AREA_LAYERS = met2
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30
 
+# Repair of the routed design
+export ECO_ROUNDS = 3
+
 # Fill and GDS
 export FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 export SC_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
