@@ -114,3 +114,27 @@ build = "tclsh tests/faults/drop_ihp_clock_gate.tcl build/echo_canceller/ihp/1_s
 command = "make -o build/echo_canceller/ihp/1_synth.v -o build/echo_canceller/results/1_synth.v tech-map"
 says = "has no IHP counterpart"
 needs = ["build/echo_canceller/ihp/1_synth.v", "build/echo_canceller/results/1_synth.v"]
+
+# The scan shift bench catches a chain cut in the final netlist
+[[fault]]
+name = "cut_scan_chain"
+build = "tclsh tests/faults/cut_scan_chain.tcl build/echo_canceller/results/6_final.v"
+command = "make -o build/echo_canceller/results/6_final.v scan-shift"
+says = "scan-shift: FAIL"
+needs = ["build/echo_canceller/results/6_final.v", "build/echo_canceller/reports/check_floorplan.txt"]
+
+# The four-state reset check catches a flop of the final netlist that never resets
+[[fault]]
+name = "untied_spectrum_reset"
+build = "tclsh tests/faults/untie_spectrum_reset.tcl build/echo_canceller/results/6_final.v"
+command = "make -o build/echo_canceller/results/6_final.v reset-4state"
+says = "reset-4state: FAIL"
+needs = ["build/echo_canceller/results/6_final.v"]
+
+# The comparison with the IHP reference catches one inverted residual bit
+[[fault]]
+name = "inverted_ihp_residual_bit"
+build = "python3 tests/faults/invert_ihp_residual_bit.py build/echo_canceller/ihp/1_synth.v build/echo_canceller/ihp/1_synth.v"
+command = "make -o build/echo_canceller/ihp/1_synth.v -o build/echo_canceller/results/6_final.v compare-ihp COMPARE_TESTS=workload"
+says = "compare_residuals: FAIL"
+needs = ["build/echo_canceller/ihp/1_synth.v", "build/echo_canceller/results/6_final.v"]
