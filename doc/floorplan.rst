@@ -215,7 +215,8 @@ Flow
 ----
 
 Each stage is one script in ``flow/`` and writes its checkpoint to
-``build/echo_canceller/results``. Tool commands are in ``tools/``.
+``build/echo_canceller/results``. A stage is redone only when the content of
+one of its inputs changes. Tool commands are in ``tools/``.
 
 .. list-table::
    :header-rows: 1
@@ -235,20 +236,54 @@ Each stage is one script in ``flow/`` and writes its checkpoint to
    * - ``make detail``
      - ``resize.tcl``, ``detail_place.tcl``
      - ``3_2_resize``, ``3_3_detail`` (with DEF and netlist)
+   * - ``make cts``
+     - ``cts.tcl``, ``shift_hold.tcl``
+     - ``4_1_cts`` (with DEF and netlist), ``4_2_shift_hold``
+   * - ``make groute``, ``make route``
+     - ``global_route.tcl``, ``detail_route.tcl``
+     - ``5_1_groute``, ``5_2_route``
+   * - ``make eco``
+     - ``eco.tcl``, once in each mode
+     - ``5_3_eco_func``, ``5_4_eco_shift``
+   * - ``make finish``
+     - ``finish.tcl``, ``scripts/merge_gds.py``
+     - ``6_final`` (database, DEF, netlists and GDS)
    * - ``make synth-ihp``
      - synthesis of the IHP SG13G2 reference
      - ``ihp/1_synth.v``
 
 The layout reads the functional constraints with ``TEST_PINS_FREE`` set, so
-that ``test_mode`` and ``scan_en`` are left free and the scan paths are
-timed and repaired at the functional clocks. Sign-off holds them by case
-analysis in each mode. The resize stage repairs slew, load and fanout, then
-setup under ideal clocks. Hold is repaired after the clock tree.
+that ``scan_en`` is left free and the scan paths are timed and repaired at
+the functional clocks. ``test_mode`` stays low there, because its reset
+bypass would time the reset ports into every flop. Slew, load and fanout are
+repaired with ``test_mode`` free and with 20% of each limit in hand. The
+resize stage gives each tied pin its own tie cell and each port a buffer,
+then repairs the limits and setup under ideal clocks.
 
-``make ci`` runs what CI runs: the sign-off checks of the sources (lock,
-design, bench), the flow through detailed placement, the equivalence proof
-of the placed netlist against the RTL in the functional mode, the early
-sign-off on the placed DEF, the floorplan check and the technology map.
+The clock tree is built at the slow corner with ``clkbuf_4`` to
+``clkbuf_16``, at most 20 sinks a leaf and a skew limit of 0.15 ns. The
+constraints are then read again with ``clock_tree_built`` set, so that the
+port budgets count from the tree's mean arrival, and setup and hold are
+repaired at both corners. The shift mode clocks ``clk`` and ``hclk`` in
+phase, where the functional mode has them asynchronous, so hold is repaired
+once more in the shift mode. ``make clock-report`` gives skew, insertion
+delay, the SRAM clock pins and the port registers against the mean, and the
+utilization, per corner.
+
+Global routing keeps 45% of met1 and 15% of met2 for pin access (met2 only
+outside the channels), 10% of met3 and none of met4, repairs timing on the
+global routes and adds antenna diodes with a 30% margin. After detailed
+routing, the design is extracted with the kit's maximum RC rules and
+repaired in the functional mode (limits, setup, hold) and then in the shift
+mode (hold, limits). Each repair routes the changed nets again and repairs
+antennas. Fill cells then fill the rows, and the GDS is merged from the
+kit's cell and SRAM layouts.
+
+``make layout-checks`` builds everything and runs the project's checks of
+the layout. ``make ci`` runs what CI runs: the sign-off checks of the
+sources (lock, design, bench, mutants, coverage), the bench in the
+four-state simulator and ``make layout-checks``. ``make signoff`` runs these
+and then every check of the sign-off command.
 
 ``make tech-map`` pairs every SRAM and clock gate instance of the IHP
 reference netlist with the instance of the same name in the sky130 netlist

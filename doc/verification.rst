@@ -214,20 +214,62 @@ delay. Each converging run therefore uses a delay, main-path gain and step
 that were seen to converge within its length, and its suppression limit has
 some margin below what the reference model reaches.
 
-The IHP netlist comparison of review finding R13, the scan shift, and the
-SRAM slew and floorplan findings R6 to R8 are not covered by this bench.
+The clocks are toggled in the interface and not from the bench class, and
+the block's inputs are driven from the interface too. The class writes its
+values through the virtual interface, and the interface copies them to the
+block 10 ps after each edge of their clock (every 0.5 ns for ``rst_n`` and
+``hresetn``, which the bench changes between edges). With class code writing
+the block's pins directly, the simulator left the block's combinational logic
+unsettled after those writes. The RTL happened to pass that way, but on
+netlists and on the RTL as synthesis reads it, bus reads ended with ERROR and
+commits never finished. The copies cost the sign-off bench check about 60 s
+(95 s for the twelve runs against 29 s).
 
-The clocks are toggled in the interface and not from the bench class. With
-class code toggling them through the virtual interface, the simulator left
-combinational logic of the block unsettled at clock edges, and every run
-failed while the four-state simulator passed the same runs.
+One weakness is known and open. From a random start, when ``rst_n`` falls
+before the reset synchronizer has filled with ones, the synchronized reset
+never falls in the RTL simulation, so flops behind closed clock gates keep
+their random state. ``reset_both`` fails with seeds 12, 15, 16 and 22 on the
+RTL; the committed seed 5 passes, and the gate-level runs of the sign-off
+command pass from its three random starts and from all ones. Silicon resets
+such flops by level, so this is a limit of the RTL simulation.
 
-Two weaknesses are known and open. On the RTL as Yosys reads it, which the
-mutant check simulates, the runs fail before any mutant is drawn: reads of
-``STATUS`` and ``TAP[t]`` end with ERROR, as they did before the clock fix,
-and the failure goes away when the simulator keeps every signal public. The
-mutant check is therefore listed as open. From a random start, when
-``rst_n`` falls before the reset synchronizer has filled with ones, the
-synchronized reset never falls in simulation, so flops behind closed clock
-gates keep their random state (``reset_both`` with seeds 12, 15 and 16 fail;
-the committed seed 5 passes).
+Other benches
+-------------
+
+Three more benches run on the final netlist, in the four-state simulator
+with the kit's cell models. The rules are in ``tools/gate_sim.mk`` and
+``tools/reference_sim.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bench
+     - What it checks
+   * - ``make scan-shift``
+     - ``tb/tb_scan_shift.sv``
+     - With ``test_mode`` and ``scan_en`` high and both clocks in phase, a
+       pattern longer than twice each chain is shifted through all eight
+       chains. Each chain's length must equal the count that the floorplan
+       check traced, the pattern must come out whole with no unknown bit,
+       and the chains must lie within 10% of each other.
+   * - ``make reset-4state``
+     - ``tb/tb_reset_check.sv``
+     - From an unknown start, both resets are released and the bench reads
+       registers and sends samples. ``res_valid``, ``pil_ready``,
+       ``hreadyout`` and ``hresp`` must be known in every clock, and
+       ``res_i``, ``res_q`` and ``hrdata`` whenever they are valid. It runs
+       on the RTL and on the netlist. ``scan_out`` is left out, because in
+       the functional mode it shows a chain's last flop.
+   * - ``make compare-ihp``
+     - ``tb/tb_echo_canceller.sv`` with ``+residual_log``
+     - Every run of the testbench on the final sky130 netlist and on the
+       IHP SG13G2 reference netlist. The residual streams (cycle, ``rst_n``,
+       ``res_valid``, ``res_i``, ``res_q`` in every clock after the first
+       reset) must be equal line for line, and each simulation must pass
+       its own checks.
+
+Each was seen to fail on a bad input made by a script in ``tests/faults``:
+a cut scan connection (``cut_scan_chain.tcl``), a flop whose reset is tied
+off (``untie_spectrum_reset.tcl``) and an inverted residual bit in the IHP
+netlist (``invert_ihp_residual_bit.py``).
