@@ -90,7 +90,7 @@ by the plusarg of their testbench run.
        under ``[[timing.macro_pin]]`` with its measured slew.
      - macro pin slew report of the placed and routed design
        (``make sram-slew``)
-     - placed design: a ``buf_16`` beside each pin gives 0.0725 ns at most with placement parasitics (an estimate), so the pins stay listed under ``[[timing.macro_pin]]``; routed design not built yet
+     - final routes at the slow corner: 67 of the 68 driven pins read 0.064 to 0.076 ns and work 0's ``addr1[0]`` 0.285 ns, so the pins stay listed under ``[[timing.macro_pin]]`` and are held to the SDC's 0.75 ns (run 07)
    * - R7
      - The plan put the read-only port wholly on the top face. In the LEF,
        addr1[2:6] and csb1 lie on the right face, addr1[7:8] on the bottom
@@ -174,7 +174,7 @@ by the plusarg of their testbench run.
        specification, section Memories).
      - comparison of the sky130 and IHP netlists' residual streams, cycle
        for cycle
-     - not built yet: the IHP netlist is synthesized and its macros and clock gates are paired, but the two netlists have not run the bench
+     - ``make compare-ihp`` passes on the final netlist: all twelve runs give equal streams (1,369,373 cycles, 151,916 residuals)
    * - S1
      - The coefficient update ignored the phase of the main path. At 180
        degrees the error grows by the factor 1 + step x A at every update,
@@ -265,7 +265,8 @@ by the plusarg of their testbench run.
        (work 0 in R0, work 1 in MX), so that both read/write faces look into
        the channel between them. Together these cut the overflow to about
        200 tracks, and the turn alone cut it from 255 to 205 and the wire
-       demand by 2%.
+       demand by 2%. The met2 room for pin access is kept out of the
+       channels, which left 66 tracks.
      - the global route of the layout run record and the floorplan check
-     - routed with no router violations; a residual global route overflow
-       stands in the run record
+     - routed with no router violation; 66 tracks of overflow of the
+       derated capacity remain, with no gcell short of real tracks (run 06)
