@@ -99,7 +99,7 @@ by the plusarg of their testbench run.
        slew limit.
      - high
      - Orientations follow the real faces (history R180 and MX, spectrum MY
-       and R0, work MX and R0). Every face with a used pin has rows at least
+       and R0, work MX and R0, the work banks later turned by finding I3). Every face with a used pin has rows at least
        25 um deep beside it, and 30 um of rows lie east of the work column.
      - floorplan check (``make check-floorplan``, in CI), which fails when a
        used pin lies more than 50 um from the nearest row
