@@ -227,12 +227,14 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 
 # Sign-off: the whole flow to GDS, the project's own checks, then every
-# check of the sign-off command; the command's verdict is the last line
+# check of the sign-off command; the command's verdict is the last line.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) bench-4state || status=1; \
 	$(MAKE) layout-checks || status=1; \
-	signoff run signoff/$(DESIGN_TOP).toml || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status
 
