@@ -761,6 +761,19 @@ class tb_bench;
     end
   endtask
 
+  // Check the idle response at each falling hclk edge while hresetn is asserted
+  task check_bus_reset();
+    forever begin
+      @(negedge vif.hclk);
+      if (vif.hresetn !== 1'b0)
+        return;
+      if (vif.hresetn_pin === 1'b0)
+        check(vif.hreadyout === 1'b1 && vif.hresp === 1'b0 && vif.hrdata === 32'd0,
+              $sformatf("hreadyout %b, hresp %b, hrdata %08h while hresetn is asserted",
+                        vif.hreadyout, vif.hresp, vif.hrdata));
+    end
+  endtask
+
   task add_hold(longint from, longint to);
     hold_from.push_back(from);
     hold_to.push_back(to);
@@ -1680,8 +1693,19 @@ class tb_bench;
 
   task hresetn_then_writes();
     ec_config_t c;
-    progress("hresetn, then writes in the first and second cycle");
-    vif.hresetn = 0;
+    ahb_result_t r;
+    progress("hresetn in the data phase of a register read, then writes in the first and second cycle");
+
+    // The read must not leave its data on hrdata during the reset
+    fork
+      bus_read(ADDR_INFO, r);
+      begin
+        @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+        #3.0;
+        vif.hresetn = 0;
+      end
+    join
+    check(r.lost, "register read across hresetn was not cut");
     #(RESET_NS);
     @(posedge vif.hclk);
     #0.5;
@@ -2494,6 +2518,7 @@ class tb_bench;
       forever begin
         @(negedge vif.hresetn);
         on_hresetn();
+        check_bus_reset();
       end
       forever begin
         @(negedge vif.clk);
