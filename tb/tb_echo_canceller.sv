@@ -1831,6 +1831,52 @@ class tb_bench;
     bursts_on = 1;
     converge(5, 6.0, "after the sweep");
     check_status("after the sweep");
+
+    // Two transfers cut in their last clk cycle leave the set in use
+    for (int n = 0; n < 2; n++) begin
+      x = a;
+      x.cancel_en = !model.cfg.cancel_en;
+      cut_transfer(x);
+    end
+    wait_symbols(2);
+  endtask
+
+  // Assert hresetn in the clk cycle in which the clk side holds the new set
+  // but has not yet marked it arrived. The request toggles one hclk edge after
+  // the commit's data phase, crosses two clk flops, and the set loads on the
+  // next clk edge.
+  task cut_transfer(ec_config_t c);
+    ahb_result_t r;
+    write_set(c);
+    wait_busy_clear();
+    wait_commit_slot();
+    ahb_transfer(1, ADDR_COMMIT, 32'd1, 3'd2, r);
+    check(!r.error, "commit before a cut ended with ERROR");
+    cancel_open = 1;
+    cancel_new = c.cancel_en;
+    cancel_required = 0;
+    cancel_switched = 0;
+    cancel_observable = 0;
+    cancel_deadline = NEVER;
+    @(posedge vif.hclk);
+    repeat (3) @(posedge vif.clk);
+    #3.0;
+    vif.hresetn = 0;
+    #(RESET_NS);
+    @(posedge vif.hclk);
+    #0.5;
+    vif.hresetn = 1;
+    cancel_deadline = cycle + 40;
+    while (cancel_open)
+      @(posedge vif.clk);
+    check(cancel_observable, "CANCEL_EN change could not be seen in the residuals");
+    if (cancel_switched) begin
+      pending_valid = 1;
+      pending_set = c;
+      pending_cycle = cycle;
+    end
+    progress($sformatf("transfer cut by hresetn in its last clk cycle: set %s",
+                       cancel_switched ? "arrived" : "dropped"));
   endtask
 
   task test_reset_both();
