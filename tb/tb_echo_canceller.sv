@@ -294,6 +294,7 @@ class tb_bench;
   bit     cancel_switched = 0;
   bit     cancel_observable = 0;
   longint cancel_deadline = NEVER;
+  longint cancel_switch_cycle = 0;
 
   // Expected residuals
   typedef struct {
@@ -1099,6 +1100,7 @@ class tb_bench;
     if (!match && match_alt) begin
       model.cfg.cancel_en = cancel_new;
       cancel_switched = 1;
+      cancel_switch_cycle = x.rx_cycle;
       cancel_open = 0;
       value_i = x.alt_i;
       value_q = x.alt_q;
@@ -1839,6 +1841,17 @@ class tb_bench;
       cut_transfer(x);
     end
     wait_symbols(2);
+
+    // A set committed while clk is stopped waits out the hresetn synchronizer
+    stop_symbols();
+    wait_cycles(200);
+    x = a;
+    x.cancel_en = !model.cfg.cancel_en;
+    commit_clk_stopped(x);
+    x.cancel_en = !x.cancel_en;
+    apply_set(x);
+    start_symbols(540, 30);
+    converge(1, 6.0, "after the commit with clk stopped");
   endtask
 
   // Assert hresetn in the clk cycle in which the clk side holds the new set
@@ -1877,6 +1890,58 @@ class tb_bench;
     end
     progress($sformatf("transfer cut by hresetn in its last clk cycle: set %s",
                        cancel_switched ? "arrived" : "dropped"));
+  endtask
+
+  // Stop clk, reset the hclk side and commit, then start clk again. The set
+  // can be marked arrived six clk edges after the restart at the earliest:
+  // two for the hresetn synchronizer, two for the request, one to load the
+  // set and one to mark it. The strobe five clocks after the restart is one
+  // clock too early, and the one fourteen clocks after it applies CANCEL_EN.
+  task commit_clk_stopped(ec_config_t c);
+    ahb_result_t r;
+    longint restart;
+
+    // Stop clk five clocks before a strobe
+    forever begin
+      @(negedge vif.clk);
+      #1.0;
+      if (rx_next - cycle == 5)
+        break;
+    end
+    vif.clk_run = 0;
+
+    // Reset the hclk side and commit
+    vif.hresetn = 0;
+    #(RESET_NS);
+    @(posedge vif.hclk);
+    #0.5;
+    vif.hresetn = 1;
+    write_set(c);
+    ahb_transfer(1, ADDR_COMMIT, 32'd1, 3'd2, r);
+    check(!r.error && r.waits == 0, "commit with clk stopped ended with ERROR or wait states");
+    hclk_committed = hclk_regs;
+    pending_valid = 1;
+    pending_set = c;
+    pending_cycle = cycle;
+    cancel_open = 1;
+    cancel_new = c.cancel_en;
+    cancel_required = 1;
+    cancel_switched = 0;
+    cancel_observable = 0;
+    cancel_deadline = NEVER;
+
+    // Start clk after the request has toggled
+    repeat (4) @(posedge vif.hclk);
+    restart = cycle;
+    vif.clk_run = 1;
+    cancel_deadline = cycle + 40;
+    while (cancel_open)
+      @(posedge vif.clk);
+    check(cancel_switched && cancel_switch_cycle - restart == 14,
+          $sformatf("set committed with clk stopped in use from the strobe %0d clocks after the restart, not 14",
+                    cancel_switch_cycle - restart));
+    progress($sformatf("set committed with clk stopped in use from the strobe %0d clocks after the restart",
+                       cancel_switch_cycle - restart));
   endtask
 
   task test_reset_both();
