@@ -2291,6 +2291,23 @@ class tb_bench;
     mode_change = 1;
     apply_set(a);
     converge(8, 15.0, "with the main path at 180 degrees");
+
+    // 32K MISO with averaging, where pilots of one bin follow every second clock
+    channel.miso = 1;
+    channel.main_gain = 0.7;
+    channel.main_phase_deg = 20.0;
+    channel.second_gain = 0.4;
+    channel.second_delay = 48 + 20 + lag;
+    frame_symbols = 1;
+    p2_symbols = 0;
+    short_symbols(720);
+    next_mode = mode_32k(0);
+    next_pattern = pattern(4);
+    mode_change = 1;
+    a = make_set(1, 1, 48, 20, 2, 1);
+    apply_set(a);
+    wait_symbols(3);
+    check_taps("in 32K MISO with averaging");
   endtask
 
   task switch_mode(ofdm_mode_t mode, pilot_pattern_t pp, int window);
