@@ -192,8 +192,8 @@ timing: detail
 
 # Picture of the final layout for the README
 picture: $(RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(REPORTS)/layout_full.png \
-	  PICTURE_LAYERS="met4" openroad -gui -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(abspath $(REPORTS))/layout_full.png \
+	  openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
 	convert $(REPORTS)/layout_full.png -colors 48 PNG8:$(REPORTS)/layout.png
 
 # Constraints and taps of the placed design, in every mode and corner

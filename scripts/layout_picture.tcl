@@ -8,22 +8,5 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw cells and macros, with the routing layers asked for; names of
-# controls differ between releases, so a missing one is only reported
-proc show {control visible} {
-  if {[catch {gui::set_display_controls $control visible $visible} message]} {
-    puts "layout_picture: no display control $control"
-  }
-}
-show "Layers" false
-foreach layer $::env(PICTURE_LAYERS) {
-  show "Layers/$layer" true
-}
-show "Nets/Power" false
-show "Misc/Rows" false
-show "Rows" false
-show "Nets/Ground" false
-show "Shape Types/Obstructions" false
-show "Instances/*" true
-show "Misc/Instances/*" true
+# Draw the whole die at 2.5 um a pixel
 save_image -resolution 2.5 $::env(PICTURE_PNG)

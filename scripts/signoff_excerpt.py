@@ -4,12 +4,14 @@
 import json
 import sys
 
-if len(sys.argv) != 2:
-    sys.exit("usage: signoff_excerpt.py REPORT_JSON")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: signoff_excerpt.py REPORT_JSON [RUN]")
 with open(sys.argv[1]) as handle:
     report = json.load(handle)
 
 print(f"# Written by scripts/signoff_excerpt.py from {report['name']}'s report.json")
+if len(sys.argv) == 3:
+    print(f"# Run: {sys.argv[2]}")
 print(f"verdict: {report['verdict']}")
 print()
 
