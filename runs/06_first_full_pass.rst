@@ -1,5 +1,5 @@
-Run 06: first full pass to GDS
-==============================
+First full pass to GDS
+======================
 
 This run took the placed design of run 05 through the clock tree, routing,
 repair of the routed design, fill and the GDS merge, and ran the sign-off

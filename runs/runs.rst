@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL. Slack is at the slow corner
-(ss, 1.60 V, 100 C) with ideal clocks and parasitics estimated from the
-placement, so it is an estimate ahead of the clock tree. Area is the area of
-all cells and macros.
+Each row is one run of the flow on the full RTL. Up to run 05, slack is at
+the slow corner (ss, 1.60 V, 100 C) with ideal clocks and parasitics
+estimated from the placement, an estimate ahead of the clock tree. From run
+06 on it is the sign-off command's, on the extracted layout, over every mode
+and corner. Area is the area of all cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -65,3 +66,19 @@ all cells and macros.
      - placement 0.099
      - not run
      - 2,091,285
+   * - :doc:`06_first_full_pass` (snapshot 8, commit ``a64b54d``)
+     - GDS
+     - +0.913 (sign-off, snapshot 6)
+     - 0.00
+     - +0.145 (sign-off)
+     - global route 66 tracks
+     - 0 (snapshot 3)
+     - not recorded
+   * - :doc:`07_signoff` (clean checkout of ``9db62ff``)
+     - sign-off, ``SIGNOFF PASS``
+     - +0.884 (func, slow), +23.56 (shift)
+     - 0.00
+     - +0.143 (fast)
+     - global route 66 tracks
+     - 0
+     - 2,112,405 (without taps)
