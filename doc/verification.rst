@@ -233,6 +233,15 @@ RTL; the committed seed 5 passes, and the gate-level runs of the sign-off
 command pass from its three random starts and from all ones. Silicon resets
 such flops by level, so this is a limit of the RTL simulation.
 
+The two-state and the four-state simulators take different numbers of
+pilots in the runs ``config``, ``miso``, ``modes`` and ``random`` (in
+``config``, 6,945 against 6,589, with the same 152,003 clocks and the same
+34,305 checks), and both pass. In ``config`` the first difference is the
+bench offering a pilot 201 clocks after a change of delay in the two-state
+run and not in the four-state one, while ``pil_ready`` is low in both. The
+cause has not been found. The four-state RTL and both netlists give the same
+residual streams in ten of the twelve runs.
+
 Other benches
 -------------
 
