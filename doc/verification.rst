@@ -242,6 +242,38 @@ run and not in the four-state one, while ``pil_ready`` is low in both. The
 cause has not been found. The four-state RTL and both netlists give the same
 residual streams in ten of the twelve runs.
 
+Mutants
+-------
+
+The sign-off command's mutant check draws 50 mutants of the RTL as
+synthesis reads it. Four of its first survivors got tests of their own in
+``reset_hclk`` and ``miso``:
+
+* while ``hresetn`` is asserted, ``hreadyout`` must be 1, ``hresp`` OKAY and
+  ``hrdata`` 0 at every falling hclk edge, and ``hresetn`` is also asserted
+  in the data phase of a register read (a lost reset of the slave's local
+  read flag)
+* two commits in a row are each cut by ``hresetn`` in the clk cycle after
+  the clk side has loaded the set and before it marks it arrived, and the
+  block must keep its own set at the next boundaries (the arrival flag
+  inverted)
+* with ``clk`` stopped five clocks before a strobe, ``hresetn`` pulses and
+  a ``CANCEL_EN`` change is committed; after the restart it must first apply
+  at the strobe 14 clocks later (a lost reset of the first stage of the
+  ``hresetn`` synchronizer in clk)
+* ``miso`` ends with three 32K MISO symbols of PP4 with ``AVERAGE`` 1, where
+  class-1 pilots of one bin follow each other every second clock through the
+  spectrum's forwarded word (the test pin of that spectrum port's capture
+  gate stuck at 1)
+
+One survivor is equivalent. With ``config_clear`` stuck at 1 in the enable
+of shadow tap 31, that tap loads the shadow data in every clock. Shadow taps
+reach the outputs only at a swap, which needs a ready set, and a set becomes
+ready only by the write of tap 31 itself. The shadow data changes only while
+a new set is built, which starts by clearing ready. So at every swap, shadow
+tap 31 holds the value that the design without the mutant wrote, and no
+input sequence shows the mutant at a port.
+
 Other benches
 -------------
 

@@ -5,7 +5,11 @@ Whole sign-off run from a clean checkout
 ``9db62ff`` with an empty build folder, on eight threads, and took about
 45 minutes: the flow to GDS, the project's checks of the layout, then the
 whole sign-off run (signoff 1.6d). It ended with ``SIGNOFF PASS``, 30 checks
-passed, and wrote the figures to ``runs/signoff.csv``.
+passed, and wrote the figures to ``runs/signoff.csv``. It was repeated the
+same way on ``55efb0e``, after the bench's new tests for the surviving
+mutants, and gave the same layout and the same recorded figures, with
+``SIGNOFF PASS`` again; the mutant check then caught 100% of all mutants and
+95% of the control ones (90% and 90% before).
 ``runs/07_signoff_excerpt.txt`` is an excerpt of its report, written by
 ``scripts/signoff_excerpt.py``.
 
@@ -46,7 +50,7 @@ the technology map (101 pairs) and the clock report.
    * - power, IR drop
      - 70.2 mW (42.5 mW of it the SRAMs' stated power), 0.035% static drop
    * - mutants caught
-     - 90% of all, 90% of control
+     - 100% of all, 95% of control (on ``55efb0e``)
    * - global route overflow
      - 66 tracks of the derated capacity, none short of real tracks
 

@@ -74,7 +74,7 @@ and corner. Area is the area of all cells and macros.
      - global route 66 tracks
      - 0 (snapshot 3)
      - not recorded
-   * - :doc:`07_signoff` (clean checkout of ``9db62ff``)
+   * - :doc:`07_signoff` (clean checkouts of ``9db62ff`` and ``55efb0e``)
      - sign-off, ``SIGNOFF PASS``
      - +0.884 (func, slow), +23.56 (shift)
      - 0.00
