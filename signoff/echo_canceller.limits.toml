@@ -104,3 +104,9 @@ max = 2
 [[goal]]
 figure = "macro_area_um2"
 min = 1519000
+
+# Outline at RTL freeze: no larger than the 3:2 die that the 45% starting
+# utilization gave (2,064.00 x 1,376.00 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2841000
