@@ -3,7 +3,7 @@
 package ec_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int TAPS = 8 * LANES;
 
   // Sample schedule
