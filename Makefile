@@ -52,7 +52,7 @@ $(STAMPS)/settings.txt: FORCE
 
 # Count the sign-off helper that the SDC files source as constraints
 SDC_INPUTS := $(SDC_FILE) /opt/signoff/sdc.tcl
-LAYOUT_INPUTS := $(STAMPS)/settings.txt flow/common.tcl $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
+LAYOUT_INPUTS := $(STAMPS)/settings.txt flow/common.tcl $(LAYOUT_HOOKS) $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
 
 # Kit views
 $(STAMPS)/0_kit.sha256: flow/kit_views.tcl $(STAMPS)/settings.txt

@@ -1,5 +1,11 @@
 # Shared steps of the layout scripts
 
+# Options that a tool adds to setup repair on the routes, from its hook
+set ::routed_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 # Read the LEF views and the libraries of the slow corner, or of the slow
 # and fast corners; the SRAMs have a typical view only, which serves both
 proc read_kit {{corners slow}} {
@@ -25,13 +31,11 @@ proc read_kit {{corners slow}} {
   }
 }
 
-# Read constraints, wire values and cell limits for a loaded design, with
-# the test pins left free so that scan paths are timed too
+# Read constraints, wire values and cell limits for a loaded design
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::env(SDC_FILE)
   }
-  set ::env(TEST_PINS_FREE) 1
   read_sdc $sdc
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(DONT_USE_CELLS)
@@ -46,14 +50,15 @@ proc load_stage {name {corners slow} {sdc ""}} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-# Repair slew, load and fanout with test_mode free, since these limits hold
-# in every mode and a net held constant would be left as it is. A margin
-# covers the difference between the flow's parasitics and sign-off's, which
-# reached 0.18 ns on a 540 um net
-proc repair_limits {{test_mode 0}} {
-  unset_case_analysis [get_ports test_mode]
+# Repair slew, load and fanout with the test pins free, since these limits
+# hold in every mode and a net held constant would be left as it is. A
+# margin covers the difference between the flow's parasitics and
+# sign-off's, which reached 0.18 ns on a 540 um net
+proc repair_limits {{test_value 0}} {
+  set test_pins [get_ports {test_mode scan_en}]
+  unset_case_analysis $test_pins
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  set_case_analysis $test_mode [get_ports test_mode]
+  set_case_analysis $test_value $test_pins
 }
 
 # Read the constraints again with the clock tree built, so that the port

@@ -40,7 +40,7 @@ extract
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_limits $test_mode
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::routed_repair_options
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 if {$mode eq "shift"} {

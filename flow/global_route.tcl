@@ -75,7 +75,7 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_limits
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::routed_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_5_1_repair.rpt
