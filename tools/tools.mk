@@ -4,8 +4,10 @@
 SYNTHESIZE = gatesyn --run-record "$$REPORTS/1_synth.run.json" tools/synth.tcl
 SYNTHESIZE_REFERENCE = gatesyn ref
 
-# Layout, which runs OpenROAD scripts
+# Layout, which runs OpenROAD scripts, with the options of the tool's own
+# repair in a hook that the scripts source
 LAYOUT = laypnr -exit
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # Equivalence of a netlist with the RTL
 EQUIVALENCE = eqcheck

@@ -1,0 +1,8 @@
+# Options of the router's own repair
+
+# Rebuild no cones of logic in setup repair on the global and detailed
+# routes. On the global routes of the three-lane layout, rebuilding added
+# 3,404 cells and removed 1,192 for a worst slack of +0.72 ns, where sizing
+# and buffering alone reached +0.83 ns. Ahead of the routes it stays on,
+# since without it the tree stage ended 0.54 ns worse on the global routes.
+set ::routed_repair_options {-skip_remap}
