@@ -12,15 +12,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 
 # Test pins
 # Hold test_mode and scan_en low, since the functional mode never shifts.
-# The layout flow sets TEST_PINS_FREE to leave scan_en free, so that the
-# scan paths get hold repair at the functional clocks as well; test_mode
-# stays low there, because its reset bypass would time the reset ports
-# straight into every flop.
-if {[info exists ::env(TEST_PINS_FREE)]} {
-  set_case_analysis 0 [get_ports test_mode]
-} else {
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-}
+# The scan paths are timed and repaired in the shift mode's constraints.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # Kit cells, those of IHP SG13G2 for the reference synthesis
 set port_driver sky130_fd_sc_hd__buf_4
