@@ -21,9 +21,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design, with the test pins left free as in the layout
+# Read the design
 read_rtl -top $::env(DESIGN_TOP) $::env(RTL_FILES)
-set ::env(TEST_PINS_FREE) 1
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build and write
