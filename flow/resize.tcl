@@ -7,7 +7,9 @@ estimate_parasitics -placement
 
 # Give every used SRAM address pin a strong driver of its own beside the
 # pin, kept from resizing, since the macros' Liberty asks for a slew that
-# only a short wire from the strongest cells comes near
+# only a short wire from the strongest cells comes near. The net from the
+# driver to the pin is kept too, because hold repair once put a small
+# buffer between them and the pin's slew rose fourfold
 set drivers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -40,6 +42,7 @@ foreach inst [$block getInsts] {
       -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
       -location [list [to_microns $x] [to_microns $y]] -buffer_name $name -net_name $name]
     set_dont_touch $buffer
+    set_dont_touch [get_nets $name]
     incr drivers
   }
 }
