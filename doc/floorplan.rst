@@ -38,23 +38,14 @@ for the netlist that it reads, rounds the die height up to 0.1 um and makes
 the width exactly 1.5 times the height. The rows then fill the core on the
 site grid, which leaves margins of 20.0 to 22.6 um.
 
-The first synthesis of the full RTL gave 500,564 um\ :sup:`2` of cells with
-scan flops, so the core is 2,710,343 um\ :sup:`2` and the die
-2,066.4 x 1,377.6 um. The floorplan check recomputes the utilization from
-the synthesized netlist and the placed core and reads 45.17%.
+The three-lane synthesis gives 435,119 um\ :sup:`2` of cells with scan
+flops, so the core is 2,564,909 um\ :sup:`2` and the die
+2,011.5 x 1,341.0 um (2,697,422 um\ :sup:`2`).
 
-The arrangement needs a core of at least
-
-.. math::
-
-   2 \times 683.1 + 2 \times 60 + 479.78 + 30 = 1{,}996\ \mathrm{um}
-
-in width: two macros of the south and north rows, the channel between them,
-the channel to the east column, the work bank and the rows east of it. At
-45% that width comes from about 0.48 mm\ :sup:`2` of cells. If a later
-synthesis gives less, the floorplan stops with an error, and you must choose
-another arrangement (for example the work banks at the east end of the
-central band) before the design is placed.
+The macro rows and the work column leave 125.5 um of the core's width for
+every channel that runs north and south: two 683.1 um SRAMs of a row and the
+479.78 um work bank take 1,846.0 um of 1,971.5 um. The channels therefore
+get the widths that their wires need, derived below, and no more.
 
 Macros
 ------
@@ -78,7 +69,7 @@ face and a few address pins at the right end of the bottom face.
      - R180
      - north (data), east (address)
    * - history 1
-     - south row, 60 um east of history 0
+     - south row, one south channel east of history 0
      - MX
      - north (data), west (address)
    * - spectrum 0
@@ -86,40 +77,105 @@ face and a few address pins at the right end of the bottom face.
      - MY
      - south (data), east (address)
    * - spectrum 1
-     - north row, 60 um east of spectrum 0
+     - north row, one north channel east of spectrum 0
      - R0
      - south (data), west (address)
    * - work 0
-     - east column, 60 um above work 1
+     - east column, one channel of 60 um or more above work 1
      - R0
      - all four, read/write data south
    * - work 1
-     - east column, 60 um above the keep-out
+     - east column, 60 um or more above the keep-out
      - MX
      - all four, read/write data north
 
-The east column stands 30 um inside the east edge of the core, so that the
-work banks have rows on all four sides. Both read/write faces, 64 data pins
-each, face the channel between the banks, and the read-only data leaves
-work 0 to the north and work 1 to the south. The plan had the banks the
-other way round (work 0 in MX, work 1 in R0), which sends twice as many
-data wires round the column; see finding I3 of the design review. With the first synthesis the
-central band is 502 um high and the channel between the centre macros and
-the east column is 89 um wide. Every used macro pin lies within 3.2 um of a
-row.
+The east column stands 14 um or more inside the east edge of the core, so
+that the work banks have rows on all four sides. Both read/write faces, 64
+data pins each, face the channel between the banks, and the read-only data
+leaves work 0 to the north and work 1 to the south. The plan had the banks
+the other way round (work 0 in MX, work 1 in R0), which sends twice as many
+data wires round the column; see finding I3 of the design review.
+
+Each macro edge that carries used pins is moved, by whole sites in x and
+met3 tracks in y, until it covers at most about 0.8 um of the global
+route's gcell (6.9 um, 15 met2 tracks) that holds its pins. The router
+counts a gcell that a macro partly covers as short of tracks, and the pins
+lie in that gcell. A work bank has pins on all four faces, so its low edge
+is placed where the two part gcells keep the same free share. The first
+three-lane layouts had history's top edge 3.6 um into a gcell and work 0's
+bottom edge 6.6 um, and the gcells along them were among the most
+overflowed. With the first three-lane synthesis the central band is
+453.6 um high.
 
 Channels
 --------
 
-Soft placement blockages keep logic out of the channels beside the macros
-(between the two history SRAMs, between the two spectrum SRAMs, and between
-the centre SRAMs and the east column, down to the die's south edge), out of
-the three strips round the work column, and out of the pocket west of the
-keep-out, which is reached only through the channel east of history 1.
-These channels carry the wires between the central band and the macros' pins
-and the north and south pins. Fixed cells, such as the capture registers and
-the SRAM address drivers, and the cells that repair and the clock tree add
-later may still stand in them.
+Every channel is sized from the wires that run along it. Wires that run
+north and south use met2 (0.46 um pitch) and met4 (0.92 um pitch, less the
+grid's stripes, about 7%), which give 3.2 tracks per micron. A channel's
+through wires may take 60% of them, 1.9 wires per micron, and the rest is
+left to the cells in the channel and their pins. A channel that holds SRAM
+address drivers is also at least as wide as their rows: a ``buf_16``
+(7.4 um) stands 5 um off each face with pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Wires along it
+     - Count
+     - Width needed
+     - Width set (first three-lane synthesis)
+   * - south, between history 0 and 1
+     - address, control and clock pins of both read/write ports
+     - 20
+     - 10.5 um by wires, 24.7 um by drivers
+     - ``SOUTH_CHANNEL`` 28 um (32.7 um placed)
+   * - north, between spectrum 0 and 1
+     - the same 20 pins of spectrum, and the 45 pilot link ports
+     - 65
+     - 34.2 um
+     - ``NORTH_CHANNEL`` 36 um (39.6 um placed)
+   * - east, beside spectrum 1
+     - 88 AHB ports, work 0's read data and read address (33) from the
+       north pocket, work 0's west face (9)
+     - 130
+     - 68.4 um
+     - the rest, 68.1 um
+   * - east, beside history 1
+     - work 1's read data and read address (33) from the south strip, its
+       west face (9), the 20 clock, reset and scan ports, the 25 residual
+       ports
+     - 87
+     - 45.8 um
+     - the rest, 75.0 um
+   * - east strip, east of the work column
+     - the read address faces of both banks (8) with their drivers
+     - 8
+     - 12.4 um by drivers
+     - ``WORK_EAST_ROWS`` 14 um
+   * - between the work banks (east and west)
+     - the read/write faces of both banks (76 wires to the band, on met1
+       and met3 at 1.8 wires per micron)
+     - 76
+     - 43 um, with the fixed cells beside the pins
+     - ``WORK_CHANNEL`` 60 um (64.9 um placed)
+
+The north row carries about 200 wires across 125.5 um of channels, 1.6 per
+micron on average, while the south row carries about 110. The AHB ports
+therefore enter only above the east channel beside spectrum 1, where they
+drop straight into the band. Placed along the whole north edge east of
+spectrum 1, as in the four-lane layout, their wires ran west through the
+pocket north of work 0 and met work 0's read data at the channel's mouth,
+and global routing overflowed by 1,220 tracks; with the ports moved and
+the pocket kept clear, 254.
+
+Soft placement blockages keep logic out of all these channels, out of the
+strips round the work column, out of the pocket north of work 0, and out of
+the pocket west of the keep-out, which is reached only through the channel
+east of history 1. Fixed cells, such as the capture registers and the SRAM
+address drivers, and the cells that repair and the clock tree add later may
+still stand in them.
 
 Keep-out
 --------
@@ -133,7 +189,8 @@ Pins
 ----
 
 Pins are placed on met3 (west and east edges) and met2 (north and south
-edges), in these stretches of the edges:
+edges), on every track where a group needs it, in these stretches of the
+edges:
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +209,7 @@ edges), in these stretches of the edges:
      - the channel between spectrum 0 and spectrum 1
    * - ``hclk`` and the AHB-Lite ports
      - north
-     - from spectrum 1 to the east corner
+     - above the east channel, between spectrum 1 and the work column
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - south
@@ -252,13 +309,11 @@ one of its inputs changes. Tool commands are in ``tools/``.
      - synthesis of the IHP SG13G2 reference
      - ``ihp/1_synth.v``
 
-The layout reads the functional constraints with ``TEST_PINS_FREE`` set, so
-that ``scan_en`` is left free and the scan paths are timed and repaired at
-the functional clocks. ``test_mode`` stays low there, because its reset
-bypass would time the reset ports into every flop. Slew, load and fanout are
-repaired with ``test_mode`` free and with 20% of each limit in hand. The
-resize stage gives each tied pin its own tie cell and each port a buffer,
-then repairs the limits and setup under ideal clocks.
+The layout reads the functional constraints with both test pins held low,
+so the scan paths are timed and repaired in the shift mode only. Slew, load
+and fanout are repaired with the test pins free and with 20% of each limit
+in hand. The resize stage gives each tied pin its own tie cell and each port
+a buffer, then repairs the limits and setup under ideal clocks.
 
 The clock tree is built at the slow corner with ``clkbuf_4`` to
 ``clkbuf_16``, at most 20 sinks a leaf and a skew limit of 0.15 ns. The
@@ -272,7 +327,10 @@ utilization, per corner.
 
 Global routing keeps 45% of met1 and 15% of met2 for pin access (met2 only
 outside the channels), 10% of met3 and none of met4, repairs timing on the
-global routes and adds antenna diodes with a 30% margin. After detailed
+global routes and adds antenna diodes with a 30% margin. On the routes,
+setup repair sizes and buffers but does not rebuild logic cones: on the
+first three-lane global routes, rebuilding added 3,404 cells and removed
+1,192 for +0.72 ns, where sizing and buffering alone gave +0.83 ns. After detailed
 routing, the design is extracted with the kit's maximum RC rules and
 repaired in the functional mode (limits, setup, hold) and then in the shift
 mode (hold, limits). Each repair routes the changed nets again and repairs
@@ -304,8 +362,8 @@ these:
 * a keep-out without its hard blockage or its met1 to met3 obstructions,
   with rows or with cells
 * a macro in another orientation than the table above, outside the core,
-  not fixed, closer than 60 um to another macro, or with less than 30 um of
-  rows east of the work column
+  not fixed, closer to another macro than the narrowest channel setting,
+  or with less rows east of the work column than ``WORK_EAST_ROWS``
 * a used macro pin more than 50 um from the nearest row, a used address
   pin without its own driver within 50 um, or a read data pin whose first
   cell is not a flop within 100 um

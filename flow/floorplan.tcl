@@ -55,16 +55,36 @@ set y0 [to_microns [$core yMin]]
 set x1 [to_microns [$core xMax]]
 set y1 [to_microns [$core yMax]]
 
-# Snap a place to the sites and rows, down or up
-proc snap_x {x {up 0}} {
-  global x0 site_width
-  set steps [expr {($x - $x0) / $site_width}]
-  return [expr {$x0 + ($up ? ceil($steps - 1e-6) : floor($steps + 1e-6)) * $site_width}]
+# Move a macro edge onto the global route's gcells
+# The router counts a gcell that a macro partly covers as short of tracks,
+# and the macro's pins lie in that gcell. An edge that carries pins is
+# therefore set just inside the gcell line on the far side of its pins, so
+# that the gcell holding them stays nearly free. An edge goes up (or right)
+# from start in steps of pitch from origin, or down with a step below 0,
+# until its place within the gcell is near residue.
+set gcell $::env(GCELL_SIZE)
+set overlap $::env(MACRO_GCELL_OVERLAP)
+proc gcell_step {start origin pitch residue} {
+  global gcell
+  set up [expr {$pitch > 0}]
+  set pitch [expr {abs($pitch)}]
+  set steps [expr {($start - $origin) / $pitch}]
+  set first [expr {$up ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  for {set step 0} {$step < 4 * $gcell / $pitch} {incr step} {
+    set value [expr {$origin + ($up ? $first + $step : $first - $step) * $pitch}]
+    set error [expr {fmod($value - $residue + 100.0 * $gcell, $gcell)}]
+    if {min($error, $gcell - $error) <= $pitch / 2.0 + 1e-6} {
+      return $value
+    }
+  }
+  error "floorplan: no place near $start puts an edge $residue um into a gcell"
 }
-proc snap_y {y {up 0}} {
-  global y0 row_height
-  set steps [expr {($y - $y0) / $row_height}]
-  return [expr {$y0 + ($up ? ceil($steps - 1e-6) : floor($steps + 1e-6)) * $row_height}]
+
+# Place of the low edge within its gcell where pins lie on both edges, so
+# that the two part gcells keep the same free share
+proc both_edges {size} {
+  global gcell
+  return [expr {$gcell - fmod($size, $gcell) / 2.0}]
 }
 
 # Find the macros
@@ -77,20 +97,39 @@ set large_width [to_microns [$large getWidth]]
 set large_height [to_microns [$large getHeight]]
 set small_width [to_microns [$small getWidth]]
 set small_height [to_microns [$small getHeight]]
-set channel $::env(MACRO_CHANNEL)
+
+# Sites and met3 tracks set the steps, since the macros' pins sit on tracks
+set x_pitch $site_width
+set y_pitch [expr {$row_height / 4.0}]
+
+# Place the macro rows
+# The south and north rows need not line up: each channel between two
+# macros of a row is as wide as its own wires need, and the channel to the
+# east column takes what is left. The west macros' address faces look east,
+# the others' west; history's data faces look north, spectrum's south.
+set west_x [expr {[gcell_step [expr {$x0 + $large_width}] $x0 $x_pitch $overlap] - $large_width}]
+set history_y [expr {[gcell_step [expr {$y0 + $large_height}] $y0 $y_pitch $overlap] - $large_height}]
+set spectrum_y [gcell_step [expr {$y1 - $large_height}] $y0 -$y_pitch [expr {$gcell - $overlap}]]
+set history1_x [gcell_step [expr {$west_x + $large_width + $::env(SOUTH_CHANNEL)}] $x0 $x_pitch [expr {$gcell - $overlap}]]
+set spectrum1_x [gcell_step [expr {$west_x + $large_width + $::env(NORTH_CHANNEL)}] $x0 $x_pitch [expr {$gcell - $overlap}]]
+
+# Place the work column, whose banks carry pins on all four faces
+set column_x [gcell_step [expr {$x1 - $::env(WORK_EAST_ROWS) - $small_width}] $x0 -$x_pitch [both_edges $small_width]]
+set work1_y [gcell_step [expr {$::env(KEEPOUT_SIZE) + $::env(WORK_SOUTH_ROWS)}] $y0 $y_pitch [both_edges $small_height]]
+set work0_y [gcell_step [expr {$work1_y + $small_height + $::env(WORK_CHANNEL)}] $y0 $y_pitch [both_edges $small_height]]
 
 # Check that the arrangement fits
-set centre_x [snap_x [expr {$x0 + $large_width + $channel}] 1]
-set column_x [snap_x [expr {$x1 - $::env(WORK_EAST_ROWS) - $small_width}]]
-set work1_y [snap_y [expr {$keepout + $::env(WORK_SOUTH_ROWS)}] 1]
-set work0_y [snap_y [expr {$work1_y + $small_height + $channel}] 1]
-set band [expr {$y1 - $y0 - 2.0 * $large_height}]
-puts [format "floorplan: central band %.1f um high, east channel %.1f um wide" \
-  $band [expr {$column_x - $centre_x - $large_width}]]
-if {$centre_x + $large_width + $channel > $column_x} {
+set south_top [expr {$history_y + $large_height}]
+set north_bottom $spectrum_y
+set band [expr {$north_bottom - $south_top}]
+set east_south [expr {$column_x - $history1_x - $large_width}]
+set east_north [expr {$column_x - $spectrum1_x - $large_width}]
+puts [format "floorplan: central band %.1f um high, east channel %.1f um wide beside history 1 and %.1f um beside spectrum 1" \
+  $band $east_south $east_north]
+if {$east_south < $::env(EAST_CHANNEL_SOUTH) || $east_north < $::env(EAST_CHANNEL_NORTH)} {
   error "floorplan: the core is too narrow for the macro rows and the east column; choose another arrangement"
 }
-if {$work0_y + $small_height + 25.0 > $y1 || $band < 2 * $channel} {
+if {$work0_y + $small_height + $::env(WORK_NORTH_ROWS) > $y1 || $band < $::env(BAND_MIN)} {
   error "floorplan: the core is too low for the macro rows and the east column; choose another arrangement"
 }
 
@@ -100,10 +139,10 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
   puts [format "floorplan: %s at %.2f %.2f %s" [$inst getName] $x $y $orientation]
 }
-put_macro [lindex $history 0] $x0 $y0 R180
-put_macro [lindex $history 1] $centre_x $y0 MX
-put_macro [lindex $spectrum 0] $x0 [snap_y [expr {$y1 - $large_height}]] MY
-put_macro [lindex $spectrum 1] $centre_x [snap_y [expr {$y1 - $large_height}]] R0
+put_macro [lindex $history 0] $west_x $history_y R180
+put_macro [lindex $history 1] $history1_x $history_y MX
+put_macro [lindex $spectrum 0] $west_x $spectrum_y MY
+put_macro [lindex $spectrum 1] $spectrum1_x $spectrum_y R0
 put_macro [lindex $work 0] $column_x $work0_y R0
 put_macro [lindex $work 1] $column_x $work1_y MX
 
@@ -115,19 +154,19 @@ put_macro [lindex $work 1] $column_x $work1_y MX
 # soft, so that legalization may still use them
 set work_right [expr {$column_x + $small_width}]
 set work1_top [expr {$work1_y + $small_height}]
-set south_top [expr {$y0 + $large_height}]
-set north_bottom [expr {$y1 - $large_height}]
-set channel_left [expr {$x0 + $large_width}]
-set centre_right [expr {$centre_x + $large_width}]
+set channel_left [expr {$west_x + $large_width}]
+set history1_right [expr {$history1_x + $large_width}]
+set spectrum1_right [expr {$spectrum1_x + $large_width}]
 foreach region [list \
-    [list $channel_left $y0 $centre_x $south_top] \
-    [list $channel_left $north_bottom $centre_x $y1] \
-    [list $centre_right $y0 $column_x $south_top] \
+    [list $channel_left $y0 $history1_x $south_top] \
+    [list $channel_left $north_bottom $spectrum1_x $y1] \
+    [list $history1_right $y0 $column_x $south_top] \
     [list $column_x $y0 [expr {$x1 + $margin - $keepout}] $keepout] \
-    [list $centre_right $north_bottom $column_x $y1] \
+    [list $spectrum1_right $north_bottom $column_x $y1] \
     [list $work_right $work1_y $x1 [expr {$work0_y + $small_height}]] \
     [list $column_x $work1_top $x1 $work0_y] \
-    [list $column_x $keepout $x1 $work1_y]] {
+    [list $column_x $keepout $x1 $work1_y] \
+    [list $column_x [expr {$work0_y + $small_height}] $x1 $y1]] {
   create_blockage -region $region -soft
   puts [format "floorplan: soft blockage over %.1f %.1f %.1f %.1f" {*}$region]
 }
@@ -159,10 +198,8 @@ foreach row [$block getRows] {
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL)
 
 # Pin edges from the data flow
-set spectrum1_right [expr {$centre_x + $large_width}]
-set history1_right [expr {$centre_x + $large_width}]
-set band_bottom [expr {$y0 + $large_height}]
-set band_top [expr {$y1 - $large_height}]
+set band_bottom $south_top
+set band_top $north_bottom
 set west_pins [get_ports {rx_* tx_*}]
 set east_pins [get_ports res_*]
 set pilot_pins [get_ports pil_*]
@@ -170,12 +207,13 @@ set bus_pins [get_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* 
 set south_pins [get_ports {rst_n test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west_pins -region left:[format %.1f-%.1f $band_bottom $band_top]
 set_io_pin_constraint -pin_names $east_pins -region right:[format %.1f-%.1f $keepout $work1_y]
-set_io_pin_constraint -pin_names $pilot_pins -region top:[format %.1f-%.1f [expr {$x0 + $large_width}] $centre_x]
-set_io_pin_constraint -pin_names $bus_pins -region top:[format %.1f-%.1f $spectrum1_right [expr {$die_width - $margin}]]
+set_io_pin_constraint -pin_names $pilot_pins -region top:[format %.1f-%.1f [expr {$x0 + $large_width}] $spectrum1_x]
+set_io_pin_constraint -pin_names $bus_pins -region top:[format %.1f-%.1f $spectrum1_right $column_x]
 set_io_pin_constraint -pin_names $south_pins -region bottom:[format %.1f-%.1f $history1_right $keepout_x]
 
 # Put the core clock just west of the keep-out, where the PLL is
 place_pin -pin_name clk -layer $::env(PIN_LAYER_VERTICAL) -location [list [expr {$keepout_x - 10.0}] 0] -force_to_die_boundary
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 10
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -corner_avoidance 10 \
+  -min_distance 1 -min_distance_in_tracks
 
 save_stage 2_1_floorplan

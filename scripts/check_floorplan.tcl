@@ -14,8 +14,8 @@ set pin_row_distance 50.0
 set address_driver_distance 50.0
 set capture_distance 100.0
 set clock_keepout_distance 50.0
-set macro_channel 60.0
-set east_rows 30.0
+set macro_channel [tcl::mathfunc::min $::env(SOUTH_CHANNEL) $::env(NORTH_CHANNEL) $::env(WORK_CHANNEL)]
+set east_rows $::env(WORK_EAST_ROWS)
 set macro_orientations {
   history  {R180 MX}
   spectrum {MY R0}
