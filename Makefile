@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -178,6 +178,19 @@ SLEW_STAGE ?= 3_3_detail
 sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
 	SLEW_STAGE=$(SLEW_STAGE) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(REPORTS)/sram_pin_slew_$(SLEW_STAGE).txt \
 	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
+
+# Cells that each stage adds, by cause, and the source of every buffer tree
+ACCOUNT_STAGES := 2_3_scan 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 6_final
+cell-account: $(RESULTS)/6_final.odb
+	mkdir -p $(REPORTS)/cells
+	for stage in $(ACCOUNT_STAGES); do \
+	  LIST_STAGE=$$stage LIST_FILE=$(REPORTS)/cells/$$stage.txt $(LAYOUT) scripts/cell_list.tcl 2>&1 | grep '^cell_list:'; \
+	done
+	python3 scripts/cell_account.py $(foreach stage,$(ACCOUNT_STAGES),$(stage)=$(REPORTS)/cells/$(stage).txt) | tee $(REPORTS)/cell_account.txt
+
+# Map of the global route's overflow, 20 um a character
+congestion-map: $(RESULTS)/5_1_groute.odb
+	python3 scripts/congestion_map.py $(REPORTS)/congestion_5_1_repair.rpt $(RESULTS)/4_1_cts.def
 
 # Any layout script with the flow's settings, for inspection
 SCRIPT ?=

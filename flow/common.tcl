@@ -1,7 +1,9 @@
 # Shared steps of the layout scripts
 
-# Options that a tool adds to setup repair on the routes, from its hook
+# Options that a tool adds to its repair, from its hook: setup repair on
+# the routes, and hold repair
 set ::routed_repair_options {}
+set ::hold_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

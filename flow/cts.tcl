@@ -17,7 +17,7 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -42,7 +42,7 @@ if {$mode eq "func"} {
   repair_limits $test_mode
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::routed_repair_options
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 if {$mode eq "shift"} {
   repair_limits $test_mode
 }

@@ -76,7 +76,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::routed_repair_options
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_5_1_repair.rpt
 
