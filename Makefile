@@ -191,10 +191,9 @@ timing: detail
 	done
 
 # Picture of the final layout for the README
-picture: $(RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(abspath $(REPORTS))/layout_full.png \
-	  openroad -exit scripts/layout_picture.tcl 2>&1 | tee $(LOGS)/picture.log
-	convert $(REPORTS)/layout_full.png -colors 48 PNG8:$(REPORTS)/layout.png
+picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
+	python3 scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --out $(REPORTS)/layout.png 2>&1 | tee $(LOGS)/picture.log
 
 # Constraints and taps of the placed design, in every mode and corner
 early: $(RESULTS)/3_3_detail.def
