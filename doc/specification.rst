@@ -445,3 +445,165 @@ Memories
 Every macro sits behind a wrapper with one clock of read latency and a capture
 register that loads only in the clock after a read. The RTL never reads and
 writes one address of one macro in the same clock.
+
+Timing
+------
+
+The block is timed at ss, 1.60 V and 100 C (``ss_100C_1v60``) with 5%
+on-chip variation, and for hold also at ff. The SRAM macros have a typical
+view only (``TT_1p8V_25C``), so the constraints derate their cell delays by
+10% (1.10 late, 0.90 early) at every corner. Every figure below that rests
+on the SRAM views is an estimate.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+An SRAM gives its read data after the falling edge of its clock, and the
+capture register samples it at the next rising edge. The read therefore has
+half a period, 6.076 ns, from the SRAM clock pin to the capture register,
+less the register's setup time and the clock uncertainty. The hold check of
+the same path lies half a period before the launch, so the early derate does
+not matter for it. In the typical view the clock-to-output arc is 0.35 to
+0.40 ns at the loads of the layout.
+
+SRAM derate
+~~~~~~~~~~~
+
+The 10% comes from the kit's older 32x256 1RW1R macro,
+``sram_1rw1r_32_256_8_sky130``, the only sky130 SRAM with views at more
+than one corner. Its clock-to-output delay at the smallest load is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Delay (ns)
+     - Against TT 1.8 V 25 C
+   * - TT 1.8 V 25 C
+     - 0.449
+     - 1.000
+   * - SS 1.8 V 25 C
+     - 0.494
+     - 1.100
+   * - FF 1.8 V 25 C
+     - 0.404
+     - 0.900
+   * - TT 1.7 V 25 C
+     - 0.476
+     - 1.060
+   * - TT 1.9 V 25 C
+     - 0.426
+     - 0.949
+   * - TT 1.8 V 0 C
+     - 0.343
+     - 0.764
+   * - TT 1.8 V 100 C
+     - 5.919
+     - 13.183
+
+The SS to TT ratio of 1.10 is the derate of the constraints. It covers the
+process corner alone, at 1.8 V and 25 C, while the slow corner of the
+standard cells also lowers the supply to 1.60 V and raises the temperature to
+100 C. Over the 2,404 delay arcs of ``sky130_fd_sc_hd`` at 0.1 ns input slew
+and 5 fF, ``ss_100C_1v60`` is slower than ``tt_025C_1v80`` by a median
+factor of 1.82, and by 1.54 to 2.08 for 80% of the arcs. ``tt_100C_1v80``
+alone gives 1.00, so process and supply make the slow corner and the
+temperature adds almost nothing. The macro's own voltage views give about 6%
+for each 0.1 V, which puts its process and supply together at about
+1.10 x 1.13 = 1.24, already more than the constraints allow.
+
+An SRAM's decoders, word-line drivers, sense amplifiers and output drivers
+are built from the same devices as the cells, so its delay is expected to
+follow theirs. IHP SG13G2, whose SRAMs have slow views, shows that it does
+and more. Its 512x32 and 256x32 two-port macros read 1.68 and 1.72 times
+slower at ``slow_1p08V_125C`` than at ``typ_1p20V_25C``, against a median
+of 1.43 for the IHP cells. The derate that represents the slow corner is
+therefore about the cells' ratio, 1.8, or about 2.2 if the sky130 macros
+behave as the IHP ones do. The constraints' 10% understates the slow
+corner.
+
+The macro's TT 100 C view gives 5.919 ns, 13.2 times its TT 25 C value, and
+it is not used. It does not describe the temperature. Every clock-to-output
+delay, output slew, minimum pulse width and minimum period in it is the
+TT 25 C value times 13.2, within the rounding of the file, and the energy of
+its clock pins is divided by 13.2. Its setup and hold tables, pin capacitances and leakage are those of
+the TT 25 C file, and the leakage is the same in all seven views, although
+leakage grows many times from 25 C to 100 C. The cells' median delay changes
+by 0.5% between ``tt_025C_1v80`` and ``tt_100C_1v80``, and the macro's own 0 C
+view is 24% faster than its 25 C view, which is also far from the cells. The
+view reads as one failed measurement carried through the file. If it were
+true, the SRAM arc would grow to about 5.3 ns in the layout and the worst
+read path would miss by 0.11 ns, so the half-period read would break.
+
+Margin of the read path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sram-timing`` times the paths from every SRAM read data pin to its
+capture register on the final layout at ``ss_100C_1v60``, with the
+propagated clock tree, the constraints' derate and parasitics extracted with
+the kit's maximum RC rules (``SRAM_SPEF``, here the sign-off command's
+``ss_100C_1v60`` extraction). It then solves each path for the SRAM derate
+that takes its slack to zero, from the SRAM arc's delay without derate and
+the slack, and times the paths once more at the smallest such derate.
+``make sram-corners`` prints the ratios of the two tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Read paths timed
+     - 176, one for each capture register
+     - run 07
+   * - Worst read path with the 1.10 derate
+     - +4.719 ns, spectrum 0 ``dout0[29]`` to its capture register
+     - run 07
+   * - SRAM arc on that path
+     - 0.435 ns derated, 0.396 ns without derate
+     - run 07
+   * - SRAM derate at zero slack
+     - 12.91, set by spectrum 0 ``dout0[5]`` (+4.721 ns, arc 0.400 ns)
+     - run 07
+   * - Worst read path timed again at a derate of 12.913
+     - 0.000 ns
+     - run 07
+   * - Worst read path at the cells' ratio, 1.82
+     - +4.433 ns
+     - run 07
+   * - Worst read path at the TT 100 C view's ratio, 13.18
+     - -0.107 ns
+     - run 07
+
+The worst read path of each port with the 1.10 derate, in run 07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Slack (ns)
+     - SRAM arc without derate (ns)
+   * - ``u_spectrum.u_sram0`` read/write
+     - +4.719
+     - 0.396
+   * - ``u_transform.u_work0`` read
+     - +4.741
+     - 0.356
+   * - ``u_spectrum.u_sram1`` read/write
+     - +4.748
+     - 0.394
+   * - ``u_history.u_sram1`` read/write
+     - +4.759
+     - 0.397
+   * - ``u_history.u_sram0`` read/write
+     - +4.902
+     - 0.396
+   * - ``u_transform.u_work1`` read
+     - +4.916
+     - 0.351
+
+These are estimates. The read paths hold for any SRAM derate up to 12.9,
+about seven times the cells' slow-corner ratio, so a slow-corner delay of
+the macros within the range that the cells and the IHP macros suggest leaves
+more than 4.2 ns of slack. Only a slow-corner characterization of the two
+macros would turn the estimate into a measurement.
