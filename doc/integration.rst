@@ -10,6 +10,12 @@ block tracks the feedback from them. Software programs the block over
 AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
+The block has TAPS = 8 x LANES taps. This build has three lanes and 24
+taps, so ``INFO`` reads 0xEC01_0318. The layout figures in these notes come
+from the four-lane layout of sign-off run 07 and are marked with it. The
+three-lane layout is built by the same flow, and its figures replace these.
+The ports and the rules do not depend on the number of lanes.
+
 Clocks
 ------
 
@@ -43,18 +49,31 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
-are active low and asserted asynchronously, and each must be held low for at
-least 40 ns. You can assert them together or alone.
+are active low and asserted asynchronously. Each must be held low for at
+least 40 ns, two periods of ``hclk``. A reset of one domain alone reaches
+the other domain through a reset synchronizer whose assertion is
+asynchronous, so a pulse of that length clears both halves of every
+handshake. You can assert them together or alone, and release them in
+either order.
 
-``hresetn`` must be released on an ``hclk`` edge, as the AMBA rule has it.
-The slave accepts an address phase in the first ``hclk`` cycle after the
-release.
+At power-up, use this sequence:
 
-``rst_n`` is released through a two-stage synchronizer. Call E1 the first
-rising edge of ``clk`` at which ``rst_n`` is high. Strobes and pilot
-transfers sampled at E1 and E1+1 are ignored, and the first one accepted is
-sampled at E1+2. ``pil_ready`` then stays low for 512 clocks while the
-spectra are cleared.
+#. Hold ``test_mode`` and ``scan_en`` at 0, start ``clk`` and ``hclk``, and
+   hold ``rst_n`` and ``hresetn`` low for at least 40 ns.
+#. Release ``hresetn`` on an ``hclk`` edge, as the AMBA rule has it. The
+   slave uses it directly and accepts an address phase in the first ``hclk``
+   cycle after the release.
+#. Release ``rst_n``. It passes a two-stage synchronizer on ``clk``, so
+   ``clk`` must run for the release to take effect. Call E1 the first rising
+   edge of ``clk`` at which ``rst_n`` is high. Strobes and pilot transfers
+   sampled at E1 and E1+1 are ignored, and the first one accepted is sampled
+   at E1+2. ``pil_ready`` then stays low for 512 clocks while the spectra
+   are cleared.
+#. Program the registers and commit them (section Programming).
+   ``COMMIT.BUSY`` stays 1 while the ``hclk`` side sees the ``clk`` domain in
+   reset, so the first commit waits for step 3.
+
+A reset of one domain alone has these effects:
 
 .. list-table::
    :header-rows: 1
@@ -79,51 +98,45 @@ spectra are cleared.
 in reset. The details of each case are in the specification, section Clocks
 and resets.
 
-Demodulator link
-----------------
+Programming
+-----------
 
-Your demodulator delivers the P2 and scattered pilots of every symbol in
-carrier order over ``pil_valid`` and ``pil_ready``. Each pilot carries its
-value as demodulated (``pil_i``, ``pil_q``), its carrier index k counted
-from carrier 0 of the symbol (``pil_carrier``), its class (``pil_p2`` is 1
-for a P2 pilot) and the reference bit that the demodulator uses for its own
-channel estimate (``pil_ref``). ``pil_last`` marks the last pilot of the
-symbol.
+Software writes a register set in the ``hclk`` domain and then commits it.
+The register map and the fields are in the interface description, section
+Register map.
 
-``pil_ready`` is never high in two successive clocks, so the block takes at
-most one pilot every other clock.
+#. Write ``LOOP_DELAY``, ``TX_DELAY``, ``WINDOW``, ``STEP``, ``OFDM``,
+   ``GAIN`` and ``CTRL``, with the values of the sections below.
+#. Read ``COMMIT`` until ``BUSY`` (bit 0) is 0.
+#. Write 1 to ``COMMIT``.
+#. Read ``COMMIT`` until ``BUSY`` is 0 again if you want to know that the set
+   has reached the ``clk`` domain.
 
-You assert ``pil_symbol_start`` on the ``rx_valid`` strobe four samples
-ahead of the first received sample of every symbol. The block reads it only
-with an accepted strobe. A new coefficient set takes effect at the first
-sample of the symbol, so the four samples of lead are needed to start that
-sample's estimate from the new set.
+The set becomes active at the next boundary strobe (``pil_symbol_start``),
+except ``CTRL.CANCEL_EN``, which takes effect at the first ``rx_valid``
+strobe after the set arrives. A set that arrives less than 16 clocks before
+a boundary strobe can take effect there or at the next one.
 
-The taps made from the pilots of symbol m must be in use when symbol m+2
-starts. The update budget per class is
+A change of loop delay, transmit delay or window clears both coefficient
+sets, both spectra and the main-path gains, drops a running update and
+passes the next TAPS + 4 samples uncancelled (28 in this build).
+Convergence then starts again, so change these only when the coupling has
+changed.
 
-* 512 clocks for the first transform pass, which reads the spectrum,
-* 4 x (256 + 12) clocks for the four in-place passes with their drain,
-* 48 clocks for the window readout,
+Set ``CANCEL_EN`` and ``UPDATE_EN`` together. The update corrects the
+coefficients by the echo left in the residual, so an update with
+cancellation off adds the whole echo again at every symbol.
 
-which comes to about 1,630 clocks. Both classes, group separation,
-combining and stepping take about 3,400 clocks, and the specification
-allows 3,600. The set must be ready at the boundary strobe, 36 clocks (four
-samples) before symbol m+2 starts. The shortest symbol (1K, guard 1/16,
-1,088 samples) lasts 9,792 clocks, so the last pilot of symbol m must be
-accepted at most 6,156 clocks after the first sample of symbol m+1 reaches
-the receive port. For a symbol of L
-clocks the limit is L - 3,636 clocks. A set that misses its boundary is
-counted in ``STATUS.MISS_COUNT`` and waits for the next one.
+These accesses end with an ERROR response and change nothing:
 
-``pil_ready`` is also low from the clock after the ``pil_last`` pilot is
-accepted until the update has read both spectra. With the budget above that
-is about 2,150 clocks (one class's whole transform and the other class's
-first pass), and your demodulator must hold the next symbol's pilots for that
-long.
+* a ``COMMIT`` write while ``BUSY`` is 1,
+* a read of ``STATUS`` or ``TAP[t]`` while ``COMMIT.CLK_RESET`` is 1, in the
+  window that the interface description gives,
+* a transfer other than a word, an address not in the map, a tap index of
+  TAPS or more, or a write to a read-only register.
 
 Transmit path
--------------
+~~~~~~~~~~~~~
 
 The block needs two delays of your loop, both in samples.
 
@@ -152,47 +165,14 @@ A gain other than one scales every correction by that gain, and the step
 (``STEP.STEP``) absorbs it. Choose the step for the gain of your modulator
 path.
 
-Programming
------------
-
-Software writes a register set in the ``hclk`` domain and then commits it.
-The register map is in the interface description, section Register map.
-
-#. Write ``LOOP_DELAY``, ``TX_DELAY``, ``WINDOW``, ``STEP``, ``OFDM``,
-   ``GAIN`` and ``CTRL``.
-#. Read ``COMMIT`` until ``BUSY`` (bit 0) is 0.
-#. Write 1 to ``COMMIT``.
-
-``BUSY`` stays 1 until the set has reached the ``clk`` domain. The set
-becomes active at the next boundary strobe (``pil_symbol_start``), except
-``CTRL.CANCEL_EN``, which takes effect at the first ``rx_valid`` strobe
-after the set arrives. A set that arrives less than 16 clocks before a
-boundary strobe can take effect there or at the next one.
-
-A change of loop delay, transmit delay or window clears both coefficient
-sets, both spectra and the main-path gains, drops a running update and
-passes the next TAPS + 4 samples uncancelled. Convergence then starts
-again, so change these only when the coupling has changed.
-
-Set ``CANCEL_EN`` and ``UPDATE_EN`` together. The update corrects the
-coefficients by the echo left in the residual, so an update with
-cancellation off adds the whole echo again at every symbol.
-
-These accesses end with an ERROR response and change nothing:
-
-* a ``COMMIT`` write while ``BUSY`` is 1,
-* a read of ``STATUS`` or ``TAP[t]`` while the ``clk`` domain is in reset,
-  or in the two ``hclk`` cycles after the ``hclk`` side sees its release,
-* a transfer other than a word, an address not in the map, a tap index of
-  TAPS or more, or a write to a read-only register.
-
 OFDM parameters
 ~~~~~~~~~~~~~~~
 
 ``OFDM.FFT_LOG`` is log2 of the FFT size minus 10. ``OFDM.CENTER`` is the
 index of the centre carrier, K_max / 2, with K_max from the DVB-T2 standard,
 section OFDM parameters. Extended carrier mode exists for 8K, 16K and 32K
-only.
+only. The extended-mode values have not been checked against a copy of the
+standard (see Figures not yet checked).
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +262,9 @@ Pilot gains
 
 ``GAIN.P2`` and ``GAIN.SCATTERED`` take out the pilot boost. Each is
 round(65536 / A), with A the pilot amplitude from the DVB-T2 standard,
-sections on the scattered-pilot and P2-pilot amplitudes.
+sections on the scattered-pilot and P2-pilot amplitudes. The P2 amplitudes
+have not been checked against a copy of the standard (see Figures not yet
+checked).
 
 .. list-table::
    :header-rows: 1
@@ -306,17 +288,469 @@ sections on the scattered-pilot and P2-pilot amplitudes.
      - sqrt(31) / 5
      - 58,853 (0xE5E5)
 
+Figures not yet checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No copy of the DVB-T2 standard was at hand when these tables were written,
+so these figures are unchecked and must be compared with it before you rely
+on them:
+
+* K_max and ``CENTER`` in extended carrier mode (8K, 16K and 32K),
+* the P2 pilot amplitudes, sqrt(37) / 5 for 32K SISO and sqrt(31) / 5 for
+  every other mode, and the ``GAIN.P2`` values made from them.
+
+Demodulator link
+----------------
+
+Your demodulator delivers the P2 and scattered pilots of every symbol in
+carrier order over ``pil_valid`` and ``pil_ready``. Each pilot carries its
+value as demodulated (``pil_i``, ``pil_q``), its carrier index k counted
+from carrier 0 of the symbol (``pil_carrier``), its class (``pil_p2`` is 1
+for a P2 pilot) and the reference bit that the demodulator uses for its own
+channel estimate (``pil_ref``). ``pil_last`` marks the last pilot of the
+symbol.
+
+``pil_ready`` is never high in two successive clocks, so the block takes at
+most one pilot every other clock.
+
+You assert ``pil_symbol_start`` on the ``rx_valid`` strobe four samples
+ahead of the first received sample of every symbol. The block reads it only
+with an accepted strobe. A new coefficient set takes effect at the first
+sample of the symbol, so the four samples of lead are needed to start that
+sample's estimate from the new set.
+
+The taps made from the pilots of symbol m must be in use when symbol m+2
+starts. The update of one class takes
+
+* 512 clocks for the first transform pass, which reads the spectrum,
+* 4 x (256 + 12) clocks for the four in-place passes with their drain,
+* 48 clocks for the window readout,
+
+about 1,630 clocks. With both classes, group separation, combining and
+stepping the RTL takes 3,297 clocks, and the specification allows 3,600.
+The set must be ready at the boundary strobe, 36 clocks (four samples)
+before symbol m+2 starts. The shortest symbol (1K, guard 1/16, 1,088
+samples) lasts 9,792 clocks, so the last pilot of symbol m must be accepted
+at most 6,156 clocks after the first sample of symbol m+1 reaches the
+receive port. For a symbol of L clocks the limit is L - 3,636 clocks. A set
+that misses its boundary is counted in ``STATUS.MISS_COUNT`` and waits for
+the next one.
+
+``pil_ready`` is also low from the clock after the ``pil_last`` pilot is
+accepted until the update has read both spectra, about 2,160 clocks (one
+class's whole transform and the other class's first pass). Your demodulator
+must hold the next symbol's pilots for that long.
+
+Floorplan and pins
+------------------
+
+The block is a 3:2 rectangle of 2,064.00 x 1,376.00 um in run 07, with the
+core at least 20 um inside the die on every side. Signals use met1 to met4, and the
+power grid is ``vccd1`` and ``vssd1`` on met4 stripes and met5 straps. Every
+signal pin is on met2 (north and south edges, 0.14 x 0.485 um) or met3 (west
+and east edges, 0.80 x 0.30 um) at the die edge. The table lists the pins
+along each edge, west and east edges from south to north and north and south
+edges from west to east, with the span of each port's pins in die
+coordinates. It is printed by ``scripts/pin_table.py`` from the final DEF of
+run 07 (``python3 scripts/pin_table.py build/echo_canceller/results/6_final.def``).
+The bits of neighbouring ports are interleaved, so their spans overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Direction
+     - Layer
+     - From (um)
+     - To (um)
+   * - west
+     - ``tx_q[11:0]``
+     - input
+     - met3
+     - 439.62
+     - 470.90
+   * - west
+     - ``tx_i[11:0]``
+     - input
+     - met3
+     - 443.70
+     - 458.66
+   * - west
+     - ``tx_valid``
+     - input
+     - met3
+     - 472.26
+     - 472.26
+   * - west
+     - ``rx_q[11:0]``
+     - input
+     - met3
+     - 496.74
+     - 532.10
+   * - west
+     - ``rx_i[11:0]``
+     - input
+     - met3
+     - 499.46
+     - 525.30
+   * - west
+     - ``rx_valid``
+     - input
+     - met3
+     - 563.38
+     - 563.38
+   * - north
+     - ``pil_valid``
+     - input
+     - met2
+     - 722.43
+     - 722.43
+   * - north
+     - ``pil_symbol_start``
+     - input
+     - met2
+     - 723.35
+     - 723.35
+   * - north
+     - ``pil_ref``
+     - input
+     - met2
+     - 724.27
+     - 724.27
+   * - north
+     - ``pil_ready``
+     - output
+     - met2
+     - 725.19
+     - 725.19
+   * - north
+     - ``pil_q[11:0]``
+     - input
+     - met2
+     - 726.11
+     - 748.19
+   * - north
+     - ``pil_i[11:0]``
+     - input
+     - met2
+     - 727.03
+     - 744.51
+   * - north
+     - ``pil_carrier[14:0]``
+     - input
+     - met2
+     - 746.35
+     - 762.91
+   * - north
+     - ``pil_p2``
+     - input
+     - met2
+     - 753.71
+     - 753.71
+   * - north
+     - ``pil_last``
+     - input
+     - met2
+     - 755.55
+     - 755.55
+   * - north
+     - ``haddr[11:0]``
+     - input
+     - met2
+     - 1447.39
+     - 1524.67
+   * - north
+     - ``hclk``
+     - input
+     - met2
+     - 1456.59
+     - 1456.59
+   * - north
+     - ``hrdata[31:0]``
+     - output
+     - met2
+     - 1457.51
+     - 1486.03
+   * - north
+     - ``hreadyout``
+     - output
+     - met2
+     - 1486.95
+     - 1486.95
+   * - north
+     - ``hresetn``
+     - input
+     - met2
+     - 1487.87
+     - 1487.87
+   * - north
+     - ``hresp``
+     - output
+     - met2
+     - 1488.79
+     - 1488.79
+   * - north
+     - ``hsize[2:0]``
+     - input
+     - met2
+     - 1489.71
+     - 1525.59
+   * - north
+     - ``hwdata[31:0]``
+     - input
+     - met2
+     - 1490.63
+     - 1521.91
+   * - north
+     - ``htrans[1:0]``
+     - input
+     - met2
+     - 1519.15
+     - 2042.63
+   * - north
+     - ``hready``
+     - input
+     - met2
+     - 1520.07
+     - 1520.07
+   * - north
+     - ``hsel``
+     - input
+     - met2
+     - 1520.99
+     - 1520.99
+   * - north
+     - ``hwrite``
+     - input
+     - met2
+     - 1526.51
+     - 1526.51
+   * - east
+     - ``res_valid``
+     - output
+     - met3
+     - 300.90
+     - 300.90
+   * - east
+     - ``res_q[11:0]``
+     - output
+     - met3
+     - 329.46
+     - 344.42
+   * - east
+     - ``res_i[11:0]``
+     - output
+     - met3
+     - 345.78
+     - 360.74
+   * - south
+     - ``rst_n``
+     - input
+     - met2
+     - 1447.39
+     - 1447.39
+   * - south
+     - ``test_mode``
+     - input
+     - met2
+     - 1448.31
+     - 1448.31
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - met2
+     - 1449.23
+     - 1455.67
+   * - south
+     - ``scan_en``
+     - input
+     - met2
+     - 1456.59
+     - 1456.59
+   * - south
+     - ``scan_in[7:0]``
+     - input
+     - met2
+     - 1749.15
+     - 1755.59
+   * - south
+     - ``clk``
+     - input
+     - met2
+     - 1754.21
+     - 1754.21
+
+``htrans[0]`` drives nothing inside the block, because the slave decodes
+``htrans[1]`` alone, so the pin placer put it at the east end of the north
+edge. ``clk`` stands 9.7 um west of the keep-out (floorplan check, run 07), so the PLL output reaches
+it by a short route.
+
+Supplies and IR drop
+--------------------
+
+The block has one supply, ``vccd1``, and one ground, ``vssd1``, at 1.8 V.
+Each has 49 pin shapes on met5, the straps of the block's grid, which run
+across the whole core from west to east at a pitch of 27.2 um, with the
+straps of the two nets interleaved. This table is printed by the same
+script from the same DEF (run 07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Shapes
+     - Width (um)
+     - x from (um)
+     - x to (um)
+     - y from (um)
+     - y to (um)
+   * - ``vccd1``
+     - met5
+     - 49
+     - 1.60
+     - 20.24
+     - 2043.78
+     - 48.16
+     - 1355.36
+   * - ``vssd1``
+     - met5
+     - 49
+     - 1.60
+     - 20.24
+     - 2043.78
+     - 34.56
+     - 1341.76
+
+The block holds its static IR drop to 3% per rail, with 5 mW for each
+512x32 SRAM and 3.5 mW for each 256x32 SRAM. The drop in your grid up to the
+block's pins adds to it, so the chip's budget must leave the block its 3%.
+
+The sign-off figure, 0.035% (0.63 mV on ``vccd1`` and 0.60 mV on
+``vssd1``) in run 07, takes every met5 pin shape as fed along its whole
+length. That run counted 70.2 mW: the standard cells at the typical corner with the activity
+of the bench's workload, and each SRAM at its Liberty power plus its stated
+power (7.29 mW for each 512x32 and 6.67 mW for each 256x32).
+
+If your grid meets the block only at its west and east edges, the current
+of each strap flows along it from its two ends. ``scripts/ir_edge_feed.tcl``
+solves that case on the final layout with the layout tool's power grid
+analysis, and the same model fed along all the pin shapes for comparison.
+It models exactly this:
+
+* the routed grid of the final layout, with the met1 rails, met4 stripes,
+  met5 straps and the vias between them, the sheet resistances of the
+  technology LEF and the resistance per cut of the kit's Magic technology
+  file at its typical corner (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and
+  via4 0.38 ohm),
+* every standard cell at its power at ``tt_025C_1v80`` and 1.8 V, in the
+  functional mode with the typical extraction of run 07 and the default
+  activity of 0.1 toggles a clock at every input, propagated through the
+  logic, which gives 189 mW,
+* each 512x32 SRAM at 5 mW and each 256x32 SRAM at 3.5 mW, drawn at its own
+  supply pins, 27 mW in all,
+* for the edge feed, an ideal 1.8 V (or 0 V) source at each end of each
+  met5 pin shape, 98 a rail, 1.6 um wide, at x = 21.04 um and 2,042.98 um,
+  which is where the pin shapes end 20 um inside the die edges, with no
+  resistance of your grid behind them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Power modelled
+     - Fed along all met5 pin shapes
+     - Fed at the pin shapes' west and east ends
+   * - ``vccd1``
+     - 216 mW
+     - 2.45 mV (0.136%)
+     - 19.00 mV (1.055%)
+   * - ``vssd1``
+     - 216 mW
+     - 2.47 mV (0.137%)
+     - 18.73 mV (1.041%)
+
+These figures are from the final layout of run 07. The worst drop of the
+edge feed lies in the central band, at about 1,170 x 755 um, near the middle
+of the straps. The default activity gives three times the
+power of the workload, so the figures are an upper bound. The drop scales
+with the current, so at the workload's 70.2 mW the edge feed would give
+about a third of it, near 0.35% (an estimate, since the share of the SRAMs
+differs). Fed at both ends of every strap, the block keeps within its 3%
+with room for your grid's own drop up to the edges. Feed both ends: a strap
+fed from one end only carries all of its current past the middle.
+
+PLL keep-out
+------------
+
+A 300 x 300 um square at the southeast corner of the die is reserved for the
+chip's sampling PLL, from x = 1,764 um to the east edge and from the south
+edge to y = 300 um in run 07. The block places no cells, macros or rows in
+it, and routing obstructions on met1 to met3 keep its wires out on those
+layers. The PLL may therefore use met1 to met3 inside the square, and you
+may route to it there.
+
+Only the block's own grid crosses the square. ``scripts/keepout_wires.py``
+reads the final DEF and counts every wire that enters it. In run 07 no
+signal wire enters it on any layer, and the grid crosses it with 21 met4
+stripes (10 of ``vccd1``, 11 of ``vssd1``) and 20 met5 straps (10 of each),
+all 1.6 um wide. The PLL must tolerate these supply wires above it. met4 is
+not obstructed over the square, so the router could take a signal across it
+there in a later layout. Run the script on every final layout to see that
+none does.
+
+Clock insertion delay
+---------------------
+
+The block's clock trees are built inside it from the ``clk`` and ``hclk``
+pins. Your clock tree must balance its sinks against the block's registers,
+not against its clock pins, so treat each clock pin as a sink with the
+insertion delay below. The figure is the mean arrival at the block's
+registers, midway between the early and the late arrival, from the pin's
+edge, with parasitics extracted at each corner's RC rules. It is the sign-off
+command's figure of run 07, and the port budgets count from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` (7,813 registers)
+     - 4.331 ns
+     - 2.399 ns
+     - 1.592 ns
+   * - ``hclk`` (248 registers)
+     - 2.188 ns
+     - 1.205 ns
+     - 0.804 ns
+
+``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
+arrival around that mean. In run 07, with the maximum RC rules at both
+corners, ``clk`` arrives at its registers from 4.388 to 4.731 ns at the slow
+corner (skew 0.343 ns) and from 1.735 to 1.890 ns at the fast corner (skew
+0.155 ns), and ``hclk`` from 2.200 to 2.301 ns (0.101 ns) and from 0.858 to
+0.905 ns (0.048 ns). The registers on port paths lie within 0.143 ns of the
+mean at the slow corner.
+
+The insertion grows 2.7 times from ff to ss. Balance your tree at ss, where
+the setup budgets are tight. A tree of the same kit's buffers scales in about
+the same ratio. Whatever difference remains at ff falls on the ports' hold
+side, where an input may change at the mean arrival but not before it.
+
 Port timing
 -----------
 
 The block is timed at ss, 1.60 V and 100 C with on-chip variation, and for
 hold also at ff. The external delays below are the share of the clock period
 that your logic outside the block may take. They count from the mean
-arrival of the clock at the block's registers, so your clock tree must be
-balanced to those registers and not to the clock pin. An input delay is the time from that edge to the
-input at the pin. An output delay is the time that your logic needs from the
-pin to its own register. The minimum external delay is 0 at every port, so
-an input may change at the clock edge but not before it.
+arrival of the clock at the block's registers (section Clock insertion
+delay). An input delay is the time from that edge to the input at the pin.
+An output delay is the time that your logic needs from the pin to its own
+register. The minimum external delay is 0 at every port, so an input may
+change at the clock edge but not before it.
 
 .. list-table::
    :header-rows: 1
@@ -345,10 +779,19 @@ an input may change at the clock edge but not before it.
      - ``hclk``
      - 10 ns
      - 10 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk``
+     - 4.9 ns
+     - 4.9 ns
    * - every port in scan shift
      - ``clk``, ``hclk``
      - 20 ns
      - 20 ns
+
+``rst_n`` has no clocked budget. Its path from the pin to the reset
+synchronizers is bounded to one core period, 12.152 ns, and it has no hold
+check. ``hresetn`` reaches the ``clk`` side only through a reset
+synchronizer, and that path is bounded to 20 ns from the pin.
 
 Every input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
 output to see 20 fF. The clock uncertainty is 0.35 ns on ``clk`` and 0.6 ns
@@ -359,43 +802,45 @@ Scan
 ----
 
 Every flop of the block is in one of eight scan chains, from ``scan_in[7:0]``
-to ``scan_out[7:0]``, whose lengths are within 10% of each other. The chains
-are stitched in the layout, and ``scan_out`` is tied low in the RTL. A chain
-that passes from ``hclk`` flops to ``clk`` flops has a lockup latch there.
+to ``scan_out[7:0]``. The chains are stitched in the layout, and
+``scan_out`` is tied low in the RTL, so only the netlist of the layout shifts.
+In run 07 the chains hold 999 to 1,016 flops (1.7% apart, 8,061 in all).
+Chain 0 begins with the 248 ``hclk`` flops and then passes to ``clk``
+flops through one lockup latch (``scan_lockup_0``, a ``dlxtn`` that is open
+while ``hclk`` is low). Its input is therefore sampled on ``hclk``, and the
+other chains and every chain's output are on ``clk``.
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``hresetn`` high and drive ``clk`` and ``hclk`` in phase at up to 20 MHz.
 ``scan_en`` forces every clock gate on, and ``test_mode`` bypasses both
-reset synchronizers. In functional mode both pins must be held at 0.
+reset synchronizers. In functional mode both pins must be held at 0. The
+shift mode is the only test mode that the constraints time. A capture cycle
+(``test_mode`` at 1, ``scan_en`` at 0) is not constrained, and in it the paths
+between ``clk`` and ``hclk``, which the functional mode treats as
+asynchronous, have no hold check.
 
-Floorplan
----------
+SRAM timing
+-----------
 
-The block is a 3:2 rectangle, planned at about 2,070 x 1,380 um. The final
-size follows from the synthesized cell area. Signals use met1 to met4, and
-the power grid is ``vccd1`` and ``vssd1`` on met4 stripes and met5 straps.
+The SRAMs have a typical view only, and the constraints derate their delays
+by 10% at every corner, so every path through an SRAM is an estimate. The
+critical ones are the reads, which have half a period, 6.076 ns, from the
+falling edge at the SRAM clock pin to the capture register. The 10% covers
+the process corner alone. The standard cells are 1.82 times slower at the
+slow corner than at the typical one, and an SRAM built from the same devices
+can be expected to slow as much or more. The derivation is in the
+specification, section Timing.
 
-.. list-table::
-   :header-rows: 1
+In run 07 the worst read path has +4.719 ns of slack at the slow corner
+with the 10% derate, and its slack reaches zero only at an SRAM derate of
+12.9 (``make sram-timing``). At the cells' ratio the slack is still
++4.433 ns. The reads therefore hold unless the SRAMs slow down about seven
+times more than the cells do at the slow corner. The macros' older TT 100 C view, which
+would give 5.9 ns and break the read, is judged in the specification not to
+be a characterization. If the kit later brings slow-corner views of the
+macros, time the block again with them in place of the derate.
 
-   * - Edge
-     - Pins
-   * - west
-     - received and transmitted samples
-   * - east
-     - residual, between the keep-out and the lower work SRAM
-   * - north
-     - pilot link in the gap between the two spectrum SRAMs, and AHB-Lite
-       with ``hclk`` further east
-   * - south
-     - ``clk`` just west of the keep-out, with ``rst_n``, ``test_mode``,
-       ``scan_en`` and the scan pins beside it
+Views
+-----
 
-A 300 x 300 um keep-out at the southeast corner of the block is reserved for
-the chip's sampling PLL. The block places no cells or macros in it and
-routes nothing on met1 to met3 across it. The clock pin sits next to it on
-the south edge, so the PLL output reaches ``clk`` by a short route.
-
-The block holds its static IR drop to 3% per rail, with 5 mW for each
-512x32 SRAM and 3.5 mW for each 256x32 SRAM. The drop in your grid up to the
-block adds to it, so the chip's budget must leave the block its 3%.
+.. The views of the final layout are described here separately.
