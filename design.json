@@ -61,15 +61,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk",
-      "+test=reset_hclk",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=protocol",
+      "+test=reset_clk +then=reset_hclk",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+16",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=protocol +then=miso",
       "+test=config",
-      "+test=miso",
       "+test=modes",
-      "+test=swap",
-      "+test=spectrum",
+      "+test=swap +then=spectrum",
       "+test=rephase",
       "+test=random +seed=3"
     ]

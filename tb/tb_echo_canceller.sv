@@ -182,6 +182,9 @@ class tb_bench;
   // Clock counter
   longint cycle = 0;
 
+  // Set when the test has passed and another one takes over the pins
+  bit     stopped = 0;
+
   // Reset state seen by the monitor
   bit     in_reset = 1;
   bit     reset_seen = 0;
@@ -1488,7 +1491,7 @@ class tb_bench;
           $sformatf("echo suppression %.1f dB below %.1f dB %s", last_suppression_db, minimum, when));
   endtask
 
-  task finish_run();
+  task finish_run(bit last);
     wait_cycles(20);
     if (test_name == "workload") begin
       // A figure that could not be measured is reported as the whole run
@@ -1499,13 +1502,20 @@ class tb_bench;
     end
     progress($sformatf("%0d checks, %0d errors, %0d pilots, %0d updates, %0d cycles",
                        checks, errors, pilots_accepted, updates_started, cycle));
-    if (errors == 0 && checks >= min_checks)
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    end else if (checks < min_checks) begin
+      $display("BENCH FAIL: only %0d checks ran in %s, %0d needed", checks, test_name, min_checks);
+      $finish;
+    end else if (last) begin
       $display("BENCH PASS");
-    else if (errors == 0)
-      $display("BENCH FAIL: only %0d checks ran, %0d needed", checks, min_checks);
-    else
-      $display("BENCH FAIL: %0d errors", errors);
-    $finish;
+      $finish;
+    end else begin
+      // Hand the pins to the next test
+      progress($sformatf("test %s passed", test_name));
+      stopped = 1;
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -2628,6 +2638,7 @@ class tb_bench;
     vif = bus;
   endfunction
 
+  // Each process ends at its next event once the test has passed
   task start_processes();
     fork
       begin
@@ -2637,41 +2648,51 @@ class tb_bench;
       end
       forever begin
         @(negedge vif.rst_n);
+        if (stopped)
+          break;
         on_rst_n();
       end
       forever begin
         @(posedge vif.rst_n);
+        if (stopped)
+          break;
         on_rst_n_release();
       end
       forever begin
         @(negedge vif.hresetn);
+        if (stopped)
+          break;
         on_hresetn();
         check_bus_reset();
       end
       forever begin
         @(negedge vif.clk);
+        if (stopped)
+          break;
         drive_inputs();
       end
       forever begin
         @(posedge vif.clk);
+        if (stopped)
+          break;
         monitor_edge();
       end
       begin
         #(2.0e7);
-        $display("BENCH FAIL: watchdog, simulated time ran out");
-        $finish;
+        if (!stopped) begin
+          $display("BENCH FAIL: watchdog, simulated time ran out");
+          $finish;
+        end
       end
     join_none
   endtask
 
-  task run();
+  task run(string name, bit last);
     real period;
-    string name;
     $timeformat(-9, 0, " ns", 0);
     if ($value$plusargs("period_ns=%f", period))
       clk_period = period;
-    if ($value$plusargs("test=%s", name))
-      test_name = name;
+    test_name = name;
     void'($value$plusargs("seed=%d", seed));
     rng = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + test_name.getc(0));
     model = new();
@@ -2681,6 +2702,10 @@ class tb_bench;
     hclk_regs = reset_set();
     hclk_committed = reset_set();
     hclk_phase = real'(rng.range(0, 1999)) / 100.0;
+
+    // A second test keeps the hclk phase of the first
+    if (vif.clocks_go)
+      hclk_phase = vif.hclk_phase;
 
     // Band-limit the main path like an OFDM signal, Hamming-windowed sinc
     for (int j = 0; j < SHAPE_TAPS; j++) begin
@@ -2696,7 +2721,7 @@ class tb_bench;
                        hclk_phase));
     start_processes();
     run_test();
-    finish_run();
+    finish_run(last);
   endtask
 
 endclass
@@ -2748,9 +2773,21 @@ module tb_echo_canceller;
     .scan_out         (bus.scan_out)
   );
 
+  // Run the test of +test, then the one of +then if given, each with a
+  // bench of its own
   initial begin
+    string first;
+    string second;
+    first = "workload";
+    second = "";
+    void'($value$plusargs("test=%s", first));
+    void'($value$plusargs("then=%s", second));
     bench = new(bus);
-    bench.run();
+    bench.run(first, second == "");
+    if (bench.stopped) begin
+      bench = new(bus);
+      bench.run(second, 1);
+    end
   end
 
   // Log the residual stream
