@@ -256,3 +256,6 @@ clean:
 # Simulations of the layout and reference netlists
 include tools/gate_sim.mk
 include tools/reference_sim.mk
+
+# SRAM read timing and the corners behind its derate
+include scripts/sram_timing.mk
