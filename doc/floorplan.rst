@@ -2,7 +2,7 @@ Floorplan and placement
 =======================
 
 The block is laid out flat as ``echo_canceller`` on sky130hd. Six SRAMs take
-three quarters of the core, so the floorplan is built around them: two
+59% of the core, so the floorplan is built around them: two
 512x32 history SRAMs along the south edge, two 512x32 spectrum SRAMs along
 the north edge, and the two 256x32 work banks in a column at the east end.
 The logic sits in the central band between the rows and in the channels
@@ -52,10 +52,27 @@ Macros
 
 Each macro is found by the name pattern of its group (``HISTORY_MACROS``,
 ``SPECTRUM_MACROS``, ``WORK_MACROS`` in ``flow/settings.mk``), sorted by
-name, and placed on the site and row grid with the faces that carry used
-pins towards the logic. In R0 the read/write port uses the bottom face and
-the lower left face, and the read-only port the top face, the upper right
-face and a few address pins at the right end of the bottom face.
+name, and placed on the site grid in x and the met3 track grid in y with the
+faces that carry used pins towards the logic. In R0 the read/write port uses
+the bottom face and the lower part of the left face, and the read-only port
+the top face, the lower part of the right face (68 to 97 um above the bottom
+edge, with only ``csb1`` near the top) and a few address pins at the right
+end of the bottom face.
+
+.. list-table:: Used pins
+   :header-rows: 1
+
+   * - Macros
+     - Read/write port
+     - Read-only port
+   * - history, spectrum
+     - address, ``csb0``, ``web0``, ``clk0``, ``din0`` and ``dout0`` (32
+       each); ``wmask0`` tied
+     - unused, tied
+   * - work 0, 1
+     - address, ``csb0``, ``web0``, ``clk0``, ``din0`` (32); ``wmask0``
+       tied, ``dout0`` unused
+     - address, ``csb1``, ``clk1``, ``dout1`` (32)
 
 .. list-table::
    :header-rows: 1
@@ -90,18 +107,23 @@ face and a few address pins at the right end of the bottom face.
      - all four, read/write data north
 
 The east column stands 14 um or more inside the east edge of the core, so
-that the work banks have rows on all four sides. Both read/write faces, 64
-data pins each, face the channel between the banks, and the read-only data
-leaves work 0 to the north and work 1 to the south. The plan had the banks
-the other way round (work 0 in MX, work 1 in R0), which sends twice as many
-data wires round the column; see finding I3 of the design review.
+that the work banks have rows on all four sides. Both read/write faces, 32
+write data pins each in use, face the channel between the banks, and the
+read-only data leaves work 0 to the north and work 1 to the south. The plan
+had the banks the other way round (work 0 in MX, work 1 in R0). Either way
+32 data wires of each bank go round the column; the turn was kept because
+it lowered the overflow in the four-lane layout (findings I3 and F3 of the
+design review).
 
 Each macro edge that carries used pins is moved, by whole sites in x and
-met3 tracks in y, until it covers at most about 0.8 um of the global
-route's gcell (6.9 um, 15 met2 tracks) that holds its pins. The router
-counts a gcell that a macro partly covers as short of tracks, and the pins
-lie in that gcell. A work bank has pins on all four faces, so its low edge
-is placed where the two part gcells keep the same free share. The first
+met3 tracks in y, until it covers at most about 0.8 um
+(``MACRO_GCELL_OVERLAP``) of the global route's gcell (6.9 um, 15 met2
+tracks) that holds its pins. The router counts a gcell that a macro partly
+covers as short of tracks, and the pins lie in that gcell. A work bank has
+pins on all four faces, so in both x and y its low edge is placed where the
+two part gcells keep the same free share: each face then covers 1.84 um
+(479.78 um is 69 gcells and 3.68 um) and 2.1 um (397.5 um is 57 gcells and
+4.2 um) of its gcell. The first
 three-lane layouts had history's top edge 3.6 um into a gcell and work 0's
 bottom edge 6.6 um, and the gcells along them were among the most
 overflowed. With the first three-lane synthesis the central band is

@@ -47,9 +47,9 @@ export DIE_ASPECT = 1.5
 export CORE_MARGIN = 20
 export KEEPOUT_SIZE = 300
 export SOUTH_CHANNEL = 28
-export NORTH_CHANNEL = 36
+export NORTH_CHANNEL = 31
 export EAST_CHANNEL_SOUTH = 60
-export EAST_CHANNEL_NORTH = 60
+export EAST_CHANNEL_NORTH = 72
 export WORK_CHANNEL = 60
 export WORK_SOUTH_ROWS = 60
 export WORK_EAST_ROWS = 14
@@ -75,7 +75,7 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # Placement
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.66
 export PLACE_SEED = 1
 export SCAN_CHAINS = 8
 export LOCKUP_CELL = sky130_fd_sc_hd__dlxtn_1
