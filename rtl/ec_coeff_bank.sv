@@ -36,10 +36,14 @@ module ec_coeff_bank
   logic                  active_load;
 
   // Write one shadow tap, or clear them all
+  // Every gate of the bank also opens while rst_n is asserted. Where a
+  // simulation starts with the reset synchronizer at 0, rst_n never falls,
+  // and the taps then take their reset at a clock edge, as silicon takes it
+  // from the level of rst_n.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_shadow
     ec_clock_gate u_gate (
       .clk     (clk),
-      .enable  (config_clear | (shadow_we & (shadow_index == 6'(tap)))),
+      .enable  (config_clear | (shadow_we & (shadow_index == 6'(tap))) | ~rst_n),
       .scan_en (scan_en),
       .gclk    (shadow_clk[tap])
     );
@@ -63,7 +67,7 @@ module ec_coeff_bank
   for (genvar lane = 0; lane < LANES; lane++) begin : g_active
     ec_clock_gate u_gate (
       .clk     (clk),
-      .enable  (active_load),
+      .enable  (active_load | ~rst_n),
       .scan_en (scan_en),
       .gclk    (active_clk[lane])
     );

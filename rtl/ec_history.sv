@@ -59,9 +59,12 @@ module ec_history
   assign read_unwritten = ~written_count[10] & (read_number >= written_count[9:0]);
 
   // Hold the transmitted sample until its write clock
+  // Both gates also open while rst_n is asserted, so that the read flags
+  // take their reset at a clock edge in a simulation where rst_n never
+  // falls, as in silicon from its level.
   ec_clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (tx_strobe),
+    .enable  (tx_strobe | ~rst_n),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
@@ -104,7 +107,7 @@ module ec_history
   // Keep the bank and zero flag of the read
   ec_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (history_read),
+    .enable  (history_read | ~rst_n),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );

@@ -113,6 +113,8 @@ module ec_pilot_in
   assign shift = (active.fft_log > 3'd5) ? 3'd6 : active.fft_log + 3'd1;
 
   // Stage 1: accepted pilot
+  // The stage gates also open while rst_n is asserted, so that no stage
+  // register is left unclocked in reset.
   logic               taken_clk;
   logic signed [11:0] taken_i;
   logic signed [11:0] taken_q;
@@ -130,7 +132,7 @@ module ec_pilot_in
 
   ec_clock_gate u_taken_gate (
     .clk     (clk),
-    .enable  (accept),
+    .enable  (accept | ~rst_n),
     .scan_en (scan_en),
     .gclk    (taken_clk)
   );
@@ -174,7 +176,7 @@ module ec_pilot_in
 
   ec_clock_gate u_scaled_gate (
     .clk     (clk),
-    .enable  (stage_valid[1]),
+    .enable  (stage_valid[1] | ~rst_n),
     .scan_en (scan_en),
     .gclk    (scaled_clk)
   );
@@ -220,7 +222,7 @@ module ec_pilot_in
 
   ec_clock_gate u_unrotated_gate (
     .clk     (clk),
-    .enable  (stage_valid[2]),
+    .enable  (stage_valid[2] | ~rst_n),
     .scan_en (scan_en),
     .gclk    (unrotated_clk)
   );
@@ -244,7 +246,7 @@ module ec_pilot_in
 
   ec_clock_gate u_indexed_gate (
     .clk     (clk),
-    .enable  (stage_valid[3]),
+    .enable  (stage_valid[3] | ~rst_n),
     .scan_en (scan_en),
     .gclk    (indexed_clk)
   );

@@ -207,9 +207,11 @@ module ec_update
   assign xf_abort = config_clear;
 
   // Latch the register set at the start
+  // Each gate of the sequencer also opens while rst_n is asserted, so that
+  // no register behind it is left unclocked in reset.
   ec_clock_gate u_config_gate (
     .clk     (clk),
-    .enable  (arm),
+    .enable  (arm | ~rst_n),
     .scan_en (scan_en),
     .gclk    (config_clk)
   );
@@ -223,7 +225,7 @@ module ec_update
   // Latch the class gains once the last pilot has been written
   ec_clock_gate u_gain_gate (
     .clk     (clk),
-    .enable  (start),
+    .enable  (start | ~rst_n),
     .scan_en (scan_en),
     .gclk    (gain_clk)
   );
@@ -259,7 +261,7 @@ module ec_update
 
   ec_clock_gate u_shift_gate (
     .clk     (clk),
-    .enable  (prepare[3] | prepare[4]),
+    .enable  (prepare[3] | prepare[4] | ~rst_n),
     .scan_en (scan_en),
     .gclk    (shift_clk)
   );
@@ -276,7 +278,7 @@ module ec_update
   // Buffer the class 0 window taps
   ec_clock_gate u_buffer_gate (
     .clk     (clk),
-    .enable  (tap_valid),
+    .enable  (tap_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (buffer_clk)
   );
@@ -314,7 +316,7 @@ module ec_update
   // Keep the datapath clock running only during an update
   ec_clock_gate u_datapath_gate (
     .clk     (clk),
-    .enable  (busy),
+    .enable  (busy | ~rst_n),
     .scan_en (scan_en),
     .gclk    (datapath_clk)
   );

@@ -68,9 +68,11 @@ module ec_sram_512x32 #(
 
   // Capture read data in the clock after a read only, since the macro
   // drives its outputs unknown between reads
+  // The gates also open while rst_n is asserted, so that no register
+  // behind them is left unclocked in reset.
   ec_clock_gate u_a_gate (
     .clk     (clk),
-    .enable  (a_read_q),
+    .enable  (a_read_q | ~rst_n),
     .scan_en (scan_en),
     .gclk    (a_capture_clk)
   );
@@ -82,7 +84,7 @@ module ec_sram_512x32 #(
   if (USE_READ_PORT) begin : g_b_capture
     ec_clock_gate u_b_gate (
       .clk     (clk),
-      .enable  (b_read_q),
+      .enable  (b_read_q | ~rst_n),
       .scan_en (scan_en),
       .gclk    (b_capture_clk)
     );
