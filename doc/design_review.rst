@@ -7,7 +7,10 @@ concrete cases through it, recomputed its budgets and reported only faults
 that they could show with a failing case. Findings R1 to R13 come from that
 review. Findings S1 to S5 come from a second review of the revised plan, made
 in the same way by reading. Findings I1 to I3 came up while the design was
-built, each with the case that shows it. The reviewers also recomputed and found sound the
+built, each with the case that shows it. Findings F1 to F8 come from a
+review of the three-lane floorplan, by a reviewer who was given only the
+requirements and the revised floorplan and clocking sections and who
+worked the pin, track and area counts through them. The reviewers also recomputed and found sound the
 macro and core area, the height of the central band, the half-period SRAM
 read, the four-stage received-to-residual latency, the lane throughput, the
 port budgets, the pin and track counts, the bank parity rule, history reads
@@ -252,7 +255,8 @@ by the plusarg of their testbench run.
      - Four lanes, the plan's own sizing, which keeps the outline at 45% and
        the arrangement of the plan. The placed count then lies above 38,000.
      - the LANES run record and the floorplan check
-     - the floorplan check passes at four lanes; the placed count is open
+     - replaced by three lanes on the redesigned floorplan (F1 to F8 and
+       the three-lane run record)
    * - I3
      - In the first global route of the full design, logic stood in every
        channel and in the pocket west of the keep-out, which only the
@@ -270,3 +274,92 @@ by the plusarg of their testbench run.
      - the global route of the layout run record and the floorplan check
      - routed with no router violation; 66 tracks of overflow of the
        derated capacity remain, with no gcell short of real tracks (run 06)
+   * - F1
+     - The floorplan sizes each channel to what its wires need and no more,
+       but the only global route figure given for it is an overflow of 254
+       tracks, before the gcell rule.
+     - high
+     - Global route of the final floorplan reported by region and layer.
+       The overflow stays at about 300 tracks of the derated capacity in
+       every arrangement tried, in the rows of the band just below the
+       north channels, with no gcell short of real tracks.
+     - the three-lane run record (every attempt at global route)
+     - open: 300 tracks of derated overflow; the detailed route ends with
+       no violation
+   * - F2
+     - The channel beside spectrum 1 carries 135 wires (88 AHB ports,
+       ``hclk``, 33 read wires of work 0, 9 on its west face, and the clock
+       and scan of the 32 capture registers in the north pocket), which
+       needs 71.1 um at 1.9 wires a micron. It got the rest, 68.1 um, and
+       no check held it.
+     - medium
+     - ``EAST_CHANNEL_NORTH`` of 72 um, which the floorplan script enforces,
+       taken from the north channel (``NORTH_CHANNEL`` 31 um, 32.7 um placed
+       against 34.2 um needed by wires). The channel is 75.0 um.
+     - ``make floorplan``, which stops on a narrower channel
+     - fixed; overflow 304 tracks against 282 before
+   * - F3
+     - The guide said both read/write faces of the work banks carry 64 data
+       pins and that the turn of finding I3 sends half as many data wires
+       round the column. The write port's ``dout0`` is unused, so each face
+       carries 32, and either orientation sends 32 wires of each bank round
+       the column.
+     - medium
+     - A table of the used pins of each port, and the reason for the turn
+       corrected to the overflow that it measured.
+     - the floorplan guide, section Macros; the floorplan check
+     - fixed
+   * - F4
+     - 45% starting utilization is met over the whole core, but logic may
+       use only the band west of the work column (about 668,600 um2), so
+       the 435,119 um2 of cells fill 65% of it before repair.
+     - medium
+     - The placement density is set to the band's need (0.66, which the
+       placer raises to 0.67). Opening the pocket west of the keep-out to
+       logic was tried and raised the overflow from 315 to 401 tracks. The
+       outline follows the specification's 45%.
+     - the three-lane run record
+     - accepted: the band is 67% full at placement
+   * - F5
+     - The SRAM address pins' Liberty limit of 0.04 ns is left out of the
+       flow's copy of the view, and the 68 pins are held to the SDC's
+       0.75 ns.
+     - medium
+     - None in the layout: no kit cell meets 0.04 ns at the slow corner.
+       Each pin has its own ``buf_16`` beside it and the net is kept from
+       repair, and the pins are listed with their figures under the
+       sign-off configuration's ``[[timing.macro_pin]]``. SRAM timing at
+       that slew rests on typical views and is an estimate.
+     - sign-off check ``electrical``
+     - accepted, with the figures in the sign-off configuration
+   * - F6
+     - The clocking section bypasses "both" reset synchronizers under
+       ``test_mode``, while three exist. A synchronizer left in a chain
+       would pass shift data to the resets.
+     - medium
+     - None in the design: all three are ``ec_reset_sync`` instances, each
+       with its ``test_mode`` bypass. The clocking section lists them.
+     - ``make scan-shift`` (every chain flushed whole) and ``make
+       reset-4state``
+     - no fault in the design; the text is corrected
+   * - F7
+     - The rule that a macro edge covers at most 0.8 um of its gcell cannot
+       hold for the work banks, which carry pins on all four faces
+       (479.78 um is 69 gcells and 3.68 um, 397.5 um is 57 gcells and
+       4.2 um), and the guide still said that macros stand on the row grid.
+     - low
+     - The guide states the reached coverage (1.84 um in x, 2.1 um in y,
+       for both faces of a bank) and that macros stand on the site grid in
+       x and the met3 track grid in y.
+     - the floorplan guide, section Macros
+     - fixed
+   * - F8
+     - The read-only port's address pins lie on the lower part of the right
+       face (68 to 97 um above the bottom edge), not the upper part, so in
+       the work column they lie 68 to 83 um from the channel between the
+       banks, and 6 more wires run in that channel (82 wires, 46.5 um).
+     - low
+     - The guide's pin faces corrected; the channel between the banks keeps
+       its 60 um.
+     - the floorplan guide, section Macros
+     - fixed

@@ -71,8 +71,9 @@ A reset of one domain alone has these effects:
   interrupts and keeps its own copy. The canceller goes on with the set it
   had.
 
-``test_mode`` bypasses both reset synchronizers. In mode ``shift``,
-``test_mode`` and ``scan_en`` are 1, every clock gate is enabled through its
+``test_mode`` bypasses all three reset synchronizers (``rst_n`` into
+``clk``, ``rst_n`` into ``hclk`` and ``hresetn`` into ``clk``). In mode
+``shift``, ``test_mode`` and ``scan_en`` are 1, every clock gate is enabled through its
 test input and both resets are held inactive.
 
 Sample path
