@@ -147,3 +147,92 @@ proc is_constant {net} {
   }
   return 0
 }
+
+# Note the spans of every row that placed cells take, in the global taken
+proc mark_taken_sites {} {
+  global taken
+  array unset taken
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set taken($row) {}
+    lappend by_y([[$row getBBox] yMin]) $row
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![info exists by_y([$box yMin])]} {
+      continue
+    }
+    foreach row $by_y([$box yMin]) {
+      if {[[$row getBBox] xMin] < [$box xMax] && [[$row getBBox] xMax] > [$box xMin]} {
+        lappend taken($row) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Free place in a row nearest to x for a cell of a width, or -1
+proc free_place {row x width} {
+  global taken
+  set box [$row getBBox]
+  set site [[$row getSite] getWidth]
+  set origin [$box xMin]
+  for {set step 0} {$step < 200} {incr step} {
+    foreach side {1 -1} {
+      set left [expr {$origin + (($x - $origin) / $site + $side * $step) * $site}]
+      set right [expr {$left + $width}]
+      if {$left < $origin || $right > [$box xMax]} {
+        continue
+      }
+      set clear 1
+      foreach span $taken($row) {
+        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $left
+      }
+    }
+  }
+  return -1
+}
+
+# Place a cell legally at the free site nearest to a point, in the rows
+# within a distance, fix it there and note its span; 0 if none was found
+proc place_fixed_near {inst x y distance} {
+  global taken
+  set width [[$inst getMaster] getWidth]
+  set candidates {}
+  foreach row [array names taken] {
+    set box [$row getBBox]
+    set gap [expr {abs([$box yMin] - $y)}]
+    if {$gap <= $distance && [$box xMin] <= $x + $distance && [$box xMax] >= $x - $distance} {
+      lappend candidates [list $row $gap]
+    }
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate row gap
+    set left [free_place $row $x $width]
+    if {$left < 0} {
+      continue
+    }
+    set cost [expr {abs($left - $x) + $gap}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $row $left $cost]
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  lassign $best row left
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend taken($row) [list $left [expr {$left + $width}]]
+  return 1
+}

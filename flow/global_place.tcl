@@ -7,48 +7,7 @@ set db [ord::get_db]
 
 # Rows of the core, and what already stands in them
 set rows [$block getRows]
-foreach row $rows {
-  set taken($row) {}
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach row $rows {
-    if {[[$row getBBox] yMin] == [$box yMin]} {
-      lappend taken($row) [list [$box xMin] [$box xMax]]
-    }
-  }
-}
-
-# Free place in a row nearest to x for a cell of a width, or -1
-proc free_place {row x width} {
-  global taken
-  set box [$row getBBox]
-  set site [[$row getSite] getWidth]
-  set origin [$box xMin]
-  for {set step 0} {$step < 200} {incr step} {
-    foreach side {1 -1} {
-      set left [expr {$origin + (($x - $origin) / $site + $side * $step) * $site}]
-      set right [expr {$left + $width}]
-      if {$left < $origin || $right > [$box xMax]} {
-        continue
-      }
-      set clear 1
-      foreach span $taken($row) {
-        if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        return $left
-      }
-    }
-  }
-  return -1
-}
+mark_taken_sites
 
 # Place each capture register of the SRAM read ports in one of the three
 # rows beside its read data pin and fix it there, so that every read

@@ -11,6 +11,8 @@ estimate_parasitics -placement
 # driver to the pin is kept too, because hold repair once put a small
 # buffer between them and the pin's slew rose fourfold
 set drivers 0
+mark_taken_sites
+set driver_width [[[ord::get_db] findMaster $::env(SRAM_PIN_DRIVER)] getWidth]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -25,11 +27,12 @@ foreach inst [$block getInsts] {
       continue
     }
 
-    # Step 5 um off the macro edge that holds the pin
+    # Step 5 um off the macro edge that holds the pin; the place is the
+    # driver's lower left corner, so west of a macro it steps its width more
     lassign [$iterm getAvgXY] found x y
     set step [to_dbu 5]
     if {$x <= [$box xMin] + $step} {
-      set x [expr {[$box xMin] - $step}]
+      set x [expr {[$box xMin] - $step - $driver_width}]
     } elseif {$x >= [$box xMax] - $step} {
       set x [expr {[$box xMax] + $step}]
     } elseif {$y <= [$box yMin] + $step} {
@@ -41,8 +44,16 @@ foreach inst [$block getInsts] {
     set buffer [insert_buffer -buffer_cell $::env(SRAM_PIN_DRIVER) \
       -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
       -location [list [to_microns $x] [to_microns $y]] -buffer_name $name -net_name $name]
+    set driver [$block findInst [get_full_name $buffer]]
     set_dont_touch $buffer
-    set_dont_touch [get_nets $name]
+    set_dont_touch [get_nets [[[$driver findITerm X] getNet] getName]]
+
+    # Fix the driver on the free site nearest to that place, since
+    # legalization otherwise spreads the drivers of a crowded face along
+    # the channel, up to 96 um from their pins
+    if {![place_fixed_near $driver $x $y [to_dbu 30]]} {
+      error "resize: no free site within 30 um for $name"
+    }
     incr drivers
   }
 }
