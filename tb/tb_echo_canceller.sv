@@ -2,6 +2,13 @@
 
 `timescale 1ns/1ps
 
+// Give the bench class its time unit and precision. A directive does not
+// set them for declarations outside a module, so the four-state simulator
+// took the class at a precision of 1 ns and waited 1 ns for every #0.5,
+// while Verilator waited 0.5 ns.
+timeunit 1ns;
+timeprecision 1ps;
+
 // Ports of the block as the bench drives them
 interface ec_bench_if;
   logic        clk = 1'b0;
@@ -13,6 +20,7 @@ interface ec_bench_if;
   // simulator left combinational logic unsettled at clock edges that class
   // code made through the virtual interface.
   real         clk_half = 6.076;
+  real         hclk_half = 9.982;
   real         hclk_phase = 1.0;
   bit          clocks_go = 0;
 
@@ -26,7 +34,7 @@ interface ec_bench_if;
       end
       begin
         #(hclk_phase);
-        forever #10.0 hclk = ~hclk;
+        forever #(hclk_half) hclk = ~hclk;
       end
     join
   end
@@ -94,8 +102,11 @@ interface ec_bench_if;
 
   // The resets follow within 0.5 ns, since the bench changes them at and
   // between edges; a process that waits on the class's writes is not woken
-  // by them
-  initial
+  // by them. The copies fall 0.25 ns off the 0.5 ns grid, on odd
+  // picoseconds of 250 modulo 500, where no clock edge lies, so that a
+  // reset never changes at a clock edge.
+  initial begin
+    #0.25;
     forever begin
       #0.5;
       if (rst_n_pin !== rst_n)
@@ -103,6 +114,7 @@ interface ec_bench_if;
       if (hresetn_pin !== hresetn)
         hresetn_pin = hresetn;
     end
+  end
 
   always @(clk) begin
     #0.01;
@@ -164,6 +176,7 @@ class tb_bench;
 
   real    clk_period = 12.152;
   real    hclk_phase = 0.0;
+  real    hclk_half = 10.0;
 
   // Run options and shared objects
   string        test_name = "workload";
@@ -171,6 +184,7 @@ class tb_bench;
   longint       budget_cycles = 400000;
   longint       min_checks = 1000;
   random_source rng;
+  random_source noise;
   ec_model      model;
   loop_channel  channel;
 
@@ -297,6 +311,8 @@ class tb_bench;
   bit     cancel_switched = 0;
   bit     cancel_observable = 0;
   longint cancel_deadline = NEVER;
+  longint cancel_settled = NEVER;
+  bit     cancel_seen_settled = 0;
   longint cancel_switch_cycle = 0;
 
   // Expected residuals
@@ -630,8 +646,8 @@ class tb_bench;
     vif.pil_symbol_start = 0;
     if (rx_now) begin
       phase = channel.main_phase_deg * ec_demod_pkg::PI / 180.0;
-      white_i[white_next] = real'(rng.range(-signal_amplitude, signal_amplitude));
-      white_q[white_next] = real'(rng.range(-signal_amplitude, signal_amplitude));
+      white_i[white_next] = real'(noise.range(-signal_amplitude, signal_amplitude));
+      white_q[white_next] = real'(noise.range(-signal_amplitude, signal_amplitude));
       shaped_i = 0.0;
       shaped_q = 0.0;
       for (int j = 0; j < SHAPE_TAPS; j++) begin
@@ -736,6 +752,14 @@ class tb_bench;
         accept_rx();
     end else if (vif.pil_valid && vif.pil_ready) begin
       fail("pilot taken in the first two clocks after rst_n");
+    end
+
+    // Note the clock from which a new CANCEL_EN must be in use
+    if (!cancel_open || cancel_deadline == NEVER) begin
+      cancel_settled = NEVER;
+      cancel_seen_settled = 0;
+    end else if (cancel_settled == NEVER) begin
+      cancel_settled = cycle;
     end
     check_residual();
 
@@ -872,14 +896,18 @@ class tb_bench;
     bit cleared;
     bit changed;
     action_valid = 0;
-    changed = 0;
+
+    // Take the change of the set ahead of the branches. Verilator 5.046
+    // loses an assignment to a local variable that is made in a branch
+    // ahead of a function call in the same branch (its variable lifetime
+    // optimization, which -fno-life turns off), and passed 0 on here.
+    changed = action_config && (pilot_fields_differ(model.cfg, action_set) || mode_change);
     if (action_swap) begin
       model.swap();
       update_active = 0;
       log_version(real'($realtime) - 40.0 * clk_period);
     end
     if (action_config) begin
-      changed = pilot_fields_differ(model.cfg, action_set) || mode_change;
       if (mode_change) begin
         run_mode = next_mode;
         run_pattern = next_pattern;
@@ -1095,8 +1123,11 @@ class tb_bench;
 
     match = got_i == x.value_i && got_q == x.value_q;
     match_alt = x.has_alt && got_i == x.alt_i && got_q == x.alt_q;
-    if (x.has_alt && (x.alt_i != x.value_i || x.alt_q != x.value_q))
+    if (x.has_alt && (x.alt_i != x.value_i || x.alt_q != x.value_q)) begin
       cancel_observable = 1;
+      if (x.rx_cycle >= cancel_settled)
+        cancel_seen_settled = 1;
+    end
     value_i = x.value_i;
     value_q = x.value_q;
     checks++;
@@ -1156,7 +1187,8 @@ class tb_bench;
     cancel_open = 0;
     if (!cancel_switched) begin
       if (cancel_required) begin
-        if (cancel_observable)
+        // Only a strobe from the settled clock on must show the new enable
+        if (cancel_seen_settled)
           fail($sformatf("CANCEL_EN %0d did not take effect", cancel_new));
         model.cfg.cancel_en = cancel_new;
       end
@@ -2643,6 +2675,7 @@ class tb_bench;
     fork
       begin
         vif.clk_half = clk_period / 2.0;
+        vif.hclk_half = hclk_half;
         vif.hclk_phase = hclk_phase;
         vif.clocks_go = 1;
       end
@@ -2695,13 +2728,23 @@ class tb_bench;
     test_name = name;
     void'($value$plusargs("seed=%d", seed));
     rng = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + test_name.getc(0));
+    noise = new(longint'(seed) * 7919 + longint'(test_name.len()) * 104729 + test_name.getc(0) + 1);
     model = new();
     channel = new();
     run_mode = mode_1k();
     run_pattern = pattern(1);
     hclk_regs = reset_set();
     hclk_committed = reset_set();
-    hclk_phase = real'(rng.range(0, 1999)) / 100.0;
+    // Keep every hclk edge half a step of clk / 28 away from the clk edges.
+    // hclk runs at 46 such steps (19.964 ns at the clk period of 12.152 ns,
+    // 0.18% short of the 20 ns of the design description), so its edges
+    // fall on the half steps, 217 ps from every clk edge in both directions.
+    // A netlist's flops switch 0.1 ns after their edge. Where a clk edge
+    // came less than that before an hclk edge, a synchronizer of the
+    // netlist took the old value and the RTL's took the new one, a tap read
+    // took one more wait state, and the runs went different ways from there.
+    hclk_half = 23.0 * clk_period / 28.0;
+    hclk_phase = clk_period / 2.0 + clk_period / 56.0 + real'(rng.range(0, 1999) % 46 - 14) * clk_period / 28.0;
 
     // A second test keeps the hclk phase of the first
     if (vif.clocks_go)
@@ -2717,8 +2760,8 @@ class tb_bench;
       white_i[j] = 0.0;
       white_q[j] = 0.0;
     end
-    progress($sformatf("test %s, seed %0d, clk %.3f ns, hclk phase %.2f ns", test_name, seed, clk_period,
-                       hclk_phase));
+    progress($sformatf("test %s, seed %0d, clk %.3f ns, hclk %.3f ns, hclk phase %.3f ns", test_name, seed,
+                       clk_period, 2.0 * hclk_half, hclk_phase));
     start_processes();
     run_test();
     finish_run(last);
