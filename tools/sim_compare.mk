@@ -12,9 +12,10 @@
 #
 # Each simulation has a script of its own, $(SIMS)/runs/RUN/VIEW.sh, that
 # repeats it. The 48 simulations of the twelve runs took 110 to 120 s with
-# SIMS_JOBS=3, and the whole target about 2.5 minutes, at three and at four
-# lanes. To see the check fail, run it with the IHP netlist that has one
-# residual bit inverted:
+# SIMS_JOBS=3, and the whole target 2.5 minutes at three lanes with the
+# synthesized sky130 netlist and 4 minutes at four lanes with the final one.
+# To see the check fail, run it with the IHP netlist that has one residual
+# bit inverted:
 #   tests/faults/invert_ihp_residual_bit.py $(IHP)/1_synth.v $(SIMS)/bad.v
 #   make -f Makefile -f tools/sim_compare.mk compare-sims SIMS_REFERENCE=$(SIMS)/bad.v
 SIMS := $(BUILD)/sims
