@@ -58,6 +58,16 @@ The scoreboard follows the specification's timing rules:
 * Every AHB response is checked for its wait states and for the two-cycle
   form of ERROR.
 
+``clk`` runs at the period given by ``+period_ns`` (12.152 ns in every
+run). ``hclk`` runs at 46/28 of it, 19.964 ns, which is 0.18% short of the
+20 ns of the design description, and its phase is drawn per test from the
+half steps of ``clk`` / 28. Every ``hclk`` edge then lies 217 ps from the
+nearest ``clk`` edge, and no clock-domain crossing is sampled within the
+0.1 ns flop delay of the netlist simulations, so the RTL and the netlists
+see every crossing at the same edge. The inputs follow each edge of their
+clock by 10 ps, and the resets are copied at 0.25 ns past each half
+nanosecond, where no clock edge lies.
+
 A run prints progress lines (the echo suppression of every symbol, resets,
 switches of mode) and ends with ``BENCH PASS`` only when no check failed
 and at least 1,000 checks ran. A watchdog ends every run with
@@ -66,25 +76,43 @@ and at least 1,000 checks ran. A watchdog ends every run with
 Runs
 ----
 
-The runs below are the entries of ``bench.plusargs`` in ``design.json``.
-Except in the workload, symbols are shortened to 460 to 2,700 samples, which
-the block cannot tell from real ones, so that each run stays short.
+The twelve runs are the entries of ``bench.plusargs`` in ``design.json``,
+which is as many as the sign-off command takes. A run may go on with a
+second test after the first has passed (``+then=NAME``). The second test
+gets a bench object of its own and keeps the clocks of the first. The runs
+are:
+
+* ``+test=workload``
+* ``+test=reset_clk +then=reset_hclk``
+* ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+N``, four runs
+  with N of 12, 15, 16 and 22
+* ``+test=protocol +then=miso``
+* ``+test=config``
+* ``+test=modes``
+* ``+test=swap +then=spectrum``
+* ``+test=rephase``
+* ``+test=random +seed=3``
+
+The sign-off command's bench check counts 143 s for all twelve runs in
+Verilator, against 95 s before the four ``reset_both`` seeds. Except in the
+workload, symbols are shortened to 460 to 2,700 samples, which the block
+cannot tell from real ones, so that each run stays short.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 38 30 10
 
-   * - Plusargs
+   * - Test
      - Stimulus
      - Checks
      - Covers
-   * - ``+test=workload``
+   * - ``workload``
      - 1K, guard 1/16 (1,088 samples), 12 P2 and 8 PP1 symbols a frame,
        16 symbols, last pilot taken 6,156 clocks after the symbol start
      - every residual, echo suppression of 20 dB, taps, status, no set
        used later than two symbol starts after its pilots
      - R4, figures
-   * - ``+test=reset_clk``
+   * - ``reset_clk``
      - ``rst_n`` alone for 40 ns during streaming, a pilot burst, an update
        and a tap read, and held while the bus reads ``COMMIT``, ``STATUS``
        and ``TAP``. Strobes come at E1, E1+1 and E1+2 after every pulse, and a
@@ -93,69 +121,71 @@ the block cannot tell from real ones, so that each run stays short.
        in the first ``hclk`` cycle, ``CLK_RESET``, ``pil_ready`` low for
        512 clocks, the committed set in use afterwards
      - R9, R10, S5
-   * - ``+test=reset_hclk``
+   * - ``reset_hclk``
      - ``hresetn`` alone for 40 ns mid-traffic, writes with address phases
        in the first and second cycle after it, ``hresetn`` swept over every
        cycle of a register-set transfer
      - writes read back, register file at reset values, the canceller keeps
        its set, a cut transfer arrives whole or not at all
      - R9, R10
-   * - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+5``
-     - both resets at 40 ns from a random state and again mid-traffic,
+   * - ``reset_both``
+     - both resets at 40 ns from the random state of a Verilator seed, in
+       which the reset synchronizer starts at 0, and again mid-traffic,
        ``rst_n`` and ``hresetn`` each swept over every cycle of a tap read,
        a tap read across ``rst_n`` with ``clk`` stopped
      - reset values, ``pil_ready`` rises after the clear, ERROR or the right
        value for every cut read, clean reads after ``hresetn``
      - R10
-   * - ``+test=protocol``
+   * - ``protocol``
      - byte, halfword and doubleword transfers, unmapped addresses, tap
-       index 32 and above, writes to read-only registers, a commit while
+       index TAPS and above, writes to read-only registers, a commit while
        ``BUSY``, an early strobe, pilots offered back to back and again
        right after ``pil_last``, held while ``pil_ready`` is low
      - ERROR in two cycles with no effect, ``RX_SCHEDULE_ERROR`` set and
        cleared by a read, first commit kept
      - interface description, section AHB-Lite transfers
-   * - ``+test=config``
+   * - ``config``
      - loop delay stepped by one with the echo converged, delay and window
        written on either side of a boundary and committed once,
        ``CANCEL_EN`` cleared, set again with ``pil_symbol_start`` stopped,
        ``UPDATE_EN`` off
-     - coefficients cleared, 36 strobes uncancelled, convergence to the
+     - coefficients cleared, TAPS + 4 strobes uncancelled, convergence to the
        shifted echo, the whole set at one boundary, the enable at the next
        strobe, no update with ``UPDATE_EN`` off
      - R11
-   * - ``+test=miso``
+   * - ``miso``
      - MISO with PP2, H1 flat and H2 a pure delay of T + 9 samples, then
        SISO with the main path at 90 and at 180 degrees
      - the model's group 1 taps peak at tap 9 and group 0's do not, the block
        matches the model, 15 dB of suppression at both phases
      - R1, S1
-   * - ``+test=modes``
+   * - ``modes``
      - one echo through 1K, 8K normal and 8K extended, then 32K with total
        delays of 512 and 1,000 samples
      - the 8K taps within 0.12 of the 1K taps in the band, the first 32K
        update keeps at least 0.4 of the echo at its tap
      - R2, S3
-   * - ``+test=swap``
-     - an echo on all 32 taps, then a symbol whose last pilot comes 2,200
+   * - ``swap``
+     - an echo on every tap, then a symbol whose last pilot comes 2,200
        clocks before the boundary and a symbol without pilots
      - samples s0-1 to s0+3 of the first swap against the old and the new
        set, ``MISS_COUNT`` of 1, the late set in use one boundary later
      - R3
-   * - ``+test=spectrum``
+   * - ``spectrum``
      - a 32K P2 symbol with ``pil_valid`` held high (about 21 pilots in a
        row per bin), then 1K with ``TX_DELAY`` of 400 samples
      - taps after the update equal the model's, convergence with the long
        transmit path
      - R5, S2
-   * - ``+test=rephase``
+   * - ``rephase``
      - one strobe four clocks early at each of the nine transmit phases,
        then ``rst_n`` with each of the nine rx/tx phases
-     - the 48 residuals after each early strobe and the steady state,
+     - the residuals after each early strobe, the first TAPS + 4 of them
+       uncancelled, and the steady state,
        ``RX_SCHEDULE_ERROR``, the same first set and suppression within
        1.5 dB at every phase
      - R12, S4
-   * - ``+test=random +seed=3``
+   * - ``random``
      - random echo, delays, main path, pattern and symbol length, then
        random commits, tap, register and status reads and early strobes
      - every residual and read against the model
@@ -217,30 +247,137 @@ some margin below what the reference model reaches.
 The clocks are toggled in the interface and not from the bench class, and
 the block's inputs are driven from the interface too. The class writes its
 values through the virtual interface, and the interface copies them to the
-block 10 ps after each edge of their clock (every 0.5 ns for ``rst_n`` and
-``hresetn``, which the bench changes between edges). With class code writing
-the block's pins directly, the simulator left the block's combinational logic
-unsettled after those writes. The RTL happened to pass that way, but on
-netlists and on the RTL as synthesis reads it, bus reads ended with ERROR and
-commits never finished. The copies cost the sign-off bench check about 60 s
-(95 s for the twelve runs against 29 s).
+block 10 ps after each edge of their clock (every 0.5 ns, off the clock
+edges, for ``rst_n`` and ``hresetn``, which the bench changes between
+edges). With class code writing the block's pins directly, the simulator
+left the block's combinational logic unsettled after those writes. The RTL
+happened to pass that way, but on netlists and on the RTL as synthesis reads
+it, bus reads ended with ERROR and commits never finished. The copies cost
+the sign-off bench check about 60 s (95 s for the twelve runs against 29 s).
 
-One weakness is known and open. From a random start, when ``rst_n`` falls
-before the reset synchronizer has filled with ones, the synchronized reset
-never falls in the RTL simulation, so flops behind closed clock gates keep
-their random state. ``reset_both`` fails with seeds 12, 15, 16 and 22 on the
-RTL; the committed seed 5 passes, and the gate-level runs of the sign-off
-command pass from its three random starts and from all ones. Silicon resets
-such flops by level, so this is a limit of the RTL simulation.
+With a random start of the four-state simulator's own, which no run uses,
+``reset_both`` still failed at its first clock edge. Where the reset
+synchronizer starts at 0 there, ``res_valid`` keeps its start value until
+the first ``clk`` edge of the reset, and the bench reads it at that edge.
+Silicon clears it by the level of ``rst_n``.
 
-The two-state and the four-state simulators take different numbers of
-pilots in the runs ``config``, ``miso``, ``modes`` and ``random`` (in
-``config``, 6,945 against 6,589, with the same 152,003 clocks and the same
-34,305 checks), and both pass. In ``config`` the first difference is the
-bench offering a pilot 201 clocks after a change of delay in the two-state
-run and not in the four-state one, while ``pil_ready`` is low in both. The
-cause has not been found. The four-state RTL and both netlists give the same
-residual streams in ten of the twelve runs.
+Reset from a random start
+-------------------------
+
+Where a simulation starts with the ``rst_n`` synchronizer already at 0,
+``rst_n_clk`` never falls. Flops with an asynchronous reset then take their
+reset only at a clock edge, and a flop behind a closed clock gate gets none
+and keeps its random state. Verilator's random starts show this
+(``+verilator+rand+reset+2``): of seeds 1 to 40, 20 failed ``reset_both``,
+with random ``TAP`` reads, ``pil_ready`` high during the spectrum clear, and
+random ``STATUS`` counts. The four-state simulator starts from X, where the
+first reset is a falling edge, and passed every run.
+
+No flop behind a clock gate needs its clock during reset, so this is a fault
+of the simulation and not of silicon. Of the 50 clock gates written in the
+RTL (a gate in a generate loop counted once), 19 drive flops with a reset,
+and every one of those resets is asynchronous. The flops behind the other 31
+have no reset and are loaded before they are read. No gated flop has a
+synchronous reset, and none holds a value that reset relies on. The clear of
+the spectra starts from the asynchronously reset ``cleared`` flag after the
+release, when the clock runs.
+
+To make the simulation agree with silicon, every clock gate opens while its
+domain's reset is asserted (``enable | ~rst_n``). The flops behind it then
+take their reset at the next clock edge in any simulation, and in silicon
+the flops without a reset load during reset. The gates of the coefficient
+bank, the history, the pilot intake, the update sequencer and the SRAM
+wrappers (both kits alike) do so. The gates of the spectrum, the register
+synchronizer, the register file, the residual, the sample intake, the MISO
+split and the transform are still to follow, so the four seeds stay on the
+sign-off's pending list. The delay line's gates drive no flop with a reset.
+The table gives the failing Verilator seeds out of 1 to 40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``reset_both`` failing
+   * - before the change
+     - 20 of 40 (2 to 4, 9, 11, 12, 14 to 18, 22, 25, 27, 32, 34 to 36, 38, 40)
+   * - with the five units above
+     - 18 of 40 (9 and 32 pass, whose only fault was the coefficient bank)
+   * - with every gate opened, in a copy of the RTL
+     - none
+
+Agreement of the simulators
+---------------------------
+
+Each bench run must take the same pilots and give the same residual stream
+in Verilator, in the four-state simulator, and on the sky130 and IHP
+netlists. Five causes made them differ, all in the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Cause
+     - What it did
+     - Fix
+   * - Verilator 5.046's variable lifetime optimization (off with
+       ``-fno-life``) drops an assignment to a local variable made in a
+       branch ahead of a function call in the same branch
+     - the set-change flag of a boundary read 0, so after a change of set
+       the bench still offered the old symbol's pilots in Verilator alone
+       (``config``: 6,905 pilots against 6,549)
+     - the flag is taken ahead of the branches
+   * - a ``timescale`` directive does not set the time unit of
+       declarations outside a module
+     - the four-state simulator took the bench class at a precision of
+       1 ns and waited 1 ns for each ``#0.5`` (``random`` started a
+       clock later)
+     - ``timeunit`` and ``timeprecision`` in the bench file
+   * - a ``clk`` edge less than 0.1 ns before an ``hclk`` edge
+     - the netlists' flop delay moved a crossing by one ``hclk`` cycle, and
+       a tap read took 8 wait states on the netlists and 7 on the RTL
+     - ``hclk`` edges kept 217 ps from every ``clk`` edge, see How the
+       testbench works
+   * - the main-path noise drawn from the test's random source
+     - draws of two processes could interleave in either order
+     - a random source of its own
+   * - a ``CANCEL_EN`` change required in any residual of its window
+     - on the netlists, ``random`` failed on a strobe one clock after the
+       commit, before the set could arrive
+     - only strobes after ``COMMIT.BUSY`` clears must show it
+
+``make compare-sims`` checks this. The rule is in ``tools/sim_compare.mk``
+and the comparison in ``scripts/compare_runs.py``. Every run of the design
+description runs in four views: the RTL in Verilator, built as the sign-off
+command builds it, the RTL in the four-state simulator, and the final
+sky130 netlist and the IHP reference netlist in the four-state simulator,
+with the netlist models of ``compare-ihp``. Each view must pass its own
+checks, print the same summary line (checks, errors, pilots, updates,
+cycles) for every test of the run, and give the same residual stream, line
+for line. ``SIMS_TESTS`` takes some runs by their first test, and
+``SIMS_NETLIST`` and ``SIMS_REFERENCE`` other netlists. With three jobs the
+48 simulations take about 2 minutes, and the whole target 2.5 to 4 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and netlists
+     - Result
+   * - three lanes, committed RTL, synthesized sky130 netlist
+     - 8 of 12 runs equal in all four views; the four ``reset_both`` seeds
+       fail in Verilator, see Reset from a random start
+   * - three lanes, every gate opened in reset (a copy of the RTL),
+       synthesized netlists of that RTL
+     - 12 of 12 runs, 82,863 pilots and 1,607,399 cycles equal
+   * - four lanes, every gate opened in reset (a copy of the RTL), with
+       the final sky130 netlist and the IHP netlist of the RTL before the
+       change
+     - 12 of 12 runs, 84,361 pilots and 1,623,639 cycles equal
+
+The check was seen to fail on two bad inputs. With the bench's old boundary
+code it gave ``pilots 6907 against 6551, updates 25 against 23`` in
+``config``, where both simulators had passed their own checks. With one
+residual bit of the IHP netlist inverted (``invert_ihp_residual_bit.py``),
+the IHP view failed its own checks in every run.
 
 Mutants
 -------
@@ -267,19 +404,21 @@ synthesis reads it. Four of its first survivors got tests of their own in
   gate stuck at 1)
 
 One survivor is equivalent. With ``config_clear`` stuck at 1 in the enable
-of shadow tap 31, that tap loads the shadow data in every clock. Shadow taps
-reach the outputs only at a swap, which needs a ready set, and a set becomes
-ready only by the write of tap 31 itself. The shadow data changes only while
-a new set is built, which starts by clearing ready. So at every swap, shadow
-tap 31 holds the value that the design without the mutant wrote, and no
-input sequence shows the mutant at a port.
+of the last shadow tap (TAPS - 1), that tap loads the shadow data in every
+clock. Shadow taps reach the outputs only at a swap, which needs a ready
+set, and a set becomes ready only by the write of the last tap itself. The
+shadow data changes only while a new set is built, which starts by clearing
+ready. So at every swap, the last shadow tap holds the value that the design
+without the mutant wrote, and no input sequence shows the mutant at a port.
 
 Other benches
 -------------
 
 Three more benches run on the final netlist, in the four-state simulator
-with the kit's cell models. The rules are in ``tools/gate_sim.mk`` and
-``tools/reference_sim.mk``.
+with the kit's cell models, and ``make compare-sims`` runs the testbench in
+four views (see Agreement of the simulators). The rules are in
+``tools/gate_sim.mk``, ``tools/reference_sim.mk`` and
+``tools/sim_compare.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -309,8 +448,15 @@ with the kit's cell models. The rules are in ``tools/gate_sim.mk`` and
        ``res_valid``, ``res_i``, ``res_q`` in every clock after the first
        reset) must be equal line for line, and each simulation must pass
        its own checks.
+   * - ``make compare-sims``
+     - ``tb/tb_echo_canceller.sv`` with ``+residual_log``
+     - Every run on the RTL in Verilator and in the four-state simulator and
+       on both netlists. The summary of each test and the residual streams
+       must be equal in all four, and each simulation must pass its own
+       checks.
 
 Each was seen to fail on a bad input made by a script in ``tests/faults``:
 a cut scan connection (``cut_scan_chain.tcl``), a flop whose reset is tied
 off (``untie_spectrum_reset.tcl``) and an inverted residual bit in the IHP
-netlist (``invert_ihp_residual_bit.py``).
+netlist (``invert_ihp_residual_bit.py``, which also fails
+``compare-sims``).
