@@ -362,7 +362,7 @@ for line. ``SIMS_TESTS`` takes some runs by their first test, and
 
    * - RTL and netlists
      - Result
-   * - three lanes, committed RTL, synthesized sky130 netlist
+   * - three lanes, committed RTL, final sky130 netlist
      - 8 of 12 runs equal in all four views; the four ``reset_both`` seeds
        fail in Verilator, see Reset from a random start
    * - three lanes, every gate opened in reset (a copy of the RTL),
