@@ -84,7 +84,7 @@ module ec_miso_split (
 
   ec_clock_gate u_partial_gate (
     .clk     (clk),
-    .enable  (pilot_valid),
+    .enable  (pilot_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (partial_clk)
   );
@@ -128,7 +128,7 @@ module ec_miso_split (
 
   ec_clock_gate u_sorted_gate (
     .clk     (clk),
-    .enable  (partial_valid),
+    .enable  (partial_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (sorted_clk)
   );
@@ -178,7 +178,7 @@ module ec_miso_split (
 
   ec_clock_gate u_gain0_gate (
     .clk     (clk),
-    .enable  (config_clear | (sorted_valid & ~sorted_class)),
+    .enable  (config_clear | (sorted_valid & ~sorted_class) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (gain0_clk)
   );
@@ -201,7 +201,7 @@ module ec_miso_split (
 
   ec_clock_gate u_gain1_gate (
     .clk     (clk),
-    .enable  (config_clear | (sorted_valid & sorted_class)),
+    .enable  (config_clear | (sorted_valid & sorted_class) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (gain1_clk)
   );
@@ -251,7 +251,7 @@ module ec_miso_split (
 
   ec_clock_gate u_removed_gate (
     .clk     (clk),
-    .enable  (sorted_valid),
+    .enable  (sorted_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (removed_clk)
   );
@@ -280,7 +280,7 @@ module ec_miso_split (
 
   ec_clock_gate u_product_gate (
     .clk     (clk),
-    .enable  (removed_valid),
+    .enable  (removed_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (product_clk)
   );
@@ -306,7 +306,7 @@ module ec_miso_split (
 
   ec_clock_gate u_split_gate (
     .clk     (clk),
-    .enable  (product_valid),
+    .enable  (product_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (split_clk)
   );

@@ -51,7 +51,7 @@ module ec_regs
 
     ec_clock_gate u_gate (
       .clk     (hclk),
-      .enable  (write_enable[index]),
+      .enable  (write_enable[index] | ~hresetn),
       .scan_en (scan_en),
       .gclk    (write_clock[index])
     );
@@ -139,7 +139,7 @@ module ec_regs
 
   ec_clock_gate u_commit_gate (
     .clk     (hclk),
-    .enable  (commit),
+    .enable  (commit | ~hresetn),
     .scan_en (scan_en),
     .gclk    (commit_clock)
   );

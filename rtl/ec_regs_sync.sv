@@ -145,7 +145,7 @@ module ec_regs_sync
 
   ec_clock_gate u_select_gate (
     .clk     (hclk),
-    .enable  (read_start),
+    .enable  (read_start | ~handshake_hclk_rst_n),
     .scan_en (scan_en),
     .gclk    (select_clock)
   );
@@ -168,7 +168,7 @@ module ec_regs_sync
   // Take the read result
   ec_clock_gate u_data_gate (
     .clk     (hclk),
-    .enable  (read_arrived),
+    .enable  (read_arrived | ~hresetn),
     .scan_en (scan_en),
     .gclk    (data_clock)
   );
@@ -222,7 +222,7 @@ module ec_regs_sync
 
   ec_clock_gate u_pending_gate (
     .clk     (clk),
-    .enable  (capture),
+    .enable  (capture | ~rst_n),
     .scan_en (scan_en),
     .gclk    (pending_clock)
   );
@@ -284,7 +284,7 @@ module ec_regs_sync
   // gated register only loads, so that no decode runs on the gated clock.
   ec_clock_gate u_active_gate (
     .clk     (clk),
-    .enable  (swap),
+    .enable  (swap | ~rst_n),
     .scan_en (scan_en),
     .gclk    (active_clock)
   );
@@ -299,7 +299,7 @@ module ec_regs_sync
 
   ec_clock_gate u_cancel_gate (
     .clk     (clk),
-    .enable  (active_enable),
+    .enable  (active_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (cancel_clock)
   );
@@ -352,7 +352,7 @@ module ec_regs_sync
 
   ec_clock_gate u_target_gate (
     .clk     (clk),
-    .enable  (read_detect),
+    .enable  (read_detect | ~rst_n),
     .scan_en (scan_en),
     .gclk    (target_clock)
   );
@@ -369,7 +369,7 @@ module ec_regs_sync
 
   ec_clock_gate u_result_gate (
     .clk     (clk),
-    .enable  (read_step[1]),
+    .enable  (read_step[1] | ~rst_n),
     .scan_en (scan_en),
     .gclk    (result_clock)
   );
@@ -398,7 +398,7 @@ module ec_regs_sync
 
   ec_clock_gate u_status_gate (
     .clk     (clk),
-    .enable  (status_enable),
+    .enable  (status_enable | ~rst_n),
     .scan_en (scan_en),
     .gclk    (status_clock)
   );

@@ -78,7 +78,7 @@ module ec_residual
 
   ec_clock_gate u_estimate_gate (
     .clk     (clk),
-    .enable  (sum_load),
+    .enable  (sum_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (estimate_clk)
   );
@@ -117,7 +117,7 @@ module ec_residual
   // Subtract the estimate in stage 2
   ec_clock_gate u_error_gate (
     .clk     (clk),
-    .enable  (rx_strobe),
+    .enable  (rx_strobe | ~rst_n),
     .scan_en (scan_en),
     .gclk    (error_clk)
   );
@@ -135,7 +135,7 @@ module ec_residual
   // strobe already applies to it.
   ec_clock_gate u_crossing_gate (
     .clk     (clk),
-    .enable  (error_valid),
+    .enable  (error_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (crossing_clk)
   );
@@ -153,7 +153,7 @@ module ec_residual
   // Load the east output registers
   ec_clock_gate u_output_gate (
     .clk     (clk),
-    .enable  (crossing_valid),
+    .enable  (crossing_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );

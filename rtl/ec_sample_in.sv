@@ -144,7 +144,7 @@ module ec_sample_in
   // Count accepted transmitted samples
   ec_clock_gate u_tx_gate (
     .clk     (clk),
-    .enable  (tx_strobe),
+    .enable  (tx_strobe | ~rst_n),
     .scan_en (scan_en),
     .gclk    (tx_clk)
   );
@@ -160,7 +160,7 @@ module ec_sample_in
   // Fix the pairing at a first or rephasing strobe, then count it
   ec_clock_gate u_pair_gate (
     .clk     (clk),
-    .enable  (rx_strobe),
+    .enable  (rx_strobe | ~rst_n),
     .scan_en (scan_en),
     .gclk    (pair_clk)
   );

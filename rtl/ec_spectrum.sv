@@ -37,7 +37,7 @@ module ec_spectrum (
 
   ec_clock_gate u_count_gate (
     .clk     (clk),
-    .enable  (clearing | config_clear),
+    .enable  (clearing | config_clear | ~rst_n),
     .scan_en (scan_en),
     .gclk    (count_clk)
   );
@@ -87,7 +87,7 @@ module ec_spectrum (
 
   ec_clock_gate u_read_gate (
     .clk     (clk),
-    .enable  (pilot_valid),
+    .enable  (pilot_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (read_clk)
   );
@@ -110,7 +110,7 @@ module ec_spectrum (
 
   ec_clock_gate u_wait_gate (
     .clk     (clk),
-    .enable  (read_valid),
+    .enable  (read_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (wait_clk)
   );
@@ -181,7 +181,7 @@ module ec_spectrum (
 
   ec_clock_gate u_compute_gate (
     .clk     (clk),
-    .enable  (wait_valid),
+    .enable  (wait_valid | ~rst_n),
     .scan_en (scan_en),
     .gclk    (compute_clk)
   );
@@ -271,7 +271,7 @@ module ec_spectrum (
 
   ec_clock_gate u_address0_gate (
     .clk     (clk),
-    .enable  (clearing | write0_load | read0_load),
+    .enable  (clearing | write0_load | read0_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (address0_clk)
   );
@@ -288,7 +288,7 @@ module ec_spectrum (
 
   ec_clock_gate u_data0_gate (
     .clk     (clk),
-    .enable  (clearing | write0_load),
+    .enable  (clearing | write0_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (data0_clk)
   );
@@ -345,7 +345,7 @@ module ec_spectrum (
 
   ec_clock_gate u_address1_gate (
     .clk     (clk),
-    .enable  (clearing | write1_load | read1_load),
+    .enable  (clearing | write1_load | read1_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (address1_clk)
   );
@@ -362,7 +362,7 @@ module ec_spectrum (
 
   ec_clock_gate u_data1_gate (
     .clk     (clk),
-    .enable  (clearing | write1_load),
+    .enable  (clearing | write1_load | ~rst_n),
     .scan_en (scan_en),
     .gclk    (data1_clk)
   );

@@ -208,7 +208,7 @@ module ec_transform
   // Hold the datapath while idle
   ec_clock_gate u_datapath_gate (
     .clk     (clk),
-    .enable  (running),
+    .enable  (running | ~rst_n),
     .scan_en (scan_en),
     .gclk    (datapath_clk)
   );
