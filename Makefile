@@ -214,7 +214,7 @@ early: $(RESULTS)/3_3_detail.def
 
 # The project's own checks of the finished layout, in order, each reported
 # and counted; scan-shift reads the chain lengths of the floorplan check
-LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp tech-map clock-report
+LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report
 layout-checks: finish
 	passed=0; failed=0; \
 	for check in $(LAYOUT_CHECKS); do \
@@ -256,6 +256,7 @@ clean:
 # Simulations of the layout and reference netlists
 include tools/gate_sim.mk
 include tools/reference_sim.mk
+include tools/sim_compare.mk
 
 # SRAM read timing and the corners behind its derate
 include scripts/sram_timing.mk
