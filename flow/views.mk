@@ -1,0 +1,66 @@
+# Hand-off views of the block
+
+export VIEWS := $(BUILD)/views
+export VIEWS_WORK := $(BUILD)/views_work
+export LIB_TYPICAL ?= $(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Extraction rules of each corner, beside the maximum ones
+export VIEW_RULES_SLOW := $(EXTRACT_RULES)
+export VIEW_RULES_TYPICAL := $(subst .max.,.nom.,$(EXTRACT_RULES))
+export VIEW_RULES_FAST := $(subst .max.,.min.,$(EXTRACT_RULES))
+
+# Router settings for timing models
+export VIEW_TIMING_HOOK ?= tools/timing_view.tcl
+
+VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
+VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v \
+  $(VIEWS)/$(DESIGN_TOP)_power.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
+VIEW_LAYOUT_INPUTS := $(RESULTS)/6_final.odb flow/common.tcl flow/views.mk
+
+.PHONY: views check-views
+
+views: $(VIEW_FILES)
+
+$(VIEWS) $(VIEWS_WORK):
+	mkdir -p $@
+
+# Merged layout, as sign-off reads it
+$(VIEWS)/$(DESIGN_TOP).gds: $(RESULTS)/6_final.gds | $(VIEWS)
+	cp $< $@
+
+# Abstract and the netlists with and without supply pins
+$(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP)_power.v &: \
+    scripts/write_abstract.tcl $(VIEW_LAYOUT_INPUTS) | $(VIEWS) $(LOGS)
+	$(LAYOUT) scripts/write_abstract.tcl 2>&1 | tee $(LOGS)/views_abstract.log
+
+# Parasitics with the minimum rules at the fast corner, the nominal ones at
+# the typical corner and the maximum ones at the slow corner
+$(VIEW_SPEFS) &: scripts/write_parasitics.tcl $(VIEW_LAYOUT_INPUTS) | $(VIEWS) $(LOGS)
+	$(LAYOUT) scripts/write_parasitics.tcl 2>&1 | tee $(LOGS)/views_parasitics.log
+
+# Timing models of the functional mode, each corner in a session of its
+# own, because with several corners loaded the fast model gets the slow
+# clock-to-output times
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef scripts/write_timing_view.tcl $(VIEW_TIMING_HOOK) \
+    constraints/func.sdc $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+	VIEW_CORNER=$* $(LAYOUT) scripts/write_timing_view.tcl 2>&1 | tee $(LOGS)/views_timing_$*.log
+
+# Constraints of each mode, with the port budgets resolved
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+	VIEW_MODE=$* $(LAYOUT) scripts/write_sdc_view.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
+
+# Layers that the abstract must block, and the layer of its supply pins
+export CHECK_ROUTING_LAYERS := met1 met2 met3 met4
+export CHECK_SUPPLY_LAYER := met5
+
+# Read-back of every view against the final database, in OpenSTA and
+# KLayout. To see it fail, shift one setup arc in a copy of a timing model
+# and check that copy:
+#   tests/faults/shift_setup_arc.py $(VIEWS)/echo_canceller_slow.lib $(VIEWS_WORK)/bad_slow.lib
+#   make check-views CHECK_LIB_SLOW=$(VIEWS_WORK)/bad_slow.lib
+check-views: $(VIEW_FILES) $(RESULTS)/6_final.def scripts/check_views.py scripts/check_views_timing.tcl | $(VIEWS_WORK) $(LOGS)
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_JOBS=$(THREADS) $(PYTHON_EXE) scripts/check_views.py 2>&1 | tee $(LOGS)/check_views.log
