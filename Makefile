@@ -258,5 +258,8 @@ include tools/gate_sim.mk
 include tools/reference_sim.mk
 include tools/sim_compare.mk
 
+# Hand-off views and their read-back check
+include flow/views.mk
+
 # SRAM read timing and the corners behind its derate
 include scripts/sram_timing.mk

@@ -48,5 +48,20 @@ for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
 
+# Draw the block's pin shapes on their metal too. The DEF's pins come in on
+# the pin datatype only, and a top-level wire that meets a pin at the die
+# edge would not connect to the few tenths of a micron that stand there
+# without drawn metal
+PIN_DATATYPE = 16
+DRAWING_DATATYPE = 20
+for info in list(layout.layer_infos()):
+    if info.datatype != PIN_DATATYPE:
+        continue
+    pins = db.Region(top.shapes(layout.layer(info)))
+    if pins.is_empty():
+        continue
+    top.shapes(layout.layer(info.layer, DRAWING_DATATYPE)).insert(pins)
+    print(f"merge_gds: {pins.count()} pin shapes of layer {info.layer} drawn on datatype {DRAWING_DATATYPE}")
+
 layout.write(OUT_FILE)
 print(f"merge_gds: wrote {OUT_FILE}, top cell {top.name}, {len(used)} cell types")
