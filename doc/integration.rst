@@ -843,4 +843,204 @@ macros, time the block again with them in place of the derate.
 Views
 -----
 
-.. The views of the final layout are described here separately.
+``make views`` writes the views of the final layout that you need to place
+the block in your chip, and ``make check-views`` reads each of them back
+against the final database. They are written into ``views/`` of the build
+folder (``build/echo_canceller/views`` by default) and are not committed,
+so you build them from the release that you integrate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Content
+   * - GDS
+     - ``echo_canceller.gds``
+     - The merged layout that sign-off reads, with the layouts of the cells
+       and SRAMs. The top cell is ``echo_canceller``, with the die's lower
+       left corner at the origin.
+   * - LEF
+     - ``echo_canceller.lef``
+     - An abstract of the block (``CLASS BLOCK``): the die size, every
+       signal port as a pin on the die edge where it lies, the supplies
+       ``vccd1`` and ``vssd1`` as straps on met5, and obstructions over the
+       whole die on met1 to met4.
+   * - Liberty
+     - ``echo_canceller_slow.lib``, ``echo_canceller_typical.lib``,
+       ``echo_canceller_fast.lib``
+     - A timing model of the block in the functional mode at each corner,
+       made from the final layout with its extracted parasitics.
+   * - Netlist
+     - ``echo_canceller.v``, ``echo_canceller_power.v``
+     - The final netlist, without and with the supply connections.
+   * - SPEF
+     - ``echo_canceller_slow.spef``, ``echo_canceller_typical.spef``,
+       ``echo_canceller_fast.spef``
+     - The extracted parasitics of the routed block at each corner.
+   * - SDC
+     - ``echo_canceller_func.sdc``, ``echo_canceller_shift.sdc``
+     - The constraints of the functional and scan shift modes, with every
+       value resolved.
+
+Each corner takes the kit's cell library and extraction rules below. The
+SRAMs have a typical view only, which every corner uses with the 10% derate
+that the constraints put on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Extraction rules
+   * - slow
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - typical
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - fast
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+
+Layout and abstract
+~~~~~~~~~~~~~~~~~~~
+
+The signal pins lie on met2 at the north and south edges and on met3 at the
+east and west edges. In the GDS each pin shape is on its metal's pin
+datatype (16, for example 69/16 for met2) and carries the port's name as a
+label on datatype 5. The supply straps are pins on met5 (72/16), and each
+supply has one label, on one of its straps.
+
+Every pin shape is also drawn on its metal (datatype 20), out to the die
+edge, so your wire connects wherever it meets the pin. ``make check-views``
+fails on a pin shape that is not drawn in full.
+
+The obstructions cover met1 to met4 over the whole die, so your router
+reaches each signal pin from outside the die edge, on the pin's own layer.
+met5 is left open for your power grid, which joins the block's straps there.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file holds one cell, ``echo_canceller``, with these arcs:
+
+* setup and hold from each input to the clock that captures it (``clk`` or
+  ``hclk``),
+* a late and an early clock-to-output arc for each output, from the clock
+  that launches it,
+* the minimum period, the minimum pulse width and the insertion delay at
+  ``clk`` and ``hclk``.
+
+The early arc of an output stands in the timing group with
+``sdf_cond : "1'b1"``, beside the late one. A timer that reads both takes
+the smaller for hold and the larger for setup. An input that reaches no
+register has no arc, and neither have ``test_mode`` and ``scan_en``, which
+the functional mode holds at 0. The model leaves out the path bounds that
+the constraints set with ``set_max_delay`` (on ``rst_n``, on ``hresetn``
+into ``clk`` and on the crossings between the clocks). ``rst_n`` and
+``hresetn`` therefore have plain setup arcs against both clocks, and you
+give them your own bounds. ``rst_n`` has no hold arc, because the
+constraints take the hold check off it.
+
+The models were written from the functional constraints without port
+drivers, so each arc starts at the port itself and you give the drivers in
+your own constraints. The setup and hold arcs already include the block's
+derates. The clock-to-output arcs do not, so you must apply the same global
+derates to the model's cell delays in your timing:
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+Write these without ``-cell_check``, so that they do not apply to the setup
+and hold arcs a second time.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``echo_canceller.v`` is the netlist of the final layout, as the equivalence
+check and the gate-level simulations read it. It includes the fill and tap cells, which have no timing view, so
+your timer treats them as black boxes. ``echo_canceller_power.v`` adds
+``vccd1`` and ``vssd1`` as ports and connects every cell's supply pins, for
+LVS of your chip.
+
+The SPEF files use the block's own names (``NAME_SCOPE LOCAL``). To time
+the block flat inside your design, read the netlist and each corner's file
+under your instance, for example
+``read_spef -path u_echo_canceller -corner slow echo_canceller_slow.spef``.
+Every net with a load is annotated. Only outputs that drive nothing, such
+as unused SRAM data outputs, have no entry.
+
+Constraints
+~~~~~~~~~~~
+
+The block's constraints set the port budgets from the mean clock arrival at
+the registers, which procedures of the sign-off command compute when the
+constraints are read. In the views the timer has written that out. Each port
+delay names the clock pin of one register as ``-reference_pin``, the
+register nearest the mean arrival at all three corners, so the files source
+nothing. Because they name leaf pins inside the block, you read them where
+the block's netlist is loaded, for example when you time the block alone or
+flat in your design. Sign-off resolves the reference register at each
+corner on its own and may take another register as near the mean, so its
+slack at one corner can differ from that of these files by the difference
+between the two registers' arrivals.
+
+The port drivers name ``sky130_fd_sc_hd__buf_4`` without a library, so each
+corner takes the driver from its own library.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs after ``make views``. It prints a PASS or FAIL line
+for each comparison below and ends with the counts. Any mismatch, or a view
+that it cannot read, fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - Read in
+     - Tolerance
+   * - LEF and GDS: pin names, layers, edges and shapes, die size, and the
+       die of the database
+     - KLayout
+     - 0.005 um
+   * - LEF: supply pins on met5 only, obstructions over the die on met1 to
+       met4 only
+     - Python
+     - 0.005 um
+   * - Netlists: the instances are the database's components, and the
+       supply netlist adds only the two supply ports
+     - Python
+     - exact
+   * - Liberty at each corner: setup and hold at every input, late and
+       early clock-to-output at every output, against the flat netlist with
+       that corner's SPEF
+     - OpenSTA
+     - 10 ps plus 1% of the figure
+   * - SPEF at each corner: every net with a load annotated, no net that the
+       netlist lacks, every net routed in the database present, and the
+       capacitance rising from the fast to the slow corner
+     - OpenSTA, Python
+     - exact
+   * - SDC of each mode: the worst slack of each path group at each corner
+       and the ``check_setup`` findings, against the mode's own
+       constraints, with all three corners loaded
+     - OpenSTA
+     - 1 ps
+
+For the timing models both sides are timed in OpenSTA under the same plain
+constraints: the functional mode's clocks, case analysis, loads and false
+paths from ports, without port drivers or clock uncertainty. Each input is
+launched and each output captured at time 0 on one clock at a time, with
+the paths between the clocks cut. The netlist takes all the derates of the
+functional mode, and the model only the global ones.
+
+To see the check fail, shift one setup arc in a copy of a timing model and
+check that copy::
+
+   tests/faults/shift_setup_arc.py build/echo_canceller/views/echo_canceller_slow.lib build/echo_canceller/views_work/bad_slow.lib
+   make check-views CHECK_LIB_SLOW=build/echo_canceller/views_work/bad_slow.lib

@@ -312,7 +312,8 @@ def check_abstract(ports):
            and all(any(all(abs(a - b) <= POSITION_TOLERANCE_UM for a, b in zip(rect, whole)) for rect in rects)
                    for rects in obstructions.values()),
            f"obstructions over the die on {' '.join(ROUTING_LAYERS)} only", f"layers {sorted(obstructions)}")
-    note(f"{len(set(uncovered))} pins have part of their pin shape without drawn metal in the GDS")
+    report(not uncovered, "every pin shape drawn on its metal in the GDS",
+           f"{len(set(uncovered))} pins have part of their pin shape without drawn metal")
 
 
 def check_netlists(ports, instances):
