@@ -4,10 +4,477 @@ source flow/common.tcl
 load_stage 3_3_detail {slow fast}
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 estimate_parasitics -placement
+set block [ord::get_db_block]
+set trunk_cell $::env(CTS_ROOT_BUFFER)
 
-# Build the trees of clk and hclk at the slow corner
-clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+proc edges_of {box} {
+  return [lmap side {xMin yMin xMax yMax} {to_microns [$box $side]}]
+}
+
+proc grow {box margin} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+proc inside {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+proc place_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [to_microns $x] [to_microns $y]]
+}
+
+proc centre_of {places} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach place $places {
+    set sum_x [expr {$sum_x + [lindex $place 0]}]
+    set sum_y [expr {$sum_y + [lindex $place 1]}]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+# Box round the macros whose names fit a pattern
+proc macro_box {pattern} {
+  set box {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match $pattern [$inst getName]]} {
+      continue
+    }
+    lassign [edges_of [$inst getBBox]] x0 y0 x1 y1
+    if {$box eq ""} {
+      set box [list $x0 $y0 $x1 $y1]
+    } else {
+      lassign $box left bottom right top
+      set box [list [expr {min($left, $x0)}] [expr {min($bottom, $y0)}] [expr {max($right, $x1)}] [expr {max($top, $y1)}]]
+    }
+  }
+  if {$box eq ""} {
+    error "cts: no macro matches $pattern"
+  }
+  return $box
+}
+
+# Clock network
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# Output net of a cell that passes the clock on, such as a clock gate or
+# the buffer of an SRAM clock pin, or "" for a register
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [loads_of [$iterm getNet]] {
+      if {[[$load getMTerm] getSigType] eq "CLOCK"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+# Register clock pins among some loads of clock nets, also behind gates
+proc register_pins {loads} {
+  set names {}
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output ne ""} {
+      lappend names {*}[lmap pin [register_pins [loads_of $output]] {get_full_name $pin}]
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return [get_pins $names]
+}
+
+# Names of the nets behind the gates on a net, and behind gates on those,
+# that reach registers
+proc gated_nets {net} {
+  set found {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output ne "" && [llength [register_pins [loads_of $output]]]} {
+      lappend found [$output getName] {*}[gated_nets $output]
+    }
+  }
+  return $found
+}
+
+# Clock buffer at a place, between a net and a new net of its own name
+proc clock_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [to_dbu $x] [to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Grid of the places where cells can stand: the points that rows cover
+set pitch 10.0
+lassign [edges_of [$block getCoreArea]] grid_x0 grid_y0
+foreach row [$block getRows] {
+  lassign [edges_of [$row getBBox]] x0 y0 x1 y1
+  for {set j [expr {int(ceil(($y0 - $grid_y0) / $pitch - 0.5))}]} {$grid_y0 + ($j + 0.5) * $pitch < $y1} {incr j} {
+    for {set i [expr {int(ceil(($x0 - $grid_x0) / $pitch - 0.5))}]} {$grid_x0 + ($i + 0.5) * $pitch < $x1} {incr i} {
+      set free($i,$j) 1
+    }
+  }
+}
+
+proc grid_point {cell} {
+  global grid_x0 grid_y0 pitch
+  lassign [split $cell ,] i j
+  return [list [expr {$grid_x0 + ($i + 0.5) * $pitch}] [expr {$grid_y0 + ($j + 0.5) * $pitch}]]
+}
+
+# Free grid cell nearest to a place
+proc grid_cell {x y} {
+  global free grid_x0 grid_y0 pitch
+  set i0 [expr {int(floor(($x - $grid_x0) / $pitch))}]
+  set j0 [expr {int(floor(($y - $grid_y0) / $pitch))}]
+  for {set ring 0} {$ring < 200} {incr ring} {
+    set best ""
+    for {set i [expr {$i0 - $ring}]} {$i <= $i0 + $ring} {incr i} {
+      for {set j [expr {$j0 - $ring}]} {$j <= $j0 + $ring} {incr j} {
+        if {max(abs($i - $i0), abs($j - $j0)) == $ring && [info exists free($i,$j)]} {
+          set gap [expr {abs($i - $i0) + abs($j - $j0)}]
+          if {$best eq "" || $gap < [lindex $best 1]} {
+            set best [list $i,$j $gap]
+          }
+        }
+      }
+    }
+    if {$best ne ""} {
+      return [lindex $best 0]
+    }
+  }
+  error [format "cts: no free place near %.1f %.1f" $x $y]
+}
+
+# Shortest way over free grid cells, turning as seldom as it can
+proc grid_path {from to} {
+  global free
+  set distance($to) 0
+  set front [list $to]
+  while {[llength $front] && ![info exists distance($from)]} {
+    set next {}
+    foreach cell $front {
+      lassign [split $cell ,] i j
+      foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+        set neighbour [expr {$i + $di}],[expr {$j + $dj}]
+        if {[info exists free($neighbour)] && ![info exists distance($neighbour)]} {
+          set distance($neighbour) [expr {$distance($cell) + 1}]
+          lappend next $neighbour
+        }
+      }
+    }
+    set front $next
+  }
+  if {![info exists distance($from)]} {
+    error "cts: no way for the clock from [grid_point $from] to [grid_point $to]"
+  }
+  set path [list $from]
+  set cell $from
+  set heading {}
+  while {$cell ne $to} {
+    lassign [split $cell ,] i j
+    foreach {di dj} [concat $heading {1 0 -1 0 0 1 0 -1}] {
+      set neighbour [expr {$i + $di}],[expr {$j + $dj}]
+      if {[info exists distance($neighbour)] && $distance($neighbour) == $distance($cell) - 1} {
+        set heading [list $di $dj]
+        break
+      }
+    }
+    set cell $neighbour
+    lappend path $cell
+  }
+  return $path
+}
+
+# Root buffer at the pin of a clock port, driving all that the port drove
+proc root_buffer {port} {
+  global trunk_cell
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set net [$bterm getNet]
+  set loads [loads_of $net]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set root [clock_buffer ${port}_root $trunk_cell $net {*}[grid_point [grid_cell $x $y]]]
+  move_loads $loads [output_net $root]
+  return $root
+}
+
+# Buffers from a driving buffer towards a place, one a step, the last at
+# least half a step short of the place
+proc clock_trunk {name driver x y step} {
+  global pitch trunk_cell
+  lassign [lmap dbu [$driver getLocation] {to_microns $dbu}] start_x start_y
+  set path [grid_path [grid_cell $start_x $start_y] [grid_cell $x $y]]
+  set stride [expr {max(1, int(round($step / $pitch)))}]
+  set buffer $driver
+  set number 0
+  for {set index $stride} {$index < [llength $path] - $stride / 2} {incr index $stride} {
+    set buffer [clock_buffer ${name}_[incr number] $trunk_cell [output_net $buffer] {*}[grid_point [lindex $path $index]]]
+  }
+  puts [format "cts: %s over %.0f um with %d buffers" $name [expr {([llength $path] - 1) * $pitch}] $number]
+  return $buffer
+}
+
+# Build the trees on some nets with the flow's cells and limits
+proc build_trees {nets} {
+  if {![llength $nets]} {
+    error "cts: no nets to build trees on, which would rebuild every clock from its port"
+  }
+  clock_tree_synthesis -clk_nets $nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+}
+
+# Mean arrival at register clock pins: late at the slow corner, or early at
+# the fast one, since both corners are loaded
+proc mean_arrival {pins {side max}} {
+  set sum 0.0
+  foreach pin $pins {
+    set value [get_property $pin arrival_${side}_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc arrivals {label pins} {
+  foreach side {max min} {
+    set values [lsort -real [lmap pin $pins {get_property $pin arrival_${side}_rise}]]
+    lappend found [mean_arrival $pins $side] [lindex $values 0] [lindex $values end]
+  }
+  puts [format "cts: %s, %d registers, mean %.3f ns (%.3f to %.3f) slow, %.3f ns (%.3f to %.3f) fast" \
+    $label [llength $pins] {*}$found]
+}
+
+# Delay a buffer by cells ahead of it until the mean arrival of its
+# registers at the slow corner is within a tolerance of a target. Each step
+# tries every cell and keeps the longest that passes the target by no more
+# than the tolerance, or else the one that comes nearest.
+proc delay_to {buffer pins target tolerance name} {
+  set db [ord::get_db]
+  set cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
+  set input [$buffer findITerm A]
+  lassign [lmap dbu [$buffer getLocation] {to_microns $dbu}] x y
+  set number 0
+  set gap [expr {$target - [mean_arrival $pins]}]
+  while {$gap > $tolerance} {
+    set net [$input getNet]
+    set delay [clock_buffer ${name}_[incr number] [lindex $cells 0] $net $x $y]
+    move_loads [list $input] [output_net $delay]
+    set fitting {}
+    set nearest {}
+    foreach cell $cells {
+      $delay swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set left [expr {$target - [mean_arrival $pins]}]
+      if {$left >= -$tolerance && ($fitting eq "" || $left < [lindex $fitting 1])} {
+        set fitting [list $cell $left]
+      }
+      if {$nearest eq "" || abs($left) < abs([lindex $nearest 1])} {
+        set nearest [list $cell $left]
+      }
+    }
+    set best [expr {$fitting ne "" ? $fitting : $nearest}]
+    if {abs([lindex $best 1]) >= abs($gap)} {
+      set output [output_net $delay]
+      move_loads [list $input] $net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      incr number -1
+      break
+    }
+    $delay swapMaster [$db findMaster [lindex $best 0]]
+    set gap [lindex $best 1]
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s, %d delay cells, %+.3f ns from the target" $name $number [expr {-$gap}]]
+}
+
+# Find the regions
+# Each macro group takes the three rows beside it, where the capture
+# registers of its read data stand, and the central band takes the rest.
+# Paths across a region's edge share only the trunk, so the strip is kept
+# to those rows and takes no logic of the band.
+set row_height [to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set patterns [list work $::env(WORK_MACROS) history $::env(HISTORY_MACROS) spectrum $::env(SPECTRUM_MACROS)]
+set region_boxes {}
+foreach {region pattern} $patterns {
+  lappend region_boxes $region [grow [macro_box $pattern] [expr {3 * $row_height}]]
+}
+
+# Region of a sink: an SRAM's by its group, a gate's by the centre of its
+# registers, a buffer's by what it drives, and a register's by its place
+proc region_of {iterm} {
+  global patterns region_boxes
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    foreach {region pattern} $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        return $region
+      }
+    }
+  }
+  set place [place_of $iterm]
+  set output [clock_output $inst]
+  if {$output ne ""} {
+    set pins [register_pins [loads_of $output]]
+    if {![llength $pins]} {
+      return [region_of [lindex [loads_of $output] 0]]
+    }
+    set place [centre_of [lmap pin $pins {place_of [[ord::get_db_block] findITerm [get_full_name $pin]]}]]
+  }
+  foreach {region box} $region_boxes {
+    if {[inside $box {*}$place]} {
+      return $region
+    }
+  }
+  return band
+}
+
+# Give each SRAM clock pin a buffer of its own
+# The buffer stands 5 um off the macro edge that holds the pin. The tree
+# then balances the pin as one more sink of its region's register tree, at
+# that tree's arrival, where it would otherwise put the SRAMs on an early
+# tree of their own.
+set clk_port [get_full_name [get_property [get_clocks clk] sources]]
+set clk_net [[$block findBTerm $clk_port] getNet]
+set sram_cell [lindex $::env(CTS_BUFFERS) 0]
+foreach iterm [loads_of $clk_net] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set step [to_dbu 5]
+  if {$x <= [$box xMin] + $step} {
+    set x [expr {[$box xMin] - $step}]
+  } elseif {$x >= [$box xMax] - $step} {
+    set x [expr {[$box xMax] + $step}]
+  } elseif {$y <= [$box yMin] + $step} {
+    set y [expr {[$box yMin] - $step}]
+  } else {
+    set y [expr {[$box yMax] + $step}]
+  }
+  set name "clk_sram_[regsub -all {[^A-Za-z0-9]} "[$inst getName]_[[$iterm getMTerm] getName]" _]"
+  set driver [clock_buffer $name $sram_cell $clk_net {*}[grid_point [grid_cell [to_microns $x] [to_microns $y]]]]
+  move_loads [list $iterm] [output_net $driver]
+}
+
+# Sort the sinks of clk into the regions, and find the centre of its
+# registers
+set sinks {}
+foreach iterm [loads_of $clk_net] {
+  dict lappend sinks [region_of $iterm] $iterm
+}
+set places [lmap pin [register_pins [loads_of $clk_net]] {place_of [$block findITerm [get_full_name $pin]]}]
+lassign [grid_point [grid_cell {*}[centre_of $places]]] centre_x centre_y
+puts [format "cts: clk has %d registers, centred at %.0f %.0f" [llength $places] $centre_x $centre_y]
+
+# Place the root buffer at the pin and the trunk to the centre
+# A trunk stage costs about 0.35 ns at the slow corner, nearly all of it in
+# the cell, and 800 um of wire adds little to that, so the buffers stand
+# 800 um apart and the trunk has as few stages as its slew allows.
+set root [root_buffer $clk_port]
+set trunk [clock_trunk clk_trunk $root $centre_x $centre_y 800.0]
+
+# Drive each region from a tap at the centre and move its sinks there, so
+# that all regions share the trunk
+set tap_nets {}
+dict for {region members} $sinks {
+  set tap($region) [clock_buffer clk_tap_$region $trunk_cell [output_net $trunk] $centre_x $centre_y]
+  move_loads $members [output_net $tap($region)]
+  lappend tap_nets [[output_net $tap($region)] getName]
+  set registers($region) [register_pins $members]
+  puts [format "cts: region %s has %d sinks and %d registers" $region [llength $members] [llength $registers($region)]]
+}
+detailed_placement
+
+# Build the trees below the taps, then below the gates, then below the taps
+# again
+# The last build balances each gate against the tree behind it. The first
+# one gives the gated trees a standing tree to be timed against: built
+# against the bare tap nets, the tree builder held one of them 0.65 ns
+# later than it needed, to spare hold on paths into the taps' registers.
+set gated {}
+foreach name $tap_nets {
+  lappend gated {*}[gated_nets [$block findNet $name]]
+}
+build_trees $tap_nets
+build_trees $gated
+build_trees $tap_nets
+
+# Balance the regions to the latest one
+# The small regions reach their registers well ahead of the band, which
+# holds most of them, so each early region gets delay cells ahead of its
+# tap.
+estimate_parasitics -placement
+set latest 0.0
+foreach region [array names registers] {
+  arrivals "region $region" $registers($region)
+  set latest [expr {max($latest, [mean_arrival $registers($region)])}]
+}
+set tolerance [expr {$::env(CTS_MAX_SKEW) / 3.0}]
+foreach region [lsort [array names registers]] {
+  delay_to $tap($region) $registers($region) $latest $tolerance clk_delay_$region
+}
+foreach region [lsort [array names registers]] {
+  arrivals "region $region" $registers($region)
+}
+set clk_registers [concat {*}[lmap region [array names registers] {set registers($region)}]]
+arrivals clk $clk_registers
+
+# Build the tree of hclk from a root buffer at its pin
+set hclk_port [get_full_name [get_property [get_clocks hclk] sources]]
+set hclk_root [root_buffer $hclk_port]
+set hclk_net [[output_net $hclk_root] getName]
+set hclk_registers [register_pins [loads_of [output_net $hclk_root]]]
+detailed_placement
+build_trees [gated_nets [output_net $hclk_root]]
+build_trees [list $hclk_net]
+
+# Delay hclk at its root to the mean arrival of clk
+# The shift mode drives both clocks in phase and checks hold between them,
+# where the functional mode has them asynchronous.
+estimate_parasitics -placement
+arrivals hclk $hclk_registers
+delay_to $hclk_root $hclk_registers [mean_arrival $clk_registers] $tolerance hclk_delay
+arrivals hclk $hclk_registers
 detailed_placement
 
 # Time from the tree's mean arrival, then repair setup and hold
