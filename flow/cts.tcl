@@ -459,13 +459,15 @@ foreach region [lsort [array names registers]] {
 set clk_registers [concat {*}[lmap region [array names registers] {set registers($region)}]]
 arrivals clk $clk_registers
 
-# Build the tree of hclk from a root buffer at its pin
+# Build the tree of hclk from a root buffer at its pin, in the same order
 set hclk_port [get_full_name [get_property [get_clocks hclk] sources]]
 set hclk_root [root_buffer $hclk_port]
 set hclk_net [[output_net $hclk_root] getName]
 set hclk_registers [register_pins [loads_of [output_net $hclk_root]]]
+set hclk_gated [gated_nets [output_net $hclk_root]]
 detailed_placement
-build_trees [gated_nets [output_net $hclk_root]]
+build_trees [list $hclk_net]
+build_trees $hclk_gated
 build_trees [list $hclk_net]
 
 # Delay hclk at its root to the mean arrival of clk
