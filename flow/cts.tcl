@@ -439,24 +439,23 @@ build_trees $tap_nets
 build_trees $gated
 build_trees $tap_nets
 
-# Balance the regions to the latest one
-# The small regions reach their registers well ahead of the band, which
-# holds most of them, so each early region gets delay cells ahead of its
-# tap.
+# Balance the regions to the mean arrival of all clk registers
+# The band holds nearly all of them and sets that mean. The small regions
+# reach their registers well ahead of it, so each gets delay cells ahead
+# of its tap; a region that ends later keeps its tree as it is.
 estimate_parasitics -placement
-set latest 0.0
-foreach region [array names registers] {
+set clk_registers [concat {*}[lmap region [lsort [array names registers]] {set registers($region)}]]
+foreach region [lsort [array names registers]] {
   arrivals "region $region" $registers($region)
-  set latest [expr {max($latest, [mean_arrival $registers($region)])}]
 }
+set target [mean_arrival $clk_registers]
 set tolerance [expr {$::env(CTS_MAX_SKEW) / 3.0}]
 foreach region [lsort [array names registers]] {
-  delay_to $tap($region) $registers($region) $latest $tolerance clk_delay_$region
+  delay_to $tap($region) $registers($region) $target $tolerance clk_delay_$region
 }
 foreach region [lsort [array names registers]] {
   arrivals "region $region" $registers($region)
 }
-set clk_registers [concat {*}[lmap region [array names registers] {set registers($region)}]]
 arrivals clk $clk_registers
 
 # Build the tree of hclk from a root buffer at its pin, in the same order
