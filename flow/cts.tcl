@@ -117,11 +117,11 @@ proc gated_nets {net} {
   return $found
 }
 
-# Clock buffer at a place, between a net and a new net of its own name
+# Clock buffer at a place, between a net and a new net named after it
 proc clock_buffer {name master input x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm X] connect $output
