@@ -82,3 +82,19 @@ and corner. Area is the area of all cells and macros.
      - global route 66 tracks
      - 0
      - 2,112,405 (without taps)
+   * - :doc:`08_clock_tree` (before, stock tree on ``44b8db7``)
+     - GDS, sign-off slack and clocks only
+     - +0.450 (func, ss)
+     - 0.00
+     - +0.061 (ff)
+     - global route 386 tracks
+     - 0 (router check)
+     - 2,048,526
+   * - :doc:`08_clock_tree` (after, designed tree, ``9f0533f``)
+     - GDS, sign-off slack and clocks only
+     - +0.790 (func, ss)
+     - 0.00
+     - +0.083 (ff)
+     - global route 426 tracks
+     - 0 (router check)
+     - 2,045,491
