@@ -337,15 +337,25 @@ and fanout are repaired with the test pins free and with 20% of each limit
 in hand. The resize stage gives each tied pin its own tie cell and each port
 a buffer, then repairs the limits and setup under ideal clocks.
 
-The clock tree is built at the slow corner with ``clkbuf_4`` to
-``clkbuf_16``, at most 20 sinks a leaf and a skew limit of 0.15 ns. The
-constraints are then read again with ``clock_tree_built`` set, so that the
-port budgets count from the tree's mean arrival, and setup and hold are
-repaired at both corners. The shift mode clocks ``clk`` and ``hclk`` in
-phase, where the functional mode has them asynchronous, so hold is repaired
-once more in the shift mode. ``make clock-report`` gives skew, insertion
-delay, the SRAM clock pins and the port registers against the mean, and the
-utilization, per corner.
+The clock tree is laid out from the floorplan (the clock tree run record).
+A root buffer stands at the ``clk`` pin beside the keep-out, and trunk
+buffers 800 um apart lead over the rows to the centre of the registers.
+There a tap buffer for each region (the history row, the spectrum row, the
+work column, each with the three rows of capture registers beside it, and
+the central band) drives that region's tree, which the tree builder makes
+with ``clkbuf_4`` to ``clkbuf_16``, at most 20 sinks a leaf and a skew
+limit of 0.15 ns. Each SRAM clock pin has its own buffer beside the macro,
+on its region's tap, so it arrives with the region's registers. Delay cells
+ahead of a tap bring each region to the mean arrival of all ``clk``
+registers. ``hclk`` gets the same build from its pin, and delay cells at its
+root bring its mean arrival to that of ``clk``, because the shift mode
+clocks both in phase and hold buffers would otherwise pad every path
+between them. The constraints are then read again with
+``clock_tree_built`` set, so that the port budgets count from the tree's
+mean arrival, and setup and hold are repaired at both corners. Hold is
+repaired once more in the shift mode. ``make clock-report`` gives skew,
+insertion delay, the SRAM clock pins and the port registers against the
+mean, and the utilization, per corner.
 
 Global routing keeps 45% of met1 and 15% of met2 for pin access (met2 only
 outside the channels), 10% of met3 and none of met4, repairs timing on the
