@@ -98,3 +98,19 @@ and corner. Area is the area of all cells and macros.
      - global route 426 tracks
      - 0 (router check)
      - 2,045,491
+   * - :doc:`09_three_lanes` (attempt 1, plan's port edges, ``4f2f0be``)
+     - global route
+     - -0.71 (flow, slow)
+     - -19.31
+     - +0.04 (flow, before repair)
+     - global route 1,220 tracks, 530 gcell edges short of real tracks
+     - not run
+     - 2,051,294
+   * - :doc:`09_three_lanes` (attempt 9, macro edges on the gcells)
+     - GDS, sign-off slack and clocks only
+     - +0.670 (func, ss)
+     - 0.00
+     - +0.060 (ff)
+     - global route 282 tracks
+     - 0 (router check)
+     - not recorded

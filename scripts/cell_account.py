@@ -8,7 +8,7 @@ CAUSES = [
     (r"^sram_driver_", "SRAM address drivers"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^scan_lockup_", "scan lockup latches"),
-    (r"^(clkbuf|clkload|clone|delay|clock)_?", "clock tree"),
+    (r"^(clkbuf|clkload|clone|delay|clock|clk|hclk)_", "clock tree"),
     (r"^hold\d+$", "hold repair"),
     (r"^rebuffer\d+$", "setup buffering"),
     (r"^(remap|split|sizeup|gain|clone)\d*", "setup restructuring"),
