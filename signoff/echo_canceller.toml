@@ -39,7 +39,7 @@ reason = "the flops are swapped for scan flops after the floorplan and the chain
 # SRAM address pins
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*"]
-reason = "the SRAMs' Liberty limits the address slew to 0.04 ns, which no cell of the kit meets at the slow corner; each used pin has its own buf_16 beside it, and on the final routes at the slow corner 67 of the 68 driven pins read 0.064 to 0.076 ns and work 0's addr1[0] 0.285 ns (make sram-slew); all are held to the SDC's limit of 0.75 ns"
+reason = "the SRAMs' Liberty limits the address slew to 0.04 ns, which no cell of the kit meets at the slow corner; each used pin has its own buf_16 beside it, kept from repair and fixed beside it, and on the final routes with sign-off's maximum-RC parasitics at the slow corner the 68 driven pins read 0.063 to 0.071 ns (make sram-slew); all are held to the SDC's limit of 0.75 ns"
 
 # Scan ports in the functional mode, at the share of the period that the
 # shift mode gives them
