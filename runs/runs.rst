@@ -114,3 +114,11 @@ and corner. Area is the area of all cells and macros.
      - global route 282 tracks
      - 0 (router check)
      - not recorded
+   * - :doc:`10_closure_signoff` (clean checkout of ``4bae4c0``)
+     - sign-off, ``SIGNOFF FAIL`` on ``record`` alone (30 passed)
+     - +0.790 (func, slow), +21.55 (shift)
+     - 0.00
+     - +0.079 (fast)
+     - global route 426 tracks
+     - 0
+     - 2,029,908 (cells and macros)
