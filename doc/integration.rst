@@ -12,9 +12,8 @@ of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
 taps, so ``INFO`` reads 0xEC01_0318. The layout figures in these notes come
-from the four-lane layout of sign-off run 07 and are marked with it. The
-three-lane layout is built by the same flow, and its figures replace these.
-The ports and the rules do not depend on the number of lanes.
+from sign-off run 10 of the release layout (commit 4bae4c0) and are marked
+with it. The ports and the rules do not depend on the number of lanes.
 
 Clocks
 ------
@@ -344,7 +343,7 @@ must hold the next symbol's pilots for that long.
 Floorplan and pins
 ------------------
 
-The block is a 3:2 rectangle of 2,064.00 x 1,376.00 um in run 07, with the
+The block is a 3:2 rectangle of 2,012.70 x 1,341.80 um in run 10, with the
 core at least 20 um inside the die on every side. Signals use met1 to met4, and the
 power grid is ``vccd1`` and ``vssd1`` on met4 stripes and met5 straps. Every
 signal pin is on met2 (north and south edges, 0.14 x 0.485 um) or met3 (west
@@ -352,8 +351,12 @@ and east edges, 0.80 x 0.30 um) at the die edge. The table lists the pins
 along each edge, west and east edges from south to north and north and south
 edges from west to east, with the span of each port's pins in die
 coordinates. It is printed by ``scripts/pin_table.py`` from the final DEF of
-run 07 (``python3 scripts/pin_table.py build/echo_canceller/results/6_final.def``).
+run 10 (``python3 scripts/pin_table.py build/echo_canceller/results/6_final.def``).
 The bits of neighbouring ports are interleaved, so their spans overlap.
+On the north edge the pilot link pins lie above the channel between the two
+spectrum SRAMs (x = 703.57 to 737.15 um), and ``hclk`` and the AHB-Lite pins
+lie only above the channel between the second spectrum SRAM and the work
+column (x = 1,420.71 to 1,494.77 um).
 
 .. list-table::
    :header-rows: 1
@@ -368,232 +371,232 @@ The bits of neighbouring ports are interleaved, so their spans overlap.
      - ``tx_q[11:0]``
      - input
      - met3
-     - 439.62
-     - 470.90
+     - 444.38
+     - 460.02
    * - west
      - ``tx_i[11:0]``
      - input
      - met3
-     - 443.70
-     - 458.66
+     - 445.06
+     - 459.34
    * - west
      - ``tx_valid``
      - input
      - met3
-     - 472.26
-     - 472.26
-   * - west
-     - ``rx_q[11:0]``
-     - input
-     - met3
-     - 496.74
-     - 532.10
-   * - west
-     - ``rx_i[11:0]``
-     - input
-     - met3
-     - 499.46
-     - 525.30
+     - 500.14
+     - 500.14
    * - west
      - ``rx_valid``
      - input
      - met3
-     - 563.38
-     - 563.38
-   * - north
-     - ``pil_valid``
+     - 502.86
+     - 502.86
+   * - west
+     - ``rx_q[11:0]``
      - input
-     - met2
-     - 722.43
-     - 722.43
-   * - north
-     - ``pil_symbol_start``
+     - met3
+     - 548.42
+     - 585.82
+   * - west
+     - ``rx_i[11:0]``
      - input
-     - met2
-     - 723.35
-     - 723.35
-   * - north
-     - ``pil_ref``
-     - input
-     - met2
-     - 724.27
-     - 724.27
-   * - north
-     - ``pil_ready``
-     - output
-     - met2
-     - 725.19
-     - 725.19
-   * - north
-     - ``pil_q[11:0]``
-     - input
-     - met2
-     - 726.11
-     - 748.19
+     - met3
+     - 590.58
+     - 632.74
    * - north
      - ``pil_i[11:0]``
      - input
      - met2
-     - 727.03
-     - 744.51
+     - 703.57
+     - 724.27
    * - north
-     - ``pil_carrier[14:0]``
+     - ``pil_q[11:0]``
      - input
      - met2
-     - 746.35
-     - 762.91
+     - 704.49
+     - 710.47
    * - north
-     - ``pil_p2``
+     - ``pil_symbol_start``
      - input
      - met2
-     - 753.71
-     - 753.71
+     - 710.93
+     - 710.93
+   * - north
+     - ``pil_valid``
+     - input
+     - met2
+     - 728.41
+     - 728.41
    * - north
      - ``pil_last``
      - input
      - met2
-     - 755.55
-     - 755.55
+     - 728.87
+     - 728.87
+   * - north
+     - ``pil_ready``
+     - output
+     - met2
+     - 729.33
+     - 729.33
+   * - north
+     - ``pil_carrier[14:0]``
+     - input
+     - met2
+     - 729.79
+     - 737.15
+   * - north
+     - ``pil_p2``
+     - input
+     - met2
+     - 730.71
+     - 730.71
+   * - north
+     - ``pil_ref``
+     - input
+     - met2
+     - 731.17
+     - 731.17
    * - north
      - ``haddr[11:0]``
      - input
      - met2
-     - 1447.39
-     - 1524.67
+     - 1420.71
+     - 1491.09
    * - north
      - ``hclk``
      - input
      - met2
-     - 1456.59
-     - 1456.59
+     - 1425.31
+     - 1425.31
    * - north
      - ``hrdata[31:0]``
      - output
      - met2
-     - 1457.51
-     - 1486.03
+     - 1425.77
+     - 1440.03
    * - north
      - ``hreadyout``
      - output
      - met2
-     - 1486.95
-     - 1486.95
+     - 1440.49
+     - 1440.49
    * - north
      - ``hresetn``
      - input
      - met2
-     - 1487.87
-     - 1487.87
+     - 1440.95
+     - 1440.95
    * - north
      - ``hresp``
      - output
      - met2
-     - 1488.79
-     - 1488.79
+     - 1441.41
+     - 1441.41
    * - north
      - ``hsize[2:0]``
      - input
      - met2
-     - 1489.71
-     - 1525.59
+     - 1441.87
+     - 1491.55
    * - north
      - ``hwdata[31:0]``
      - input
      - met2
-     - 1490.63
-     - 1521.91
-   * - north
-     - ``htrans[1:0]``
-     - input
-     - met2
-     - 1519.15
-     - 2042.63
-   * - north
-     - ``hready``
-     - input
-     - met2
-     - 1520.07
-     - 1520.07
-   * - north
-     - ``hsel``
-     - input
-     - met2
-     - 1520.99
-     - 1520.99
+     - 1442.33
+     - 1456.59
    * - north
      - ``hwrite``
      - input
      - met2
-     - 1526.51
-     - 1526.51
+     - 1457.05
+     - 1457.05
+   * - north
+     - ``hsel``
+     - input
+     - met2
+     - 1486.03
+     - 1486.03
+   * - north
+     - ``htrans[1:0]``
+     - input
+     - met2
+     - 1486.95
+     - 1494.77
+   * - north
+     - ``hready``
+     - input
+     - met2
+     - 1487.41
+     - 1487.41
    * - east
      - ``res_valid``
      - output
      - met3
-     - 300.90
-     - 300.90
+     - 347.14
+     - 347.14
    * - east
      - ``res_q[11:0]``
      - output
      - met3
-     - 329.46
-     - 344.42
+     - 347.82
+     - 355.30
    * - east
      - ``res_i[11:0]``
      - output
      - met3
-     - 345.78
-     - 360.74
+     - 355.98
+     - 363.46
    * - south
      - ``rst_n``
      - input
      - met2
-     - 1447.39
-     - 1447.39
-   * - south
-     - ``test_mode``
-     - input
-     - met2
-     - 1448.31
-     - 1448.31
-   * - south
-     - ``scan_out[7:0]``
-     - output
-     - met2
-     - 1449.23
-     - 1455.67
+     - 1420.71
+     - 1420.71
    * - south
      - ``scan_en``
      - input
      - met2
-     - 1456.59
-     - 1456.59
+     - 1421.17
+     - 1421.17
+   * - south
+     - ``test_mode``
+     - input
+     - met2
+     - 1421.63
+     - 1421.63
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - met2
+     - 1422.09
+     - 1427.15
    * - south
      - ``scan_in[7:0]``
      - input
      - met2
-     - 1749.15
-     - 1755.59
+     - 1422.55
+     - 1712.35
    * - south
      - ``clk``
      - input
      - met2
-     - 1754.21
-     - 1754.21
+     - 1702.69
+     - 1702.69
 
 ``htrans[0]`` drives nothing inside the block, because the slave decodes
-``htrans[1]`` alone, so the pin placer put it at the east end of the north
-edge. ``clk`` stands 9.7 um west of the keep-out (floorplan check, run 07), so the PLL output reaches
-it by a short route.
+``htrans[1]`` alone, so the pin placer put it at the east end of the AHB-Lite
+pins. ``clk`` stands 9.9 um west of the keep-out (floorplan check, run 10),
+so the PLL output reaches it by a short route.
 
 Supplies and IR drop
 --------------------
 
 The block has one supply, ``vccd1``, and one ground, ``vssd1``, at 1.8 V.
-Each has 49 pin shapes on met5, the straps of the block's grid, which run
-across the whole core from west to east at a pitch of 27.2 um, with the
-straps of the two nets interleaved. This table is printed by the same
-script from the same DEF (run 07):
+``vccd1`` has 47 pin shapes on met5 and ``vssd1`` has 48. They are the
+straps of the block's grid, which run across the whole core from west to
+east at a pitch of 27.2 um, with the straps of the two nets interleaved.
+This table is printed by the same script from the same DEF (run 10):
 
 .. list-table::
    :header-rows: 1
@@ -608,30 +611,31 @@ script from the same DEF (run 07):
      - y to (um)
    * - ``vccd1``
      - met5
-     - 49
+     - 47
      - 1.60
      - 20.24
-     - 2043.78
+     - 1992.26
      - 48.16
-     - 1355.36
+     - 1300.96
    * - ``vssd1``
      - met5
-     - 49
+     - 48
      - 1.60
      - 20.24
-     - 2043.78
+     - 1992.26
      - 34.56
-     - 1341.76
+     - 1314.56
 
 The block holds its static IR drop to 3% per rail, with 5 mW for each
 512x32 SRAM and 3.5 mW for each 256x32 SRAM. The drop in your grid up to the
 block's pins adds to it, so the chip's budget must leave the block its 3%.
 
-The sign-off figure, 0.035% (0.63 mV on ``vccd1`` and 0.60 mV on
-``vssd1``) in run 07, takes every met5 pin shape as fed along its whole
-length. That run counted 70.2 mW: the standard cells at the typical corner with the activity
-of the bench's workload, and each SRAM at its Liberty power plus its stated
-power (7.29 mW for each 512x32 and 6.67 mW for each 256x32).
+The sign-off figure, 0.035% (0.57 mV on ``vccd1`` and 0.63 mV on
+``vssd1``) in run 10, takes every met5 pin shape as fed along its whole
+length. That run counted 64.9 mW: the standard cells at the typical corner
+with the activity of the bench's workload, and each SRAM at its Liberty
+power plus its stated power (7.29 mW for each 512x32 and 6.67 mW for each
+256x32, 42.5 mW in all).
 
 If your grid meets the block only at its west and east edges, the current
 of each strap flows along it from its two ends. ``scripts/ir_edge_feed.tcl``
@@ -645,15 +649,15 @@ It models exactly this:
   file at its typical corner (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and
   via4 0.38 ohm),
 * every standard cell at its power at ``tt_025C_1v80`` and 1.8 V, in the
-  functional mode with the typical extraction of run 07 and the default
+  functional mode with the typical extraction of run 10 and the default
   activity of 0.1 toggles a clock at every input, propagated through the
-  logic, which gives 189 mW,
+  logic, which gives about 237 mW (the 264 mW of the table less the SRAMs),
 * each 512x32 SRAM at 5 mW and each 256x32 SRAM at 3.5 mW, drawn at its own
   supply pins, 27 mW in all,
 * for the edge feed, an ideal 1.8 V (or 0 V) source at each end of each
-  met5 pin shape, 98 a rail, 1.6 um wide, at x = 21.04 um and 2,042.98 um,
-  which is where the pin shapes end 20 um inside the die edges, with no
-  resistance of your grid behind them.
+  met5 pin shape (94 on ``vccd1`` and 96 on ``vssd1``), 1.6 um wide, at
+  x = 21.04 um and 1,991.46 um, which is where the pin shapes end about
+  20 um inside the die edges, with no resistance of your grid behind them.
 
 .. list-table::
    :header-rows: 1
@@ -663,36 +667,36 @@ It models exactly this:
      - Fed along all met5 pin shapes
      - Fed at the pin shapes' west and east ends
    * - ``vccd1``
-     - 216 mW
-     - 2.45 mV (0.136%)
-     - 19.00 mV (1.055%)
+     - 264 mW
+     - 2.40 mV (0.133%)
+     - 29.22 mV (1.623%)
    * - ``vssd1``
-     - 216 mW
-     - 2.47 mV (0.137%)
-     - 18.73 mV (1.041%)
+     - 264 mW
+     - 2.50 mV (0.139%)
+     - 30.64 mV (1.702%)
 
-These figures are from the final layout of run 07. The worst drop of the
-edge feed lies in the central band, at about 1,170 x 755 um, near the middle
-of the straps. The default activity gives three times the
-power of the workload, so the figures are an upper bound. The drop scales
-with the current, so at the workload's 70.2 mW the edge feed would give
-about a third of it, near 0.35% (an estimate, since the share of the SRAMs
-differs). Fed at both ends of every strap, the block keeps within its 3%
-with room for your grid's own drop up to the edges. Feed both ends: a strap
+These figures are from the final layout of run 10. The worst drop of the
+edge feed lies in the central band just north of the history SRAMs, at about
+1,015 x 480 um, near the middle of the straps. The default activity gives
+four times the power of the workload, so the figures are an upper bound.
+The drop scales with the current, so at the workload's 64.9 mW the edge feed
+would give about a quarter of it, near 0.42% (an estimate, since the share
+of the SRAMs differs). Fed at both ends of every strap, the block keeps
+within its 3% with room for your grid's own drop up to the edges. Feed both ends: a strap
 fed from one end only carries all of its current past the middle.
 
 PLL keep-out
 ------------
 
 A 300 x 300 um square at the southeast corner of the die is reserved for the
-chip's sampling PLL, from x = 1,764 um to the east edge and from the south
-edge to y = 300 um in run 07. The block places no cells, macros or rows in
-it, and routing obstructions on met1 to met3 keep its wires out on those
-layers. The PLL may therefore use met1 to met3 inside the square, and you
+chip's sampling PLL, from x = 1,712.70 um to the east edge and from the
+south edge to y = 300 um in run 10. The block places no cells, macros or
+rows in it, and routing obstructions on met1 to met3 keep its wires out on
+those layers. The PLL may therefore use met1 to met3 inside the square, and you
 may route to it there.
 
 Only the block's own grid crosses the square. ``scripts/keepout_wires.py``
-reads the final DEF and counts every wire that enters it. In run 07 no
+reads the final DEF and counts every wire that enters it. In run 10 no
 signal wire enters it on any layer, and the grid crosses it with 21 met4
 stripes (10 of ``vccd1``, 11 of ``vssd1``) and 20 met5 straps (10 of each),
 all 1.6 um wide. The PLL must tolerate these supply wires above it. met4 is
@@ -709,7 +713,9 @@ not against its clock pins, so treat each clock pin as a sink with the
 insertion delay below. The figure is the mean arrival at the block's
 registers, midway between the early and the late arrival, from the pin's
 edge, with parasitics extracted at each corner's RC rules. It is the sign-off
-command's figure of run 07, and the port budgets count from it.
+command's figure of run 10, and the port budgets count from it. Delay cells
+at the root of the ``hclk`` tree bring its mean arrival close to that of
+``clk``, because the shift mode clocks both in phase.
 
 .. list-table::
    :header-rows: 1
@@ -718,21 +724,21 @@ command's figure of run 07, and the port budgets count from it.
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` (7,813 registers)
-     - 4.331 ns
-     - 2.399 ns
-     - 1.592 ns
+   * - ``clk`` (6,673 registers)
+     - 3.765 ns
+     - 2.085 ns
+     - 1.377 ns
    * - ``hclk`` (248 registers)
-     - 2.188 ns
-     - 1.205 ns
-     - 0.804 ns
+     - 3.581 ns
+     - 1.989 ns
+     - 1.319 ns
 
 ``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
-arrival around that mean. In run 07, with the maximum RC rules at both
-corners, ``clk`` arrives at its registers from 4.388 to 4.731 ns at the slow
-corner (skew 0.343 ns) and from 1.735 to 1.890 ns at the fast corner (skew
-0.155 ns), and ``hclk`` from 2.200 to 2.301 ns (0.101 ns) and from 0.858 to
-0.905 ns (0.048 ns). The registers on port paths lie within 0.143 ns of the
+arrival around that mean. In run 10, with the maximum RC rules at both
+corners, ``clk`` arrives at its registers from 3.743 to 4.102 ns at the slow
+corner (skew 0.359 ns) and from 1.464 to 1.653 ns at the fast corner (skew
+0.189 ns), and ``hclk`` from 3.682 to 3.815 ns (0.134 ns) and from 1.397 to
+1.465 ns (0.069 ns). The registers on port paths lie within 0.136 ns of the
 mean at the slow corner.
 
 The insertion grows 2.7 times from ff to ss. Balance your tree at ss, where
@@ -804,7 +810,7 @@ Scan
 Every flop of the block is in one of eight scan chains, from ``scan_in[7:0]``
 to ``scan_out[7:0]``. The chains are stitched in the layout, and
 ``scan_out`` is tied low in the RTL, so only the netlist of the layout shifts.
-In run 07 the chains hold 999 to 1,016 flops (1.7% apart, 8,061 in all).
+In run 10 the chains hold 859 to 872 flops (1.5% apart, 6,921 in all).
 Chain 0 begins with the 248 ``hclk`` flops and then passes to ``clk``
 flops through one lockup latch (``scan_lockup_0``, a ``dlxtn`` that is open
 while ``hclk`` is low). Its input is therefore sampled on ``hclk``, and the
@@ -831,13 +837,13 @@ slow corner than at the typical one, and an SRAM built from the same devices
 can be expected to slow as much or more. The derivation is in the
 specification, section Timing.
 
-In run 07 the worst read path has +4.719 ns of slack at the slow corner
-with the 10% derate, and its slack reaches zero only at an SRAM derate of
-12.9 (``make sram-timing``). At the cells' ratio the slack is still
-+4.433 ns. The reads therefore hold unless the SRAMs slow down about seven
-times more than the cells do at the slow corner. The macros' older TT 100 C view, which
-would give 5.9 ns and break the read, is judged in the specification not to
-be a characterization. If the kit later brings slow-corner views of the
+In run 10 the worst read path has +4.762 ns of slack at the slow corner
+with the 10% derate, and the reads' slack reaches zero only at an SRAM
+derate of 13.0 (``make sram-timing``). At the cells' ratio the slack is
+still +4.506 ns. The reads therefore hold unless the SRAMs slow down about
+seven times more than the cells do at the slow corner. The macros' older
+TT 100 C view, which would give 5.9 ns and break the read, is judged in the
+specification not to be a characterization. If the kit later brings slow-corner views of the
 macros, time the block again with them in place of the derate.
 
 Views

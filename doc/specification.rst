@@ -465,7 +465,8 @@ half a period, 6.076 ns, from the SRAM clock pin to the capture register,
 less the register's setup time and the clock uncertainty. The hold check of
 the same path lies half a period before the launch, so the early derate does
 not matter for it. In the typical view the clock-to-output arc is 0.35 to
-0.40 ns at the loads of the layout.
+0.40 ns at the loads of the release layout (run 10, the worst read path of
+each port).
 
 SRAM derate
 ~~~~~~~~~~~
@@ -534,7 +535,8 @@ by 0.5% between ``tt_025C_1v80`` and ``tt_100C_1v80``, and the macro's own 0 C
 view is 24% faster than its 25 C view, which is also far from the cells. The
 view reads as one failed measurement carried through the file. If it were
 true, the SRAM arc would grow to about 5.3 ns in the layout and the worst
-read path would miss by 0.11 ns, so the half-period read would break.
+read path would miss by 0.06 ns (run 10), so the half-period read would
+break.
 
 Margin of the read path
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,27 +558,27 @@ the slack, and times the paths once more at the smallest such derate.
      - Run
    * - Read paths timed
      - 176, one for each capture register
-     - run 07
+     - run 10
    * - Worst read path with the 1.10 derate
-     - +4.719 ns, spectrum 0 ``dout0[29]`` to its capture register
-     - run 07
+     - +4.762 ns, work 1 ``dout1[10]`` to its capture register
+     - run 10
    * - SRAM arc on that path
-     - 0.435 ns derated, 0.396 ns without derate
-     - run 07
+     - 0.391 ns derated, 0.356 ns without derate
+     - run 10
    * - SRAM derate at zero slack
-     - 12.91, set by spectrum 0 ``dout0[5]`` (+4.721 ns, arc 0.400 ns)
-     - run 07
-   * - Worst read path timed again at a derate of 12.913
+     - 13.03, set by history 1 ``dout0[14]`` (+4.805 ns, arc 0.403 ns)
+     - run 10
+   * - Worst read path timed again at a derate of 13.029
      - 0.000 ns
-     - run 07
+     - run 10
    * - Worst read path at the cells' ratio, 1.82
-     - +4.433 ns
-     - run 07
+     - +4.506 ns
+     - run 10
    * - Worst read path at the TT 100 C view's ratio, 13.18
-     - -0.107 ns
-     - run 07
+     - -0.061 ns
+     - run 10
 
-The worst read path of each port with the 1.10 derate, in run 07:
+The worst read path of each port with the 1.10 derate, in run 10:
 
 .. list-table::
    :header-rows: 1
@@ -584,27 +586,27 @@ The worst read path of each port with the 1.10 derate, in run 07:
    * - Port
      - Slack (ns)
      - SRAM arc without derate (ns)
-   * - ``u_spectrum.u_sram0`` read/write
-     - +4.719
-     - 0.396
-   * - ``u_transform.u_work0`` read
-     - +4.741
-     - 0.356
-   * - ``u_spectrum.u_sram1`` read/write
-     - +4.748
-     - 0.394
-   * - ``u_history.u_sram1`` read/write
-     - +4.759
-     - 0.397
-   * - ``u_history.u_sram0`` read/write
-     - +4.902
-     - 0.396
    * - ``u_transform.u_work1`` read
-     - +4.916
-     - 0.351
+     - +4.762
+     - 0.356
+   * - ``u_transform.u_work0`` read
+     - +4.791
+     - 0.354
+   * - ``u_history.u_sram1`` read/write
+     - +4.805
+     - 0.403
+   * - ``u_history.u_sram0`` read/write
+     - +4.830
+     - 0.396
+   * - ``u_spectrum.u_sram0`` read/write
+     - +4.967
+     - 0.394
+   * - ``u_spectrum.u_sram1`` read/write
+     - +4.968
+     - 0.399
 
-These are estimates. The read paths hold for any SRAM derate up to 12.9,
+These are estimates. The read paths hold for any SRAM derate up to 13.0,
 about seven times the cells' slow-corner ratio, so a slow-corner delay of
 the macros within the range that the cells and the IHP macros suggest leaves
-more than 4.2 ns of slack. Only a slow-corner characterization of the two
+more than 4.3 ns of slack. Only a slow-corner characterization of the two
 macros would turn the estimate into a measurement.
