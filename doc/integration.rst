@@ -326,7 +326,9 @@ starts. The update of one class takes
 * 48 clocks for the window readout,
 
 about 1,630 clocks. With both classes, group separation, combining and
-stepping the RTL takes 3,297 clocks, and the specification allows 3,600.
+stepping the RTL took 3,297 clocks at four lanes (not measured again at
+three, where the step has eight taps fewer), and the specification allows
+3,600; the testbench holds every update to that window.
 The set must be ready at the boundary strobe, 36 clocks (four samples)
 before symbol m+2 starts. The shortest symbol (1K, guard 1/16, 1,088
 samples) lasts 9,792 clocks, so the last pilot of symbol m must be accepted

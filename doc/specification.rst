@@ -358,9 +358,11 @@ Timing of the update
 ~~~~~~~~~~~~~~~~~~~~
 
 The shadow set is ready between 3,000 and 3,600 clocks after the clock in
-which the ``pil_last`` pilot was accepted. The RTL takes 3,297 clocks: 14 until
-the pilot's bin is written, then 1,637 for the transform of each class and
-the rest for the step. ``UPDATE_COUNT`` counts finished updates. Both classes
+which the ``pil_last`` pilot was accepted. At four lanes the RTL took 3,297
+clocks: 14 until the pilot's bin is written, then 1,637 for the transform of
+each class and the rest for the step. At three lanes the step has eight
+taps fewer; the total was not measured again, and the testbench holds every
+update to the window. ``UPDATE_COUNT`` counts finished updates. Both classes
 are transformed also with MISO off, so the time does not depend on the
 mode.
 
