@@ -122,3 +122,19 @@ and corner. Area is the area of all cells and macros.
      - global route 426 tracks
      - 0
      - 2,029,908 (cells and macros)
+   * - :doc:`11_release` (run 11, ``--record`` on ``46c74e3``)
+     - sign-off, ``SIGNOFF PASS`` (30 passed)
+     - +0.790 (func, slow), +21.55 (shift)
+     - 0.00
+     - +0.079 (fast)
+     - global route 426 tracks
+     - 0
+     - 2,029,908 (cells and macros)
+   * - :doc:`11_release` (run 12, ``--release`` on ``2735798``)
+     - release, ``SIGNOFF PASS`` (31 passed)
+     - +0.790 (func, slow), +21.55 (shift)
+     - 0.00
+     - +0.079 (fast)
+     - global route 426 tracks
+     - 0
+     - 2,029,908 (cells and macros)
