@@ -105,8 +105,9 @@ max = 2
 figure = "macro_area_um2"
 min = 1519000
 
-# Outline at RTL freeze: no larger than the 3:2 die that the 45% starting
-# utilization gave (2,064.00 x 1,376.00 um)
+# Outline at the three-lane RTL freeze: the 3:2 die of 2,012.70 x 1,341.80 um
+# that the 45% starting utilization gave, held from here on
 [[goal]]
 figure = "die_area_um2"
-max = 2841000
+min = 2673000
+max = 2705000
