@@ -25,19 +25,17 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the die
-# The die is the 3:2 rectangle whose core, less the margin, holds the cells
-# at the starting utilization beside the macros and the keep-out's share
+# Take the die of the RTL freeze, and report the utilization that this
+# netlist starts at in its free core, beside the macros and the keep-out's
+# share
 set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT)
 set keepout $::env(KEEPOUT_SIZE)
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set keepout_core [expr {($keepout - $margin) ** 2}]
-set core_area [expr {$cell_area * 100.0 / $::env(CORE_UTILIZATION) + $macro_area + $keepout_core}]
-set b [expr {2.0 * $margin * ($aspect - 1.0)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
-set die_height [expr {ceil(($core_height + 2.0 * $margin) * 10.0) / 10.0}]
-set die_width [expr {$aspect * $die_height}]
-puts [format "floorplan: core area %.0f um2, die %.2f x %.2f um" $core_area $die_width $die_height]
+set free_core [expr {($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin) - $macro_area - $keepout_core}]
+puts [format "floorplan: die %.2f x %.2f um, starting utilization %.2f%% of %.0f um2 of free core" \
+  $die_width $die_height [expr {100.0 * $cell_area / $free_core}] $free_core]
 
 initialize_floorplan -site $::env(SITE) \
   -die_area [list 0 0 $die_width $die_height] \

@@ -42,8 +42,13 @@ export IHP_LIB_SLOW = $(IHP_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_12
 export IHP_DONT_USE_CELLS = sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2
 
 # Floorplan
-export CORE_UTILIZATION = 45
-export DIE_ASPECT = 1.5
+# Outline of the RTL freeze, held from then on: the 3:2 die whose free core
+# held the frozen netlist's 436,487 um2 of cells, each flop counted at its
+# scan twin, at 45% starting utilization. A later netlist moves the
+# utilization, not the outline.
+export DIE_WIDTH = 2012.70
+export DIE_HEIGHT = 1341.80
+export FREEZE_CELL_AREA = 436487
 export CORE_MARGIN = 20
 export KEEPOUT_SIZE = 300
 export SOUTH_CHANNEL = 28
@@ -94,6 +99,7 @@ export HOLD_MARGIN = 0.1
 
 # Extraction of the routed design, with the kit's maximum RC rules
 export EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export EXTRACT_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Global routing
 export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.15 met3 0.1 met4 0.0

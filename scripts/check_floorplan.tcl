@@ -3,6 +3,8 @@
 # Targets of the specification
 set target_aspect 1.5
 set target_utilization 45.0
+set target_die [list $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+set freeze_cell_area $::env(FREEZE_CELL_AREA)
 set utilization_tolerance 1.0
 set target_margin 20.0
 set keepout_size 300.0
@@ -75,6 +77,8 @@ set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 verdict [expr {abs($aspect - $target_aspect) <= 0.001 * $target_aspect}] die_aspect \
   [format "die %.2f x %.2f um, width over height %.4f against %.4f" $die_width $die_height $aspect $target_aspect]
+verdict [expr {abs($die_width - [lindex $target_die 0]) < 0.005 && abs($die_height - [lindex $target_die 1]) < 0.005}] die_outline \
+  [format "die %.2f x %.2f um against the RTL freeze's %.2f x %.2f um" $die_width $die_height {*}$target_die]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set least [tcl::mathfunc::min {*}$margins]
@@ -124,9 +128,13 @@ while {[gets $netlist line] >= 0} {
 }
 close $netlist
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $keepout_core}]
+set freeze_utilization [expr {100.0 * $freeze_cell_area / $free_area}]
+verdict [expr {abs($freeze_utilization - $target_utilization) <= $utilization_tolerance}] freeze_utilization \
+  [format "the frozen netlist's %.0f um2 of cells over %.0f um2 of free core is %.2f%% against %.1f%%" \
+    $freeze_cell_area $free_area $freeze_utilization $target_utilization]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] starting_utilization \
-  [format "%.0f um2 of cells over %.0f um2 of free core is %.2f%% against %.1f%%" $cell_area $free_area $utilization $target_utilization]
+puts "check_floorplan: INFO starting_utilization: [format "%.0f um2 of cells of this netlist over %.0f um2 of free core is %.2f%%" $cell_area $free_area $utilization]"
+puts $report "INFO starting_utilization: [format "%.0f um2 of cells of this netlist over %.0f um2 of free core is %.2f%%" $cell_area $free_area $utilization]"
 
 # Keep-out: blockage, wire obstructions, no rows and no cells
 set blocked 0
