@@ -15,12 +15,14 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 # The scan paths are timed and repaired in the shift mode's constraints.
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# Kit cells, those of IHP SG13G2 for the reference synthesis
-set port_driver sky130_fd_sc_hd__buf_4
-set sram_cells */sky130_sram_*
+# Kit cells, those of IHP SG13G2 for the reference synthesis. The IHP SRAMs
+# have slow views of their own, so only the sky130 SRAMs take a derate.
 if {[info exists ::env(REFERENCE_KIT)]} {
   set port_driver sg13g2_buf_4
-  set sram_cells */RM_IHPSG13_*
+  set sram_cells {}
+} else {
+  set port_driver sky130_fd_sc_hd__buf_4
+  set sram_cells [get_lib_cells */sky130_sram_*]
 }
 
 # Drivers and loads
@@ -31,9 +33,28 @@ set_max_transition 0.75 [current_design]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# Derate the SRAMs by 10%, because their timing exists at the typical corner only
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells $sram_cells]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells $sram_cells]
+# The SRAMs have a typical view only, so their arcs and checks are derated
+# to the corners, as derived in the specification, section Timing (SRAM
+# derate).
+if {[llength $sram_cells]} {
+  # Clock-to-read-data arcs, late: the slow corner. The cells are 1.82 times
+  # slower at ss_100C_1v60 than at tt_025C_1v80, and IHP's SRAMs slow down 1.17
+  # to 1.20 times more than IHP's cells, which puts these macros at about 2.2.
+  set_timing_derate -cell_delay -late 2.2 $sram_cells
+  # Clock-to-read-data arcs, early: the fast corner, for hold on the read
+  # paths. The cells take 0.64 of their typical delay at ff_n40C_1v95, and
+  # IHP's SRAMs speed up a further 0.87 to 0.89 times, which gives 0.56.
+  set_timing_derate -cell_delay -early 0.55 $sram_cells
+  # Setup times, late: the slow corner. The cells' setup times grow 2.10 times
+  # at ss_100C_1v60 and the IHP SRAMs' positive ones 1.25 to 1.57 times, so the
+  # delay arcs' 2.2 bounds them both.
+  set_timing_derate -cell_check -late 2.2 $sram_cells
+  # Hold times, early: the fast corner. These macros' hold times are negative
+  # (-0.056 ns), so a smaller factor is the harder check; the cells' hold times
+  # shrink to 0.57 (lowest tenth) to 0.65 (median) at ff_n40C_1v95, IHP's SRAMs'
+  # to 0.59 to 0.77, and 0.55 lies below both.
+  set_timing_derate -cell_check -early 0.55 $sram_cells
+}
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

@@ -21,9 +21,26 @@ set_max_transition 0.75 [current_design]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# Derate the SRAMs by 10%, because their timing exists at the typical corner only
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
+# The SRAMs have a typical view only, so their arcs and checks are derated
+# to the corners, as derived in the specification, section Timing (SRAM
+# derate).
+# Clock-to-read-data arcs, late: the slow corner. The cells are 1.82 times
+# slower at ss_100C_1v60 than at tt_025C_1v80, and IHP's SRAMs slow down 1.17
+# to 1.20 times more than IHP's cells, which puts these macros at about 2.2.
+set_timing_derate -cell_delay -late 2.2 [get_lib_cells */sky130_sram_*]
+# Clock-to-read-data arcs, early: the fast corner, for hold on the read
+# paths. The cells take 0.64 of their typical delay at ff_n40C_1v95, and
+# IHP's SRAMs speed up a further 0.87 to 0.89 times, which gives 0.56.
+set_timing_derate -cell_delay -early 0.55 [get_lib_cells */sky130_sram_*]
+# Setup times, late: the slow corner. The cells' setup times grow 2.10 times
+# at ss_100C_1v60 and the IHP SRAMs' positive ones 1.25 to 1.57 times, so the
+# delay arcs' 2.2 bounds them both.
+set_timing_derate -cell_check -late 2.2 [get_lib_cells */sky130_sram_*]
+# Hold times, early: the fast corner. These macros' hold times are negative
+# (-0.056 ns), so a smaller factor is the harder check; the cells' hold times
+# shrink to 0.57 (lowest tenth) to 0.65 (median) at ff_n40C_1v95, IHP's SRAMs'
+# to 0.59 to 0.77, and 0.55 lies below both.
+set_timing_derate -cell_check -early 0.55 [get_lib_cells */sky130_sram_*]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
