@@ -1,21 +1,31 @@
-# SRAM read path timing
+# SRAM path timing
 
-# Slack of the SRAM read paths at the slow corner of a stage, and the SRAM
-# derate at which it reaches zero. SRAM_SPEF takes extracted parasitics,
-# such as the sign-off command's for ss_100C_1v60. SRAM_DERATES are also
-# timed: the standard cells' delay ratio from tt_025C_1v80 to ss_100C_1v60,
-# and the ratio of the older 32x256 macro's TT 100 C view to its TT 25 C view.
+# Slack of the paths out of the SRAM read ports and into the SRAM input pins
+# of a stage, setup at the slow corner and hold at the fast one, and the
+# SRAM factor at which each port's worst path reaches zero. SRAM_SPEF_SLOW
+# and SRAM_SPEF_FAST take extracted parasitics, such as the sign-off
+# command's for ss_100C_1v60 and ff_n40C_1v95; without them the kit's maximum
+# and minimum RC rules are extracted. The factors are those of the
+# constraints, which the script checks; SRAM_FACTORS are timed as well, at
+# the slow corner.
 SRAM_STAGE ?= 6_final
-SRAM_SPEF ?=
-SRAM_DERATES ?= 1.82 13.18
-.PHONY: sram-timing sram-corners
-sram-timing: $(RESULTS)/$(SRAM_STAGE).odb | $(REPORTS) $(LOGS)
-	SRAM_STAGE=$(SRAM_STAGE) SRAM_SPEF=$(SRAM_SPEF) SRAM_DERATES="$(SRAM_DERATES)" \
-	  SRAM_REPORT=$(REPORTS)/sram_timing_$(SRAM_STAGE).txt \
-	  $(LAYOUT) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing_$(SRAM_STAGE).log
+SRAM_SPEF_SLOW ?=
+SRAM_SPEF_FAST ?=
+SRAM_LATE_FACTOR ?= 2.2
+SRAM_EARLY_FACTOR ?= 0.55
+SRAM_FACTORS ?= 1.1 1.82 13.18
+.PHONY: sram-timing sram-timing-slow sram-timing-fast sram-corners
+sram-timing: sram-timing-slow sram-timing-fast
+sram-timing-slow sram-timing-fast: sram-timing-%: $(RESULTS)/$(SRAM_STAGE).odb | $(REPORTS) $(LOGS)
+	SRAM_STAGE=$(SRAM_STAGE) SRAM_CORNER=$* SRAM_SPEF=$(SRAM_SPEF_$(shell echo $* | tr a-z A-Z)) \
+	  SRAM_LATE_FACTOR=$(SRAM_LATE_FACTOR) SRAM_EARLY_FACTOR=$(SRAM_EARLY_FACTOR) \
+	  $(if $(filter slow,$*),SRAM_FACTORS="$(SRAM_FACTORS)") \
+	  SRAM_REPORT=$(REPORTS)/sram_timing_$(SRAM_STAGE)_$*.txt \
+	  $(LAYOUT) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing_$(SRAM_STAGE)_$*.log
 
 # Clock-to-output delay of the older 32x256 macro in each of its views, and
-# the delay ratios of the standard cells and of the IHP SRAMs between corners
+# the delay, setup and hold ratios of the standard cells and of the IHP SRAMs
+# between corners
 sram-corners: | $(REPORTS)
 	python3 scripts/corner_ratio.py --sram-lib-dir $(SRAM_DIR)/lib --cell-lib-dir $(KIT_LIB_DIR) \
 	  --ihp-dir $(IHP_DIR) --ihp-macros $(IHP_MACROS) | tee $(REPORTS)/sram_corners.txt

@@ -1,111 +1,215 @@
-# SRAM read path timing
+# SRAM path timing
+
+# Times the paths out of every SRAM read port and into every SRAM input pin
+# of a stage, at one corner: setup at the slow corner with the late SRAM
+# factors, hold at the fast corner with the early ones. The constraints set
+# one factor on the SRAMs' delay arcs and one on their setup or hold checks,
+# both equal in each direction, so one factor is solved for here: the value
+# that, put on both, takes a port's worst path to zero slack.
 
 source flow/common.tcl
 set stage $::env(SRAM_STAGE)
-load_stage $stage
+set corner $::env(SRAM_CORNER)
+switch -- $corner {
+  slow {
+    set delay max
+    set side late
+    set rules $::env(EXTRACT_RULES)
+  }
+  fast {
+    set delay min
+    set side early
+    set rules $::env(EXTRACT_RULES_MIN)
+  }
+  default {
+    error "sram_timing: SRAM_CORNER is '$corner', not slow or fast"
+  }
+}
+load_stage $stage $corner
 read_constraints_after_tree
 
-# Read the slow corner's extracted parasitics, or extract them here
+# Read the corner's extracted parasitics, or extract them here
 if {[info exists ::env(SRAM_SPEF)] && $::env(SRAM_SPEF) ne ""} {
   read_spef $::env(SRAM_SPEF)
   set source "parasitics from $::env(SRAM_SPEF)"
 } else {
-  extract_parasitics -ext_model_file $::env(EXTRACT_RULES) -for_timing
-  set source "parasitics extracted with $::env(EXTRACT_RULES)"
+  extract_parasitics -ext_model_file $rules -for_timing
+  set source "parasitics extracted with $rules"
 }
-puts "sram_timing: $stage at the slow corner, $source"
 
 set sram_cells [get_lib_cells */sky130_sram_*]
 set out [open $::env(SRAM_REPORT) w]
-
 proc say {line} {
   global out
   puts $out $line
   puts "sram_timing: $line"
 }
+say "$stage at the $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}] checks, $source"
 
-# Take every SRAM output, since only the read data pins with a load start a path
-set read_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] -filter "direction == output"]
+# The factor of the constraints, read back from the timer by probing: put
+# a factor on both derates, and the constraints' own is the one that gives
+# the same slacks as the constraints
+set factor [expr {$side eq "late" ? $::env(SRAM_LATE_FACTOR) : $::env(SRAM_EARLY_FACTOR)}]
+proc set_factor {value} {
+  global side sram_cells
+  set_timing_derate -cell_delay -$side $value $sram_cells
+  set_timing_derate -cell_check -$side $value $sram_cells
+}
 
-# Collect each capture register's worst path with the SRAM arc on it: the
-# arc runs from the falling clock edge at the SRAM's clock pin of that port
-proc read_paths {} {
-  global read_pins
-  set paths {}
-  foreach path_end [find_timing_paths -from $read_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set start [get_property $path_end startpoint]
-    set start_name [get_full_name $start]
-    if {![regexp {^(.*)/dout([01])\[\d+\]$} $start_name -> inst port]} {
-      error "sram_timing: a read path starts at $start_name, not at a read data pin"
+# Pins of the macros: read data outputs, and the inputs other than clocks
+set macros [get_cells -filter "ref_name =~ sky130_sram_*" *]
+if {![llength $macros]} {
+  error "sram_timing: no SRAM in $stage"
+}
+set read_pins {}
+set input_pins {}
+foreach pin [get_pins -of_objects $macros] {
+  set name [get_full_name $pin]
+  set direction [get_property $pin direction]
+  if {$direction eq "output"} {
+    lappend read_pins $name
+  } elseif {$direction eq "input" && ![regexp {/clk[01]$} $name]} {
+    lappend input_pins $name
+  }
+}
+
+# The port of a pin: the macro and the digit that ends the pin's name
+proc port_of {pin} {
+  if {![regexp {^(.*)/([a-z]+)([01])(\[\d+\])?$} $pin -> inst base port]} {
+    error "sram_timing: pin $pin has no port digit"
+  }
+  return "$inst port $port"
+}
+
+# Worst path of each endpoint out of the read pins, and of each input pin;
+# each entry is kind, port, slack, SRAM pin, other end
+proc paths {} {
+  global read_pins input_pins delay
+  set found {}
+  foreach path_end [find_timing_paths -from [get_pins $read_pins] -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set start [get_full_name [get_property $path_end startpoint]]
+    if {[lsearch -exact $read_pins $start] < 0} {
+      error "sram_timing: a read path starts at $start, not at a read data pin"
     }
-    set clock_pin [get_pins $inst/clk$port]
-    set arrival [get_property [lindex [get_property $path_end points] 0] arrival]
-    set arc [expr {$arrival - [get_property $clock_pin arrival_max_fall]}]
-    lappend paths [list [get_property $path_end slack] $arc $start_name [get_full_name [get_property $path_end endpoint]]]
+    set end [get_full_name [get_property $path_end endpoint]]
+    lappend found [list read [port_of $start] [get_property $path_end slack] $start $end]
   }
-  if {![llength $paths]} {
-    error "sram_timing: no timed path from an SRAM read data pin"
+  foreach path_end [find_timing_paths -to [get_pins $input_pins] -path_delay $delay \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set end [get_full_name [get_property $path_end endpoint]]
+    if {[lsearch -exact $input_pins $end] < 0} {
+      error "sram_timing: a path into the SRAMs ends at $end, not at an input pin"
+    }
+    set start [get_full_name [get_property $path_end startpoint]]
+    lappend found [list input [port_of $end] [get_property $path_end slack] $end $start]
   }
-  return [lsort -real -index 0 $paths]
+  if {![llength $found]} {
+    error "sram_timing: no timed path out of or into an SRAM"
+  }
+  return $found
 }
 
-# Time the read paths with the SDC's derate
-set with_sdc [read_paths]
-lassign [lindex $with_sdc 0] slack arc start end
-say [format "read paths %d, worst slack %.3f ns from %s to %s" [llength $with_sdc] $slack $start $end]
-say [format "worst path's SRAM arc %.3f ns with the SDC's derate" $arc]
-
-# Take the derate off to find each arc's own delay and the SDC's derate
-set_timing_derate -cell_delay -late 1.0 $sram_cells
-array set own {}
-foreach path [read_paths] {
-  lassign $path - own_arc - path_end
-  set own($path_end) $own_arc
+# Slacks with the constraints' factor, checked against the probe at the
+# same factor, and at a second factor for each path's sensitivity
+set with_sdc [paths]
+set_factor $factor
+array set probed {}
+foreach path [paths] {
+  set probed([lindex $path 0],[lindex $path 3]) [lindex $path 2]
 }
-set sdc_derate [expr {$arc / $own($end)}]
-say [format "worst path's SRAM arc %.3f ns without derate, so the SDC derates it by %.3f" $own($end) $sdc_derate]
-
-# Solve each path for the derate that takes its slack to zero
-set zero_derate Inf
 foreach path $with_sdc {
-  lassign $path path_slack - path_start path_end
-  set derate [expr {$sdc_derate + $path_slack / $own($path_end)}]
-  if {$derate < $zero_derate} {
-    set zero_derate $derate
-    set limit_path [list $path_start $path_end $path_slack $own($path_end)]
+  set key [lindex $path 0],[lindex $path 3]
+  if {![info exists probed($key)] || abs($probed($key) - [lindex $path 2]) > 0.0005} {
+    error "sram_timing: the constraints' SRAM factor is not $factor, as the $key path shows"
   }
 }
-lassign $limit_path limit_start limit_end limit_slack limit_arc
-say [format "slack reaches zero at an SRAM derate of %.3f, on the path from %s to %s (slack %.3f ns, arc %.3f ns)" \
-  $zero_derate $limit_start $limit_end $limit_slack $limit_arc]
+set step [expr {$side eq "late" ? 1.0 : -0.25}]
+set_factor [expr {$factor + $step}]
+array set moved {}
+foreach path [paths] {
+  set moved([lindex $path 0],[lindex $path 3]) [lindex $path 2]
+}
+say [format "%d read paths and %d input pins timed with the constraints' factor %.2f" \
+  [llength [lsearch -all -index 0 $with_sdc read]] [llength [lsearch -all -index 0 $with_sdc input]] $factor]
 
-# List the worst read path of each SRAM port with the SDC's derate
-array set seen {}
+# Solve each path for the factor that takes it to zero: slack falls as the
+# late factor rises, and as the early factor falls. A path whose slack does
+# not move with the factor has no such factor.
+set rows {}
 foreach path $with_sdc {
-  lassign $path path_slack path_arc path_start path_end
-  set port [regsub {\[\d+\]$} $path_start {}]
-  if {[info exists seen($port)]} {
-    continue
+  lassign $path kind port slack pin other
+  set key $kind,$pin
+  if {![info exists moved($key)]} {
+    error "sram_timing: $kind path at $pin is missing at the second factor"
   }
-  set seen($port) 1
-  say [format "port %s slack %.3f ns, arc %.3f ns, %.3f ns without derate" $port $path_slack $path_arc $own($path_end)]
+  set slope [expr {($moved($key) - $slack) / $step}]
+  if {($side eq "late" && $slope < -1e-6) || ($side eq "early" && $slope > 1e-6)} {
+    set zero [expr {$factor - $slack / $slope}]
+  } else {
+    set zero ""
+  }
+  lappend rows [list $kind $port $slack $zero $pin $other]
 }
 
-# Check the solution by timing once more at that derate
-set_timing_derate -cell_delay -late $zero_derate $sram_cells
-lassign [lindex [read_paths] 0] check_slack - check_start check_end
-say [format "at a derate of %.3f the worst read path has %.4f ns of slack, from %s to %s" $zero_derate $check_slack $check_start $check_end]
-if {abs($check_slack) > 0.002} {
-  close $out
-  error "sram_timing: the rerun at the solved derate leaves $check_slack ns, not zero"
+# The worst path of each port and kind, and the port's limiting factor
+array set worst {}
+array set limit {}
+foreach row $rows {
+  lassign $row kind port slack zero
+  set key "$port $kind"
+  if {![info exists worst($key)] || $slack < [lindex $worst($key) 2]} {
+    set worst($key) $row
+  }
+  if {$zero ne ""} {
+    if {![info exists limit($key)] || ($side eq "late" ? $zero < $limit($key) : $zero > $limit($key))} {
+      set limit($key) $zero
+    }
+  }
+}
+say "port, paths, worst slack (ns), its SRAM pin and other end, factor at zero slack"
+foreach key [lsort [array names worst]] {
+  lassign $worst($key) kind port slack zero pin other
+  if {![info exists limit($key)]} {
+    set zero_text "none, the slack does not move with the factor"
+  } elseif {$side eq "early" && $limit($key) <= 0.0} {
+    set zero_text [format "none from 0 up (%.2f)" $limit($key)]
+  } else {
+    set zero_text [format "%.2f" $limit($key)]
+  }
+  say [format "%s %s: %+.3f ns, %s, %s; zero at %s" $port $kind $slack [regsub {^.*/} $pin {}] $other $zero_text]
 }
 
-# Time the read paths at the other derates asked for
-if {[info exists ::env(SRAM_DERATES)]} {
-  foreach derate $::env(SRAM_DERATES) {
-    set_timing_derate -cell_delay -late $derate $sram_cells
-    lassign [lindex [read_paths] 0] derate_slack - - derate_end
-    say [format "at a derate of %.3f the worst read path has %.3f ns of slack, to %s" $derate $derate_slack $derate_end]
+# The overall limit, checked by timing once more at it
+set overall ""
+foreach key [array names limit] {
+  if {$overall eq "" || ($side eq "late" ? $limit($key) < $limit($overall) : $limit($key) > $limit($overall))} {
+    set overall $key
+  }
+}
+if {$overall eq ""} {
+  say "no path's slack moves with the factor"
+} elseif {$side eq "early" && $limit($overall) <= 0.0} {
+  set_factor 0.0
+  set least [tcl::mathfunc::min {*}[lmap path [paths] {lindex $path 2}]]
+  say [format "every path holds down to a factor of 0: its worst slack there is %+.3f ns" $least]
+} else {
+  set_factor $limit($overall)
+  set least [tcl::mathfunc::min {*}[lmap path [paths] {lindex $path 2}]]
+  say [format "slack reaches zero at a factor of %.3f, on %s; timed again there, the worst path has %+.4f ns" \
+    $limit($overall) $overall $least]
+  if {abs($least) > 0.002} {
+    close $out
+    error "sram_timing: the rerun at the solved factor leaves $least ns, not zero"
+  }
+}
+
+# Time the worst path at the other factors asked for
+if {[info exists ::env(SRAM_FACTORS)]} {
+  foreach value $::env(SRAM_FACTORS) {
+    set_factor $value
+    set least [tcl::mathfunc::min {*}[lmap path [paths] {lindex $path 2}]]
+    say [format "at a factor of %.2f the worst path has %+.3f ns of slack" $value $least]
   }
 }
 close $out
