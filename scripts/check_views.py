@@ -81,10 +81,12 @@ def sta(task, output, **settings):
                                 env=environment, stdout=handle, stderr=subprocess.STDOUT)
     with open(log) as handle:
         lines = handle.read().splitlines()
-    # Fill and tap cells have no timing view and stand as black boxes, and
-    # the SRAMs' one library is read again at each corner
+    # Fill and tap cells have no timing view and stand as black boxes, the
+    # SRAMs' one library is read again at each corner, and the SRAMs' late
+    # derate of 2.2 is over the 2.0 that the timer warns of
     errors = [line for line in lines if re.match(r"(Error|Warning)", line)
-              and not re.match(r"Warning (198|1140):", line)]
+              and not re.match(r"Warning (198|1140):", line)
+              and not re.match(r"Warning 469: .*derating factor greater than 2\.0", line)]
     if result.returncode != 0 or errors or not os.path.isfile(output):
         return None, errors[:5] or [f"exit {result.returncode}, see {log}"]
     with open(output) as handle:
