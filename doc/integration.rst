@@ -830,23 +830,47 @@ asynchronous, have no hold check.
 SRAM timing
 -----------
 
-The SRAMs have a typical view only, and the constraints derate their delays
-by 10% at every corner, so every path through an SRAM is an estimate. The
-critical ones are the reads, which have half a period, 6.076 ns, from the
-falling edge at the SRAM clock pin to the capture register. The 10% covers
-the process corner alone. The standard cells are 1.82 times slower at the
-slow corner than at the typical one, and an SRAM built from the same devices
-can be expected to slow as much or more. The derivation is in the
-specification, section Timing.
+The SRAMs have a typical view only, which every corner uses, so every path
+through an SRAM is an estimate. The block was timed with the SRAMs derated to
+the corners, in both modes:
 
-In run 10 the worst read path has +4.762 ns of slack at the slow corner
-with the 10% derate, and the reads' slack reaches zero only at an SRAM
-derate of 13.0 (``make sram-timing``). At the cells' ratio the slack is
-still +4.506 ns. The reads therefore hold unless the SRAMs slow down about
-seven times more than the cells do at the slow corner. The macros' older
-TT 100 C view, which would give 5.9 ns and break the read, is judged in the
-specification not to be a characterization. If the kit later brings slow-corner views of the
-macros, time the block again with them in place of the derate.
+.. list-table::
+   :header-rows: 1
+
+   * - Factor
+     - Value
+     - Reason
+   * - Clock-to-output, late
+     - 2.2
+     - The cells are 1.82 times slower at ``ss_100C_1v60`` than at
+       ``tt_025C_1v80``, and IHP's SRAMs slow down 1.17 to 1.20 times more
+       than IHP's cells.
+   * - Clock-to-output, early
+     - 0.55
+     - The cells take 0.64 of their typical delay at ``ff_n40C_1v95``, and
+       IHP's SRAMs speed up 0.87 to 0.89 times further.
+   * - Setup time, late
+     - 2.2
+     - The cells' setup times grow 2.10 times at the slow corner.
+   * - Hold time, early
+     - 0.55
+     - The macros' hold time is negative, so a smaller factor is the harder
+       check, and the cells' hold times shrink to 0.57 to 0.65 at the fast
+       corner.
+
+The specification derives the factors in its section Timing. The critical
+paths are the reads, which have half a period, 6.076 ns, from the falling
+edge at the SRAM clock pin to the capture register. With the factors above
+the worst read path has +4.318 ns of slack at the slow corner, and the
+paths into the macros' input pins have +8.125 ns or more. At the fast corner
+the worst hold on an input pin is +0.116 ns, and the reads hold by more than
+6 ns (run 13, ``make sram-timing`` with the sign-off command's parasitics).
+The reads reach zero slack only at a late factor of 12.9, so they hold
+unless the SRAMs slow down about six times more than the cells do. No early
+factor from 0 up breaks a hold check. The macros' older TT 100 C view, which
+would give 5.9 ns and break the reads, is judged in the specification not to
+be a characterization. If the kit later brings corner views of the macros,
+time the block again with them in place of the derates.
 
 Views
 -----
@@ -892,8 +916,8 @@ so you build them from the release that you integrate.
        value resolved.
 
 Each corner takes the kit's cell library and extraction rules below. The
-SRAMs have a typical view only, which every corner uses with the 10% derate
-that the constraints put on them.
+SRAMs have a typical view only, which every corner uses with the derates
+that the constraints put on them (section SRAM timing).
 
 .. list-table::
    :header-rows: 1

@@ -454,9 +454,11 @@ Timing
 
 The block is timed at ss, 1.60 V and 100 C (``ss_100C_1v60``) with 5%
 on-chip variation, and for hold also at ff. The SRAM macros have a typical
-view only (``TT_1p8V_25C``), so the constraints derate their cell delays by
-10% (1.10 late, 0.90 early) at every corner. Every figure below that rests
-on the SRAM views is an estimate.
+view only (``TT_1p8V_25C``), which every corner uses, so the constraints
+derate the macros to the corners: their clock-to-output arcs and their setup
+times by 2.2 (late), and their clock-to-output arcs and their hold times by
+0.55 (early). The section SRAM derate derives the four factors. Every figure
+below that rests on the SRAM views is an estimate.
 
 SRAM read path
 ~~~~~~~~~~~~~~
@@ -465,17 +467,16 @@ An SRAM gives its read data after the falling edge of its clock, and the
 capture register samples it at the next rising edge. The read therefore has
 half a period, 6.076 ns, from the SRAM clock pin to the capture register,
 less the register's setup time and the clock uncertainty. The hold check of
-the same path lies half a period before the launch, so the early derate does
-not matter for it. In the typical view the clock-to-output arc is 0.35 to
-0.40 ns at the loads of the release layout (run 10, the worst read path of
-each port).
+the same path lies half a period before the launch, so it holds with more
+than 6 ns to spare whatever the early factor. In the typical view the
+clock-to-output arc is 0.35 to 0.40 ns at the loads of the release layout.
 
 SRAM derate
 ~~~~~~~~~~~
 
-The 10% comes from the kit's older 32x256 1RW1R macro,
-``sram_1rw1r_32_256_8_sky130``, the only sky130 SRAM with views at more
-than one corner. Its clock-to-output delay at the smallest load is:
+The kit's older 32x256 1RW1R macro, ``sram_1rw1r_32_256_8_sky130``, is the
+only sky130 SRAM with views at more than one corner. Its clock-to-output
+delay at the smallest load is:
 
 .. list-table::
    :header-rows: 1
@@ -505,26 +506,95 @@ than one corner. Its clock-to-output delay at the smallest load is:
      - 5.919
      - 13.183
 
-The SS to TT ratio of 1.10 is the derate of the constraints. It covers the
-process corner alone, at 1.8 V and 25 C, while the slow corner of the
-standard cells also lowers the supply to 1.60 V and raises the temperature to
-100 C. Over the 2,404 delay arcs of ``sky130_fd_sc_hd`` at 0.1 ns input slew
-and 5 fF, ``ss_100C_1v60`` is slower than ``tt_025C_1v80`` by a median
-factor of 1.82, and by 1.54 to 2.08 for 80% of the arcs. ``tt_100C_1v80``
-alone gives 1.00, so process and supply make the slow corner and the
-temperature adds almost nothing. The macro's own voltage views give about 6%
-for each 0.1 V, which puts its process and supply together at about
-1.10 x 1.13 = 1.24, already more than the constraints allow.
+Its SS and FF views cover the process corner alone, at 1.8 V and 25 C, while
+the cells' slow corner also lowers the supply to 1.60 V and raises the
+temperature to 100 C, and their fast corner raises the supply to 1.95 V and
+lowers the temperature to -40 C. The macro's setup and hold tables are the
+same in all seven views, so they say nothing about the corners. The factors
+are therefore taken from the cells, and scaled by how IHP SG13G2's SRAMs,
+which have views at every corner, move against IHP's own cells. An SRAM's
+decoders, word-line drivers, sense amplifiers and output drivers are built
+from the same devices as the cells, so its delay is expected to follow
+theirs.
 
-An SRAM's decoders, word-line drivers, sense amplifiers and output drivers
-are built from the same devices as the cells, so its delay is expected to
-follow theirs. IHP SG13G2, whose SRAMs have slow views, shows that it does
-and more. Its 512x32 and 256x32 two-port macros read 1.68 and 1.72 times
-slower at ``slow_1p08V_125C`` than at ``typ_1p20V_25C``, against a median
-of 1.43 for the IHP cells. The derate that represents the slow corner is
-therefore about the cells' ratio, 1.8, or about 2.2 if the sky130 macros
-behave as the IHP ones do. The constraints' 10% understates the slow
-corner.
+The ratios against ``tt_025C_1v80`` of the 2,404 delay arcs of
+``sky130_fd_sc_hd`` at 0.1 ns input slew and 5 fF, and of its setup and
+hold times at 0.1 ns on both pins, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Delay, median (10% to 90%)
+     - Setup time, median (10% to 90%)
+     - Hold time, median (10% to 90%)
+   * - ``ss_100C_1v60``
+     - 1.815 (1.544 to 2.081)
+     - 2.102 (1.183 to 2.268)
+     - 2.017 (1.699 to 2.278)
+   * - ``tt_100C_1v80``
+     - 0.995 (0.917 to 1.079)
+     - 0.953 (0.903 to 1.092)
+     - 1.014 (0.923 to 1.125)
+   * - ``ff_n40C_1v95``
+     - 0.641 (0.525 to 0.737)
+     - 0.592 (0.302 to 0.705)
+     - 0.650 (0.574 to 0.902)
+
+Process and supply make the corners, and the temperature alone adds almost
+nothing. IHP's two-port SRAMs against ``typ_1p20V_25C``, beside IHP's cells
+(median delay ratio 1.434 slow, 0.708 fast), give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - IHP SRAM
+     - Read, slow
+     - Read, fast
+     - Positive setup times, slow
+     - Hold times, fast
+   * - 512x32
+     - 1.68
+     - 0.61
+     - 1.25 to 1.57
+     - 0.59 to 0.71
+   * - 256x32
+     - 1.72
+     - 0.63
+     - 1.25 to 1.57
+     - 0.65 to 0.77
+
+IHP's SRAMs read 1.17 to 1.20 times further from typical than IHP's cells at
+the slow corner, and 0.87 to 0.89 times at the fast one. The four factors of
+the constraints follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Factor
+     - Value
+     - Derivation
+   * - Clock-to-output, late
+     - 2.2
+     - the cells' 1.815 times IHP's 1.17 to 1.20 gives 2.13 to 2.18
+   * - Clock-to-output, early
+     - 0.55
+     - the cells' 0.641 times IHP's 0.87 to 0.89 gives 0.56 to 0.57
+   * - Setup time, late
+     - 2.2
+     - above the cells' median of 2.10 and IHP's positive setup times
+       (1.25 to 1.57), and equal to the arcs' factor
+   * - Hold time, early
+     - 0.55
+     - the macros' hold times are negative (-0.056 ns), so the smallest
+       factor is the hardest check; below the cells' lowest tenth at ff
+       (0.574) and IHP's hold ratios at fast (0.59 to 0.77)
+
+The late factors make the setup checks at the slow corner, and the early
+factors the hold checks at the fast corner. Each factor also applies at the
+other corners, where it only adds margin. The macros' setup time of
+0.103 ns becomes 0.227 ns, and their hold time of -0.056 ns becomes
+-0.031 ns. The timer warns of a derate over 2.0, and applies it.
 
 The macro's TT 100 C view gives 5.919 ns, 13.2 times its TT 25 C value, and
 it is not used. It does not describe the temperature. Every clock-to-output
@@ -537,78 +607,131 @@ by 0.5% between ``tt_025C_1v80`` and ``tt_100C_1v80``, and the macro's own 0 C
 view is 24% faster than its 25 C view, which is also far from the cells. The
 view reads as one failed measurement carried through the file. If it were
 true, the SRAM arc would grow to about 5.3 ns in the layout and the worst
-read path would miss by 0.06 ns (run 10), so the half-period read would
+read path would miss by 0.11 ns (run 13), so the half-period read would
 break.
 
-Margin of the read path
-~~~~~~~~~~~~~~~~~~~~~~~
+Margins of the SRAM paths
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sram-timing`` times the paths from every SRAM read data pin to its
-capture register on the final layout at ``ss_100C_1v60``, with the
-propagated clock tree, the constraints' derate and parasitics extracted with
-the kit's maximum RC rules (``SRAM_SPEF``, here the sign-off command's
-``ss_100C_1v60`` extraction). It then solves each path for the SRAM derate
-that takes its slack to zero, from the SRAM arc's delay without derate and
-the slack, and times the paths once more at the smallest such derate.
-``make sram-corners`` prints the ratios of the two tables above.
+``make sram-timing`` times the final layout with the propagated clock tree
+and the functional constraints, at ``ss_100C_1v60`` for setup and at
+``ff_n40C_1v95`` for hold, with parasitics extracted with the kit's RC
+rules or read from the sign-off command's extraction (``SRAM_SPEF_SLOW``,
+``SRAM_SPEF_FAST``). It times the worst path out of every read port to each
+capture register, and into every SRAM input pin (address, data, write mask,
+write enable and chip select). It then puts each path's slack at a second
+factor on both SRAM derates of its side, solves for the factor that takes the
+path to zero slack, and times the block again at the smallest such factor.
+It stops if the constraints' factors differ from those that it is given.
+``make sram-corners`` prints the ratios of the tables above.
 
-.. list-table::
-   :header-rows: 1
+The worst path of each port in run 13, with the sign-off command's
+parasitics, are below. These are estimates that rest on a typical-only
+model.
 
-   * - Figure
-     - Value
-     - Run
-   * - Read paths timed
-     - 176, one for each capture register
-     - run 10
-   * - Worst read path with the 1.10 derate
-     - +4.762 ns, work 1 ``dout1[10]`` to its capture register
-     - run 10
-   * - SRAM arc on that path
-     - 0.391 ns derated, 0.356 ns without derate
-     - run 10
-   * - SRAM derate at zero slack
-     - 13.03, set by history 1 ``dout0[14]`` (+4.805 ns, arc 0.403 ns)
-     - run 10
-   * - Worst read path timed again at a derate of 13.029
-     - 0.000 ns
-     - run 10
-   * - Worst read path at the cells' ratio, 1.82
-     - +4.506 ns
-     - run 10
-   * - Worst read path at the TT 100 C view's ratio, 13.18
-     - -0.061 ns
-     - run 10
-
-The worst read path of each port with the 1.10 derate, in run 10:
-
-.. list-table::
+.. list-table:: Setup at ``ss_100C_1v60``, factors 2.2
    :header-rows: 1
 
    * - Port
-     - Slack (ns)
-     - SRAM arc without derate (ns)
-   * - ``u_transform.u_work1`` read
-     - +4.762
-     - 0.356
-   * - ``u_transform.u_work0`` read
-     - +4.791
-     - 0.354
-   * - ``u_history.u_sram1`` read/write
-     - +4.805
-     - 0.403
-   * - ``u_history.u_sram0`` read/write
-     - +4.830
-     - 0.396
-   * - ``u_spectrum.u_sram0`` read/write
-     - +4.967
-     - 0.394
-   * - ``u_spectrum.u_sram1`` read/write
-     - +4.968
-     - 0.399
+     - Read slack (ns)
+     - Factor at zero
+     - Input slack (ns)
+     - Worst input pin
+     - Factor at zero
+   * - ``u_history.u_sram0`` port 0
+     - +4.359
+     - 13.16
+     - +9.716
+     - ``din0[5]``
+     - 96.5
+   * - ``u_history.u_sram1`` port 0
+     - +4.318
+     - 12.91
+     - +8.125
+     - ``din0[18]``
+     - 81.1
+   * - ``u_spectrum.u_sram0`` port 0
+     - +4.454
+     - 13.39
+     - +8.151
+     - ``csb0``
+     - 81.3
+   * - ``u_spectrum.u_sram1`` port 0
+     - +4.438
+     - 13.30
+     - +8.412
+     - ``csb0``
+     - 83.9
+   * - ``u_transform.u_work0`` port 0
+     - no read
+     -
+     - +9.646
+     - ``addr0[3]``
+     - 95.9
+   * - ``u_transform.u_work0`` port 1
+     - +4.394
+     - 14.64
+     - +8.810
+     - ``addr1[0]``
+     - 87.7
+   * - ``u_transform.u_work1`` port 0
+     - no read
+     -
+     - +9.687
+     - ``addr0[2]``
+     - 96.3
+   * - ``u_transform.u_work1`` port 1
+     - +4.362
+     - 14.48
+     - +9.702
+     - ``addr1[1]``
+     - 96.4
 
-These are estimates. The read paths hold for any SRAM derate up to 13.0,
-about seven times the cells' slow-corner ratio, so a slow-corner delay of
-the macros within the range that the cells and the IHP macros suggest leaves
-more than 4.3 ns of slack. Only a slow-corner characterization of the two
-macros would turn the estimate into a measurement.
+.. list-table:: Hold at ``ff_n40C_1v95``, factors 0.55
+   :header-rows: 1
+
+   * - Port
+     - Read slack (ns)
+     - Input slack (ns)
+     - Worst input pin
+   * - ``u_history.u_sram0`` port 0
+     - +6.271
+     - +0.116
+     - ``din0[23]``
+   * - ``u_history.u_sram1`` port 0
+     - +6.259
+     - +0.168
+     - ``csb0``
+   * - ``u_spectrum.u_sram0`` port 0
+     - +6.202
+     - +0.123
+     - ``din0[1]``
+   * - ``u_spectrum.u_sram1`` port 0
+     - +6.205
+     - +0.119
+     - ``din0[6]``
+   * - ``u_transform.u_work0`` port 0
+     - no read
+     - +0.148
+     - ``din0[6]``
+   * - ``u_transform.u_work0`` port 1
+     - +6.235
+     - +0.253
+     - ``addr1[4]``
+   * - ``u_transform.u_work1`` port 0
+     - no read
+     - +0.166
+     - ``din0[20]``
+   * - ``u_transform.u_work1`` port 1
+     - +6.293
+     - +0.219
+     - ``csb1``
+
+The reads reach zero slack at a factor of 12.9 (``u_history.u_sram1``, timed
+again there at 0.000 ns), about six times the slow-corner factor. The paths
+into the macros hold their setup up to a factor of 81 on the 0.103 ns setup
+time. No hold check reaches zero for any early factor from 0 up: with a hold
+time of 0 the worst input path still has +0.085 ns. The read paths have
++4.753 ns at the old factor of 1.10, +4.471 ns at the cells' 1.82 and
+-0.108 ns at the 13.18 of the TT 100 C view. Only a characterization of the
+two macros at the corners would turn these estimates into measurements.
