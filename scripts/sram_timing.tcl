@@ -124,6 +124,31 @@ foreach path $with_sdc {
     error "sram_timing: the constraints' SRAM factor is not $factor, as the $key path shows"
   }
 }
+# Check that the factors help no path: with each path's slack at a factor
+# of 1 no worse than with the constraints' factor. The SRAMs' hold times are
+# negative, so their early factor under 1 makes the hold check harder.
+set_factor 1.0
+array set plain {}
+foreach path [paths] {
+  set plain([lindex $path 0],[lindex $path 3]) [lindex $path 2]
+}
+set helped {}
+foreach path $with_sdc {
+  set key [lindex $path 0],[lindex $path 3]
+  if {![info exists plain($key)]} {
+    error "sram_timing: the $key path is missing at a factor of 1"
+  }
+  if {[lindex $path 2] > $plain($key) + 0.0005} {
+    lappend helped [format "%s %+.3f ns against %+.3f ns at 1" $key [lindex $path 2] $plain($key)]
+  }
+}
+if {[llength $helped]} {
+  say "FAIL the constraints' factor $factor helps [llength $helped] paths, such as [lindex $helped 0]"
+  close $out
+  error "sram_timing: the SRAM factor $factor helps [llength $helped] paths"
+}
+say [format "the constraints' factor %.2f helps none of the %d paths against a factor of 1" $factor [llength $with_sdc]]
+
 set step [expr {$side eq "late" ? 1.0 : -0.25}]
 set_factor [expr {$factor + $step}]
 array set moved {}
