@@ -138,3 +138,27 @@ and corner. Area is the area of all cells and macros.
      - global route 426 tracks
      - 0
      - 2,029,908 (cells and macros)
+   * - :doc:`13_sram_derate` (run 13, subset on ``22f154e``)
+     - sign-off subset, ``SIGNOFF PARTIAL`` (5 passed)
+     - +0.434 (func, slow)
+     - 0.00
+     - +0.068 (fast)
+     - global route 547 tracks
+     - not run
+     - 2,032,916 (cells and macros)
+   * - :doc:`13_sram_derate` (run 14, ``--record`` on ``f0df2ee``)
+     - sign-off, ``SIGNOFF FAIL`` on ``sdc`` alone (29 passed)
+     - +0.434 (func, slow), +21.71 (shift)
+     - 0.00
+     - +0.068 (fast)
+     - global route 547 tracks
+     - 0
+     - 2,032,916 (cells and macros)
+   * - :doc:`13_sram_derate` (run 15, release 1.1 on ``5cd9c9a``)
+     - sign-off, ``SIGNOFF OPEN`` (30 passed, ``sdc`` open on tool rows)
+     - +0.434 (func, slow), +21.71 (shift)
+     - 0.00
+     - +0.068 (fast)
+     - global route 547 tracks
+     - 0
+     - 2,032,916 (cells and macros)
