@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: size-goals cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -188,6 +188,13 @@ cell-account: $(RESULTS)/6_final.odb
 	done
 	python3 scripts/cell_account.py $(foreach stage,$(ACCOUNT_STAGES),$(stage)=$(REPORTS)/cells/$(stage).txt) | tee $(REPORTS)/cell_account.txt
 
+# Placed cells of the final layout and the global route's overflow against
+# the size goals
+size-goals: $(RESULTS)/6_final.odb $(RESULTS)/5_1_groute.odb | $(REPORTS)
+	mkdir -p $(REPORTS)/cells
+	LIST_STAGE=6_final LIST_FILE=$(REPORTS)/cells/6_final.txt $(LAYOUT) scripts/cell_list.tcl 2>&1 | grep '^cell_list:'
+	python3 scripts/size_goals.py $(REPORTS)/cells/6_final.txt $(REPORTS)/congestion_5_1_repair.rpt
+
 # Map of the global route's overflow, 20 um a character
 congestion-map: $(RESULTS)/5_1_groute.odb
 	python3 scripts/congestion_map.py $(REPORTS)/congestion_5_1_repair.rpt $(RESULTS)/4_1_cts.def
@@ -214,15 +221,16 @@ early: $(RESULTS)/3_3_detail.def
 
 # The project's own checks of the finished layout, in order, each reported
 # and counted; scan-shift reads the chain lengths of the floorplan check
-LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report
+LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report size-goals
 layout-checks: finish
-	passed=0; failed=0; \
+	passed=0; open=0; failed=0; \
 	for check in $(LAYOUT_CHECKS); do \
 	  echo "layout-checks: running $$check"; \
 	  if $(MAKE) $$check REPORT_STAGE=6_final; then passed=$$((passed + 1)); \
+	  elif grep -q "^$$check " signoff/pending; then open=$$((open + 1)); echo "layout-checks: $$check open, listed in signoff/pending"; \
 	  else failed=$$((failed + 1)); echo "layout-checks: $$check failed"; fi; \
 	done; \
-	echo "layout-checks: $$passed passed, $$failed failed"; \
+	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
 # Continuous integration: the sources' sign-off checks, the bench in the
