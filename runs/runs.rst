@@ -162,3 +162,11 @@ and corner. Area is the area of all cells and macros.
      - global route 547 tracks
      - 0
      - 2,032,916 (cells and macros)
+   * - :doc:`16_buffer_recovery` (run 16, attempt D, subset)
+     - sign-off subset, ``SIGNOFF PARTIAL`` (7 passed); not taken
+     - +0.317 (func, slow)
+     - 0.00
+     - +0.002 (fast)
+     - global route 477 tracks
+     - not run
+     - 2,034,408 (cells and macros)
