@@ -11,9 +11,11 @@ AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
-taps, so ``INFO`` reads 0xEC01_0318. The layout figures in these notes come
-from sign-off run 10 of the release layout (commit 4bae4c0) and are marked
-with it. The ports and the rules do not depend on the number of lanes.
+taps, so ``INFO`` reads 0xEC01_0318. The layout figures in these notes are
+marked with the sign-off run that gave them. Release 1.1 (run 15, commit
+5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
+its clock insertion and SRAM timing are given from run 15. The ports and
+the rules do not depend on the number of lanes.
 
 Clocks
 ------
@@ -715,7 +717,7 @@ not against its clock pins, so treat each clock pin as a sink with the
 insertion delay below. The figure is the mean arrival at the block's
 registers, midway between the early and the late arrival, from the pin's
 edge, with parasitics extracted at each corner's RC rules. It is the sign-off
-command's figure of run 10, and the port budgets count from it. Delay cells
+command's figure of run 15, and the port budgets count from it. Delay cells
 at the root of the ``hclk`` tree bring its mean arrival close to that of
 ``clk``, because the shift mode clocks both in phase.
 
@@ -727,20 +729,20 @@ at the root of the ``hclk`` tree bring its mean arrival close to that of
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` (6,673 registers)
-     - 3.765 ns
-     - 2.085 ns
-     - 1.377 ns
+     - 3.606 ns
+     - 1.995 ns
+     - 1.322 ns
    * - ``hclk`` (248 registers)
-     - 3.581 ns
-     - 1.989 ns
-     - 1.319 ns
+     - 3.558 ns
+     - 1.972 ns
+     - 1.303 ns
 
 ``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
-arrival around that mean. In run 10, with the maximum RC rules at both
-corners, ``clk`` arrives at its registers from 3.743 to 4.102 ns at the slow
-corner (skew 0.359 ns) and from 1.464 to 1.653 ns at the fast corner (skew
-0.189 ns), and ``hclk`` from 3.682 to 3.815 ns (0.134 ns) and from 1.397 to
-1.465 ns (0.069 ns). The registers on port paths lie within 0.136 ns of the
+arrival around that mean. In run 15, with the maximum RC rules at both
+corners, ``clk`` arrives at its registers from 3.582 to 3.939 ns at the slow
+corner (skew 0.356 ns) and from 1.383 to 1.565 ns at the fast corner (skew
+0.181 ns), and ``hclk`` from 3.647 to 3.765 ns (0.119 ns) and from 1.377 to
+1.452 ns (0.075 ns). The registers on port paths lie within 0.152 ns of the
 mean at the slow corner.
 
 The insertion grows 2.7 times from ff to ss. Balance your tree at ss, where
