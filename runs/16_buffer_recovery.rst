@@ -4,7 +4,7 @@ Setup buffering: where it comes from and what removing it costs
 Release 1.1 places 47,234 cells for a netlist of 38,373, against the
 specification's "about 38,000" and a goal of at most 42,000, and its global
 route ends 547 tracks over the derated capacity. This record reads where the
-added cells come from, tries five changes of the flow at global route, and
+added cells come from, tries six changes of the flow at global route, and
 times the best one at sign-off (run 16). None met the count and the
 overflow goals while keeping the slack floor of +0.40 ns and release 1.1's
 hold, so the flow is unchanged and the two goals are listed as open.
@@ -116,6 +116,12 @@ global route's repair). Release 1.1 is the first row.
      - 45,202
      - +0.26
      - 585
+   * - F
+     - release 1.1's placement, and every setup repair ahead of the routes
+       changes only cells of failing paths
+     - 47,170
+     - +0.22
+     - 664
 
 A showed where the cells go without the placer's buffers: the first repair
 met 2,188 slew and 349 load violations with 2,530 buffers, and the repair
@@ -127,7 +133,9 @@ churn behind the tree, but the global route's repair then added 1,650
 buffers. D spread the first repair's buffers with an incremental placement
 and was the only attempt with less overflow than release 1.1. B and E saved
 cells by leaving the first repair short, and lost the slack at global
-route.
+route. F kept the placer's buffers and stopped the repairs from
+sizing cells on paths that met: it saved 14,110 um2 of cell area at global
+route (498,831 against 512,941 um2) but no cells, and lost the slack.
 
 Attempt D at sign-off
 ---------------------
