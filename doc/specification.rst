@@ -155,6 +155,28 @@ The residual of every strobe, on schedule or not, leaves four clocks after it.
 
 ``tx_valid`` must be on a nine-clock schedule. The block does not check it.
 
+Clipped residuals (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 counts the residuals that sat12 clamps, since a clamped residual is the
+first sign that cancellation is lost, for example after the coupling or the
+loop delay has changed. ``STATUS.CLIP_COUNT`` (bits 7:1, zero in release 1.1)
+counts each residual at which the clamp changed the I or the Q value. A
+residual with both values clamped counts once. A residual whose estimate is
+forced to zero equals r and never clamps, so nothing is counted while
+``CTRL.CANCEL_EN`` is 0 or during the uncancelled strobes.
+
+A residual is counted at the ``clk`` edge at which it is loaded into
+``res_i`` and ``res_q``, which is the edge after which ``res_valid`` is high
+with it. The count saturates at 127. ``rst_n`` clears it, and a ``STATUS``
+read clears it as it clears ``MISS_COUNT``: the read returns the count as it
+stood before its clearing edge in the ``clk`` domain. A residual counted at
+that same edge is counted after the clear, so that the next read returns it
+and none is lost.
+
+ECO 1 also changes ``INFO`` bits 31:16 from 0xEC01 to 0xEC02, so that software
+can tell the two layouts apart.
+
 Pilot path
 ----------
 
