@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: size-goals cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: eco-picture size-goals cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
 
 all: detail
 
@@ -147,9 +147,25 @@ $(RESULTS)/5_4_eco_shift.odb: $(STAMPS)/5_4_eco_shift.sha256
 
 # Fill, the final database and its GDS with the cells' and SRAMs' layouts
 finish: $(RESULTS)/6_final.gds
+ifndef ECO_START
 $(STAMPS)/6_final.sha256: $(RESULTS)/5_4_eco_shift.odb flow/finish.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/6_final.sha256
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+else
+# An ECO in its patched source tree: its edits on the routed start
+# database (ECO_START), the routes of the changed nets, then fill and the
+# final database
+export ECO_START
+$(STAMPS)/7_1_eco_edit.sha256: $(ECO_START) $(NETLIST) $(ECO_SCRIPT) $(LAYOUT_INPUTS)
+$(RESULTS)/7_1_eco_edit.odb: $(STAMPS)/7_1_eco_edit.sha256
+	$(LAYOUT) $(ECO_SCRIPT) 2>&1 | tee $(LOGS)/7_1_eco_edit.log
+$(STAMPS)/7_2_eco_route.sha256: $(RESULTS)/7_1_eco_edit.odb flow/eco_route.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/7_2_eco_route.odb: $(STAMPS)/7_2_eco_route.sha256
+	$(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LOGS)/7_2_eco_route.log
+$(STAMPS)/6_final.sha256: $(RESULTS)/7_2_eco_route.odb flow/eco_finish.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/6_final.sha256
+	$(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/6_final.log
+endif
 $(STAMPS)/6_final_gds.sha256: $(RESULTS)/6_final.def scripts/merge_gds.py $(MACRO_LEFS) $(STAMPS)/settings.txt
 $(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sha256
 	MERGE_DEF=$(RESULTS)/6_final.def MERGE_GDS=$@ MERGE_LYT=$(LAYOUT_TECH) \
@@ -237,7 +253,7 @@ layout-checks: finish
 # four-state simulator, then the flow to GDS with the project's own checks
 ci:
 	passed=0; failed=0; \
-	for part in ci-sources bench-4state layout-checks; do \
+	for part in ci-sources ci-eco1 bench-4state layout-checks; do \
 	  echo "ci: running $$part"; \
 	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
@@ -255,8 +271,56 @@ signoff:
 	$(MAKE) bench-4state || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status
+
+# ECO 1, the clipped-residual count, on release 1.1's routed database. Its
+# RTL and bench changes are patches that apply to a copy of the sources in
+# its own tree, where this Makefile runs again with ECO_START set.
+ECO1 := build/eco1
+ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_design.patch
+ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1)/src BUILD=.. ECO_START=$(abspath $(RESULTS))/6_final.odb \
+  ECO_SCRIPT=flow/eco1.tcl
+ECO1_CHECKS := check-floorplan scan-shift reset-4state compare-ihp tech-map sram-timing clock-report
+
+.PHONY: eco1-sources eco1 eco1-checks signoff-eco1 ci-eco1
+
+eco1-sources:
+	python3 scripts/eco_sources.py --out $(ECO1) $(ECO1_PATCHES)
+
+# The ECO's database, its views and its picture
+eco1: finish eco1-sources
+	$(ECO1_MAKE) finish views check-views eco-picture
+
+# The project's own checks on the ECO's netlist and database
+eco1-checks: eco1
+	passed=0; failed=0; \
+	for check in bench-4state $(ECO1_CHECKS); do \
+	  echo "eco1-checks: running $$check"; \
+	  if $(ECO1_MAKE) $$check REPORT_STAGE=6_final CHECK_DEF=../results/6_final.def; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "eco1-checks: $$check failed"; fi; \
+	done; \
+	echo "eco1-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The ECO's sources' sign-off checks, for continuous integration
+ci-eco1: eco1-sources
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench
+
+# Sign-off of the ECO: its database, the project's checks and every check
+# of the sign-off command
+signoff-eco1:
+	status=0; \
+	$(MAKE) eco1-checks || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco1: a project check or the sign-off command failed"; fi; \
+	exit $$status
+
+# The ECO's cells marked on the layout
+eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
+	python3 scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --highlight $(REPORTS)/eco_cells.txt --out $(REPORTS)/layout_eco.png 2>&1 | tee $(LOGS)/picture_eco.log
 
 clean:
 	rm -rf $(BUILD)

@@ -57,6 +57,8 @@ PIN_COLOUR = (25, 45, 120)
 PIN_TEXT = "#19306e"
 KEEPOUT_TEXT = "#a02020"
 TEXT_COLOUR = "#1c1c1c"
+HIGHLIGHT_COLOUR = (255, 225, 0)
+HIGHLIGHT_EDGE = (0, 0, 0)
 
 
 def fail(message):
@@ -210,6 +212,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--highlight", help="a cell report whose 'added NAME ...' lines name the cells to mark")
     args = parser.parse_args()
     if not shutil.which("convert"):
         fail("ImageMagick convert is not on PATH")
@@ -235,6 +238,23 @@ def main():
     # Lay out the legend below the die
     entries = [(name, colour) for name, colour, _ in UNITS] + [("other logic", OTHER_COLOUR)]
     entries += [("SRAM macro", MACRO_FILL), ("pin group", PIN_COLOUR)]
+
+    # Read the cells to mark, which must all be placed
+    marked = []
+    if args.highlight:
+        if not os.path.isfile(args.highlight):
+            fail(f"{args.highlight} is missing")
+        with open(args.highlight) as handle:
+            wanted = {line.split()[1].replace("\\", "") for line in handle if line.startswith("added ")}
+        if not wanted:
+            fail(f"{args.highlight} names no added cell")
+        placed = {name: (master, where) for name, master, where in design["components"]}
+        missing = sorted(wanted - placed.keys())
+        if missing:
+            fail(f"{len(missing)} marked cells are not placed in the DEF, such as {missing[0]}")
+        marked = sorted(wanted)
+        entries.append((f"ECO cell ({len(marked)})", HIGHLIGHT_COLOUR))
+        print(f"layout_picture: marking {len(marked)} cells of {args.highlight}")
     legend = []
     x, y = MARGIN, MARGIN + die_height + 30
     for text, colour in entries:
@@ -384,6 +404,14 @@ def main():
         region[:] = (255, 255, 255)
         region[hatch] = KEEPOUT_EDGE
         outline((left, top, right, bottom), KEEPOUT_EDGE, 2)
+
+    # Mark the chosen cells as dots large enough to see
+    for name in marked:
+        master, (x, y, orient) = placed[name]
+        box = pixel_box(footprint(x, y, orient, masters[master]["size"], units))
+        middle_x, middle_y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+        image[middle_y - 4:middle_y + 5, middle_x - 4:middle_x + 5] = HIGHLIGHT_EDGE
+        image[middle_y - 3:middle_y + 4, middle_x - 3:middle_x + 4] = HIGHLIGHT_COLOUR
 
     # Mark the pin groups along the edges
     texts = []
