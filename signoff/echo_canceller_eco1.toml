@@ -24,7 +24,7 @@ lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # Release 1.1's routed database, which the ECO's script starts from
 [frozen]
-start = "build/echo_canceller/results/6_final.odb"
+start = "build/echo_canceller/results/6_final.def"
 keep = ["pins", "outline", "placement"]
 reason = "ECO 1 adds the clipped-residual count to release 1.1's routed layout in free sites, with no start cell moved"
 
