@@ -11,7 +11,8 @@ AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
-taps, so ``INFO`` reads 0xEC01_0318. The layout figures in these notes are
+taps, so ``INFO`` reads 0xEC01_0318 in release 1.1 and 0xEC02_0318 with
+ECO 1. The layout figures in these notes are
 marked with the sign-off run that gave them. Release 1.1 (run 15, commit
 5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
 its clock insertion and SRAM timing are given from run 15. The ports and

@@ -263,6 +263,9 @@ Where requests meet
    * - tap read
      - read and ``rst_n``
      - ERROR, at once if ``rst_n`` is already asserted, else when it asserts
+   * - ``STATUS`` counts
+     - read and ``hresetn``
+     - the transfer is lost; if ``hresetn`` reaches the ``clk`` side after the read's clearing edge, the counts that the read cleared are lost with it, so assert ``hresetn`` alone only with no ``STATUS`` read in flight
    * - tap read
      - read and ``hresetn``
      - the transfer is lost with the rest of the AHB state; the ``clk`` side drops its half

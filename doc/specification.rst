@@ -164,7 +164,8 @@ loop delay has changed. ``STATUS.CLIP_COUNT`` (bits 7:1, zero in release 1.1)
 counts each residual at which the clamp changed the I or the Q value. A
 residual with both values clamped counts once. A residual whose estimate is
 forced to zero equals r and never clamps, so nothing is counted while
-``CTRL.CANCEL_EN`` is 0 or during the uncancelled strobes.
+``CTRL.CANCEL_EN`` is 0 in the active set or during the uncancelled strobes.
+A write to ``CTRL`` counts only once it is committed and has taken effect.
 
 A residual is counted at the ``clk`` edge at which it is loaded into
 ``res_i`` and ``res_q``, which is the edge after which ``res_valid`` is high
@@ -172,7 +173,9 @@ with it. The count saturates at 127. ``rst_n`` clears it, and a ``STATUS``
 read clears it as it clears ``MISS_COUNT``: the read returns the count as it
 stood before its clearing edge in the ``clk`` domain. A residual counted at
 that same edge is counted after the clear, so that the next read returns it
-and none is lost.
+and none is lost. The clearing edge is the fifth ``clk`` edge after the
+``hclk`` edge that comes one cycle after the edge sampling the read's address
+phase, or the sixth when the request's synchronizer settles late.
 
 ECO 1 also changes ``INFO`` bits 31:16 from 0xEC01 to 0xEC02, so that software
 can tell the two layouts apart.
