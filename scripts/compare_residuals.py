@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Residual streams of two netlists, cycle for cycle
 
+import argparse
 import itertools
 import os
 import re
@@ -9,6 +10,7 @@ import sys
 NETLISTS = ("sky130", "ihp")
 FIELDS = ("cycle", "rst_n", "res_valid", "res_i", "res_q")
 LINE = re.compile(r"^(\d+) ([01]) ([01]) ([0-9a-f]{3}) ([0-9a-f]{3})$")
+REGREAD_LINE = re.compile(r"^\d+ [0-9a-f]{3} [01] [0-9a-f]{8}$")
 MIN_CYCLES = 1000
 MIN_RESIDUALS = 100
 
@@ -37,8 +39,28 @@ def parse(netlist, number, line, expected_cycle):
     return match.groups(), None
 
 
-def compare(run_dir):
-    """Return (cycles, residuals, errors) for one run."""
+def compare_reads(run_dir, name):
+    """Return (reads, error): the register reads of both netlists, line for line."""
+    streams = []
+    for netlist in NETLISTS:
+        path = os.path.join(run_dir, f"{netlist}.reg")
+        if not os.path.isfile(path):
+            return 0, f"{name}: {path} is missing"
+        with open(path) as handle:
+            lines = [line.strip() for line in handle]
+        for number, line in enumerate(lines, start=1):
+            if not REGREAD_LINE.match(line):
+                return 0, f"{name}: {netlist} register read {number} unreadable: {line!r}"
+        streams.append(lines)
+    for number, (line_a, line_b) in enumerate(itertools.zip_longest(*streams), start=1):
+        if line_a != line_b:
+            return number - 1, (f"{name}: register read {number} differs\n"
+                                f"  {NETLISTS[0]}: {line_a}\n  {NETLISTS[1]}: {line_b}")
+    return len(streams[0]), None
+
+
+def compare(run_dir, with_reads):
+    """Return (cycles, residuals, reads, errors) for one run."""
     name = os.path.basename(os.path.normpath(run_dir))
 
     # Each simulation must have passed its own checks
@@ -50,7 +72,12 @@ def compare(run_dir):
     cycles, residuals, error = compare_streams(run_dir, name)
     if error:
         errors.append(error)
-    return cycles, residuals, errors
+    reads = 0
+    if with_reads:
+        reads, error = compare_reads(run_dir, name)
+        if error:
+            errors.append(error)
+    return cycles, residuals, reads, errors
 
 
 def compare_streams(run_dir, name):
@@ -89,31 +116,43 @@ def compare_streams(run_dir, name):
 
 
 def main():
-    run_dirs = sys.argv[1:]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reads", action="store_true",
+                        help="also compare the register reads (NETLIST.reg), which must not all be empty")
+    parser.add_argument("run_dirs", nargs="*")
+    args = parser.parse_args()
+    run_dirs = args.run_dirs
     if not run_dirs:
-        say("FAIL, no runs given (usage: compare_residuals.py RUN_DIR...)")
+        say("FAIL, no runs given (usage: compare_residuals.py [--reads] RUN_DIR...)")
         return 1
 
     total_cycles = 0
     total_residuals = 0
+    total_reads = 0
     failed = 0
     for run_dir in run_dirs:
-        cycles, residuals, errors = compare(run_dir)
+        cycles, residuals, reads, errors = compare(run_dir, args.reads)
         total_cycles += cycles
         total_residuals += residuals
+        total_reads += reads
         if errors:
             failed += 1
             for error in errors:
                 say(f"FAIL {error}")
         else:
-            say(f"{os.path.basename(os.path.normpath(run_dir))}: {cycles} cycles and {residuals} residuals equal")
+            read_text = f" and {reads} register reads" if args.reads else ""
+            say(f"{os.path.basename(os.path.normpath(run_dir))}: {cycles} cycles, {residuals} residuals{read_text} equal")
 
+    read_text = f" and {total_reads} register reads" if args.reads else ""
     if failed:
-        say(f"FAIL, {failed} of {len(run_dirs)} runs failed; {total_cycles} cycles and "
-            f"{total_residuals} residuals equal before the failures")
+        say(f"FAIL, {failed} of {len(run_dirs)} runs failed; {total_cycles} cycles, "
+            f"{total_residuals} residuals{read_text} equal before the failures")
+        return 1
+    if args.reads and total_reads == 0:
+        say("FAIL, no run logged a register read")
         return 1
     runs = f"{len(run_dirs)} run" + ("s" if len(run_dirs) != 1 else "")
-    say(f"PASS, {runs}, {total_cycles} cycles and {total_residuals} residuals equal")
+    say(f"PASS, {runs}, {total_cycles} cycles, {total_residuals} residuals{read_text} equal")
     return 0
 
 
