@@ -7,6 +7,8 @@ COMPARE := $(BUILD)/compare
 COMPARE_NETLIST ?= $(RESULTS)/6_final.v
 COMPARE_REFERENCE ?= $(IHP)/1_synth.v
 COMPARE_TESTS ?=
+# An ECO's bench logs its register reads, which must then be equal too
+COMPARE_READS ?= $(if $(ECO_START),1)
 SKY130_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 IHP_SRAM_MODELS := $(IHP_DIR)/sg13g2_sram/verilog
 
@@ -79,6 +81,7 @@ compare-ihp: $(COMPARE_NETLIST) $(COMPARE_REFERENCE) rtl/ec_pkg.sv $(BENCH_FILES
 	  wait; \
 	  for netlist in sky130 ihp; do \
 	    sed -n 's/^RESIDUAL //p' $$dir/$$netlist.log > $$dir/$$netlist.res; \
+	    sed -n 's/^REGREAD //p' $$dir/$$netlist.log > $$dir/$$netlist.reg; \
 	    last=$$(grep -v '^\s*$$' $$dir/$$netlist.log | grep -v '^poppy:' | grep -v '^RESIDUAL ' | tail -n 1 || true); \
 	    if [ "$$(cat $$dir/$$netlist.exit)" != 0 ]; then \
 	      echo "fail: exit code $$(cat $$dir/$$netlist.exit), see $$dir/$$netlist.log" > $$dir/$$netlist.status; \
@@ -92,4 +95,4 @@ compare-ihp: $(COMPARE_NETLIST) $(COMPARE_REFERENCE) rtl/ec_pkg.sv $(BENCH_FILES
 	done < $(COMPARE)/runs.txt
 
 	# Compare the streams
-	python3 scripts/compare_residuals.py $(COMPARE)/runs/* 2>&1 | tee $(COMPARE)/compare.log
+	python3 scripts/compare_residuals.py $(if $(COMPARE_READS),--reads) $(COMPARE)/runs/* 2>&1 | tee $(COMPARE)/compare.log
