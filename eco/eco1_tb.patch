@@ -1,6 +1,6 @@
 diff -ruN a/tb/ec_model_pkg.sv b/tb/ec_model_pkg.sv
---- a/tb/ec_model_pkg.sv	2026-12-24 15:38:47.521336259 +0000
-+++ b/tb/ec_model_pkg.sv	2026-12-24 15:38:50.827381905 +0000
+--- a/tb/ec_model_pkg.sv	2026-12-24 16:18:52.147174768 +0000
++++ b/tb/ec_model_pkg.sv	2026-12-24 16:18:52.150934239 +0000
 @@ -138,13 +138,23 @@
        return result;
      endfunction
@@ -30,9 +30,9 @@ diff -ruN a/tb/ec_model_pkg.sv b/tb/ec_model_pkg.sv
      endfunction
  
 diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
---- a/tb/tb_echo_canceller.sv	2026-12-24 15:38:47.521513020 +0000
-+++ b/tb/tb_echo_canceller.sv	2026-12-24 15:49:41.383175432 +0000
-@@ -304,6 +304,38 @@
+--- a/tb/tb_echo_canceller.sv	2026-12-24 16:18:52.147333004 +0000
++++ b/tb/tb_echo_canceller.sv	2026-12-24 16:18:52.151543509 +0000
+@@ -304,6 +304,30 @@
    int     misses = 0;
    bit     schedule_error = 0;
  
@@ -46,16 +46,8 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
 +  int     clips_low = 0;
 +  int     clips_high = 0;
 +  int     last_clip_count = 0;
-+
-+  // STATUS reads whose CLIP_COUNT is checked once the clips of their last
-+  // clock are known
-+  typedef struct {
-+    longint first;
-+    longint last;
-+    int     count;
-+    string  when;
-+  } clip_read_t;
-+  clip_read_t clip_reads[$];
++  longint last_status_request = 0;
++  int     last_clearing_edge = 0;
 +
 +  // Received samples steered against the estimate, each clip at the next
 +  // strobe that can make it or at one given strobe
@@ -71,7 +63,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
    // CANCEL_EN change window
    bit     cancel_open = 0;
    bit     cancel_new = 0;
-@@ -332,6 +364,8 @@
+@@ -332,6 +356,8 @@
      int     candidate_q;
      int     base_i;
      int     base_q;
@@ -80,19 +72,26 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
    } expect_t;
    expect_t expected[$];
  
-@@ -550,6 +584,11 @@
+@@ -371,6 +397,7 @@
+     int          waits;
+     real         start_ns;
+     real         end_ns;
++    longint      request_cycle;
+   } ahb_result_t;
+ 
+   //--------------------------------------------------------------------------
+@@ -550,6 +577,10 @@
      update_dropped.delete();
      misses = 0;
      schedule_error = 0;
 +    clips.delete();
 +    clips_low = 0;
 +    clips_high = 0;
-+    clip_reads.delete();
 +    clip_plan.delete();
      candidate_valid = 0;
      cancel_open = 0;
      pending_valid = 0;
-@@ -677,6 +716,8 @@
+@@ -677,6 +708,8 @@
        resid_q[rx_count % RING] = 0;
        vif.rx_i = 12'(sat12(main_i + rx_echo_i[rx_count % RING]));
        vif.rx_q = 12'(sat12(main_q + rx_echo_q[rx_count % RING]));
@@ -101,7 +100,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
        current_rx = rx_count;
        if (boundaries_on && rx_count == next_boundary_rx) begin
          vif.pil_symbol_start = 1;
-@@ -693,6 +734,48 @@
+@@ -693,6 +726,48 @@
      drive_pilot(e);
    endtask
  
@@ -150,15 +149,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
    // Pilots stay offered until taken, and new ones keep clear of boundary strobes
    task drive_pilot(longint e);
      longint ahead;
-@@ -762,6 +845,7 @@
-       cancel_settled = cycle;
-     end
-     check_residual();
-+    settle_clip_reads();
- 
-     if (cancel_open && cycle > cancel_deadline)
-       close_cancel_window();
-@@ -1057,6 +1141,7 @@
+@@ -1057,6 +1132,7 @@
      r = model.residual(signed12(vif.rx_i), signed12(vif.rx_q), int'(m), bypass);
      x.value_i = r.i;
      x.value_q = r.q;
@@ -166,7 +157,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      if (cancel_open) begin
        saved_cancel = model.cfg.cancel_en;
        model.cfg.cancel_en = cancel_new;
-@@ -1065,6 +1150,7 @@
+@@ -1065,6 +1141,7 @@
        x.has_alt = 1;
        x.alt_i = r.i;
        x.alt_q = r.q;
@@ -174,7 +165,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      end
      if (candidate_valid) begin
        saved = model.active;
-@@ -1152,6 +1238,13 @@
+@@ -1152,6 +1229,13 @@
      resid_i[x.rx_number % RING] = value_i;
      resid_q[x.rx_number % RING] = value_q;
  
@@ -188,7 +179,19 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      // Observe when a new set is first in use
      if (x.has_candidate && candidate_valid && !candidate_seen && x.candidate_id == candidate_id &&
          (x.candidate_i != x.base_i || x.candidate_q != x.base_q) &&
-@@ -1297,7 +1390,7 @@
+@@ -1254,6 +1338,11 @@
+         r.lost = 1;
+         return;
+       end
++
++      // Note the clk cycle at the hclk edge that sends a clk-domain read
++      @(posedge vif.hclk);
++      if (r.waits == 1)
++        r.request_cycle = cycle;
+       @(negedge vif.hclk);
+     end
+     r.error = vif.hresp === 1'b1;
+@@ -1297,7 +1386,7 @@
      ahb_result_t r;
      logic [11:0] addr;
      bus_read(ADDR_INFO, r);
@@ -197,80 +200,100 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      for (int a = 1; a <= 7; a++) begin
        addr = 12'(4 * a);
        bus_read(addr, r);
-@@ -1415,8 +1508,72 @@
+@@ -1415,8 +1504,92 @@
            $sformatf("STATUS.UPDATE_COUNT is %0d, expected %0d..%0d %s", r.data[31:16], low, high, when));
      schedule_error = 0;
      misses = 0;
 +    last_clip_count = int'(r.data[7:1]);
-+    if (!r.error && !r.lost)
-+      clip_reads.push_back('{start, cycle, last_clip_count, when});
++    last_status_request = r.request_cycle;
++    last_clearing_edge = 0;
++    if (!r.error && !r.lost) begin
++      // Wait until the clips up to the fifth edge are known
++      while (cycle < r.request_cycle + 6)
++        @(negedge vif.clk);
++      check_clip_count(r.request_cycle, last_clip_count, when);
++    end
    endtask
  
-+  // Check CLIP_COUNT of a STATUS read once every clip up to its last clock
-+  // is known. The clearing edge lies after the read's first clock and no
-+  // later than its last, so a clip in between may count on either side.
-+  function void settle_clip_reads();
-+    clip_read_t read;
-+    int before_low;
-+    int before_high;
-+    int window_low;
-+    int window_high;
-+    int low;
-+    int high;
-+    while (clip_reads.size() > 0 && clip_reads[0].last < cycle) begin
-+      read = clip_reads.pop_front();
++  // Check CLIP_COUNT against the clips loaded before the clearing edge. It
++  // is the fifth clk edge after the hclk edge that sends the request, or the
++  // sixth when the request's synchronizer settles late, so a clip loaded at
++  // the fifth edge may count on either side.
++  function void check_clip_count(longint request, int count, string when);
++    int    before_low;
++    int    before_high;
++    int    edge_low;
++    int    edge_high;
++    int    fifth_low;
++    int    fifth_high;
++    int    sixth_low;
++    int    sixth_high;
++    int    total_low;
++    int    total_high;
++    bit    fifth;
++    bit    sixth;
++    string expected;
 +
-+      // Sort the clips into those before the read and those during it
-+      before_low = 0;
-+      before_high = 0;
-+      window_low = 0;
-+      window_high = 0;
-+      while (clips.size() > 0 && clips[0].loaded <= read.last) begin
-+        if (clips[0].loaded <= read.first) begin
-+          before_low += int'(clips[0].sure);
-+          before_high++;
-+        end else begin
-+          window_low += int'(clips[0].sure);
-+          window_high++;
-+        end
-+        void'(clips.pop_front());
-+      end
-+
-+      // Compare the saturated count
-+      low = clips_low + before_low;
-+      high = clips_high + before_high + window_high;
-+      if (low > 127)
-+        low = 127;
-+      if (high > 127)
-+        high = 127;
-+      if (low == high)
-+        check(read.count == low, $sformatf("STATUS.CLIP_COUNT is %0d, expected %0d %s", read.count, low, read.when));
-+      else
-+        check(read.count >= low && read.count <= high,
-+              $sformatf("STATUS.CLIP_COUNT is %0d, expected %0d..%0d %s", read.count, low, high, read.when));
-+
-+      // Keep the clips from the clearing edge on. Below saturation the read
-+      // gives exactly how many came before it.
-+      if (read.count < 127) begin
-+        low = clips_low + before_low + window_low - read.count;
-+        high = clips_high + before_high + window_high - read.count;
-+        clips_low = low > 0 ? low : 0;
-+        clips_high = high < window_high ? high : window_high;
++    // Sort the clips into those before the fifth edge and those at it
++    before_low = 0;
++    before_high = 0;
++    edge_low = 0;
++    edge_high = 0;
++    while (clips.size() > 0 && clips[0].loaded <= request + 5) begin
++      if (clips[0].loaded < request + 5) begin
++        before_low += int'(clips[0].sure);
++        before_high++;
 +      end else begin
-+        clips_low = 0;
-+        clips_high = window_high;
++        edge_low += int'(clips[0].sure);
++        edge_high++;
 +      end
-+      if (clips_high < clips_low) begin
-+        clips_low = 0;
-+        clips_high = window_high;
-+      end
++      void'(clips.pop_front());
 +    end
++
++    // Compare the saturated count for either edge
++    fifth_low = saturated(clips_low + before_low);
++    fifth_high = saturated(clips_high + before_high);
++    sixth_low = saturated(clips_low + before_low + edge_low);
++    sixth_high = saturated(clips_high + before_high + edge_high);
++    fifth = count >= fifth_low && count <= fifth_high;
++    sixth = count >= sixth_low && count <= sixth_high;
++    expected = count_range(fifth_low, fifth_high);
++    if (sixth_low != fifth_low || sixth_high != fifth_high)
++      expected = {expected, " or ", count_range(sixth_low, sixth_high)};
++    check(fifth || sixth, $sformatf("STATUS.CLIP_COUNT is %0d, expected %s %s", count, expected, when));
++    if (fifth != sixth)
++      last_clearing_edge = fifth ? 5 : 6;
++
++    // Keep the clips that the read left for the next one. Below saturation
++    // the read gives exactly how many came before its clearing edge.
++    total_low = clips_low + before_low + edge_low;
++    total_high = clips_high + before_high + edge_high;
++    clips_low = fifth && !sixth ? edge_low : 0;
++    clips_high = sixth && !fifth ? 0 : edge_high;
++    if (count < 127 && (fifth || sixth)) begin
++      if (total_low - count > clips_low)
++        clips_low = total_low - count;
++      if (total_high - count < clips_high)
++        clips_high = total_high - count;
++    end
++    if (clips_high < clips_low) begin
++      clips_low = 0;
++      clips_high = edge_high;
++    end
++  endfunction
++
++  function int saturated(int count);
++    return count > 127 ? 127 : count;
++  endfunction
++
++  function string count_range(int low, int high);
++    return low == high ? $sformatf("%0d", low) : $sformatf("%0d..%0d", low, high);
 +  endfunction
 +
    //--------------------------------------------------------------------------
    // Sequences
  
-@@ -2642,6 +2799,182 @@
+@@ -2642,6 +2815,213 @@
      progress($sformatf("%0d random events", events));
    endtask
  
@@ -295,6 +318,12 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
 +    int retries;
 +    int counted_before;
 +    int counted_after;
++    int offset;
++    int edge_taken;
++    int cleared_after;
++    int cleared_by;
++    int fifth_edges;
++    int sixth_edges;
 +    bit adapted;
 +    budget_cycles = 60000;
 +    default_echo();
@@ -358,6 +387,10 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
 +    // the second lie 18 strobes later, one clk edge further in that pattern.
 +    target = rx_next + 8 * SLOT_CLOCKS;
 +    retries = 0;
++    cleared_after = -1;
++    cleared_by = 100;
++    fifth_edges = 0;
++    sixth_edges = 0;
 +    for (int phase = 0; phase < 2; phase++) begin
 +      counted_before = 0;
 +      counted_after = 0;
@@ -374,6 +407,8 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
 +          @(negedge vif.clk);
 +        check_status($sformatf("started %0d clocks before a clip", delta));
 +        first = last_clip_count;
++        offset = int'(target + 3 - last_status_request);
++        edge_taken = last_clearing_edge;
 +        while (cycle < target + 5)
 +          @(negedge vif.clk);
 +        check_status($sformatf("after the read started %0d clocks before a clip", delta));
@@ -389,15 +424,34 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
 +        check(first + last_clip_count == 2 && (first == 1 || first == 2),
 +              $sformatf("reads %0d clocks before a clip return %0d and %0d, not 2 in all", delta, first,
 +                        last_clip_count));
-+        if (first == 2)
++        if (first == 2) begin
 +          counted_before++;
-+        else
++          if (offset > cleared_after)
++            cleared_after = offset;
++        end else begin
 +          counted_after++;
++          if (offset < cleared_by)
++            cleared_by = offset;
++        end
++        if (edge_taken == 5)
++          fifth_edges++;
++        if (edge_taken == 6)
++          sixth_edges++;
 +      end
 +      progress($sformatf("clip before the clearing edge in %0d reads, at or after it in %0d", counted_before,
 +                         counted_after));
 +      check(counted_before > 0 && counted_after > 0, "the sweep did not take the clearing edge across the clip");
 +    end
++
++    // Place the clearing edge from both sweeps. A late synchronizer cannot
++    // explain the sixth edge at every hclk phase, so some read with its clip
++    // at the fifth edge must have counted it after the clear.
++    progress($sformatf("reads clear CLIP_COUNT after clk edge %0d and by edge %0d from their request", cleared_after,
++                       cleared_by));
++    progress($sformatf("reads with a clip at the fifth edge cleared there in %0d, at the sixth in %0d", fifth_edges,
++                       sixth_edges));
++    check(cleared_by == cleared_after + 1, "the sweeps did not place a clip at both sides of the clearing edge");
++    check(fifth_edges > 0, "no read of the sweeps cleared CLIP_COUNT at the fifth clk edge after its request");
 +
 +    // Send clipping samples with CANCEL_EN 0, which count nothing
 +    a.cancel_en = 0;
@@ -453,7 +507,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
    task run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2656,6 +2989,7 @@
+@@ -2656,6 +3036,7 @@
        "spectrum": test_spectrum();
        "rephase": test_rephase();
        "random": test_random();
@@ -461,9 +515,47 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
        default: begin
          $display("BENCH FAIL: unknown test %s", test_name);
          $finish;
+@@ -2855,5 +3236,37 @@
+       end
+     end
+   end
++
++  // Log the STATUS and INFO reads
++  // With +residual_log, every read of STATUS or INFO that completes also
++  // prints one line: the residual cycle count at the hclk edge that ends its
++  // data phase, the address, hresp and hrdata. The response is taken at the
++  // falling hclk edge before that one, where it has settled. A transfer that
++  // hresetn cuts prints nothing.
++  logic [11:0] read_address;
++  bit          read_open = 0;
++  bit          response_ready = 0;
++  bit          response_error = 0;
++  logic [31:0] response_data;
++
++  always @(negedge bus.hclk) begin
++    response_ready = bus.hready === 1'b1;
++    response_error = bus.hresp === 1'b1;
++    response_data = bus.hrdata;
++  end
++
++  always @(posedge bus.hclk) begin
++    if (residual_log) begin
++      if (bus.hresetn_pin !== 1'b1) begin
++        read_open = 0;
++      end else if (response_ready) begin
++        if (read_open)
++          $display("REGREAD %0d %h %b %h", residual_cycle, read_address, response_error, response_data);
++        read_open = bus.hsel_pin === 1'b1 && bus.htrans_pin[1] === 1'b1 && bus.hwrite_pin === 1'b0 &&
++                    (bus.haddr_pin === 12'h000 || bus.haddr_pin === 12'h024);
++        read_address = bus.haddr_pin;
++      end
++    end
++  end
+ 
+ endmodule
 diff -ruN a/tb/tb_reset_check.sv b/tb/tb_reset_check.sv
---- a/tb/tb_reset_check.sv	2026-12-24 15:38:47.521699188 +0000
-+++ b/tb/tb_reset_check.sv	2026-12-24 15:38:50.844389364 +0000
+--- a/tb/tb_reset_check.sv	2026-12-24 16:18:52.147448230 +0000
++++ b/tb/tb_reset_check.sv	2026-12-24 16:18:52.151108314 +0000
 @@ -236,9 +236,9 @@
      fork
        begin
