@@ -209,6 +209,59 @@ The workload run prints the three figures that the limits hold:
        set to the symbol in which the block's residuals first match that set
        and differ from the old one
 
+The bench of ECO 1
+------------------
+
+ECO 1's bench change is a patch that the build applies to a copy of the
+bench, beside the RTL patch (see the README, section ECO 1). The model keeps,
+for every residual, whether sat12 changed its I or Q value, and the clk edge
+at which the residual is loaded into ``res_i`` and ``res_q``. Every
+``STATUS`` read then checks ``CLIP_COUNT`` exactly. The bench counts clk
+edges from the hclk edge at which the read's request leaves the bus side,
+and it accepts only the counts of a clear at the fifth or the sixth of them,
+as the specification allows. Clips that the read leaves are carried to the
+next read. ``INFO`` is expected as 0xEC02, also in the four-state reset
+check.
+
+The test ``clip`` runs after ``config`` (``+test=config +then=clip``), so the
+bench keeps its twelve runs. It adapts once, stops the boundaries so that
+the set stays fixed, and chooses each received sample against the model's
+estimate, so that a residual clamps in I, in Q or in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Check
+   * - one clip in I only, in Q only and in both
+     - each reads back as 1
+   * - 140 clips, then 3
+     - 127, then 0, then 3
+   * - a clipping residual against a ``STATUS`` read started 0 to 18 clocks
+       before it, in two sweeps
+     - the two reads hold both clips together, and a clip loaded at the
+       clearing edge (the fifth clk edge) is counted after the clear
+   * - 20 clipping residuals with ``CANCEL_EN`` 0, and 20 in the uncancelled
+       strobes after an early strobe
+     - none counted, and the next clip counts 1
+   * - ``rst_n`` alone in mid-count
+     - a ``STATUS`` read in the first hclk cycle after it ends with ERROR, a
+       later one returns 0
+
+The check was seen to fail on copies of the patched RTL with the clearing
+read losing a clip at its edge, a count one clock late or early, no
+saturation, a count with ``CANCEL_EN`` 0 or in the uncancelled strobes, I
+only, and no clear by ``rst_n``. A count that is early only at some reads
+would pass, since per read an early count looks like a clear at the sixth
+edge. Outside ``clip`` the runs make no clipping residual, so there the
+check only holds the count at 0.
+
+With ``+residual_log`` the bench also prints a line ``REGREAD`` for every
+completed ``STATUS`` and ``INFO`` read, with the clk cycle, the address, the
+response and the data. ``compare-ihp`` requires these lines to be equal
+between the sky130 and IHP netlists in ECO 1's tree.
+
 Building the testbench
 ----------------------
 
