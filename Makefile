@@ -156,7 +156,7 @@ else
 # database (ECO_START), the routes of the changed nets, then fill and the
 # final database
 export ECO_START
-$(STAMPS)/7_1_eco_edit.sha256: $(ECO_START) $(NETLIST) $(ECO_SCRIPT) $(LAYOUT_INPUTS)
+$(STAMPS)/7_1_eco_edit.sha256: $(ECO_START) $(NETLIST) $(ECO_SCRIPT) $(ECO_HELPERS) $(LAYOUT_INPUTS)
 $(RESULTS)/7_1_eco_edit.odb: $(STAMPS)/7_1_eco_edit.sha256
 	$(LAYOUT) $(ECO_SCRIPT) 2>&1 | tee $(LOGS)/7_1_eco_edit.log
 $(STAMPS)/7_2_eco_route.sha256: $(RESULTS)/7_1_eco_edit.odb flow/eco_route.tcl $(LAYOUT_INPUTS)
@@ -281,7 +281,7 @@ signoff:
 ECO1 := build/eco1
 ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_design.patch
 ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1)/src BUILD=.. ECO_START=$(abspath $(RESULTS))/6_final.odb \
-  ECO_SCRIPT=flow/eco1.tcl
+  ECO_SCRIPT=flow/eco1.tcl ECO_HELPERS="$(wildcard scripts/eco1_*.py)"
 ECO1_CHECKS := check-floorplan scan-shift reset-4state compare-ihp tech-map sram-timing clock-report
 
 .PHONY: eco1-sources eco1 eco1-checks signoff-eco1 ci-eco1
