@@ -1,7 +1,38 @@
 diff -ruN a/tb/ec_model_pkg.sv b/tb/ec_model_pkg.sv
---- a/tb/ec_model_pkg.sv	2026-12-24 16:18:52.147174768 +0000
-+++ b/tb/ec_model_pkg.sv	2026-12-24 16:18:52.150934239 +0000
-@@ -138,13 +138,23 @@
+--- a/tb/ec_model_pkg.sv	2026-12-24 16:34:21.462503675 +0000
++++ b/tb/ec_model_pkg.sv	2026-12-24 16:34:21.478694205 +0000
+@@ -27,6 +27,7 @@
+     int         tx_count;
+ 
+     local cplx_t samples[HISTORY_DEPTH];
++    local bit    read_unwritten[HISTORY_DEPTH];
+     local int    cos_table[BINS];
+     local int    sin_table[BINS];
+ 
+@@ -68,6 +69,7 @@
+       cfg.window = 7'(TAPS);
+       tx_count = 0;
+       foreach (samples[index]) samples[index] = '{0, 0};
++      foreach (read_unwritten[index]) read_unwritten[index] = 0;
+       clear_sets();
+       foreach (group_taps[group, tap]) group_taps[group][tap] = '{0, 0};
+       foreach (class_taps[cls, tap]) class_taps[cls][tap] = '{0, 0};
+@@ -101,8 +103,14 @@
+       tx_count++;
+     endfunction
+ 
++    // Note a sample that the history read before its write, which reads zero
++    function void mark_unwritten(int m);
++      read_unwritten[m % HISTORY_DEPTH] = 1;
++    endfunction
++
+     function cplx_t history(int m);
+       if (m < 0) return '{0, 0};
++      if (read_unwritten[m % HISTORY_DEPTH]) return '{0, 0};
+       if (m >= tx_count || m < tx_count - HISTORY_DEPTH) begin
+         $error("ec_model: history sample %0d asked with %0d samples pushed", m, tx_count);
+         return '{0, 0};
+@@ -138,13 +146,23 @@
        return result;
      endfunction
  
@@ -30,8 +61,8 @@ diff -ruN a/tb/ec_model_pkg.sv b/tb/ec_model_pkg.sv
      endfunction
  
 diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
---- a/tb/tb_echo_canceller.sv	2026-12-24 16:18:52.147333004 +0000
-+++ b/tb/tb_echo_canceller.sv	2026-12-24 16:18:52.151543509 +0000
+--- a/tb/tb_echo_canceller.sv	2026-12-24 16:34:21.462740429 +0000
++++ b/tb/tb_echo_canceller.sv	2026-12-24 16:34:24.166702508 +0000
 @@ -304,6 +304,30 @@
    int     misses = 0;
    bit     schedule_error = 0;
@@ -149,7 +180,20 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
    // Pilots stay offered until taken, and new ones keep clear of boundary strobes
    task drive_pilot(longint e);
      longint ahead;
-@@ -1057,6 +1132,7 @@
+@@ -1040,6 +1115,12 @@
+     m = pair_base + pair_step;
+     pair_step++;
+ 
++    // Mark the sample that the history reads for strobe m + 2 before its write. Words
++    // read unwritten give zero only in the first 1,024 writes after rst_n, and a
++    // transmitted sample is taken as late when it comes 2 to 8 clocks after rx_valid.
++    if (m + 2 - model.delay_in_use() >= longint'(model.tx_count) && model.tx_count < 1024)
++      model.mark_unwritten(int'(m + 2 - model.delay_in_use()));
++
+     if (action_valid && strobe_index == action_index)
+       apply_boundary();
+     if (vif.pil_symbol_start)
+@@ -1057,6 +1138,7 @@
      r = model.residual(signed12(vif.rx_i), signed12(vif.rx_q), int'(m), bypass);
      x.value_i = r.i;
      x.value_q = r.q;
@@ -157,7 +201,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      if (cancel_open) begin
        saved_cancel = model.cfg.cancel_en;
        model.cfg.cancel_en = cancel_new;
-@@ -1065,6 +1141,7 @@
+@@ -1065,6 +1147,7 @@
        x.has_alt = 1;
        x.alt_i = r.i;
        x.alt_q = r.q;
@@ -165,7 +209,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      end
      if (candidate_valid) begin
        saved = model.active;
-@@ -1152,6 +1229,13 @@
+@@ -1152,6 +1235,13 @@
      resid_i[x.rx_number % RING] = value_i;
      resid_q[x.rx_number % RING] = value_q;
  
@@ -179,7 +223,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      // Observe when a new set is first in use
      if (x.has_candidate && candidate_valid && !candidate_seen && x.candidate_id == candidate_id &&
          (x.candidate_i != x.base_i || x.candidate_q != x.base_q) &&
-@@ -1254,6 +1338,11 @@
+@@ -1254,6 +1344,11 @@
          r.lost = 1;
          return;
        end
@@ -191,7 +235,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
        @(negedge vif.hclk);
      end
      r.error = vif.hresp === 1'b1;
-@@ -1297,7 +1386,7 @@
+@@ -1297,7 +1392,7 @@
      ahb_result_t r;
      logic [11:0] addr;
      bus_read(ADDR_INFO, r);
@@ -200,7 +244,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
      for (int a = 1; a <= 7; a++) begin
        addr = 12'(4 * a);
        bus_read(addr, r);
-@@ -1415,8 +1504,92 @@
+@@ -1415,8 +1510,92 @@
            $sformatf("STATUS.UPDATE_COUNT is %0d, expected %0d..%0d %s", r.data[31:16], low, high, when));
      schedule_error = 0;
      misses = 0;
@@ -293,7 +337,7 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
    //--------------------------------------------------------------------------
    // Sequences
  
-@@ -2642,6 +2815,213 @@
+@@ -2642,6 +2821,255 @@
      progress($sformatf("%0d random events", events));
    endtask
  
@@ -504,18 +548,61 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
 +    wait_cycles(20 * SLOT_CLOCKS);
 +  endtask
 +
++  // Transmitted samples that fall behind the history reads
++  task test_history_stall();
++    ec_config_t a;
++    bit live;
++    budget_cycles = 60000;
++    default_echo();
++    channel.coupling_delay = 200;
++    channel.modulator_delay = 20;
++    short_symbols(500);
++    burst_first = 20;
++    restart_after = 1;
++    a = make_set(1, 1, 200, 20, 2, 0);
++    bring_up(a, 3, 500, 60);
++
++    // Fill every history word, then restart the written count
++    while (model.tx_count < 1100)
++      @(posedge vif.clk);
++    clk_reset(RESET_NS, "with every history word written");
++    after_clk_reset();
++    while (model.cfg != a)
++      @(posedge vif.clk);
++    wait_cycles(20 * SLOT_CLOCKS);
++
++    // Drop D - 1 transmitted samples, so that every read finds its word unwritten
++    progress($sformatf("dropping %0d transmitted samples at %0d written", model.delay_in_use() - 1, model.tx_count));
++    tx_next += longint'(model.delay_in_use() - 1) * SLOT_CLOCKS;
++
++    // Run with the first tap set until the written count nears 1,024
++    live = 0;
++    while (model.tx_count < 1000) begin
++      @(posedge vif.clk);
++      if (!live) begin
++        foreach (model.active[t])
++          if (model.active[t].i != 0 || model.active[t].q != 0)
++            live = 1;
++        if (live)
++          progress($sformatf("first tap set in use at %0d written", model.tx_count));
++      end
++    end
++    check(live, "no tap set in use before 1,000 samples were written");
++  endtask
++
    task run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2656,6 +3036,7 @@
+@@ -2656,6 +3084,8 @@
        "spectrum": test_spectrum();
        "rephase": test_rephase();
        "random": test_random();
 +      "clip": test_clip();
++      "history_stall": test_history_stall();
        default: begin
          $display("BENCH FAIL: unknown test %s", test_name);
          $finish;
-@@ -2855,5 +3236,37 @@
+@@ -2855,5 +3285,37 @@
        end
      end
    end
@@ -554,8 +641,8 @@ diff -ruN a/tb/tb_echo_canceller.sv b/tb/tb_echo_canceller.sv
  
  endmodule
 diff -ruN a/tb/tb_reset_check.sv b/tb/tb_reset_check.sv
---- a/tb/tb_reset_check.sv	2026-12-24 16:18:52.147448230 +0000
-+++ b/tb/tb_reset_check.sv	2026-12-24 16:18:52.151108314 +0000
+--- a/tb/tb_reset_check.sv	2026-12-24 16:34:21.462879549 +0000
++++ b/tb/tb_reset_check.sv	2026-12-24 16:34:21.471540398 +0000
 @@ -236,9 +236,9 @@
      fork
        begin
