@@ -14,7 +14,12 @@ worked the pin, track and area counts through them. The reviewers also recompute
 macro and core area, the height of the central band, the half-period SRAM
 read, the four-stage received-to-residual latency, the lane throughput, the
 port budgets, the pin and track counts, the bank parity rule, history reads
-at the largest delay and the direction of the lockup latch. The table keeps
+at the largest delay and the direction of the lockup latch. Rows E1 to E4
+come from a review of ECO 1, by a reviewer who was given only the
+requirements, the specification's and interface's parts on the change and
+its RTL patch, and who ran unit testbenches of the changed modules. Rows C1
+to C5 are the cases of ECO 1 where its count meets another event, each with
+the run that covers it. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -363,3 +368,75 @@ by the plusarg of their testbench run.
        its 60 um.
      - the floorplan guide, section Macros
      - fixed
+   * - E1
+     - A ``STATUS`` read cut by ``hresetn`` after its clearing edge in the
+       ``clk`` domain never returns, and the counts that it cleared (nine
+       clips in the reviewer's case) are lost. ``read_step``, which makes
+       the clear, is reset by ``hresetn``, so a reset right at the
+       clearing edge can also leave a count partly cleared. The path was
+       there before ECO 1 for ``MISS_COUNT``.
+     - medium
+     - The interface description gives the outcome and tells you to
+       assert ``hresetn`` alone only with no ``STATUS`` read in flight. The
+       RTL is left as frozen, since a change there would move the reset
+       of the handshake.
+     - the interface description, table Where requests meet
+     - documented
+   * - E2
+     - The integration notes gave ``INFO`` as 0xEC01_0318 only, so software
+       written from them would take ECO 1's layout for release 1.1.
+     - low
+     - Both values are given.
+     - the integration notes, Overview
+     - fixed
+   * - E3
+     - The specification said that nothing is counted while ``CANCEL_EN``
+       is 0, but a written, uncommitted ``CTRL`` of 0 still counts, since
+       the count follows the active set.
+     - low
+     - The section says "in the active set".
+     - the specification, section Clipped residuals (ECO 1)
+     - fixed
+   * - E4
+     - The clearing edge of a ``STATUS`` read was not given, so a testbench
+       could only check that successive reads add up.
+     - low
+     - The specification gives the edge (the fifth ``clk`` edge after the
+       hclk edge one cycle after the address phase, or the sixth), and the
+       bench checks every read against it.
+     - ``config +then=clip``, every ``STATUS`` read of every run
+     - fixed
+   * - C1
+     - A clipped residual is loaded at the clearing edge of a ``STATUS``
+       read.
+     - case
+     - The read returns the count without it and the count restarts at 1.
+     - ``config +then=clip``, two sweeps of the read over 19 clock offsets
+     - covered
+   * - C2
+     - More than 127 residuals clip between two reads.
+     - case
+     - The count stays at 127, and the next read returns only later clips.
+     - ``config +then=clip`` (140 clips, then 3)
+     - covered
+   * - C3
+     - ``rst_n`` alone is asserted while clips are being counted, and a
+       ``STATUS`` read follows in the first hclk cycle after it.
+     - case
+     - The read ends with ERROR, as for every ``clk`` register while
+       ``CLK_RESET`` is 1, and a later read returns 0.
+     - ``config +then=clip``
+     - covered
+   * - C4
+     - Residuals that would clip while ``CANCEL_EN`` is 0 in the active set,
+       or during the TAPS + 4 uncancelled strobes.
+     - case
+     - None is counted, since such a residual equals r.
+     - ``config +then=clip``
+     - covered
+   * - C5
+     - A residual clips in I only, in Q only, or in both.
+     - case
+     - Each counts once.
+     - ``config +then=clip``
+     - covered
