@@ -249,8 +249,9 @@ layout-checks: finish
 	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the sources' sign-off checks, the bench in the
-# four-state simulator, then the flow to GDS with the project's own checks
+# Continuous integration: the sources' sign-off checks of the release and
+# of ECO 1, the bench in the four-state simulator, then the flow to GDS with
+# the project's own checks
 ci:
 	passed=0; failed=0; \
 	for part in ci-sources ci-eco1 bench-4state layout-checks; do \
@@ -263,8 +264,9 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
 
 # Sign-off: the whole flow to GDS, the project's own checks, then every
-# check of the sign-off command; the command's verdict is the last line.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# check of the sign-off command, and the same for ECO 1 on that layout; each
+# run ends with the command's verdict. SIGNOFF_ARGS=--record writes the
+# runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
