@@ -271,6 +271,7 @@ SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) bench-4state || status=1; \
+	$(MAKE) mutant-proof mutant-proof-control || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) signoff-eco1 || status=1; \
@@ -337,3 +338,6 @@ include flow/views.mk
 
 # SRAM read timing and the corners behind its derate
 include scripts/sram_timing.mk
+
+# Proof that a surviving mutant is equivalent
+include tests/formal/formal.mk
