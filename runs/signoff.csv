@@ -16,3 +16,20 @@ echo_canceller,setup_slack_ns,0.434321
 echo_canceller,synth_cells,38373
 echo_canceller,timed_endpoints,30792
 echo_canceller,wire_length_um,2.00303e+06
+echo_canceller_eco1,bench_cycles,147941
+echo_canceller_eco1,bench_residual_interval_clocks,9
+echo_canceller_eco1,bench_residual_latency_clocks,4
+echo_canceller_eco1,bench_tap_latency_symbols,2
+echo_canceller_eco1,cell_area_um2,514119
+echo_canceller_eco1,core_area_um2,2.55858e+06
+echo_canceller_eco1,die_area_um2,2.70064e+06
+echo_canceller_eco1,excepted_endpoints,292
+echo_canceller_eco1,exceptions,10
+echo_canceller_eco1,hold_slack_ns,0.067482
+echo_canceller_eco1,max_delays_ns,32.152
+echo_canceller_eco1,period_ns,12.152
+echo_canceller_eco1,power_mw,64.9445
+echo_canceller_eco1,setup_slack_ns,0.414129
+echo_canceller_eco1,synth_cells,38543
+echo_canceller_eco1,timed_endpoints,30835
+echo_canceller_eco1,wire_length_um,2.01594e+06
