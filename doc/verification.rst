@@ -257,6 +257,10 @@ would pass, since per read an early count looks like a clear at the sixth
 edge. Outside ``clip`` the runs make no clipping residual, so there the
 check only holds the count at 0.
 
+ECO 1's bench also adds the test ``history_stall`` after ``rephase``
+(``+test=rephase +then=history_stall``), which the section Mutants
+describes.
+
 With ``+residual_log`` the bench also prints a line ``REGREAD`` for every
 completed ``STATUS`` and ``INFO`` read, with the clk cycle, the address, the
 response and the data. ``compare-ihp`` requires these lines to be equal
@@ -463,6 +467,34 @@ set, and a set becomes ready only by the write of the last tap itself. The
 shadow data changes only while a new set is built, which starts by clearing
 ready. So at every swap, the last shadow tap holds the value that the design
 without the mutant wrote, and no input sequence shows the mutant at a port.
+
+Two control mutants survive in release 1.1's run and in ECO 1's first
+runs, both in the enable of a clock gate that opens in reset:
+
+* With the enable of ``u_pilot_in.u_indexed_gate`` stuck at 1, the stage 4
+  registers of the pilot intake reload in every clock. They then differ
+  from the design's only while their stage holds no pilot, and the next
+  stage samples them only with a valid pilot, so nothing that leaves the
+  pilot path changes. ``make mutant-proof`` proves this by k-induction at
+  depth 4: a miter of the pilot path (``ec_pilot_in``, ``ec_miso_split``
+  and ``ec_spectrum``, joined as at the top level) keeps the two copies'
+  registers, SRAM pins and outputs equal, and each stage's payload equal
+  while its valid bit is set. It assumes ``scan_en`` low, the SRAMs' read
+  data shared between the copies and cut multipliers that give equal
+  products for equal operands. ``make mutant-proof-control`` must see the
+  same proof fail with ``pilot_phase`` inverted in the mutant, and does at
+  step 1. The mutant is equivalent, so it has no test.
+* With ``rst_n`` in place of ``~rst_n`` in the enable of
+  ``u_history.u_read_gate``, the zero and bank flags of a history read
+  reload in every clock, and a read of a word not yet written loses its
+  zero flag when a transmitted sample lands between the read and the
+  shift into the delay line. The test ``history_stall`` fills every
+  history word, resets the ``clk`` domain, drops 199 transmitted samples so
+  that every read finds its word unwritten, and checks the residuals until
+  1,000 samples are written; the model reads such a word as zero. The
+  mutant fails it with 146 mismatched residuals. The test is part of ECO
+  1's bench (``+test=rephase +then=history_stall``), since the release's
+  bench is frozen, and ECO 1's mutant runs from then on catch the mutant.
 
 Other benches
 -------------

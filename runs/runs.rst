@@ -170,3 +170,11 @@ and corner. Area is the area of all cells and macros.
      - global route 477 tracks
      - not run
      - 2,034,408 (cells and macros)
+   * - :doc:`17_eco1` (run 17, ECO 1, ``--record`` on ``f9fbd82``)
+     - ECO sign-off, ``SIGNOFF OPEN`` (29 passed, ``sdc`` open on tool rows)
+     - +0.414 (func, slow), +21.71 (shift)
+     - 0.00
+     - +0.067 (fast)
+     - release 1.1's routes, 611 nets rerouted
+     - 0
+     - 2,033,698 (cells and macros)
