@@ -918,6 +918,17 @@ so you build them from the release that you integrate.
      - The constraints of the functional and scan shift modes, with every
        value resolved.
 
+For the layout with ECO 1, ``make eco1`` writes the same views into
+``build/eco1/views`` and reads them back. ECO 1 keeps release 1.1's die,
+pins, supply straps and every placed cell, so the LEF and the pin positions
+do not change. Its timing models differ from release 1.1's on the AHB
+outputs. The clock-to-output of ``hrdata[16]`` and ``hrdata[17]`` grows by
+up to 0.68 ns at the slow corner and 0.20 ns at the fast one, through the
+gates that change their ``INFO`` bits, and that of the other ``hrdata`` bits
+and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
+slave's registers. Its clk insertion at the slow corner is 3.611 ns
+(run 17) against 3.606 ns.
+
 Each corner takes the kit's cell library and extraction rules below. The
 SRAMs have a typical view only, which every corner uses with the derates
 that the constraints put on them (section SRAM timing).
