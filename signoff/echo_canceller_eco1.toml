@@ -22,7 +22,9 @@ lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
-# Release 1.1's routed database, which the ECO's script starts from
+# Release 1.1's final layout, which the ECO's script starts from, as the DEF
+# written with it, since the command's OpenROAD reads no database of the
+# layout's newer schema
 [frozen]
 start = "build/echo_canceller/results/6_final.def"
 keep = ["pins", "outline", "placement"]
