@@ -184,6 +184,15 @@ them over long stubs. The output path from ``u_ahb_slave.word[2]`` to
 ``hrdata[9]`` lost 0.099 ns to the load of the ``INFO`` decode, with 2.94 ns
 left.
 
+Run 18 is ``make signoff`` on a clean checkout of ``c1697e3``, with an
+empty build folder, which rebuilt release 1.1 and then ECO 1 in 54 minutes.
+Both sign-off runs ended with ``SIGNOFF OPEN``, 30 checks passed each with
+``record`` among them, and ``sdc`` open on the tool rows. The ECO's final DEF
+was byte for byte the one of run 17, and its slack lines were equal
+(``runs/18_signoff_excerpt.txt``). The bench in the four-state simulator
+passed 12 of 12 for each, the release's layout checks 10 with the size goals
+open, ECO 1's checks 8 of 8, and both mutant proofs passed.
+
 Not done or not checked
 -----------------------
 

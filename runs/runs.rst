@@ -178,3 +178,12 @@ and corner. Area is the area of all cells and macros.
      - release 1.1's routes, 611 nets rerouted
      - 0
      - 2,033,698 (cells and macros)
+   * - :doc:`17_eco1` (run 18, ``make signoff`` on ``c1697e3``, release 1.1 and ECO 1)
+     - sign-off of both, ``SIGNOFF OPEN`` (30 passed each, ``record`` among
+       them, ``sdc`` open on tool rows)
+     - +0.434 (release), +0.414 (ECO 1) (func, slow)
+     - 0.00
+     - +0.068, +0.067 (fast)
+     - global route 547 tracks (release); 611 nets rerouted (ECO 1)
+     - 0
+     - 2,032,916 and 2,033,698 (cells and macros)
