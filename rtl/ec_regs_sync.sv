@@ -28,6 +28,7 @@ module ec_regs_sync
   input  logic        rephase,
   input  logic        miss,
   input  logic        update_done,
+  input  logic        clip,
   output logic [5:0]  readback_index,
   input  logic [31:0] readback_tap,
   output ec_config_t  active,
@@ -387,14 +388,15 @@ module ec_regs_sync
   // Count status events
   logic        schedule_error;
   logic [7:0]  miss_count;
+  logic [6:0]  clip_count;
   logic [15:0] update_count;
   logic        status_clear;
   logic        status_enable;
   logic        status_clock;
 
   assign status_clear = read_step[1] && read_target[6];
-  assign status_enable = rephase || miss || update_done || status_clear;
-  assign status_word = {update_count, miss_count, 7'd0, schedule_error};
+  assign status_enable = rephase || miss || update_done || clip || status_clear;
+  assign status_word = {update_count, miss_count, clip_count, schedule_error};
 
   ec_clock_gate u_status_gate (
     .clk     (clk),
@@ -407,6 +409,7 @@ module ec_regs_sync
     if (!rst_n) begin
       schedule_error <= 1'b0;
       miss_count <= '0;
+      clip_count <= '0;
       update_count <= '0;
     end else begin
       if (rephase) begin
@@ -419,6 +422,13 @@ module ec_regs_sync
         miss_count <= {7'd0, miss};
       end else if (miss && miss_count != 8'hFF) begin
         miss_count <= miss_count + 8'd1;
+      end
+
+      // ECO 1: clamped residuals, counted after a clear in the same clock
+      if (status_clear) begin
+        clip_count <= {6'd0, clip};
+      end else if (clip && clip_count != 7'h7F) begin
+        clip_count <= clip_count + 7'd1;
       end
 
       if (update_done) begin

@@ -23,7 +23,10 @@ module ec_residual
   // East edge outputs
   output logic [11:0]            res_i,
   output logic [11:0]            res_q,
-  output logic                   res_valid
+  output logic                   res_valid,
+
+  // ECO 1: a residual that the clamp changed leaves in this clock
+  output logic                   clip
 );
 
   localparam int SUM_WIDTH = 36;
@@ -49,6 +52,8 @@ module ec_residual
   logic                        crossing_valid;
   logic                        crossing_clk;
   logic                        output_clk;
+  logic                        error_clip;
+  logic                        crossing_clip;
 
   // Round r - ((a + 2^13) >>> 14) and clamp it to 12 bits
   function automatic logic [11:0] cancel(input logic signed [11:0] received,
@@ -64,6 +69,16 @@ module ec_residual
     end else begin
       return difference[11:0];
     end
+  endfunction
+
+  // ECO 1: whether sat12 clamps the difference of cancel()
+  function automatic logic clamps(input logic signed [11:0] received,
+                                  input logic [SUM_WIDTH-1:13] estimate);
+    logic signed [SUM_WIDTH-15:0] scaled;
+    logic signed [SUM_WIDTH-13:0] difference;
+    scaled = estimate[SUM_WIDTH-1:14];
+    difference = (SUM_WIDTH-12)'(received) - (SUM_WIDTH-12)'(scaled) - (SUM_WIDTH-12)'(estimate[13]);
+    return difference > 2047 || difference < -2048;
   endfunction
 
   // Add the lane sums
@@ -128,6 +143,7 @@ module ec_residual
     received_i <= rx_sample_i;
     received_q <= rx_sample_q;
     error_bypass <= bypass;
+    error_clip <= clamps(rx_sample_i, estimate_i) || clamps(rx_sample_q, estimate_q);
   end
 
   // Pass the received sample in stage 3 when uncancelled. cancel_en is
@@ -148,7 +164,11 @@ module ec_residual
       crossing_i <= error_i;
       crossing_q <= error_q;
     end
+    crossing_clip <= error_clip && !error_bypass && cancel_en;
   end
+
+  // ECO 1: count a clamped residual in the clock at which it leaves
+  assign clip = crossing_valid && crossing_clip;
 
   // Load the east output registers
   ec_clock_gate u_output_gate (

@@ -136,6 +136,7 @@ module echo_canceller (
   logic [31:0] xf_tap_data;
   logic        miss;
   logic        update_done;
+  logic        clip;         // ECO 1
 
   // Bus
   logic        bus_write;
@@ -252,7 +253,8 @@ module echo_canceller (
     .cancel_en    (active.cancel_en),
     .res_i        (res_i),
     .res_q        (res_q),
-    .res_valid    (res_valid)
+    .res_valid    (res_valid),
+    .clip         (clip)
   );
 
   // Pilot path
@@ -442,6 +444,7 @@ module echo_canceller (
     .rephase        (rephase),
     .miss           (miss),
     .update_done    (update_done),
+    .clip           (clip),
     .readback_index (readback_index),
     .readback_tap   (readback_tap),
     .active         (active),

@@ -27,6 +27,7 @@ package ec_model_pkg;
     int         tx_count;
 
     local cplx_t samples[HISTORY_DEPTH];
+    local bit    read_unwritten[HISTORY_DEPTH];
     local int    cos_table[BINS];
     local int    sin_table[BINS];
 
@@ -68,6 +69,7 @@ package ec_model_pkg;
       cfg.window = 7'(TAPS);
       tx_count = 0;
       foreach (samples[index]) samples[index] = '{0, 0};
+      foreach (read_unwritten[index]) read_unwritten[index] = 0;
       clear_sets();
       foreach (group_taps[group, tap]) group_taps[group][tap] = '{0, 0};
       foreach (class_taps[cls, tap]) class_taps[cls][tap] = '{0, 0};
@@ -101,8 +103,14 @@ package ec_model_pkg;
       tx_count++;
     endfunction
 
+    // Note a sample that the history read before its write, which reads zero
+    function void mark_unwritten(int m);
+      read_unwritten[m % HISTORY_DEPTH] = 1;
+    endfunction
+
     function cplx_t history(int m);
       if (m < 0) return '{0, 0};
+      if (read_unwritten[m % HISTORY_DEPTH]) return '{0, 0};
       if (m >= tx_count || m < tx_count - HISTORY_DEPTH) begin
         $error("ec_model: history sample %0d asked with %0d samples pushed", m, tx_count);
         return '{0, 0};
@@ -138,13 +146,23 @@ package ec_model_pkg;
       return result;
     endfunction
 
+    // Set by residual() when the clamp changed I or Q
+    bit         clip_i;
+    bit         clip_q;
+
     function cplx_t residual(int ri, int rq, int m, bit bypass);
-      cplx_t y;
-      cplx_t e;
+      cplx_t  y;
+      cplx_t  e;
+      longint difference_i;
+      longint difference_q;
       y = '{0, 0};
       if (!bypass && cfg.cancel_en) y = estimate(m);
-      e.i = sat12(longint'(sign12(ri)) - longint'(y.i));
-      e.q = sat12(longint'(sign12(rq)) - longint'(y.q));
+      difference_i = longint'(sign12(ri)) - longint'(y.i);
+      difference_q = longint'(sign12(rq)) - longint'(y.q);
+      e.i = sat12(difference_i);
+      e.q = sat12(difference_q);
+      clip_i = longint'(e.i) != difference_i;
+      clip_q = longint'(e.q) != difference_q;
       return e;
     endfunction
 
