@@ -6,7 +6,7 @@ import sys
 import numpy as np
 
 if len(sys.argv) < 3:
-    sys.exit("usage: congestion_map.py REPORT DEF [PPM]")
+    sys.exit("usage: congestion_map.py REPORT DEF [BOX_UM THRESHOLD]")
 report, def_file = sys.argv[1], sys.argv[2]
 
 # Read the die and the macros from the DEF
@@ -55,3 +55,15 @@ for index in order:
     row, column = divmod(int(index), columns)
     if overflow[row, column] > 0:
         print(f"  {column * step:7.0f} {row * step:7.0f} {int(overflow[row, column])}")
+
+# With a box size and a threshold, list the squares of that size whose
+# overflow reaches the threshold, as boxes for the flow's settings
+if len(sys.argv) >= 5:
+    size, threshold = float(sys.argv[3]), float(sys.argv[4])
+    factor = int(round(size / step))
+    print(f"congestion_map: {size:.0f} um squares with {threshold:.0f} or more tracks over (x0 y0 x1 y1 tracks)")
+    for row in range(0, rows, factor):
+        for column in range(0, columns, factor):
+            total = overflow[row:row + factor, column:column + factor].sum()
+            if total >= threshold:
+                print(f"  {column * step:.0f} {row * step:.0f} {(column + factor) * step:.0f} {(row + factor) * step:.0f} {int(total)}")
