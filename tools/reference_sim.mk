@@ -7,8 +7,8 @@ COMPARE := $(BUILD)/compare
 COMPARE_NETLIST ?= $(RESULTS)/6_final.v
 COMPARE_REFERENCE ?= $(IHP)/1_synth.v
 COMPARE_TESTS ?=
-# An ECO's bench logs its register reads, which must then be equal too
-COMPARE_READS ?= $(if $(ECO_START),1)
+# The bench logs its register reads, which must be equal too
+COMPARE_READS ?= 1
 SKY130_CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 IHP_SRAM_MODELS := $(IHP_DIR)/sg13g2_sram/verilog
 
