@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: eco-picture size-goals cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan early equiv clean FORCE
+.PHONY: size-goals spare-serve cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
 
 all: detail
 
@@ -50,18 +50,25 @@ $(STAMPS)/settings.txt: FORCE
 	@printf '%s\n' $(foreach name,$(SETTINGS),'$(name)=$($(name))') >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else echo "content_stamp: settings have new values"; mv $@.new $@; fi
 
+# Synthesis and the kit's views read none of the spare field's settings
+SYNTH_SETTINGS := $(filter-out SPARE_%,$(SETTINGS))
+$(STAMPS)/settings_synth.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach name,$(SYNTH_SETTINGS),'$(name)=$($(name))') >$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else echo "content_stamp: synthesis settings have new values"; mv $@.new $@; fi
+
 # Count the sign-off helper that the SDC files source as constraints
 SDC_INPUTS := $(SDC_FILE) /opt/signoff/sdc.tcl
 LAYOUT_INPUTS := $(STAMPS)/settings.txt flow/common.tcl $(LAYOUT_HOOKS) $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
 
 # Kit views
-$(STAMPS)/0_kit.sha256: flow/kit_views.tcl $(STAMPS)/settings.txt
+$(STAMPS)/0_kit.sha256: flow/kit_views.tcl $(STAMPS)/settings_synth.txt
 $(MACRO_LEFS) $(MACRO_LIBS) &: $(STAMPS)/0_kit.sha256 | $(KIT)
 	tclsh flow/kit_views.tcl $(KIT) $(SRAM_DIR) $(MACROS)
 
 # Synthesis
 synth: $(NETLIST)
-$(STAMPS)/1_synth.sha256: $(RTL_FILES) design.json tools/synth.tcl $(STAMPS)/settings.txt $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
+$(STAMPS)/1_synth.sha256: $(RTL_FILES) design.json tools/synth.tcl $(STAMPS)/settings_synth.txt $(SDC_INPUTS) $(MACRO_LEFS) $(MACRO_LIBS)
 $(NETLIST): $(STAMPS)/1_synth.sha256 | $(RESULTS) $(REPORTS) $(LOGS)
 	rm -rf $(STAGES_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(LOGS)/1_synth.log
@@ -71,7 +78,7 @@ IHP := $(BUILD)/ihp
 IHP_RTL_FILES := $(subst rtl/tech/sky130/,rtl/tech/ihp/,$(RTL_FILES))
 IHP_LIBS := $(IHP_LIB_SLOW) $(foreach macro,$(IHP_MACROS),$(IHP_DIR)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 synth-ihp: $(IHP)/1_synth.v
-$(STAMPS)/1_synth_ihp.sha256: $(IHP_RTL_FILES) design.json tools/synth.tcl $(STAMPS)/settings.txt $(SDC_INPUTS)
+$(STAMPS)/1_synth_ihp.sha256: $(IHP_RTL_FILES) design.json tools/synth.tcl $(STAMPS)/settings_synth.txt $(SDC_INPUTS)
 $(IHP)/1_synth.v: $(STAMPS)/1_synth_ihp.sha256 | $(LOGS)
 	mkdir -p $(IHP)/reports $(IHP)/stages
 	rm -rf $(IHP)/stages
@@ -85,8 +92,8 @@ $(IHP)/1_synth.v: $(STAMPS)/1_synth_ihp.sha256 | $(LOGS)
 tech-map: $(NETLIST) $(IHP)/1_synth.v
 	tclsh scripts/tech_map.tcl $(NETLIST) $(IHP)/1_synth.v $(REPORTS)/tech_map.tsv 2>&1 | tee $(LOGS)/tech_map.log
 
-# Floorplan, power grid and scan flops
-floorplan: $(RESULTS)/2_3_scan.odb
+# Floorplan, power grid, scan flops and spare cells
+floorplan: $(RESULTS)/2_4_spares.odb
 $(STAMPS)/2_1_floorplan.sha256: $(NETLIST) flow/floorplan.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha256
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_1_floorplan.log
@@ -96,10 +103,13 @@ $(RESULTS)/2_2_pdn.odb: $(STAMPS)/2_2_pdn.sha256
 $(STAMPS)/2_3_scan.sha256: $(RESULTS)/2_2_pdn.odb flow/scan_swap.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/2_3_scan.odb: $(STAMPS)/2_3_scan.sha256
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_3_scan.log
+$(STAMPS)/2_4_spares.sha256: $(RESULTS)/2_3_scan.odb flow/spares.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/2_4_spares.odb $(RESULTS)/2_4_spares.def $(RESULTS)/2_4_spares.v &: $(STAMPS)/2_4_spares.sha256
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(LOGS)/2_4_spares.log
 
 # Global placement with the chains stitched
 place: $(RESULTS)/3_1_global.odb
-$(STAMPS)/3_1_global.sha256: $(RESULTS)/2_3_scan.odb flow/global_place.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/3_1_global.sha256: $(RESULTS)/2_4_spares.odb flow/global_place.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/3_1_global.odb $(RESULTS)/3_1_global.def $(RESULTS)/3_1_global.v &: $(STAMPS)/3_1_global.sha256
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global.log
 
@@ -189,6 +199,36 @@ check-floorplan: $(CHECK_DEF) $(NETLIST)
 	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(NETLIST) CHECK_REPORT=$(REPORTS)/check_floorplan.txt \
 	  $(LAYOUT) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
+# Floorplan check on a placed DEF whose spare-cell field is broken on
+# purpose. It must fail on exactly the spare items that were broken. The
+# tie faults must include the floating pin, because long tie nets alone can
+# fail that item. To break another build's DEF, set BUILD to a folder of
+# your own and take SPARE_FAULT_DEF, SPARE_FAULT_NETLIST and KIT from the
+# other build, so that make builds nothing of either.
+SPARE_FAULT := $(BUILD)/spare_fault
+SPARE_FAULT_DEF ?= $(CHECK_DEF)
+SPARE_FAULT_NETLIST ?= $(NETLIST)
+SPARE_FAULT_ITEMS := spare_keepout spare_mix spare_ties
+check-spares-fault: $(SPARE_FAULT_DEF) $(SPARE_FAULT_NETLIST)
+	mkdir -p $(SPARE_FAULT)
+	BREAK_DEF=$(SPARE_FAULT_DEF) BREAK_OUT=$(SPARE_FAULT)/broken.def \
+	  $(LAYOUT) tests/faults/break_spare_field.tcl 2>&1 | tee $(SPARE_FAULT)/break.log
+	if CHECK_DEF=$(SPARE_FAULT)/broken.def CHECK_NETLIST=$(SPARE_FAULT_NETLIST) CHECK_REPORT=$(SPARE_FAULT)/check_floorplan.txt \
+	  $(LAYOUT) scripts/check_floorplan.tcl >$(SPARE_FAULT)/check_floorplan.log 2>&1; then \
+	  echo "check-spares-fault: the check passed on the broken field"; exit 1; fi
+	report=$(SPARE_FAULT)/check_floorplan.txt; \
+	grep '^[A-Z]* spare_' $$report | cut -c1-200; \
+	spare=$$(sed -n 's/^FAIL \(spare_[a-z_]*\):.*/\1/p' $$report | sort | xargs); \
+	other=$$(sed -n 's/^FAIL \([a-z0-9_.]*\):.*/\1/p' $$report | grep -v '^spare_' | xargs); \
+	echo "check-spares-fault: spare items failed: $$spare"; \
+	echo "check-spares-fault: other items failed: $${other:-none}"; \
+	status=0; \
+	if [ "$$spare" != "$(SPARE_FAULT_ITEMS)" ]; then echo "check-spares-fault: expected exactly $(SPARE_FAULT_ITEMS) to fail"; status=1; fi; \
+	if ! grep -q '^FAIL spare_ties:.* floats' $$report; then echo "check-spares-fault: no floating pin among the tie faults"; status=1; fi; \
+	if ! grep -q '^\(PASS\|FAIL\) spare_reach:' $$report; then echo "check-spares-fault: no spare_reach item"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "check-spares-fault: the check fails on the broken field as it must"; fi; \
+	exit $$status
+
 # Slew at the SRAM address and mask pins of a stage, with its SPEF if given
 SLEW_STAGE ?= 3_3_detail
 sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
@@ -196,7 +236,7 @@ sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
 	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
 
 # Cells that each stage adds, by cause, and the source of every buffer tree
-ACCOUNT_STAGES := 2_3_scan 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 6_final
+ACCOUNT_STAGES := 2_3_scan 2_4_spares 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 6_final
 cell-account: $(RESULTS)/6_final.odb
 	mkdir -p $(REPORTS)/cells
 	for stage in $(ACCOUNT_STAGES); do \
@@ -210,6 +250,12 @@ size-goals: $(RESULTS)/6_final.odb $(RESULTS)/5_1_groute.odb | $(REPORTS)
 	mkdir -p $(REPORTS)/cells
 	LIST_STAGE=6_final LIST_FILE=$(REPORTS)/cells/6_final.txt $(LAYOUT) scripts/cell_list.tcl 2>&1 | grep '^cell_list:'
 	python3 scripts/size_goals.py $(REPORTS)/cells/6_final.txt $(REPORTS)/congestion_5_1_repair.rpt
+
+# ECO 1's cells, each on a spare cell of its type within reach
+SERVE_DEF ?= $(RESULTS)/6_final.def
+spare-serve: $(SERVE_DEF) | $(REPORTS)
+	python3 scripts/spare_serve.py --def $(SERVE_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --cells eco/eco1_cells.tsv --reach $(SPARE_REACH) --report $(REPORTS)/spare_serve.txt
 
 # Map of the global route's overflow, 20 um a character
 congestion-map: $(RESULTS)/5_1_groute.odb
@@ -232,8 +278,9 @@ picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPO
 	  --out $(REPORTS)/layout.png 2>&1 | tee $(LOGS)/picture.log
 
 # Constraints and taps of the placed design, in every mode and corner
-early: $(RESULTS)/3_3_detail.def
-	signoff run signoff/$(DESIGN_TOP).toml --early $(RESULTS)/3_3_detail.def 2>&1 | tee $(LOGS)/early.log
+EARLY_DEF ?= $(RESULTS)/3_3_detail.def
+early: $(EARLY_DEF)
+	signoff run signoff/$(DESIGN_TOP).toml --early $(EARLY_DEF) 2>&1 | tee $(LOGS)/early.log
 
 # The project's own checks of the finished layout, in order, each reported
 # and counted; scan-shift reads the chain lengths of the floorplan check
@@ -249,24 +296,40 @@ layout-checks: finish
 	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the sources' sign-off checks of the release and
-# of ECO 1, the bench in the four-state simulator, then the flow to GDS with
-# the project's own checks
+# Continuous integration: the sources' sign-off checks, then the flow
+# through global placement with the netlist proof, the early sign-off run
+# and the floorplan, scan and spare-field check on the placed layout. The
+# two halves run side by side.
+CI_DEF := $(RESULTS)/3_1_global.def
+CI_NETLIST := $(RESULTS)/3_1_global.v
 ci:
 	passed=0; failed=0; \
-	for part in ci-sources ci-eco1 bench-4state layout-checks; do \
-	  echo "ci: running $$part"; \
-	  if $(MAKE) $$part; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
+	for part in ci-sources ci-flow; do \
+	  ( $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1; echo $$? > $(BUILD)/$$part.status ) & \
+	done; \
+	wait; \
+	for part in ci-sources ci-flow; do \
+	  cat $(BUILD)/$$part.log; \
+	  if [ "$$(cat $(BUILD)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 ci-sources:
-	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage
+	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
+ci-flow: $(CI_DEF) $(CI_NETLIST)
+	passed=0; failed=0; \
+	for check in equiv early check-floorplan; do \
+	  echo "ci-flow: running $$check"; \
+	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF); \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
+	done; \
+	echo "ci-flow: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
-# Sign-off: the whole flow to GDS, the project's own checks, then every
-# check of the sign-off command, and the same for ECO 1 on that layout; each
-# run ends with the command's verdict. SIGNOFF_ARGS=--record writes the
-# runs' figures to runs/signoff.csv.
+# Sign-off: the bench in the four-state simulator, the mutant proofs, the
+# whole flow to GDS with the project's own checks, then every check of the
+# sign-off command, which ends with its verdict. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
@@ -274,56 +337,8 @@ signoff:
 	$(MAKE) mutant-proof mutant-proof-control || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) signoff-eco1 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status
-
-# ECO 1, the clipped-residual count, on release 1.1's routed database. Its
-# RTL and bench changes are patches that apply to a copy of the sources in
-# its own tree, where this Makefile runs again with ECO_START set.
-ECO1 := build/eco1
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_tb.patch eco/eco1_design.patch
-ECO1_MAKE = $(MAKE) --no-print-directory -C $(ECO1)/src BUILD=.. ECO_START=$(abspath $(RESULTS))/6_final.odb \
-  ECO_SCRIPT=flow/eco1.tcl ECO_HELPERS="$(wildcard scripts/eco1_*.py)"
-ECO1_CHECKS := check-floorplan scan-shift reset-4state compare-ihp tech-map sram-timing clock-report
-
-.PHONY: eco1-sources eco1 eco1-checks signoff-eco1 ci-eco1
-
-eco1-sources:
-	python3 scripts/eco_sources.py --out $(ECO1) $(ECO1_PATCHES)
-
-# The ECO's database, its views and its picture
-eco1: finish eco1-sources
-	$(ECO1_MAKE) finish views check-views eco-picture
-
-# The project's own checks on the ECO's netlist and database
-eco1-checks: eco1
-	passed=0; failed=0; \
-	for check in bench-4state $(ECO1_CHECKS); do \
-	  echo "eco1-checks: running $$check"; \
-	  if $(ECO1_MAKE) $$check REPORT_STAGE=6_final CHECK_DEF=../results/6_final.def; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "eco1-checks: $$check failed"; fi; \
-	done; \
-	echo "eco1-checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# The ECO's sources' sign-off checks, for continuous integration
-ci-eco1: eco1-sources
-	signoff run signoff/$(DESIGN_TOP)_eco1.toml --only lock,design,bench
-
-# Sign-off of the ECO: its database, the project's checks and every check
-# of the sign-off command
-signoff-eco1:
-	status=0; \
-	$(MAKE) eco1-checks || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_eco1.toml $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff-eco1: a project check or the sign-off command failed"; fi; \
-	exit $$status
-
-# The ECO's cells marked on the layout
-eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
-	python3 scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  --highlight $(REPORTS)/eco_cells.txt --out $(REPORTS)/layout_eco.png 2>&1 | tee $(LOGS)/picture_eco.log
 
 clean:
 	rm -rf $(BUILD)

@@ -13,7 +13,7 @@ set fillers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "eco_finish: $fillers fill cells placed"
 
 # Check that every start cell but the fill stands where it stood
-set start_list [open $::env(REPORTS)/eco1_start_cells.txt]
+set start_list [open $::env(REPORTS)/eco_start_cells.txt]
 set moved 0
 set checked 0
 while {[gets $start_list line] >= 0} {

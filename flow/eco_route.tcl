@@ -234,7 +234,7 @@ puts "eco_route: [llength $ends] path ends on changed nets"
 
 # Worst slack of a mode at a corner, over the design and over the ends on
 # changed nets
-set timing [open $::env(REPORTS)/eco1_timing.txt w]
+set timing [open $::env(REPORTS)/eco_timing.txt w]
 proc worst {mode corner side} {
   global timing ends
   set check [expr {$side eq "max" ? "setup" : "hold"}]
@@ -254,7 +254,7 @@ worst func slow max
 worst func fast max
 worst func slow min
 worst func fast min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/eco1_limits.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS)/eco_limits.txt
 puts $timing "func limits [limit_violations]"
 puts $timing "nets routed $rerouted"
 

@@ -1,7 +1,7 @@
 # Capture registers, global placement and scan stitching
 
 source flow/common.tcl
-load_stage 2_3_scan
+load_stage 2_4_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -212,7 +212,7 @@ puts "global_place: $latches lockup latches"
 
 # Remove the ties that drove the scan outputs
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(TIE_CELL)} {
+  if {[[$inst getMaster] getName] ne $::env(TIE_CELL) || [$inst isDoNotTouch]} {
     continue
   }
   set used 0

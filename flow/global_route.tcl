@@ -78,7 +78,14 @@ repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::routed_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/congestion_5_1_repair.rpt
+global_route -end_incremental
+
+# Route again from the start with the repair's cells in place. The update
+# of the repaired nets alone ended after three passes in some runs, 60 to
+# 80 tracks over the first route, where a whole route with the same limit
+# on rounds came within 20 to 30.
+global_route -congestion_iterations 100 -critical_nets_percentage 10 \
+  -congestion_report_file $::env(REPORTS)/congestion_5_1_repair.rpt
 
 # Add diodes where the global routes break the antenna rules, with margin
 # for the detailed routes

@@ -5,6 +5,7 @@ import sys
 
 # Causes by the name that each step gives its new cells
 CAUSES = [
+    (r"^spare_", "spare field"),
     (r"^sram_driver_", "SRAM address drivers"),
     (r"^(input|output)\d+$", "port buffers"),
     (r"^scan_lockup_", "scan lockup latches"),
@@ -80,7 +81,7 @@ SOURCES = [
 first = stages[0][1]
 name, last = stages[-1]
 for instance, (master, source) in last.items():
-    if instance in first or source == "-":
+    if instance in first or source == "-" or instance.startswith("spare_"):
         continue
     label = next((label for pattern, label in SOURCES if re.search(pattern, source)), "other")
     trees[label] = trees.get(label, 0) + 1
@@ -88,5 +89,14 @@ print(f"cell_account: buffers and inverters added by {name}, by the source of th
 for label, count in sorted(trees.items(), key=lambda item: -item[1]):
     print(f"{label}\t{count}")
 print(f"cell_account: {len(stages[0][1])} cells at {stages[0][0]}, {rows[-1][3]} at {rows[-1][0]}")
+
+# Count the spare field apart from the functional cells
+spares = [instance for instance in last if instance.startswith("spare_")]
+ties = sum(last[instance][0].endswith("conb_1") for instance in spares)
+print(f"cell_account: {len(last) - len(spares)} functional cells and {len(spares)} spare cells (ties {ties}) at {name}")
+spare_stages = [(stage, {instance for instance in cells if instance.startswith("spare_")}) for stage, cells in stages]
+for (_, before), (stage, after) in zip(spare_stages, spare_stages[1:]):
+    if before and before - after:
+        print(f"cell_account: {len(before - after)} spare cells are gone at {stage}")
 if unexplained:
     print(f"cell_account: {unexplained} added cells have no known cause")

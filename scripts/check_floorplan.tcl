@@ -537,6 +537,9 @@ if {[llength $lengths]} {
     [format "lengths %s differ by %.1f%% against %.0f%%" $lengths [expr {100 * $spread}] [expr {100 * $chain_balance}]]
 }
 
+# Spare-cell field
+source scripts/check_spares.tcl
+
 close $report
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

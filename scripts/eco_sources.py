@@ -14,7 +14,7 @@ NOT_LINKED = ("build", ".git", ".ci")
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True, help="the ECO's build folder, e.g. build/eco1")
+    parser.add_argument("--out", required=True, help="the ECO's build folder, e.g. build/eco2")
     parser.add_argument("patches", nargs="+")
     args = parser.parse_args()
 
