@@ -381,13 +381,14 @@ by the plusarg of their testbench run.
        RTL is left as frozen, since a change there would move the reset
        of the handshake.
      - the interface description, table Where requests meet
-     - documented
+     - documented, unchanged in release 1.3
    * - E2
      - The integration notes gave ``INFO`` as 0xEC01_0318 only, so software
        written from them would take ECO 1's layout for release 1.1.
      - low
      - Both values are given.
-     - the integration notes, Overview
+     - the integration notes, Overview, which also gives 0xEC02_0318 for
+       release 1.3, whose RTL carries ECO 1's function
      - fixed
    * - E3
      - The specification said that nothing is counted while ``CANCEL_EN``
@@ -395,7 +396,8 @@ by the plusarg of their testbench run.
        the count follows the active set.
      - low
      - The section says "in the active set".
-     - the specification, section Clipped residuals (ECO 1)
+     - the specification, section Clipped residuals, which from release
+       1.3 describes the release's own RTL
      - fixed
    * - E4
      - The clearing edge of a ``STATUS`` read was not given, so a testbench
@@ -404,7 +406,8 @@ by the plusarg of their testbench run.
      - The specification gives the edge (the fifth ``clk`` edge after the
        hclk edge one cycle after the address phase, or the sixth), and the
        bench checks every read against it.
-     - ``config +then=clip``, every ``STATUS`` read of every run
+     - ``config +then=clip``, every ``STATUS`` read of every run, in
+       ECO 1's bench and in the release bench from release 1.3
      - fixed
    * - C1
      - A clipped residual is loaded at the clearing edge of a ``STATUS``

@@ -408,3 +408,54 @@ these:
 
 It writes every used macro pin with its face and its distance to the
 nearest row to ``reports/check_floorplan.txt``.
+
+The check also holds the spare-cell field to its settings. A spare is found
+by its name (``spare_NN_KK_cell``, with the tie cell at ``KK`` 00), and the
+centre of a group is the centre of its tie cell. The spare items fail as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fails on
+   * - ``spare_groups``
+     - no group, a spare off the naming, or a group without its tie cell
+   * - ``spare_mix``
+     - a group whose cells differ from ``SPARE_GROUP`` and one ``TIE_CELL``
+   * - ``spare_reach``
+     - a flip-flop farther than ``SPARE_REACH`` (Manhattan) from every group
+       centre
+   * - ``spare_ties``
+     - a floating input, a gate or D input off the group's own LO net, a
+       reset off its HI net, a clock, scan enable or scan input that does
+       not come from ``clk``, ``scan_en`` or the chain through buffers or
+       pairs of inverters, a gate output that drives a net, a tie net with
+       another driver or load, or a tie net whose half perimeter exceeds
+       twice ``SPARE_SPAN`` plus 10 um
+   * - ``spare_keepout``
+     - a spare within ``SPARE_STRIP`` of a macro or a hard blockage (the PLL
+       keep-out) or of the core's edge, in a ``SPARE_AVOID`` box, off the
+       sites of a row, or farther than ``SPARE_SPAN`` from its group centre
+       in x or y
+   * - ``spare_fixed``
+     - a spare that is not fixed
+   * - ``spare_share``
+     - spares without their ties below 1% or above 4% of the placed
+       functional cells, which are counted without taps, fill, decaps and
+       antenna diodes (an INFO line otherwise)
+
+Every spare item fails when one of its settings is missing or unparsable,
+or when the design holds no spares. The DEF carries no dont_touch, so the
+check notes that part as INFO and does not judge it.
+
+``make check-spares-fault`` shows the check failing on a broken field. It
+copies the placed DEF to ``spare_fault/`` in the build folder with one spare
+gate moved into the PLL keep-out, one moved 5 um beside a macro, one
+removed and one input cut. It passes only when exactly ``spare_keepout``,
+``spare_mix`` and ``spare_ties`` fail among the spare items, the tie faults
+name the cut pin and ``spare_reach`` is still reported. Note that
+``keepout_cells`` fails as well. To break another build's DEF without
+writing into that build, you set ``BUILD`` to a folder of your own and take
+``SPARE_FAULT_DEF``, ``SPARE_FAULT_NETLIST`` and ``KIT`` from the other
+build.

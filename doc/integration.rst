@@ -11,9 +11,12 @@ AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
-taps, so ``INFO`` reads 0xEC01_0318 in release 1.1 and 0xEC02_0318 with
-ECO 1. The layout figures in these notes are
-marked with the sign-off run that gave them. Release 1.1 (run 15, commit
+taps, so ``INFO`` reads 0xEC02_0318 in release 1.3 and with ECO 1, and
+0xEC01_0318 in release 1.1. Release 1.3 has ECO 1's clipped-residual count
+in its RTL and is laid out anew on release 1.1's floorplan. Its layout holds
+spare cells for later metal-only changes (the floorplan guide, section
+Spare-cell field). The layout figures in these notes are marked with the
+sign-off run that gave them. Release 1.1 (run 15, commit
 5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
 its clock insertion and SRAM timing are given from run 15. The ports and
 the rules do not depend on the number of lanes.
@@ -918,10 +921,11 @@ so you build them from the release that you integrate.
      - The constraints of the functional and scan shift modes, with every
        value resolved.
 
-For the layout with ECO 1, ``make eco1`` writes the same views into
+Release 1.3's views come from ``make views``, as release 1.1's do. ECO 1's
+views are built from commit 4102eac, where ``make eco1`` writes them into
 ``build/eco1/views`` and reads them back. ECO 1 keeps release 1.1's die,
-pins, supply straps and every placed cell, so the LEF and the pin positions
-do not change. Its timing models differ from release 1.1's on the AHB
+pins, supply straps and every placed cell, so its LEF and pin positions are
+those of release 1.1. Its timing models differ from release 1.1's on the AHB
 outputs. The clock-to-output of ``hrdata[16]`` and ``hrdata[17]`` grows by
 up to 0.68 ns at the slow corner and 0.20 ns at the fast one, through the
 gates that change their ``INFO`` bits, and that of the other ``hrdata`` bits

@@ -170,7 +170,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x000
      - ``INFO``
      - RO
-     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC01 in release 1.1, 0xEC02 with ECO 1
+     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC02 (0xEC01 in release 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -206,7 +206,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x024
      - ``STATUS``
      - RO, ``clk`` domain
-     - 0 RX_SCHEDULE_ERROR (sticky), 7:1 CLIP_COUNT (ECO 1, saturates at 127; zero in release 1.1), 15:8 MISS_COUNT (saturates at 255), 31:16 UPDATE_COUNT (wraps). A read clears RX_SCHEDULE_ERROR, CLIP_COUNT and MISS_COUNT.
+     - 0 RX_SCHEDULE_ERROR (sticky), 7:1 CLIP_COUNT (saturates at 127, reads 0 in release 1.1), 15:8 MISS_COUNT (saturates at 255), 31:16 UPDATE_COUNT (wraps). A read clears RX_SCHEDULE_ERROR, CLIP_COUNT and MISS_COUNT.
    * - 0x200 + 4t
      - ``TAP[t]``
      - RO, ``clk`` domain
@@ -254,7 +254,7 @@ Where requests meet
    * - register set
      - commit while ``BUSY``
      - ERROR response, no effect
-   * - ``STATUS.CLIP_COUNT`` (ECO 1)
+   * - ``STATUS.CLIP_COUNT``
      - a clamped residual and the clearing edge of a ``STATUS`` read in one ``clk`` clock
      - the read returns the count without that residual, and the count starts again at 1
    * - ``STATUS.MISS_COUNT``

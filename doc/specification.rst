@@ -155,15 +155,15 @@ The residual of every strobe, on schedule or not, leaves four clocks after it.
 
 ``tx_valid`` must be on a nine-clock schedule. The block does not check it.
 
-Clipped residuals (ECO 1)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Clipped residuals
+~~~~~~~~~~~~~~~~~
 
-ECO 1 counts the residuals that sat12 clamps, since a clamped residual is the
-first sign that cancellation is lost, for example after the coupling or the
-loop delay has changed. ``STATUS.CLIP_COUNT`` (bits 7:1, zero in release 1.1)
-counts each residual at which the clamp changed the I or the Q value. A
-residual with both values clamped counts once. A residual whose estimate is
-forced to zero equals r and never clamps, so nothing is counted while
+The block counts the residuals that sat12 clamps, since a clamped residual is
+the first sign that cancellation is lost, for example after the coupling or
+the loop delay has changed. ``STATUS.CLIP_COUNT`` (bits 7:1) counts each
+residual at which the clamp changed the I or the Q value. A residual with
+both values clamped counts once. A residual whose estimate is forced to
+zero equals r and never clamps, so nothing is counted while
 ``CTRL.CANCEL_EN`` is 0 in the active set or during the uncancelled strobes.
 A write to ``CTRL`` counts only once it is committed and has taken effect.
 
@@ -177,8 +177,9 @@ and none is lost. The clearing edge is the fifth ``clk`` edge after the
 ``hclk`` edge that comes one cycle after the edge sampling the read's address
 phase, or the sixth when the request's synchronizer settles late.
 
-ECO 1 also changes ``INFO`` bits 31:16 from 0xEC01 to 0xEC02, so that software
-can tell the two layouts apart.
+``INFO`` bits 31:16 read 0xEC02. The count came with ECO 1 and is part of
+the RTL from release 1.3. Release 1.1 reads 0 in ``CLIP_COUNT`` and 0xEC01 in
+``INFO``, so software can tell it from a block with the count.
 
 Pilot path
 ----------

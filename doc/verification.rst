@@ -79,21 +79,41 @@ Runs
 The twelve runs are the entries of ``bench.plusargs`` in ``design.json``,
 which is as many as the sign-off command takes. A run may go on with a
 second test after the first has passed (``+then=NAME``). The second test
-gets a bench object of its own and keeps the clocks of the first. The runs
-are:
+gets a bench object of its own and keeps the clocks of the first.
 
-* ``+test=workload``
-* ``+test=reset_clk +then=reset_hclk``
-* ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+N``, four runs
-  with N of 12, 15, 16 and 22
-* ``+test=protocol +then=miso``
-* ``+test=config``
-* ``+test=modes``
-* ``+test=swap +then=spectrum``
-* ``+test=rephase``
-* ``+test=random +seed=3``
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
 
-The sign-off command's bench check counts 143 s for all twelve runs in
+   * - Run
+     - Plusargs
+   * - 1
+     - ``+test=workload``
+   * - 2
+     - ``+test=reset_clk +then=reset_hclk``
+   * - 3
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+12``
+   * - 4
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+15``
+   * - 5
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+16``
+   * - 6
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+22``
+   * - 7
+     - ``+test=protocol +then=miso``
+   * - 8
+     - ``+test=config +then=clip``
+   * - 9
+     - ``+test=modes``
+   * - 10
+     - ``+test=swap +then=spectrum``
+   * - 11
+     - ``+test=rephase +then=history_stall``
+   * - 12
+     - ``+test=random +seed=3``
+
+With release 1.1's bench, which had neither ``clip`` nor ``history_stall``,
+the sign-off command's bench check counted 143 s for all twelve runs in
 Verilator, against 95 s before the four ``reset_both`` seeds. Except in the
 workload, symbols are shortened to 460 to 2,700 samples, which the block
 cannot tell from real ones, so that each run stays short.
@@ -153,6 +173,11 @@ cannot tell from real ones, so that each run stays short.
        shifted echo, the whole set at one boundary, the enable at the next
        strobe, no update with ``UPDATE_EN`` off
      - R11
+   * - ``clip``
+     - residuals chosen to clamp in I, in Q or in both, against ``STATUS``
+       reads, ``CANCEL_EN``, early strobes and ``rst_n``
+     - ``CLIP_COUNT`` at every read, see Clip count and history stall
+     - E4, C1 to C5
    * - ``miso``
      - MISO with PP2, H1 flat and H2 a pure delay of T + 9 samples, then
        SISO with the main path at 90 and at 180 degrees
@@ -185,6 +210,12 @@ cannot tell from real ones, so that each run stays short.
        ``RX_SCHEDULE_ERROR``, the same first set and suppression within
        1.5 dB at every phase
      - R12, S4
+   * - ``history_stall``
+     - every history word written, ``rst_n``, then 199 transmitted samples
+       dropped so that every read finds its word unwritten
+     - every residual until 1,000 samples are written, with such a word read
+       as zero
+     - section Mutants
    * - ``random``
      - random echo, delays, main path, pattern and symbol length, then
        random commits, tap, register and status reads and early strobes
@@ -209,24 +240,26 @@ The workload run prints the three figures that the limits hold:
        set to the symbol in which the block's residuals first match that set
        and differ from the old one
 
-The bench of ECO 1
-------------------
+Clip count and history stall
+----------------------------
 
-ECO 1's bench change is a patch that the build applies to a copy of the
-bench, beside the RTL patch (see the README, section ECO 1). The model keeps,
-for every residual, whether sat12 changed its I or Q value, and the clk edge
-at which the residual is loaded into ``res_i`` and ``res_q``. Every
-``STATUS`` read then checks ``CLIP_COUNT`` exactly. The bench counts clk
-edges from the hclk edge at which the read's request leaves the bus side,
-and it accepts only the counts of a clear at the fifth or the sixth of them,
-as the specification allows. Clips that the read leaves are carried to the
-next read. ``INFO`` is expected as 0xEC02, also in the four-state reset
-check.
+The tests ``clip`` and ``history_stall`` came with ECO 1's bench and are part
+of the release bench from release 1.3. Each runs as the second test of a
+run, so the bench keeps its twelve runs: ``clip`` after ``config`` in run 8
+and ``history_stall`` after ``rephase`` in run 11.
 
-The test ``clip`` runs after ``config`` (``+test=config +then=clip``), so the
-bench keeps its twelve runs. It adapts once, stops the boundaries so that
-the set stays fixed, and chooses each received sample against the model's
-estimate, so that a residual clamps in I, in Q or in both.
+The model keeps, for every residual, whether sat12 changed its I or Q value,
+and the clk edge at which the residual is loaded into ``res_i`` and
+``res_q``. Every ``STATUS`` read of every run then checks ``CLIP_COUNT``
+exactly. The bench counts clk edges from the hclk edge at which the read's
+request leaves the bus side, and it accepts only the counts of a clear at
+the fifth or the sixth of them, as the specification allows. Clips that the
+read leaves are carried to the next read. ``INFO`` is expected as 0xEC02,
+also in the four-state reset check.
+
+``clip`` adapts once, stops the boundaries so that the set stays fixed, and
+chooses each received sample against the model's estimate, so that a
+residual clamps in I, in Q or in both.
 
 .. list-table::
    :header-rows: 1
@@ -249,22 +282,22 @@ estimate, so that a residual clamps in I, in Q or in both.
      - a ``STATUS`` read in the first hclk cycle after it ends with ERROR, a
        later one returns 0
 
-The check was seen to fail on copies of the patched RTL with the clearing
-read losing a clip at its edge, a count one clock late or early, no
+With ECO 1's bench, the check was seen to fail on copies of the RTL with the
+clearing read losing a clip at its edge, a count one clock late or early, no
 saturation, a count with ``CANCEL_EN`` 0 or in the uncancelled strobes, I
 only, and no clear by ``rst_n``. A count that is early only at some reads
 would pass, since per read an early count looks like a clear at the sixth
 edge. Outside ``clip`` the runs make no clipping residual, so there the
 check only holds the count at 0.
 
-ECO 1's bench also adds the test ``history_stall`` after ``rephase``
-(``+test=rephase +then=history_stall``), which the section Mutants
-describes.
+``history_stall`` checks the residuals while the history reads words that
+were not written since ``rst_n``. The section Mutants describes it.
 
 With ``+residual_log`` the bench also prints a line ``REGREAD`` for every
 completed ``STATUS`` and ``INFO`` read, with the clk cycle, the address, the
-response and the data. ``compare-ihp`` requires these lines to be equal
-between the sky130 and IHP netlists in ECO 1's tree.
+response and the data. With ``COMPARE_READS=1``, which ECO 1's build set,
+``make compare-ihp`` also requires these lines to be equal between the
+sky130 and IHP netlists.
 
 Building the testbench
 ----------------------
@@ -492,9 +525,11 @@ runs, both in the enable of a clock gate that opens in reset:
   history word, resets the ``clk`` domain, drops 199 transmitted samples so
   that every read finds its word unwritten, and checks the residuals until
   1,000 samples are written; the model reads such a word as zero. The
-  mutant fails it with 146 mismatched residuals. The test is part of ECO
-  1's bench (``+test=rephase +then=history_stall``), since the release's
-  bench is frozen, and ECO 1's mutant runs from then on catch the mutant.
+  mutant fails it with 146 mismatched residuals. The test was added to
+  ECO 1's bench, since release 1.1's bench was frozen, and ECO 1's mutant
+  runs from then on caught the mutant. From release 1.3 it is part of the
+  release bench (run 11, ``+test=rephase +then=history_stall``), so the
+  release's own mutant run includes it.
 
 Other benches
 -------------
