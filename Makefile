@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: size-goals spare-serve cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
+.PHONY: size-goals spare-serve spare-field cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
 
 all: detail
 
@@ -50,8 +50,9 @@ $(STAMPS)/settings.txt: FORCE
 	@printf '%s\n' $(foreach name,$(SETTINGS),'$(name)=$($(name))') >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else echo "content_stamp: settings have new values"; mv $@.new $@; fi
 
-# Synthesis and the kit's views read none of the spare field's settings
-SYNTH_SETTINGS := $(filter-out SPARE_%,$(SETTINGS))
+# Synthesis and the kit's views read only the settings above the
+# floorplan's in flow/settings.mk
+SYNTH_SETTINGS := $(shell sed -n '/^\# Floorplan/q; s/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
 $(STAMPS)/settings_synth.txt: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(foreach name,$(SYNTH_SETTINGS),'$(name)=$($(name))') >$@.new
@@ -257,6 +258,16 @@ spare-serve: $(SERVE_DEF) | $(REPORTS)
 	python3 scripts/spare_serve.py --def $(SERVE_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  --cells eco/eco1_cells.tsv --reach $(SPARE_REACH) --report $(REPORTS)/spare_serve.txt
 
+# Reach, pitch and count of the spare field from the slow corner's cells
+# and the flow's wire values, failing if the settings ask for more. The
+# area is the free core, less the macros and the keep-out, and the cells
+# compared with are release 1.1's placed cells.
+SPARE_OUTPUT_TYPES := inv_2 nand2_2 a21o_2 and2_2 or2_2 mux2_2 buf_2
+spare-field:
+	python3 scripts/spare_field.py --lib $(LIB_SLOW) --types $(SPARE_OUTPUT_TYPES) --floor 0.40 \
+	  --wire-rc $(PLATFORM_DIR)/setRC.tcl --allowance 0.2 --needed-groups 4 --area 967000 --group-cells 30 \
+	  --placed-cells 47234 --check-reach $(SPARE_REACH) --check-pitch $(SPARE_PITCH)
+
 # Map of the global route's overflow, 20 um a character
 congestion-map: $(RESULTS)/5_1_groute.odb
 	python3 scripts/congestion_map.py $(REPORTS)/congestion_5_1_repair.rpt $(RESULTS)/4_1_cts.def
@@ -272,9 +283,10 @@ timing: detail
 	  TIMING_MODE=$$mode $(LAYOUT) flow/report_timing.tcl 2>&1 | tee $(LOGS)/timing_$$mode.log; \
 	done
 
-# Picture of the final layout for the README
+# Picture of the final layout for the README, with the spare cells marked
 picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
 	python3 scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --mark-prefix spare_ --mark-label "spare cell" \
 	  --out $(REPORTS)/layout.png 2>&1 | tee $(LOGS)/picture.log
 
 # Constraints and taps of the placed design, in every mode and corner
@@ -297,12 +309,13 @@ layout-checks: finish
 	test $$failed -eq 0
 
 # Continuous integration: the sources' sign-off checks, then the flow
-# through global placement with the netlist proof, the early sign-off run
+# through detailed placement with the netlist proof, the early sign-off run
 # and the floorplan, scan and spare-field check on the placed layout. The
 # two halves run side by side.
-CI_DEF := $(RESULTS)/3_1_global.def
-CI_NETLIST := $(RESULTS)/3_1_global.v
+CI_DEF := $(RESULTS)/3_3_detail.def
+CI_NETLIST := $(RESULTS)/3_3_detail.v
 ci:
+	mkdir -p $(BUILD)
 	passed=0; failed=0; \
 	for part in ci-sources ci-flow; do \
 	  ( $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1; echo $$? > $(BUILD)/$$part.status ) & \
@@ -318,9 +331,9 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
 ci-flow: $(CI_DEF) $(CI_NETLIST)
 	passed=0; failed=0; \
-	for check in equiv early check-floorplan; do \
+	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field; do \
 	  echo "ci-flow: running $$check"; \
-	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF); \
+	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF) SERVE_DEF=$(CI_DEF); \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
 	done; \
 	echo "ci-flow: $$passed passed, $$failed failed"; \

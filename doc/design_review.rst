@@ -19,7 +19,9 @@ come from a review of ECO 1, by a reviewer who was given only the
 requirements, the specification's and interface's parts on the change and
 its RTL patch, and who ran unit testbenches of the changed modules. Rows C1
 to C5 are the cases of ECO 1 where its count meets another event, each with
-the run that covers it. The table keeps
+the run that covers it. Rows P1 to P6 are failing cases of the spare-cell
+field, found while it was designed and first laid out, each with its fix
+and the run or check that covers it. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -443,3 +445,62 @@ by the plusarg of their testbench run.
      - Each counts once.
      - ``config +then=clip``
      - covered
+   * - P1
+     - A spare flop with its clock tied off is hooked up later to a branch
+       85 to 180 um away, as ECO 1's count flops were. Their clock slew rose
+       from 110 to 132 ps, and a metal-only change cannot add a buffer.
+     - high
+     - The spare stage puts every spare flop's ``CLK`` on ``clk``, so the
+       tree builder balances it like any other sink.
+     - floorplan check item ``spare_ties``, which traces ``CLK`` to
+       ``clk``; sign-off check ``clocks`` on release 1.3
+     - fixed
+   * - P2
+     - A spare input left open floats and draws crowbar current.
+     - high
+     - Every input of a spare is on its group's tie.
+     - floorplan check item ``spare_ties``; ``make check-spares-fault``,
+       in which a cut input fails
+     - fixed
+   * - P3
+     - One tie cell for many inputs gives long met1 and met2 wires, and the
+       ``conb_1`` view has no diffusion area for the antenna rule.
+     - medium
+     - One tie cell for each group, with its nets inside the group's
+       square.
+     - floorplan check item ``spare_ties`` (length limit); sign-off check
+       ``antenna``
+     - fixed
+   * - P4
+     - A group beside an SRAM edge takes the rows of the address drivers
+       and capture registers and blocks the pin wires.
+     - medium
+     - A strip of 25 um is kept clear of spares round every macro and the
+       keep-out and inside the core's edge.
+     - floorplan check item ``spare_keepout``; ``make check-spares-fault``,
+       in which a spare 5 um beside a macro fails
+     - fixed
+   * - P5
+     - The first layout of the field, 42 groups on a lattice laid from the
+       core's corner with a free site beside every cell, overflowed by 583
+       tracks at global route, against 447 for the same flow without
+       spares. Snapping had put four rows of groups in the band, two of them
+       at its edges.
+     - high
+     - The lattice is laid from the band's middle line, which puts three
+       rows in it. Groups are packed square, a group in a channel stays
+       only where capture registers need it, and the global route is run
+       in full after its repair, since the update of the repaired nets had
+       stopped after three passes.
+     - the run record of release 1.3 (429 tracks with placement seed 1)
+     - fixed; placement seeds 2 and 3 gave 370 and 606 tracks, so the
+       figure moves with the seed
+   * - P6
+     - On the first layout, 5 of 84 tie nets had half perimeters of 50.03
+       to 50.61 um against the limit of 50 um that then held, because the
+       cells were placed by Manhattan distance and so filled a diamond.
+     - low
+     - Cells are placed by the larger of their x and y distances, into a
+       square of 12 um each way.
+     - floorplan check item ``spare_ties``
+     - fixed

@@ -290,6 +290,260 @@ repair does not stop on it, and the pins are held to the SDC's limit of
 is 0.07 ns at the slow corner (an estimate, since the SRAMs have typical
 timing only).
 
+Spare-cell field
+----------------
+
+Release 1.3 carries a field of spare cells, so that the next late change
+can be made in metal only. Such a change keeps the base layers, with the
+same cells in the same places, and every cell that it needs must already
+stand in the layout within reach of the registers that it changes. The
+field is a square lattice of groups over the logic, and each group holds
+29 cells and a tie cell (``SPARE_GROUP``):
+
+.. list-table:: Cells of a group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sdfrtp_1``
+     - 2
+     - resettable scan flop, for a status or control register
+   * - ``sdfxtp_1``
+     - 1
+     - plain scan flop
+   * - ``inv_2``, ``nand2_2``, ``a21o_2``
+     - 2 each
+     - output gate, strong enough to drive the wire to a register
+   * - ``and2_2``, ``or2_2``, ``mux2_2``, ``buf_2``
+     - 1 each
+     - output gate, and ``buf_2`` also a repeater on a long wire
+   * - ``nor2_1``
+     - 2
+     - inner gate of a cone
+   * - ``a21oi_1``, ``a211oi_1``, ``a31oi_1``, ``and2b_1``, ``and3_1``,
+       ``and3b_1``, ``nor2b_1``, ``nor3b_1``, ``nor4_1``, ``o21ai_1``,
+       ``o21bai_1``, ``o22ai_1``, ``or4_1``, ``xor2_1``
+     - 1 each
+     - inner gate of a cone
+   * - ``conb_1``
+     - 1
+     - tie of every input in the group
+
+The mix comes from ECO 1 and from the places where late changes fall. Made
+in metal only, ECO 1 would have taken seven resettable and two plain scan
+flops and 43 gates. The gates are the 27 cells of the count's next state
+(six ``nand2``, six ``nor2``, four ``inv``, two ``and3``, two ``a31oi`` and
+one each of ``a211oi``, ``a21oi``, ``nor2b``, ``o21ai``, ``o21bai``,
+``o22ai`` and ``xor2``), seven ``a21o`` for the ``STATUS`` bits, the
+``or4`` clamp, an ``and3b``, an ``and2`` and an ``or2``, and for ``INFO``
+the decode (``nor4``, ``nor3b``, ``and3b``) and the ``and2b`` and ``or2``
+in front of the ``hrdata`` buffers. Late changes fall mostly in the status
+and control registers, the residual stage, the pilot intake and the update
+control. A change of a register field takes a flop, a mux or AND-OR into
+its data and a few gates of decode.
+
+Reach
+~~~~~
+
+A spare gate that goes into a register's path adds the wire from the spare
+to the register, which the same gate beside the register would not have.
+The release holds every functional path to a setup slack of +0.40 ns or
+more at the slow corner (its setup target), so a path at that floor still
+meets setup if the spare adds no more than 0.40 ns. The reach of an output
+type is the Manhattan distance at which it adds that much. The gate is
+taken with an input slew of 0.2 ns, driving a wire of that length into a
+flop's data pin (``sdfrtp_1`` D), with the flow's signal wire values (0.893
+ohm/um and 0.1724 fF/um). The added delay is the gate's extra delay into
+the wire's load plus the wire's own delay. The wire from the path's
+driver into the spare is not counted, and only the 20% allowance below
+stands for it. ``make spare-field`` gives the
+figures below and fails if ``SPARE_REACH`` or ``SPARE_PITCH`` exceeds what
+they allow.
+
+.. list-table:: Reach of the output types at the slow corner
+   :header-rows: 1
+
+   * - Type
+     - Reach (um)
+     - Slew at the reach (ns)
+   * - ``inv_2``
+     - 438
+     - 0.558
+   * - ``nand2_2``
+     - 400
+     - 0.585
+   * - ``a21o_2``
+     - 570
+     - 0.768
+   * - ``and2_2``
+     - 544
+     - 0.769
+   * - ``or2_2``
+     - 461
+     - 0.649
+   * - ``mux2_2``
+     - 515
+     - 0.736
+   * - ``buf_2``
+     - 489
+     - 0.660
+
+The least reach is 400 um, of ``nand2_2``. With 20% of it kept for
+legalisation and routing detours, the field's reach is 320 um
+(``SPARE_REACH``).
+
+Note that at its own reach each type gives a slew of 0.56 to 0.77 ns at
+the register, against the design's maximum transition of 0.75 ns. A spare
+at the full reach can therefore need its drive-2 output type to drive the
+wire to the register, or the group's ``buf_2`` as a repeater. The drive-1
+gates are meant for the short wires inside a cone.
+
+Pitch and count
+~~~~~~~~~~~~~~~
+
+A change often takes more cells of one type than a group holds. ECO 1 took
+seven ``a21o`` and seven ``sdfrtp``, which at two a group come from four
+groups, all within the reach of their registers. At the edge of the logic
+only half of the Manhattan disc of radius :math:`r` round a register lies
+in the core, an area of :math:`r^2`, and a square lattice at pitch
+:math:`p` puts :math:`r^2 / p^2` groups in it. Four groups therefore need
+
+.. math::
+
+   p \le \frac{r}{2} = 160\ \mu m,
+
+which is ``SPARE_PITCH``. The free core, the core less the macros and the
+part of the keep-out inside it, is about 967,000 um\ :sup:`2`. At this
+pitch it takes 38 groups of 30 cells, 1,140 cells or 2.4% of release 1.1's
+47,234 placed cells. The built field holds fewer, since lattice points
+without an allowed place are left out. The built field is compared with
+this derivation in the run record of release 1.3.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``) runs after the scan swap and before
+global placement. It places the groups by these rules:
+
+* The lattice rows are laid from the middle line of the central band, so
+  that three rows fall in the band's 453 um. The columns start half a pitch
+  from the core's west edge.
+* Each lattice point moves to the nearest allowed place within half a
+  pitch, by Manhattan distance on a 5 um grid. A point without one is left
+  out, since its neighbours cover its area.
+* A place is allowed if the group's square, ``SPARE_SPAN`` (12 um) each way
+  from its centre, stays ``SPARE_STRIP`` (25 um) clear of every macro and
+  of the PLL keep-out, and stays 25 um inside the core's edge. The strip
+  round a macro holds the SRAM halo and the pin-access rows, where the
+  address drivers, the capture registers and the pin wires stand, and the
+  strip inside the core's edge is kept for the port pins.
+* A lattice point inside a ``SPARE_AVOID`` box, one of the 100 um boxes
+  where release 1.1's global route overflowed by 20 tracks or more, is left
+  out. Moving such points to the box's edge put their groups beside the
+  overflow, and over three placement seeds that field overflowed by 491 to
+  632 tracks, against 245 to 535 without spares (the run record of release
+  1.3).
+* A group that falls in a channel or pocket that the soft blockages keep
+  clear of logic is kept only where a work bank's capture registers, or the
+  output buffers of the ports in ``SPARE_PORTS`` (``hrdata``), would
+  otherwise have no group within reach. Three such groups stand, one south
+  of work 1 in the pocket west of the keep-out and two north of work 0.
+* The cells of a group are packed square round its centre, each at the
+  free site nearest by the larger of its x and y distances, with the tie
+  cell in the middle and the widest cells nearest to it. Only the tie cell
+  keeps a free site at each side, because ``conb_1`` beside some cells
+  breaks the kit's npc.2 spacing rule.
+* Every spare is placed FIRM on the rows before global placement. The
+  gates, the tie cells and the tie nets are marked dont_touch to keep
+  repair from changing them. The flops are not, since they join their
+  chain and the clock tree later.
+
+Connections
+~~~~~~~~~~~
+
+.. list-table:: Connections of a spare
+   :header-rows: 1
+
+   * - Pin
+     - Net
+   * - ``CLK`` of a flop
+     - ``clk``
+   * - ``SCE`` of a flop
+     - ``scan_en``
+   * - ``SCD`` and ``Q`` of a flop
+     - its scan chain, stitched by location like every flop
+   * - ``RESET_B`` of ``sdfrtp_1``
+     - the group's HI net
+   * - ``D`` of a flop and every gate input
+     - the group's LO net
+   * - gate outputs
+     - none
+
+The flops are on the clock tree from the start, so the tree builder
+balances them like any other sink. A flop whose clock was tied off would
+be hooked up later to a branch that can stand 85 to 180 um away, as for
+ECO 1's count flops, whose clock slew rose from 110 to 132 ps. A metal-only
+change cannot add a clock buffer. The clock power of the spare flops is
+given in the run record of release 1.3.
+
+The flops are on the scan chains as well. A spare taken into use has then
+already been tested in its chain. Each chain takes about 11 of them and the
+chains stay within 10% of each other. A spare kept off the chains would
+have to be stitched in when it is used, which rewires two chain nets in
+metal as well. The resets of the ``sdfrtp_1`` flops are held high by the
+group's tie, and joining one to a reset net is part of the metal change.
+
+Every group has its own ``conb_1``. Its LO pin drives every gate input and
+flop data pin of the group, and its HI pin the resets. The tie nets stay
+inside the group's square, with a half perimeter of at most four times the
+span (48 um). Note that the ``conb_1`` view gives no diffusion area for the
+antenna rule, and a tie net's antenna ratio rests on its gate inputs alone.
+One tie for each group keeps every tie net short with many gate inputs,
+which holds the ratio low, and the sign-off antenna check covers them.
+
+Names
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Example
+   * - spare cell
+     - ``spare_NN_KK_cell``
+     - ``spare_07_01_sdfrtp_1``
+   * - tie cell
+     - ``spare_NN_00_conb_1``
+     - ``spare_07_00_conb_1``
+   * - tie nets
+     - ``spare_NN_lo_net``, ``spare_NN_hi_net``
+     - ``spare_07_lo_net``
+
+``NN`` is the group's number, ``KK`` the cell's place in the group from 01,
+and ``cell`` the kit cell without its prefix.
+
+Accounting and serving
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make cell-account`` gives the spares their own cause, "spare field", and
+reports any spare that a later stage removes. ``make size-goals`` counts
+the placed cells without the spares and their ties, and prints the spare
+count and its share apart. The floorplan check holds the field to its
+settings (section Floorplan check).
+
+``make spare-serve`` maps ECO 1's 52 cells, less its repair buffers and
+diode (``eco/eco1_cells.tsv``), onto spares of the same type of any drive,
+and passes only if each finds one within ``SPARE_REACH``. Each ECO cell is
+taken to stand at the mean of its anchors, which are the registers and
+ports of release 1.3 that it connects to. For each type the matching first
+makes the worst distance as small as it can and then the total, and the
+table is written to ``reports/spare_serve.txt``. Note that the wires
+between ECO cells are not counted. The ``INFO`` decode, for example, stands
+by the AHB slave's registers while its last two gates stand by the
+``hrdata`` outputs, and the wire between the two parts is counted nowhere.
+
 Flow
 ----
 
@@ -307,8 +561,8 @@ one of its inputs changes. Tool commands are in ``tools/``.
      - synthesis (``tools/synth.tcl``)
      - ``1_synth.v``
    * - ``make floorplan``
-     - ``floorplan.tcl``, ``pdn.tcl``, ``scan_swap.tcl``
-     - ``2_1_floorplan``, ``2_2_pdn``, ``2_3_scan``
+     - ``floorplan.tcl``, ``pdn.tcl``, ``scan_swap.tcl``, ``spares.tcl``
+     - ``2_1_floorplan``, ``2_2_pdn``, ``2_3_scan``, ``2_4_spares``
    * - ``make place``
      - ``global_place.tcl``
      - ``3_1_global`` (with DEF and netlist)
@@ -432,7 +686,7 @@ follows.
        not come from ``clk``, ``scan_en`` or the chain through buffers or
        pairs of inverters, a gate output that drives a net, a tie net with
        another driver or load, or a tie net whose half perimeter exceeds
-       twice ``SPARE_SPAN`` plus 10 um
+       four times ``SPARE_SPAN``, the half perimeter of the group's square
    * - ``spare_keepout``
      - a spare within ``SPARE_STRIP`` of a macro or a hard blockage (the PLL
        keep-out) or of the core's edge, in a ``SPARE_AVOID`` box, off the

@@ -78,8 +78,9 @@ export STRAP_PITCH = 27.2
 # Spare-cell field, derived in the floorplan document: the cells of one
 # group (type:count), the reach from a register to a group, the lattice
 # pitch, the strip kept clear round each macro, the keep-out and inside the
-# core's edge, the half-size of a group, and the boxes (x0 y0 x1 y1) where
-# release 1.1's global route overflowed by 20 tracks or more a 100 um box
+# core's edge, the half-size of a group, the boxes (x0 y0 x1 y1) where
+# release 1.1's global route overflowed by 20 tracks or more a 100 um box,
+# and the register ports whose output buffers a group must reach
 export SPARE_GROUP = sdfrtp_1:2 sdfxtp_1:1 inv_2:2 nand2_2:2 a21o_2:2 and2_2:1 or2_2:1 mux2_2:1 buf_2:1 \
   nor2_1:2 a21oi_1:1 a211oi_1:1 a31oi_1:1 and2b_1:1 and3_1:1 and3b_1:1 nor2b_1:1 nor3b_1:1 nor4_1:1 \
   o21ai_1:1 o21bai_1:1 o22ai_1:1 or4_1:1 xor2_1:1
@@ -88,6 +89,7 @@ export SPARE_PITCH = 160
 export SPARE_STRIP = 25
 export SPARE_SPAN = 12
 export SPARE_AVOID = 400 500 500 700 700 600 800 900 1300 800 1500 900
+export SPARE_PORTS = hrdata*
 
 # Routing layers
 export MIN_ROUTING_LAYER = met1

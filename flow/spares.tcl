@@ -28,8 +28,7 @@ foreach item $::env(SPARE_GROUP) {
 set tie_master [$db findMaster $::env(TIE_CELL)]
 
 # Boxes that no spare may stand in or near, in microns: each macro and the
-# keep-out with the strip round them, the strip inside the core's edge, and
-# the avoided boxes as they are
+# keep-out with the strip round them, and the strip inside the core's edge
 set strip $::env(SPARE_STRIP)
 set span $::env(SPARE_SPAN)
 set core [$block getCoreArea]
@@ -52,9 +51,6 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend forbidden [list [expr {[to_microns [$box xMin]] - $strip}] [expr {[to_microns [$box yMin]] - $strip}] \
     [expr {[to_microns [$box xMax]] + $strip}] [expr {[to_microns [$box yMax]] + $strip}]]
-}
-foreach {bx0 by0 bx1 by1} $::env(SPARE_AVOID) {
-  lappend forbidden [list $bx0 $by0 $bx1 $by1]
 }
 
 # A group's centre is allowed if the square of its span round it stays
@@ -109,6 +105,18 @@ set centres {}
 set channel_centres {}
 for {set lx [expr {$x0 + $pitch / 2.0}]} {$lx < $x1} {set lx [expr {$lx + $pitch}]} {
   for {set ly $first_y} {$ly < $y1} {set ly [expr {$ly + $pitch}]} {
+    # Leave out a point in a box where release 1.1's route overflowed,
+    # since moving it to the box's edge put the group beside the overflow
+    set avoided 0
+    foreach {bx0 by0 bx1 by1} $::env(SPARE_AVOID) {
+      if {$lx + $span > $bx0 && $lx - $span < $bx1 && $ly + $span > $by0 && $ly - $span < $by1} {
+        set avoided 1
+      }
+    }
+    if {$avoided} {
+      puts [format "spares: lattice point %.0f %.0f left out, in an avoided box" $lx $ly]
+      continue
+    }
     set best ""
     set reach [expr {int($pitch / 2.0 / $step)}]
     for {set i -$reach} {$i <= $reach} {incr i} {
@@ -138,8 +146,9 @@ for {set lx [expr {$x0 + $pitch / 2.0}]} {$lx < $x1} {set lx [expr {$lx + $pitch
 }
 
 # Keep a group in a channel only where an SRAM's capture registers, which
-# stand beside the read data pins that feed a data pin, have no group of
-# the band within reach.
+# stand beside the read data pins that feed a data pin, or the output
+# buffers of the register ports (SPARE_PORTS) have no group of the band
+# within reach.
 # The channels hold no other logic.
 set reach [expr {$::env(SPARE_REACH) - $span}]
 set pins {}
@@ -160,6 +169,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach pattern $::env(SPARE_PORTS) {
+  foreach port [$block getBTerms] {
+    if {[string match $pattern [$port getName]]} {
+      set box [$port getBBox]
+      lappend pins [list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+}
 proc covers {centre pin} {
   global reach
   lassign $centre cx cy
@@ -176,7 +193,7 @@ set open_pins [lmap pin $pins {
   }
   expr {$covered ? [continue] : $pin}
 }]
-puts "spares: [llength $pins] captured read data pins, [llength $open_pins] beyond the reach of the band's groups"
+puts "spares: [llength $pins] captured read data pins and register ports, [llength $open_pins] beyond the reach of the band's groups"
 while {[llength $open_pins]} {
   set best ""
   foreach centre $channel_centres {
@@ -186,11 +203,11 @@ while {[llength $open_pins]} {
     }
   }
   if {$best eq ""} {
-    error "spares: [llength $open_pins] read data pins beyond the reach of every group, first at [lindex $open_pins 0]"
+    error "spares: [llength $open_pins] pins beyond the reach of every group, first at [lindex $open_pins 0]"
   }
   lappend centres [lindex $best 0]
   set open_pins [lmap pin $open_pins {expr {[covers [lindex $best 0] $pin] ? [continue] : $pin}}]
-  puts [format "spares: group in a channel at %.1f %.1f for %d read data pins" {*}[lindex $best 0] [lindex $best 1]]
+  puts [format "spares: group in a channel at %.1f %.1f for %d pins" {*}[lindex $best 0] [lindex $best 1]]
 }
 puts "spares: [llength $centres] groups at a pitch of $pitch um"
 

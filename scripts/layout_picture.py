@@ -213,6 +213,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--highlight", help="a cell report whose 'added NAME ...' lines name the cells to mark")
+    parser.add_argument("--mark-prefix", help="mark the placed cells whose names start with this")
+    parser.add_argument("--mark-label", default="ECO cell", help="legend text of the marked cells")
     args = parser.parse_args()
     if not shutil.which("convert"):
         fail("ImageMagick convert is not on PATH")
@@ -241,6 +243,7 @@ def main():
 
     # Read the cells to mark, which must all be placed
     marked = []
+    placed = {name: (master, where) for name, master, where in design["components"]}
     if args.highlight:
         if not os.path.isfile(args.highlight):
             fail(f"{args.highlight} is missing")
@@ -248,13 +251,18 @@ def main():
             wanted = {line.split()[1].replace("\\", "") for line in handle if line.startswith("added ")}
         if not wanted:
             fail(f"{args.highlight} names no added cell")
-        placed = {name: (master, where) for name, master, where in design["components"]}
         missing = sorted(wanted - placed.keys())
         if missing:
             fail(f"{len(missing)} marked cells are not placed in the DEF, such as {missing[0]}")
         marked = sorted(wanted)
-        entries.append((f"ECO cell ({len(marked)})", HIGHLIGHT_COLOUR))
         print(f"layout_picture: marking {len(marked)} cells of {args.highlight}")
+    if args.mark_prefix:
+        marked = sorted(name for name, _, _ in design["components"] if name.startswith(args.mark_prefix))
+        if not marked:
+            fail(f"no placed cell starts with {args.mark_prefix}")
+        print(f"layout_picture: marking {len(marked)} cells that start with {args.mark_prefix}")
+    if marked:
+        entries.append((f"{args.mark_label} ({len(marked)})", HIGHLIGHT_COLOUR))
     legend = []
     x, y = MARGIN, MARGIN + die_height + 30
     for text, colour in entries:

@@ -3,16 +3,16 @@
 Liberty and the flow's wire values
 
 A late change that puts one spare gate into a register's path adds the
-wire from the path to the spare and the wire from the spare to the
-register; the gate's own delay is the change's, wherever the gate stands.
-The release holds every functional path at the setup floor or more at the
-slow corner, so a path at the floor still meets setup after the change if
-the distance adds no more than the floor to the path, over the same gate
-standing beside the register. The reach of a spare type is the distance
-(Manhattan) at which that added delay reaches the floor, with both wires of
-that length, a gate of the same type and drive as the path's driver, and a
-flop's data pin as the load. The field's reach is the least reach of its
-gate types, less the legalisation and routing detour allowance.
+wire from the spare to the register, which the same gate standing beside
+the register would not have; the gate's own delay is the change's,
+wherever the gate stands. The release holds every functional path at the
+setup floor or more at the slow corner, so a path at the floor still meets
+setup after the change if the spare adds no more than the floor. The reach
+of a spare type is the distance (Manhattan) at which that added delay
+reaches the floor, with a wire of that length from a gate of the type into
+a flop's data pin. The wire from the path's driver into the spare is not
+counted, and only the allowance below stands for it. The field's reach is the least reach of
+its output types, less the legalisation and routing detour allowance.
 
 A change takes more cells of one type than a group holds, so it needs
 several groups within the reach. At the edge of the logic only half of the
