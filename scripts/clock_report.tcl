@@ -70,22 +70,22 @@ foreach clock {clk hclk} {
 
   # Worst transition at the clock pins, and at the spare flops' own
   foreach group {all spare} {
-    set worst($group) -1.0
-    set worst_pin($group) none
+    set slew_worst($group) -1.0
+    set slew_pin($group) none
   }
   foreach pin $pins {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     set groups [expr {[string match spare_* [get_full_name $pin]] ? {all spare} : {all}}]
     foreach group $groups {
-      if {$slew > $worst($group)} {
-        set worst($group) $slew
-        set worst_pin($group) [get_full_name $pin]
+      if {$slew > $slew_worst($group)} {
+        set slew_worst($group) $slew
+        set slew_pin($group) [get_full_name $pin]
       }
     }
   }
-  say [format "%s clock pin slew worst %.1f ps at %s" $clock [expr {1000 * $worst(all)}] $worst_pin(all)]
-  if {$worst(spare) >= 0} {
-    say [format "%s spare flop clock pin slew worst %.1f ps at %s" $clock [expr {1000 * $worst(spare)}] $worst_pin(spare)]
+  say [format "%s clock pin slew worst %.1f ps at %s" $clock [expr {1000 * $slew_worst(all)}] $slew_pin(all)]
+  if {$slew_worst(spare) >= 0} {
+    say [format "%s spare flop clock pin slew worst %.1f ps at %s" $clock [expr {1000 * $slew_worst(spare)}] $slew_pin(spare)]
   }
 }
 
