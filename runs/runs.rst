@@ -187,3 +187,11 @@ and corner. Area is the area of all cells and macros.
      - global route 547 tracks (release); 611 nets rerouted (ECO 1)
      - 0
      - 2,032,916 and 2,033,698 (cells and macros)
+   * - :doc:`19_release_1_3` (run 19, release 1.3, ``--record`` on ``d7da79d``)
+     - sign-off, ``SIGNOFF OPEN`` (29 passed, ``sdc`` open on tool rows)
+     - +0.791 (func, slow), +22.50 (shift)
+     - 0.00
+     - +0.073 (fast)
+     - global route 443 tracks
+     - 0
+     - 2,038,537 (cells and macros)
