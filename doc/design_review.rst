@@ -489,12 +489,16 @@ by the plusarg of their testbench run.
      - high
      - The lattice is laid from the band's middle line, which puts three
        rows in it. Groups are packed square, a group in a channel stays
-       only where capture registers need it, and the global route is run
-       in full after its repair, since the update of the repaired nets had
-       stopped after three passes.
-     - the run record of release 1.3 (429 tracks with placement seed 1)
-     - fixed; placement seeds 2 and 3 gave 370 and 606 tracks, so the
-       figure moves with the seed
+       only where capture registers or the ``hrdata`` buffers need it, and
+       the global route is run in full after its repair, since the update
+       of the repaired nets had stopped after three passes. A lattice point
+       in one of release 1.1's overflow boxes is left out rather than moved
+       to the box's edge, where its group stood beside the overflow (491 to
+       632 tracks over three seeds).
+     - the run record of release 1.3 (443 tracks in run 19, placement seed
+       1)
+     - fixed; placement seeds 2 and 3 gave 361 and 628 tracks, and the
+       flow without spares 245 to 535, so the figure moves with the seed
    * - P6
      - On the first layout, 5 of 84 tie nets had half perimeters of 50.03
        to 50.61 um against the limit of 50 um that then held, because the
