@@ -169,7 +169,9 @@ Unchecked and weak points
 * The slew at the clock pins has no limit at the slow corner, where it is
   reported only.
 * The DEF carries no dont_touch, so the floorplan check cannot see that
-  the gates and ties keep it; repair left all 750 spares in place.
+  the gates and ties keep it. ``make cell-account`` on run 19's database
+  gives the spare field 750 cells at ``2_4_spares`` and 47,409 functional
+  and 750 spare cells at ``6_final``, so no stage removed or added a spare.
 * The seed 3 draw of the release's field overflowed by 628 tracks.
 
 Reports
