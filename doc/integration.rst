@@ -721,7 +721,8 @@ not against its clock pins, so treat each clock pin as a sink with the
 insertion delay below. The figure is the mean arrival at the block's
 registers, midway between the early and the late arrival, from the pin's
 edge, with parasitics extracted at each corner's RC rules. It is the sign-off
-command's figure of run 15, and the port budgets count from it. Delay cells
+command's figure of run 19 (release 1.3), and the port budgets count from
+it. Delay cells
 at the root of the ``hclk`` tree bring its mean arrival close to that of
 ``clk``, because the shift mode clocks both in phase.
 
@@ -732,22 +733,23 @@ at the root of the ``hclk`` tree bring its mean arrival close to that of
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` (6,673 registers)
-     - 3.606 ns
-     - 1.995 ns
-     - 1.322 ns
+   * - ``clk`` (6,757 registers, 75 spare flops among them)
+     - 3.679 ns
+     - 2.039 ns
+     - 1.351 ns
    * - ``hclk`` (248 registers)
-     - 3.558 ns
-     - 1.972 ns
-     - 1.303 ns
+     - 3.628 ns
+     - 2.014 ns
+     - 1.336 ns
 
 ``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
-arrival around that mean. In run 15, with the maximum RC rules at both
-corners, ``clk`` arrives at its registers from 3.582 to 3.939 ns at the slow
-corner (skew 0.356 ns) and from 1.383 to 1.565 ns at the fast corner (skew
-0.181 ns), and ``hclk`` from 3.647 to 3.765 ns (0.119 ns) and from 1.377 to
-1.452 ns (0.075 ns). The registers on port paths lie within 0.152 ns of the
-mean at the slow corner.
+arrival around that mean. In run 19, with the maximum RC rules at both
+corners, ``clk`` arrives at its registers from 3.664 to 4.047 ns at the slow
+corner (skew 0.383 ns) and from 1.407 to 1.625 ns at the fast corner (skew
+0.218 ns), and ``hclk`` from 3.752 to 3.887 ns (0.135 ns) and from 1.429 to
+1.493 ns (0.064 ns). The registers on port paths lie within 0.173 ns of the
+mean at the slow corner. Release 1.1's figures (run 15) were 3.606, 1.995
+and 1.322 ns for ``clk`` and 3.558, 1.972 and 1.303 ns for ``hclk``.
 
 The insertion grows 2.7 times from ff to ss. Balance your tree at ss, where
 the setup budgets are tight. A tree of the same kit's buffers scales in about
