@@ -174,8 +174,19 @@ Unchecked and weak points
   and 750 spare cells at ``6_final``, so no stage removed or added a spare.
 * The seed 3 draw of the release's field overflowed by 628 tracks.
 
+Rebuilt from a clean checkout
+-----------------------------
+
+Run 20 is ``make signoff`` on a clean checkout of ``44d211e`` with an empty
+home folder. It took 24 minutes 10 seconds and exited 0: the project's
+layout checks passed 10 with the size goals open as listed, and the
+sign-off run ended with ``SIGNOFF OPEN``, 30 checks passed with ``record``
+among them and ``sdc`` open on the same two tool rows. Its final DEF is
+byte for byte run 19's.
+
 Reports
 -------
 
-The sign-off excerpt is ``runs/19_signoff_excerpt.txt``. The layout
+The sign-off excerpts are ``runs/19_signoff_excerpt.txt`` and
+``runs/20_signoff_excerpt.txt``. The layout
 picture (``runs/layout.png``) marks the spare cells.

@@ -195,3 +195,12 @@ and corner. Area is the area of all cells and macros.
      - global route 443 tracks
      - 0
      - 2,038,537 (cells and macros)
+   * - :doc:`19_release_1_3` (run 20, ``make signoff`` on a clean checkout of ``44d211e``)
+     - sign-off, ``SIGNOFF OPEN`` (30 passed, ``record`` among them, ``sdc``
+       open on tool rows)
+     - +0.791 (func, slow), +22.50 (shift)
+     - 0.00
+     - +0.073 (fast)
+     - global route 443 tracks
+     - 0
+     - 2,038,537 (cells and macros)
