@@ -445,7 +445,8 @@ checks, print the same summary line (checks, errors, pilots, updates,
 cycles) for every test of the run, and give the same residual stream, line
 for line. ``SIMS_TESTS`` takes some runs by their first test, and
 ``SIMS_NETLIST`` and ``SIMS_REFERENCE`` other netlists. With three jobs the
-48 simulations take about 2 minutes, and the whole target 2.5 to 4 minutes.
+48 simulations take about 2 minutes (99 s in run 19), and the whole target
+2.5 to 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +463,10 @@ for line. ``SIMS_TESTS`` takes some runs by their first test, and
        the final sky130 netlist and the IHP netlist of the RTL before the
        change
      - 12 of 12 runs, 84,361 pilots and 1,623,639 cycles equal
+   * - release 1.3, three lanes with the clip count, final sky130 netlist
+       and IHP netlist of the same RTL (run 19)
+     - 12 of 12 runs, 84,437 pilots and 1,649,104 cycles equal in all four
+       views
 
 The check was seen to fail on two bad inputs. With the bench's old boundary
 code it gave ``pilots 6907 against 6551, updates 25 against 23`` in
