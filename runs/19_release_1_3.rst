@@ -127,8 +127,9 @@ a free site at each side. Its global route overflowed by 583 tracks,
 against 447 for the same flow without spares. The lattice put four rows of
 groups in the band, two of them at its edges, and the spare nets themselves
 were in only 3 of the 439 congested gcell edges. The update of the
-repaired nets at global route also stopped after three passes in that run
-(``GRT-0752``), where the run without spares took fifty.
+repaired nets at global route also stopped after three passes in that run,
+where the run without spares took fifty (the router's own log lines are
+not kept here).
 
 The changes, each judged at global route over placement seeds 1 to 3:
 
