@@ -1,4 +1,4 @@
-# Echo canceller ECO 1 limits, the same as the block's
+# Echo canceller ECO 2 limits, the same as the block's
 
 kind = "block"
 kit = "sky130hd"
