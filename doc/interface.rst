@@ -170,7 +170,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x000
      - ``INFO``
      - RO
-     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC02 (0xEC01 in release 1.1)
+     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC03 with ECO 2 (0xEC02 in release 1.3, 0xEC01 in release 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -206,7 +206,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x024
      - ``STATUS``
      - RO, ``clk`` domain
-     - 0 RX_SCHEDULE_ERROR (sticky), 7:1 CLIP_COUNT (saturates at 127, reads 0 in release 1.1), 15:8 MISS_COUNT (saturates at 255), 31:16 UPDATE_COUNT (wraps). A read clears RX_SCHEDULE_ERROR, CLIP_COUNT and MISS_COUNT.
+     - 0 SCHEDULE_ERROR (sticky: an off-schedule ``rx_valid`` strobe, and with ECO 2 an off-schedule ``tx_valid`` strobe; named RX_SCHEDULE_ERROR before ECO 2), 7:1 CLIP_COUNT (saturates at 127, reads 0 in release 1.1), 15:8 MISS_COUNT (saturates at 255), 31:16 UPDATE_COUNT (wraps). A read clears SCHEDULE_ERROR, CLIP_COUNT and MISS_COUNT.
    * - 0x200 + 4t
      - ``TAP[t]``
      - RO, ``clk`` domain
@@ -260,6 +260,12 @@ Where requests meet
    * - ``STATUS.MISS_COUNT``
      - a missed set and the clearing edge of a ``STATUS`` read in one ``clk`` clock
      - the read returns the count without that miss, and the count starts again at 1
+   * - ``STATUS.SCHEDULE_ERROR``
+     - an off-schedule strobe that sets the bit at the clearing edge of a ``STATUS`` read
+     - the read returns the bit as it stood before the edge, and the bit stays 1
+   * - ``STATUS.SCHEDULE_ERROR``
+     - off-schedule ``rx_valid`` and ``tx_valid`` strobes in one ``clk`` clock (ECO 2)
+     - the bit is set once; the next read returns 1 and clears it
    * - tap read
      - read and ``rst_n``
      - ERROR, at once if ``rst_n`` is already asserted, else when it asserts

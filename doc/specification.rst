@@ -148,12 +148,27 @@ Schedule errors
 
 An accepted ``rx_valid`` strobe that does not come exactly nine clocks after
 the previous accepted strobe is a rephasing strobe, except the first one after
-``rst_n``. It sets the sticky bit ``STATUS.RX_SCHEDULE_ERROR``, the slot
+``rst_n``. It sets the sticky bit ``STATUS.SCHEDULE_ERROR``, the slot
 counter takes its phase, the pairing is fixed again at it, and the next TAPS+4
 residuals, starting with its own, are uncancelled. The coefficients are kept.
 The residual of every strobe, on schedule or not, leaves four clocks after it.
 
-``tx_valid`` must be on a nine-clock schedule. The block does not check it.
+``tx_valid`` must also be on a nine-clock schedule, since a transmitted
+strobe that slips corrupts the pairing of every later sample. Release 1.3
+does not check it. With ECO 2, an accepted ``tx_valid`` strobe that does not
+come exactly nine clocks after the previous accepted ``tx_valid`` strobe
+sets ``STATUS.SCHEDULE_ERROR`` too, except the first one after ``rst_n``. The
+check only reports: the pairing, the history, the residuals and the other
+``STATUS`` fields are those of release 1.3. A stream whose strobes stop and
+start again is off schedule at the restart, and this holds for both streams.
+
+An off-schedule strobe sampled at a ``clk`` edge sets the bit at the next
+edge. One off-schedule strobe of each stream in the same clock sets it once.
+``rst_n`` clears it, and a ``STATUS`` read clears it at the read's clearing
+edge (see Clipped residuals). A strobe that sets the bit at that clearing
+edge wins: the read returns the bit as it stood before the edge, and the bit
+stays set for the next read. Before ECO 2 the bit was named
+``RX_SCHEDULE_ERROR``, with the same position and rules.
 
 Clipped residuals
 ~~~~~~~~~~~~~~~~~
@@ -179,7 +194,8 @@ phase, or the sixth when the request's synchronizer settles late.
 
 ``INFO`` bits 31:16 read 0xEC02. The count came with ECO 1 and is part of
 the RTL from release 1.3. Release 1.1 reads 0 in ``CLIP_COUNT`` and 0xEC01 in
-``INFO``, so software can tell it from a block with the count.
+``INFO``, so software can tell it from a block with the count. ECO 2 reads
+0xEC03, so software can tell a block that checks the transmitted schedule.
 
 Pilot path
 ----------

@@ -255,7 +255,7 @@ exactly. The bench counts clk edges from the hclk edge at which the read's
 request leaves the bus side, and it accepts only the counts of a clear at
 the fifth or the sixth of them, as the specification allows. Clips that the
 read leaves are carried to the next read. ``INFO`` is expected as 0xEC02,
-also in the four-state reset check.
+also in the four-state reset check (0xEC03 in ECO 2's bench).
 
 ``clip`` adapts once, stops the boundaries so that the set stays fixed, and
 chooses each received sample against the model's estimate, so that a
@@ -292,6 +292,60 @@ check only holds the count at 0.
 
 ``history_stall`` checks the residuals while the history reads words that
 were not written since ``rst_n``. The section Mutants describes it.
+
+Transmit schedule (ECO 2)
+-------------------------
+
+ECO 2's bench is a patch on the release bench (``eco/eco2_tb.patch``), with
+its run list in ``eco/eco2_design.patch``. The model now sets the expected
+``SCHEDULE_ERROR`` at the clk edge after any off-schedule accepted strobe of
+either stream, with the first strobe of each stream after ``rst_n`` exempt,
+and every ``STATUS`` read of every run judges bit 0 against the read's
+clearing edge as ``CLIP_COUNT`` is judged: a set at that edge is carried to
+the next read. ``INFO`` is expected as 0xEC03, in the four-state reset check
+too. The new test ``tx_schedule`` runs after ``modes`` in run 9, so the
+bench keeps its twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Check
+   * - a transmitted strobe 1, 4 and 8 clocks early, and 1, 4 and 8 clocks
+       late
+     - each sets ``SCHEDULE_ERROR``; the next read returns 1 and clears it
+   * - off-schedule received and transmitted strobes in one clock
+     - the bit is set, and one read clears it
+   * - a transmitted error 3 to 8 clk edges after a read's request, in two
+       sweeps
+     - the error at the clearing edge is not lost: the read returns 0 and
+       the next read 1
+   * - transmitted strobes stopped for 18, 25 and 144 clocks and restarted
+     - the restart sets the bit
+   * - the first transmitted strobe after ``rst_n`` from 4 clocks before to
+       8 clocks after the first received one, and 40 samples late
+     - the bit stays 0
+   * - both streams on schedule for 29,848 clocks while the echo converges
+     - the bit stays 0
+
+The test prints ``REGREAD`` lines for its 96 reads, so ``make compare-ihp``
+compares them. On release 1.3's RTL, with ECO 2's bench, ``tx_schedule``
+fails with 45 errors in both simulators (for example ``a transmitted strobe
+1 clock early did not set SCHEDULE_ERROR`` and ``a transmitted error at the
+clearing edge of a read was lost``), and on ECO 2's RTL all twelve runs
+pass. Ten hand-made mutants of the check (the clear winning over the set,
+no exemption, a wrapping count, an early strobe missed, late strobes only,
+received and transmitted errors exclusive, no clock-gate enable, no clear
+by ``rst_n``, the set one clock late, and the transmitted strobe judged
+against the received phase) were each caught by ``tx_schedule``.
+
+The test puts its one-clock transmit gap at transmit phase 5. A transmitted
+strobe in the history-read clock followed by one a clock later writes only
+the second sample, and the history then stays a sample behind until
+``rst_n``. This is release 1.3's behaviour for a transmitted stream that is
+off its schedule, which ECO 2 reports but does not change, and the model
+does not follow it.
 
 With ``+residual_log`` the bench also prints a line ``REGREAD`` for every
 completed ``STATUS`` and ``INFO`` read, with the clk cycle, the address, the
