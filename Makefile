@@ -163,16 +163,36 @@ $(STAMPS)/6_final.sha256: $(RESULTS)/5_4_eco_shift.odb flow/finish.tcl $(LAYOUT_
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/6_final.sha256
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 else
-# An ECO in its patched source tree: its edits on the routed start
-# database (ECO_START), the routes of the changed nets, then fill and the
-# final database
+# A metal-only ECO in its patched source tree: the start netlist's nets
+# that the edits take (ECO_MATCH_TERMS) and the spares that serve its cells
+# (ECO_CELLS), its edits on the routed start database (ECO_START), the
+# routes of the changed nets with every other wire held, then the final
+# database
 export ECO_START
-$(STAMPS)/7_1_eco_edit.sha256: $(ECO_START) $(NETLIST) $(ECO_SCRIPT) $(ECO_HELPERS) $(LAYOUT_INPUTS)
-$(RESULTS)/7_1_eco_edit.odb: $(STAMPS)/7_1_eco_edit.sha256
+export ECO_TOP_LAYER
+export ECO_MATCH_TABLE := $(REPORTS)/eco_match.tsv
+export SPARE_SERVE_REPORT := $(REPORTS)/spare_serve.txt
+export SPARE_USED := $(REPORTS)/eco_cells.txt
+ECO_START_NETLIST := $(ECO_START:.odb=.v)
+ECO_START_DEF := $(ECO_START:.odb=.def)
+$(STAMPS)/eco_match.sha256: $(ECO_START_NETLIST) scripts/eco_match.py scripts/eco_netlist.py
+$(ECO_MATCH_TABLE): $(STAMPS)/eco_match.sha256 | $(REPORTS)
+	python3 scripts/eco_match.py $(ECO_START_NETLIST) $(LIB_SLOW) $@ $(foreach term,$(ECO_MATCH_TERMS),'$(term)') \
+	  2>&1 | tee $(LOGS)/eco_match.log
+$(STAMPS)/eco_serve.sha256: $(ECO_START_DEF) $(ECO_CELLS) scripts/spare_serve.py
+$(SPARE_SERVE_REPORT): $(STAMPS)/eco_serve.sha256 | $(REPORTS) $(LOGS)
+	python3 scripts/spare_serve.py --def $(ECO_START_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --cells $(ECO_CELLS) --reach $(SPARE_REACH) --report $@ 2>&1 | tee $(LOGS)/eco_serve.log
+$(STAMPS)/7_1_eco_edit.sha256: $(ECO_START) $(ECO_MATCH_TABLE) $(SPARE_SERVE_REPORT) $(ECO_SCRIPT) $(LAYOUT_INPUTS)
+$(RESULTS)/7_1_eco_edit.odb $(RESULTS)/7_1_eco_edit.def $(RESULTS)/7_1_eco_edit.nets &: $(STAMPS)/7_1_eco_edit.sha256
 	$(LAYOUT) $(ECO_SCRIPT) 2>&1 | tee $(LOGS)/7_1_eco_edit.log
-$(STAMPS)/7_2_eco_route.sha256: $(RESULTS)/7_1_eco_edit.odb flow/eco_route.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/7_2_eco_route.sha256: $(RESULTS)/7_1_eco_edit.def flow/eco_metal_route.tcl flow/eco_metal_time.tcl \
+    scripts/def_splice.py $(ROUTE_HOOKS) $(LAYOUT_INPUTS)
 $(RESULTS)/7_2_eco_route.odb: $(STAMPS)/7_2_eco_route.sha256
-	$(LAYOUT) flow/eco_route.tcl 2>&1 | tee $(LOGS)/7_2_eco_route.log
+	$(LAYOUT) flow/eco_metal_route.tcl 2>&1 | tee $(LOGS)/7_2_eco_route.log
+	python3 scripts/def_splice.py $(RESULTS)/7_1_eco_edit.def $(RESULTS)/7_2_eco_route_changed.def \
+	  $(RESULTS)/7_1_eco_edit.nets $(RESULTS)/7_2_eco_route.def 2>&1 | tee -a $(LOGS)/7_2_eco_route.log
+	$(LAYOUT) flow/eco_metal_time.tcl 2>&1 | tee $(LOGS)/7_2_eco_time.log
 $(STAMPS)/6_final.sha256: $(RESULTS)/7_2_eco_route.odb flow/eco_finish.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/6_final.sha256
 	$(LAYOUT) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/6_final.log
@@ -256,7 +276,7 @@ size-goals: $(RESULTS)/6_final.odb $(RESULTS)/5_1_groute.odb | $(REPORTS)
 SERVE_DEF ?= $(RESULTS)/6_final.def
 spare-serve: $(SERVE_DEF) | $(REPORTS)
 	python3 scripts/spare_serve.py --def $(SERVE_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  --cells eco/eco1_cells.tsv --reach $(SPARE_REACH) --report $(REPORTS)/spare_serve.txt
+	  --cells eco/eco1_cells.tsv --reach $(SPARE_REACH) --report $(REPORTS)/spare_serve_eco1.txt
 
 # Reach, pitch and count of the spare field from the slow corner's cells
 # and the flow's wire values, failing if the settings ask for more. The
@@ -308,20 +328,20 @@ layout-checks: finish
 	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the sources' sign-off checks, then the flow
-# through detailed placement with the netlist proof, the early sign-off run
-# and the floorplan, scan and spare-field check on the placed layout. The
-# two halves run side by side.
+# Continuous integration: the sources' sign-off checks of the release and
+# of ECO 2, and the flow through detailed placement with the netlist proof,
+# the early sign-off run, the floorplan, scan and spare-field checks and
+# ECO 2's plan on the placed layout. The three parts run side by side.
 CI_DEF := $(RESULTS)/3_3_detail.def
 CI_NETLIST := $(RESULTS)/3_3_detail.v
 ci:
 	mkdir -p $(BUILD)
 	passed=0; failed=0; \
-	for part in ci-sources ci-flow; do \
+	for part in ci-sources ci-flow ci-eco2; do \
 	  ( $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1; echo $$? > $(BUILD)/$$part.status ) & \
 	done; \
 	wait; \
-	for part in ci-sources ci-flow; do \
+	for part in ci-sources ci-flow ci-eco2; do \
 	  cat $(BUILD)/$$part.log; \
 	  if [ "$$(cat $(BUILD)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
@@ -331,9 +351,10 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
 ci-flow: $(CI_DEF) $(CI_NETLIST)
 	passed=0; failed=0; \
-	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field; do \
+	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field eco2-plan; do \
 	  echo "ci-flow: running $$check"; \
-	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF) SERVE_DEF=$(CI_DEF); \
+	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF) SERVE_DEF=$(CI_DEF) \
+	    PLAN_DEF=$(CI_DEF) PLAN_NETLIST=$(CI_NETLIST); \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
 	done; \
 	echo "ci-flow: $$passed passed, $$failed failed"; \
@@ -350,8 +371,82 @@ signoff:
 	$(MAKE) mutant-proof mutant-proof-control || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) signoff-eco2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status
+
+# ECO 2, the transmit-schedule check, as a metal-only change on release
+# 1.3's routed database. Its RTL, bench and run-list changes are patches
+# that apply to a copy of the sources in its own tree, where this Makefile
+# runs again with ECO_START set. The edits take the slave's own decode of an
+# INFO read, and the routes keep to met1 and met2.
+ECO2 := build/eco2
+ECO2_PATCHES := eco/eco2_rtl.patch eco/eco2_tb.patch eco/eco2_design.patch
+ECO2_INFO_READ := info_read=!u_ahb_slave.state[0],!u_ahb_slave.state[1],!u_ahb_slave.state[2],u_ahb_slave.local_read,!u_ahb_slave.word[0],!u_ahb_slave.word[1],!u_ahb_slave.word[2],!u_ahb_slave.word[3]
+ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2)/src BUILD=.. ECO_START=$(abspath $(RESULTS))/6_final.odb \
+  ECO_SCRIPT=flow/eco2.tcl ECO_CELLS=eco/eco2_cells.tsv ECO_TOP_LAYER=met2 ECO_MATCH_TERMS='$(ECO2_INFO_READ)'
+ECO2_CHECKS := check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map sram-timing clock-report
+ECO2_BASE_GDS := $(RESULTS)/6_final.gds
+
+.PHONY: eco2-sources eco2-plan eco2 eco2-checks eco2-masks signoff-eco2 ci-eco2 eco-picture
+
+eco2-sources:
+	python3 scripts/eco_sources.py --out $(ECO2) $(ECO2_PATCHES)
+
+# ECO 2's plan before any edit, on a DEF and netlist of the release's
+# layout: the slave's own decode of an INFO read, proved over its registers,
+# and a spare of each ECO cell's type within reach
+PLAN_DEF ?= $(RESULTS)/6_final.def
+PLAN_NETLIST ?= $(RESULTS)/6_final.v
+eco2-plan: $(PLAN_DEF) $(PLAN_NETLIST) | $(REPORTS)
+	python3 scripts/eco_match.py $(PLAN_NETLIST) $(LIB_SLOW) $(REPORTS)/eco2_plan_match.tsv '$(ECO2_INFO_READ)'
+	python3 scripts/spare_serve.py --def $(PLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --cells eco/eco2_cells.tsv --reach $(SPARE_REACH) --report $(REPORTS)/eco2_plan_serve.txt
+
+# The ECO's database, its resynthesized netlist, its views and its picture
+eco2: finish eco2-sources
+	$(ECO2_MAKE) synth finish views check-views eco-picture
+
+# Masks of the ECO's GDS against the release's, failing if a cell layer
+# below mcon differs
+eco2-masks: eco2
+	$(ECO2_MAKE) mask-list MASK_BASE=$(abspath $(ECO2_BASE_GDS)) MASK_CHANGED=$(abspath $(ECO2))/results/6_final.gds
+
+# The project's own checks on the ECO's netlist and database
+eco2-checks: eco2
+	passed=0; failed=0; \
+	for check in bench-4state $(ECO2_CHECKS); do \
+	  echo "eco2-checks: running $$check"; \
+	  if $(ECO2_MAKE) $$check REPORT_STAGE=6_final CHECK_DEF=../results/6_final.def; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "eco2-checks: $$check failed"; fi; \
+	done; \
+	for check in eco2-masks eco2-bench-release; do \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "eco2-checks: $$check failed"; fi; \
+	done; \
+	echo "eco2-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The ECO's sources' sign-off checks, and its transmit-schedule test failing
+# on release 1.3's RTL, for continuous integration
+ci-eco2: eco2-sources
+	signoff run signoff/$(DESIGN_TOP)_eco2.toml --only lock,design,bench -j 3
+	$(MAKE) --no-print-directory eco2-bench-release
+
+# Sign-off of the ECO: its database, the project's checks and every check
+# of the sign-off command
+signoff-eco2:
+	status=0; \
+	$(MAKE) eco2-checks || status=1; \
+	signoff run signoff/$(DESIGN_TOP)_eco2.toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff-eco2: a project check or the sign-off command failed"; fi; \
+	exit $$status
+
+# An ECO's spare cells marked on its layout
+eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
+	python3 scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	  --highlight $(REPORTS)/eco_cells.txt --mark-label "spare cell used" \
+	  --out $(REPORTS)/layout_eco.png 2>&1 | tee $(LOGS)/picture_eco.log
 
 clean:
 	rm -rf $(BUILD)
@@ -369,3 +464,40 @@ include scripts/sram_timing.mk
 
 # Proof that a surviving mutant is equivalent
 include tests/formal/formal.mk
+
+# Mask list of a metal-only change, from the XOR of every GDS layer of
+# MASK_CHANGED against MASK_BASE. It fails if a layer of MASK_FROZEN
+# differs. The default holds the cell layers below mcon, and mcon is listed
+# on its own, because an ECO route that reaches a spare cell's li1 pin adds
+# mcon. The fault target moves one standard cell of the release GDS by a
+# placement site, and the mask list must then fail on a cell layer. To run
+# it on another build's GDS, set BUILD to a folder of your own and
+# MASK_FAULT_GDS to that GDS, so that make builds nothing of either.
+MASK_BASE ?=
+MASK_CHANGED ?=
+MASK_FROZEN ?= base
+MASK_FAULT := $(BUILD)/mask_fault
+MASK_FAULT_GDS ?= $(RESULTS)/6_final.gds
+.PHONY: mask-list mask-list-fault move-gds-cell
+mask-list: | $(REPORTS) $(LOGS)
+	if [ -z "$(MASK_BASE)" ] || [ -z "$(MASK_CHANGED)" ]; then \
+	  echo "mask-list: set MASK_BASE and MASK_CHANGED to the release's and the change's GDS"; exit 1; fi
+	$(PYTHON_EXE) scripts/mask_list.py --base $(MASK_BASE) --changed $(MASK_CHANGED) --top $(DESIGN_TOP) \
+	  --frozen "$(MASK_FROZEN)" --report $(REPORTS)/mask_list.txt 2>&1 | tee $(LOGS)/mask_list.log
+mask-list-fault: $(MASK_FAULT_GDS)
+	mkdir -p $(MASK_FAULT)
+	$(PYTHON_EXE) tests/faults/move_gds_cell.py $(MASK_FAULT_GDS) $(MASK_FAULT)/moved.gds 2>&1 | tee $(MASK_FAULT)/move.log
+	if $(PYTHON_EXE) scripts/mask_list.py --base $(MASK_FAULT_GDS) --changed $(MASK_FAULT)/moved.gds --top $(DESIGN_TOP) \
+	  --frozen base --report $(MASK_FAULT)/mask_list.txt >$(MASK_FAULT)/mask_list.log 2>&1; then \
+	  echo "mask-list-fault: the mask list passed on the moved cell"; exit 1; fi
+	verdict=$$(grep '^mask_list: FAIL' $(MASK_FAULT)/mask_list.log || true); \
+	echo "$${verdict:-mask-list-fault: no FAIL line in $(MASK_FAULT)/mask_list.log}" | cut -c1-300; \
+	if ! echo "$$verdict" | grep -q '^mask_list: FAIL, frozen layers changed:.* \(diff\|poly\|li1\)\.drawing'; then \
+	  echo "mask-list-fault: the mask list did not name diff, poly or li1"; exit 1; fi; \
+	echo "mask-list-fault: the mask list fails on the moved cell as it must"
+
+# One standard cell of a GDS moved by a site, in place, for the sign-off
+# command's fault run
+MOVE_GDS ?=
+move-gds-cell:
+	$(PYTHON_EXE) tests/faults/move_gds_cell.py $(MOVE_GDS) $(MOVE_GDS)

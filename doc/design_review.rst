@@ -21,7 +21,9 @@ its RTL patch, and who ran unit testbenches of the changed modules. Rows C1
 to C5 are the cases of ECO 1 where its count meets another event, each with
 the run that covers it. Rows P1 to P6 are failing cases of the spare-cell
 field, found while it was designed and first laid out, each with its fix
-and the run or check that covers it. The table keeps
+and the run or check that covers it. Rows T1 to T7 are the cases of ECO 2's
+transmit-schedule check, each with the test that covers it, and rows G1 to
+G6 are failing cases met while ECO 2 was laid out on spare cells. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -508,3 +510,121 @@ by the plusarg of their testbench run.
        square of 12 um each way.
      - floorplan check item ``spare_ties``
      - fixed
+   * - T1
+     - A transmitted strobe one clock early (also four and eight) after
+       strobes on schedule.
+     - high
+     - ECO 2: ``tx_gap`` counts the clocks since the last accepted
+       transmitted strobe, and any strobe that finds it other than 9 sets
+       ``SCHEDULE_ERROR``.
+     - ``tx_schedule`` (run 9 of ECO 2's bench), checks ``a transmitted
+       strobe 1 clock early did not set SCHEDULE_ERROR`` and ``SCHEDULE_ERROR
+       not cleared by the read after ...``
+     - fixed in ECO 2
+   * - T2
+     - A transmitted strobe one clock late (also four and eight).
+     - high
+     - As T1; the count holds from 10, so a late strobe finds 10.
+     - ``tx_schedule``, the same checks for late strobes
+     - fixed in ECO 2
+   * - T3
+     - Off-schedule received and transmitted strobes in one clock.
+     - medium
+     - Both set the one bit, through one enable of the status clock gate.
+     - ``tx_schedule``, check ``received and transmitted strobes off
+       schedule in one clock did not set SCHEDULE_ERROR``
+     - fixed in ECO 2
+   * - T4
+     - A transmitted error in the clock of a ``STATUS`` read's clearing
+       edge would be lost if the clear won.
+     - high
+     - The set wins, as for received errors, so the read returns 0 and the
+       next read 1.
+     - ``tx_schedule``, errors swept from 3 to 8 clk edges after the
+       request in two passes, check ``a transmitted error at the clearing
+       edge of a read was lost``; every ``STATUS`` read of every run
+     - fixed in ECO 2
+   * - T5
+     - Transmitted strobes stopped and restarted (after 18, 25 and 144
+       clocks).
+     - medium
+     - The restart is off schedule and sets the bit.
+     - ``tx_schedule``, check ``transmitted strobes restarted N clocks after
+       the last one did not set SCHEDULE_ERROR``
+     - fixed in ECO 2
+   * - T6
+     - The first transmitted strobe after ``rst_n``, at any phase against
+       the received stream.
+     - high
+     - ``tx_gap`` resets to 0, which exempts the strobe.
+     - ``tx_schedule``, first strobes from 4 clocks before to 8 after the
+       first received strobe and 40 samples late, check ``the first
+       transmitted strobe after rst_n, X, set SCHEDULE_ERROR``
+     - fixed in ECO 2
+   * - T7
+     - A transmitted strobe in the history-read clock followed by one a
+       clock later writes only the second sample, and the history stays a
+       sample behind until ``rst_n``.
+     - low
+     - None: the transmitted stream is off its schedule, which ECO 2 now
+       reports; pairing and history are release 1.3's.
+     - ``tx_schedule`` sets the bit for such a gap; the bench's model does
+       not follow the history, so the test puts its gap at transmit phase 5
+     - open, by design
+   * - G1
+     - A spare flop's output with the wire to a group 320 um away read a
+       slew of 1.69 ns against 0.75 ns.
+     - high
+     - The count uses groups 9 and 10, 160 um apart, and bits 2 and 3 reach
+       the other group through a buffer and an AND-OR of the field.
+     - ECO 2's timing stage (``reports/eco_limits.txt``); sign-off check
+       ``electrical``
+     - fixed
+   * - G2
+     - The zero test as a 4-input NOR read a slew of 0.83 ns on its
+       rising output with two local loads.
+     - medium
+     - An OR4 and an inverter of the field.
+     - as G1
+     - fixed
+   * - G3
+     - Routed incrementally on the routed database, the changed nets moved
+       the wires of unchanged nets, a clock net among them, up to met4.
+     - high
+     - The route runs in a session of its own from the DEF, with every
+       other net's wires held as special wires, and its routes are spliced
+       into the edited DEF (``flow/eco_metal_route.tcl``,
+       ``scripts/def_splice.py``).
+     - ``make eco2-masks``; sign-off check ``frozen``
+     - fixed
+   * - G4
+     - A start net that is routed again loses its old wires: nets whose
+       old wires used met3 and met4 (the ``INFO`` literals' inverters,
+       ``tx_strobe`` and one spare flop's scan link) changed those masks
+       although the ECO's own wires kept to met2.
+     - high
+     - The edit takes only start nets whose wires keep to met2: an
+       inverted copy of ``tx_strobe``, reset nets of the tree, spare flops
+       whose scan links keep to met2, and the slave's own ``INFO`` decode,
+       which ``scripts/eco_match.py`` finds and proves over its eight
+       registers.
+     - ``make eco2-masks`` (mcon, met1, via and met2 change, 16 masks do
+       not)
+     - fixed
+   * - G5
+     - The router's antenna cure at the end of the route added a diode,
+       which a metal-only change cannot take.
+     - high
+     - The route cures antennas with metal bridges alone (the router's
+       option, in ``tools/route_hooks.tcl``).
+     - sign-off checks ``antenna`` and ``frozen``, goal ``cells_added``
+     - fixed
+   * - G6
+     - ``INFO`` built from the slave's registers in group 20 loaded their
+       outputs with 100 um of wire, at a slew of 0.77 ns.
+     - medium
+     - One multiplexer of group 10 takes the slave's own decode of an
+       ``INFO`` read where ``hrdata[16]`` leaves the read multiplexer.
+     - as G1
+     - fixed
+

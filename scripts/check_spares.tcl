@@ -44,6 +44,29 @@ if {[llength $spare_unusable]} {
   puts "check_floorplan: spare settings missing or unparsable: $spare_unusable"
 }
 
+# Spares that an ECO has taken (SPARE_USED, the ECO's cell report with a
+# 'spare NAME ...' line each): their logic pins leave the ties, while a
+# flop keeps its clock and scan pins
+set spare_used {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file readable $::env(SPARE_USED)]} {
+    puts "check_floorplan: FAIL spare_used: no file $::env(SPARE_USED)"
+    exit 1
+  }
+  set used_list [open $::env(SPARE_USED)]
+  while {[gets $used_list line] >= 0} {
+    if {[lindex $line 0] eq "spare"} {
+      dict set spare_used [lindex $line 1] [lindex $line 3]
+    }
+  }
+  close $used_list
+  if {![dict size $spare_used]} {
+    puts "check_floorplan: FAIL spare_used: $::env(SPARE_USED) names no spare"
+    exit 1
+  }
+  puts "check_floorplan: INFO spare_used: [dict size $spare_used] spares taken by an ECO, from $::env(SPARE_USED)"
+}
+
 # Collect the spares by group from their names
 set groups {}
 set tie_of {}
@@ -290,6 +313,7 @@ if {[spare_judged spare_ties {SPARE_SPAN TIE_CELL}]} {
       }
       set master [[$inst getMaster] getName]
       set flop [regexp $flop_pattern $master]
+      set taken [dict exists $spare_used [$inst getName]]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
@@ -298,6 +322,12 @@ if {[spare_judged spare_ties {SPARE_SPAN TIE_CELL}]} {
         set pin [$mterm getName]
         set net [$iterm getNet]
         set where "[$inst getName]/$pin"
+        if {$taken && !($flop && $pin in {CLK SCE SCD})} {
+          if {$net eq "NULL" && [$mterm getIoType] eq "INPUT"} {
+            lappend wrong "$where floats"
+          }
+          continue
+        }
         if {[$mterm getIoType] eq "OUTPUT"} {
           if {!$flop && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
             lappend wrong "$where drives [$net getName]"

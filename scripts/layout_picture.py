@@ -212,7 +212,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--highlight", help="a cell report whose 'added NAME ...' lines name the cells to mark")
+    parser.add_argument("--highlight", help="a cell report whose 'added NAME ...' or 'spare NAME ...' lines name the cells to mark")
     parser.add_argument("--mark-prefix", help="mark the placed cells whose names start with this")
     parser.add_argument("--mark-label", default="ECO cell", help="legend text of the marked cells")
     args = parser.parse_args()
@@ -248,9 +248,9 @@ def main():
         if not os.path.isfile(args.highlight):
             fail(f"{args.highlight} is missing")
         with open(args.highlight) as handle:
-            wanted = {line.split()[1].replace("\\", "") for line in handle if line.startswith("added ")}
+            wanted = {line.split()[1].replace("\\", "") for line in handle if line.startswith(("added ", "spare "))}
         if not wanted:
-            fail(f"{args.highlight} names no added cell")
+            fail(f"{args.highlight} names no added or spare cell")
         missing = sorted(wanted - placed.keys())
         if missing:
             fail(f"{len(missing)} marked cells are not placed in the DEF, such as {missing[0]}")

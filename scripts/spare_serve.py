@@ -282,7 +282,13 @@ def main():
             registers.setdefault(name.split("$")[0], []).append(name)
 
     def anchor_point(anchor):
-        kind, _, target = anchor.partition(":") if re.match(r"(port|inst):", anchor) else ("", "", anchor)
+        kind, _, target = anchor.partition(":") if re.match(r"(port|inst|group):", anchor) else ("", "", anchor)
+        if kind == "group":
+            members = [centre(name, components, sizes) for name in components
+                       if re.fullmatch(rf"spare_{target}_\d+_\w+", name)]
+            if not members:
+                fail(f"no spare group {target}")
+            return sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members)
         if kind == "port":
             if target not in pins:
                 fail(f"no port {target}")
