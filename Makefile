@@ -388,7 +388,7 @@ ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2)/src BUILD=.. ECO_START=$(abs
 ECO2_CHECKS := check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map sram-timing clock-report
 ECO2_BASE_GDS := $(RESULTS)/6_final.gds
 
-.PHONY: eco2-sources eco2-plan eco2 eco2-checks eco2-masks signoff-eco2 ci-eco2 eco-picture
+.PHONY: eco2-sources eco2-plan eco2 eco2-checks eco2-masks eco2-port-timing eco2-sram-timing signoff-eco2 ci-eco2 eco-picture
 
 eco2-sources:
 	python3 scripts/eco_sources.py --out $(ECO2) $(ECO2_PATCHES)
@@ -412,6 +412,19 @@ eco2: finish eco2-sources
 eco2-masks: eco2
 	$(ECO2_MAKE) mask-list MASK_BASE=$(abspath $(ECO2_BASE_GDS)) MASK_CHANGED=$(abspath $(ECO2))/results/6_final.gds
 
+# Port timing of the ECO's timing models against release 1.3's, by
+# interface, from the view checks of both
+eco2-port-timing: eco2
+	$(MAKE) --no-print-directory views check-views
+	python3 scripts/port_timing.py $(ECO2)/views_work/check --base $(VIEWS_WORK)/check | tee $(ECO2)/reports/port_timing.txt
+
+# SRAM timing of the ECO with the sign-off command's parasitics, once the
+# command has run on it
+ECO2_SIGNOFF := build/signoff/$(DESIGN_TOP)_eco2
+eco2-sram-timing:
+	$(ECO2_MAKE) sram-timing SRAM_SPEF_SLOW=$(abspath $(ECO2_SIGNOFF))/parasitics/ss_100C_1v60.spef \
+	  SRAM_SPEF_FAST=$(abspath $(ECO2_SIGNOFF))/parasitics/ff_n40C_1v95.spef
+
 # The project's own checks on the ECO's netlist and database
 eco2-checks: eco2
 	passed=0; failed=0; \
@@ -433,12 +446,14 @@ ci-eco2: eco2-sources
 	signoff run signoff/$(DESIGN_TOP)_eco2.toml --only lock,design,bench -j 3
 	$(MAKE) --no-print-directory eco2-bench-release
 
-# Sign-off of the ECO: its database, the project's checks and every check
-# of the sign-off command
+# Sign-off of the ECO: its database, the project's checks, every check of
+# the sign-off command, and the SRAM and port timing for the integration
+# notes
 signoff-eco2:
 	status=0; \
 	$(MAKE) eco2-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP)_eco2.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) eco2-sram-timing eco2-port-timing || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff-eco2: a project check or the sign-off command failed"; fi; \
 	exit $$status
 
