@@ -539,10 +539,25 @@ and passes only if each finds one within ``SPARE_REACH``. Each ECO cell is
 taken to stand at the mean of its anchors, which are the registers and
 ports of release 1.3 that it connects to. For each type the matching first
 makes the worst distance as small as it can and then the total, and the
-table is written to ``reports/spare_serve.txt``. Note that the wires
+table is written to ``reports/spare_serve_eco1.txt``. Note that the wires
 between ECO cells are not counted. The ``INFO`` decode, for example, stands
 by the AHB slave's registers while its last two gates stand by the
 ``hrdata`` outputs, and the wire between the two parts is counted nowhere.
+
+ECO 2 used the field (the ECO 2 run record). Its 28 cells are listed in
+``eco/eco2_cells.tsv``, with an anchor ``group:NN`` where a cell is meant to
+stand in a given group, and ``make eco2-plan`` serves them on any DEF of the
+release. The field served every cell within reach, and no type was short:
+the count took both resettable flops of groups 9 and 10, and those groups'
+``xor2``, ``nor2`` and ``nand2`` pairs, ``o21ai``, ``a21o`` and inverters,
+and the worst distance was 85.5 um. Two things the field did not give
+directly. A spare flop's output cannot reach another group 160 um away
+within the slew limit, so bits 2 and 3 are repeated by a buffer and an
+AND-OR of their own group, and a group's ``nor4_1`` is too slow on its rising
+output for a decode, so the zero test is an ``or4_1`` and an inverter. The
+groups were chosen by the layers of the start nets that the edit must join:
+the spare flops of groups 9 and 10 are chained on met1 and met2 only, while
+group 8's second flop is chained through met4.
 
 Flow
 ----

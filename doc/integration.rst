@@ -11,11 +11,13 @@ AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
-taps, so ``INFO`` reads 0xEC02_0318 in release 1.3 and with ECO 1, and
-0xEC01_0318 in release 1.1. Release 1.3 has ECO 1's clipped-residual count
-in its RTL and is laid out anew on release 1.1's floorplan. Its layout holds
-spare cells for later metal-only changes (the floorplan guide, section
-Spare-cell field). The layout figures in these notes are marked with the
+taps, so ``INFO`` reads 0xEC03_0318 with ECO 2, 0xEC02_0318 in release 1.3
+and with ECO 1, and 0xEC01_0318 in release 1.1. Release 1.3 has ECO 1's
+clipped-residual count in its RTL and is laid out anew on release 1.1's
+floorplan. Its layout holds spare cells for later metal-only changes (the
+floorplan guide, section Spare-cell field). ECO 2, which checks the
+transmitted schedule, is such a change of release 1.3's layout, and its
+database is the one to integrate (section ECO 2). The layout figures in these notes are marked with the
 sign-off run that gave them. Release 1.1 (run 15, commit
 5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
 its clock insertion and SRAM timing are given from run 15. The ports and
@@ -139,6 +141,27 @@ These accesses end with an ERROR response and change nothing:
   window that the interface description gives,
 * a transfer other than a word, an address not in the map, a tap index of
   TAPS or more, or a write to a read-only register.
+
+Schedule errors and the block's version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read ``INFO`` once after reset to know which block you drive. Bits 31:16
+read 0xEC03 on a block with ECO 2, 0xEC02 on release 1.3 and 0xEC01 on
+release 1.1. Only a block that reads 0xEC03 checks the transmitted schedule.
+
+``STATUS.SCHEDULE_ERROR`` (bit 0) is sticky. It is set by an ``rx_valid``
+strobe that is off its nine-clock schedule, as before, and with ECO 2 also by
+such a ``tx_valid`` strobe. The first strobe of each stream after ``rst_n``
+is exempt, and a stream that stops and starts again sets the bit at its
+restart. The bit does not say which stream slipped. A received slip also
+rephases the block and passes TAPS + 4 residuals uncancelled. A transmitted
+slip changes nothing in the block, but it corrupts the pairing of every
+later sample, so assert ``rst_n`` to pair the streams again once your
+transmit path is back on its schedule. Poll ``STATUS``, or read it after every event that can disturb either
+stream, such as a restart of the modulator. A read returns the bit and
+clears it. A slip at the read's clearing edge is not lost: it reads 1 at
+the next read. Firmware written for release 1.3 reads bit 0 as before and
+needs no change to run on ECO 2; it only sees more errors.
 
 Transmit path
 ~~~~~~~~~~~~~
@@ -934,6 +957,66 @@ gates that change their ``INFO`` bits, and that of the other ``hrdata`` bits
 and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
 slave's registers. Its clk insertion at the slow corner is 3.611 ns
 (run 17) against 3.606 ns.
+
+ECO 2
+~~~~~
+
+``make eco2`` writes ECO 2's views into ``build/eco2/views`` and reads them
+back. ECO 2 keeps release 1.3's die, pins, supply straps and every placed
+cell, and changes only mcon, met1, via and met2 (the ECO 2 run record), so
+its LEF and pin positions are release 1.3's. Its clock insertion at the
+slow corner is 3.681 ns for ``clk`` and 3.629 ns for ``hclk`` (run 21),
+against 3.679 and 3.628 ns, and the budgets stand as they are.
+
+Its timing models differ from release 1.3's only on the AHB read data and
+two scan ports. ``make eco2-port-timing`` compares the models' figures, from
+the view checks of both builds (run 21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - Release 1.3
+     - ECO 2
+   * - ``hrdata[16]``
+     - clock to output, late, slow corner
+     - 9.039 ns
+     - 10.051 ns
+   * - ``hrdata[16]``
+     - clock to output, early, fast corner
+     - 2.095 ns
+     - 2.331 ns
+   * - ``hrdata[17]``, ``[26]``, ``[27]``, ``[29]`` to ``[31]``, ``[9]``
+     - clock to output, late, slow corner
+     - 8.698 to 9.541 ns
+     - 9.344 to 10.198 ns (up 0.60 to 0.73 ns)
+   * - the same bits
+     - clock to output, late, fast corner
+     - 2.966 to 3.229 ns
+     - 3.105 to 3.369 ns
+   * - ``scan_out[5]``, ``scan_in[6]``
+     - late and early times, slow corner
+     -
+     - 13 to 15 ps later
+
+The figures count from the ``hclk`` pin, with the insertion delay. ``INFO``
+now goes through a multiplexer in front of ``hrdata[16]``, whose select
+loads the slave's decode of an ``INFO`` read, and that decode also sets the
+other bits of ``INFO``. In the sign-off run the worst output path is still
+``pil_ready`` (+2.950 ns at the slow corner), so every ``hrdata`` path keeps
+more than that against its 10 ns budget. Every other port's figures moved
+by less than 10 ps.
+
+``make eco2-sram-timing`` times ECO 2's SRAM paths with the sign-off
+command's parasitics of run 21. The worst read has +4.411 ns of slack at
+the slow corner (``u_work1`` port 1) and reaches zero at a late factor of
+13.3, the worst input pin +7.682 ns, and at the fast corner the worst hold
+on an input pin is +0.130 ns and the reads hold by more than 6 ns. No
+early factor from 0 up breaks a hold check. None of ECO 2's changed nets
+joins an SRAM. Against release 1.1's figures above (run 13), the reads gained
+0.093 ns and the input pins lost 0.443 ns at the slow corner, from release
+1.3's own layout, and the margins stand.
 
 Each corner takes the kit's cell library and extraction rules below. The
 SRAMs have a typical view only, which every corner uses with the derates

@@ -204,3 +204,12 @@ and corner. Area is the area of all cells and macros.
      - global route 443 tracks
      - 0
      - 2,038,537 (cells and macros)
+   * - :doc:`21_eco2` (run 21, ``make signoff --record`` on a clean checkout of ``cdcb3f2``, release 1.3 and ECO 2)
+     - sign-off of both, ``SIGNOFF OPEN`` (28 passed for the release, 29 for
+       ECO 2, ``sdc`` open on tool rows)
+     - +0.791 (release), +0.784 (ECO 2) (func, slow)
+     - 0.00
+     - +0.073, +0.074 (fast)
+     - release 1.3's routes; 39 nets rerouted on met1 and met2 (ECO 2)
+     - 0
+     - 2,038,537 (cells and macros, both)

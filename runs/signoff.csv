@@ -33,3 +33,20 @@ echo_canceller_eco1,setup_slack_ns,0.414129
 echo_canceller_eco1,synth_cells,38543
 echo_canceller_eco1,timed_endpoints,30835
 echo_canceller_eco1,wire_length_um,2.01594e+06
+echo_canceller_eco2,bench_cycles,147941
+echo_canceller_eco2,bench_residual_interval_clocks,9
+echo_canceller_eco2,bench_residual_latency_clocks,4
+echo_canceller_eco2,bench_tap_latency_symbols,2
+echo_canceller_eco2,cell_area_um2,518958
+echo_canceller_eco2,core_area_um2,2.55858e+06
+echo_canceller_eco2,die_area_um2,2.70064e+06
+echo_canceller_eco2,excepted_endpoints,290
+echo_canceller_eco2,exceptions,10
+echo_canceller_eco2,hold_slack_ns,0.073914
+echo_canceller_eco2,max_delays_ns,32.152
+echo_canceller_eco2,period_ns,12.152
+echo_canceller_eco2,power_mw,65.8693
+echo_canceller_eco2,setup_slack_ns,0.783737
+echo_canceller_eco2,synth_cells,38323
+echo_canceller_eco2,timed_endpoints,30996
+echo_canceller_eco2,wire_length_um,2.01474e+06
