@@ -328,20 +328,20 @@ layout-checks: finish
 	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the sources' sign-off checks of the release and
-# of ECO 2, and the flow through detailed placement with the netlist proof,
-# the early sign-off run, the floorplan, scan and spare-field checks and
-# ECO 2's plan on the placed layout. The three parts run side by side.
+# Continuous integration: the sources' sign-off checks, and the flow
+# through detailed placement with the netlist proof, the early sign-off run
+# and the floorplan, scan and spare-field checks. The two parts run side by
+# side.
 CI_DEF := $(RESULTS)/3_3_detail.def
 CI_NETLIST := $(RESULTS)/3_3_detail.v
 ci:
 	mkdir -p $(BUILD)
 	passed=0; failed=0; \
-	for part in ci-sources ci-flow ci-eco2; do \
+	for part in ci-sources ci-flow; do \
 	  ( $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1; echo $$? > $(BUILD)/$$part.status ) & \
 	done; \
 	wait; \
-	for part in ci-sources ci-flow ci-eco2; do \
+	for part in ci-sources ci-flow; do \
 	  cat $(BUILD)/$$part.log; \
 	  if [ "$$(cat $(BUILD)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
@@ -351,10 +351,9 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
 ci-flow: $(CI_DEF) $(CI_NETLIST)
 	passed=0; failed=0; \
-	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field eco2-plan; do \
+	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field; do \
 	  echo "ci-flow: running $$check"; \
-	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF) SERVE_DEF=$(CI_DEF) \
-	    PLAN_DEF=$(CI_DEF) PLAN_NETLIST=$(CI_NETLIST); \
+	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF) SERVE_DEF=$(CI_DEF); \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
 	done; \
 	echo "ci-flow: $$passed passed, $$failed failed"; \
@@ -371,90 +370,7 @@ signoff:
 	$(MAKE) mutant-proof mutant-proof-control || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
-	exit $$status
-
-# ECO 2, the transmit-schedule check, as a metal-only change on release
-# 1.3's routed database. Its RTL, bench and run-list changes are patches
-# that apply to a copy of the sources in its own tree, where this Makefile
-# runs again with ECO_START set. The edits take the slave's own decode of an
-# INFO read, and the routes keep to met1 and met2.
-ECO2 := build/eco2
-ECO2_PATCHES := eco/eco2_rtl.patch eco/eco2_tb.patch eco/eco2_design.patch
-ECO2_INFO_READ := info_read=!u_ahb_slave.state[0],!u_ahb_slave.state[1],!u_ahb_slave.state[2],u_ahb_slave.local_read,!u_ahb_slave.word[0],!u_ahb_slave.word[1],!u_ahb_slave.word[2],!u_ahb_slave.word[3]
-ECO2_MAKE = $(MAKE) --no-print-directory -C $(ECO2)/src BUILD=.. ECO_START=$(abspath $(RESULTS))/6_final.odb \
-  ECO_SCRIPT=flow/eco2.tcl ECO_CELLS=eco/eco2_cells.tsv ECO_TOP_LAYER=met2 ECO_MATCH_TERMS='$(ECO2_INFO_READ)'
-ECO2_CHECKS := check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map sram-timing clock-report
-ECO2_BASE_GDS := $(RESULTS)/6_final.gds
-
-.PHONY: eco2-sources eco2-plan eco2 eco2-checks eco2-masks eco2-port-timing eco2-sram-timing signoff-eco2 ci-eco2 eco-picture
-
-eco2-sources:
-	python3 scripts/eco_sources.py --out $(ECO2) $(ECO2_PATCHES)
-
-# ECO 2's plan before any edit, on a DEF and netlist of the release's
-# layout: the slave's own decode of an INFO read, proved over its registers,
-# and a spare of each ECO cell's type within reach
-PLAN_DEF ?= $(RESULTS)/6_final.def
-PLAN_NETLIST ?= $(RESULTS)/6_final.v
-eco2-plan: $(PLAN_DEF) $(PLAN_NETLIST) | $(REPORTS)
-	python3 scripts/eco_match.py $(PLAN_NETLIST) $(LIB_SLOW) $(REPORTS)/eco2_plan_match.tsv '$(ECO2_INFO_READ)'
-	python3 scripts/spare_serve.py --def $(PLAN_DEF) --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  --cells eco/eco2_cells.tsv --reach $(SPARE_REACH) --report $(REPORTS)/eco2_plan_serve.txt
-
-# The ECO's database, its resynthesized netlist, its views and its picture
-eco2: finish eco2-sources
-	$(ECO2_MAKE) synth finish views check-views eco-picture
-
-# Masks of the ECO's GDS against the release's, failing if a cell layer
-# below mcon differs
-eco2-masks: eco2
-	$(ECO2_MAKE) mask-list MASK_BASE=$(abspath $(ECO2_BASE_GDS)) MASK_CHANGED=$(abspath $(ECO2))/results/6_final.gds
-
-# Port timing of the ECO's timing models against release 1.3's, by
-# interface, from the view checks of both
-eco2-port-timing: eco2
-	$(MAKE) --no-print-directory views check-views
-	python3 scripts/port_timing.py $(ECO2)/views_work/check --base $(VIEWS_WORK)/check | tee $(ECO2)/reports/port_timing.txt
-
-# SRAM timing of the ECO with the sign-off command's parasitics, once the
-# command has run on it
-ECO2_SIGNOFF := build/signoff/$(DESIGN_TOP)_eco2
-eco2-sram-timing:
-	$(ECO2_MAKE) sram-timing SRAM_SPEF_SLOW=$(abspath $(ECO2_SIGNOFF))/parasitics/ss_100C_1v60.spef \
-	  SRAM_SPEF_FAST=$(abspath $(ECO2_SIGNOFF))/parasitics/ff_n40C_1v95.spef
-
-# The project's own checks on the ECO's netlist and database
-eco2-checks: eco2
-	passed=0; failed=0; \
-	for check in bench-4state $(ECO2_CHECKS); do \
-	  echo "eco2-checks: running $$check"; \
-	  if $(ECO2_MAKE) $$check REPORT_STAGE=6_final CHECK_DEF=../results/6_final.def; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "eco2-checks: $$check failed"; fi; \
-	done; \
-	for check in eco2-masks eco2-bench-release; do \
-	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "eco2-checks: $$check failed"; fi; \
-	done; \
-	echo "eco2-checks: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
-
-# The ECO's sources' sign-off checks, and its transmit-schedule test failing
-# on release 1.3's RTL, for continuous integration
-ci-eco2: eco2-sources
-	signoff run signoff/$(DESIGN_TOP)_eco2.toml --only lock,design,bench -j 3
-	$(MAKE) --no-print-directory eco2-bench-release
-
-# Sign-off of the ECO: its database, the project's checks, every check of
-# the sign-off command, and the SRAM and port timing for the integration
-# notes
-signoff-eco2:
-	status=0; \
-	$(MAKE) eco2-checks || status=1; \
-	signoff run signoff/$(DESIGN_TOP)_eco2.toml $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) eco2-sram-timing eco2-port-timing || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff-eco2: a project check or the sign-off command failed"; fi; \
 	exit $$status
 
 # An ECO's spare cells marked on its layout

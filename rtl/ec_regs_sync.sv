@@ -26,6 +26,7 @@ module ec_regs_sync
   input  logic        boundary,
   input  logic        swap_point,
   input  logic        rephase,
+  input  logic        tx_rephase,
   input  logic        miss,
   input  logic        update_done,
   input  logic        clip,
@@ -395,7 +396,7 @@ module ec_regs_sync
   logic        status_clock;
 
   assign status_clear = read_step[1] && read_target[6];
-  assign status_enable = rephase || miss || update_done || clip || status_clear;
+  assign status_enable = rephase || tx_rephase || miss || update_done || clip || status_clear;
   assign status_word = {update_count, miss_count, clip_count, schedule_error};
 
   ec_clock_gate u_status_gate (
@@ -412,7 +413,8 @@ module ec_regs_sync
       clip_count <= '0;
       update_count <= '0;
     end else begin
-      if (rephase) begin
+      // ECO 2: off-schedule strobes of either stream
+      if (rephase || tx_rephase) begin
         schedule_error <= 1'b1;
       end else if (status_clear) begin
         schedule_error <= 1'b0;

@@ -27,6 +27,7 @@ module ec_sample_in
   // Strobe events
   output logic        boundary,
   output logic        rephase,
+  output logic        tx_rephase,
   output logic        pair_start,
   output logic        swap_point,
 
@@ -61,6 +62,8 @@ module ec_sample_in
   logic [10:0] tx_count;
   logic       tx_clk;
   logic       pair_clk;
+  logic [3:0] tx_gap;
+  logic       tx_gap_hold;
 
   // Count with a sticky wrap bit above ten bits of sample number
   function automatic logic [10:0] advance(input logic [10:0] count);
@@ -92,6 +95,23 @@ module ec_sample_in
   assign on_schedule = slot_live & (phase_count == 4'd0);
   assign off_schedule = rx_strobe & ~on_schedule;
   assign rephase = off_schedule & started;
+
+  // ECO 2: check the transmitted schedule. tx_gap counts the clocks since
+  // the previous accepted tx_valid strobe, 1 in the clock after it. It is 0
+  // until the first strobe after rst_n, which is exempt, and holds from 10
+  // on, where every strobe is late.
+  assign tx_gap_hold = (tx_gap == 4'd0) | (tx_gap[3] & tx_gap[1]);
+  assign tx_rephase = tx_strobe & (tx_gap != 4'd0) & (tx_gap != 4'd9);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_gap <= 4'd0;
+    end else if (tx_strobe) begin
+      tx_gap <= 4'd1;
+    end else if (!tx_gap_hold) begin
+      tx_gap <= tx_gap + 4'd1;
+    end
+  end
 
   // Fix the pairing again at every strobe until a transmitted sample has
   // come, since a count fixed before the first one would lead for good

@@ -65,6 +65,7 @@ module echo_canceller (
   logic        tx_strobe;
   logic        boundary;
   logic        rephase;
+  logic        tx_rephase;
   logic        pair_start;
   logic        swap_point;
   logic [10:0] pair_count;
@@ -177,6 +178,7 @@ module echo_canceller (
     .tx_strobe        (tx_strobe),
     .boundary         (boundary),
     .rephase          (rephase),
+    .tx_rephase       (tx_rephase),
     .pair_start       (pair_start),
     .swap_point       (swap_point),
     .pair_count       (pair_count),
@@ -442,6 +444,7 @@ module echo_canceller (
     .boundary       (boundary),
     .swap_point     (swap_point),
     .rephase        (rephase),
+    .tx_rephase     (tx_rephase),
     .miss           (miss),
     .update_done    (update_done),
     .clip           (clip),
