@@ -170,7 +170,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x000
      - ``INFO``
      - RO
-     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC03 with ECO 2 (0xEC02 in release 1.3, 0xEC01 in release 1.1)
+     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC04 (0xEC03 with ECO 2, 0xEC02 in release 1.3, 0xEC01 in release 1.1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -206,7 +206,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x024
      - ``STATUS``
      - RO, ``clk`` domain
-     - 0 SCHEDULE_ERROR (sticky: an off-schedule ``rx_valid`` strobe, and with ECO 2 an off-schedule ``tx_valid`` strobe; named RX_SCHEDULE_ERROR before ECO 2), 7:1 CLIP_COUNT (saturates at 127, reads 0 in release 1.1), 15:8 MISS_COUNT (saturates at 255), 31:16 UPDATE_COUNT (wraps). A read clears SCHEDULE_ERROR, CLIP_COUNT and MISS_COUNT.
+     - 0 SCHEDULE_ERROR (sticky: an off-schedule ``rx_valid`` or ``tx_valid`` strobe; ``tx_valid`` from ECO 2, and named RX_SCHEDULE_ERROR before it), 7:1 CLIP_COUNT (saturates at 127, reads 0 in release 1.1), 15:8 MISS_COUNT (saturates at 255), 31:16 UPDATE_COUNT (wraps). A read clears SCHEDULE_ERROR, CLIP_COUNT and MISS_COUNT.
    * - 0x200 + 4t
      - ``TAP[t]``
      - RO, ``clk`` domain
@@ -233,6 +233,12 @@ Where requests meet
    * - history SRAM
      - transmit write and window read
      - in different clocks of a slot; a read never returns a word written in the same clock
+   * - history SRAM
+     - a ``tx_valid`` strobe in the history-read clock, or in the clock after one that waits
+     - the sample waits in a holding register and is written in the next clock without a read, in order; a sample is lost only if ``tx_valid`` is high in every clock from one history read to the next
+   * - pairing
+     - an off-schedule ``tx_valid`` strobe
+     - the pairing is fixed again at the first accepted ``rx_valid`` strobe at or after it, which starts TAPS + 4 uncancelled residuals; the coefficients are kept
    * - work SRAMs
      - transform write and read
      - one read and one write per bank and clock, never to one address
@@ -264,7 +270,7 @@ Where requests meet
      - an off-schedule strobe that sets the bit at the clearing edge of a ``STATUS`` read
      - the read returns the bit as it stood before the edge, and the bit stays 1
    * - ``STATUS.SCHEDULE_ERROR``
-     - off-schedule ``rx_valid`` and ``tx_valid`` strobes in one ``clk`` clock (ECO 2)
+     - off-schedule ``rx_valid`` and ``tx_valid`` strobes in one ``clk`` clock
      - the bit is set once; the next read returns 1 and clears it
    * - tap read
      - read and ``rst_n``

@@ -96,8 +96,9 @@ measured again from the clock of arrival. For an accepted ``rx_valid`` strobe
 r, let m(r) be the number of the newest transmitted sample accepted at or
 before the clock of strobe r (-1 when there is none). A strobe sampled in the
 same clock as ``tx_valid`` counts that transmitted sample. The pairing is
-fixed at every rephasing strobe (see below) and at every accepted strobe from
-the first one after ``rst_n`` up to and including the first one with
+fixed at every rephasing strobe (see below), at the first accepted strobe at
+or after each off-schedule ``tx_valid`` strobe, and at every accepted strobe
+from the first one after ``rst_n`` up to and including the first one with
 m(r) >= 0. Every later received sample r+j is then paired with m(r)+j. In a
 repeater the transmitted stream starts after the received one, so without the
 wait for m(r) >= 0 the count would lead the transmitted samples for good.
@@ -153,14 +154,27 @@ counter takes its phase, the pairing is fixed again at it, and the next TAPS+4
 residuals, starting with its own, are uncancelled. The coefficients are kept.
 The residual of every strobe, on schedule or not, leaves four clocks after it.
 
-``tx_valid`` must also be on a nine-clock schedule, since a transmitted
-strobe that slips corrupts the pairing of every later sample. Release 1.3
-does not check it. With ECO 2, an accepted ``tx_valid`` strobe that does not
-come exactly nine clocks after the previous accepted ``tx_valid`` strobe
-sets ``STATUS.SCHEDULE_ERROR`` too, except the first one after ``rst_n``. The
-check only reports: the pairing, the history, the residuals and the other
-``STATUS`` fields are those of release 1.3. A stream whose strobes stop and
-start again is off schedule at the restart, and this holds for both streams.
+``tx_valid`` must also be on a nine-clock schedule. An accepted ``tx_valid``
+strobe that does not come exactly nine clocks after the previous accepted
+``tx_valid`` strobe is off schedule, except the first one after ``rst_n``.
+It sets ``STATUS.SCHEDULE_ERROR``, and the pairing is fixed again at the
+first accepted ``rx_valid`` strobe at or after it, which also starts the
+TAPS+4 uncancelled residuals. The coefficients are kept, and cancellation
+returns without ``rst_n``. A stream whose strobes stop and start again is
+off schedule at the restart, and this holds for both streams.
+
+Every accepted transmitted sample is written into the history, in order,
+whatever its phase. The history's port serves one window read in every
+slot, so a sample whose strobe comes in the read clock is written a clock
+later, and a sample that comes in the clock after that waits one clock more.
+A sample is lost only when ``tx_valid`` is high in every clock from one
+history read to the next, which no stream near its nine-clock schedule does.
+
+Release 1.3 did not check the transmitted schedule. ECO 2 set the bit as
+above but kept release 1.3's pairing and history, so a transmitted strobe in
+the history-read clock followed by one a clock later lost the first sample,
+and the history stayed a sample behind until ``rst_n``. From release 1.4 the
+block recovers, and ``INFO`` bits 31:16 read 0xEC04.
 
 An off-schedule strobe sampled at a ``clk`` edge sets the bit at the next
 edge. One off-schedule strobe of each stream in the same clock sets it once.
@@ -192,10 +206,11 @@ and none is lost. The clearing edge is the fifth ``clk`` edge after the
 ``hclk`` edge that comes one cycle after the edge sampling the read's address
 phase, or the sixth when the request's synchronizer settles late.
 
-``INFO`` bits 31:16 read 0xEC02. The count came with ECO 1 and is part of
-the RTL from release 1.3. Release 1.1 reads 0 in ``CLIP_COUNT`` and 0xEC01 in
-``INFO``, so software can tell it from a block with the count. ECO 2 reads
-0xEC03, so software can tell a block that checks the transmitted schedule.
+The count came with ECO 1 and is part of the RTL from release 1.3. Release
+1.1 reads 0 in ``CLIP_COUNT`` and 0xEC01 in ``INFO``, so software can tell it
+from a block with the count. ``INFO`` bits 31:16 read 0xEC02 in release 1.3,
+0xEC03 with ECO 2, which checks the transmitted schedule, and 0xEC04 from
+release 1.4, which also recovers from a transmitted slip.
 
 Pilot path
 ----------

@@ -23,14 +23,17 @@ module ec_history
   logic [9:0]  read_number;
   logic        read_negative;
   logic        read_unwritten;
-  logic        write_request;
+  logic        write_issue;
   logic        write_pending;
+  logic        hold_load;
+  logic [23:0] hold_data;
   logic [10:0] written_count;
   logic [1:0]  port_enable;
   logic        port_write;
   logic [8:0]  port_address;
   logic [23:0] write_data;
   logic [31:0] write_word;
+  logic        hold_clk;
   logic        write_clk;
   logic        read_clk;
   logic        read_zero;
@@ -58,25 +61,40 @@ module ec_history
   // undelivered sample never reaches the window
   assign read_unwritten = ~written_count[10] & (read_number >= written_count[9:0]);
 
-  // Hold the transmitted sample until its write clock
-  // Both gates also open while rst_n is asserted, so that the read flags
-  // take their reset at a clock edge in a simulation where rst_n never
-  // falls, as in silicon from its level.
+  // Write the waiting sample first and hold a strobe's sample that cannot
+  // go to the port in its own clock. A window read takes the port, so a
+  // strobe in the read clock waits, and one in the next clock waits behind
+  // it. A sample is lost only if tx_valid is high in every clock from one
+  // history read to the next.
+  assign write_issue = ~history_read & (tx_strobe | write_pending);
+  assign hold_load = tx_strobe & (history_read | write_pending);
+
+  // Both gates, and the read gate below, also open while rst_n is
+  // asserted, so that the read flags take their reset at a clock edge in a
+  // simulation where rst_n never falls, as in silicon from its level.
+  ec_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_load | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data <= {tx_sample_q, tx_sample_i};
+  end
+
   ec_clock_gate u_write_gate (
     .clk     (clk),
-    .enable  (tx_strobe | ~rst_n),
+    .enable  (write_issue | ~rst_n),
     .scan_en (scan_en),
     .gclk    (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_data <= {tx_sample_q, tx_sample_i};
+    write_data <= write_pending ? hold_data : {tx_sample_q, tx_sample_i};
   end
 
   assign write_word = {8'd0, write_data};
-
-  // Give the port to the window read, and delay a colliding write by one clock
-  assign write_request = tx_strobe | write_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,11 +103,11 @@ module ec_history
       write_pending <= 1'b0;
       written_count <= '0;
     end else begin
-      write_pending <= write_request & history_read;
+      write_pending <= hold_load | (write_pending & history_read);
       if (history_read) begin
         port_enable <= {read_number[9], ~read_number[9]};
         port_write <= 1'b0;
-      end else if (write_request) begin
+      end else if (write_issue) begin
         port_enable <= {written_count[9], ~written_count[9]};
         port_write <= 1'b1;
         written_count <= {written_count[10] | (&written_count[9:0]), written_count[9:0] + 10'd1};

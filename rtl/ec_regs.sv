@@ -156,7 +156,7 @@ module ec_regs
   always_comb begin
     bus_rdata = '0;
     case (bus_addr)
-      ADDR_INFO:       bus_rdata = {16'hEC03, 8'(LANES), 8'(TAPS)};  // ECO 2
+      ADDR_INFO:       bus_rdata = {16'hEC04, 8'(LANES), 8'(TAPS)};
       ADDR_CTRL:       bus_rdata[2:0] = ctrl;
       ADDR_LOOP_DELAY: bus_rdata[9:0] = loop_delay;
       ADDR_TX_DELAY:   bus_rdata[10:0] = tx_delay;

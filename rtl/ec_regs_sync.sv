@@ -413,7 +413,7 @@ module ec_regs_sync
       clip_count <= '0;
       update_count <= '0;
     end else begin
-      // ECO 2: off-schedule strobes of either stream
+      // Off-schedule strobes of either stream
       if (rephase || tx_rephase) begin
         schedule_error <= 1'b1;
       end else if (status_clear) begin

@@ -64,6 +64,7 @@ module ec_sample_in
   logic       pair_clk;
   logic [3:0] tx_gap;
   logic       tx_gap_hold;
+  logic       tx_slip;
 
   // Count with a sticky wrap bit above ten bits of sample number
   function automatic logic [10:0] advance(input logic [10:0] count);
@@ -96,8 +97,8 @@ module ec_sample_in
   assign off_schedule = rx_strobe & ~on_schedule;
   assign rephase = off_schedule & started;
 
-  // ECO 2: check the transmitted schedule. tx_gap counts the clocks since
-  // the previous accepted tx_valid strobe, 1 in the clock after it. It is 0
+  // Check the transmitted schedule. tx_gap counts the clocks since the
+  // previous accepted tx_valid strobe, 1 in the clock after it. It is 0
   // until the first strobe after rst_n, which is exempt, and holds from 10
   // on, where every strobe is late.
   assign tx_gap_hold = (tx_gap == 4'd0) | (tx_gap[3] & tx_gap[1]);
@@ -113,10 +114,22 @@ module ec_sample_in
     end
   end
 
+  // Remember an off-schedule transmitted strobe until the next received one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_slip <= 1'b0;
+    end else if (rx_strobe) begin
+      tx_slip <= 1'b0;
+    end else if (tx_rephase) begin
+      tx_slip <= 1'b1;
+    end
+  end
+
   // Fix the pairing again at every strobe until a transmitted sample has
-  // come, since a count fixed before the first one would lead for good
+  // come, since a count fixed before the first one would lead for good, and
+  // at the first received strobe at or after a transmitted slip
   assign tx_seen = tx_strobe ? advance(tx_count) : tx_count;
-  assign pair_start = rx_strobe & (off_schedule | ~paired);
+  assign pair_start = rx_strobe & (off_schedule | ~paired | tx_slip | tx_rephase);
 
   // Keep the slot counter phased to rx_strobe
   assign slot_phase = rx_strobe ? 4'd0 : phase_count;
