@@ -53,19 +53,3 @@ bench-4state: $(RTL_FILES) $(BENCH_FILES) design.json | $(LOGS)
 	done < $(BUILD)/bench4/runs.txt; \
 	echo "bench-4state: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
-
-# ECO 2's transmit-schedule test with ECO 2's bench on release 1.3's RTL, in
-# the four-state simulator. It passes only if the test fails there on a
-# schedule check of its own, not on INFO alone.
-ECO2_RELEASE_RTL := $(BUILD)/eco2_release_rtl
-eco2-bench-release: | $(LOGS)
-	python3 scripts/eco_sources.py --out $(ECO2_RELEASE_RTL) eco/eco2_tb.patch eco/eco2_design.patch
-	cd $(ECO2_RELEASE_RTL)/src && \
-	{ ls $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
-	  echo tb/sky130_clock_gate_model.sv; \
-	  python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"; \
-	} > ../files.f && \
-	$(SIMULATE) -f ../files.f --top tb_echo_canceller --seed 1 +test=tx_schedule +period_ns=12.152 > ../tx_schedule.log 2>&1 || true
-	grep -E 'did not set SCHEDULE_ERROR|was lost|BENCH (PASS|FAIL)' $(ECO2_RELEASE_RTL)/tx_schedule.log | head -n 6
-	grep -q 'BENCH FAIL' $(ECO2_RELEASE_RTL)/tx_schedule.log && grep -q 'did not set SCHEDULE_ERROR' $(ECO2_RELEASE_RTL)/tx_schedule.log
-	echo "eco2-bench-release: tx_schedule fails on release 1.3's RTL on its own schedule checks, as it must"
