@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_clk +then=reset_hclk",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12 +then=tx_slip",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+15",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+16",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+22",

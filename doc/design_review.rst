@@ -23,7 +23,11 @@ the run that covers it. Rows P1 to P6 are failing cases of the spare-cell
 field, found while it was designed and first laid out, each with its fix
 and the run or check that covers it. Rows T1 to T7 are the cases of ECO 2's
 transmit-schedule check, each with the test that covers it, and rows G1 to
-G6 are failing cases met while ECO 2 was laid out on spare cells. The table keeps
+G6 are failing cases met while ECO 2 was laid out on spare cells. Rows W1
+to W4 come from a review of the plan's speed grade for 10 MHz channels
+(``clk`` at 9.722 ns), by a reviewer who had no part in that section and
+who worked failing cases against its budgets; their figures were scaled from
+typical and fast timing, not timed at the slow corner. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -566,11 +570,19 @@ by the plusarg of their testbench run.
        clock later writes only the second sample, and the history stays a
        sample behind until ``rst_n``.
      - low
-     - None: the transmitted stream is off its schedule, which ECO 2 now
-       reports; pairing and history are release 1.3's.
-     - ``tx_schedule`` sets the bit for such a gap; the bench's model does
-       not follow the history, so the test puts its gap at transmit phase 5
-     - open, by design
+     - ECO 2 only reported it. From release 1.4 a holding register writes
+       a sample whose strobe meets the history read a clock later, so no
+       accepted sample is lost, and an off-schedule transmitted strobe fixes
+       the pairing again at the next received strobe, with TAPS + 4
+       uncancelled residuals and the coefficients kept.
+     - ``tx_slip`` (run 3): a strobe a clock early and a clock late from
+       each of the nine phases, two strobes a clock apart at each pair of
+       phases, the read clock included, and a sample that waits across a
+       read; checks ``N of the 28 residuals from the strobe that fixes the
+       pairing equal the received sample``, ``echo suppression X dB after
+       the uncancelled residuals``, every residual against the model and
+       the taps read back; ``make mutants-schedule``
+     - fixed in release 1.4
    * - G1
      - A spare flop's output with the wire to a group 320 um away read a
        slew of 1.69 ns against 0.75 ns.
@@ -627,4 +639,44 @@ by the plusarg of their testbench run.
        ``INFO`` read where ``hrdata[16]`` leaves the read multiplexer.
      - as G1
      - fixed
-
+   * - W1
+     - ``pil_valid`` reaches the enable of the pilot register's clock gate
+       through the accept term, and ``pil_last`` and ``pil_p2`` pass gates
+       before their flops. At 9.722 ns the input share is 2.77 ns, and the
+       path takes about 2.84 ns at the slow corner.
+     - high
+     - For the grade: register the pilot fields, ``pil_valid`` and the pin
+       value of ``pil_ready`` beside the pins, form the accept a clock
+       later, and hold ``pil_ready`` low on the registered ``pil_last``.
+     - the speed grade run record (run 22), class pilot input, timed on
+       release 1.4's layout at 9.722 ns
+     - open, for the grade
+   * - W2
+     - The testbench ran ``hclk`` at 46/28 of the ``clk`` period, so at
+       9.722 ns it ran at 15.97 ns, and the bench and power checks of the
+       grade would fail.
+     - high
+     - The bench derives a ratio that keeps ``hclk`` within 1% of 20 ns at
+       either period, with every ``hclk`` edge at least 0.15 ns from every
+       ``clk`` edge, and the sweeps that rest on the ratio derive it.
+     - all twelve runs at 12.152 and 9.722 ns (``make bench-4state`` and
+       ``make bench-4state BENCH_PERIOD=9.722``), and the clock line of each
+       run's log
+     - fixed in release 1.4
+   * - W3
+     - The lane schedule has one free clock, so a product stage must move
+       the shift and the first tap, and a second stage needs the history
+       read a clock earlier; there is no room for a third.
+     - medium
+     - For the grade: the stages as the finding gives them.
+     - the speed grade run record (run 22), class lane multiply-accumulate
+     - open, for the grade
+   * - W4
+     - The grade's RTL, taken from the sources, would drop ECO 2, which
+       existed only as patches on release 1.3's layout.
+     - high
+     - ECO 2's RTL, bench and run list are folded into the sources, and its
+       patches and configuration leave the tree. Commit ``5f0dc57``
+       rebuilds release 1.3 and ECO 2.
+     - ``tx_schedule`` in the bench, ``make signoff`` of release 1.4
+     - fixed in release 1.4

@@ -58,15 +58,30 @@ The scoreboard follows the specification's timing rules:
 * Every AHB response is checked for its wait states and for the two-cycle
   form of ERROR.
 
-``clk`` runs at the period given by ``+period_ns`` (12.152 ns in every
-run). ``hclk`` runs at 46/28 of it, 19.964 ns, which is 0.18% short of the
-20 ns of the design description, and its phase is drawn per test from the
-half steps of ``clk`` / 28. Every ``hclk`` edge then lies 217 ps from the
-nearest ``clk`` edge, and no clock-domain crossing is sampled within the
-0.1 ns flop delay of the netlist simulations, so the RTL and the netlists
-see every crossing at the same edge. The inputs follow each edge of their
-clock by 10 ps, and the resets are copied at 0.25 ns past each half
-nanosecond, where no clock edge lies.
+``clk`` runs at the period given by ``+period_ns``: 12.152 ns in every run
+of the design description, and 9.722 ns for the faster speed grade. The
+bench derives a ratio of the two clocks from the period. It takes the
+smallest even number N of steps of ``clk`` / N for which ``hclk``, a whole
+number of steps in each half period, lies within 1% of 20 ns and every
+``hclk`` edge, on a half step, lies at least 0.15 ns from every ``clk``
+edge. The pattern of edges must also not repeat after a multiple of three
+``clk`` periods, so that the nine-clock slots meet every ``clk`` edge of the
+pattern. At 12.152 ns this gives 46 steps of ``clk`` / 28 (``hclk``
+19.964 ns, edges 217 ps apart), and at 9.722 ns 58 steps of ``clk`` / 28
+(20.138 ns, edges 174 ps apart). The ``hclk`` phase is drawn per test from
+the half steps, and the sweeps that move an event across the ``hclk`` edges
+take their steps and passes from the ratio. Both clocks are placed at
+absolute times, since 9.722 ns / 28 is no whole number of picoseconds and
+edges made by adding half periods would drift. Every run measures how close
+the edges come and fails below 0.15 ns. No clock-domain crossing is then
+sampled within the 0.1 ns flop delay of the netlist simulations, so the RTL
+and the netlists see every crossing at the same edge. The first progress
+line of each run gives both periods and the ratio. The inputs follow each
+edge of their clock by 10 ps. The resets are copied at 0.25 ns past each
+half nanosecond, where no clock edge lies at 12.152 ns. At 9.722 ns a
+falling ``clk`` edge falls on that grid every 2,430.5 ns, so the reset
+monitor and the model follow the ``rst_n`` that the block sees, not the
+bench's own copy.
 
 A run prints progress lines (the echo suppression of every symbol, resets,
 switches of mode) and ends with ``BENCH PASS`` only when no check failed
@@ -92,7 +107,8 @@ gets a bench object of its own and keeps the clocks of the first.
    * - 2
      - ``+test=reset_clk +then=reset_hclk``
    * - 3
-     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+12``
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+12
+       +then=tx_slip``
    * - 4
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+15``
    * - 5
@@ -104,7 +120,7 @@ gets a bench object of its own and keeps the clocks of the first.
    * - 8
      - ``+test=config +then=clip``
    * - 9
-     - ``+test=modes``
+     - ``+test=modes +then=tx_schedule``
    * - 10
      - ``+test=swap +then=spectrum``
    * - 11
@@ -254,8 +270,8 @@ and the clk edge at which the residual is loaded into ``res_i`` and
 exactly. The bench counts clk edges from the hclk edge at which the read's
 request leaves the bus side, and it accepts only the counts of a clear at
 the fifth or the sixth of them, as the specification allows. Clips that the
-read leaves are carried to the next read. ``INFO`` is expected as 0xEC02,
-also in the four-state reset check (0xEC03 in ECO 2's bench).
+read leaves are carried to the next read. ``INFO`` is expected as 0xEC04,
+also in the four-state reset check.
 
 ``clip`` adapts once, stops the boundaries so that the set stays fixed, and
 chooses each received sample against the model's estimate, so that a
@@ -291,20 +307,23 @@ edge. Outside ``clip`` the runs make no clipping residual, so there the
 check only holds the count at 0.
 
 ``history_stall`` checks the residuals while the history reads words that
-were not written since ``rst_n``. The section Mutants describes it.
+were not written since ``rst_n``. The section Mutants describes it. From
+release 1.4 the transmitted strobes' restart after the stall is off
+schedule and fixes the pairing again, so the reads reach unwritten words
+only near the end of the gap and no longer for the rest of the run. The
+test still passes, but it exercises less of the unwritten-word path than
+it did, and no other test lags the pairing behind the writes.
 
-Transmit schedule (ECO 2)
--------------------------
+Transmit schedule
+-----------------
 
-ECO 2's bench is a patch on the release bench (``eco/eco2_tb.patch``), with
-its run list in ``eco/eco2_design.patch``. The model now sets the expected
-``SCHEDULE_ERROR`` at the clk edge after any off-schedule accepted strobe of
-either stream, with the first strobe of each stream after ``rst_n`` exempt,
-and every ``STATUS`` read of every run judges bit 0 against the read's
-clearing edge as ``CLIP_COUNT`` is judged: a set at that edge is carried to
-the next read. ``INFO`` is expected as 0xEC03, in the four-state reset check
-too. The new test ``tx_schedule`` runs after ``modes`` in run 9, so the
-bench keeps its twelve runs.
+The transmit-schedule check came with ECO 2 and is part of the RTL from
+release 1.4. The model sets the expected ``SCHEDULE_ERROR`` at the clk edge
+after any off-schedule accepted strobe of either stream, with the first
+strobe of each stream after ``rst_n`` exempt, and every ``STATUS`` read of
+every run judges bit 0 against the read's clearing edge as ``CLIP_COUNT``
+is judged: a set at that edge is carried to the next read. The test
+``tx_schedule`` runs after ``modes`` in run 9.
 
 .. list-table::
    :header-rows: 1
@@ -330,26 +349,83 @@ bench keeps its twelve runs.
      - the bit stays 0
 
 The test prints ``REGREAD`` lines for its 96 reads, so ``make compare-ihp``
-compares them. On release 1.3's RTL, with ECO 2's bench, ``tx_schedule``
-fails with 45 errors in both simulators (for example ``a transmitted strobe
-1 clock early did not set SCHEDULE_ERROR`` and ``a transmitted error at the
-clearing edge of a read was lost``), and on ECO 2's RTL all twelve runs
-pass. Ten hand-made mutants of the check (the clear winning over the set,
-no exemption, a wrapping count, an early strobe missed, late strobes only,
-received and transmitted errors exclusive, no clock-gate enable, no clear
-by ``rst_n``, the set one clock late, and the transmitted strobe judged
-against the received phase) were each caught by ``tx_schedule``.
+compares them. It keeps its one-clock transmit gaps at transmit phase 5,
+as with ECO 2.
 
-The test puts its one-clock transmit gap at transmit phase 5. A transmitted
-strobe in the history-read clock followed by one a clock later writes only
-the second sample, and the history then stays a sample behind until
-``rst_n``. This is release 1.3's behaviour for a transmitted stream that is
-off its schedule, which ECO 2 reports but does not change, and the model
-does not follow it.
+Transmitted slips
+-----------------
+
+From release 1.4 an off-schedule transmitted strobe fixes the pairing again
+at the next accepted received strobe, and every accepted transmitted sample
+is written into the history (the specification, section Schedule errors).
+The model keeps every accepted sample in order and marks an off-schedule
+one as a slip, which the next accepted received strobe takes, a transmitted
+strobe in the same clock counting first. That strobe fixes the pairing and
+starts the TAPS + 4 uncancelled residuals. The test ``tx_slip`` runs after
+the first ``reset_both`` in run 3. Where two transmitted samples fall in
+one received slot, the test offsets the second by 256, since equal samples
+would hide a lost one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Checks
+   * - one transmitted strobe a clock early, from each of the nine slot
+       phases
+     - every case: all 28 residuals from the strobe that fixes the pairing
+       equal the received sample, the next 40 are cancelled again with at
+       least 10 dB of echo suppression, every residual equals the model's,
+       ``SCHEDULE_ERROR`` is set, and the taps read back equal the model's
+       after the group
+   * - one transmitted strobe a clock late, from each of the nine phases
+     - as above
+   * - two transmitted strobes a clock apart, at each pair of phases, the
+       history-read clock (phase 2) and the clock after it included
+     - as above
+   * - strobes in the history-read clock and the next two, with the next
+       received strobe three clocks later, so that a sample waits across a
+       read
+     - as above, and the bench checks that it placed the strobes
+   * - the whole run
+     - the model's coefficients change only at updates, a final tap read,
+       and ``SCHEDULE_ERROR`` is 0 at the end
+
+On the RTL without the release's change (ECO 2's sample input and release
+1.3's history) ``tx_slip`` fails in all 29 cases, with 1,854 failed checks
+at 12.152 ns and 1,886 at 9.722 ns, for example ``a transmitted strobe 1
+clock early from transmit phase 5: 0 of the 28 residuals from the strobe
+that fixes the pairing equal the received sample``. The slip cases run in
+one stream, so on a broken RTL later cases also fail because of earlier
+ones. Between strobes the bench holds ``tx_i`` and ``tx_q``, so a history
+that wrote the registered sample in a clock without a strobe could still
+look right.
+
+Schedule-check mutants
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make mutants-schedule`` applies each mutant of
+``tests/mutants/schedule.tsv`` alone to a copy of the sources
+(``scripts/apply_mutant.py``, which fails unless the original text is found
+exactly once) and runs the tests named for it in the four-state simulator,
+after the unchanged copy has passed them. A mutant counts as caught only
+where a run ends on failed checks of the bench, so one that does not
+compile or crashes fails the target. The ten mutants of ECO 2's check are
+the clear winning over the set, no exemption of the first strobe, a
+wrapping count, an early strobe missed, late strobes only, received and
+transmitted errors exclusive, no clock-gate enable from the transmitted
+error, no clear of the count by ``rst_n``, the set one clock late, and the
+transmitted strobe judged against the received phase. Five more take the
+release's own logic: the slip flag never set, never cleared, no pairing in
+the received clock itself, the holding register unused, and the waiting
+sample dropped at a read. All fifteen are caught, ten by ``tx_schedule``
+and five by ``tx_slip``. The target was also seen to fail on a mutant that
+does not compile and on one that survives.
 
 With ``+residual_log`` the bench also prints a line ``REGREAD`` for every
 completed ``STATUS`` and ``INFO`` read, with the clk cycle, the address, the
-response and the data. With ``COMPARE_READS=1``, which ECO 1's build set,
+response and the data. With ``COMPARE_READS=1``,
 ``make compare-ihp`` also requires these lines to be equal between the
 sky130 and IHP netlists.
 

@@ -16,6 +16,7 @@ package ec_model_pkg;
     localparam int HISTORY_DEPTH = 4096;
 
     ec_config_t cfg;
+    bit         tx_slip;
     cplx_t      active[TAPS];
     cplx_t      shadow[TAPS];
     bit         shadow_ready;
@@ -68,6 +69,7 @@ package ec_model_pkg;
       cfg = '0;
       cfg.window = 7'(TAPS);
       tx_count = 0;
+      tx_slip = 0;
       foreach (samples[index]) samples[index] = '{0, 0};
       foreach (read_unwritten[index]) read_unwritten[index] = 0;
       clear_sets();
@@ -98,9 +100,21 @@ package ec_model_pkg;
     endfunction
 
     // Transmit history
-    function void push_tx(int i, int q);
+    // Every accepted sample is kept in order, whatever its phase. An
+    // off-schedule one leaves a slip that the next received strobe takes.
+    function void push_tx(int i, int q, bit off_schedule = 0);
       samples[tx_count % HISTORY_DEPTH] = '{sign12(i), sign12(q)};
       tx_count++;
+      if (off_schedule)
+        tx_slip = 1;
+    endfunction
+
+    // Take the slip at an accepted received strobe, which fixes the pairing
+    function bit take_slip();
+      bit slip;
+      slip = tx_slip;
+      tx_slip = 0;
+      return slip;
     endfunction
 
     // Note a sample that the history read before its write, which reads zero

@@ -23,21 +23,40 @@ interface ec_bench_if;
   real         hclk_half = 9.982;
   real         hclk_phase = 1.0;
   bit          clocks_go = 0;
+  real         clocks_start = 0.0;
 
+  // Closest approach of the edges of the two clocks
+  real         clk_edge_time = -1.0e9;
+  real         hclk_edge_time = -1.0e9;
+  real         closest_edges = 1.0e9;
+
+  // Place every edge at its own time from the start. A delay rounds to
+  // the 1 ps precision, and a half period that is not a whole number of
+  // picoseconds would otherwise move the edges of one clock against the
+  // other's in every cycle.
   initial begin
     wait (clocks_go);
+    clocks_start = $realtime;
     fork
-      forever begin
-        #(clk_half);
-        if (clk_run || clk)
+      for (longint count = 1; ; count++) begin
+        #(clocks_start + real'(count) * clk_half - $realtime);
+        if (clk_run || clk) begin
           clk = ~clk;
+          clk_edge_time = $realtime;
+          if (clk_edge_time - hclk_edge_time < closest_edges)
+            closest_edges = clk_edge_time - hclk_edge_time;
+        end
       end
-      begin
-        #(hclk_phase);
-        forever #(hclk_half) hclk = ~hclk;
+      for (longint count = 1; ; count++) begin
+        #(clocks_start + hclk_phase + real'(count) * hclk_half - $realtime);
+        hclk = ~hclk;
+        hclk_edge_time = $realtime;
+        if (hclk_edge_time - clk_edge_time < closest_edges)
+          closest_edges = hclk_edge_time - clk_edge_time;
       end
     join
   end
+
   logic        rst_n = 1'b1;
   logic        hresetn = 1'b1;
   logic [11:0] rx_i = '0;
@@ -170,6 +189,8 @@ class tb_bench;
   localparam int RESET_NS = 40;
   localparam int READY_MIN = 3000;
   localparam int READY_MAX = 3600;
+  localparam int RECOVERY_SAMPLES = 40;
+  localparam real RECOVERED_DB = 10.0;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   virtual ec_bench_if vif;
@@ -177,6 +198,14 @@ class tb_bench;
   real    clk_period = 12.152;
   real    hclk_phase = 0.0;
   real    hclk_half = 10.0;
+
+  // Clock ratio in steps of clk_period / clk_steps
+  localparam real HCLK_NS = 20.0;
+  localparam real HCLK_TOLERANCE = 0.01;
+  localparam real EDGE_MARGIN_NS = 0.15;
+  int     clk_steps = 0;
+  int     hclk_steps = 0;
+  int     pattern_clocks = 0;
 
   // Run options and shared objects
   string        test_name = "workload";
@@ -217,6 +246,9 @@ class tb_bench;
   int     tx_after_request = 0;
   longint rx_count = 0;
   longint tx_count_phys = 0;
+  bit     vary_slot_samples = 0;
+  longint tx_slot_rx = -1;
+  int     tx_slot_count = 0;
   int     signal_amplitude = 400;
   real    shape[SHAPE_TAPS];
   real    white_i[SHAPE_TAPS];
@@ -231,6 +263,17 @@ class tb_bench;
   int     txlog_i[RING];
   int     txlog_q[RING];
   longint current_rx = 0;
+
+  // Received samples and the block's residuals, by sample number
+  int     received_i[RING];
+  int     received_q[RING];
+  int     seen_i[RING];
+  int     seen_q[RING];
+  longint checked_number = -1;
+  longint last_fix_number = -1;
+  int     fix_count = 0;
+  longint rx_cycles[$];
+  longint tx_cycles[$];
 
   // Symbol schedule
   bit     boundaries_on = 0;
@@ -682,6 +725,18 @@ class tb_bench;
         value_i = resid_i[source % RING];
         value_q = resid_q[source % RING];
       end
+
+      // Send a further strobe of one received slot another sample, 256
+      // away modulo 4,096, so that a history that writes one sample of the
+      // slot twice differs from the model
+      if (vary_slot_samples && rx_paired == tx_slot_rx) begin
+        tx_slot_count++;
+        value_i = signed12(12'(value_i + 256 * tx_slot_count));
+        value_q = signed12(12'(value_q + 256 * tx_slot_count));
+      end else begin
+        tx_slot_rx = rx_paired;
+        tx_slot_count = 0;
+      end
       txlog_i[tx_count_phys % RING] = value_i;
       txlog_q[tx_count_phys % RING] = value_q;
       tx_count_phys++;
@@ -754,6 +809,10 @@ class tb_bench;
     bit    want_q;
     if (!rx_started || pairing_open || action_valid || e - last_rx_cycle != SLOT_CLOCKS)
       return;
+
+    // A transmitted slip, also one in this clock, fixes the pairing here
+    if (model.tx_slip || (vif.tx_valid && tx_started && e - last_tx_cycle != SLOT_CLOCKS))
+      return;
     y = model.estimate(int'(pair_base + pair_step));
 
     // Drop requests for strobes already gone
@@ -820,7 +879,10 @@ class tb_bench;
     cycle++;
     if (!reset_seen)
       return;
-    if (!vif.rst_n) begin
+
+    // Take the reset that the block sees, which follows the bench's within
+    // 0.5 ns and so may still be high at a clk edge just after rst_n falls
+    if (!vif.rst_n_pin) begin
       in_reset = 1;
       if (vif.res_valid === 1'b1)
         fail("res_valid high while rst_n is asserted");
@@ -1110,11 +1172,16 @@ class tb_bench;
   endfunction
 
   task accept_tx();
-    model.push_tx(signed12(vif.tx_i), signed12(vif.tx_q));
-    if (tx_started && cycle - last_tx_cycle != SLOT_CLOCKS)
+    bit off_schedule;
+    off_schedule = tx_started && cycle - last_tx_cycle != SLOT_CLOCKS;
+    model.push_tx(signed12(vif.tx_i), signed12(vif.tx_q), off_schedule);
+    if (off_schedule)
       note_schedule_error();
     tx_started = 1;
     last_tx_cycle = cycle;
+    tx_cycles.push_back(cycle);
+    if (tx_cycles.size() > 16)
+      void'(tx_cycles.pop_front());
   endtask
 
   task accept_rx();
@@ -1126,8 +1193,12 @@ class tb_bench;
     bit      fix;
     longint  m;
 
-    // Pairing is fixed at a rephasing strobe and until a transmitted sample has come
-    fix = !rx_started || pairing_open;
+    // Pairing is fixed at a rephasing strobe, at the first strobe at or after
+    // a transmitted slip, and until a transmitted sample has come. The
+    // transmitted strobe of the same clock is accepted first.
+    fix = model.take_slip();
+    if (!rx_started || pairing_open)
+      fix = 1;
     if (rx_started) begin
       strobe_index++;
       if (cycle - last_rx_cycle != SLOT_CLOCKS) begin
@@ -1141,8 +1212,13 @@ class tb_bench;
       pair_step = 0;
       bypass_left = BYPASS_STROBES;
       pairing_open = pair_base < 0;
+      last_fix_number = current_rx;
+      fix_count++;
     end
     last_rx_cycle = cycle;
+    rx_cycles.push_back(cycle);
+    if (rx_cycles.size() > 16)
+      void'(rx_cycles.pop_front());
     m = pair_base + pair_step;
     pair_step++;
 
@@ -1160,6 +1236,8 @@ class tb_bench;
     bypass = bypass_left > 0;
     if (bypass_left > 0)
       bypass_left--;
+    received_i[current_rx % RING] = signed12(vif.rx_i);
+    received_q[current_rx % RING] = signed12(vif.rx_q);
 
     x = '{default: 0};
     x.rx_cycle = cycle;
@@ -1227,6 +1305,9 @@ class tb_bench;
     x = expected.pop_front();
     got_i = signed12(vif.res_i);
     got_q = signed12(vif.res_q);
+    seen_i[x.rx_number % RING] = got_i;
+    seen_q[x.rx_number % RING] = got_q;
+    checked_number = x.rx_number;
     if (cycle - x.rx_cycle > latency_max)
       latency_max = cycle - x.rx_cycle;
     if (res_last_cycle >= 0 && cycle - res_last_cycle > interval_max)
@@ -1428,7 +1509,7 @@ class tb_bench;
     ahb_result_t r;
     logic [11:0] addr;
     bus_read(ADDR_INFO, r);
-    check(!r.error && r.data == {16'hEC03, 8'(LANES), 8'(TAPS)}, $sformatf("INFO reads %08h %s", r.data, when));
+    check(!r.error && r.data == {16'hEC04, 8'(LANES), 8'(TAPS)}, $sformatf("INFO reads %08h %s", r.data, when));
     for (int a = 1; a <= 7; a++) begin
       addr = 12'(4 * a);
       bus_read(addr, r);
@@ -1808,6 +1889,11 @@ class tb_bench;
       $display("FIGURE tap_latency_symbols %0d", sets_observed > 0 ? tap_latency_max : symbol_count + 1);
       $display("FIGURE cycles %0d", cycle);
     end
+
+    // Allow 1 ps for the rounding of each edge
+    progress($sformatf("hclk and clk edges at least %.3f ns apart", vif.closest_edges));
+    check(vif.closest_edges > EDGE_MARGIN_NS - 0.002,
+          $sformatf("an hclk edge came %.3f ns from a clk edge", vif.closest_edges));
     progress($sformatf("%0d checks, %0d errors, %0d pilots, %0d updates, %0d cycles",
                        checks, errors, pilots_accepted, updates_started, cycle));
     if (errors != 0) begin
@@ -2945,6 +3031,8 @@ class tb_bench;
     int cleared_by;
     int fifth_edges;
     int sixth_edges;
+    int passes;
+    int stride;
     bit adapted;
     budget_cycles = 60000;
     default_echo();
@@ -3001,24 +3089,30 @@ class tb_bench;
     progress($sformatf("a STATUS read takes %0d clocks", span - 3));
 
     // Sweep the start of a read over every clk offset before a clipping
-    // residual. The bench runs hclk at 23/14 clk periods, so a read clears
-    // at only 14 of every 23 clk edges, and each edge that it cannot clear
-    // at lies between two that it can. The targets of the first sweep repeat
-    // every 23 strobes, which keeps their phase against hclk, and those of
-    // the second lie 18 strobes later, one clk edge further in that pattern.
+    // residual. hclk edges come only at some clk edges of the pattern
+    // (14 of every 23 at 12.152 ns), and up to passes - 1 clk edges in a row
+    // have none, so each sweep reaches only some offsets. The targets of a
+    // sweep repeat every pattern_clocks strobes, which keeps their phase
+    // against hclk, and each further sweep lies one clk edge on in that
+    // pattern.
+    passes = (hclk_steps + clk_steps - 1) / clk_steps;
+    stride = pattern_stride();
+    progress($sformatf("%0d sweeps, targets %0d strobes apart, each sweep %0d strobes after the last", passes,
+                       pattern_clocks, stride));
     target = rx_next + 8 * SLOT_CLOCKS;
     retries = 0;
     cleared_after = -1;
     cleared_by = 100;
     fifth_edges = 0;
     sixth_edges = 0;
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < passes; phase++) begin
       counted_before = 0;
       counted_after = 0;
-      target += phase * 18 * SLOT_CLOCKS;
+      if (phase > 0)
+        target += stride * SLOT_CLOCKS;
       for (int delta = 0; delta <= span; delta++) begin
         while (target - 4 * SLOT_CLOCKS <= cycle + 2)
-          target += 23 * SLOT_CLOCKS;
+          target += pattern_clocks * SLOT_CLOCKS;
 
         // Clip well before the read and at the target
         clip_plan.push_back('{1, 1, target - 4 * SLOT_CLOCKS});
@@ -3205,9 +3299,10 @@ class tb_bench;
     budget_cycles = 150000;
     default_echo();
 
-    // Take a long loop delay. The restarts below drop transmitted samples,
-    // so the pairing leads the transmitted count until the next rephasing
-    // strobe, and every history read must still find a written word.
+    // Take a long loop delay. While the transmitted strobes stop below, the
+    // pairing runs ahead of the transmitted count until the received strobe
+    // after the restart fixes it, and every history read must still find a
+    // written word.
     channel.coupling_delay = 150;
     channel.modulator_delay = 20;
     short_symbols(540);
@@ -3255,11 +3350,9 @@ class tb_bench;
     stop_symbols();
     wait_cycles(10 * SLOT_CLOCKS);
 
-    // One transmitted strobe early or late, the schedule kept from it. The
-    // strobe that the one-clock gap follows must not fall in the history
-    // read, two clocks after the received strobe, since the block then
-    // writes only the second strobe's sample. The transmit phase 5 from the
-    // last rst_n keeps it off that clock.
+    // One transmitted strobe early or late, the schedule kept from it, from
+    // transmit phase 5 of the last rst_n. tx_slip moves the strobes through
+    // every phase.
     shifts = '{-1, 1, -8, 8, -4, 4};
     foreach (shifts[n]) begin
       string moved;
@@ -3288,8 +3381,7 @@ class tb_bench;
       check(second == 0, "SCHEDULE_ERROR not cleared by the read after the restart");
     end
 
-    // Received and transmitted strobes off schedule in one clock, which also
-    // fixes the pairing again after the dropped transmitted samples
+    // Received and transmitted strobes off schedule in one clock
     forever begin
       @(posedge vif.clk);
       #1.0;
@@ -3348,6 +3440,160 @@ class tb_bench;
     check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
   endtask
 
+  function int transmit_phase();
+    int phase;
+    phase = int'((tx_next - rx_next) % SLOT_CLOCKS);
+    return phase < 0 ? phase + SLOT_CLOCKS : phase;
+  endfunction
+
+  // Echo suppression of the block's residuals for count samples from first
+  function real seen_suppression(longint first, int count);
+    real echo;
+    real error;
+    echo = 0.0;
+    error = 0.0;
+    for (longint n = first; n < first + count; n++) begin
+      echo += real'(rx_echo_i[n % RING]) ** 2 + real'(rx_echo_q[n % RING]) ** 2;
+      error += real'(seen_i[n % RING] - rx_main_i[n % RING]) ** 2 + real'(seen_q[n % RING] - rx_main_q[n % RING]) ** 2;
+    end
+    if (error == 0.0)
+      return 99.0;
+    return 10.0 * $log10(echo / error);
+  endfunction
+
+  // Follow a slip to the end of the uncancelled residuals and past them.
+  // The last strobe that fixed the pairing must start exactly TAPS + 4
+  // residuals equal to the received samples, and cancellation must return
+  // after them with the coefficients that the block had.
+  task check_recovery(string what, int fixes_before, int errors_before);
+    longint first;
+    longint deadline;
+    int     equal;
+    int     ahead;
+    real    during;
+    real    after;
+
+    wait_cycles(4 * SLOT_CLOCKS);
+    check(fix_count > fixes_before, {what, ": the model did not fix the pairing again"});
+    first = last_fix_number;
+    deadline = cycle + longint'(BYPASS_STROBES + RECOVERY_SAMPLES + 8) * SLOT_CLOCKS;
+    while (checked_number < first + BYPASS_STROBES + RECOVERY_SAMPLES && cycle < deadline)
+      @(posedge vif.clk);
+    check(checked_number >= first + BYPASS_STROBES + RECOVERY_SAMPLES, {what, ": residuals stopped"});
+
+    equal = 0;
+    ahead = 0;
+    for (longint n = first; n < first + BYPASS_STROBES; n++)
+      if (seen_i[n % RING] == received_i[n % RING] && seen_q[n % RING] == received_q[n % RING])
+        equal++;
+    for (longint n = first + BYPASS_STROBES; n < first + BYPASS_STROBES + RECOVERY_SAMPLES; n++)
+      if (seen_i[n % RING] != received_i[n % RING] || seen_q[n % RING] != received_q[n % RING])
+        ahead++;
+    during = seen_suppression(first, BYPASS_STROBES);
+    after = seen_suppression(first + BYPASS_STROBES, RECOVERY_SAMPLES);
+    check(equal == BYPASS_STROBES,
+          $sformatf("%s: %0d of the %0d residuals from the strobe that fixes the pairing equal the received sample",
+                    what, equal, BYPASS_STROBES));
+    check(ahead >= RECOVERY_SAMPLES - 2,
+          $sformatf("%s: only %0d of the %0d residuals after the uncancelled ones differ from the received sample",
+                    what, ahead, RECOVERY_SAMPLES));
+    check(after >= RECOVERED_DB,
+          $sformatf("%s: echo suppression %.1f dB after the uncancelled residuals, below %.1f dB", what, after,
+                    RECOVERED_DB));
+    check(errors == errors_before, $sformatf("%s: %0d checks failed", what, errors - errors_before));
+    progress($sformatf("%s: pairing fixed at sample %0d, %0d uncancelled at %.1f dB, then %.1f dB, %0d checks failed",
+                       what, first, equal, during, after, errors - errors_before));
+  endtask
+
+  // Move one transmitted strobe and follow the block through the slip
+  task slip_tx(int shift, string what);
+    int fixes;
+    int errors_before;
+    fixes = fix_count;
+    errors_before = errors;
+    shift_tx(shift);
+    check_recovery(what, fixes, errors_before);
+    check_status({"after ", what});
+    check(last_schedule_error == 1, {what, " did not set SCHEDULE_ERROR"});
+  endtask
+
+  task test_tx_slip();
+    ec_config_t a;
+    cplx_t kept[TAPS];
+    string what;
+    int fixes;
+    int errors_before;
+    longint start;
+    budget_cycles = 120000;
+    vary_slot_samples = 1;
+    default_echo();
+    channel.coupling_delay = 48;
+    channel.modulator_delay = 20;
+    short_symbols(540);
+    a = make_set(1, 1, 48, 20, 2, 0);
+    bring_up(a, 5, 540, 60);
+    converge(6, 15.0, "before the transmitted slips");
+
+    // Hold the set, so that every slip meets the same coefficients
+    stop_symbols();
+    wait_cycles(8 * SLOT_CLOCKS);
+    kept = model.active;
+    check_status("before the transmitted slips");
+
+    // One strobe a clock early from each transmit phase, then a clock late
+    for (int shift = -1; shift <= 1; shift += 2) begin
+      for (int n = 0; n < SLOT_CLOCKS; n++) begin
+        what = $sformatf("a transmitted strobe 1 clock %s from transmit phase %0d", shift < 0 ? "early" : "late",
+                         transmit_phase());
+        slip_tx(shift, what);
+      end
+      check_taps($sformatf("after the strobes 1 clock %s", shift < 0 ? "early" : "late"));
+    end
+
+    // Two strobes one clock apart at each pair of phases, the schedule kept
+    // from the second. The pair at phases 2 and 3 puts the first strobe in
+    // the history read.
+    for (int n = 0; n < SLOT_CLOCKS; n++) begin
+      what = $sformatf("transmitted strobes at transmit phases %0d and %0d", transmit_phase(),
+                       (transmit_phase() + 1) % SLOT_CLOCKS);
+      slip_tx(1 - SLOT_CLOCKS, what);
+    end
+    check_taps("after the strobes one clock apart");
+
+    // Three strobes in a row from the history read, with the next received
+    // strobe three clocks after the last, so that the last sample waits
+    // across the next history read
+    slip_tx(2 - transmit_phase(), $sformatf("a transmitted strobe moved from transmit phase %0d to 2", transmit_phase()));
+    forever begin
+      @(posedge vif.clk);
+      #1.0;
+      if (rx_next - cycle >= 3 && tx_next - rx_next == 2)
+        break;
+    end
+    what = "transmitted strobes in the history read and the next two clocks, the next received strobe 3 clocks on";
+    progress(what);
+    fixes = fix_count;
+    errors_before = errors;
+    start = rx_next;
+    rx_early = SLOT_CLOCKS - 3;
+    tx_extra = '{start + 3, start + 4};
+    while (cycle <= start + 4)
+      @(posedge vif.clk);
+    #1.0;
+    check(start inside {rx_cycles} && start + 3 inside {rx_cycles} && start + 2 inside {tx_cycles} &&
+          start + 3 inside {tx_cycles} && start + 4 inside {tx_cycles}, "the bench did not place the strobes");
+    check_recovery(what, fixes, errors_before);
+    check_status({"after ", what});
+    check(last_schedule_error == 1, {what, " did not set SCHEDULE_ERROR"});
+
+    // Coefficients kept through every slip
+    check(model.active == kept, "the model's coefficients changed without an update");
+    check_taps("after the transmitted slips");
+    wait_cycles(20 * SLOT_CLOCKS);
+    check_status("at the end of the slip run");
+    check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
+  endtask
+
   task run_test();
     case (test_name)
       "workload": test_workload();
@@ -3365,6 +3611,7 @@ class tb_bench;
       "clip": test_clip();
       "history_stall": test_history_stall();
       "tx_schedule": test_tx_schedule();
+      "tx_slip": test_tx_slip();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -3389,7 +3636,7 @@ class tb_bench;
         vif.clocks_go = 1;
       end
       forever begin
-        @(negedge vif.rst_n);
+        @(negedge vif.rst_n_pin);
         if (stopped)
           break;
         on_rst_n();
@@ -3429,6 +3676,46 @@ class tb_bench;
     join_none
   endtask
 
+  // Take the smallest even step count that puts hclk within the tolerance,
+  // so that the edges lie as far apart as they can. The edge pattern
+  // repeats every pattern_clocks clk periods, and this must not be a
+  // multiple of 3, so that whole nine-clock slots reach every clk edge of
+  // the pattern.
+  function bit choose_ratio();
+    int  half_steps;
+    int  common;
+    real error;
+    for (int steps = 2; clk_period / real'(2 * steps) >= EDGE_MARGIN_NS; steps += 2) begin
+      half_steps = int'($floor(HCLK_NS * real'(steps) / (2.0 * clk_period) + 0.5));
+      error = real'(2 * half_steps) * clk_period / real'(steps) - HCLK_NS;
+      if (half_steps < 1 || error > HCLK_TOLERANCE * HCLK_NS || -error > HCLK_TOLERANCE * HCLK_NS)
+        continue;
+      common = steps;
+      for (int rest = 2 * half_steps; rest != 0; ) begin
+        int next;
+        next = common % rest;
+        common = rest;
+        rest = next;
+      end
+      if ((2 * half_steps / common) % 3 == 0)
+        continue;
+      clk_steps = steps;
+      hclk_steps = 2 * half_steps;
+      pattern_clocks = hclk_steps / common;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Smallest count of strobes that moves a strobe one clk edge on in the
+  // pattern of hclk edges
+  function int pattern_stride();
+    for (int strobes = 1; strobes < pattern_clocks; strobes++)
+      if ((strobes * SLOT_CLOCKS) % pattern_clocks == 1)
+        return strobes;
+    return 1;
+  endfunction
+
   task run(string name, bit last);
     real period;
     $timeformat(-9, 0, " ns", 0);
@@ -3444,16 +3731,21 @@ class tb_bench;
     run_pattern = pattern(1);
     hclk_regs = reset_set();
     hclk_committed = reset_set();
-    // Keep every hclk edge half a step of clk / 28 away from the clk edges.
-    // hclk runs at 46 such steps (19.964 ns at the clk period of 12.152 ns,
-    // 0.18% short of the 20 ns of the design description), so its edges
-    // fall on the half steps, 217 ps from every clk edge in both directions.
-    // A netlist's flops switch 0.1 ns after their edge. Where a clk edge
-    // came less than that before an hclk edge, a synchronizer of the
-    // netlist took the old value and the RTL's took the new one, a tap read
-    // took one more wait state, and the runs went different ways from there.
-    hclk_half = 23.0 * clk_period / 28.0;
-    hclk_phase = clk_period / 2.0 + clk_period / 56.0 + real'(rng.range(0, 1999) % 46 - 14) * clk_period / 28.0;
+    // Keep every hclk edge half a step of clk away from the clk edges. clk
+    // runs at an even number of steps and hclk at a whole number of steps
+    // in each half period, with its edges on the half steps. A netlist's
+    // flops switch 0.1 ns after their edge. Where a clk edge came less than
+    // that before an hclk edge, a synchronizer of the netlist took the old
+    // value and the RTL's took the new one, a tap read took one more wait
+    // state, and the runs went different ways from there.
+    if (!choose_ratio()) begin
+      $display("BENCH FAIL: no clock ratio puts hclk within %.0f%% of %.1f ns and its edges %.2f ns from those of clk at %.3f ns",
+               100.0 * HCLK_TOLERANCE, HCLK_NS, EDGE_MARGIN_NS, clk_period);
+      $finish;
+    end
+    hclk_half = real'(hclk_steps / 2) * clk_period / real'(clk_steps);
+    hclk_phase = clk_period / 2.0 + clk_period / real'(2 * clk_steps) +
+                 real'(rng.range(0, 1999) % hclk_steps - clk_steps / 2) * clk_period / real'(clk_steps);
 
     // A second test keeps the hclk phase of the first
     if (vif.clocks_go)
@@ -3469,8 +3761,8 @@ class tb_bench;
       white_i[j] = 0.0;
       white_q[j] = 0.0;
     end
-    progress($sformatf("test %s, seed %0d, clk %.3f ns, hclk %.3f ns, hclk phase %.3f ns", test_name, seed,
-                       clk_period, 2.0 * hclk_half, hclk_phase));
+    progress($sformatf("test %s, seed %0d, clk %.3f ns, hclk %.3f ns (%0d steps of clk / %0d), hclk phase %.3f ns",
+                       test_name, seed, clk_period, 2.0 * hclk_half, hclk_steps, clk_steps, hclk_phase));
     start_processes();
     run_test();
     finish_run(last);

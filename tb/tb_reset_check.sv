@@ -236,9 +236,9 @@ module tb_reset_check;
     fork
       begin
         read(ADDR_INFO, data, error);
-        if (error !== 1'b0 || data[31:16] !== 16'hEC03) begin
+        if (error !== 1'b0 || data[31:16] !== 16'hEC04) begin
           errors++;
-          $display("reset-4state: INFO reads 0x%08h, not 0xEC03 in its upper half", data);
+          $display("reset-4state: INFO reads 0x%08h, not 0xEC04 in its upper half", data);
         end
         read(ADDR_CTRL, data, error);
         read(ADDR_COMMIT, data, error);
