@@ -32,24 +32,86 @@ equiv: $(BUILD)/equiv/in/reference.v $(EQUIV_NETLIST)
 # The testbench in the four-state simulator, every run of the design
 # description, with the kit's SRAM models and the bench's clock gate model.
 # It stands in for the mutant check while that check's simulation is open.
+# BENCH_PERIOD gives another clk period, such as 9.722 for the faster grade.
 SIMULATE = poppy sim
+BENCH_PERIOD ?= 12.152
+BENCH_DIR := $(BUILD)/bench4$(if $(filter-out 12.152,$(BENCH_PERIOD)),_$(BENCH_PERIOD))
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 bench-4state: $(RTL_FILES) $(BENCH_FILES) design.json | $(LOGS)
-	mkdir -p $(BUILD)/bench4
+	mkdir -p $(BENCH_DIR)
+	echo "bench-4state: every run at a clk period of $(BENCH_PERIOD) ns"
 	{ ls $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
-	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES) $(BENCH_FILES); do echo $$f; done; } > $(BUILD)/bench4/files.f
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BUILD)/bench4/runs.txt
+	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES) $(BENCH_FILES); do echo $$f; done; } > $(BENCH_DIR)/files.f
+	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
 	passed=0; failed=0; number=0; \
 	while read -r args; do \
 	  number=$$((number + 1)); \
-	  $(SIMULATE) -f $(BUILD)/bench4/files.f --top tb_echo_canceller --seed 1 $$args +period_ns=12.152 \
-	    > $(BUILD)/bench4/run$$number.log 2>&1 || true; \
-	  if [ "$$(grep -v '^\s*$$' $(BUILD)/bench4/run$$number.log | grep -v '^poppy:' | tail -n 1)" = "BENCH PASS" ] \
-	     && ! grep -q 'BENCH FAIL' $(BUILD)/bench4/run$$number.log; then \
+	  $(SIMULATE) -f $(BENCH_DIR)/files.f --top tb_echo_canceller --seed 1 $$args +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/run$$number.log 2>&1 || true; \
+	  if [ "$$(grep -v '^\s*$$' $(BENCH_DIR)/run$$number.log | grep -v '^poppy:' | tail -n 1)" = "BENCH PASS" ] \
+	     && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run$$number.log; then \
 	    passed=$$((passed + 1)); echo "bench-4state: $$args passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "bench-4state: $$args FAILED, see $(BUILD)/bench4/run$$number.log"; \
+	    failed=$$((failed + 1)); echo "bench-4state: $$args FAILED, see $(BENCH_DIR)/run$$number.log"; \
 	  fi; \
-	done < $(BUILD)/bench4/runs.txt; \
+	done < $(BENCH_DIR)/runs.txt; \
 	echo "bench-4state: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
+
+# The schedule-check mutants of tests/mutants/schedule.tsv, each applied
+# alone to a copy of the sources and run with the tests that must catch it.
+# A mutant counts as caught only where a run ends on failed checks of the
+# bench, so one that does not compile, crashes or hangs fails the target.
+# The unchanged copy must first pass the same tests. The SRAM models' access
+# lines are left out of the logs.
+MUTANT_TABLE := tests/mutants/schedule.tsv
+MUTANT_BUILD := $(BUILD)/mutants
+.PHONY: mutants-schedule
+mutants-schedule: $(RTL_FILES) $(BENCH_FILES) design.json $(MUTANT_TABLE) scripts/apply_mutant.py
+	rm -rf $(MUTANT_BUILD)
+	mkdir -p $(MUTANT_BUILD)/clean
+	cp -r rtl tb design.json $(MUTANT_BUILD)/clean/
+	{ ls $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
+	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES) $(BENCH_FILES); do echo $$f; done; } > $(MUTANT_BUILD)/files.f
+	python3 scripts/apply_mutant.py $(MUTANT_TABLE) --list > $(MUTANT_BUILD)/mutants.txt
+	@files=$$(realpath $(MUTANT_BUILD)/files.f); \
+	simulate() { \
+	  ( cd $$1 && $(SIMULATE) -f $$files --top tb_echo_canceller --seed 1 +test=$$2 +period_ns=$(BENCH_PERIOD) < /dev/null 2>&1 || true ) \
+	    | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > $$1/$$2.log || true; \
+	}; \
+	for test in $$(cut -f2 $(MUTANT_BUILD)/mutants.txt | tr ';' '\n' | sort -u); do \
+	  log=$(MUTANT_BUILD)/clean/$$test.log; \
+	  simulate $(MUTANT_BUILD)/clean $$test; \
+	  if [ "$$(grep -v '^\s*$$' $$log | grep -v '^poppy:' | tail -n 1)" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	    echo "mutants-schedule: FAIL, $$test does not pass without a mutant, see $$log"; exit 1; \
+	  fi; \
+	  echo "mutants-schedule: $$test passes without a mutant"; \
+	done; \
+	caught=0; missed=0; \
+	while IFS=$$'\t' read -r name tests; do \
+	  tree=$(MUTANT_BUILD)/$$name; \
+	  cp -r $(MUTANT_BUILD)/clean $$tree; \
+	  rm -f $$tree/*.log; \
+	  if python3 scripts/apply_mutant.py $(MUTANT_TABLE) --mutant $$name --tree $$tree > $$tree/apply.log 2>&1; then \
+	    verdict="not caught by $$tests"; \
+	    for test in $$(echo "$$tests" | tr ';' ' '); do \
+	      log=$$tree/$$test.log; \
+	      simulate $$tree $$test; \
+	      if ! grep -q -E '^BENCH (PASS|FAIL)' $$log; then \
+	        verdict="no verdict from $$test, which did not compile or crashed, see $$log"; break; \
+	      elif grep -q -E '^BENCH FAIL: [0-9]+ errors in ' $$log && grep -q '^MISMATCH' $$log; then \
+	        verdict="caught by $$test with $$(sed -n 's/^BENCH FAIL: \([0-9]*\) errors.*/\1/p' $$log) failed checks, first: $$(grep -m 1 '^MISMATCH' $$log | sed 's/^MISMATCH [^:]*: //')"; break; \
+	      elif grep -q '^BENCH FAIL' $$log; then \
+	        verdict="no failed check in $$test: $$(grep -m 1 '^BENCH FAIL' $$log)"; break; \
+	      fi; \
+	    done; \
+	  else \
+	    verdict="not applied: $$(tail -n 1 $$tree/apply.log)"; \
+	  fi; \
+	  case "$$verdict" in \
+	    caught*) caught=$$((caught + 1)); echo "mutants-schedule: $$name $$verdict";; \
+	    *) missed=$$((missed + 1)); echo "mutants-schedule: $$name FAILED, $$verdict";; \
+	  esac; \
+	done < $(MUTANT_BUILD)/mutants.txt; \
+	echo "mutants-schedule: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 && test $$caught -gt 0
