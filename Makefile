@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: size-goals spare-serve spare-field cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
+.PHONY: ci-bench size-goals spare-serve spare-field cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
 
 all: detail
 
@@ -328,20 +328,20 @@ layout-checks: finish
 	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
 	test $$failed -eq 0
 
-# Continuous integration: the sources' sign-off checks, and the flow
-# through detailed placement with the netlist proof, the early sign-off run
-# and the floorplan, scan and spare-field checks. The two parts run side by
-# side.
+# Continuous integration: the sources' sign-off checks, the bench at the
+# faster grade's clock with the schedule-check mutants, and the flow through
+# detailed placement with the netlist proof, the early sign-off run and the
+# floorplan, scan and spare-field checks. The three parts run side by side.
 CI_DEF := $(RESULTS)/3_3_detail.def
 CI_NETLIST := $(RESULTS)/3_3_detail.v
 ci:
 	mkdir -p $(BUILD)
 	passed=0; failed=0; \
-	for part in ci-sources ci-flow; do \
+	for part in ci-sources ci-flow ci-bench; do \
 	  ( $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1; echo $$? > $(BUILD)/$$part.status ) & \
 	done; \
 	wait; \
-	for part in ci-sources ci-flow; do \
+	for part in ci-sources ci-flow ci-bench; do \
 	  cat $(BUILD)/$$part.log; \
 	  if [ "$$(cat $(BUILD)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
@@ -349,6 +349,9 @@ ci:
 	test $$failed -eq 0
 ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
+ci-bench:
+	$(MAKE) --no-print-directory bench-4state BENCH_PERIOD=$(GRADE_PERIOD)
+	$(MAKE) --no-print-directory mutants-schedule
 ci-flow: $(CI_DEF) $(CI_NETLIST)
 	passed=0; failed=0; \
 	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field; do \
@@ -359,19 +362,36 @@ ci-flow: $(CI_DEF) $(CI_NETLIST)
 	echo "ci-flow: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off: the bench in the four-state simulator, the mutant proofs, the
-# whole flow to GDS with the project's own checks, then every check of the
-# sign-off command, which ends with its verdict. SIGNOFF_ARGS=--record
-# writes the run's figures to runs/signoff.csv.
+# Sign-off: the bench in the four-state simulator at both speed grades'
+# clocks, the schedule-check mutants, the mutant proofs, the whole flow to
+# GDS with the project's own checks, then every check of the sign-off
+# command, which ends with its verdict. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) bench-4state || status=1; \
+	$(MAKE) bench-4state BENCH_PERIOD=$(GRADE_PERIOD) || status=1; \
+	$(MAKE) mutants-schedule || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) release-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status
+
+# The hand-off views read back with their port timing by interface, the
+# SRAM paths with the sign-off command's parasitics, the faster grade's timing table and the layout picture, once
+# the command has run
+SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+.PHONY: release-reports
+release-reports:
+	$(MAKE) --no-print-directory views check-views
+	python3 scripts/port_timing.py $(VIEWS_WORK)/check | tee $(REPORTS)/port_timing.txt
+	$(MAKE) --no-print-directory sram-timing SRAM_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
+	  SRAM_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
+	$(MAKE) --no-print-directory grade-timing GRADE_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
+	$(MAKE) --no-print-directory picture
 
 # An ECO's spare cells marked on its layout
 eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
@@ -395,6 +415,9 @@ include scripts/sram_timing.mk
 
 # Proof that a surviving mutant is equivalent
 include tests/formal/formal.mk
+
+# Timing of the layout at the faster speed grade's clock, by path class
+include flow/grade.mk
 
 # Mask list of a metal-only change, from the XOR of every GDS layer of
 # MASK_CHANGED against MASK_BASE. It fails if a layer of MASK_FROZEN
