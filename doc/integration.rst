@@ -146,22 +146,31 @@ Schedule errors and the block's version
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Read ``INFO`` once after reset to know which block you drive. Bits 31:16
-read 0xEC03 on a block with ECO 2, 0xEC02 on release 1.3 and 0xEC01 on
-release 1.1. Only a block that reads 0xEC03 checks the transmitted schedule.
+read 0xEC04 from release 1.4, 0xEC03 on a block with ECO 2, 0xEC02 on
+release 1.3 and 0xEC01 on release 1.1. A block that reads 0xEC03 or more
+checks the transmitted schedule, and one that reads 0xEC04 or more also
+recovers from a transmitted slip.
 
 ``STATUS.SCHEDULE_ERROR`` (bit 0) is sticky. It is set by an ``rx_valid``
-strobe that is off its nine-clock schedule, as before, and with ECO 2 also by
-such a ``tx_valid`` strobe. The first strobe of each stream after ``rst_n``
-is exempt, and a stream that stops and starts again sets the bit at its
-restart. The bit does not say which stream slipped. A received slip also
-rephases the block and passes TAPS + 4 residuals uncancelled. A transmitted
-slip changes nothing in the block, but it corrupts the pairing of every
-later sample, so assert ``rst_n`` to pair the streams again once your
-transmit path is back on its schedule. Poll ``STATUS``, or read it after every event that can disturb either
-stream, such as a restart of the modulator. A read returns the bit and
-clears it. A slip at the read's clearing edge is not lost: it reads 1 at
-the next read. Firmware written for release 1.3 reads bit 0 as before and
-needs no change to run on ECO 2; it only sees more errors.
+or a ``tx_valid`` strobe that is off its nine-clock schedule. The first
+strobe of each stream after ``rst_n`` is exempt, and a stream that stops and
+starts again sets the bit at its restart. The bit does not say which stream
+slipped. A read returns the bit and clears it. A slip at the read's clearing
+edge is not lost: it reads 1 at the next read. Poll ``STATUS``, or read it
+after every event that can disturb either stream, such as a restart of the
+modulator.
+
+A received slip rephases the block and passes TAPS + 4 residuals
+uncancelled. From release 1.4 a transmitted slip does the same: the
+pairing of the two streams is fixed again at the next received strobe, the
+next TAPS + 4 residuals leave uncancelled, and cancellation returns with the
+coefficients kept. Every accepted transmitted sample is kept in the history,
+so no ``rst_n`` is needed. On a block that reads 0xEC03 a transmitted slip
+leaves the pairing as it was and can put the history a sample behind, so
+there you must assert ``rst_n`` once your transmit path is back on its
+schedule. Firmware written for release 1.3 or ECO 2 reads bit 0 as before
+and needs no change to run on release 1.4. Firmware that resets the block
+after every transmitted slip can keep doing so, but on 0xEC04 it need not.
 
 Transmit path
 ~~~~~~~~~~~~~
