@@ -235,7 +235,10 @@ Where requests meet
      - in different clocks of a slot; a read never returns a word written in the same clock
    * - history SRAM
      - a ``tx_valid`` strobe in the history-read clock, or in the clock after one that waits
-     - the sample waits in a holding register and is written in the next clock without a read, in order; a sample is lost only if ``tx_valid`` is high in every clock from one history read to the next
+     - the sample waits in a holding register and is written in the next clock without a read, in order; one sample waits at most
+   * - history SRAM
+     - a ``tx_valid`` strobe in the history-read clock while a sample already waits (``tx_valid`` high in every clock since the last read)
+     - the strobe is dropped: its sample is not written, takes no number and does not count in the pairing; it still counts for ``SCHEDULE_ERROR``
    * - pairing
      - an off-schedule ``tx_valid`` strobe
      - the pairing is fixed again at the first accepted ``rx_valid`` strobe at or after it, which starts TAPS + 4 uncancelled residuals; the coefficients are kept

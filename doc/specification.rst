@@ -87,7 +87,8 @@ Pairing of samples
 ~~~~~~~~~~~~~~~~~~
 
 Transmitted samples are numbered from 0, the first one accepted after
-``rst_n``, and written into the 1,024-sample history. A history sample with a
+``rst_n``, and written into the 1,024-sample history. A dropped strobe (see
+Schedule errors) takes no number. A history sample with a
 negative number reads as zero.
 
 For each received sample the block needs the number of the newest transmitted
@@ -165,10 +166,16 @@ off schedule at the restart, and this holds for both streams.
 
 Every accepted transmitted sample is written into the history, in order,
 whatever its phase. The history's port serves one window read in every
-slot, so a sample whose strobe comes in the read clock is written a clock
-later, and a sample that comes in the clock after that waits one clock more.
-A sample is lost only when ``tx_valid`` is high in every clock from one
-history read to the next, which no stream near its nine-clock schedule does.
+slot, in the history-read clock (phase 2 of the slot, phase 0 being the
+clock of the accepted ``rx_valid`` strobe). A sample whose strobe comes in
+the read clock waits and is written in the next clock, and a sample whose
+strobe comes while another waits is written after it, so one sample waits at
+most. A strobe that comes in a read clock while a sample already waits is
+dropped: its sample is not written, takes no number and does not count in
+the pairing, and every later sample keeps its place. It still counts for the
+schedule check. A strobe is dropped only when ``tx_valid`` is high in every
+clock from one history read to the next, which no stream near its
+nine-clock schedule does.
 
 Release 1.3 did not check the transmitted schedule. ECO 2 set the bit as
 above but kept release 1.3's pairing and history, so a transmitted strobe in

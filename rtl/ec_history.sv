@@ -11,6 +11,7 @@ module ec_history
   input  logic [11:0] tx_sample_i,
   input  logic [11:0] tx_sample_q,
   input  logic        tx_strobe,
+  output logic        tx_drop,
 
   // Window read, one per slot
   input  logic        history_read,
@@ -64,10 +65,13 @@ module ec_history
   // Write the waiting sample first and hold a strobe's sample that cannot
   // go to the port in its own clock. A window read takes the port, so a
   // strobe in the read clock waits, and one in the next clock waits behind
-  // it. A sample is lost only if tx_valid is high in every clock from one
-  // history read to the next.
+  // it. A strobe in a read clock while a sample already waits is dropped
+  // and takes no number, so that every later sample keeps its word and the
+  // pairing. This needs tx_valid high in every clock from one read to the
+  // next.
+  assign tx_drop = tx_strobe & history_read & write_pending;
   assign write_issue = ~history_read & (tx_strobe | write_pending);
-  assign hold_load = tx_strobe & (history_read | write_pending);
+  assign hold_load = tx_strobe & (history_read | write_pending) & ~tx_drop;
 
   // Both gates, and the read gate below, also open while rst_n is
   // asserted, so that the read flags take their reset at a clock edge in a

@@ -16,6 +16,9 @@ module ec_sample_in
   input  logic        tx_valid,
   input  logic        pil_symbol_start,
 
+  // Transmitted strobe that the history drops
+  input  logic        tx_drop,
+
   // Registered samples
   output logic [11:0] rx_sample_i,
   output logic [11:0] rx_sample_q,
@@ -65,6 +68,7 @@ module ec_sample_in
   logic [3:0] tx_gap;
   logic       tx_gap_hold;
   logic       tx_slip;
+  logic       tx_taken;
 
   // Count with a sticky wrap bit above ten bits of sample number
   function automatic logic [10:0] advance(input logic [10:0] count);
@@ -128,7 +132,8 @@ module ec_sample_in
   // Fix the pairing again at every strobe until a transmitted sample has
   // come, since a count fixed before the first one would lead for good, and
   // at the first received strobe at or after a transmitted slip
-  assign tx_seen = tx_strobe ? advance(tx_count) : tx_count;
+  assign tx_taken = tx_strobe & ~tx_drop;
+  assign tx_seen = tx_taken ? advance(tx_count) : tx_count;
   assign pair_start = rx_strobe & (off_schedule | ~paired | tx_slip | tx_rephase);
 
   // Keep the slot counter phased to rx_strobe
@@ -174,10 +179,10 @@ module ec_sample_in
   assign window_shift = (slot_phase == SHIFT_PHASE);
   assign sum_load = (slot_phase == SUM_PHASE);
 
-  // Count accepted transmitted samples
+  // Count the transmitted samples that the history takes
   ec_clock_gate u_tx_gate (
     .clk     (clk),
-    .enable  (tx_strobe | ~rst_n),
+    .enable  (tx_taken | ~rst_n),
     .scan_en (scan_en),
     .gclk    (tx_clk)
   );

@@ -66,6 +66,7 @@ module echo_canceller (
   logic        boundary;
   logic        rephase;
   logic        tx_rephase;
+  logic        tx_drop;
   logic        pair_start;
   logic        swap_point;
   logic [10:0] pair_count;
@@ -179,6 +180,7 @@ module echo_canceller (
     .boundary         (boundary),
     .rephase          (rephase),
     .tx_rephase       (tx_rephase),
+    .tx_drop          (tx_drop),
     .pair_start       (pair_start),
     .swap_point       (swap_point),
     .pair_count       (pair_count),
@@ -196,6 +198,7 @@ module echo_canceller (
     .tx_sample_i   (tx_sample_i),
     .tx_sample_q   (tx_sample_q),
     .tx_strobe     (tx_strobe),
+    .tx_drop       (tx_drop),
     .history_read  (history_read),
     .pair_count    (pair_count),
     .loop_delay    (active.loop_delay),
