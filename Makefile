@@ -148,7 +148,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sha256
 
 # Repair of the routed design, in the functional mode and then in the
 # shift mode, each on its extracted routes
-eco: $(RESULTS)/5_4_eco_shift.odb
+eco: $(RESULTS)/5_5_hold_fast.odb
 $(STAMPS)/5_3_eco_func.sha256: $(RESULTS)/5_2_route.odb flow/eco.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/5_3_eco_func.odb: $(STAMPS)/5_3_eco_func.sha256
 	ECO_MODE=func ECO_FROM=5_2_route ECO_TO=5_3_eco_func $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco_func.log
@@ -156,10 +156,15 @@ $(STAMPS)/5_4_eco_shift.sha256: $(RESULTS)/5_3_eco_func.odb flow/eco.tcl constra
 $(RESULTS)/5_4_eco_shift.odb: $(STAMPS)/5_4_eco_shift.sha256
 	ECO_MODE=shift ECO_FROM=5_3_eco_func ECO_TO=5_4_eco_shift $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_shift.log
 
+# Hold repair at the fast corner alone, on its own extraction
+$(STAMPS)/5_5_hold_fast.sha256: $(RESULTS)/5_4_eco_shift.odb flow/hold_fast.tcl $(LAYOUT_INPUTS)
+$(RESULTS)/5_5_hold_fast.odb: $(STAMPS)/5_5_hold_fast.sha256
+	$(LAYOUT) flow/hold_fast.tcl 2>&1 | tee $(LOGS)/5_5_hold_fast.log
+
 # Fill, the final database and its GDS with the cells' and SRAMs' layouts
 finish: $(RESULTS)/6_final.gds
 ifndef ECO_START
-$(STAMPS)/6_final.sha256: $(RESULTS)/5_4_eco_shift.odb flow/finish.tcl $(LAYOUT_INPUTS)
+$(STAMPS)/6_final.sha256: $(RESULTS)/5_5_hold_fast.odb flow/finish.tcl $(LAYOUT_INPUTS)
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v &: $(STAMPS)/6_final.sha256
 	$(LAYOUT) flow/finish.tcl 2>&1 | tee $(LOGS)/6_final.log
 else
@@ -257,7 +262,7 @@ sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
 	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
 
 # Cells that each stage adds, by cause, and the source of every buffer tree
-ACCOUNT_STAGES := 2_3_scan 2_4_spares 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 6_final
+ACCOUNT_STAGES := 2_3_scan 2_4_spares 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 5_5_hold_fast 6_final
 cell-account: $(RESULTS)/6_final.odb
 	mkdir -p $(REPORTS)/cells
 	for stage in $(ACCOUNT_STAGES); do \

@@ -591,8 +591,8 @@ one of its inputs changes. Tool commands are in ``tools/``.
      - ``global_route.tcl``, ``detail_route.tcl``
      - ``5_1_groute``, ``5_2_route``
    * - ``make eco``
-     - ``eco.tcl``, once in each mode
-     - ``5_3_eco_func``, ``5_4_eco_shift``
+     - ``eco.tcl``, once in each mode, then ``hold_fast.tcl``
+     - ``5_3_eco_func``, ``5_4_eco_shift``, ``5_5_hold_fast``
    * - ``make finish``
      - ``finish.tcl``, ``scripts/merge_gds.py``
      - ``6_final`` (database, DEF, netlists and GDS)
@@ -634,9 +634,15 @@ first three-lane global routes, rebuilding added 3,404 cells and removed
 1,192 for +0.72 ns, where sizing and buffering alone gave +0.83 ns. After detailed
 routing, the design is extracted with the kit's maximum RC rules and
 repaired in the functional mode (limits, setup, hold) and then in the shift
-mode (hold, limits). Each repair routes the changed nets again and repairs
-antennas. Fill cells then fill the rows, and the GDS is merged from the
-kit's cell and SRAM layouts.
+mode (hold, limits). Setup is repaired to 0.35 ns of the flow's own slack,
+because sign-off's came out 0.13 to 0.17 ns above it on release 1.4's first
+layouts and the floor is +0.40 ns. Hold is then repaired once more at the
+fast corner alone, extracted with the minimum RC rules, as sign-off times
+it: with both corners in one session the repair read +0.07 ns on the paths
+from ``tx_i`` into their capture registers, where sign-off read +0.043 ns.
+Each repair routes the changed nets again and repairs antennas. Fill cells
+then fill the rows, and the GDS is merged from the kit's cell and SRAM
+layouts.
 
 ``make layout-checks`` builds everything and runs the project's checks of
 the layout. ``make ci`` runs what CI runs: the sign-off checks of the

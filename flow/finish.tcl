@@ -1,7 +1,7 @@
 # Fill and final database
 
 source flow/common.tcl
-load_stage 5_4_eco_shift
+load_stage 5_5_hold_fast
 
 # Fill the rows, then join the new cells' supply pins
 filler_placement $::env(FILL_CELLS)

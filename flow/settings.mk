@@ -110,7 +110,11 @@ export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SKEW = 0.15
-export SETUP_MARGIN = 0.1
+# Setup repair works to 0.35 ns of the flow's own slack. The sign-off
+# slack came out 0.13 to 0.17 ns above the flow's on release 1.4's first
+# two layouts, so a margin of 0.1 left one of them at +0.32 ns against the
+# floor of +0.40 ns.
+export SETUP_MARGIN = 0.35
 export HOLD_MARGIN = 0.1
 
 # Extraction of the routed design, with the kit's maximum RC rules

@@ -1,0 +1,38 @@
+# Hold repair at the fast corner alone
+
+source flow/common.tcl
+load_stage 5_4_eco_shift fast
+read_constraints_after_tree constraints/func.sdc
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+
+# Time hold at the fast corner alone with the minimum RC rules, as sign-off
+# does. With both corners in one session the routed repair read +0.07 ns on
+# the paths from tx_i into their capture registers, where sign-off, which
+# takes the port budgets' reference register at each corner on its own,
+# read +0.043 ns.
+proc extract {} {
+  extract_parasitics -ext_model_file $::env(EXTRACT_RULES_MIN) -for_timing
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+extract
+
+# Repair hold, then route the changed nets and cure what antenna rules they
+# break
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+set drc $::env(REPORTS)/5_5_hold_fast_drc.rpt
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $drc -verbose 1
+if {[check_antennas -report_file $::env(REPORTS)/5_5_hold_fast_antenna.rpt]} {
+  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $drc -verbose 1
+}
+extract
+
+report_design_area
+save_stage 5_5_hold_fast
