@@ -112,7 +112,8 @@ gets a bench object of its own and keeps the clocks of the first.
    * - 4
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+15``
    * - 5
-     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+16``
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+16
+       +then=tx_burst``
    * - 6
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+22``
    * - 7
@@ -402,6 +403,100 @@ ones. Between strobes the bench holds ``tx_i`` and ``tx_q``, so a history
 that wrote the registered sample in a clock without a strobe could still
 look right.
 
+Transmitted bursts
+~~~~~~~~~~~~~~~~~~
+
+A transmitted strobe is dropped only when ``tx_valid`` is high in every
+clock from one history read to the next (the specification, section
+Schedule errors). To follow this, the model keeps the slot phase of every
+clock, 0 at each accepted received strobe and counting on from there, and
+whether a sample waits for the port. A strobe in the read clock (phase 2)
+while a sample waits is dropped. It takes no number and is kept out of the
+history, but it still sets ``SCHEDULE_ERROR`` and the slip that fixes the
+pairing. Before the first received strobe after ``rst_n`` the slot can have
+any of the nine phases, so the model follows all nine and fails the run if
+they disagree on a drop. The test ``tx_burst`` runs after ``reset_both`` in
+run 5.
+
+The test holds ``tx_valid`` high for 9 to 30 clocks with the schedule kept
+around the burst, so that the schedule's strobe after it can be the one that
+is dropped. Each burst is placed at one slot phase and gives a number of
+drops that the bench takes from the rule, and the bench checks the model's
+count against it. The bursts run at two transmit phases, 5 and the
+history-read clock 2, because at phase 2 a sample waits after every
+scheduled strobe. As in ``tx_slip``, a further strobe of one received slot
+carries a sample 256 away, so that a history that keeps the wrong one of
+two samples differs from the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Transmit phase
+     - First clock (slot phase)
+     - Clocks high
+     - Drops
+   * - 5
+     - 2, 2, 1, 3
+     - 9, 10, 18, 30
+     - 0, 1, 1, 2
+   * - 2
+     - 3, 1, 2, 2
+     - 9, 10, 18, 30
+     - 1, 1, 2, 3
+
+The eight bursts run at three loop delays, each with the echo channel at
+the same delay and a set that has converged before them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Checks
+   * - loop delay 4, within the first 1,024 samples written after ``rst_n``
+       (the first burst at 81, the last at about 750), with every history word
+       written before ``rst_n`` and the transmitted stream started only
+       after the set has converged again
+     - for every burst: the drops, ``SCHEDULE_ERROR`` set, all 28 residuals
+       from the strobe that fixes the pairing equal the received sample, at
+       least 38 of the next 40 cancelled, at least 10 dB of echo
+       suppression over 40 samples, and every residual equal to the
+       model's
+   * - loop delay 5 (step 1), more than 2,500 samples after ``rst_n``
+     - as above
+   * - loop delay 48, more than 2,500 samples after ``rst_n``
+     - as above
+   * - each loop delay
+     - the model's coefficients unchanged through the bursts, and the taps
+       read back equal the model's
+   * - the whole run
+     - ``SCHEDULE_ERROR`` 0 at the end
+
+The echo channel sends every strobe that the bench drives, the dropped ones
+included. Until the window has passed the dropped samples, the estimate
+therefore misses part of the echo, so the suppression is measured from D - 4
+samples after the uncancelled ones. Each loop delay after the first is
+committed with the boundaries stopped and takes effect after ``rst_n``,
+because at a boundary the coefficients converged far more slowly after a
+change of delay. At loop delay 5 and step 2 the loop gain came out at about
+half that of loop delay 4, so that set takes step 1.
+
+The history words from before ``rst_n`` are not zero, so that a read of a
+word not written since then gives a residual that differs from the model,
+whether the history reads the word as zero or as the old word. With loop
+delay 4, a count that leads the writes by three samples already reads such
+words right after the uncancelled residuals.
+
+On the RTL before the release's drop (the history lost the waiting sample
+and the count still took it) run 5 fails in ``tx_burst`` from its second
+burst on, with 1,620 failed checks at 12.152 ns and 1,650 at 9.722 ns in the
+four-state simulator, for example ``residual of sample 4112 (strobe at cycle
+37076, symbol 5) is (4, -319), model (-111, -319)``. Within the first 1,024
+samples, once three samples are lost, the residuals after the uncancelled
+ones equal the received samples, because the history then reads every
+window word ahead of its writes as zero.
+
 Schedule-check mutants
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -419,8 +514,11 @@ error, no clear of the count by ``rst_n``, the set one clock late, and the
 transmitted strobe judged against the received phase. Five more take the
 release's own logic: the slip flag never set, never cleared, no pairing in
 the received clock itself, the holding register unused, and the waiting
-sample dropped at a read. All fifteen are caught, ten by ``tx_schedule``
-and five by ``tx_slip``. The target was also seen to fail on a mutant that
+sample dropped at a read. Five take the drop: no drop, a dropped strobe
+still counted, the dropped strobe's sample held over the waiting one, a drop
+at every read with a strobe, and a drop at every strobe while a sample
+waits. All twenty are caught, ten by ``tx_schedule``, five by ``tx_slip``
+and five by ``tx_burst``. The target was also seen to fail on a mutant that
 does not compile and on one that survives.
 
 With ``+residual_log`` the bench also prints a line ``REGREAD`` for every
@@ -664,7 +762,14 @@ runs, both in the enable of a clock gate that opens in reset:
   ECO 1's bench, since release 1.1's bench was frozen, and ECO 1's mutant
   runs from then on caught the mutant. From release 1.3 it is part of the
   release bench (run 11, ``+test=rephase +then=history_stall``), so the
-  release's own mutant run includes it.
+  release's own mutant run includes it. On the release 1.4 RTL the mutant
+  passes all twelve runs at both clk periods, ``history_stall`` and
+  ``tx_burst`` included. A
+  read now finds its word unwritten only while the pairing leads the
+  writes, which needs a stop of the transmitted strobes. The strobe that
+  ends the stop is off schedule and fixes the pairing at the next received
+  strobe, so a word that the mutant reads wrongly in that slot reaches only
+  the TAPS + 4 uncancelled residuals.
 
 Other benches
 -------------

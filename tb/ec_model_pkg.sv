@@ -29,6 +29,16 @@ package ec_model_pkg;
 
     local cplx_t samples[HISTORY_DEPTH];
     local bit    read_unwritten[HISTORY_DEPTH];
+
+    // Slot phase of the last clock and the waiting sample, for each phase
+    // that the slot can have before the first received strobe after rst_n.
+    // That strobe sets the phase, and the waiting samples agree again after
+    // a clock with neither a transmitted strobe nor a read.
+    localparam int READ_PHASE = 2;
+    local int    slot_phase[SLOT_CLOCKS];
+    local bit    sample_waits[SLOT_CLOCKS];
+    bit          tx_drop;
+    int          tx_dropped;
     local int    cos_table[BINS];
     local int    sin_table[BINS];
 
@@ -70,6 +80,12 @@ package ec_model_pkg;
       cfg.window = 7'(TAPS);
       tx_count = 0;
       tx_slip = 0;
+      tx_drop = 0;
+      tx_dropped = 0;
+      foreach (slot_phase[guess]) begin
+        slot_phase[guess] = guess;
+        sample_waits[guess] = 0;
+      end
       foreach (samples[index]) samples[index] = '{0, 0};
       foreach (read_unwritten[index]) read_unwritten[index] = 0;
       clear_sets();
@@ -99,14 +115,41 @@ package ec_model_pkg;
       return changed;
     endfunction
 
+    // Follow the history port through one clock from the first accepted
+    // strobe after rst_n on. A transmitted strobe in the read clock while a
+    // sample waits is dropped. Return 0 where the phases that the slot may
+    // still have disagree on the drop.
+    function bit clock(bit rx_strobe, bit tx_strobe);
+      bit read;
+      bit drop;
+      bit known;
+      known = 1;
+      foreach (slot_phase[guess]) begin
+        slot_phase[guess] = rx_strobe ? 0 : (slot_phase[guess] + 1) % SLOT_CLOCKS;
+        read = slot_phase[guess] == READ_PHASE;
+        drop = tx_strobe & read & sample_waits[guess];
+        if (guess == 0)
+          tx_drop = drop;
+        else if (drop != tx_drop)
+          known = 0;
+        sample_waits[guess] = (tx_strobe & ~drop & (read | sample_waits[guess])) | (sample_waits[guess] & read);
+      end
+      return known;
+    endfunction
+
     // Transmit history
-    // Every accepted sample is kept in order, whatever its phase. An
-    // off-schedule one leaves a slip that the next received strobe takes.
+    // Every accepted sample that the history takes is kept in order,
+    // whatever its phase. An off-schedule strobe leaves a slip that the
+    // next received strobe takes, also where its sample is dropped.
     function void push_tx(int i, int q, bit off_schedule = 0);
-      samples[tx_count % HISTORY_DEPTH] = '{sign12(i), sign12(q)};
-      tx_count++;
       if (off_schedule)
         tx_slip = 1;
+      if (tx_drop) begin
+        tx_dropped++;
+        return;
+      end
+      samples[tx_count % HISTORY_DEPTH] = '{sign12(i), sign12(q)};
+      tx_count++;
     endfunction
 
     // Take the slip at an accepted received strobe, which fixes the pairing

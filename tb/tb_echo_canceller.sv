@@ -898,6 +898,8 @@ class tb_bench;
 
     check_pilot_ready();
     if (cycle >= release_cycle + 2) begin
+      if (!model.clock(vif.rx_valid, vif.tx_valid))
+        fail("a transmitted strobe before the first received one after rst_n may be dropped or kept");
       if (vif.tx_valid)
         accept_tx();
       if (vif.pil_valid && vif.pil_ready)
@@ -3465,7 +3467,10 @@ class tb_bench;
   // The last strobe that fixed the pairing must start exactly TAPS + 4
   // residuals equal to the received samples, and cancellation must return
   // after them with the coefficients that the block had.
-  task check_recovery(string what, int fixes_before, int errors_before);
+  // The suppression is measured settle samples after the uncancelled ones,
+  // where the window no longer reaches back to samples that the bench's echo
+  // channel sent but the history dropped.
+  task check_recovery(string what, int fixes_before, int errors_before, int settle = 0);
     longint first;
     longint deadline;
     int     equal;
@@ -3476,10 +3481,10 @@ class tb_bench;
     wait_cycles(4 * SLOT_CLOCKS);
     check(fix_count > fixes_before, {what, ": the model did not fix the pairing again"});
     first = last_fix_number;
-    deadline = cycle + longint'(BYPASS_STROBES + RECOVERY_SAMPLES + 8) * SLOT_CLOCKS;
-    while (checked_number < first + BYPASS_STROBES + RECOVERY_SAMPLES && cycle < deadline)
+    deadline = cycle + longint'(BYPASS_STROBES + RECOVERY_SAMPLES + settle + 8) * SLOT_CLOCKS;
+    while (checked_number < first + BYPASS_STROBES + RECOVERY_SAMPLES + settle && cycle < deadline)
       @(posedge vif.clk);
-    check(checked_number >= first + BYPASS_STROBES + RECOVERY_SAMPLES, {what, ": residuals stopped"});
+    check(checked_number >= first + BYPASS_STROBES + RECOVERY_SAMPLES + settle, {what, ": residuals stopped"});
 
     equal = 0;
     ahead = 0;
@@ -3490,7 +3495,7 @@ class tb_bench;
       if (seen_i[n % RING] != received_i[n % RING] || seen_q[n % RING] != received_q[n % RING])
         ahead++;
     during = seen_suppression(first, BYPASS_STROBES);
-    after = seen_suppression(first + BYPASS_STROBES, RECOVERY_SAMPLES);
+    after = seen_suppression(first + BYPASS_STROBES + settle, RECOVERY_SAMPLES);
     check(equal == BYPASS_STROBES,
           $sformatf("%s: %0d of the %0d residuals from the strobe that fixes the pairing equal the received sample",
                     what, equal, BYPASS_STROBES));
@@ -3594,6 +3599,153 @@ class tb_bench;
     check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
   endtask
 
+  // Hold tx_valid high for length clocks from a slot phase, the schedule
+  // kept around them, and follow the block through the slip. The count of
+  // dropped strobes is given by the caller from the rule, so that the
+  // bench also checks its model.
+  task burst_tx(int phase, int length, int drops, bit first_writes);
+    string  what;
+    int     fixes;
+    int     errors_before;
+    int     dropped;
+    longint start;
+    what = $sformatf("tx_valid high for %0d clocks from slot phase %0d, transmit phase %0d, loop delay %0d",
+                     length, phase, transmit_phase(), model.delay_in_use());
+    progress({what, first_writes ? $sformatf(", %0d samples written since rst_n", model.tx_count) : ""});
+    if (first_writes)
+      check(model.tx_count + length < 1024, {what, ": the bench placed the burst after the first 1,024 samples"});
+    fixes = fix_count;
+    errors_before = errors;
+    dropped = model.tx_dropped;
+
+    // Start in the slot of the next received strobe
+    forever begin
+      @(posedge vif.clk);
+      #1.0;
+      if (rx_next - cycle >= 2)
+        break;
+    end
+    start = rx_next + phase;
+    tx_extra.delete();
+    for (int n = 0; n < length; n++)
+      tx_extra.push_back(start + n);
+    while (cycle < start + length - 1)
+      @(posedge vif.clk);
+    #1.0;
+    check(last_tx_cycle == start + length - 1 && last_rx_cycle >= start - phase,
+          {what, ": the bench did not place the strobes"});
+
+    // Count the drops up to the next read, which the scheduled strobe after
+    // the burst can meet
+    wait_cycles(SLOT_CLOCKS);
+    check(model.tx_dropped - dropped == drops,
+          $sformatf("%s: the model dropped %0d strobes, the rule %0d", what, model.tx_dropped - dropped, drops));
+
+    // Measure the suppression once the window has passed the dropped samples
+    check_recovery(what, fixes, errors_before, model.delay_in_use() - DELAY_MIN);
+    check_status({"after ", what});
+    check(last_schedule_error == 1, {what, " did not set SCHEDULE_ERROR"});
+  endtask
+
+  // Bursts at two transmit phases, the second the history-read clock. Each
+  // case gives the slot phase of its first clock, its length and the drops.
+  task burst_cases(int first_phase, bit first_writes);
+    int cases[4][3];
+    int base;
+    for (int pass = 0; pass < 2; pass++) begin
+      base = pass == 0 ? first_phase : 7 - first_phase;
+      if (transmit_phase() != base)
+        slip_tx(base - transmit_phase(),
+                $sformatf("a transmitted strobe moved from transmit phase %0d to %0d", transmit_phase(), base));
+      if (base == 5)
+        cases = '{'{2, 9, 0}, '{2, 10, 1}, '{1, 18, 1}, '{3, 30, 2}};
+      else
+        cases = '{'{3, 9, 1}, '{1, 10, 1}, '{2, 18, 2}, '{2, 30, 3}};
+      for (int n = 0; n < 4; n++)
+        burst_tx(cases[n][0], cases[n][1], cases[n][2], first_writes);
+    end
+  endtask
+
+  // Converge, hold the set, run the bursts and check that the set is kept
+  task hold_for_bursts(int first_phase, bit first_writes);
+    cplx_t kept[TAPS];
+    stop_symbols();
+    wait_cycles(8 * SLOT_CLOCKS);
+    kept = model.active;
+    check_status($sformatf("before the bursts at loop delay %0d", model.delay_in_use()));
+    burst_cases(first_phase, first_writes);
+    check(model.active == kept, "the model's coefficients changed without an update");
+    check_taps($sformatf("after the bursts at loop delay %0d", model.delay_in_use()));
+  endtask
+
+  task test_tx_burst();
+    ec_config_t a;
+    ec_config_t c;
+    int delays[2] = '{5, 48};
+    int steps[2] = '{1, 2};
+    int fixes;
+    int errors_before;
+    budget_cycles = 200000;
+    vary_slot_samples = 1;
+    default_echo();
+    channel.coupling_delay = 4;
+    channel.modulator_delay = 20;
+    short_symbols(540);
+    a = make_set(1, 1, 4, 20, 2, 0);
+    bring_up(a, 5, 540, 60);
+
+    // Fill every history word, then reset the clk domain with the
+    // transmitted strobes held off until the set has converged again
+    while (model.tx_count < 1100)
+      @(posedge vif.clk);
+    clk_reset(RESET_NS, "with every history word written");
+    tx_next = NEVER;
+    tx_extra.delete();
+    after_clk_reset();
+    wait_symbols(6);
+    check(tap_error(0) < 0.3, $sformatf("taps %.3f off the echo after rst_n, before the transmitted stream",
+                                        tap_error(0)));
+
+    // Start the transmitted stream at transmit phase 5
+    forever begin
+      @(posedge vif.clk);
+      #1.0;
+      if (rx_next - cycle >= 2)
+        break;
+    end
+    fixes = fix_count;
+    errors_before = errors;
+    tx_next = rx_next + 5;
+    check_recovery("the transmitted stream started after rst_n", fixes, errors_before);
+    check_status("with the transmitted stream started after rst_n");
+    check(last_schedule_error == 0, "the first transmitted strobe after rst_n set SCHEDULE_ERROR");
+
+    // Bursts within the first 1,024 samples after rst_n, with the words of
+    // the history from before it not zero
+    hold_for_bursts(5, 1);
+
+    // Loop delay 5, then 48, with the echo channel moved to the same
+    // delay. Each set is committed with the boundaries stopped and takes
+    // effect after rst_n, because the coefficients converged far more
+    // slowly after a change of delay at a boundary. Loop delay 5 takes
+    // step 1, since at step 2 its loop gain came out at half that of 4.
+    c = a;
+    foreach (delays[n]) begin
+      c.loop_delay = 10'(delays[n]);
+      c.step = 4'(steps[n]);
+      channel.coupling_delay = delays[n];
+      apply_set(c);
+      clk_reset(RESET_NS, $sformatf("with loop delay %0d committed", delays[n]));
+      after_clk_reset();
+      converge(6, 12.0, $sformatf("at loop delay %0d", delays[n]));
+      hold_for_bursts(n == 0 ? 2 : 5, 0);
+    end
+
+    wait_cycles(20 * SLOT_CLOCKS);
+    check_status("at the end of the burst run");
+    check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
+  endtask
+
   task run_test();
     case (test_name)
       "workload": test_workload();
@@ -3612,6 +3764,7 @@ class tb_bench;
       "history_stall": test_history_stall();
       "tx_schedule": test_tx_schedule();
       "tx_slip": test_tx_slip();
+      "tx_burst": test_tx_burst();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
