@@ -17,10 +17,22 @@ proc extract {} {
 }
 extract
 
-# Repair hold, then route the changed nets and cure what antenna rules they
-# break
+# Repair hold by new buffers alone, with every cell kept as it is. The slow
+# corner is not loaded, so a cell sized down here would break its slew
+# limit there unseen, as a port buffer taken from buf_4 to buf_1 did.
+set kept {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
+}
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+puts "hold_fast: [llength $kept] cells kept from resizing during the repair"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
