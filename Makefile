@@ -368,17 +368,17 @@ ci-flow: $(CI_DEF) $(CI_NETLIST)
 	test $$failed -eq 0
 
 # Sign-off: the bench in the four-state simulator at both speed grades'
-# clocks, the schedule-check mutants, the mutant proofs, the whole flow to
-# GDS with the project's own checks, then every check of the sign-off
-# command, which ends with its verdict. SIGNOFF_ARGS=--record writes the
-# run's figures to runs/signoff.csv.
+# clocks, the schedule-check mutants, both mutant proofs with their
+# controls, the whole flow to GDS with the project's own checks, then every
+# check of the sign-off command, which ends with its verdict.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
 	$(MAKE) bench-4state || status=1; \
 	$(MAKE) bench-4state BENCH_PERIOD=$(GRADE_PERIOD) || status=1; \
 	$(MAKE) mutants-schedule || status=1; \
-	$(MAKE) mutant-proof mutant-proof-control || status=1; \
+	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
 	$(MAKE) layout-checks || status=1; \
 	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) release-reports || status=1; \

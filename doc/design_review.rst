@@ -22,8 +22,9 @@ to C5 are the cases of ECO 1 where its count meets another event, each with
 the run that covers it. Rows P1 to P6 are failing cases of the spare-cell
 field, found while it was designed and first laid out, each with its fix
 and the run or check that covers it. Rows T1 to T7 are the cases of ECO 2's
-transmit-schedule check, each with the test that covers it, and rows G1 to
-G6 are failing cases met while ECO 2 was laid out on spare cells. Rows W1
+transmit-schedule check, each with the test that covers it, and rows G1
+to G6 are failing cases met while ECO 2 was laid out on spare cells. Row T8
+is a failing case of release 1.4's recovery from a transmitted slip. Rows W1
 to W4 come from a review of the plan's speed grade for 10 MHz channels
 (``clk`` at 9.722 ns), by a reviewer who had no part in that section and
 who worked failing cases against its budgets; their figures were scaled from
@@ -582,6 +583,22 @@ by the plusarg of their testbench run.
        pairing equal the received sample``, ``echo suppression X dB after
        the uncancelled residuals``, every residual against the model and
        the taps read back; ``make mutants-schedule``
+     - fixed in release 1.4
+   * - T8
+     - With the holding register of T7's fix alone, ``tx_valid`` held high
+       through a history read lost the waiting sample while the pairing
+       still counted it, so the history stayed a sample behind the pairing
+       until ``rst_n``. Found while a surviving mutant of the history read
+       gate was worked through: with the pairing D - 1 samples ahead, every
+       read hit the word about to be written.
+     - medium
+     - A strobe that meets a history read while a sample waits is dropped:
+       it takes no number and does not count in the pairing, and it still
+       counts for ``SCHEDULE_ERROR``.
+     - ``tx_burst`` (run 5): bursts of 9 to 30 clocks at loop delays 4, 5
+       and 48, the drops counted by the model's rule, every residual after
+       the uncancelled ones against the model; five drop mutants in
+       ``make mutants-schedule``
      - fixed in release 1.4
    * - G1
      - A spare flop's output with the wire to a group 320 um away read a

@@ -754,22 +754,48 @@ runs, both in the enable of a clock gate that opens in reset:
   ``u_history.u_read_gate``, the zero and bank flags of a history read
   reload in every clock, and a read of a word not yet written loses its
   zero flag when a transmitted sample lands between the read and the
-  shift into the delay line. The test ``history_stall`` fills every
-  history word, resets the ``clk`` domain, drops 199 transmitted samples so
-  that every read finds its word unwritten, and checks the residuals until
-  1,000 samples are written; the model reads such a word as zero. The
-  mutant fails it with 146 mismatched residuals. The test was added to
-  ECO 1's bench, since release 1.1's bench was frozen, and ECO 1's mutant
-  runs from then on caught the mutant. From release 1.3 it is part of the
-  release bench (run 11, ``+test=rephase +then=history_stall``), so the
-  release's own mutant run includes it. On the release 1.4 RTL the mutant
-  passes all twelve runs at both clk periods, ``history_stall`` and
-  ``tx_burst`` included. A
-  read now finds its word unwritten only while the pairing leads the
-  writes, which needs a stop of the transmitted strobes. The strobe that
-  ends the stop is off schedule and fixes the pairing at the next received
-  strobe, so a word that the mutant reads wrongly in that slot reaches only
-  the TAPS + 4 uncancelled residuals.
+  shift into the delay line. Up to release 1.3 the test ``history_stall``
+  caught it. The test fills every history word, resets the ``clk`` domain,
+  drops 199 transmitted samples so that every read finds its word
+  unwritten, and checks the residuals until 1,000 samples are written. The
+  model reads such a word as zero, and the mutant failed with 146
+  mismatched residuals. The test was added to ECO 1's bench, since release
+  1.1's bench was frozen, and ECO 1's mutant runs from then on caught the
+  mutant. From release 1.3 it is part of the release bench (run 11,
+  ``+test=rephase +then=history_stall``), so the release's own mutant run
+  includes it.
+
+  From release 1.4 the test no longer catches the mutant. On the release
+  1.4 RTL the mutant passes all twelve runs at both clk periods,
+  ``history_stall`` and ``tx_burst`` included, and at 12.152 ns its
+  residual streams equal the design's in every run. A read finds its word unwritten only
+  while the pairing leads the writes, which needs a stop of the
+  transmitted strobes. The strobe that ends the stop is off schedule and
+  fixes the pairing at the next received strobe, so the lead that
+  ``history_stall`` relied on now ends there, together with the chance of a
+  wrong read.
+
+  ``make mutant-proof-history`` proves by k-induction at depth 4 that the
+  received strobe after every window sample that the mutant shifts in
+  differently from the design is a ``pair_start``. In its model one ``ec_sample_in`` drives the
+  history and a mutant copy, the copies share their SRAM read data, and
+  their other registers, SRAM pins and ``tx_drop`` must stay equal. The
+  proof assumes ``scan_en`` low, ``rst_n`` asserted at the start and
+  released only after a rising ``clk`` edge, as the reset synchronizer
+  does, and a loop delay that changes only in reset or in the clock after
+  a shift, where the active set loads at the swap point. ``clk`` itself
+  may toggle at any step. A second task finds a trace from reset in which such a
+  sample does reach a strobe, so the check is not vacuous. That these
+  samples reach no cancelled residual is argued from the residual stage
+  and not proved. The ``pair_start`` starts TAPS + 4 = 28 uncancelled
+  residuals, its own included, and a sample shifted in before strobe r + 1
+  is read only for the estimates of strobes r + 2 to r + 25, since the
+  window after a shift feeds the estimate two strobes ahead. Every later
+  strobe at which the pairing is fixed, such as an off-schedule one,
+  starts the count again. ``make mutant-proof-history-control`` must see
+  the check fail when ``pair_start`` loses its ``tx_slip`` term, and does
+  with a trace from reset, of 75 to 111 steps in the runs so far, since
+  the search does not always end at the same trace. The two targets take about six minutes. The mutant is equivalent, so it has no test.
 
 Other benches
 -------------
