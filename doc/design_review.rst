@@ -665,7 +665,7 @@ by the plusarg of their testbench run.
      - For the grade: register the pilot fields, ``pil_valid`` and the pin
        value of ``pil_ready`` beside the pins, form the accept a clock
        later, and hold ``pil_ready`` low on the registered ``pil_last``.
-     - the speed grade run record (run 22), class pilot input, timed on
+     - the speed grade run record (run 24), class pilot input, timed on
        release 1.4's layout at 9.722 ns
      - open, for the grade
    * - W2
@@ -686,7 +686,7 @@ by the plusarg of their testbench run.
        read a clock earlier; there is no room for a third.
      - medium
      - For the grade: the stages as the finding gives them.
-     - the speed grade run record (run 22), class lane multiply-accumulate
+     - the speed grade run record (run 24), class lane multiply-accumulate
      - open, for the grade
    * - W4
      - The grade's RTL, taken from the sources, would drop ECO 2, which

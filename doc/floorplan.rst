@@ -544,10 +544,12 @@ between ECO cells are not counted. The ``INFO`` decode, for example, stands
 by the AHB slave's registers while its last two gates stand by the
 ``hrdata`` outputs, and the wire between the two parts is counted nowhere.
 
-ECO 2 used the field (the ECO 2 run record). Its 28 cells are listed in
-``eco/eco2_cells.tsv``, with an anchor ``group:NN`` where a cell is meant to
-stand in a given group, and ``make eco2-plan`` serves them on any DEF of the
-release. The field served every cell within reach, and no type was short:
+ECO 2 used the field (the ECO 2 run record). Its 28 cells were listed in
+``eco/eco2_cells.tsv`` at commit ``5f0dc57``, with an anchor ``group:NN``
+where a cell is meant to stand in a given group, and ``make eco2-plan``
+there serves them on any DEF of release 1.3. Release 1.4 keeps the field's
+plan, and ``scripts/spare_serve.py`` reads such anchors for the next
+change. The field served every cell within reach, and no type was short:
 the count took both resettable flops of groups 9 and 10, and those groups'
 ``xor2``, ``nor2`` and ``nand2`` pairs, ``o21ai``, ``a21o`` and inverters,
 and the worst distance was 85.5 um. Two things the field did not give

@@ -11,13 +11,13 @@ AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
-taps, so ``INFO`` reads 0xEC03_0318 with ECO 2, 0xEC02_0318 in release 1.3
-and with ECO 1, and 0xEC01_0318 in release 1.1. Release 1.3 has ECO 1's
-clipped-residual count in its RTL and is laid out anew on release 1.1's
-floorplan. Its layout holds spare cells for later metal-only changes (the
-floorplan guide, section Spare-cell field). ECO 2, which checks the
-transmitted schedule, is such a change of release 1.3's layout, and its
-database is the one to integrate (section ECO 2). The layout figures in these notes are marked with the
+taps, so ``INFO`` reads 0xEC04_0318 in release 1.4, 0xEC03_0318 with ECO 2,
+0xEC02_0318 in release 1.3 and with ECO 1, and 0xEC01_0318 in release 1.1.
+Release 1.4 carries ECO 2's transmit-schedule check in its RTL, recovers
+from a transmitted slip, and is laid out anew on release 1.3's floorplan,
+with its field of spare cells for later metal-only changes (the floorplan
+guide, section Spare-cell field). Its database is the one to integrate
+(section Release 1.4 under Views). The layout figures in these notes are marked with the
 sign-off run that gave them. Release 1.1 (run 15, commit
 5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
 its clock insertion and SRAM timing are given from run 15. The ports and
@@ -753,7 +753,7 @@ not against its clock pins, so treat each clock pin as a sink with the
 insertion delay below. The figure is the mean arrival at the block's
 registers, midway between the early and the late arrival, from the pin's
 edge, with parasitics extracted at each corner's RC rules. It is the sign-off
-command's figure of run 19 (release 1.3), and the port budgets count from
+command's figure of run 23 (release 1.4), and the port budgets count from
 it. Delay cells
 at the root of the ``hclk`` tree bring its mean arrival close to that of
 ``clk``, because the shift mode clocks both in phase.
@@ -765,23 +765,29 @@ at the root of the ``hclk`` tree bring its mean arrival close to that of
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` (6,757 registers, 75 spare flops among them)
-     - 3.679 ns
-     - 2.039 ns
-     - 1.351 ns
+   * - ``clk`` (6,786 registers, 75 spare flops among them)
+     - 4.035 ns
+     - 2.228 ns
+     - 1.474 ns
    * - ``hclk`` (248 registers)
-     - 3.628 ns
-     - 2.014 ns
-     - 1.336 ns
+     - 3.795 ns
+     - 2.165 ns
+     - 1.445 ns
 
 ``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
-arrival around that mean. In run 19, with the maximum RC rules at both
-corners, ``clk`` arrives at its registers from 3.664 to 4.047 ns at the slow
-corner (skew 0.383 ns) and from 1.407 to 1.625 ns at the fast corner (skew
-0.218 ns), and ``hclk`` from 3.752 to 3.887 ns (0.135 ns) and from 1.429 to
-1.493 ns (0.064 ns). The registers on port paths lie within 0.173 ns of the
-mean at the slow corner. Release 1.1's figures (run 15) were 3.606, 1.995
-and 1.322 ns for ``clk`` and 3.558, 1.972 and 1.303 ns for ``hclk``.
+arrival around that mean. On run 23's layout, with the maximum RC rules at
+both corners, ``clk`` arrives at its registers from 4.017 to 4.342 ns at the
+slow corner (skew 0.325 ns) and from 1.579 to 1.747 ns at the fast corner
+(skew 0.168 ns), and ``hclk`` from 3.873 to 4.026 ns (0.153 ns) and from
+1.496 to 1.611 ns (0.115 ns). The registers on port paths lie within
+0.127 ns of the mean at the slow corner (sign-off: 0.124 ns). Release 1.3's figures (run 19) were
+3.679, 2.039 and 1.351 ns for ``clk`` and 3.628, 2.014 and 1.336 ns for
+``hclk``. Release 1.4's ``clk`` tree is 0.36 ns longer at the slow corner,
+and its ``hclk`` arrives 0.24 ns before ``clk`` there, where release 1.3's
+arrived 0.05 ns before, although the tree stage left the two within
+0.011 ns. Balance your ``hclk`` tree to the block's own ``hclk`` figure, not
+to that of ``clk``. Release 1.1's figures (run 15) were 3.606, 1.995 and
+1.322 ns for ``clk`` and 3.558, 1.972 and 1.303 ns for ``hclk``.
 
 The insertion grows 2.7 times from ff to ss. Balance your tree at ss, where
 the setup budgets are tight. A tree of the same kit's buffers scales in about
@@ -906,7 +912,12 @@ paths into the macros' input pins have +8.125 ns or more. At the fast corner
 the worst hold on an input pin is +0.116 ns, and the reads hold by more than
 6 ns (run 13, ``make sram-timing`` with the sign-off command's parasitics).
 The reads reach zero slack only at a late factor of 12.9, so they hold
-unless the SRAMs slow down about six times more than the cells do. No early
+unless the SRAMs slow down about six times more than the cells do. On
+release 1.4's layout (run 23, whose ``make release-reports`` runs
+``make sram-timing`` on the run's parasitics) the worst read has +4.350 ns
+(``u_work1`` port 1) and reaches zero at a factor of 13.2, the input pins
+have +8.177 ns or more, and at the fast corner the worst hold on an input
+pin is +0.125 ns, with the reads holding by more than 6 ns. No early
 factor from 0 up breaks a hold check. The macros' older TT 100 C view, which
 would give 5.9 ns and break the reads, is judged in the specification not to
 be a characterization. If the kit later brings corner views of the macros,
@@ -967,18 +978,67 @@ and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
 slave's registers. Its clk insertion at the slow corner is 3.611 ns
 (run 17) against 3.606 ns.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4's views come from ``make views``, which ``make signoff`` runs
+with ``make check-views`` after the sign-off command (53 of 53 comparisons
+passed in run 23). The die, pins and supply straps are release 1.3's, so
+its LEF pin positions are too, but the layout is new, and every timing
+figure moved. ``scripts/port_timing.py`` compares the models of run 23 with
+ECO 2's (run 21) by interface:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, corner
+     - ECO 2
+     - Release 1.4
+   * - residual
+     - clock to output, late, slow
+     - 7.150 ns
+     - 7.619 ns (``res_i[3]``)
+   * - pilot link
+     - input setup, slow
+     - -1.071 ns
+     - -1.405 ns (``pil_valid``)
+   * - pilot link
+     - clock to output, late, slow
+     - 6.026 ns
+     - 6.334 ns (``pil_ready``)
+   * - AHB-Lite
+     - clock to output, late, slow
+     - 10.198 ns
+     - 10.692 ns (``hrdata[21]``)
+   * - AHB-Lite and ``hresetn``
+     - input setup, slow
+     - 2.548 ns
+     - 1.699 ns (``hresetn``)
+   * - received and transmitted samples
+     - input hold, fast
+     - 1.105 and 1.158 ns
+     - 1.189 and 1.229 ns
+
+The figures count from the clock pins, with the insertion delay, so most of
+the growth in the late clock-to-output figures is the 0.36 ns longer
+``clk`` tree and the longer ``hclk`` tree (section Clock insertion delay).
+In the sign-off run every port meets its budget: the worst output path is
+``hrdata[21]`` with +2.704 ns at the slow corner, and the worst input hold
+is ``tx_q[0]`` with +0.086 ns at the fast corner.
+
 ECO 2
 ~~~~~
 
-``make eco2`` writes ECO 2's views into ``build/eco2/views`` and reads them
-back. ECO 2 keeps release 1.3's die, pins, supply straps and every placed
+At commit ``5f0dc57``, ``make eco2`` writes ECO 2's views into
+``build/eco2/views`` and reads them back. ECO 2 keeps release 1.3's die, pins, supply straps and every placed
 cell, and changes only mcon, met1, via and met2 (the ECO 2 run record), so
 its LEF and pin positions are release 1.3's. Its clock insertion at the
 slow corner is 3.681 ns for ``clk`` and 3.629 ns for ``hclk`` (run 21),
 against 3.679 and 3.628 ns, and the budgets stand as they are.
 
 Its timing models differ from release 1.3's only on the AHB read data and
-two scan ports. ``make eco2-port-timing`` compares the models' figures, from
+two scan ports. ``make eco2-port-timing`` at that commit compares the models' figures, from
 the view checks of both builds (run 21):
 
 .. list-table::
@@ -1017,7 +1077,7 @@ other bits of ``INFO``. In the sign-off run the worst output path is still
 more than that against its 10 ns budget. Every other port's figures moved
 by less than 10 ps.
 
-``make eco2-sram-timing`` times ECO 2's SRAM paths with the sign-off
+``make eco2-sram-timing`` at that commit times ECO 2's SRAM paths with the sign-off
 command's parasitics of run 21. The worst read has +4.411 ns of slack at
 the slow corner (``u_work1`` port 1) and reaches zero at a late factor of
 13.3, the worst input pin +7.682 ns, and at the fast corner the worst hold

@@ -213,3 +213,29 @@ and corner. Area is the area of all cells and macros.
      - release 1.3's routes; 39 nets rerouted on met1 and met2 (ECO 2)
      - 0
      - 2,038,537 (cells and macros, both)
+   * - :doc:`22_release_1_4` (run 22, ``make signoff --record`` on a clean checkout of ``a8aa3c5``, release 1.4)
+     - sign-off, ``SIGNOFF FAIL`` (28 passed, ``electrical`` failed on 20
+       pins over the slew limit, ``sdc`` open on tool rows)
+     - +0.643 (func, slow)
+     - 0.00
+     - +0.085 (fast)
+     - global route 424 tracks
+     - 0
+     - 2,043,107 (cells and macros)
+   * - :doc:`22_release_1_4` (run 23, ``make signoff --record`` on a clean checkout of ``6ab0ce7``, release 1.4)
+     - sign-off, ``SIGNOFF OPEN`` (29 passed, ``sdc`` open on tool rows)
+     - +0.643 (func, slow), +22.58 (shift)
+     - 0.00
+     - +0.086 (fast)
+     - global route 424 tracks
+     - 0
+     - 2,043,171 (cells and macros)
+   * - :doc:`24_grade_timing` (run 24, run 23's databases timed with ``clk`` at 9.722 ns)
+     - timing only
+     - see the record
+     - see the record
+     - see the record
+     - run 23's routes
+     - run 23's
+     - run 23's
+
