@@ -314,10 +314,28 @@ picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPO
 	  --mark-prefix spare_ --mark-label "spare cell" \
 	  --out $(REPORTS)/layout.png 2>&1 | tee $(LOGS)/picture.log
 
-# Constraints and taps of the placed design, in every mode and corner
+# The faster speed grade's design description, generated from the block's
+# with only the period of clk changed, and the check that the committed one
+# still is that
+.PHONY: grade-design check-grade-design
+grade-design:
+	python3 scripts/grade_design.py write design.json design_bw10.json
+check-grade-design:
+	python3 scripts/grade_design.py check design.json design_bw10.json
+
+# Sign-off levels: the block at 12.152 ns and the faster speed grade at
+# 9.722 ns, both of the one layout
+LEVELS := $(DESIGN_TOP) $(DESIGN_TOP)_bw10
+
+# Constraints and taps of the placed design, in every mode and corner, at
+# both levels
 EARLY_DEF ?= $(RESULTS)/3_3_detail.def
 early: $(EARLY_DEF)
-	signoff run signoff/$(DESIGN_TOP).toml --early $(EARLY_DEF) 2>&1 | tee $(LOGS)/early.log
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --early $(EARLY_DEF) 2>&1 | tee $(LOGS)/early_$$level.log || status=1; \
+	done; \
+	exit $$status
 
 # The project's own checks of the finished layout, in order, each reported
 # and counted; scan-shift reads the chain lengths of the floorplan check
@@ -327,7 +345,7 @@ layout-checks: finish
 	for check in $(LAYOUT_CHECKS); do \
 	  echo "layout-checks: running $$check"; \
 	  if $(MAKE) $$check REPORT_STAGE=6_final; then passed=$$((passed + 1)); \
-	  elif grep -q "^$$check " signoff/pending; then open=$$((open + 1)); echo "layout-checks: $$check open, listed in signoff/pending"; \
+	  elif grep -q "^$$check " tb/pending; then open=$$((open + 1)); echo "layout-checks: $$check open, listed in tb/pending"; \
 	  else failed=$$((failed + 1)); echo "layout-checks: $$check failed"; fi; \
 	done; \
 	echo "layout-checks: $$passed passed, $$open open, $$failed failed"; \
@@ -353,7 +371,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 ci-sources:
+	$(MAKE) --no-print-directory check-grade-design
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
+	signoff run signoff/$(DESIGN_TOP)_bw10.toml --only lock,design,bench
 ci-bench:
 	$(MAKE) --no-print-directory bench-4state BENCH_PERIOD=$(GRADE_PERIOD)
 	$(MAKE) --no-print-directory mutants-schedule
@@ -369,8 +389,9 @@ ci-flow: $(CI_DEF) $(CI_NETLIST)
 
 # Sign-off: the bench in the four-state simulator at both speed grades'
 # clocks, the schedule-check mutants, both mutant proofs with their
-# controls, the whole flow to GDS with the project's own checks, then every
-# check of the sign-off command, which ends with its verdict.
+# controls, the check of the grade's design description, the whole flow to
+# GDS with the project's own checks, then every check of the sign-off
+# command at both levels, each ending with its verdict.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -379,8 +400,11 @@ signoff:
 	$(MAKE) bench-4state BENCH_PERIOD=$(GRADE_PERIOD) || status=1; \
 	$(MAKE) mutants-schedule || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
+	$(MAKE) check-grade-design || status=1; \
 	$(MAKE) layout-checks || status=1; \
-	signoff run signoff/$(DESIGN_TOP).toml $(SIGNOFF_ARGS) || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) release-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status

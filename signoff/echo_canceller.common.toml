@@ -1,13 +1,6 @@
-# Echo canceller sign-off settings of the release and its ECOs
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Echo canceller sign-off settings that both speed grades share; each
+# grade's own file gives its modes, since the functional mode's core period
+# is the one difference between them
 
 # Scan
 [[inserted]]

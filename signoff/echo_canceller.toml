@@ -1,10 +1,20 @@
-# Echo canceller sign-off
+# Echo canceller sign-off, 8 MHz channels: clk at 12.152 ns (82.29 MHz)
 
 include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.common.toml"]
 design = "design.json"
 
 [vars]
 build = "build/echo_canceller"
+
+# Modes: the functional constraints at the block's core period
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD = "12.152" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
 
 [files]
 synth = "$build/results/1_synth.v"

@@ -1,0 +1,121 @@
+# Echo canceller limits, 10 MHz channel grade
+#
+# The same block for DVB-T2's 10 MHz channels: the elementary period is
+# 7/80 us, so the sample rate is 11.428571 MS/s and the core clock, nine
+# times it, 102.857 MHz. Everything else is the block's: the fabric and
+# scan clocks, the uncertainties, every port budget in nanoseconds, the
+# rate and latencies in clocks, the macros and the outline, so that this
+# grade drops into the same place on the chip.
+
+kind = "block"
+kit = "sky130hd"
+
+# Planned size about 38,000 cells as placed; the bar is twice that
+cells = 76000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "met4"
+
+# Macro power for the static drop, per instance: the block's figures
+# scaled by the clock, 102.857 / 82.286
+[power]
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 6.3
+macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 4.4
+
+# Functional clocks: the core clock at 102.857 MHz
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 9.722
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.6]
+
+# Scan shift at 20 MHz on both clock ports
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.35]
+
+[[timing.clock]]
+name = ["hclk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.6]
+
+# Sample ports
+[[timing.port]]
+name = ["rx_*"]
+modes = ["func"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["tx_*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+output_ns = [0.0, 4.9]
+
+# Pilot link from the demodulator
+[[timing.port]]
+name = ["pil_*"]
+modes = ["func"]
+input_ns = [0.0, 6.6]
+output_ns = [0.0, 6.6]
+
+# AHB-Lite slave
+[[timing.port]]
+name = ["hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "hreadyout", "hrdata*", "hresp", "hresetn"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# Every port in scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Drivers and loads at every port
+[[timing.port]]
+name = ["*"]
+modes = ["*"]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20.0
+
+# Sustained rate and latencies from the workload run
+[[goal]]
+figure = "bench_residual_interval_clocks"
+max = 9
+
+[[goal]]
+figure = "bench_residual_latency_clocks"
+max = 4
+
+[[goal]]
+figure = "bench_tap_latency_symbols"
+max = 2
+
+# All six SRAM macros placed
+[[goal]]
+figure = "macro_area_um2"
+min = 1519000
+
+# Outline at the three-lane RTL freeze: the 3:2 die of 2,012.70 x 1,341.80 um
+# that the 45% starting utilization gave, held from here on
+[[goal]]
+figure = "die_area_um2"
+min = 2673000
+max = 2705000
