@@ -1,7 +1,21 @@
 # Functional mode constraints
 
-# Core clock, nine clocks per sample
-create_clock -name clk -period 12.152 [get_ports clk]
+# Core clock, nine clocks per sample. The one layout is signed off at two
+# speed grades, so the period is the constraints' only input: CORE_PERIOD,
+# 12.152 ns for 8 MHz channels (82.29 MHz) and 9.722 ns for 10 MHz channels
+# (102.857 MHz), each the sample rate's elementary period times nine. The
+# constraints stop where it is missing or is neither of the two.
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "func.sdc: CORE_PERIOD is not set; give 12.152 or 9.722"
+}
+set core_period $::env(CORE_PERIOD)
+if {$core_period ne "12.152" && $core_period ne "9.722"} {
+  error "func.sdc: CORE_PERIOD is '$core_period', not 12.152 or 9.722"
+}
+# The reset and crossing bounds follow the faster grade's period at both
+# grades, so that one layout meets them at either clock
+set bound_period 9.722
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.35 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -86,17 +100,23 @@ set_input_delay {*}$fabric_edge -max 10.0 $bus_inputs
 set_output_delay {*}$fabric_edge -min 0.0 $bus_outputs
 set_output_delay {*}$fabric_edge -max 10.0 $bus_outputs
 
-# Scan ports, with the share of the period that the shift mode gives them
-set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+# Scan ports, with the share of the period that the shift mode gives them.
+# The stitch puts the hclk flops at the head of chain 0 and every clk flop
+# after them, so scan_in[0] reaches an hclk flop first and is timed against
+# hclk; against clk it would be a crossing under the bound below, which
+# counts the port's budget from the core clock's mean arrival.
+set scan_inputs [get_ports {test_mode scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$core_edge -min 0.0 $scan_inputs
 set_input_delay {*}$core_edge -max 4.9 $scan_inputs
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric_edge -max 4.9 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
 set_output_delay {*}$core_edge -max 4.9 [get_ports scan_out*]
 
 # Core reset
 # rst_n is asynchronous and reaches only reset synchronizers here, so it gets
-# a bound of one core period in place of a clocked budget
-set_max_delay 12.152 -ignore_clock_latency -from [get_ports rst_n]
+# a bound of one core period of the faster grade in place of a clocked budget
+set_max_delay $bound_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold check applies to an asynchronous input
 set_false_path -hold -from [get_ports rst_n]
 
@@ -107,10 +127,10 @@ set_max_delay 20.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_cloc
 
 # Crossings between clk and hclk
 # Every crossing goes through a synchronizer or is held by a handshake, so
-# each direction is bounded to one core period to keep the held data ahead
-# of the synchronized request
-set_max_delay 12.152 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 12.152 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# each direction is bounded to one core period of the faster grade to keep
+# the held data ahead of the synchronized request
+set_max_delay $bound_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $bound_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # The two clocks have no phase relation, so no hold check applies across them
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

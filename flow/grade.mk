@@ -9,11 +9,13 @@
 GRADE_PERIOD ?= 9.722
 GRADE_SPEF ?=
 GRADE_THREADS ?= 2
+GRADE_NEAR ?= 1.0
 .PHONY: grade-timing
 grade-timing: | $(REPORTS) $(LOGS)
 	for stage in placed routed; do \
-	  GRADE_STAGE=$$stage GRADE_PERIOD=$(GRADE_PERIOD) GRADE_SPEF=$(GRADE_SPEF) THREADS=$(GRADE_THREADS) \
+	  GRADE_STAGE=$$stage GRADE_PERIOD=$(GRADE_PERIOD) GRADE_NEAR=$(GRADE_NEAR) GRADE_SPEF=$(GRADE_SPEF) THREADS=$(GRADE_THREADS) \
 	    $(LAYOUT) scripts/grade_timing.tcl 2>&1 | tee $(LOGS)/grade_timing_$$stage.log; \
 	  python3 scripts/grade_classes.py $(REPORTS)/grade_timing_$$stage.tsv \
-	    --ports $(REPORTS)/grade_timing_$${stage}_ports.tsv | tee $(REPORTS)/grade_timing_$$stage.txt; \
+	    --ports $(REPORTS)/grade_timing_$${stage}_ports.tsv \
+	    --near $(REPORTS)/grade_timing_$${stage}_near.tsv | tee $(REPORTS)/grade_timing_$$stage.txt; \
 	done

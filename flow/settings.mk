@@ -26,6 +26,10 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 s
 # Synthesis
 export DESIGN_TOP = echo_canceller
 export SDC_FILE = constraints/func.sdc
+# The layout is closed at the faster speed grade's clock, 9.722 ns, and
+# signed off at both grades; the functional constraints take the period
+# from here
+export CORE_PERIOD = 9.722
 
 # Scan flops and latches come from the flow, never from synthesis
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* \

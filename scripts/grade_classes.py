@@ -201,10 +201,60 @@ def print_table(title, headers, rows, style):
         print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
 
 
+def read_near(path, period):
+    """Endpoints within a margin of zero slack, and the margin"""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    summary = {}
+    rows = []
+    header = None
+    for number, line in enumerate(lines, 1):
+        if line.startswith("# "):
+            key, _, value = line[2:].partition(" ")
+            if key not in ("stage", "clk_period", "near_ns", "near_endpoints") or not value:
+                fail(f"{path}:{number}: unknown summary line '{line}'")
+            summary[key] = value
+            continue
+        fields = line.split("\t")
+        if header is None:
+            if fields != COLUMNS:
+                fail(f"{path}:{number}: header is '{line}', not the columns {' '.join(COLUMNS)}")
+            header = fields
+            continue
+        if len(fields) != len(COLUMNS):
+            fail(f"{path}:{number}: {len(fields)} fields, not {len(COLUMNS)}")
+        row = dict(zip(COLUMNS, fields))
+        try:
+            for key in ("slack", "arrival", "required"):
+                row[key] = float(row[key])
+            row["depth"] = int(row["depth"])
+        except ValueError:
+            fail(f"{path}:{number}: unparsed figures in '{line}'")
+        rows.append(row)
+    if header is None or len(summary) != 4:
+        fail(f"{path}: no header or summary lines")
+    try:
+        margin = float(summary["near_ns"])
+        count = int(summary["near_endpoints"])
+        near_period = float(summary["clk_period"])
+    except ValueError:
+        fail(f"{path}: unparsed summary figures")
+    if count != len(rows):
+        fail(f"{path}: {len(rows)} rows, the summary counts {count}")
+    if abs(near_period - period) > 1e-6:
+        fail(f"{path}: clk period {near_period}, not the table's {period}")
+    if any(row["slack"] > margin + 0.0005 for row in rows):
+        fail(f"{path}: a row lies beyond the margin of {margin} ns")
+    return margin, rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Group the failing endpoints of a speed grade by path class.")
     parser.add_argument("table", help="failing endpoints written by scripts/grade_timing.tcl")
     parser.add_argument("--ports", help="worst slack of each port, written beside the table")
+    parser.add_argument("--near", help="endpoints within a margin of zero slack, written beside the table")
     parser.add_argument("--format", choices=("text", "rst"), default="text")
     args = parser.parse_args()
 
@@ -263,6 +313,25 @@ def main():
     print_table(f"Failing endpoints by register group ({summary['stage']})",
                 ["Class", "From", "To", "Endpoints", "Worst slack (ns)", "Period at zero slack (ns)", "Depth"],
                 table, args.format)
+
+    # Tabulate the worst slack of every class, failing or not
+    if args.near:
+        margin, near_rows = read_near(args.near, summary["clk_period"])
+        unmatched = [row for row in near_rows if classify(row) is None]
+        if unmatched:
+            fail(f"no class for {len(unmatched)} of {len(near_rows)} endpoints within {margin} ns, "
+                 f"first {unmatched[0]['startpoint']} -> {unmatched[0]['endpoint']}")
+        table = []
+        for name in CLASSES:
+            members = [row for row in near_rows if classify(row) == name]
+            if not members:
+                table.append([name, 0, f"over {margin:.3f}", "-"])
+                continue
+            worst = min(members, key=lambda row: row["slack"])
+            table.append([name, len(members), f"{worst['slack']:.3f}",
+                          f"{register_group(worst['startpoint'])} -> {register_group(worst['endpoint'])}"])
+        print_table(f"Worst slack of each class, endpoints within {margin:.3f} ns ({summary['stage']})",
+                    ["Class", "Endpoints", "Worst slack (ns)", "Worst path"], table, args.format)
 
     # Tabulate the ports
     if args.ports:

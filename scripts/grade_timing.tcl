@@ -34,30 +34,15 @@ if {[info exists ::env(GRADE_SPEF)] && $::env(GRADE_SPEF) ne ""} {
 }
 file mkdir $::env(REPORTS)
 
-# Copy the constraints with the core clock at the grade's period
-# Only the create_clock line of clk changes. The port budgets, the reset
-# bound and the crossing bounds are absolute and stay as they are.
-set sdc_file $::env(SDC_FILE)
-if {![file readable $sdc_file]} {
-  fail "no constraints file $sdc_file"
+# Read the functional constraints at the grade's period
+# The constraints take the core period from CORE_PERIOD, which is their
+# only difference between the grades.
+set grade_sdc $::env(SDC_FILE)
+if {![file readable $grade_sdc]} {
+  fail "no constraints file $grade_sdc"
 }
-set channel [open $sdc_file]
-set lines [split [read $channel] "\n"]
-close $channel
-set clock_lines [lsearch -all -regexp $lines {^\s*create_clock\s.*-name\s+clk\s}]
-if {[llength $clock_lines] != 1} {
-  fail "$sdc_file has [llength $clock_lines] create_clock lines for clk, not 1"
-}
-set index [lindex $clock_lines 0]
-set old_line [lindex $lines $index]
-if {[regsub {\s-period\s+[0-9.]+\s} $old_line " -period $period " new_line] != 1} {
-  fail "no -period value in '$old_line'"
-}
-set grade_sdc $::env(REPORTS)/grade_[file rootname [file tail $sdc_file]]_$period.sdc
-set channel [open $grade_sdc w]
-puts -nonewline $channel [join [lreplace $lines $index $index $new_line] "\n"]
-close $channel
-say "constraints $grade_sdc, '$new_line'"
+set ::env(CORE_PERIOD) $period
+say "constraints $grade_sdc with CORE_PERIOD $period"
 
 # Load the design at the slow corner
 read_kit
@@ -202,6 +187,32 @@ foreach row $rows {
 }
 close $channel
 say "wrote $table"
+
+# Write every endpoint within GRADE_NEAR of zero slack, failing or not, so
+# that a class that passes still shows its worst slack
+set near $::env(GRADE_NEAR)
+if {![string is double -strict $near] || $near <= 0} {
+  fail "GRADE_NEAR is '$near', not a slack in ns"
+}
+set near_ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max $near -sort_by_slack]
+set near_table $::env(REPORTS)/grade_timing_${stage}_near.tsv
+set channel [open $near_table w]
+puts $channel "# stage $stage"
+puts $channel "# clk_period $timed_period"
+puts $channel "# near_ns $near"
+puts $channel "# near_endpoints [llength $near_ends]"
+puts $channel [join {slack arrival required startpoint start_cell endpoint end_cell start_clock end_clock depth} "\t"]
+foreach path_end $near_ends {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  puts $channel [join [list [format %.3f [get_property $path_end slack]] [format %.3f [get_property $path_end arrival]] \
+    [format %.3f [get_property $path_end required]] [get_full_name $start] [cell_of $start] [get_full_name $end] \
+    [cell_of $end] [clock_name [get_property $path_end startpoint_clock]] \
+    [clock_name [get_property $path_end endpoint_clock]] [logic_depth $path_end $start]] "\t"]
+}
+close $channel
+say "wrote $near_table, [llength $near_ends] endpoints within $near ns"
 
 # Write the worst path from every input port and to every output port
 # A port with no timed path is listed with slack none.
