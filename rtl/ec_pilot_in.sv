@@ -38,24 +38,71 @@ module ec_pilot_in
   output logic [3:0]  pilot_average
 );
 
+  // Port registers
+  // Every pilot input, and the value of pil_ready on its pin, is registered
+  // in every clock beside the north pins, with no logic in front, so that
+  // each input has the whole of its share of the period to its register.
+  // The handshake is formed a clock later from these copies: a pilot that
+  // the pins accept in clock t is taken in clock t+1, with the active set
+  // of that clock.
+  logic        port_valid;
+  logic        port_ready;
+  logic        port_clear;
+  logic [11:0] port_i;
+  logic [11:0] port_q;
+  logic [14:0] port_carrier;
+  logic        port_p2;
+  logic        port_ref;
+  logic        port_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_ready <= 1'b0;
+      port_clear <= 1'b0;
+    end else begin
+      port_valid <= pil_valid;
+      port_ready <= pil_ready;
+      port_clear <= config_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_i <= pil_i;
+    port_q <= pil_q;
+    port_carrier <= pil_carrier;
+    port_p2 <= pil_p2;
+    port_ref <= pil_ref;
+    port_last <= pil_last;
+  end
+
   // Handshake
+  // accept is the pins' acceptance of the clock before. A pilot accepted
+  // in the clock of a config_clear is dropped, as one taken in the clock
+  // after it is, so taken holds those that the pins accepted in a clock
+  // without config_clear.
   logic accept;
+  logic taken;
   logic phase;
   logic last_wait;
   logic last_done_seen;
 
-  assign accept = pil_valid & pil_ready;
+  assign accept = port_valid & port_ready;
+  assign taken = accept & ~port_clear;
 
   // Offer a slot every second clock only
   // Acceptances then lie an even number of clocks apart, which the
   // spectrum's read-modify-write relies on to keep reads and writes apart.
+  // The last pilot of a symbol holds pil_ready low from the clock after
+  // its copy is taken; the clock between has pil_ready low anyway, since
+  // pil_ready is never high in two successive clocks.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
       pil_ready <= 1'b0;
     end else begin
       phase <= ~phase;
-      pil_ready <= phase & ~clearing & ~config_clear & ~hold_pilots & ~last_wait;
+      pil_ready <= phase & ~clearing & ~config_clear & ~hold_pilots & ~last_wait & ~(taken & port_last);
     end
   end
 
@@ -69,10 +116,10 @@ module ec_pilot_in
       last_accepted <= 1'b0;
     end else begin
       last_done_seen <= last_done;
-      last_accepted <= accept & pil_last & ~config_clear;
+      last_accepted <= taken & port_last & ~config_clear;
       if (config_clear || last_done_seen) begin
         last_wait <= 1'b0;
-      end else if (accept && pil_last) begin
+      end else if (taken && port_last) begin
         last_wait <= 1'b1;
       end
     end
@@ -87,7 +134,7 @@ module ec_pilot_in
     end else if (config_clear) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], accept};
+      stage_valid <= {stage_valid[3:1], taken};
     end
   end
 
@@ -112,7 +159,7 @@ module ec_pilot_in
   // Convert the transform size to log2(N) - 9
   assign shift = (active.fft_log > 3'd5) ? 3'd6 : active.fft_log + 3'd1;
 
-  // Stage 1: accepted pilot
+  // Stage 1: taken pilot
   // The stage gates also open while rst_n is asserted, so that no stage
   // register is left unclocked in reset.
   logic               taken_clk;
@@ -138,13 +185,13 @@ module ec_pilot_in
   );
 
   always_ff @(posedge taken_clk) begin
-    taken_i <= pil_i;
-    taken_q <= pil_q;
-    taken_carrier <= pil_carrier;
-    taken_p2 <= pil_p2;
-    taken_reference <= pil_ref;
-    taken_last <= pil_last;
-    taken_gain <= pil_p2 ? active.gain_p2 : active.gain_scattered;
+    taken_i <= port_i;
+    taken_q <= port_q;
+    taken_carrier <= port_carrier;
+    taken_p2 <= port_p2;
+    taken_reference <= port_ref;
+    taken_last <= port_last;
+    taken_gain <= port_p2 ? active.gain_p2 : active.gain_scattered;
     taken_center <= active.center;
     taken_delay <= total_delay;
     taken_shift <= shift;

@@ -10,12 +10,12 @@ PILOT_GATE_SCRIPTS := $(PILOT_GATE_SOURCES)/prep.tcl $(PILOT_GATE_SOURCES)/cut_m
 # Mutant and control copies of the pilot input stage
 $(PILOT_GATE)/mutant/ec_pilot_in.sv: rtl/ec_pilot_in.sv
 	mkdir -p $(@D)
-	sed "249s/(stage_valid\[3\] | ~rst_n)/(stage_valid[3] | 1'b1)/" $< >$@
-	if cmp -s $< $@; then echo "pilot_gate: line 249 of $< no longer reads (stage_valid[3] | ~rst_n)"; exit 1; fi
+	sed "296s/(stage_valid\[3\] | ~rst_n)/(stage_valid[3] | 1'b1)/" $< >$@
+	if cmp -s $< $@; then echo "pilot_gate: line 296 of $< no longer reads (stage_valid[3] | ~rst_n)"; exit 1; fi
 $(PILOT_GATE)/control/ec_pilot_in.sv: $(PILOT_GATE)/mutant/ec_pilot_in.sv
 	mkdir -p $(@D)
-	sed "255s/(unrotated_phase >> unrotated_shift);/(unrotated_phase >> unrotated_shift) ^ 9'd1;/" $< >$@
-	if cmp -s $< $@; then echo "pilot_gate: line 255 of rtl/ec_pilot_in.sv no longer sets pilot_phase"; exit 1; fi
+	sed "302s/(unrotated_phase >> unrotated_shift);/(unrotated_phase >> unrotated_shift) ^ 9'd1;/" $< >$@
+	if cmp -s $< $@; then echo "pilot_gate: line 302 of rtl/ec_pilot_in.sv no longer sets pilot_phase"; exit 1; fi
 
 # Flatten each design with its multipliers cut out
 define pilot_gate_prep
@@ -45,7 +45,7 @@ mutant-proof: $(PILOT_GATE)/original.il $(PILOT_GATE)/mutant.il $(PILOT_GATE)/mi
 	status=$$(cut -d' ' -f1 $(PILOT_GATE)/pilot_gate_prove/status 2>/dev/null || echo ERROR); \
 	seconds=$$(($$(date +%s) - start)); \
 	if [ "$$status" = PASS ]; then \
-	  echo "mutant-proof: PASS, the indexed gate mutant of rtl/ec_pilot_in.sv line 249 is equivalent on the pilot path (k-induction depth 4, $$seconds s)"; \
+	  echo "mutant-proof: PASS, the indexed gate mutant of rtl/ec_pilot_in.sv line 296 is equivalent on the pilot path (k-induction depth 4, $$seconds s)"; \
 	else \
 	  echo "mutant-proof: FAIL, sby gave $$status for the indexed gate mutant after $$seconds s, see $(PILOT_GATE)/pilot_gate_prove/logfile.txt"; \
 	  exit 1; \
