@@ -415,10 +415,14 @@ signoff:
 SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
 .PHONY: release-reports
 release-reports:
+	mkdir -p $(REPORTS)
 	$(MAKE) --no-print-directory views check-views
-	python3 scripts/port_timing.py $(VIEWS_WORK)/check | tee $(REPORTS)/port_timing.txt
+	for grade in $(VIEW_GRADES); do \
+	  python3 scripts/port_timing.py $(VIEWS_WORK)/check $$grade | tee $(REPORTS)/port_timing_$$grade.txt; \
+	done
 	$(MAKE) --no-print-directory sram-timing SRAM_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef \
-	  SRAM_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef
+	  SRAM_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/ff_n40C_1v95.spef \
+	  SRAM_PERIODS="$(foreach grade,$(VIEW_GRADES),$(VIEW_PERIOD_$(grade)))"
 	$(MAKE) --no-print-directory grade-timing GRADE_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory picture
 

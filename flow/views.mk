@@ -12,11 +12,15 @@ export VIEW_RULES_FAST := $(subst .max.,.min.,$(EXTRACT_RULES))
 # Router settings for timing models
 export VIEW_TIMING_HOOK ?= tools/timing_view.tcl
 
+# Speed grades, each named as its sign-off level, and the core period of each
+VIEW_GRADES := $(DESIGN_TOP) $(DESIGN_TOP)_bw10
+VIEW_PERIOD_$(DESIGN_TOP) := 12.152
+VIEW_PERIOD_$(DESIGN_TOP)_bw10 := 9.722
+
 VIEW_CORNERS := slow typical fast
-VIEW_MODES := func shift
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
-VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).lib)
-VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc)
+VIEW_LIBS := $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(grade)_$(corner).lib))
+VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(VIEWS)/$(grade)_func.sdc) $(VIEWS)/$(DESIGN_TOP)_shift.sdc
 VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v \
   $(VIEWS)/$(DESIGN_TOP)_power.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 VIEW_LAYOUT_INPUTS := $(RESULTS)/6_final.odb flow/common.tcl flow/views.mk
@@ -42,25 +46,37 @@ $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v $(VIEWS)/$(DESIGN_TOP)_power
 $(VIEW_SPEFS) &: scripts/write_parasitics.tcl $(VIEW_LAYOUT_INPUTS) | $(VIEWS) $(LOGS)
 	$(LAYOUT) scripts/write_parasitics.tcl 2>&1 | tee $(LOGS)/views_parasitics.log
 
-# Timing models of the functional mode, each corner in a session of its
-# own, because with several corners loaded the fast model gets the slow
-# clock-to-output times
-$(VIEWS)/$(DESIGN_TOP)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef scripts/write_timing_view.tcl $(VIEW_TIMING_HOOK) \
-    constraints/func.sdc $(VIEW_LAYOUT_INPUTS) | $(LOGS)
-	VIEW_CORNER=$* $(LAYOUT) scripts/write_timing_view.tcl 2>&1 | tee $(LOGS)/views_timing_$*.log
+# Timing models and functional constraints of one grade. Each model is
+# written in a session of its own corner, because with several corners
+# loaded the fast model gets the slow clock-to-output times.
+define grade_views
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).lib): $(VIEWS)/$(1)_%.lib: $(VIEWS)/$(DESIGN_TOP)_%.spef \
+    scripts/write_timing_view.tcl $(VIEW_TIMING_HOOK) constraints/func.sdc $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+	VIEW_GRADE=$(1) VIEW_CORNER=$$* CORE_PERIOD=$(VIEW_PERIOD_$(1)) \
+	  $$(LAYOUT) scripts/write_timing_view.tcl 2>&1 | tee $$(LOGS)/views_timing_$(1)_$$*.log
 
-# Constraints of each mode, with the port budgets resolved
-$(VIEWS)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
-	VIEW_MODE=$* $(LAYOUT) scripts/write_sdc_view.tcl 2>&1 | tee $(LOGS)/views_sdc_$*.log
+$(VIEWS)/$(1)_func.sdc: constraints/func.sdc $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+	VIEW_GRADE=$(1) VIEW_MODE=func CORE_PERIOD=$(VIEW_PERIOD_$(1)) \
+	  $$(LAYOUT) scripts/write_sdc_view.tcl 2>&1 | tee $$(LOGS)/views_sdc_$(1)_func.log
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call grade_views,$(grade))))
+
+# Shift mode constraints, the same at both grades
+$(VIEWS)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+	VIEW_GRADE=$(DESIGN_TOP) VIEW_MODE=shift $(LAYOUT) scripts/write_sdc_view.tcl 2>&1 | tee $(LOGS)/views_sdc_shift.log
 
 # Layers that the abstract must block, and the layer of its supply pins
 export CHECK_ROUTING_LAYERS := met1 met2 met3 met4
 export CHECK_SUPPLY_LAYER := met5
 
 # Read-back of every view against the final database, in OpenSTA and
-# KLayout. To see it fail, shift one setup arc in a copy of a timing model
-# and check that copy:
-#   tests/faults/shift_setup_arc.py $(VIEWS)/echo_canceller_slow.lib $(VIEWS_WORK)/bad_slow.lib
-#   make check-views CHECK_LIB_SLOW=$(VIEWS_WORK)/bad_slow.lib
+# KLayout, with each grade's models and functional constraints. To see it
+# fail, shift one setup arc in a copy of a timing model and check that copy
+# in place of the model (CHECK_LIB_SLOW for the block's level,
+# CHECK_LIB_BW10_SLOW for the faster grade's):
+#   tests/faults/shift_setup_arc.py $(VIEWS)/echo_canceller_bw10_slow.lib $(VIEWS_WORK)/bad_bw10_slow.lib
+#   make check-views CHECK_LIB_BW10_SLOW=$(VIEWS_WORK)/bad_bw10_slow.lib
 check-views: $(VIEW_FILES) $(RESULTS)/6_final.def scripts/check_views.py scripts/check_views_timing.tcl | $(VIEWS_WORK) $(LOGS)
-	CHECK_DEF=$(RESULTS)/6_final.def CHECK_JOBS=$(THREADS) $(PYTHON_EXE) scripts/check_views.py 2>&1 | tee $(LOGS)/check_views.log
+	CHECK_DEF=$(RESULTS)/6_final.def CHECK_JOBS=$(THREADS) \
+	  CHECK_GRADES="$(foreach grade,$(VIEW_GRADES),$(grade):$(VIEW_PERIOD_$(grade)))" \
+	  $(PYTHON_EXE) scripts/check_views.py 2>&1 | tee $(LOGS)/check_views.log

@@ -18,21 +18,31 @@ ROUTING_LAYERS = os.environ["CHECK_ROUTING_LAYERS"].split()
 SUPPLY_LAYER = os.environ["CHECK_SUPPLY_LAYER"]
 JOBS = int(os.environ.get("CHECK_JOBS", "2"))
 CORNERS = ("slow", "typical", "fast")
-MODES = ("func", "shift")
 KIT_LIBS = {corner: os.environ[f"LIB_{corner.upper()}"] for corner in CORNERS}
+
+# Speed grades as LEVEL:PERIOD, such as echo_canceller_bw10:9.722
+GRADES = dict(item.partition(":")[::2] for item in os.environ.get("CHECK_GRADES", "").split())
 
 
 def view(name, override=None):
     return os.environ.get(override, "") or os.path.join(VIEWS, name)
 
 
+def override(kind, level, name):
+    """CHECK_LIB_SLOW for the block's level, CHECK_LIB_BW10_SLOW for echo_canceller_bw10"""
+    tag = level[len(DESIGN):].strip("_").upper() if level.startswith(DESIGN) else level.upper()
+    return "_".join(["CHECK", kind] + ([tag] if tag else []) + [name.upper()])
+
+
 GDS_VIEW = view(f"{DESIGN}.gds", "CHECK_GDS")
 LEF_VIEW = view(f"{DESIGN}.lef", "CHECK_LEF")
 NETLIST_VIEW = view(f"{DESIGN}.v", "CHECK_NETLIST")
 POWER_NETLIST_VIEW = view(f"{DESIGN}_power.v", "CHECK_POWER_NETLIST")
-LIB_VIEWS = {corner: view(f"{DESIGN}_{corner}.lib", f"CHECK_LIB_{corner.upper()}") for corner in CORNERS}
+LIB_VIEWS = {(level, corner): view(f"{level}_{corner}.lib", override("LIB", level, corner))
+             for level in GRADES for corner in CORNERS}
 SPEF_VIEWS = {corner: view(f"{DESIGN}_{corner}.spef", f"CHECK_SPEF_{corner.upper()}") for corner in CORNERS}
-SDC_VIEWS = {mode: view(f"{DESIGN}_{mode}.sdc", f"CHECK_SDC_{mode.upper()}") for mode in MODES}
+SDC_VIEWS = {(level, "func"): view(f"{level}_func.sdc", override("SDC", level, "func")) for level in GRADES}
+SDC_VIEWS[(DESIGN, "shift")] = view(f"{DESIGN}_shift.sdc", "CHECK_SDC_SHIFT")
 
 # Tolerances
 # Pins and die within one step of the kit's manufacturing grid
@@ -47,25 +57,39 @@ SLACK_TOLERANCE_NS = 0.001
 
 passed = 0
 failed = 0
+grade_counts = {level: [0, 0] for level in GRADES}
 capacitance = {}
 
 
-def report(ok, what, detail=""):
+def report(ok, what, detail="", grade=None):
     global passed, failed
     if ok:
         passed += 1
     else:
         failed += 1
+    if grade in grade_counts:
+        grade_counts[grade][0 if ok else 1] += 1
     print(f"check_views: {'PASS' if ok else 'FAIL'} {what}{': ' + detail if detail else ''}", flush=True)
+
+
+def unparsed(what, bad, grade=None):
+    """FAIL for the lines of a session's output that no reader took"""
+    if bad:
+        report(False, f"read {what}", f"{len(bad)} unparsed lines, first '{bad[0]}'", grade)
+    return bool(bad)
+
+
+def sdc_label(level, mode):
+    return f"{level} {mode}" if mode == "func" else mode
 
 
 def note(line):
     print(f"check_views: {line}", flush=True)
 
 
-def readable(path):
+def readable(path, grade=None):
     if not os.path.isfile(path):
-        report(False, f"read {path}", "missing")
+        report(False, f"read {path}", "missing", grade)
         return False
     return True
 
@@ -377,14 +401,19 @@ def check_parasitics(corner, lines, database_text):
     pins = {}
     unannotated = []
     counts = {}
+    bad = []
     for line in lines:
         words = line.split()
-        if words[0] == "net":
+        if len(words) == 3 and words[0] == "net" and words[2].isdigit():
             pins[words[1].replace("\\", "")] = int(words[2])
-        elif words[0] == "unannotated":
+        elif len(words) == 3 and words[0] == "unannotated":
             unannotated.append((words[1], words[2].replace("\\", "")))
-        elif words[0] == "count":
+        elif len(words) == 3 and words[0] == "count" and words[2].isdigit():
             counts[words[1]] = int(words[2])
+        elif words:
+            bad.append(line.strip())
+    if unparsed(f"the {corner} nets and annotation", bad):
+        return
     if "unannotated" not in counts or "partially_unannotated" not in counts:
         report(False, f"{corner} SPEF annotation report read", f"counts {counts}")
         return
@@ -425,15 +454,27 @@ def wrapper(header, body):
 
 def read_figures(lines):
     figures = {}
+    bad = []
     for line in lines:
-        kind, clock, port, edge, value = line.split()
-        figures[(kind, clock, port, edge)] = float(value)
-    return figures
+        fields = line.split()
+        try:
+            kind, clock, port, edge, value = fields
+            if kind not in ("setup", "hold", "output_max", "output_min") or edge not in ("rise", "fall"):
+                raise ValueError
+            figures[(kind, clock, port, edge)] = float(value)
+        except ValueError:
+            if fields:
+                bad.append(line.strip())
+    return figures, bad
 
 
-def compare_timing(corner, flat, model):
-    flat = read_figures(flat)
-    model = read_figures(model)
+def compare_timing(level, corner, flat, model):
+    flat, flat_bad = read_figures(flat)
+    model, model_bad = read_figures(model)
+    flat_unparsed = unparsed(f"{level} {corner} netlist figures", flat_bad, level)
+    model_unparsed = unparsed(f"{level} {corner} model figures", model_bad, level)
+    if flat_unparsed or model_unparsed:
+        return
     kinds = {"setup": "setup", "hold": "hold", "output_max": "clock-to-output, late", "output_min": "clock-to-output, early"}
     for kind, label in kinds.items():
         keys = sorted(key for key in set(flat) | set(model) if key[0] == kind)
@@ -458,42 +499,65 @@ def compare_timing(corner, flat, model):
             detail += f", only in the model: {' '.join(f'{k[2]} {k[3]} ({k[1]})' for k in only_model[:4])}"
         if bad:
             detail += f"; out of tolerance: {'; '.join(bad[:4])}"
-        report(keys and not bad and not only_flat and not only_model, f"{corner} Liberty {label}", detail)
+        report(keys and not bad and not only_flat and not only_model, f"{level} {corner} Liberty {label}", detail, level)
+
+
+def check_library(level, corner):
+    """The model's library is named by grade and corner, its one cell as the netlist's module"""
+    with open(LIB_VIEWS[(level, corner)]) as handle:
+        text = handle.read()
+    libraries = re.findall(r"^library\s*\(\s*\"?([^\s\")]+)\"?\s*\)", text, re.M)
+    cells = re.findall(r"^\s*cell\s*\(\s*\"?([^\s\")]+)\"?\s*\)", text, re.M)
+    report(libraries == [f"{level}_{corner}"] and cells == [DESIGN], f"{level} {corner} Liberty names",
+           f"library {' '.join(libraries) or 'none'}, cell {' '.join(cells) or 'none'}", level)
 
 
 def read_slacks(lines):
     slacks = {}
     unconstrained = set()
+    bad = []
     for line in lines:
         words = line.split(None, 1)
-        if words[0] == "slack":
-            fields = line.split()
+        fields = line.split()
+        if words[:1] == ["slack"] and len(fields) >= 6 and re.match(r"-?[\d.]+$", fields[-1]):
             slacks[(fields[1], fields[2], " ".join(fields[3:-2]))] = float(fields[-1])
-        elif words[0] == "check_setup":
+        elif words[:1] == ["check_setup"]:
             unconstrained.add(words[1] if len(words) > 1 else "")
-    return slacks, unconstrained
+        elif words:
+            bad.append(line.strip())
+    return slacks, unconstrained, bad
 
 
-def compare_constraints(mode, resolved, original):
-    resolved, resolved_setup = read_slacks(resolved)
-    original, original_setup = read_slacks(original)
+def compare_constraints(level, mode, resolved, original):
+    grade = level if mode == "func" else None
+    label = sdc_label(level, mode)
+    resolved, resolved_setup, resolved_bad = read_slacks(resolved)
+    original, original_setup, original_bad = read_slacks(original)
+    resolved_unparsed = unparsed(f"{label} SDC slacks", resolved_bad, grade)
+    original_unparsed = unparsed(f"{label} mode's own constraints' slacks", original_bad, grade)
+    if resolved_unparsed or original_unparsed:
+        return
     for corner in CORNERS:
         keys = {key for key in set(resolved) | set(original) if key[0] == corner}
         differences = {key: resolved[key] - original[key] for key in keys if key in resolved and key in original}
         worst = max(differences.items(), key=lambda item: abs(item[1]), default=None)
         report(bool(differences) and len(differences) == len(keys)
                and all(abs(value) <= SLACK_TOLERANCE_NS for value in differences.values()),
-               f"{mode} SDC at the {corner} corner times as the mode's own constraints",
+               f"{label} SDC at the {corner} corner times as the mode's own constraints",
                f"{len(differences)} path groups" + (f", largest difference {worst[1] * 1000:+.1f} ps ({worst[0][1]} {worst[0][2]})" if worst else "")
-               + (f", in one only: {sorted(key[1:] for key in keys if key not in differences)}" if len(differences) != len(keys) else ""))
-    report(resolved_setup == original_setup, f"{mode} SDC leaves the same check_setup findings",
-           f"{len(resolved_setup)} lines, {len(original_setup)} with the mode's own constraints")
+               + (f", in one only: {sorted(key[1:] for key in keys if key not in differences)}" if len(differences) != len(keys) else ""),
+               grade)
+    report(resolved_setup == original_setup, f"{label} SDC leaves the same check_setup findings",
+           f"{len(resolved_setup)} lines, {len(original_setup)} with the mode's own constraints", grade)
 
 
 def main():
     os.makedirs(WORK, exist_ok=True)
     note(f"tolerances: positions {POSITION_TOLERANCE_UM} um, model figures {TIMING_TOLERANCE_NS * 1000:.0f} ps + "
          f"{TIMING_TOLERANCE_SHARE * 100:.0f}%, constraint slacks {SLACK_TOLERANCE_NS * 1000:.0f} ps")
+    periods = {level: re.match(r"\d+(\.\d+)?$", period) and float(period) for level, period in GRADES.items()}
+    report(DESIGN in GRADES and all(periods.values()), "speed grades given with their core periods",
+           ", ".join(f"{level} at {period or '?'} ns" for level, period in GRADES.items()) or "none in CHECK_GRADES")
     for path in [NETLIST_VIEW, DEF_FILE]:
         if not readable(path):
             return
@@ -505,55 +569,71 @@ def main():
     check_abstract(ports)
     database_text = check_netlists(ports, instances)
 
-    # Resolved constraints
-    for mode, path in SDC_VIEWS.items():
-        if readable(path):
-            with open(path) as handle:
-                text = handle.read()
-            outside = sorted(set(re.findall(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\b", text, re.M)))
-            report(not outside, f"{mode} SDC stands alone", f"{len(text.splitlines())} lines" + (f", names {outside}" if outside else ""))
+    # Resolved constraints, each functional one with its grade's core period
+    for (level, mode), path in SDC_VIEWS.items():
+        grade = level if mode == "func" else None
+        if not readable(path, grade):
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        outside = sorted(set(re.findall(r"at_mean_arrival|mean_clock_arrival|/opt/signoff|^\s*source\b", text, re.M)))
+        report(not outside, f"{sdc_label(level, mode)} SDC stands alone",
+               f"{len(text.splitlines())} lines" + (f", names {outside}" if outside else ""), grade)
+        if grade:
+            clocks = re.findall(r"^create_clock -name clk -period ([\d.]+) ", text, re.M)
+            report(len(clocks) == 1 and periods[level] and abs(float(clocks[0]) - periods[level]) < 0.00005,
+                   f"{level} func SDC has clk at {GRADES[level]} ns", f"periods {' '.join(clocks) or 'none'}", grade)
 
-    # Timing sessions, two at a time, the longest first
+    # Timing sessions, two at a time, the longest first. The functional
+    # constraints of each grade are timed at its period, and the nets and
+    # their annotation are written with the first grade's netlist figures.
     tasks = {}
     if all(os.path.isfile(SPEF_VIEWS[corner]) for corner in CORNERS):
         corners = dict(CHECK_CORNERS=" ".join(CORNERS), CHECK_NETLIST=NETLIST_VIEW, CHECK_TOP=DESIGN)
         for corner in CORNERS:
             corners[f"CHECK_LIBS_{corner}"] = " ".join([KIT_LIBS[corner]] + MACRO_LIBS)
             corners[f"CHECK_SPEF_{corner}"] = SPEF_VIEWS[corner]
-        for mode in MODES:
-            if os.path.isfile(SDC_VIEWS[mode]):
-                tasks[("resolved", mode)] = ("constraints", dict(corners, CHECK_SDC=SDC_VIEWS[mode]))
-                tasks[("original", mode)] = ("constraints", dict(corners, CHECK_SDC=f"constraints/{mode}.sdc"))
+        for (level, mode), path in SDC_VIEWS.items():
+            if os.path.isfile(path):
+                period = dict(CORE_PERIOD=GRADES[level]) if mode == "func" else {}
+                tasks[("resolved", level, mode)] = ("constraints", dict(corners, CHECK_SDC=path))
+                tasks[("original", level, mode)] = ("constraints", dict(corners, CHECK_SDC=f"constraints/{mode}.sdc", **period))
     model_top = wrapper(header, body)
-    for corner in CORNERS:
-        if not (readable(SPEF_VIEWS[corner]) and readable(LIB_VIEWS[corner])):
-            continue
-        tasks[("flat", corner)] = ("figures", dict(
-            CHECK_LIBS=" ".join([KIT_LIBS[corner]] + MACRO_LIBS), CHECK_NETLIST=NETLIST_VIEW, CHECK_TOP=DESIGN,
-            CHECK_SPEF=SPEF_VIEWS[corner], CHECK_SDC=SDC_VIEWS["func"], CHECK_DERATES="all",
-            CHECK_NETS_OUT=os.path.join(WORK, f"nets_{corner}.txt")))
-        tasks[("model", corner)] = ("figures", dict(
-            CHECK_LIBS=LIB_VIEWS[corner], CHECK_NETLIST=model_top, CHECK_TOP=f"{DESIGN}_model_top",
-            CHECK_SDC=SDC_VIEWS["func"], CHECK_DERATES="global"))
+    nets_level = next(iter(GRADES), None)
+    for level in GRADES:
+        for corner in CORNERS:
+            if not (readable(SPEF_VIEWS[corner]) and readable(LIB_VIEWS[(level, corner)], level)
+                    and os.path.isfile(SDC_VIEWS[(level, "func")])):
+                continue
+            check_library(level, corner)
+            nets = dict(CHECK_NETS_OUT=os.path.join(WORK, f"nets_{corner}.txt")) if level == nets_level else {}
+            tasks[("flat", level, corner)] = ("figures", dict(
+                CHECK_LIBS=" ".join([KIT_LIBS[corner]] + MACRO_LIBS), CHECK_NETLIST=NETLIST_VIEW, CHECK_TOP=DESIGN,
+                CHECK_SPEF=SPEF_VIEWS[corner], CHECK_SDC=SDC_VIEWS[(level, "func")], CHECK_DERATES="all", **nets))
+            tasks[("model", level, corner)] = ("figures", dict(
+                CHECK_LIBS=LIB_VIEWS[(level, corner)], CHECK_NETLIST=model_top, CHECK_TOP=f"{DESIGN}_model_top",
+                CHECK_SDC=SDC_VIEWS[(level, "func")], CHECK_DERATES="global"))
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=JOBS) as pool:
         futures = {pool.submit(sta, task, os.path.join(WORK, "_".join(key) + ".txt"), **settings): key
                    for key, (task, settings) in tasks.items()}
         for future in concurrent.futures.as_completed(futures):
             key = futures[future]
+            kind, level, name = key
+            grade = level if kind in ("flat", "model") or name == "func" else None
             lines, errors = future.result()
             if lines is None:
-                report(False, f"timing session {' '.join(key)}", "; ".join(errors))
+                report(False, f"timing session {' '.join(key)}", "; ".join(errors), grade)
                 continue
             results[key] = lines
             note(f"timing session {' '.join(key)} done")
-            if key[0] == "flat" and database_text:
-                with open(os.path.join(WORK, f"nets_{key[1]}.txt")) as handle:
-                    check_parasitics(key[1], handle.read().splitlines(), database_text)
-            if key[0] in ("flat", "model") and ("flat", key[1]) in results and ("model", key[1]) in results:
-                compare_timing(key[1], results[("flat", key[1])], results[("model", key[1])])
-            if key[0] in ("resolved", "original") and ("resolved", key[1]) in results and ("original", key[1]) in results:
-                compare_constraints(key[1], results[("resolved", key[1])], results[("original", key[1])])
+            if kind == "flat" and level == nets_level and database_text:
+                with open(os.path.join(WORK, f"nets_{name}.txt")) as handle:
+                    check_parasitics(name, handle.read().splitlines(), database_text)
+            if kind in ("flat", "model") and ("flat", level, name) in results and ("model", level, name) in results:
+                compare_timing(level, name, results[("flat", level, name)], results[("model", level, name)])
+            if kind in ("resolved", "original") and ("resolved", level, name) in results and ("original", level, name) in results:
+                compare_constraints(level, name, results[("resolved", level, name)], results[("original", level, name)])
 
     # Rules of each corner, from the total capacitance
     if len(capacitance) == len(CORNERS):
@@ -567,5 +647,7 @@ def main():
 
 if __name__ == "__main__":
     main()
+    for level, (grade_passed, grade_failed) in grade_counts.items():
+        print(f"check_views: {level} at clk {GRADES[level]} ns: {grade_passed} passed, {grade_failed} failed")
     print(f"check_views: {passed} passed, {failed} failed")
     sys.exit(1 if failed or not passed else 0)

@@ -18,7 +18,11 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $::env(RESULTS)/$stage.odb
 
-# Time the functional mode with both test pins held low
+# Time the functional mode with both test pins held low. The clock is the
+# faster grade's unless IR_PERIOD gives the other, because the faster clock
+# draws the most current.
+set period [expr {[info exists ::env(IR_PERIOD)] && $::env(IR_PERIOD) ne "" ? $::env(IR_PERIOD) : 9.722}]
+set ::env(CORE_PERIOD) $period
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 if {[info exists ::env(IR_SPEF)] && $::env(IR_SPEF) ne ""} {
@@ -66,6 +70,7 @@ proc say {line} {
   puts $out $line
   puts "ir_edge_feed: $line"
 }
+say "$stage in the functional mode with clk at $period ns, $parasitics"
 
 # Worst pin of a voltage file, as the drop from the net's own voltage
 proc worst_pin {file volts} {

@@ -36,11 +36,12 @@ def group_of(port):
     fail(f"port {port} is in no interface")
 
 
-# Lines 'KIND CLOCK PORT EDGE VALUE' of the view check's model figures
-def read_figures(folder):
+# Lines 'KIND CLOCK PORT EDGE VALUE' of the view check's model figures of
+# one grade
+def read_figures(folder, level):
     figures = {}
     for corner in ("slow", "fast"):
-        path = os.path.join(folder, f"model_{corner}.txt")
+        path = os.path.join(folder, f"model_{level}_{corner}.txt" if level else f"model_{corner}.txt")
         if not os.path.isfile(path):
             fail(f"no file {path}")
         count = 0
@@ -71,12 +72,17 @@ def worst(figures, corner, kind, largest, group):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("figures", help="folder of the view check's model_slow.txt and model_fast.txt")
+    parser.add_argument("figures", help="folder of the view check's model_LEVEL_slow.txt and model_LEVEL_fast.txt")
+    parser.add_argument("level", help="speed grade, such as echo_canceller or echo_canceller_bw10")
     parser.add_argument("--base", help="the same folder of the build compared with")
+    parser.add_argument("--base-level", help="grade of the base, if not the same; give '' for a folder "
+                        "whose files are model_slow.txt and model_fast.txt, from before the grades")
     parser.add_argument("--changed", type=float, default=0.010, help="ns; list ports that moved more")
     args = parser.parse_args()
-    figures = read_figures(args.figures)
-    base = read_figures(args.base) if args.base else None
+    figures = read_figures(args.figures, args.level)
+    base_level = args.level if args.base_level is None else args.base_level
+    base = read_figures(args.base, base_level) if args.base else None
+    print(f"port_timing: {args.level} models in {args.figures}" + (f", against {base_level or 'the single grade'} in {args.base}" if base else ""))
 
     print("interface | figure | corner | worst (ns) | port" + (" | base (ns) | change (ns)" if base else ""))
     for group, _ in GROUPS:

@@ -7,8 +7,10 @@
 # command's for ss_100C_1v60 and ff_n40C_1v95; without them the kit's maximum
 # and minimum RC rules are extracted. The factors are those of the
 # constraints, which the script checks; SRAM_FACTORS are timed as well, at
-# the slow corner.
+# the slow corner. Each corner is timed with clk at every period of
+# SRAM_PERIODS, the two speed grades' by default, into a report of its own.
 SRAM_STAGE ?= 6_final
+SRAM_PERIODS ?= 12.152 9.722
 SRAM_SPEF_SLOW ?=
 SRAM_SPEF_FAST ?=
 SRAM_LATE_FACTOR ?= 2.2
@@ -17,11 +19,13 @@ SRAM_FACTORS ?= 1.1 1.82 13.18
 .PHONY: sram-timing sram-timing-slow sram-timing-fast sram-corners
 sram-timing: sram-timing-slow sram-timing-fast
 sram-timing-slow sram-timing-fast: sram-timing-%: $(RESULTS)/$(SRAM_STAGE).odb | $(REPORTS) $(LOGS)
-	SRAM_STAGE=$(SRAM_STAGE) SRAM_CORNER=$* SRAM_SPEF=$(SRAM_SPEF_$(shell echo $* | tr a-z A-Z)) \
-	  SRAM_LATE_FACTOR=$(SRAM_LATE_FACTOR) SRAM_EARLY_FACTOR=$(SRAM_EARLY_FACTOR) \
-	  $(if $(filter slow,$*),SRAM_FACTORS="$(SRAM_FACTORS)") \
-	  SRAM_REPORT=$(REPORTS)/sram_timing_$(SRAM_STAGE)_$*.txt \
-	  $(LAYOUT) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing_$(SRAM_STAGE)_$*.log
+	for period in $(SRAM_PERIODS); do \
+	  CORE_PERIOD=$$period SRAM_STAGE=$(SRAM_STAGE) SRAM_CORNER=$* SRAM_SPEF=$(SRAM_SPEF_$(shell echo $* | tr a-z A-Z)) \
+	    SRAM_LATE_FACTOR=$(SRAM_LATE_FACTOR) SRAM_EARLY_FACTOR=$(SRAM_EARLY_FACTOR) \
+	    $(if $(filter slow,$*),SRAM_FACTORS="$(SRAM_FACTORS)") \
+	    SRAM_REPORT=$(REPORTS)/sram_timing_$(SRAM_STAGE)_$*_$$period.txt \
+	    $(LAYOUT) scripts/sram_timing.tcl 2>&1 | tee $(LOGS)/sram_timing_$(SRAM_STAGE)_$*_$$period.log; \
+	done
 
 # Clock-to-output delay of the older 32x256 macro in each of its views, and
 # the delay, setup and hold ratios of the standard cells and of the IHP SRAMs

@@ -44,7 +44,8 @@ proc say {line} {
   puts $out $line
   puts "sram_timing: $line"
 }
-say "$stage at the $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}] checks, $source"
+say [format "%s at the %s corner with clk at %s ns, %s checks, %s" $stage $corner \
+  [format %.3f [get_property [get_clocks clk] period]] [expr {$delay eq "max" ? "setup" : "hold"}] $source]
 
 # The factor of the constraints, read back from the timer by probing: put
 # a factor on both derates, and the constraints' own is the one that gives

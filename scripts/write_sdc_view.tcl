@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 set mode $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
 set design $::env(DESIGN_TOP)
 set corners {slow typical fast}
 read_kit $corners
@@ -11,12 +12,14 @@ foreach corner $corners {
 }
 
 # Read the mode's constraints with every corner loaded, so that each port
-# budget counts from the one register nearest the mean arrival at all three
+# budget counts from the one register nearest the mean arrival at all three.
+# The functional constraints take the grade's period from CORE_PERIOD.
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+puts "write_sdc_view: $grade $mode constraints, clk at [format %.3f [get_property [get_clocks clk] period]] ns"
 
-set sdc $::env(VIEWS)/${design}_$mode.sdc
+set sdc $::env(VIEWS)/${grade}_$mode.sdc
 write_sdc -digits 4 $sdc
 
 # Drop the slow library's name from the port drivers, so that each corner
@@ -28,4 +31,4 @@ regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text
 set out [open $sdc w]
 puts -nonewline $out $text
 close $out
-puts "write_sdc_view: $mode constraints written"
+puts "write_sdc_view: $grade $mode constraints written"
