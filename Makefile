@@ -439,6 +439,7 @@ clean:
 include tools/gate_sim.mk
 include tools/reference_sim.mk
 include tools/sim_compare.mk
+include tools/pilot_unit.mk
 
 # Hand-off views and their read-back check
 include flow/views.mk

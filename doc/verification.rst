@@ -846,3 +846,79 @@ a cut scan connection (``cut_scan_chain.tcl``), a flop whose reset is tied
 off (``untie_spectrum_reset.tcl``) and an inverted residual bit in the IHP
 netlist (``invert_ihp_residual_bit.py``, which also fails
 ``compare-sims``).
+
+Pilot intake unit bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench never offers a pilot close to a set change or a clearing set
+change, where the intake takes a pilot from its port registers a clock after
+the pins accept it. ``tests/pilot/tb_pilot_unit.sv`` covers these cases. It
+joins ``ec_pilot_in``, ``ec_miso_split`` and ``ec_spectrum`` as the top level
+does, and drives ``active`` and ``config_clear`` itself. A model of the
+update's arm, start and hold terms drives ``hold_pilots``. It ends the hold
+100 clocks after the start, in place of the transform's read of both
+spectra, to keep the cases short.
+
+In every clock the bench checks ``pil_ready`` against the rules of the
+section Pilot path. It must never be high in two successive clocks, and it
+must be low while ``rst_n`` is asserted, while the spectra are cleared, from
+the clock after a ``pil_last`` acceptance until ``last_done``, and in the
+clock after ``hold_pilots``. Acceptances must lie an even number of clocks
+apart, and no bin read may share a clock with a bin write. Every pilot that
+leaves the intake is compared with the values that the section gives for the
+active set of the clock after its acceptance, and every bin write with the
+bin and sign class of the next pilot in order. ``last_accepted`` must come
+two clocks after each taken ``pil_last``, and ``last_done`` after the write
+of its bin. An output, write or ``last_done`` with no pilot to match fails
+the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - Reset
+     - ``rst_n`` with every pilot pin unknown, and ``pil_valid`` unknown for
+       3 clocks after the release
+     - no unknown handshake output, the first acceptance within 4 clocks
+       after the clear of the spectra
+   * - Long stretch
+     - ``pil_valid`` held high for 4,000 clocks
+     - exactly 2,000 acceptances, all written
+   * - Last pilot
+     - ``pil_valid`` held high through a ``pil_last``, with ``UPDATE_EN`` 0
+       and 1
+     - the next acceptance within 4 clocks after ``last_done``, or after
+       the hold with ``UPDATE_EN`` 1, which starts exactly one update
+   * - Set change
+     - for an acceptance in clock a, a set that differs in every field the
+       intake takes, from clock a, a+1 or a+2, in clock a+1 alone (with a
+       third set after it) and in clock a alone
+     - the pilot carries the set of clock a+1
+   * - Clearing set change
+     - ``config_clear`` in clock a-1 to a+3 of an acceptance in clock a,
+       and in clock a to a+2 of a ``pil_last`` acceptance, with
+       ``UPDATE_EN`` 1
+     - a pilot accepted in the clock of ``config_clear`` or in the clock
+       before it never leaves the intake and raises no ``last_accepted``
+       and no update, nothing accepted earlier is written after the clear,
+       and pilots are accepted again after the clear of the spectra
+   * - Reset in mid-clock
+     - ``rst_n`` asserted a quarter period after a falling edge, with
+       ``pil_ready`` high and pilots in flight
+     - ``pil_ready`` low 0.1 ns later, nothing from before the reset written
+       after it
+
+You run the bench with ``make pilot-unit``, which simulates it at clk
+periods of 9.722 ns and 12.152 ns (``+period_ns``) in ``$(BUILD)/pilot_unit``.
+The target passes only when the simulator exits 0 and both logs end with
+``PILOT UNIT PASS``. Each run takes under a second for 9,927 clocks and
+84,729 checks. ``make pilot-unit-fault`` builds a copy of the intake without
+the term ``~(taken & port_last)`` in the ``pil_ready`` update, so that
+``pil_ready`` can rise in the second clock after a ``pil_last`` acceptance.
+It passes only when both runs end on failed checks, and they do, with 5
+failed checks each, the first being ``pil_ready high after the pil_last
+accepted in clock 4569, before last_done``. The rules are in
+``tools/pilot_unit.mk``.
