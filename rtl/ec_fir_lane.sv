@@ -22,6 +22,12 @@ module ec_fir_lane (
   logic signed [11:0] sample_q;
   logic               operand_valid;
   logic               operand_first;
+  logic signed [27:0] part_ii;
+  logic signed [27:0] part_qq;
+  logic signed [27:0] part_iq;
+  logic signed [27:0] part_qi;
+  logic               part_valid;
+  logic               part_first;
   logic signed [27:0] product_i;
   logic signed [27:0] product_q;
   logic               product_valid;
@@ -40,12 +46,21 @@ module ec_fir_lane (
     operand_first <= (tap_select == 3'd0);
   end
 
-  // Multiply, exact in 28 bits
+  // Multiply the four parts, then add them, exact in 28 bits
   always_ff @(posedge clk) begin
-    product_i <= coeff_i * sample_i - coeff_q * sample_q;
-    product_q <= coeff_i * sample_q + coeff_q * sample_i;
-    product_valid <= operand_valid;
-    product_first <= operand_first;
+    part_ii <= 28'(coeff_i) * 28'(sample_i);
+    part_qq <= 28'(coeff_q) * 28'(sample_q);
+    part_iq <= 28'(coeff_i) * 28'(sample_q);
+    part_qi <= 28'(coeff_q) * 28'(sample_i);
+    part_valid <= operand_valid;
+    part_first <= operand_first;
+  end
+
+  always_ff @(posedge clk) begin
+    product_i <= part_ii - part_qq;
+    product_q <= part_iq + part_qi;
+    product_valid <= part_valid;
+    product_first <= part_first;
   end
 
   // Accumulate, restarting at tap 0

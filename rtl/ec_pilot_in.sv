@@ -40,8 +40,8 @@ module ec_pilot_in
 
   // Port registers
   // Every pilot input, and the value of pil_ready on its pin, is registered
-  // in every clock beside the north pins, with no logic in front, so that
-  // each input has the whole of its share of the period to its register.
+  // in every clock with no logic in front, so that each input has its share
+  // of the period, less the wire from its pin, to reach its register.
   // The handshake is formed a clock later from these copies: a pilot that
   // the pins accept in clock t is taken in clock t+1, with the active set
   // of that clock.

@@ -48,8 +48,8 @@ module ec_sample_in
   // Phases of the nine-clock slot, 0 in the rx_strobe clock
   localparam logic [3:0] LAST_PHASE = 4'd8;
   localparam logic [3:0] READ_PHASE = 4'd2;
-  localparam logic [3:0] SHIFT_PHASE = 4'd6;
-  localparam logic [3:0] FIRST_TAP_PHASE = 4'd7;
+  localparam logic [3:0] SHIFT_PHASE = 4'd5;
+  localparam logic [3:0] FIRST_TAP_PHASE = 4'd6;
   localparam logic [3:0] SUM_PHASE = 4'd8;
 
   logic       symbol_start;
@@ -170,7 +170,7 @@ module ec_sample_in
     if (slot_phase >= FIRST_TAP_PHASE) begin
       tap_select = 3'(slot_phase - FIRST_TAP_PHASE);
     end else begin
-      tap_select = 3'(slot_phase + 4'd2);
+      tap_select = 3'(slot_phase + 4'd3);
     end
   end
 
