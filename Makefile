@@ -26,7 +26,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: ci-bench size-goals spare-serve spare-field cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
+.PHONY: ci-bench size-goals spare-serve spare-field spare-field-grade cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
 
 all: detail
 
@@ -293,6 +293,29 @@ spare-field:
 	  --wire-rc $(PLATFORM_DIR)/setRC.tcl --allowance 0.2 --needed-groups 4 --area 967000 --group-cells 30 \
 	  --placed-cells 47234 --check-reach $(SPARE_REACH) --check-pitch $(SPARE_PITCH)
 
+# The same derivation at the faster speed grade, where every functional
+# path is repaired to the flow's setup margin, not to the block's floor of
+# 0.40 ns, and the floorplan check of the placed layout at the reach that
+# it gives. It fails while the field, built for the block's clock, leaves a
+# register beyond that reach.
+GRADE_SPARE_DIR := $(BUILD)/spare_grade
+spare-field-grade: $(CHECK_DEF) $(NETLIST)
+	mkdir -p $(GRADE_SPARE_DIR)
+	status=0; \
+	python3 scripts/spare_field.py --lib $(LIB_SLOW) --types $(SPARE_OUTPUT_TYPES) --floor $(SETUP_MARGIN) \
+	  --wire-rc $(PLATFORM_DIR)/setRC.tcl --allowance 0.2 --needed-groups 4 --area 967000 --group-cells 30 \
+	  --placed-cells 47234 --check-reach $(SPARE_REACH) --check-pitch $(SPARE_PITCH) \
+	  | tee $(GRADE_SPARE_DIR)/spare_field.txt || status=1; \
+	reach=$$(sed -n 's/^spare_field: least reach .* reach \([0-9]*\) um$$/\1/p' $(GRADE_SPARE_DIR)/spare_field.txt); \
+	if [ -z "$$reach" ]; then echo "spare-field-grade: FAIL, no derived reach in the report"; exit 1; fi; \
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(NETLIST) CHECK_REPORT=$(GRADE_SPARE_DIR)/check_floorplan.txt SPARE_REACH=$$reach \
+	  $(LAYOUT) scripts/check_floorplan.tcl > $(GRADE_SPARE_DIR)/check_floorplan.log 2>&1 || true; \
+	line=$$(grep '^\(PASS\|FAIL\) spare_reach:' $(GRADE_SPARE_DIR)/check_floorplan.txt || true); \
+	if [ -z "$$line" ]; then echo "spare-field-grade: FAIL, no spare_reach item at $$reach um"; exit 1; fi; \
+	echo "$$line" | cut -c1-300; \
+	case "$$line" in PASS*) ;; *) status=1;; esac; \
+	exit $$status
+
 # Map of the global route's overflow, 20 um a character
 congestion-map: $(RESULTS)/5_1_groute.odb
 	python3 scripts/congestion_map.py $(REPORTS)/congestion_5_1_repair.rpt $(RESULTS)/4_1_cts.def
@@ -339,7 +362,7 @@ early: $(EARLY_DEF)
 
 # The project's own checks of the finished layout, in order, each reported
 # and counted; scan-shift reads the chain lengths of the floorplan check
-LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report size-goals
+LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report size-goals spare-field-grade
 layout-checks: finish
 	passed=0; open=0; failed=0; \
 	for check in $(LAYOUT_CHECKS); do \
@@ -377,6 +400,7 @@ ci-sources:
 ci-bench:
 	$(MAKE) --no-print-directory bench-4state BENCH_PERIOD=$(GRADE_PERIOD)
 	$(MAKE) --no-print-directory mutants-schedule
+	$(MAKE) --no-print-directory pilot-unit pilot-unit-fault
 ci-flow: $(CI_DEF) $(CI_NETLIST)
 	passed=0; failed=0; \
 	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field; do \
@@ -399,6 +423,7 @@ signoff:
 	$(MAKE) bench-4state || status=1; \
 	$(MAKE) bench-4state BENCH_PERIOD=$(GRADE_PERIOD) || status=1; \
 	$(MAKE) mutants-schedule || status=1; \
+	$(MAKE) pilot-unit pilot-unit-fault || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
 	$(MAKE) check-grade-design || status=1; \
 	$(MAKE) layout-checks || status=1; \

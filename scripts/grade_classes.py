@@ -16,6 +16,7 @@ CLASSES = [
     "update and stepping",
     "pilot input",
     "sample ports",
+    "scan ports",
     "residual",
     "SRAM reads and writes",
     "crossings (clk/hclk)",
@@ -32,6 +33,7 @@ RESET_SYNCHRONIZERS = ("u_rst_sync.", "u_regs_sync.u_hresetn_clk.", "u_regs_sync
 RESET_PINS = {"RESET_B", "SET_B"}
 PILOT_PORT = re.compile(r"pil_\w+(\[\d+\])?$")
 SAMPLE_PORT = re.compile(r"(rx|tx|res)_\w+(\[\d+\])?$")
+SCAN_PORT = re.compile(r"(scan_in|scan_out|scan_en|test_mode)(\[\d+\])?$")
 LANE = re.compile(r"g_lane\[\d+\]\.u_lane\.")
 
 # Classes of the units, by endpoint, for paths that no earlier rule takes
@@ -76,6 +78,8 @@ def classify(row):
         return "pilot input"
     if (start_port and SAMPLE_PORT.match(start)) or (end_port and SAMPLE_PORT.match(end)):
         return "sample ports"
+    if (start_port and SCAN_PORT.match(start)) or (end_port and SCAN_PORT.match(end)):
+        return "scan ports"
     if row["start_cell"].startswith("sky130_sram_") or row["end_cell"].startswith("sky130_sram_"):
         return "SRAM reads and writes"
 
