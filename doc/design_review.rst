@@ -28,7 +28,12 @@ is a failing case of release 1.4's recovery from a transmitted slip. Rows W1
 to W4 come from a review of the plan's speed grade for 10 MHz channels
 (``clk`` at 9.722 ns), by a reviewer who had no part in that section and
 who worked failing cases against its budgets; their figures were scaled from
-typical and fast timing, not timed at the slow corner. The table keeps
+typical and fast timing, not timed at the slow corner. Rows V1 to V7 come
+from a review of release 1.5's timing plan (the specification, section
+Timing, Speed grades) and its pilot intake, by a reviewer who had no part in
+them and who worked the schedules, the handshake, reset, the modes and the
+constraints through them at both clocks, with unit testbenches of the
+pilot path and timing of the first routed layout. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -666,8 +671,9 @@ by the plusarg of their testbench run.
        value of ``pil_ready`` beside the pins, form the accept a clock
        later, and hold ``pil_ready`` low on the registered ``pil_last``.
      - the speed grade run record (run 24), class pilot input, timed on
-       release 1.4's layout at 9.722 ns
-     - open, for the grade
+       release 1.4's layout at 9.722 ns; in release 1.5 the grade's port
+       timing (run 25) and ``make pilot-unit``
+     - fixed in release 1.5
    * - W2
      - The testbench ran ``hclk`` at 46/28 of the ``clk`` period, so at
        9.722 ns it ran at 15.97 ns, and the bench and power checks of the
@@ -685,9 +691,13 @@ by the plusarg of their testbench run.
        the shift and the first tap, and a second stage needs the history
        read a clock earlier; there is no room for a third.
      - medium
-     - For the grade: the stages as the finding gives them.
-     - the speed grade run record (run 24), class lane multiply-accumulate
-     - open, for the grade
+     - For the grade: the stages as the finding gives them. Release 1.5
+       takes the first, a product stage with the shift at phase 5 and the
+       first tap at phase 6; synthesis at the grade's clock closes the rest
+       of the class, so the second stage is not needed.
+     - the speed grade run record (run 24), class lane multiply-accumulate;
+       the locked bench at both clocks, and the class table of run 25
+     - fixed in release 1.5
    * - W4
      - The grade's RTL, taken from the sources, would drop ECO 2, which
        existed only as patches on release 1.3's layout.
@@ -697,3 +707,80 @@ by the plusarg of their testbench run.
        rebuilds release 1.3 and ECO 2.
      - ``tx_schedule`` in the bench, ``make signoff`` of release 1.4
      - fixed in release 1.4
+   * - V1
+     - The pilot port registers were not beside their pins. On the first
+       routed layout they stood 452 to 592 um from the pins at the foot of
+       the north channel, placed by timing alone, and the hold repair had
+       put a delay cell in front of 15 of the 46. The worst,
+       ``pil_i[10]``, kept +0.69 ns of the 2.77 ns share.
+     - medium
+     - Fix the registers at the channel foot in the layout. Four trials
+       fixed them and each was dropped: inside the channel beside the pins
+       they stood 570 to 640 um from the spare field (reach 320 um), and
+       on the band's clock tree the channel had 170 tracks for 175 nets;
+       packed at the foot the global route overflowed by 1,108 tracks, and
+       spread there by 1,197 with setup at -0.74 ns. The registers are left
+       to the placer, and the specification says so.
+     - the grade's port timing in each run record (run 25)
+     - open, the registers are not fixed
+   * - V2
+     - The plan gave synthesis as the cause and fix of the arithmetic
+       classes, but synthesis at 9.722 ns still misses by 0.32 ns by its
+       own estimate, and -2.38 ns before repair; the layout's repair
+       closes the rest. The plan's cell counts were taken at the scan
+       stage (38,450 and 43,914), the synthesis log gives 38,456 and
+       43,920.
+     - low
+     - The plan says that closure rests on the layout's repair and which
+       stage each count is from.
+     - the synthesis log (run 25)
+     - fixed
+   * - V3
+     - The integration notes gave the clock table at 12.152 ns only, the
+       ``rst_n`` bound as one period of 12.152 ns and every ``scan_in``
+       port on ``clk``.
+     - low
+     - Both grades in the clock and port tables, the bound of 9.722 ns and
+       ``scan_in[0]`` on ``hclk``.
+     - the integration notes of release 1.5
+     - fixed
+   * - V4
+     - The SRAM sections gave figures at 12.152 ns only. At 9.722 ns the
+       half-period read loses 1.215 ns and its factor at zero slack falls
+       to about 10.
+     - low
+     - Give both grades from ``make sram-timing``, which times both periods.
+     - ``make sram-timing`` on the release layout (run 25)
+     - fixed
+   * - V5
+     - The plan said only pilots accepted in the clock of a clearing set
+       change or the clock before are dropped. Every pilot still in the
+       pipeline at the clear is lost, up to 12 clocks before it (11 in
+       release 1.4); what the block keeps is the same, since the clear
+       zeroes the spectra and gains.
+     - low
+     - Say that every pilot in flight is lost and that those accepted up to
+       the clearing clock leave no trace.
+     - ``make pilot-unit``, its clear cases
+     - fixed
+   * - V6
+     - The new handshake had no test of its own: the locked bench never
+       offers a pilot within 44 clocks after or 8 clocks before a
+       boundary, and the four-state reset check ties every pilot input low
+       and runs at 12.152 ns only.
+     - low
+     - A unit testbench of the pilot path at both clocks, with set changes
+       and clears around an acceptance, and a reset check with pilots
+       active.
+     - ``make pilot-unit`` and ``make pilot-unit-fault``; the reset check
+       with pilots active was run by the reviewer on the RTL and the first
+       netlist at both clocks and is not part of the project
+     - fixed, the reset check with pilots open
+   * - V7
+     - The plan cited a run 25 that had no record, and wrote hold at the
+       fast corner and in the shift mode down nowhere.
+     - low
+     - Write run 25's record, with the class tables, the ports and hold in
+       both modes.
+     - the release 1.5 run record
+     - fixed

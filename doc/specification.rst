@@ -10,7 +10,8 @@ coefficients are tracked from the pilots that the chip's OFDM demodulator finds
 in the residual, and each new set is swapped in at an OFDM symbol boundary.
 
 The block runs at 82.29 MHz, nine clocks per sample of the 9.142857 MS/s
-stream, and is built from the same RTL for sky130 and for IHP SG13G2. This
+stream of an 8 MHz channel, or at 102.857 MHz for the 11.428571 MS/s of a
+10 MHz channel (see Speed grades), and is built from the same RTL for sky130 and for IHP SG13G2. This
 document describes what you see at the ports and the arithmetic that the
 reference model repeats bit for bit. The ports and registers are listed in
 the interface description. Integration rules are in the integration notes.
@@ -27,7 +28,7 @@ Clocks and resets
      - Drives
    * - Core clock
      - ``clk``
-     - 12.152 ns
+     - 12.152 ns, or 9.722 ns at the faster speed grade
      - every datapath unit and all six SRAMs
    * - Fabric clock
      - ``hclk``
@@ -229,8 +230,12 @@ two successive clocks. ``pil_ready`` is also low while ``rst_n`` is asserted,
 while the spectra are being cleared, and from the clock after the last pilot of
 a symbol (``pil_last``) is accepted until its bin has been written. If that
 pilot starts an update, ``pil_ready`` stays low until the transform has read
-both spectra, about 2,160 clocks after the acceptance. Each pilot is processed
-with the active set of the clock in which it is accepted.
+both spectra, about 2,160 clocks after the acceptance. Every pilot input is
+registered beside its pin in every clock, and the block takes an accepted
+pilot from these copies one clock later. Each pilot is therefore processed
+with the active set of the clock after the one in which it is accepted. A
+pilot accepted in the clock at which a new set clears the spectra (see
+Register sets), or in the clock before it, is dropped.
 
 Each pilot carries ``pil_i``, ``pil_q`` (12-bit two's complement),
 ``pil_carrier`` (carrier index k, 0 to 32,767), ``pil_p2`` (1 for a P2 pilot,
@@ -424,7 +429,8 @@ Timing of the update
 The shadow set is ready between 3,000 and 3,600 clocks after the clock in
 which the ``pil_last`` pilot was accepted. At four lanes the RTL took 3,297
 clocks: 14 until the pilot's bin is written, then 1,637 for the transform of
-each class and the rest for the step. At three lanes the step has eight
+each class and the rest for the step. The pilot port registers of release
+1.5 add one clock to the first part. At three lanes the step has eight
 taps fewer; the total was not measured again, and the testbench holds every
 update to the window. ``UPDATE_COUNT`` counts finished updates. Both classes
 are transformed also with MISO off, so the time does not depend on the
@@ -472,6 +478,21 @@ differs from the old one (the fields as written, before any limit), both coeffic
 class gains are cleared, a running update is dropped, and the TAPS+4 strobes
 starting with strobe n+4 are uncancelled. Pilots are held off while the
 spectra are cleared.
+
+After the clear, the loop converges from zero coefficients as it does after
+``rst_n``. How fast depends on the pilots of the symbols that follow, not on
+how the change was made. A P2 symbol writes every bin that its carriers
+reach, while a PP1 scattered symbol writes a quarter of them, so the other
+bins keep the error of up to three symbols before, and a step that suits P2
+symbols overshoots. In the testbench's loop (1K, PP1, 12 P2 symbols in a
+frame of 20, ``AVERAGE`` 0, loop delay 5, ``STEP`` 1), the echo suppression
+reached 12 dB 4 symbols (19,440 clocks) after a change that took effect at
+frame positions 0 to 7, and 10 to 16 symbols (48,600 to 77,760 clocks) after
+one at positions 8 to 16. The normalization rounds the division by the
+main-path gain to a power of two, so the loop gain can change by a factor of
+two with a small change of that gain. With a main-path amplitude of 2,048
+after boost removal it halves between loop delays 4 and 5. Choose ``STEP``
+for the pilot pattern and the main-path level in use.
 
 The new set becomes active, and cleared coefficients take effect, at the
 start of the lane schedule for sample n+4, which lies between 10 and 30 clocks
@@ -524,12 +545,182 @@ times by 2.2 (late), and their clock-to-output arcs and their hold times by
 0.55 (early). The section SRAM derate derives the four factors. Every figure
 below that rests on the SRAM views is an estimate.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves both channel widths. It is closed with ``clk`` at
+9.722 ns and signed off twice: as ``echo_canceller`` at 12.152 ns and as
+``echo_canceller_bw10`` at 9.722 ns. The functional constraints take the
+core period as their only input (``CORE_PERIOD``), and their reset bound and
+crossing bounds are one period of the faster grade, 9.722 ns, at both
+grades. Every other budget is in nanoseconds and stays the same, so the
+internal share of each port shrinks by 2.43 ns at the faster grade. Logic
+between registers has 9.37 ns after the uncertainty, and an SRAM read
+4.861 ns.
+
+Release 1.4's layout, timed at 9.722 ns, failed at 925 endpoints in seven
+classes (run 24). Both of its databases lost exactly the 2.43 ns of the
+period, and the worst path of every class lay between 10.9 and 11.5 ns.
+Synthesis builds each path for the clock of its constraints and gives the
+rest back as area. Release 1.4 was synthesized for 12.152 ns, which its
+netlist met with 0.05 ns to spare by the synthesis estimate, so its adders
+and products were just fast enough for the slower clock. That cause is
+common to the arithmetic classes, and the first fix is a flow setting:
+synthesis and layout run at 9.722 ns (``CORE_PERIOD`` in the flow
+settings). Synthesis alone does not close the grade. Its estimate still
+misses 9.722 ns by 0.32 ns, with -2.38 ns before any repair on its fan-out
+wire model, and the layout's repair closes the rest.
+
+Two changes follow from the layout. The lane multiply takes a second
+register stage, because the lane class stayed the one most at the mercy of
+placement: in one trial the placer stretched lane 1 between its operand
+registers beside the coefficient bank and its products, and its product
+path missed by 2.39 ns where the other lanes kept +0.04 ns or more. The
+pilot inputs get port registers, because the handshake itself stood
+between the pins and the first register.
+
+.. list-table:: Path classes at 9.722 ns, slow corner, worst slack in ns
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4, routed (run 24)
+     - Cause
+     - Fix
+     - Expected
+     - Release 1.5, placed / routed (run 25)
+   * - Lane multiply-accumulate
+     - -1.786 (186 endpoints)
+     - the complex product, accumulate and lane sum built for 12.152 ns;
+       the product the most sensitive path to placement
+     - synthesis at 9.722 ns, and the four partial products registered
+       before their sum
+     - the 2.43 ns that synthesis gave to area back, and the product
+       split over two clocks
+     - +0.390 / +0.444
+   * - Update and stepping
+     - -1.788 (193)
+     - the update's multipliers built for 12.152 ns
+     - synthesis at 9.722 ns
+     - the 2.43 ns back, less the wire of a wider netlist
+     - +0.385 / +0.505
+   * - Transform butterflies and twiddles
+     - -1.694 (342)
+     - twiddle products and their sums built for 12.152 ns
+     - synthesis at 9.722 ns
+     - as above
+     - +0.410 / +0.514
+   * - Pilot input
+     - -1.693 (156)
+     - ``pil_valid`` through the accept term into a clock-gate enable
+       whose clock pin stood 1.38 ns ahead of the tree's mean; the MISO
+       split's products built for 12.152 ns
+     - a register for each pilot pin with no logic in front, the accept
+       formed a clock later from the copies, and synthesis at 9.722 ns
+     - the port paths keep the 2.77 ns share less the wire from the pins
+     - +0.425 / +0.244, the worst routed path ``pil_carrier`` into its port register (+1.822 placed)
+   * - History read decode
+     - -1.582 (5)
+     - eight full adders from ``active_rest`` into ``read_zero``
+     - synthesis at 9.722 ns
+     - the 2.43 ns back
+     - +0.676 / +0.693
+   * - Spectrum read-modify-write
+     - -1.393 (30)
+     - the averaging adder after the SRAM read
+     - synthesis at 9.722 ns
+     - as above
+     - over +1.0 / +0.775
+   * - Residual
+     - -1.187 (13)
+     - the lane sum's three-way add and the rounding subtraction; the
+       latency of four clocks leaves no room for a stage
+     - synthesis at 9.722 ns
+     - as above
+     - +0.640 / +0.778
+   * - Reset and crossing bounds
+     - untimed at 9.722 ns; ``scan_in[0]`` into ``u_regs.committed[78]``
+       would miss by 1.03
+     - the bounds were one period of 12.152 ns, and ``scan_in[0]`` was
+       timed from ``clk``'s mean arrival into the ``hclk`` flops at the
+       head of chain 0, a crossing
+     - bounds of 9.722 ns at both grades; ``scan_in[0]`` timed against
+       ``hclk``, the clock of the flops that it reaches
+     - the bounds met, with ``scan_in[0]`` inside the ``hclk`` period
+     - over +1.0 / over +1.0, with ``rst_n`` at +8.142 and ``scan_in`` at +1.586
+   * - Hold at the fast corner, shift mode
+     - not timed
+     - repaired by the flow in both modes, and at the fast corner alone on
+       the routed layout
+     - the same stages at 9.722 ns
+     - +0.05 or more in both modes
+     - at the fast corner, both modes: see the release 1.5 run record
+
+The placed figures of run 25 are timed with ideal clocks and the placement
+estimate, the routed ones with the propagated tree and the sign-off
+command's slow-corner parasitics. The cost of the grade is area: synthesis
+at 9.722 ns gives 44,055 cells against release 1.4's 38,456 (387 more of
+them registers, for the lane stage and the pilot ports), and the layout
+places 53,304 against 48,185.
+
+The lane stage registers the four 16 x 12 products of a tap and adds them
+a clock later. The window shift moves from phase 6 of the slot to phase 5,
+which was the one free clock, and the first tap from phase 7 to phase 6.
+The swap point stays in the shift clock, now phase 5, so the last tap of
+sample n+3 is still read before it and the first of n+4 after it. The last
+tap is read at phase 4 and reaches the lane sum at phase 8, where the
+estimate loads as before, so the residual latency of four clocks, the
+history read at phase 2 and the update's schedule do not change. A second
+stage would need the history read at phase 1, and the grade does not need
+it.
+
+The pilot port registers take one clock of the update's 3,600: the RTL
+takes a pilot one clock after the pins accept it, with the active set of
+that clock, and a ``pil_last`` so taken holds ``pil_ready`` low from the
+next clock. The clock between already has ``pil_ready`` low, since it is
+never high in two successive clocks. Acceptances keep their distance of an
+even number of clocks, on which the spectrum's read-modify-write relies.
+Every pilot still in flight when a new set clears the spectra is lost, as
+in release 1.4, and one accepted in the clock of the clear or in the clock
+before it leaves no trace: it reaches no bin and starts no update.
+
+The pilot pins lie on the north edge, at the head of the channel between the
+spectrum SRAMs, and the placer puts their registers at the foot of that
+channel, 450 to 600 um of wire from the pins. Four trials fixed them
+instead. Inside the channel, beside the pins, they stood 570 to 640 um from
+the nearest group of the spare-cell field, against its reach of 320 um, and
+on the band's clock tree the channel had 170 tracks for 175 nets. Packed at
+the channel's foot, the global route overflowed by 1,108 tracks round
+them, and spread over 30 rows there by 1,197, with setup at -0.74 ns. The
+registers are therefore left to the placer, and their slack is given for
+each layout in its run record.
+
+The clock tree is part of the budget. Port budgets count from the mean
+arrival at the registers, so the insertion delay cancels for every port
+register near that mean, and a register away from it loses or gains its
+distance. The macro regions' trees are balanced to that mean at the slow
+corner only, so a port register on one of them can arrive late at the fast
+corner and take a hold delay cell: in the trial with the pilot registers
+inside the channel, on the spectrum's tree, they came 0.14 ns late there,
+and a delay cell took 1.29 ns of setup from ``pil_i[10]`` at the slow
+corner. In release 1.4 the ``clk`` insertion grew 0.36 ns to 4.035 ns at
+the slow corner. Of that, 0.31 ns came from the tree stage: the builder
+balances the band to its latest gated branch, the transform's datapath gate
+with 789 registers, whose gated tree grew from 1.21 ns to 1.43 ns when its
+first net grew from 32 um to 282 um. The routes added the rest. ``hclk``
+arrived 0.24 ns before ``clk`` there because its one root net ran along the
+die's north edge and down the pilot channel, over little else, and came out
+0.051 ns faster than estimated. Neither figure moves a timed path by
+itself, since each port counts from its own clock's mean arrival and the
+crossings are bounded without clock latency. Release 1.5's figures are in
+the integration notes.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
 An SRAM gives its read data after the falling edge of its clock, and the
 capture register samples it at the next rising edge. The read therefore has
-half a period, 6.076 ns, from the SRAM clock pin to the capture register,
+half a period, 6.076 ns (4.861 ns at the faster grade), from the SRAM clock
+pin to the capture register,
 less the register's setup time and the clock uncertainty. The hold check of
 the same path lies half a period before the launch, so it holds with more
 than 6 ns to spare whatever the early factor. In the typical view the
