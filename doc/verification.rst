@@ -573,6 +573,18 @@ happened to pass that way, but on netlists and on the RTL as synthesis reads
 it, bus reads ended with ERROR and commits never finished. The copies cost
 the sign-off bench check about 60 s (95 s for the twelve runs against 29 s).
 
+From release 1.4 on, ``history_stall`` keeps the pairing ahead of the
+history's writes only until the transmitted strobes restart. The strobe
+that ends the stop is off schedule and fixes the pairing again at the next
+received strobe, so reads of unwritten words end there. The read-gate
+mutant that the test caught up to release 1.3 is settled by a proof
+instead (section Mutants). A run that stops ``tx_valid`` for longer than
+the loop delay plus 28 received samples after the history is full, with
+every residual checked until the restart, would keep such reads over
+cancelled residuals for longer. The bench is locked in release 1.5, so the
+run waits for a release that opens it, and the weakness is listed in
+``tb/pending``.
+
 With a random start of the four-state simulator's own, which no run uses,
 ``reset_both`` still failed at its first clock edge. Where the reset
 synchronizer starts at 0 there, ``res_valid`` keeps its start value until

@@ -74,7 +74,7 @@
   // Stream on schedule, age of the slot, and clocks from read to shift
   wire regular = !tx_slip && tx_gap != 4'd0 && tx_gap <= 4'd9;
   wire [3:0] rx_age = (phase_count == 4'd0) ? 4'd9 : phase_count;
-  wire settled = !rx_strobe && phase_count >= 4'd3 && phase_count <= 4'd6 && !tx_slip;
+  wire settled = !rx_strobe && phase_count >= 4'd3 && phase_count <= 4'd5 && !tx_slip;
 
   always @* begin
     assume (!scan_en);
@@ -95,7 +95,7 @@
 `ifndef MONITOR_ONLY
       assert (matched);
       assert (phase_count <= 4'd8);
-      assert (!after_shift || phase_count == 4'd7);
+      assert (!after_shift || phase_count == 4'd6);
       assert (tx_gap <= 4'd10);
       assert (tx_gap != 4'd0 || (tx_count == 11'd0 && pair_count == 11'd0 && !paired &&
                                  written_count == 11'd0 && !write_pending &&
