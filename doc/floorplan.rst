@@ -393,6 +393,16 @@ The least reach is 400 um, of ``nand2_2``. With 20% of it kept for
 legalisation and routing detours, the field's reach is 320 um
 (``SPARE_REACH``).
 
+At the faster speed grade (``clk`` at 9.722 ns) the layout holds every path
+to the flow's setup margin of 0.35 ns, not to the block's floor of
+0.40 ns, so a spare may add no more than 0.35 ns there. ``make
+spare-field-grade`` derives a reach of 281 um (``nand2_2`` at 351 um) and a
+pitch of 140 um at that floor, and runs the floorplan check at 281 um. The
+field is release 1.4's, and on release 1.5's layout 18 registers of the
+transform, at the east end of the band, have no group within 281 um (the
+farthest at 302 um). An ECO at the faster grade takes its spares within
+281 um, or times the detour against the path's own slack.
+
 Note that at its own reach each type gives a slew of 0.56 to 0.77 ns at
 the register, against the design's maximum transition of 0.75 ns. A spare
 at the full reach can therefore need its drive-2 output type to drive the

@@ -11,13 +11,16 @@ AHB-Lite with the OFDM parameters of the received signal and the two delays
 of your loop.
 
 The block has TAPS = 8 x LANES taps. This build has three lanes and 24
-taps, so ``INFO`` reads 0xEC04_0318 in release 1.4, 0xEC03_0318 with ECO 2,
+taps, so ``INFO`` reads 0xEC04_0318 in releases 1.4 and 1.5, 0xEC03_0318 with ECO 2,
 0xEC02_0318 in release 1.3 and with ECO 1, and 0xEC01_0318 in release 1.1.
 Release 1.4 carries ECO 2's transmit-schedule check in its RTL, recovers
 from a transmitted slip, and is laid out anew on release 1.3's floorplan,
 with its field of spare cells for later metal-only changes (the floorplan
-guide, section Spare-cell field). Its database is the one to integrate
-(section Release 1.4 under Views). The layout figures in these notes are marked with the
+guide, section Spare-cell field). Release 1.5 adds the speed grade for
+10 MHz channels: its one layout is signed off with ``clk`` at 12.152 ns
+(82.29 MHz) and at 9.722 ns (102.857 MHz), so the same database serves both
+channel widths. Its database is the one to integrate (section Release 1.5
+under Views). The layout figures in these notes are marked with the
 sign-off run that gave them. Release 1.1 (run 15, commit
 5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
 its clock insertion and SRAM timing are given from run 15. The ports and
@@ -35,8 +38,9 @@ Clocks
      - Relation
    * - Core clock
      - ``clk``
-     - 12.152 ns (82.29 MHz)
-     - nine clocks per sample of the 9.142857 MS/s stream
+     - 12.152 ns (82.29 MHz) for 8 MHz channels, 9.722 ns (102.857 MHz)
+       for 10 MHz channels
+     - nine clocks per sample of the 9.142857 or 11.428571 MS/s stream
    * - Fabric clock
      - ``hclk``
      - 20 ns (50 MHz)
@@ -753,10 +757,11 @@ not against its clock pins, so treat each clock pin as a sink with the
 insertion delay below. The figure is the mean arrival at the block's
 registers, midway between the early and the late arrival, from the pin's
 edge, with parasitics extracted at each corner's RC rules. It is the sign-off
-command's figure of run 23 (release 1.4), and the port budgets count from
-it. Delay cells
-at the root of the ``hclk`` tree bring its mean arrival close to that of
-``clk``, because the shift mode clocks both in phase.
+command's figure of run 26 (release 1.5), and the port budgets count from
+it. The trees do not depend on the speed grade, so the figures hold at both
+clock periods. Delay cells at the root of the ``hclk`` tree bring its mean
+arrival close to that of ``clk``, because the shift mode clocks both in
+phase.
 
 .. list-table::
    :header-rows: 1
@@ -765,29 +770,38 @@ at the root of the ``hclk`` tree bring its mean arrival close to that of
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``clk`` (6,786 registers, 75 spare flops among them)
-     - 4.035 ns
-     - 2.228 ns
-     - 1.474 ns
+   * - ``clk`` (7,173 registers, 75 spare flops among them)
+     - 3.910 ns
+     - 2.164 ns
+     - 1.432 ns
    * - ``hclk`` (248 registers)
-     - 3.795 ns
-     - 2.165 ns
-     - 1.445 ns
+     - 3.912 ns
+     - 2.167 ns
+     - 1.430 ns
 
 ``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
-arrival around that mean. On run 23's layout, with the maximum RC rules at
-both corners, ``clk`` arrives at its registers from 4.017 to 4.342 ns at the
-slow corner (skew 0.325 ns) and from 1.579 to 1.747 ns at the fast corner
-(skew 0.168 ns), and ``hclk`` from 3.873 to 4.026 ns (0.153 ns) and from
-1.496 to 1.611 ns (0.115 ns). The registers on port paths lie within
-0.127 ns of the mean at the slow corner (sign-off: 0.124 ns). Release 1.3's figures (run 19) were
-3.679, 2.039 and 1.351 ns for ``clk`` and 3.628, 2.014 and 1.336 ns for
-``hclk``. Release 1.4's ``clk`` tree is 0.36 ns longer at the slow corner,
-and its ``hclk`` arrives 0.24 ns before ``clk`` there, where release 1.3's
-arrived 0.05 ns before, although the tree stage left the two within
-0.011 ns. Balance your ``hclk`` tree to the block's own ``hclk`` figure, not
-to that of ``clk``. Release 1.1's figures (run 15) were 3.606, 1.995 and
-1.322 ns for ``clk`` and 3.558, 1.972 and 1.303 ns for ``hclk``.
+arrival around that mean. On run 26's layout, with the maximum RC rules at
+both corners, ``clk`` arrives at its registers from 3.908 to 4.289 ns at the
+slow corner (skew 0.381 ns) and from 1.519 to 1.730 ns at the fast corner
+(skew 0.211 ns), and ``hclk`` from 3.999 to 4.122 ns (0.123 ns) and from
+1.529 to 1.576 ns (0.047 ns). The registers on ``clk`` port paths lie within
+0.166 ns of the mean at the slow corner. The pilot link's port registers
+stand at the foot of the channel between the spectrum SRAMs, 450 to 600 um
+of wire from their pins, wherever the placer puts them.
+
+Release 1.4's figures (run 23) were 4.035, 2.228 and 1.474 ns for ``clk``
+and 3.795, 2.165 and 1.445 ns for ``hclk``. Its ``clk`` tree was 0.36 ns
+longer than release 1.3's at the slow corner, because the tree builder
+balances the band to its latest gated branch, the transform's datapath gate
+with 789 registers, whose gated tree had grown by 0.2 ns, and its ``hclk``
+arrived 0.24 ns before ``clk``, because its one root net ran along the die's
+north edge and down the pilot channel over little else and came out faster
+than estimated. Release 1.5's trees are 0.13 ns shorter and arrive together
+(0.002 ns apart). Balance your ``hclk`` tree to the block's own ``hclk``
+figure, not to that of ``clk``. Release 1.3's figures (run 19) were 3.679,
+2.039 and 1.351 ns for ``clk`` and 3.628, 2.014 and 1.336 ns for ``hclk``,
+and release 1.1's (run 15) 3.606, 1.995 and 1.322 ns and 3.558, 1.972 and
+1.303 ns.
 
 The insertion grows 2.7 times from ff to ss. Balance your tree at ss, where
 the setup budgets are tight. A tree of the same kit's buffers scales in about
@@ -833,18 +847,25 @@ change at the clock edge but not before it.
      - ``hclk``
      - 10 ns
      - 10 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:1]``, ``scan_out``
      - ``clk``
      - 4.9 ns
      - 4.9 ns
+   * - ``scan_in[0]``, whose chain starts on the ``hclk`` flops
+     - ``hclk``
+     - 4.9 ns
+     -
    * - every port in scan shift
      - ``clk``, ``hclk``
      - 20 ns
      - 20 ns
 
-``rst_n`` has no clocked budget. Its path from the pin to the reset
-synchronizers is bounded to one core period, 12.152 ns, and it has no hold
-check. ``hresetn`` reaches the ``clk`` side only through a reset
+The budgets are the same in nanoseconds at both speed grades, so at
+9.722 ns your side keeps the same share and the block's side has 2.43 ns
+less. ``rst_n`` has no clocked budget. Its path from the pin to the reset
+synchronizers is bounded to one core period of the faster grade, 9.722 ns,
+at both grades, and it has no hold check. The crossings between ``clk`` and
+``hclk`` are bounded the same way. ``hresetn`` reaches the ``clk`` side only through a reset
 synchronizer, and that path is bounded to 20 ns from the pin.
 
 Every input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
@@ -858,11 +879,12 @@ Scan
 Every flop of the block is in one of eight scan chains, from ``scan_in[7:0]``
 to ``scan_out[7:0]``. The chains are stitched in the layout, and
 ``scan_out`` is tied low in the RTL, so only the netlist of the layout shifts.
-In run 10 the chains hold 859 to 872 flops (1.5% apart, 6,921 in all).
-Chain 0 begins with the 248 ``hclk`` flops and then passes to ``clk``
-flops through one lockup latch (``scan_lockup_0``, a ``dlxtn`` that is open
-while ``hclk`` is low). Its input is therefore sampled on ``hclk``, and the
-other chains and every chain's output are on ``clk``.
+In run 26 (release 1.5) the chains hold 927 to 929 flops (0.2% apart,
+7,421 in all). Chain 0 begins with the 248 ``hclk`` flops and then passes
+to ``clk`` flops through one lockup latch (``scan_lockup_0``, a ``dlxtn``
+that is open while ``hclk`` is low). Its input is therefore sampled on
+``hclk``, and its functional-mode budget counts from ``hclk`` (section Port
+timing), while the other chains and every chain's output are on ``clk``.
 
 To shift, you set ``test_mode`` and ``scan_en`` to 1, hold ``rst_n`` and
 ``hresetn`` high and drive ``clk`` and ``hclk`` in phase at up to 20 MHz.
@@ -918,7 +940,15 @@ release 1.4's layout (run 23, whose ``make release-reports`` runs
 (``u_work1`` port 1) and reaches zero at a factor of 13.2, the input pins
 have +8.177 ns or more, and at the fast corner the worst hold on an input
 pin is +0.125 ns, with the reads holding by more than 6 ns. No early
-factor from 0 up breaks a hold check. The macros' older TT 100 C view, which
+factor from 0 up breaks a hold check. On release 1.5's layout (run 26's
+parasitics, ``make sram-timing``, which times both clock periods) the read
+has half of either period: at 12.152 ns the worst read has +4.472 ns
+(``u_history.u_sram1``) and reaches zero at a factor of 13.3, and at
+9.722 ns it has +3.257 ns and reaches zero at 10.3, still about five times
+the slow-corner factor. The input pins have +8.263 ns or more at 12.152 ns
+and +5.833 ns or more at 9.722 ns. Hold does not depend on the period: the
+worst input pin holds by +0.126 ns at the fast corner and the reads by more
+than 4.9 ns at 9.722 ns, down to an early factor of 0. The macros' older TT 100 C view, which
 would give 5.9 ns and break the reads, is judged in the specification not to
 be a characterization. If the kit later brings corner views of the macros,
 time the block again with them in place of the derates.
@@ -951,9 +981,13 @@ so you build them from the release that you integrate.
        whole die on met1 to met4.
    * - Liberty
      - ``echo_canceller_slow.lib``, ``echo_canceller_typical.lib``,
-       ``echo_canceller_fast.lib``
+       ``echo_canceller_fast.lib``; ``echo_canceller_bw10_slow.lib``,
+       ``echo_canceller_bw10_typical.lib``, ``echo_canceller_bw10_fast.lib``
      - A timing model of the block in the functional mode at each corner,
-       made from the final layout with its extracted parasitics.
+       made from the final layout with its extracted parasitics, for the
+       core clock at 12.152 ns and at 9.722 ns. The cell is
+       ``echo_canceller`` in both, and each is written in a session of its
+       own corner.
    * - Netlist
      - ``echo_canceller.v``, ``echo_canceller_power.v``
      - The final netlist, without and with the supply connections.
@@ -962,9 +996,10 @@ so you build them from the release that you integrate.
        ``echo_canceller_fast.spef``
      - The extracted parasitics of the routed block at each corner.
    * - SDC
-     - ``echo_canceller_func.sdc``, ``echo_canceller_shift.sdc``
-     - The constraints of the functional and scan shift modes, with every
-       value resolved.
+     - ``echo_canceller_func.sdc``, ``echo_canceller_bw10_func.sdc``,
+       ``echo_canceller_shift.sdc``
+     - The constraints of the functional mode at each core clock and of the
+       scan shift mode, with every value resolved.
 
 Release 1.3's views come from ``make views``, as release 1.1's do. ECO 1's
 views are built from commit 4102eac, where ``make eco1`` writes them into
@@ -977,6 +1012,75 @@ gates that change their ``INFO`` bits, and that of the other ``hrdata`` bits
 and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
 slave's registers. Its clk insertion at the slow corner is 3.611 ns
 (run 17) against 3.606 ns.
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5's views come from ``make views`` and serve both channel widths:
+the netlists, abstract, GDS, parasitics and shift constraints are shared,
+and each speed grade has its own timing models and functional constraints.
+The die, pins, macro places and supply straps are release 1.4's, so its LEF
+pin positions are too, but the layout is new. ``make check-views`` passed
+77 of 79 comparisons on run 26's layout: at each grade the functional SDC
+view times the path from ``pil_carrier[7]`` 5.0 ps differently from the
+constraints at the typical corner, because the view and the read-back
+resolve the port budgets against two registers that lie within a few
+picoseconds of the mean arrival. ``scripts/port_timing.py`` gives the
+models by interface. The figures count from the clock pins, with the
+insertion delay, and they are the same at both grades, since each port's
+budget is in nanoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, corner
+     - Release 1.4
+     - Release 1.5
+   * - residual
+     - clock to output, late, slow
+     - 7.619 ns
+     - 7.247 ns (``res_q[2]``)
+   * - pilot link
+     - input setup, slow
+     - -1.405 ns
+     - -1.523 ns (``pil_i[0]``)
+   * - pilot link
+     - clock to output, late, slow
+     - 6.334 ns
+     - 5.792 ns (``pil_ready``)
+   * - AHB-Lite
+     - clock to output, late, slow
+     - 10.692 ns
+     - 9.697 ns (``hrdata[0]``)
+   * - AHB-Lite and ``hresetn``
+     - input setup, slow
+     - 1.699 ns
+     - 0.851 ns (``hresetn``)
+   * - received and transmitted samples
+     - input hold, fast
+     - 1.189 and 1.229 ns
+     - 1.131 and 1.150 ns
+
+In the sign-off runs every port meets its budget at both grades. The worst
+input is ``pil_carrier[7]``, with +0.244 ns at 9.722 ns and +2.674 ns at
+12.152 ns at the slow corner, and the worst input hold is +0.069 ns at the
+fast corner in the shift mode. The pilot link's budgets count from the
+registers that the pins feed directly, which the layout leaves at the foot
+of the north channel; hold repair has put delay cells in front of some of
+them.
+
+The block draws 69.20 mW on the bench workload at 82.29 MHz (release 1.4:
+66.62 mW) and 86.64 mW at 102.857 MHz, of which the SRAMs' stated power is
+42.50 and 53.35 mW. The static drop is 0.035% and 0.044% of the supply.
+
+No register stage that release 1.5 adds is visible at the ports. The pins
+accept a pilot as before, but the block takes it a clock later, with the
+active set of that clock, so the update's 3,000 to 3,600 clocks after a
+``pil_last`` include one more clock, and a pilot accepted in the clock of a
+clearing set change or in the clock before it is dropped. The lanes' second
+product stage uses the slot's free clock, so the residual still leaves four
+clocks after its received sample.
 
 Release 1.4
 ~~~~~~~~~~~

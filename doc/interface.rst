@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 12.152 ns
+     - core clock, 12.152 ns (8 MHz channels) or 9.722 ns (10 MHz channels)
    * - ``rst_n``
      - in
      - 1

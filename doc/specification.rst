@@ -653,7 +653,7 @@ between the pins and the first register.
        the routed layout
      - the same stages at 9.722 ns
      - +0.05 or more in both modes
-     - at the fast corner, both modes: see the release 1.5 run record
+     - +0.097 in ``func`` and +0.069 in ``shift`` at the fast corner, by the sign-off command (run 26)
 
 The placed figures of run 25 are timed with ideal clocks and the placement
 estimate, the routed ones with the propagated tree and the sign-off
@@ -990,3 +990,12 @@ time of 0 the worst input path still has +0.085 ns. The read paths have
 +4.753 ns at the old factor of 1.10, +4.471 ns at the cells' 1.82 and
 -0.108 ns at the 13.18 of the TT 100 C view. Only a characterization of the
 two macros at the corners would turn these estimates into measurements.
+
+At the faster grade the read has 4.861 ns, half of 9.722 ns. On release
+1.5's layout with run 26's parasitics, ``make sram-timing``, which times
+both periods, gives the worst read +4.472 ns at 12.152 ns, reaching zero at
+a factor of 13.3, and +3.257 ns at 9.722 ns, reaching zero at 10.3, about
+five times the slow-corner factor. The input pins keep +5.833 ns or more at
+9.722 ns. The hold checks do not depend on the period: the worst input pin
+holds by +0.126 ns at the fast corner, and the reads by more than 4.9 ns at
+9.722 ns, down to a factor of 0.

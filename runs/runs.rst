@@ -239,3 +239,20 @@ and corner. Area is the area of all cells and macros.
      - run 23's
      - run 23's
 
+   * - :doc:`25_release_1_5` (run 25, thirteen trial layouts of release 1.5 at 9.722 ns)
+     - global route, and for three of them sign-off ``slack``
+     - see the record; +0.244 at 9.722 ns for the one taken
+     - see the record
+     - see the record
+     - 74 to 1,197 tracks
+     - see the record
+     - see the record
+   * - :doc:`25_release_1_5` (run 26, ``make signoff --record`` on a clean checkout of ``d726dac``, release 1.5, both levels)
+     - sign-off, ``SIGNOFF OPEN`` at both levels (29 passed each, ``sdc``
+       open on tool rows)
+     - +2.674 at 12.152 ns, +0.244 at 9.722 ns (func, slow), +22.30 (shift)
+     - 0.00
+     - +0.069 (fast)
+     - global route 758 tracks
+     - 0
+     - 2,078,809 (cells and macros)

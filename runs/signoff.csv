@@ -3,19 +3,36 @@ echo_canceller,bench_cycles,147941
 echo_canceller,bench_residual_interval_clocks,9
 echo_canceller,bench_residual_latency_clocks,4
 echo_canceller,bench_tap_latency_symbols,2
-echo_canceller,cell_area_um2,523592
+echo_canceller,cell_area_um2,559230
 echo_canceller,core_area_um2,2.55858e+06
 echo_canceller,die_area_um2,2.70064e+06
-echo_canceller,excepted_endpoints,290
+echo_canceller,excepted_endpoints,288
 echo_canceller,exceptions,10
-echo_canceller,hold_slack_ns,0.085789
-echo_canceller,max_delays_ns,32.152
+echo_canceller,hold_slack_ns,0.068966
+echo_canceller,max_delays_ns,29.722
 echo_canceller,period_ns,12.152
-echo_canceller,power_mw,66.6157
-echo_canceller,setup_slack_ns,0.643367
-echo_canceller,synth_cells,38450
-echo_canceller,timed_endpoints,31107
-echo_canceller,wire_length_um,2.02734e+06
+echo_canceller,power_mw,69.1993
+echo_canceller,setup_slack_ns,2.67387
+echo_canceller,synth_cells,44049
+echo_canceller,timed_endpoints,32658
+echo_canceller,wire_length_um,2.06104e+06
+echo_canceller_bw10,bench_cycles,148034
+echo_canceller_bw10,bench_residual_interval_clocks,9
+echo_canceller_bw10,bench_residual_latency_clocks,4
+echo_canceller_bw10,bench_tap_latency_symbols,2
+echo_canceller_bw10,cell_area_um2,559230
+echo_canceller_bw10,core_area_um2,2.55858e+06
+echo_canceller_bw10,die_area_um2,2.70064e+06
+echo_canceller_bw10,excepted_endpoints,288
+echo_canceller_bw10,exceptions,10
+echo_canceller_bw10,hold_slack_ns,0.068966
+echo_canceller_bw10,max_delays_ns,29.722
+echo_canceller_bw10,period_ns,9.722
+echo_canceller_bw10,power_mw,86.6373
+echo_canceller_bw10,setup_slack_ns,0.243869
+echo_canceller_bw10,synth_cells,44049
+echo_canceller_bw10,timed_endpoints,32658
+echo_canceller_bw10,wire_length_um,2.06104e+06
 echo_canceller_eco1,bench_cycles,147941
 echo_canceller_eco1,bench_residual_interval_clocks,9
 echo_canceller_eco1,bench_residual_latency_clocks,4
