@@ -1279,7 +1279,13 @@ the block flat inside your design, read the netlist and each corner's file
 under your instance, for example
 ``read_spef -path u_echo_canceller -corner slow echo_canceller_slow.spef``.
 Every net with a load is annotated. Only outputs that drive nothing, such
-as unused SRAM data outputs, have no entry.
+as unused SRAM data outputs, have no entry. The input port ``htrans[0]``
+drives nothing either, since the slave reads ``htrans[1]`` alone: the
+views' extraction writes an entry for it that holds only its pin's
+0.1 fF, while the sign-off command's extraction writes none, so the
+sign-off parasitics leave one driver more without an entry than the views
+check counts (946 against 945 in release 1.4, 953 against 952 in release
+1.3). Nothing is timed through it.
 
 Constraints
 ~~~~~~~~~~~

@@ -226,6 +226,13 @@ byte-identical to run 26's, with run 26's parasitics: the SRAM reads keep
 +4.472 ns at 12.152 ns and +3.257 ns at 9.722 ns, and the grade table's
 classes are those of the specification's section Timing, Speed grades.
 
+The one driver that release 1.4's sign-off parasitics left without an
+entry beyond the views check's count (946 against 945) is the input port
+``htrans[0]``, which drives nothing: the views' extraction writes an entry
+holding only its pin's capacitance, and the sign-off command's writes none.
+Release 1.3 shows the same difference (953 against 952). The integration
+notes say so.
+
 Not done or not checked
 -----------------------
 
