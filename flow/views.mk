@@ -9,6 +9,10 @@ export VIEW_RULES_SLOW := $(EXTRACT_RULES)
 export VIEW_RULES_TYPICAL := $(subst .max.,.nom.,$(EXTRACT_RULES))
 export VIEW_RULES_FAST := $(subst .max.,.min.,$(EXTRACT_RULES))
 
+# The open timer, which resolves the constraints views as the read-back
+# reads them
+VIEW_TIMER := sta -no_init -no_splash -exit
+
 # Router settings for timing models
 export VIEW_TIMING_HOOK ?= tools/timing_view.tcl
 
@@ -55,15 +59,15 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)_$(corner).lib): $(VIEWS)/$(1)_%.l
 	VIEW_GRADE=$(1) VIEW_CORNER=$$* CORE_PERIOD=$(VIEW_PERIOD_$(1)) \
 	  $$(LAYOUT) scripts/write_timing_view.tcl 2>&1 | tee $$(LOGS)/views_timing_$(1)_$$*.log
 
-$(VIEWS)/$(1)_func.sdc: constraints/func.sdc $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+$(VIEWS)/$(1)_func.sdc: constraints/func.sdc $(VIEWS)/$(DESIGN_TOP).v $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
 	VIEW_GRADE=$(1) VIEW_MODE=func CORE_PERIOD=$(VIEW_PERIOD_$(1)) \
-	  $$(LAYOUT) scripts/write_sdc_view.tcl 2>&1 | tee $$(LOGS)/views_sdc_$(1)_func.log
+	  $$(VIEW_TIMER) scripts/write_sdc_view.tcl 2>&1 | tee $$(LOGS)/views_sdc_$(1)_func.log
 endef
 $(foreach grade,$(VIEW_GRADES),$(eval $(call grade_views,$(grade))))
 
 # Shift mode constraints, the same at both grades
-$(VIEWS)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
-	VIEW_GRADE=$(DESIGN_TOP) VIEW_MODE=shift $(LAYOUT) scripts/write_sdc_view.tcl 2>&1 | tee $(LOGS)/views_sdc_shift.log
+$(VIEWS)/$(DESIGN_TOP)_shift.sdc: constraints/shift.sdc $(VIEWS)/$(DESIGN_TOP).v $(VIEW_SPEFS) scripts/write_sdc_view.tcl $(VIEW_LAYOUT_INPUTS) | $(LOGS)
+	VIEW_GRADE=$(DESIGN_TOP) VIEW_MODE=shift $(VIEW_TIMER) scripts/write_sdc_view.tcl 2>&1 | tee $(LOGS)/views_sdc_shift.log
 
 # Layers that the abstract must block, and the layer of its supply pins
 export CHECK_ROUTING_LAYERS := met1 met2 met3 met4
