@@ -1021,12 +1021,12 @@ the netlists, abstract, GDS, parasitics and shift constraints are shared,
 and each speed grade has its own timing models and functional constraints.
 The die, pins, macro places and supply straps are release 1.4's, so its LEF
 pin positions are too, but the layout is new. ``make check-views`` passed
-77 of 79 comparisons on run 26's layout: at each grade the functional SDC
-view times the path from ``pil_carrier[7]`` 5.0 ps differently from the
-constraints at the typical corner, because the view and the read-back
-resolve the port budgets against two registers that lie within a few
-picoseconds of the mean arrival. ``scripts/port_timing.py`` gives the
-models by interface. The figures count from the clock pins, with the
+79 of 79 comparisons on run 26's layout (run 27). The SDC views are
+resolved by an open timer from the netlist and parasitics views, as your
+timer reads them: resolved by the layout tool, they counted the port
+budgets from another register within picoseconds of the mean arrival and
+timed 5.0 ps apart at the typical corner. ``scripts/port_timing.py`` gives
+the models by interface. The figures count from the clock pins, with the
 insertion delay, and they are the same at both grades, since each port's
 budget is in nanoseconds:
 

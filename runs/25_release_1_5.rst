@@ -136,8 +136,8 @@ from that density: the routes across it cross a line at x = 480 um 694
 times in trial b and 691 times in release 1.4. The overflow stays open in
 ``tb/pending``, with the cell count.
 
-Run 26: sign-off
-----------------
+Runs 26 and 27: sign-off
+------------------------
 
 Run 26 took 55 min 56 s. Its final DEF is byte-identical to trial m's, at 6
 and 8 threads. Both levels ended with ``SIGNOFF OPEN``: 29 checks passed
@@ -218,8 +218,10 @@ The view is written by the layout tool, which resolves each port budget
 against the register nearest the mean clock arrival at all three corners,
 and it is read back in the open timer, whose own resolution picks another
 register among candidates that lie within a few picoseconds of each other.
-The check's tolerance is 1 ps. Release 1.4's views passed. The figure is
-listed open in ``tb/pending``. Because ``make release-reports`` stops at
+The check's tolerance is 1 ps. Release 1.4's views passed. From
+``d2c38a7`` the SDC views are resolved in the open timer, from the netlist
+and parasitics views, and run 27, ``make views check-views`` on run 26's
+layout with that commit, passed 79 of 79. Because ``make release-reports`` stops at
 that check, the port timing, the SRAM timing, the grade table and the
 picture were made after run 26 on the working build, whose final DEF is
 byte-identical to run 26's, with run 26's parasitics: the SRAM reads keep
@@ -246,7 +248,9 @@ Not done or not checked
 * The pilot port registers are left where the placer puts them, 450 to
   600 um from their pins, and hold repair adds delay cells in front of some
   of them.
-* The SDC views differ from the constraints by 5 ps at the typical corner.
+* Run 26's SDC views differed from the constraints by 5 ps at the typical
+  corner; the views of ``d2c38a7`` pass (run 27), but no whole
+  ``make signoff`` ran on that commit.
 * The reset check with pilots active, which the reviewer of the plan ran,
   is not part of the project.
 * The trials' overflow figures are single draws of placements whose

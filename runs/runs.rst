@@ -256,3 +256,11 @@ and corner. Area is the area of all cells and macros.
      - global route 758 tracks
      - 0
      - 2,078,809 (cells and macros)
+   * - :doc:`25_release_1_5` (run 27, ``make views check-views`` on run 26's layout at ``d2c38a7``)
+     - the hand-off views of both grades, 79 of 79 comparisons
+     - run 26's
+     - run 26's
+     - run 26's
+     - run 26's
+     - run 26's
+     - run 26's
