@@ -6,7 +6,33 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 
-BUILD ?= build/echo_canceller
+# Layouts: the block (VARIANT=block) and the strip derivative
+# (VARIANT=strip), each in a build folder of its own, from the same scripts
+VARIANT ?= block
+ifeq ($(VARIANT),strip)
+include flow/strip.mk
+BUILD ?= build/$(DESIGN_TOP)_strip
+else ifeq ($(VARIANT),block)
+BUILD ?= build/$(DESIGN_TOP)
+else
+$(error VARIANT is block or strip, not $(VARIANT))
+endif
+
+# Every result of a build stays in its own folder. Given on the command
+# line, RESULTS or REPORTS would pair one build's stamps with another's
+# databases and rebuild stages into the other folder.
+ifneq ($(filter command line,$(origin RESULTS) $(origin REPORTS) $(origin LOGS) $(origin KIT) $(origin STAMPS)),)
+$(error set BUILD, not RESULTS, REPORTS, LOGS, KIT or STAMPS: they follow BUILD)
+endif
+
+# A build folder holds one layout only
+BUILT_VARIANT := $(strip $(shell cat $(BUILD)/variant 2>/dev/null))
+ifneq ($(BUILT_VARIANT),)
+ifneq ($(BUILT_VARIANT),$(VARIANT))
+$(error $(BUILD) holds the $(BUILT_VARIANT) layout, not the $(VARIANT) layout: give VARIANT=$(BUILT_VARIANT) or another BUILD)
+endif
+endif
+
 export RESULTS := $(BUILD)/results
 export REPORTS := $(BUILD)/reports
 export LOGS := $(BUILD)/logs
@@ -26,7 +52,7 @@ EQUIV_NETLIST ?= $(RESULTS)/6_final.v
 
 include tools/tools.mk
 
-.PHONY: ci-bench size-goals spare-serve spare-field spare-field-grade cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
+.PHONY: check-floorplan-targets-fault signoff-layout ci-flow-strip ci-bench size-goals spare-serve spare-field spare-field-grade cell-account congestion-map signoff layout-checks eco finish route groute clock-report cts layout-script bench-4state picture timing all synth synth-ihp tech-map sram-slew floorplan place detail ci ci-sources ci-flow check-floorplan check-spares-fault early equiv clean FORCE
 
 all: detail
 
@@ -47,6 +73,7 @@ $(STAMPS)/%.sha256: FORCE
 SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
 $(STAMPS)/settings.txt: FORCE
 	@mkdir -p $(@D)
+	@echo $(VARIANT) >$(BUILD)/variant
 	@printf '%s\n' $(foreach name,$(SETTINGS),'$(name)=$($(name))') >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else echo "content_stamp: settings have new values"; mv $@.new $@; fi
 
@@ -55,6 +82,7 @@ $(STAMPS)/settings.txt: FORCE
 SYNTH_SETTINGS := $(shell sed -n '/^\# Floorplan/q; s/^export \([A-Z0-9_]*\) .*/\1/p' flow/settings.mk)
 $(STAMPS)/settings_synth.txt: FORCE
 	@mkdir -p $(@D)
+	@echo $(VARIANT) >$(BUILD)/variant
 	@printf '%s\n' $(foreach name,$(SYNTH_SETTINGS),'$(name)=$($(name))') >$@.new
 	@if cmp -s $@.new $@; then rm $@.new; else echo "content_stamp: synthesis settings have new values"; mv $@.new $@; fi
 
@@ -255,6 +283,29 @@ check-spares-fault: $(SPARE_FAULT_DEF) $(SPARE_FAULT_NETLIST)
 	if [ $$status -eq 0 ]; then echo "check-spares-fault: the check fails on the broken field as it must"; fi; \
 	exit $$status
 
+# Floorplan check of the placed design against the other layout's targets.
+# It must fail, and among its failures must be the sample pins' side and
+# the outline. The check must also run to its end, so that a crash does not
+# pass for a failure.
+TARGETS_FAULT_DIR := $(BUILD)/targets_fault
+check-floorplan-targets-fault: $(CHECK_DEF) $(NETLIST)
+	mkdir -p $(TARGETS_FAULT_DIR)
+	if FLOORPLAN_TARGETS=$(FAULT_TARGETS) CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST=$(NETLIST) \
+	  CHECK_REPORT=$(TARGETS_FAULT_DIR)/check_floorplan.txt \
+	  $(LAYOUT) scripts/check_floorplan.tcl >$(TARGETS_FAULT_DIR)/check_floorplan.log 2>&1; then \
+	  echo "check-floorplan-targets-fault: the check passed against $(FAULT_TARGETS)"; exit 1; fi
+	report=$(TARGETS_FAULT_DIR)/check_floorplan.txt; \
+	grep '^FAIL ' $$report | cut -c1-200 || true; \
+	status=0; \
+	if ! grep -q '^check_floorplan: [0-9]* passed, [0-9]* failed' $(TARGETS_FAULT_DIR)/check_floorplan.log; then \
+	  echo "check-floorplan-targets-fault: the check stopped before its end, see $(TARGETS_FAULT_DIR)/check_floorplan.log"; status=1; fi; \
+	for item in 'pins_rx_*' die_outline; do \
+	  if ! awk -v line="FAIL $$item:" 'index($$0, line) == 1 {found = 1} END {exit !found}' $$report; then \
+	    echo "check-floorplan-targets-fault: no FAIL on $$item"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-targets-fault: the check fails against $(FAULT_TARGETS) as it must"; fi; \
+	exit $$status
+
 # Slew at the SRAM address and mask pins of a stage, with its SPEF if given
 SLEW_STAGE ?= 3_3_detail
 sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
@@ -346,9 +397,32 @@ grade-design:
 check-grade-design:
 	python3 scripts/grade_design.py check design.json design_bw10.json
 
-# Sign-off levels: the block at 12.152 ns and the faster speed grade at
-# 9.722 ns, both of the one layout
+# The strip's sign-off configuration against the block's
+.PHONY: check-variant-config
+check-variant-config:
+	python3 scripts/variant_config.py check signoff/$(DESIGN_TOP).toml signoff/$(DESIGN_TOP)_strip.toml
+
+# Sign-off levels of each layout, with the core period of each: the block
+# at 12.152 ns and the faster speed grade at 9.722 ns on the one layout, and
+# the strip at 12.152 ns on its own
+ifeq ($(VARIANT),strip)
+LEVELS := $(DESIGN_TOP)_strip
+else
 LEVELS := $(DESIGN_TOP) $(DESIGN_TOP)_bw10
+endif
+LEVEL_PERIOD_$(DESIGN_TOP) := 12.152
+LEVEL_PERIOD_$(DESIGN_TOP)_bw10 := 9.722
+LEVEL_PERIOD_$(DESIGN_TOP)_strip := 12.152
+
+# Floorplan targets of the layout, and the other layout's, which the
+# floorplan check must fail on
+FLOORPLAN_TARGETS := signoff/$(firstword $(LEVELS)).targets.tcl
+ifeq ($(VARIANT),strip)
+FAULT_TARGETS := signoff/$(DESIGN_TOP).targets.tcl
+else
+FAULT_TARGETS := signoff/$(DESIGN_TOP)_strip.targets.tcl
+endif
+export FLOORPLAN_TARGETS
 
 # Constraints and taps of the placed design, in every mode and corner, at
 # both levels
@@ -361,8 +435,12 @@ early: $(EARLY_DEF)
 	exit $$status
 
 # The project's own checks of the finished layout, in order, each reported
-# and counted; scan-shift reads the chain lengths of the floorplan check
-LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report size-goals spare-field-grade
+# and counted; scan-shift reads the chain lengths of the floorplan check.
+# The faster grade's spare field concerns the block's layout alone.
+LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report size-goals
+ifeq ($(VARIANT),block)
+LAYOUT_CHECKS += spare-field-grade
+endif
 layout-checks: finish
 	passed=0; open=0; failed=0; \
 	for check in $(LAYOUT_CHECKS); do \
@@ -375,35 +453,46 @@ layout-checks: finish
 	test $$failed -eq 0
 
 # Continuous integration: the sources' sign-off checks, the bench at the
-# faster grade's clock with the schedule-check mutants, and the flow through
-# detailed placement with the netlist proof, the early sign-off run and the
-# floorplan, scan and spare-field checks. The three parts run side by side.
+# faster grade's clock with the schedule-check mutants, and the flow of each
+# layout through detailed placement with the netlist proof, the early
+# sign-off run of its levels and the floorplan, scan and spare-field
+# checks. The four parts run side by side, the strip's in its own build
+# folder.
 CI_DEF := $(RESULTS)/3_3_detail.def
 CI_NETLIST := $(RESULTS)/3_3_detail.v
+CI_PARTS := ci-sources ci-flow ci-flow-strip ci-bench
 ci:
 	mkdir -p $(BUILD)
 	passed=0; failed=0; \
-	for part in ci-sources ci-flow ci-bench; do \
+	for part in $(CI_PARTS); do \
 	  ( $(MAKE) --no-print-directory $$part > $(BUILD)/$$part.log 2>&1; echo $$? > $(BUILD)/$$part.status ) & \
 	done; \
 	wait; \
-	for part in ci-sources ci-flow ci-bench; do \
+	for part in $(CI_PARTS); do \
 	  cat $(BUILD)/$$part.log; \
 	  if [ "$$(cat $(BUILD)/$$part.status)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$part failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 ci-sources:
-	$(MAKE) --no-print-directory check-grade-design
+	$(MAKE) --no-print-directory check-grade-design check-variant-config
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
 	signoff run signoff/$(DESIGN_TOP)_bw10.toml --only lock,design,bench
+	signoff run signoff/$(DESIGN_TOP)_strip.toml --only lock,design
+ci-flow-strip:
+	$(MAKE) --no-print-directory ci-flow VARIANT=strip
 ci-bench:
 	$(MAKE) --no-print-directory bench-4state BENCH_PERIOD=$(GRADE_PERIOD)
 	$(MAKE) --no-print-directory mutants-schedule
 	$(MAKE) --no-print-directory pilot-unit pilot-unit-fault
+ifeq ($(VARIANT),strip)
+CI_FLOW_CHECKS := equiv early check-floorplan check-floorplan-targets-fault check-spares-fault
+else
+CI_FLOW_CHECKS := equiv early check-floorplan check-floorplan-targets-fault check-spares-fault spare-serve spare-field
+endif
 ci-flow: $(CI_DEF) $(CI_NETLIST)
 	passed=0; failed=0; \
-	for check in equiv early check-floorplan check-spares-fault spare-serve spare-field; do \
+	for check in $(CI_FLOW_CHECKS); do \
 	  echo "ci-flow: running $$check"; \
 	  if $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(CI_NETLIST) EARLY_DEF=$(CI_DEF) CHECK_DEF=$(CI_DEF) SERVE_DEF=$(CI_DEF); \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci-flow: $$check failed"; fi; \
@@ -413,10 +502,12 @@ ci-flow: $(CI_DEF) $(CI_NETLIST)
 
 # Sign-off: the bench in the four-state simulator at both speed grades'
 # clocks, the schedule-check mutants, both mutant proofs with their
-# controls, the check of the grade's design description, the whole flow to
-# GDS with the project's own checks, then every check of the sign-off
-# command at both levels, each ending with its verdict.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# controls, the checks of the grade's design description and the strip's
+# configuration, then for the block and for the strip the whole flow to GDS
+# with the project's own checks, every check of the sign-off command at
+# each of its levels, each ending with its verdict, and the release
+# reports. SIGNOFF_ARGS=--record writes the run's figures to
+# runs/signoff.csv. Give no BUILD: each layout takes its own.
 SIGNOFF_ARGS ?=
 signoff:
 	status=0; \
@@ -425,19 +516,25 @@ signoff:
 	$(MAKE) mutants-schedule || status=1; \
 	$(MAKE) pilot-unit pilot-unit-fault || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
-	$(MAKE) check-grade-design || status=1; \
+	$(MAKE) check-grade-design check-variant-config || status=1; \
+	for variant in block strip; do \
+	  $(MAKE) signoff-layout VARIANT=$$variant || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
+	exit $$status
+signoff-layout:
+	status=0; \
 	$(MAKE) layout-checks || status=1; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) release-reports || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
 	exit $$status
 
 # The hand-off views read back with their port timing by interface, the
 # SRAM paths with the sign-off command's parasitics, the faster grade's timing table and the layout picture, once
 # the command has run
-SIGNOFF_DIR := build/signoff/$(DESIGN_TOP)
+SIGNOFF_DIR := build/signoff/$(firstword $(LEVELS))
 .PHONY: release-reports
 release-reports:
 	mkdir -p $(REPORTS)

@@ -55,6 +55,22 @@ export DIE_HEIGHT = 1341.80
 export FREEZE_CELL_AREA = 436487
 export CORE_MARGIN = 20
 export KEEPOUT_SIZE = 300
+export KEEPOUT_CORNER = southeast
+export KEEPOUT_CLEARANCE = 25
+
+# Macro arrangement: the block's rows along the south and north edges with
+# the work column at the east end, or the strip's two rows (SOUTH_ROW and
+# NORTH_ROW, west to east, macros and channel widths in um, with one open
+# gap * that takes what is left). Each macro's orientation is found from the
+# faces that its pins lie on, so that the pins named here face the side
+# given.
+export MACRO_ARRANGEMENT = column
+export MACRO_FACES = history0 din0*:north,addr0*:east history1 din0*:north,addr0*:west \
+  spectrum0 din0*:south,addr0*:east spectrum1 din0*:south,addr0*:west \
+  work0 din0*:south,addr0*:west work1 din0*:north,addr0*:west
+export SOUTH_ROW =
+export NORTH_ROW =
+export FACE_ROWS = 25
 export SOUTH_CHANNEL = 28
 export NORTH_CHANNEL = 31
 export EAST_CHANNEL_SOUTH = 60
@@ -71,6 +87,18 @@ export SPECTRUM_MACROS = *u_spectrum*u_macro
 export WORK_MACROS = *u_work*u_macro
 export PIN_LAYER_HORIZONTAL = met3
 export PIN_LAYER_VERTICAL = met2
+
+# Pin map: ports (comma-separated), edge, and the stretch between two
+# anchors, each a macro's, the core's or the keep-out's side with an offset
+# in um. The pilot stretch starts one large macro's width from the core's
+# west edge, as it has since the first three-lane layout. The core clock
+# stands beside the PLL.
+export PIN_GROUPS = rx_*,tx_*@left@history0.north@spectrum0.south \
+  res_*@right@keepout.north@work1.south \
+  pil_*@top@core.west+683.1@spectrum1.west \
+  hclk,hresetn,hsel,haddr*,htrans*,hwrite,hsize*,hwdata*,hready,hreadyout,hrdata*,hresp@top@spectrum1.east@work0.west \
+  rst_n,test_mode,scan_en,scan_in*,scan_out*@bottom@history1.east@keepout.west
+export CLOCK_PIN = clk@bottom@keepout.west-10
 
 # Power grid
 export RAIL_WIDTH = 0.48
@@ -94,6 +122,9 @@ export SPARE_STRIP = 25
 export SPARE_SPAN = 12
 export SPARE_AVOID = 400 500 500 700 700 600 800 900 1300 800 1500 900
 export SPARE_PORTS = hrdata*
+# Captured read data pins and register ports that may stay beyond the reach
+# of every group, where no group fits beside them
+export SPARE_UNSERVED = 0
 
 # Routing layers
 export MIN_ROUTING_LAYER = met1

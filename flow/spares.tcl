@@ -203,7 +203,13 @@ while {[llength $open_pins]} {
     }
   }
   if {$best eq ""} {
-    error "spares: [llength $open_pins] pins beyond the reach of every group, first at [lindex $open_pins 0]"
+    if {[llength $open_pins] > $::env(SPARE_UNSERVED)} {
+      error "spares: [llength $open_pins] pins beyond the reach of every group, first at [lindex $open_pins 0]"
+    }
+    foreach pin $open_pins {
+      puts [format "spares: pin at %.1f %.1f left beyond the reach of every group" {*}$pin]
+    }
+    break
   }
   lappend centres [lindex $best 0]
   set open_pins [lmap pin $open_pins {expr {[covers [lindex $best 0] $pin] ? [continue] : $pin}}]

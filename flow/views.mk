@@ -17,9 +17,8 @@ VIEW_TIMER := sta -no_init -no_splash -exit
 export VIEW_TIMING_HOOK ?= tools/timing_view.tcl
 
 # Speed grades, each named as its sign-off level, and the core period of each
-VIEW_GRADES := $(DESIGN_TOP) $(DESIGN_TOP)_bw10
-VIEW_PERIOD_$(DESIGN_TOP) := 12.152
-VIEW_PERIOD_$(DESIGN_TOP)_bw10 := 9.722
+VIEW_GRADES := $(LEVELS)
+$(foreach level,$(LEVELS),$(eval VIEW_PERIOD_$(level) := $(LEVEL_PERIOD_$(level))))
 
 VIEW_CORNERS := slow typical fast
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)

@@ -1,36 +1,5 @@
 # Floorplan and scan check
 
-# Targets of the specification
-set target_aspect 1.5
-set target_utilization 45.0
-set target_die [list $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
-set freeze_cell_area $::env(FREEZE_CELL_AREA)
-set utilization_tolerance 1.0
-set target_margin 20.0
-set keepout_size 300.0
-set keepout_layers {met1 met2 met3}
-set chain_count 8
-set chain_balance 0.10
-set routing_layers {met1 met4}
-set pin_row_distance 50.0
-set address_driver_distance 50.0
-set capture_distance 100.0
-set clock_keepout_distance 50.0
-set macro_channel [tcl::mathfunc::min $::env(SOUTH_CHANNEL) $::env(NORTH_CHANNEL) $::env(WORK_CHANNEL)]
-set east_rows $::env(WORK_EAST_ROWS)
-set macro_orientations {
-  history  {R180 MX}
-  spectrum {MY R0}
-  work     {R0 MX}
-}
-set port_edges {
-  {rx_* tx_*} west
-  res_* east
-  pil_* north
-  {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hrdata* hresp} north
-  {clk rst_n test_mode scan_en scan_in* scan_out*} south
-}
-
 set def_file $::env(CHECK_DEF)
 set netlist_file $::env(CHECK_NETLIST)
 set report_file $::env(CHECK_REPORT)
@@ -51,6 +20,96 @@ proc verdict {ok name detail} {
   }
 }
 
+# Stop on unusable targets
+proc reject_targets {detail} {
+  global passed failed report
+  verdict 0 floorplan_targets $detail
+  close $report
+  puts "check_floorplan: $passed passed, $failed failed"
+  exit 1
+}
+
+# Read the layout's targets, plain set commands taken without substitution
+set target_names {target_die die_tolerance target_aspect aspect_tolerance target_margin
+  keepout_size keepout_corner keepout_layers target_utilization utilization_tolerance
+  macro_orientations macro_channel east_rows pin_row_distance address_driver_distance capture_distance
+  port_edges clock_edge clock_keepout_distance routing_layers chain_count chain_balance}
+set corners {southwest southeast northwest northeast}
+set edges {west east south north}
+set targets {}
+set problems {}
+if {![info exists ::env(FLOORPLAN_TARGETS)] || $::env(FLOORPLAN_TARGETS) eq ""} {
+  lappend problems "FLOORPLAN_TARGETS is not set"
+} elseif {![file readable $::env(FLOORPLAN_TARGETS)]} {
+  lappend problems "no file $::env(FLOORPLAN_TARGETS)"
+} else {
+  set targets_file $::env(FLOORPLAN_TARGETS)
+  puts "check_floorplan: reading the targets of $targets_file"
+  set stream [open $targets_file]
+  set command ""
+  set line_number 0
+  while {[gets $stream line] >= 0} {
+    incr line_number
+    append command $line "\n"
+    if {![info complete $command]} {
+      continue
+    }
+    set text [string trim $command]
+    set command ""
+    if {$text eq "" || [string index $text 0] eq "#"} {
+      continue
+    }
+    if {[catch {llength $text} count] || $count != 3 || [lindex $text 0] ne "set" || [lindex $text 1] ni $target_names} {
+      lappend problems "line $line_number is not a plain set of a known target"
+    } elseif {[dict exists $targets [lindex $text 1]]} {
+      lappend problems "line $line_number sets [lindex $text 1] again"
+    } else {
+      dict set targets [lindex $text 1] [lindex $text 2]
+    }
+  }
+  close $stream
+  if {[string trim $command] ne ""} {
+    lappend problems "unfinished command at the end"
+  }
+}
+
+# Check the values
+if {[llength $problems] == 0} {
+  foreach name $target_names {
+    if {![dict exists $targets $name]} {
+      lappend problems "no $name"
+    }
+  }
+  dict for {name value} $targets {
+    set good [switch -- $name {
+      target_die {expr {[llength $value] == 2 && [string is double -strict [lindex $value 0]] && [string is double -strict [lindex $value 1]]}}
+      keepout_corner {expr {$value in $corners}}
+      clock_edge {expr {$value in $edges}}
+      routing_layers {expr {[llength $value] == 2}}
+      keepout_layers {expr {[llength $value] > 0}}
+      chain_count {expr {[string is integer -strict $value] && $value > 0}}
+      macro_orientations {expr {[llength $value] % 2 == 0
+        && [llength [lmap {kind orientations} $value {expr {[info exists ::env([string toupper $kind]_MACROS)] ? [continue] : $kind}}]] == 0}}
+      port_edges {expr {[llength $value] % 2 == 0 && [llength [lmap {patterns edge} $value {expr {$edge in $edges ? [continue] : $edge}}]] == 0}}
+      default {expr {[string is double -strict $value] && $value >= 0}}
+    }]
+    if {!$good} {
+      lappend problems "$name is '$value'"
+    }
+  }
+}
+if {[llength $problems] == 0 && [string first [dict get $targets clock_edge] [dict get $targets keepout_corner]] < 0} {
+  lappend problems "clock_edge [dict get $targets clock_edge] is not an edge of the [dict get $targets keepout_corner] keep-out"
+}
+if {[llength $problems]} {
+  reject_targets [join $problems {, }]
+}
+dict for {name value} $targets {
+  set $name $value
+}
+puts "check_floorplan: INFO floorplan_targets: [dict size $targets] targets from $targets_file"
+puts $report "INFO floorplan_targets: [dict size $targets] targets from $targets_file"
+
 # Load the placed design
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -59,6 +118,10 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $def_file
 set db [ord::get_db]
+set missing_layers [lmap layer [concat $keepout_layers $routing_layers] {expr {[[$db getTech] findLayer $layer] eq "NULL" ? $layer : [continue]}}]
+if {[llength $missing_layers]} {
+  reject_targets "layers $missing_layers are not in the technology"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
@@ -75,10 +138,10 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-verdict [expr {abs($aspect - $target_aspect) <= 0.001 * $target_aspect}] die_aspect \
+verdict [expr {abs($aspect - $target_aspect) <= $aspect_tolerance * $target_aspect}] die_aspect \
   [format "die %.2f x %.2f um, width over height %.4f against %.4f" $die_width $die_height $aspect $target_aspect]
-verdict [expr {abs($die_width - [lindex $target_die 0]) < 0.005 && abs($die_height - [lindex $target_die 1]) < 0.005}] die_outline \
-  [format "die %.2f x %.2f um against the RTL freeze's %.2f x %.2f um" $die_width $die_height {*}$target_die]
+verdict [expr {abs($die_width - [lindex $target_die 0]) < $die_tolerance && abs($die_height - [lindex $target_die 1]) < $die_tolerance}] die_outline \
+  [format "die %.2f x %.2f um against the target of %.2f x %.2f um" $die_width $die_height {*}$target_die]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set least [tcl::mathfunc::min {*}$margins]
@@ -86,7 +149,17 @@ verdict [expr {$least >= $target_margin - 0.5 && [tcl::mathfunc::max {*}$margins
   [format "margins %s um against %.1f" [lmap m $margins {format %.2f $m}] $target_margin]
 
 # Macros and their keep-out share of the core
-set keepout_box [list [expr {[um [$die xMax]] - $keepout_size}] [um [$die yMin]] [um [$die xMax]] [expr {[um [$die yMin]] + $keepout_size}]]
+if {[string match *west $keepout_corner]} {
+  set keepout_x [list [um [$die xMin]] [expr {[um [$die xMin]] + $keepout_size}]]
+} else {
+  set keepout_x [list [expr {[um [$die xMax]] - $keepout_size}] [um [$die xMax]]]
+}
+if {[string match south* $keepout_corner]} {
+  set keepout_y [list [um [$die yMin]] [expr {[um [$die yMin]] + $keepout_size}]]
+} else {
+  set keepout_y [list [expr {[um [$die yMax]] - $keepout_size}] [um [$die yMax]]]
+}
+set keepout_box [list [lindex $keepout_x 0] [lindex $keepout_y 0] [lindex $keepout_x 1] [lindex $keepout_y 1]]
 proc overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -127,6 +200,7 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
+set freeze_cell_area $::env(FREEZE_CELL_AREA)
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area - $keepout_core}]
 set freeze_utilization [expr {100.0 * $freeze_cell_area / $free_area}]
 verdict [expr {abs($freeze_utilization - $target_utilization) <= $utilization_tolerance}] freeze_utilization \
@@ -341,6 +415,14 @@ foreach inst $macros {
     [format "a flop first on each read data pin, farthest %.1f um against %.1f: %s" $worst_capture $capture_distance [lrange $captures 0 3]]
 }
 
+# Nearest die edge of a pin
+proc edge_of {box} {
+  global die
+  lassign $box x0 y0 x1 y1
+  return [lindex [lsort -real -stride 2 -index 1 [list west [expr {$x0 - [um [$die xMin]]}] east [expr {[um [$die xMax]] - $x1}] \
+    south [expr {$y0 - [um [$die yMin]]}] north [expr {[um [$die yMax]] - $y1}]]] 0]
+}
+
 # Pin sides
 foreach {patterns edge} $port_edges {
   set wrong {}
@@ -357,9 +439,7 @@ foreach {patterns edge} $port_edges {
         continue
       }
       set box [box_of [[lindex [[lindex $pins 0] getBoxes] 0] getBox]]
-      lassign $box x0 y0 x1 y1
-      set at [lindex [lsort -real -stride 2 -index 1 [list west [expr {$x0 - [um [$die xMin]]}] east [expr {[um [$die xMax]] - $x1}] \
-        south [expr {$y0 - [um [$die yMin]]}] north [expr {[um [$die yMax]] - $y1}]]] 0]
+      set at [edge_of $box]
       if {$at ne $edge || [overlap $box $keepout_box] > 0} {
         lappend wrong "[$bterm getName] $at"
       }
@@ -369,12 +449,33 @@ foreach {patterns edge} $port_edges {
     "$count ports on the $edge edge, off it: [lrange $wrong 0 5]"
 }
 
-# Core clock beside the PLL
-set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set clock_box [box_of [[lindex [$clock_pin getBoxes] 0] getBox]]
-set clock_gap [expr {[lindex $keepout_box 0] - [lindex $clock_box 2]}]
-verdict [expr {$clock_gap >= 0 && $clock_gap <= $clock_keepout_distance}] clock_pin \
-  [format "clk stands %.1f um west of the keep-out against %.1f" $clock_gap $clock_keepout_distance]
+# Core clock beside the PLL, measured along its edge from the keep-out
+set clock_term [$block findBTerm clk]
+if {$clock_term eq "NULL" || ![llength [$clock_term getBPins]]} {
+  verdict 0 clock_pin "no placed clk pin"
+} else {
+  set clock_box [box_of [[lindex [[lindex [$clock_term getBPins] 0] getBoxes] 0] getBox]]
+  lassign $keepout_box kx0 ky0 kx1 ky1
+  lassign $clock_box px0 py0 px1 py1
+  switch -- $keepout_corner/$clock_edge {
+    southeast/south - northeast/north {
+      lassign [list west [expr {$kx0 - $px1}]] side clock_gap
+    }
+    southwest/south - northwest/north {
+      lassign [list east [expr {$px0 - $kx1}]] side clock_gap
+    }
+    northeast/east - northwest/west {
+      lassign [list south [expr {$ky0 - $py1}]] side clock_gap
+    }
+    southeast/east - southwest/west {
+      lassign [list north [expr {$py0 - $ky1}]] side clock_gap
+    }
+  }
+  set clock_at [edge_of $clock_box]
+  verdict [expr {$clock_at eq $clock_edge && $clock_gap >= 0 && $clock_gap <= $clock_keepout_distance}] clock_pin \
+    [format "clk stands %.1f um %s of the keep-out against %.1f%s" $clock_gap $side $clock_keepout_distance \
+      [expr {$clock_at eq $clock_edge ? "" : ", on the $clock_at edge instead of the $clock_edge"}]]
+}
 
 # Routing layers
 set lowest [[[$db getTech] findLayer [lindex $routing_layers 0]] getRoutingLevel]

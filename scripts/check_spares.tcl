@@ -2,15 +2,18 @@
 
 # Read the field's settings
 set spare_unusable {}
-foreach name {SPARE_GROUP SPARE_REACH SPARE_STRIP SPARE_SPAN SPARE_AVOID KEEPOUT_SIZE TIE_CELL} {
+foreach name {SPARE_GROUP SPARE_REACH SPARE_UNSERVED SPARE_STRIP SPARE_SPAN SPARE_AVOID KEEPOUT_SIZE KEEPOUT_CORNER TIE_CELL} {
   if {![info exists ::env($name)]} {
     lappend spare_unusable $name
   }
 }
-foreach name {SPARE_REACH SPARE_STRIP SPARE_SPAN KEEPOUT_SIZE} {
+foreach name {SPARE_REACH SPARE_UNSERVED SPARE_STRIP SPARE_SPAN KEEPOUT_SIZE} {
   if {$name ni $spare_unusable && ![string is double -strict $::env($name)]} {
     lappend spare_unusable $name
   }
+}
+if {"KEEPOUT_CORNER" ni $spare_unusable && $::env(KEEPOUT_CORNER) ni {southwest southeast northwest northeast}} {
+  lappend spare_unusable KEEPOUT_CORNER
 }
 if {"SPARE_AVOID" ni $spare_unusable} {
   set avoid_boxes $::env(SPARE_AVOID)
@@ -181,10 +184,26 @@ if {[spare_judged spare_mix {SPARE_GROUP TIE_CELL}]} {
 }
 
 # Reach from every register to the nearest group
-if {[spare_judged spare_reach SPARE_REACH]} {
+if {[spare_judged spare_reach {SPARE_REACH SPARE_UNSERVED}]} {
   set reach $::env(SPARE_REACH)
   set worst {}
   set beyond {}
+  set unserved {}
+
+  # Register whose data pin an SRAM read port drives, which the floorplan
+  # may leave beyond every group where none fits beside the macro
+  proc captures_macro {inst} {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      return 0
+    }
+    foreach term [[$data getNet] getITerms] {
+      if {[$term isOutputSignal] && [[[$term getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set registers 0
   foreach inst [$block getInsts] {
     if {![regexp $flop_pattern [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
@@ -204,16 +223,22 @@ if {[spare_judged spare_reach SPARE_REACH]} {
       set worst [list {*}$nearest [$inst getName]]
     }
     if {[lindex $nearest 0] > $reach} {
-      lappend beyond [format "%s %.1f um" [$inst getName] [lindex $nearest 0]]
+      set entry [format "%s %.1f um" [$inst getName] [lindex $nearest 0]]
+      if {[captures_macro $inst]} {
+        lappend unserved $entry
+      } else {
+        lappend beyond $entry
+      }
     }
   }
   if {!$registers} {
     verdict 0 spare_reach "no registers found"
   } else {
     lassign $worst distance number name
-    verdict [expr {![llength $beyond]}] spare_reach \
-      [format "%d registers, farthest %s at %.1f um from group %02d against %.1f, %d beyond%s" \
-        $registers $name $distance $number $reach [llength $beyond] [examples $beyond]]
+    set allowed $::env(SPARE_UNSERVED)
+    verdict [expr {![llength $beyond] && [llength $unserved] <= $allowed}] spare_reach \
+      [format "%d registers, farthest %s at %.1f um from group %02d against %.1f, %d beyond%s, %d SRAM capture registers beyond against %d allowed%s" \
+        $registers $name $distance $number $reach [llength $beyond] [examples $beyond] [llength $unserved] $allowed [examples $unserved]]
   }
 }
 
@@ -438,7 +463,7 @@ if {[spare_judged spare_ties {SPARE_SPAN TIE_CELL}]} {
 }
 
 # Keep-outs, core edge strip, rows and group span of every spare
-if {[spare_judged spare_keepout {SPARE_STRIP SPARE_SPAN SPARE_AVOID KEEPOUT_SIZE}]} {
+if {[spare_judged spare_keepout {SPARE_STRIP SPARE_SPAN SPARE_AVOID KEEPOUT_SIZE KEEPOUT_CORNER}]} {
   set strip $::env(SPARE_STRIP)
   set span $::env(SPARE_SPAN)
   set zones {}
@@ -452,9 +477,20 @@ if {[spare_judged spare_keepout {SPARE_STRIP SPARE_SPAN SPARE_AVOID KEEPOUT_SIZE
       lappend zones [list "strip of the hard blockage" [expr {$bx0 - $strip}] [expr {$by0 - $strip}] [expr {$bx1 + $strip}] [expr {$by1 + $strip}]]
     }
   }
+
+  # Widen the PLL keep-out at its corner by the strip
   set size $::env(KEEPOUT_SIZE)
-  lappend zones [list "strip of the PLL keep-out" [expr {[um [$die xMax]] - $size - $strip}] [expr {[um [$die yMin]] - $strip}] \
-    [expr {[um [$die xMax]] + $strip}] [expr {[um [$die yMin]] + $size + $strip}]]
+  if {[string match *west $::env(KEEPOUT_CORNER)]} {
+    set zone_x [list [expr {[um [$die xMin]] - $strip}] [expr {[um [$die xMin]] + $size + $strip}]]
+  } else {
+    set zone_x [list [expr {[um [$die xMax]] - $size - $strip}] [expr {[um [$die xMax]] + $strip}]]
+  }
+  if {[string match south* $::env(KEEPOUT_CORNER)]} {
+    set zone_y [list [expr {[um [$die yMin]] - $strip}] [expr {[um [$die yMin]] + $size + $strip}]]
+  } else {
+    set zone_y [list [expr {[um [$die yMax]] - $size - $strip}] [expr {[um [$die yMax]] + $strip}]]
+  }
+  lappend zones [list "strip of the PLL keep-out" [lindex $zone_x 0] [lindex $zone_y 0] [lindex $zone_x 1] [lindex $zone_y 1]]
   foreach {bx0 by0 bx1 by1} $::env(SPARE_AVOID) {
     lappend zones [list "avoided box $bx0 $by0 $bx1 $by1" $bx0 $by0 $bx1 $by1]
   }

@@ -13,7 +13,9 @@ SEGMENT = re.compile(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)\s+(\d+)?\s*(?:\+ SHAPE
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--size", type=float, default=300.0, help="side of the square at the southeast corner, um")
+    parser.add_argument("--size", type=float, default=300.0, help="side of the square, um")
+    parser.add_argument("--corner", default="southeast", choices=("southwest", "southeast", "northwest", "northeast"),
+                        help="corner of the die that holds the square")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -23,10 +25,11 @@ def main():
         raise SystemExit(f"keepout_wires: no units or no rectangular die area in {args.def_file}")
     units = int(units.group(1))
     die = [int(v) for v in die.groups()]
-    west = die[2] - args.size * units
-    north = die[1] + args.size * units
-    print(f"keepout_wires: square x {west / units:.2f} to {die[2] / units:.2f} um, "
-          f"y {die[1] / units:.2f} to {north / units:.2f} um")
+    size = args.size * units
+    west, east = (die[0], die[0] + size) if args.corner.endswith("west") else (die[2] - size, die[2])
+    south, north = (die[1], die[1] + size) if args.corner.startswith("south") else (die[3] - size, die[3])
+    print(f"keepout_wires: {args.corner} square x {west / units:.2f} to {east / units:.2f} um, "
+          f"y {south / units:.2f} to {north / units:.2f} um")
 
     # Count the wires of each section, net and layer that enter the square
     found = defaultdict(lambda: {"segments": 0, "tracks": set(), "widths": set()})
@@ -46,7 +49,7 @@ def main():
             x0, y0 = int(match.group(4)), int(match.group(5))
             x1 = x0 if match.group(6) in (None, "*") else int(match.group(6))
             y1 = y0 if match.group(7) in (None, "*") else int(match.group(7))
-            if max(x0, x1) <= west or min(y0, y1) >= north:
+            if max(x0, x1) <= west or min(x0, x1) >= east or max(y0, y1) <= south or min(y0, y1) >= north:
                 continue
             key = ("supply" if section == "SPECIALNETS" else "signal", net, layer)
             found[key]["segments"] += 1

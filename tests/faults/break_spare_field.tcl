@@ -40,7 +40,12 @@ proc move_fixed {inst x y orient} {
 
 # Move the first into the middle of the PLL keep-out
 set size [expr {round($::env(KEEPOUT_SIZE) * [$block getDbUnitsPerMicron])}]
-move_fixed $moved [expr {[$die xMax] - $size / 2}] [expr {[$die yMin] + $size / 2}] [$moved getOrient]
+switch $::env(KEEPOUT_CORNER) {
+  southeast { set middle_y [expr {[$die yMin] + $size / 2}] }
+  northeast { set middle_y [expr {[$die yMax] - $size / 2}] }
+  default { error "break_spare_field: no keep-out corner $::env(KEEPOUT_CORNER)" }
+}
+move_fixed $moved [expr {[$die xMax] - $size / 2}] $middle_y [$moved getOrient]
 puts "break_spare_field: [$moved getName] moved into the PLL keep-out"
 
 # Cut the first connected input of the second
