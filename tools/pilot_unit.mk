@@ -60,3 +60,37 @@ pilot-unit-fault: $(PILOT_UNIT_BENCH) $(PILOT_UNIT_RTL) $(PILOT_UNIT_MODELS) too
 	missed=$$(($$(wc -l < $(PILOT_FAULT)/verdicts.txt) - caught)); \
 	echo "pilot-unit-fault: the bench failed on the broken intake in $$caught runs, and did not in $$missed"; \
 	test $$missed -eq 0 && test $$caught -eq $(words $(PILOT_UNIT_PERIODS))
+
+# The bench on copies of the RTL with each mutant of
+# tests/mutants/pilot_unit.tsv alone. Every run of every mutant must end on
+# failed checks of the bench, also where a mutant that holds pil_ready low
+# leaves the later cases to the watchdog; one that passes, does not compile
+# or ends without a failed check fails the target. The first failed checks
+# of each run are printed.
+PILOT_MUTANTS := $(PILOT_UNIT)/mutants
+PILOT_MUTANT_TABLE := tests/mutants/pilot_unit.tsv
+.PHONY: pilot-unit-mutants
+pilot-unit-mutants: $(PILOT_UNIT_BENCH) $(PILOT_UNIT_RTL) $(PILOT_UNIT_MODELS) $(PILOT_MUTANT_TABLE) scripts/apply_mutant.py tools/pilot_unit.mk
+	rm -rf $(PILOT_MUTANTS)
+	mkdir -p $(PILOT_MUTANTS)
+	python3 scripts/apply_mutant.py $(PILOT_MUTANT_TABLE) --list > $(PILOT_MUTANTS)/mutants.txt
+	@caught=0; missed=0; \
+	while IFS=$$'\t' read -r name cases; do \
+	  tree=$(PILOT_MUTANTS)/$$name; \
+	  mkdir -p $$tree; \
+	  cp -r rtl $$tree/; \
+	  if ! python3 scripts/apply_mutant.py $(PILOT_MUTANT_TABLE) --mutant $$name --tree $$tree > $$tree/apply.log 2>&1; then \
+	    missed=$$((missed + 1)); echo "pilot-unit-mutants: $$name FAILED, not applied: $$(tail -n 1 $$tree/apply.log)"; continue; \
+	  fi; \
+	  printf '%s\n' $(PILOT_UNIT_MODELS) $(addprefix $$tree/,$(PILOT_UNIT_RTL)) $(PILOT_UNIT_BENCH) > $$tree/files.f; \
+	  echo "pilot-unit-mutants: $$name, for the cases $$cases"; \
+	  $(call pilot_unit_runs,$$tree,pilot-unit-mutants: $$name); \
+	  failed=$$(grep -c -E '^[0-9.]+ [1-9][0-9]* PILOT UNIT FAIL: (.*[^0-9])?[1-9][0-9]* of [0-9]+ checks failed' $$tree/verdicts.txt || true); \
+	  if [ "$$failed" -eq $(words $(PILOT_UNIT_PERIODS)) ]; then \
+	    caught=$$((caught + 1)); echo "pilot-unit-mutants: $$name caught in every run"; \
+	  else \
+	    missed=$$((missed + 1)); echo "pilot-unit-mutants: $$name FAILED, caught in $$failed of $(words $(PILOT_UNIT_PERIODS)) runs"; \
+	  fi; \
+	done < $(PILOT_MUTANTS)/mutants.txt; \
+	echo "pilot-unit-mutants: $$caught passed, $$missed failed"; \
+	test $$missed -eq 0 && test $$caught -gt 0
