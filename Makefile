@@ -484,7 +484,8 @@ ci-flow-strip:
 ci-bench:
 	$(MAKE) --no-print-directory bench-4state BENCH_PERIOD=$(GRADE_PERIOD)
 	$(MAKE) --no-print-directory mutants-schedule
-	$(MAKE) --no-print-directory pilot-unit pilot-unit-fault
+	$(MAKE) --no-print-directory mutants-schedule MUTANT_TABLE=tests/mutants/bench.tsv MUTANT_BUILD=$(BUILD)/mutants_bench
+	$(MAKE) --no-print-directory pilot-unit pilot-unit-fault pilot-unit-mutants
 ifeq ($(VARIANT),strip)
 CI_FLOW_CHECKS := equiv early check-floorplan check-floorplan-targets-fault check-spares-fault
 else
@@ -514,7 +515,8 @@ signoff:
 	$(MAKE) bench-4state || status=1; \
 	$(MAKE) bench-4state BENCH_PERIOD=$(GRADE_PERIOD) || status=1; \
 	$(MAKE) mutants-schedule || status=1; \
-	$(MAKE) pilot-unit pilot-unit-fault || status=1; \
+	$(MAKE) mutants-schedule MUTANT_TABLE=tests/mutants/bench.tsv MUTANT_BUILD=$(BUILD)/mutants_bench || status=1; \
+	$(MAKE) pilot-unit pilot-unit-fault pilot-unit-mutants || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
 	$(MAKE) check-grade-design check-variant-config || status=1; \
 	for variant in block strip; do \

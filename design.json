@@ -63,9 +63,9 @@
       "+test=workload",
       "+test=reset_clk +then=reset_hclk",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12 +then=tx_slip",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+15",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+15 +then=tx_stall",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+16 +then=tx_burst",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+22",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+22 +then=reset_pilots",
       "+test=protocol +then=miso",
       "+test=config +then=clip",
       "+test=modes +then=tx_schedule",

@@ -110,12 +110,14 @@ gets a bench object of its own and keeps the clocks of the first.
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+12
        +then=tx_slip``
    * - 4
-     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+15``
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+15
+       +then=tx_stall``
    * - 5
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+16
        +then=tx_burst``
    * - 6
-     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+22``
+     - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+22
+       +then=reset_pilots``
    * - 7
      - ``+test=protocol +then=miso``
    * - 8
@@ -173,6 +175,13 @@ cannot tell from real ones, so that each run stays short.
      - reset values, ``pil_ready`` rises after the clear, ERROR or the right
        value for every cut read, clean reads after ``hresetn``
      - R10
+   * - ``reset_pilots``
+     - ``rst_n`` alone for exactly 40 ns in a pilot burst and a few clocks
+       after a burst's ``pil_last``, then ``hresetn`` alone for 40 ns in a
+       burst, each with an address phase and a pilot offer in the first
+       cycle after it
+     - see Resets in pilot traffic
+     - R9, R10
    * - ``protocol``
      - byte, halfword and doubleword transfers, unmapped addresses, tap
        index TAPS and above, writes to read-only registers, a commit while
@@ -233,6 +242,13 @@ cannot tell from real ones, so that each run stays short.
      - every residual until 1,000 samples are written, with such a word read
        as zero
      - section Mutants
+   * - ``tx_stall``
+     - every history word written, ``rst_n``, the loop converged with
+       ``tx_valid`` held off, then the transmitted strobes stopped for the
+       loop delay plus 52 samples and restarted
+     - every residual through the stop and after it, see Clip count and
+       history stall
+     - T5
    * - ``random``
      - random echo, delays, main path, pattern and symbol length, then
        random commits, tap, register and status reads and early strobes
@@ -309,11 +325,105 @@ check only holds the count at 0.
 
 ``history_stall`` checks the residuals while the history reads words that
 were not written since ``rst_n``. The section Mutants describes it. From
-release 1.4 the transmitted strobes' restart after the stall is off
-schedule and fixes the pairing again, so the reads reach unwritten words
-only near the end of the gap and no longer for the rest of the run. The
-test still passes, but it exercises less of the unwritten-word path than
-it did, and no other test lags the pairing behind the writes.
+release 1.4 the transmitted strobes' restart after the gap is off schedule
+and fixes the pairing again, so there the reads reach unwritten words only
+near the end of the gap, before the first tap set is in use. The test
+``tx_stall`` keeps the pairing ahead of the writes over cancelled residuals
+instead. It runs after ``reset_both`` in run 4.
+
+``tx_stall`` writes every history word, asserts ``rst_n`` and holds
+``tx_valid`` off until the loop has converged again at loop delay 48, as
+``tx_burst`` does. It starts the transmitted stream, requires 10 dB of echo
+suppression once the window holds no sample from before the first, and
+stops the boundaries so that the set stays fixed. The transmitted strobes
+then stop for D + 2 TAPS + 4 samples (100 at loop delay 48), longer than the
+loop delay plus the TAPS + 4 uncancelled strobes, and restart on their old
+phase. The pairing counts on through the stop, so from about D samples into
+it the window reads words ahead of the writes. The stop lies within the
+first 1,024 samples written after ``rst_n``, which the bench checks, so every
+such word was last written before ``rst_n`` and must read as zero.
+
+The model marks each read of a word ahead of the writes when it happens,
+and forgets the marks when the pairing is fixed again, since the window
+that they filled serves only the uncancelled strobes after that. A sample
+written since is read again with its own value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Checks
+   * - the stop
+     - every residual equal to the model's, no pairing fixed before the
+       restart, and more than TAPS + 4 cancelled residuals whose newest
+       window word is one not written since ``rst_n``
+   * - the restart
+     - ``SCHEDULE_ERROR`` set, the TAPS + 4 residuals from the strobe that
+       fixes the pairing equal to the received samples, at least 38 of the
+       next 40 cancelled with 10 dB of echo suppression, every residual
+       equal to the model's, and the taps read back
+
+On the release 1.5 RTL the test passes at both ``clk`` periods, in
+Verilator and in the four-state simulator. The stop comes at 125 samples
+written (126 at 9.722 ns), 52 cancelled residuals read a word not written
+since ``rst_n``, and the suppression after the restart is 19.2 dB (18.9 dB).
+A zero flag that covers only the next word to be written fails it with 52
+failed checks, the first ``residual of sample 4102 (strobe at cycle 36985,
+symbol 5) is (257, -81), model (261, -82)``, where ``history_stall`` and
+``tx_burst`` pass. The section Bench mutants lists this and the other
+mutants of the test.
+
+Resets in pilot traffic
+-----------------------
+
+The test ``reset_pilots`` runs after ``reset_both`` in run 6. It asserts each
+reset alone for exactly the minimum length of 40 ns while pilots are in
+flight, and puts a register access and a pilot on the ports in the first
+cycle after the release. The bench changes the reset 40 ns apart on the
+pins' 0.5 ns grid and releases it 0.3 ns after a rising ``hclk`` edge, so
+that an address phase set up at the next falling edge is sampled in the
+first ``hclk`` cycle after the reset. From 20 clocks before each reset the
+rest of the burst is offered back to back. For ``rst_n`` the bench puts a
+pilot on the link during the reset and holds it there, since the reset
+empties its queue. A monitor notes whether a pilot is offered at the first
+``clk`` edge after the release and follows it until it is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Checks
+   * - ``rst_n`` in a burst
+     - an address phase in the first ``hclk`` cycle, a ``STATUS`` read there
+       that ends with ERROR in two cycles, ``CTRL`` read back, taps 0, the
+       pilot offered at E1 taken no sooner than 512 clocks after E1 and
+       before the next boundary strobe
+   * - ``rst_n`` a few clocks after the ``pil_last`` of a burst, which
+       starts an update, while the intake waits for that pilot's bin
+     - as above, then the committed set in use and 6 dB of echo suppression
+       after five symbols
+   * - ``hresetn`` in a burst
+     - address phases in the first and second ``hclk`` cycle that write
+       registers, which read back with the rest at their reset values, the
+       pilot offered in the first ``clk`` cycle taken before the next
+       boundary strobe, the set kept, 6 dB two symbols later and ``STATUS``
+       read
+
+Every pilot that the block takes goes through the model with the set of
+its clock, and the taps of the next updates and every residual are compared
+with the model's, so a pilot that the block loses or takes twice around a
+reset shows there. On the release 1.5 RTL both pilots after ``rst_n`` are
+taken 516 clocks after E1 at both ``clk`` periods, and the one after
+``hresetn`` in the same clock (9.722 ns) or one clock later (12.152 ns).
+The test was seen to fail on a clear of half the spectrum (``the pilot
+offered in the first clk cycle after rst_n in a pilot burst was taken 260
+clocks later, before the spectra were cleared``) and on a ``pil_last`` wait
+that ``rst_n`` does not clear (``the pilot offered in the first clk cycle
+after rst_n after the last pilot of a burst was not taken before the next
+boundary strobe``, its only failed check). The section Bench mutants lists
+these.
 
 Transmit schedule
 -----------------
@@ -527,6 +637,70 @@ response and the data. With ``COMPARE_READS=1``,
 ``make compare-ihp`` also requires these lines to be equal between the
 sky130 and IHP netlists.
 
+Bench mutants
+~~~~~~~~~~~~~
+
+``tests/mutants/bench.tsv`` holds the mutants of ``tx_stall`` and
+``reset_pilots``, in the form of ``tests/mutants/schedule.tsv``. Some edit
+the RTL, and some edit the bench's own copy, so that the checks of the
+bench's placement of its stimulus are seen to fail too. The schedule-check
+target runs them with the table and a build folder given on the command
+line:
+
+.. code-block:: sh
+
+   make mutants-schedule MUTANT_TABLE=tests/mutants/bench.tsv \
+     MUTANT_BUILD=$BUILD/mutants_bench
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Mutant
+     - Edit
+     - Failed check of the test
+   * - ``unwritten_next_only``
+     - the history's zero flag set only for the next word to be written
+     - 52 residuals in the stop, the first ``residual of sample 4102
+       (strobe at cycle 36985, symbol 5) is (257, -81), model (261, -82)``
+   * - ``restart_error_not_enabled``
+     - no status gate enable from a transmitted error, the edit of
+       ``no_gate_enable_from_tx``
+     - ``the restart after the stop did not set SCHEDULE_ERROR``
+   * - ``stall_without_update``
+     - ``tx_stall`` with ``UPDATE_EN`` 0
+     - ``taps 1.000 off the echo after rst_n, before the transmitted
+       stream`` and ``echo suppression 0.0 dB with the transmitted stream
+       started after rst_n, below 10.0 dB``
+   * - ``stall_past_first_writes``
+     - a stop of 1,100 samples
+     - ``the bench placed a stop of 1100 samples at 125 written, where the
+       reads reach words written since rst_n``
+   * - ``stall_cut_short``
+     - the restart 60 samples early
+     - ``the model fixed the pairing during the stop`` and ``only 0
+       cancelled residuals read a word not written since rst_n before the
+       restart``
+   * - ``clear_half``
+     - the spectra cleared in 256 clocks
+     - ``the pilot offered in the first clk cycle after rst_n in a pilot
+       burst was taken 260 clocks later, before the spectra were cleared``
+   * - ``last_wait_kept_in_reset``
+     - the intake's ``pil_last`` wait without its reset
+     - ``the pilot offered in the first clk cycle after rst_n after the last
+       pilot of a burst was not taken before the next boundary strobe``
+   * - ``probe_not_offered``
+     - no pilot put on the link during ``rst_n``
+     - ``the bench offered no pilot in the first clk cycle after rst_n in a
+       pilot burst``
+   * - ``release_before_hclk_edge``
+     - each reset released 0.6 ns before a rising ``hclk`` edge
+     - ``the bench placed no address phase in the first hclk cycle after
+       rst_n in a pilot burst``, and after ``hresetn``
+
+All nine are caught in the four-state simulator at 12.152 ns, after the
+unchanged copy has passed both tests.
+
 Building the testbench
 ----------------------
 
@@ -573,17 +747,12 @@ happened to pass that way, but on netlists and on the RTL as synthesis reads
 it, bus reads ended with ERROR and commits never finished. The copies cost
 the sign-off bench check about 60 s (95 s for the twelve runs against 29 s).
 
-From release 1.4 on, ``history_stall`` keeps the pairing ahead of the
-history's writes only until the transmitted strobes restart. The strobe
-that ends the stop is off schedule and fixes the pairing again at the next
-received strobe, so reads of unwritten words end there. The read-gate
-mutant that the test caught up to release 1.3 is settled by a proof
-instead (section Mutants). A run that stops ``tx_valid`` for longer than
-the loop delay plus 28 received samples after the history is full, with
-every residual checked until the restart, would keep such reads over
-cancelled residuals for longer. The bench is locked in release 1.5, so the
-run waits for a release that opens it, and the weakness is listed in
-``tb/pending``.
+Reads of words not written since ``rst_n`` reach cancelled residuals only
+while the transmitted strobes stop, since the strobe that ends a stop is
+off schedule and fixes the pairing again. ``tx_stall`` covers one stop of
+100 samples at one loop delay and one transmit phase. The read-gate mutant
+that ``history_stall`` caught up to release 1.3 passes it, as the proof of
+the section Mutants predicts, and is settled by that proof.
 
 With a random start of the four-state simulator's own, which no run uses,
 ``reset_both`` still failed at its first clock edge. Where the reset
@@ -785,7 +954,9 @@ runs, both in the enable of a clock gate that opens in reset:
   transmitted strobes. The strobe that ends the stop is off schedule and
   fixes the pairing at the next received strobe, so the lead that
   ``history_stall`` relied on now ends there, together with the chance of a
-  wrong read.
+  wrong read. The mutant also passes ``tx_stall``, which keeps the lead for
+  100 samples: no transmitted sample lands while the reads find unwritten
+  words, and the one that ends the stop fixes the pairing.
 
   ``make mutant-proof-history`` proves by k-induction at depth 4 that the
   received strobe after every window sample that the mutant shifts in
@@ -875,8 +1046,13 @@ In every clock the bench checks ``pil_ready`` against the rules of the
 section Pilot path. It must never be high in two successive clocks, and it
 must be low while ``rst_n`` is asserted, while the spectra are cleared, from
 the clock after a ``pil_last`` acceptance until ``last_done``, and in the
-clock after ``hold_pilots``. Acceptances must lie an even number of clocks
-apart, and no bin read may share a clock with a bin write. Every pilot that
+clock after ``hold_pilots``. Where pilots are offered through a clear of
+the spectra, after a reset or a clearing set change, the first acceptance
+must come no sooner than 512 clocks after the clear starts, which is E1
+after a reset and the clock of ``config_clear`` after a set change. The
+bench allows 1,024 clocks for it, since no rule gives a time. Acceptances
+must lie an even number of clocks apart, and no bin read may share a clock
+with a bin write. Every pilot that
 leaves the intake is compared with the values that the section gives for the
 active set of the clock after its acceptance, and every bin write with the
 bin and sign class of the next pilot in order. ``last_accepted`` must come
@@ -894,16 +1070,17 @@ the run.
    * - Reset
      - ``rst_n`` with every pilot pin unknown, and ``pil_valid`` unknown for
        3 clocks after the release
-     - no unknown handshake output, the first acceptance within 4 clocks
-       after the clear of the spectra
+     - no unknown handshake output, the first acceptance 512 to 1,024
+       clocks after E1
    * - Long stretch
      - ``pil_valid`` held high for 4,000 clocks
      - exactly 2,000 acceptances, all written
    * - Last pilot
      - ``pil_valid`` held high through a ``pil_last``, with ``UPDATE_EN`` 0
        and 1
-     - the next acceptance within 4 clocks after ``last_done``, or after
-       the hold with ``UPDATE_EN`` 1, which starts exactly one update
+     - the next acceptance after the write of the ``pil_last`` pilot's bin
+       and, with ``UPDATE_EN`` 1, after the end of the hold, within 300
+       clocks; exactly one update with ``UPDATE_EN`` 1
    * - Set change
      - for an acceptance in clock a, a set that differs in every field the
        intake takes, from clock a, a+1 or a+2, in clock a+1 alone (with a
@@ -916,21 +1093,75 @@ the run.
      - a pilot accepted in the clock of ``config_clear`` or in the clock
        before it never leaves the intake and raises no ``last_accepted``
        and no update, nothing accepted earlier is written after the clear,
-       and pilots are accepted again after the clear of the spectra
+       and the first acceptance after it 512 to 1,024 clocks after
+       ``config_clear``
    * - Reset in mid-clock
      - ``rst_n`` asserted a quarter period after a falling edge, with
        ``pil_ready`` high and pilots in flight
      - ``pil_ready`` low 0.1 ns later, nothing from before the reset written
-       after it
+       after it, the first acceptance 512 to 1,024 clocks after E1
+
+In release 1.5, two of these checks held the intake to its own timing.
+The first acceptance after a reset or a clear had to come within 4 clocks
+after the spectrum's ``clearing`` fell, and the next one after a
+``pil_last`` within 4 clocks after ``last_done``, or within 8 after the
+hold. The specification gives a rule for each instead: ``pil_ready`` stays
+low until both spectra are cleared, which takes 512 clocks, and from the
+clock after the ``pil_last`` acceptance until its bin is written, or until
+the transform has read both spectra when it starts an update. The bench
+now checks those rules, with bounds of 1,024 and 300 clocks that only
+catch an intake that stops taking pilots. With the spectra cleared in 256
+clocks, the old checks passed, since ``clearing`` fell early too, and the
+new ones fail. On the release 1.5 RTL the first acceptance comes 516 clocks
+after E1 and 514 or 515 after ``config_clear``, and the one after a
+``pil_last`` 5 clocks after its bin write, or 2 after the hold.
 
 You run the bench with ``make pilot-unit``, which simulates it at clk
 periods of 9.722 ns and 12.152 ns (``+period_ns``) in ``$(BUILD)/pilot_unit``.
 The target passes only when the simulator exits 0 and both logs end with
 ``PILOT UNIT PASS``. Each run takes under a second for 9,927 clocks and
-84,729 checks. ``make pilot-unit-fault`` builds a copy of the intake without
-the term ``~(taken & port_last)`` in the ``pil_ready`` update, so that
-``pil_ready`` can rise in the second clock after a ``pil_last`` acceptance.
+84,741 checks, and shows the first three failed checks of each kind.
+``make pilot-unit-fault`` builds a copy of the intake without the term
+``~(taken & port_last)`` in the ``pil_ready`` update, so that ``pil_ready``
+can rise in the second clock after a ``pil_last`` acceptance.
 It passes only when both runs end on failed checks, and they do, with 5
 failed checks each, the first being ``pil_ready high after the pil_last
-accepted in clock 4569, before last_done``. The rules are in
-``tools/pilot_unit.mk``.
+accepted in clock 4569, before last_done``.
+
+``make pilot-unit-mutants`` runs the bench at both periods on each mutant
+of ``tests/mutants/pilot_unit.tsv``, applied alone to a copy of the RTL by
+``scripts/apply_mutant.py``. Every run must end on failed checks. A mutant
+that holds ``pil_ready`` low leaves the later cases to the watchdog, whose
+verdict still counts the failed checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - Mutant
+     - Edit
+     - First failed check of the rule
+   * - ``clear_half``
+     - the spectra cleared in 256 clocks
+     - ``reset: pilot accepted 260 clocks after the start of the clear in
+       clock 7, before both spectra were cleared``, and the same after
+       every ``config_clear``
+   * - ``clear_never_ends``
+     - the clear never ends
+     - ``reset: no pilot accepted within 1024 clocks of the start of the
+       clear in clock 7``
+   * - ``ready_without_last_wait``
+     - ``pil_ready`` without the ``pil_last`` wait
+     - ``the pilot after the pil_last accepted in clock 4569 accepted in
+       clock 4573, with its bin written in clock 4582``
+   * - ``ready_without_hold``
+     - ``pil_ready`` without ``hold_pilots``
+     - ``the pilot after the pil_last accepted in clock 4631 accepted in
+       clock 4649, with its bin written in clock 4644 and the update's hold
+       ending in clock 4747``
+   * - ``last_wait_until_clear``
+     - the ``pil_last`` wait ended only by ``config_clear``
+     - ``no pilot accepted within 300 clocks after the pil_last accepted in
+       clock 4569``
+
+All five are caught in both runs. The rules are in ``tools/pilot_unit.mk``.

@@ -165,6 +165,17 @@ package ec_model_pkg;
       read_unwritten[m % HISTORY_DEPTH] = 1;
     endfunction
 
+    // Forget the reads of the last pairing when the pairing is fixed again.
+    // The window that they filled serves only the uncancelled strobes that
+    // follow, and a sample written since then is read again with its value.
+    function void clear_unwritten();
+      foreach (read_unwritten[index]) read_unwritten[index] = 0;
+    endfunction
+
+    function bit unwritten(int m);
+      return m >= 0 && read_unwritten[m % HISTORY_DEPTH];
+    endfunction
+
     function cplx_t history(int m);
       if (m < 0) return '{0, 0};
       if (read_unwritten[m % HISTORY_DEPTH]) return '{0, 0};

@@ -272,6 +272,7 @@ class tb_bench;
   longint checked_number = -1;
   longint last_fix_number = -1;
   int     fix_count = 0;
+  int     unwritten_residuals = 0;
   longint rx_cycles[$];
   longint tx_cycles[$];
 
@@ -327,6 +328,14 @@ class tb_bench;
   longint hold_from[$];
   longint hold_to[$];
   longint pilots_accepted = 0;
+
+  // Pilot offered in the first clk cycle after a reset, followed to its acceptance
+  bit     probe_armed = 0;
+  real    probe_after_ns = 0.0;
+  bit     probe_offered = 0;
+  bit     probe_waiting = 0;
+  longint probe_cycle = 0;
+  longint probe_taken = -1;
 
   // Boundary action waiting for strobe n+4
   bit         action_valid = 0;
@@ -895,6 +904,12 @@ class tb_bench;
       in_reset = 0;
       release_cycle = cycle;
     end
+    if (probe_armed && $realtime > probe_after_ns) begin
+      probe_armed = 0;
+      probe_cycle = cycle;
+      probe_offered = vif.pil_valid === 1'b1;
+      probe_waiting = probe_offered;
+    end
 
     check_pilot_ready();
     if (cycle >= release_cycle + 2) begin
@@ -967,6 +982,10 @@ class tb_bench;
     int symbol;
     pilots_accepted++;
     pilot_taken = 1;
+    if (probe_waiting) begin
+      probe_waiting = 0;
+      probe_taken = cycle;
+    end
     if (cycle - last_boundary_cycle < 40 && config_change_cycle == last_boundary_cycle)
       fail("bench placed a pilot within 40 clocks of a boundary that changed the set");
     symbol = pilot_queue.size() > 0 ? pilot_queue[0].symbol : -1;
@@ -1216,6 +1235,7 @@ class tb_bench;
       pairing_open = pair_base < 0;
       last_fix_number = current_rx;
       fix_count++;
+      model.clear_unwritten();
     end
     last_rx_cycle = cycle;
     rx_cycles.push_back(cycle);
@@ -1238,6 +1258,8 @@ class tb_bench;
     bypass = bypass_left > 0;
     if (bypass_left > 0)
       bypass_left--;
+    if (!bypass && model.cfg.cancel_en && model.unwritten(int'(m) - model.delay_in_use()))
+      unwritten_residuals++;
     received_i[current_rx % RING] = signed12(vif.rx_i);
     received_q[current_rx % RING] = signed12(vif.rx_q);
 
@@ -2100,7 +2122,6 @@ class tb_bench;
   endtask
 
   task hresetn_then_writes();
-    ec_config_t c;
     ahb_result_t r;
     progress("hresetn in the data phase of a register read, then writes in the first and second cycle");
 
@@ -2118,8 +2139,12 @@ class tb_bench;
     @(posedge vif.hclk);
     #0.5;
     vif.hresetn = 1;
+    writes_after_hresetn();
+  endtask
 
-    // Address phases in the first and second cycle, pipelined
+  // Address phases in the first and second cycle after hresetn, pipelined
+  task writes_after_hresetn();
+    ec_config_t c;
     @(negedge vif.hclk);
     vif.hsel = 1;
     vif.haddr = ADDR_LOOP_DELAY;
@@ -2480,6 +2505,153 @@ class tb_bench;
     commit_set();
     start_symbols(540, 70);
     converge(5, 6.0, "after both resets");
+  endtask
+
+  // Assert rst_n or hresetn alone for exactly the minimum length, released
+  // 0.3 ns after a rising hclk edge, so that an address phase set up at the
+  // next falling edge is sampled in the first hclk cycle after the reset.
+  // The pins follow on the 0.5 ns grid, which keeps the length. A pilot put
+  // on the link during rst_n stays offered through the release.
+  task minimum_reset(bit hclk_side, string when);
+    real period;
+    real release_ns;
+    string name;
+    name = hclk_side ? "hresetn" : "rst_n";
+    progress($sformatf("%s alone for %0d ns %s", name, RESET_NS, when));
+    period = 2.0 * hclk_half;
+    @(posedge vif.hclk);
+    release_ns = $realtime + period * $ceil((real'(RESET_NS) + 1.0) / period) + 0.3;
+    #(release_ns - real'(RESET_NS) - $realtime);
+    if (hclk_side) begin
+      vif.hresetn = 0;
+      #(RESET_NS);
+      vif.hresetn = 1;
+    end else begin
+      boundaries_on = 0;
+      next_boundary_rx = NEVER;
+      vif.rst_n = 0;
+
+      // Offer the pilot once the pin's fall has emptied the queue
+      #1.0;
+      offer_probe();
+      #(real'(RESET_NS) - 1.0);
+      vif.rst_n = 1;
+    end
+
+    // Follow the pilot offered in the first clk cycle after the pin rises
+    #0.5;
+    probe_after_ns = $realtime;
+    probe_armed = 1;
+  endtask
+
+  // Put a pilot at the head of the queue and on the link at once
+  task offer_probe();
+    pilot_t p;
+    p = '{carrier: 300, value_i: 600, value_q: -250, p2: 1, ref_bit: 0, last: 0, symbol: -1, not_before: 0};
+    pilot_queue.push_front(p);
+    pilot_offered = 1;
+    pilot_taken = 0;
+    vif.pil_i = 12'(p.value_i);
+    vif.pil_q = 12'(p.value_q);
+    vif.pil_carrier = 15'(p.carrier);
+    vif.pil_p2 = p.p2;
+    vif.pil_ref = p.ref_bit;
+    vif.pil_last = p.last;
+    vif.pil_valid = 1;
+  endtask
+
+  // Check that the first hclk cycle after the reset samples an address phase
+  task first_address_phase(string when);
+    @(posedge vif.hclk);
+    check(vif.hsel_pin === 1'b1 && vif.htrans_pin[1] === 1'b1,
+          $sformatf("the bench placed no address phase in the first hclk cycle after %s", when));
+  endtask
+
+  // Follow the pilot offered in the first clk cycle after a reset until it
+  // is taken or the next boundary strobe comes. After rst_n it must wait
+  // for the clear of both spectra.
+  task follow_probe(string when, bit cleared);
+    while (probe_armed)
+      @(posedge vif.clk);
+    check(probe_offered, $sformatf("the bench offered no pilot in the first clk cycle after %s", when));
+    if (!probe_offered)
+      return;
+    while (probe_waiting && boundary_driven_cycle <= probe_cycle)
+      @(posedge vif.clk);
+    check(!probe_waiting,
+          $sformatf("the pilot offered in the first clk cycle after %s was not taken before the next boundary strobe",
+                    when));
+    if (probe_waiting) begin
+      probe_waiting = 0;
+      return;
+    end
+    if (cleared)
+      check(probe_taken - probe_cycle >= 512,
+            $sformatf("the pilot offered in the first clk cycle after %s was taken %0d clocks later, before the spectra were cleared",
+                      when, probe_taken - probe_cycle));
+    progress($sformatf("pilot offered in the first clk cycle after %s taken %0d clocks later", when,
+                       probe_taken - probe_cycle));
+  endtask
+
+  // Offer the rest of the burst back to back
+  task pack_burst();
+    foreach (pilot_queue[p])
+      pilot_queue[p].not_before = 0;
+  endtask
+
+  // Each reset alone in a pilot burst, with a register access and a pilot
+  // offer in the first cycle after it
+  task test_reset_pilots();
+    ec_config_t a;
+    int updates;
+    budget_cycles = 160000;
+    default_echo();
+    channel.coupling_delay = 36;
+    channel.modulator_delay = 12;
+    short_symbols(540);
+    a = make_set(1, 1, 36, 12, 2, 0);
+    bring_up(a, 4, 540, 60);
+    wait_symbols(2);
+
+    // rst_n in a burst, pilots in flight and offered back to back
+    while (!(pilot_offered && pilot_queue.size() > 40))
+      @(posedge vif.clk);
+    pack_burst();
+    wait_cycles(20);
+    minimum_reset(0, "in a pilot burst");
+    fork
+      after_clk_reset();
+      first_address_phase("rst_n in a pilot burst");
+    join
+    follow_probe("rst_n in a pilot burst", 1);
+
+    // rst_n a few clocks after the last pilot of a burst, which starts an update
+    updates = updates_started;
+    while (updates_started == updates)
+      @(posedge vif.clk);
+    minimum_reset(0, "after the last pilot of a burst");
+    fork
+      after_clk_reset();
+      first_address_phase("rst_n after the last pilot of a burst");
+    join
+    follow_probe("rst_n after the last pilot of a burst", 1);
+    converge(5, 6.0, "after rst_n in the pilot bursts");
+    check(model.cfg == a, "model does not hold the committed set");
+
+    // hresetn in a burst, pilots offered back to back through it
+    while (!(pilot_offered && pilot_queue.size() > 40))
+      @(posedge vif.clk);
+    pack_burst();
+    wait_cycles(20);
+    minimum_reset(1, "in a pilot burst");
+    fork
+      writes_after_hresetn();
+      first_address_phase("hresetn in a pilot burst");
+    join
+    follow_probe("hresetn in a pilot burst", 0);
+    converge(2, 6.0, "after hresetn in a pilot burst");
+    check(model.cfg == a, "model does not hold the set in use before hresetn");
+    check_status("after hresetn in a pilot burst");
   endtask
 
   task test_protocol();
@@ -3746,6 +3918,97 @@ class tb_bench;
     check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
   endtask
 
+  // Transmitted strobes stopped for longer than the loop delay plus the
+  // uncancelled strobes, within the first 1,024 samples after rst_n and with
+  // every history word written before it. The pairing counts on through the
+  // stop, so the window reads words not written since rst_n, which read as
+  // zero, for the residuals of the cancelled strobes until the restart.
+  task test_tx_stall();
+    ec_config_t a;
+    int     stall;
+    int     fixes;
+    int     errors_before;
+    int     unwritten_before;
+    real    suppression;
+    longint restart;
+    budget_cycles = 120000;
+    default_echo();
+    channel.coupling_delay = 48;
+    channel.modulator_delay = 20;
+    short_symbols(540);
+    a = make_set(1, 1, 48, 20, 2, 0);
+    bring_up(a, 5, 540, 60);
+
+    // Fill every history word, then reset the clk domain with the
+    // transmitted strobes held off until the set has converged again
+    while (model.tx_count < 1100)
+      @(posedge vif.clk);
+    clk_reset(RESET_NS, "with every history word written");
+    tx_next = NEVER;
+    tx_extra.delete();
+    after_clk_reset();
+    wait_symbols(6);
+    check(tap_error(0) < 0.3, $sformatf("taps %.3f off the echo after rst_n, before the transmitted stream",
+                                        tap_error(0)));
+
+    // Start the transmitted stream at transmit phase 5
+    forever begin
+      @(posedge vif.clk);
+      #1.0;
+      if (rx_next - cycle >= 2)
+        break;
+    end
+    tx_next = rx_next + 5;
+
+    // Wait until the window holds no sample from before the first
+    while (model.tx_count < model.delay_in_use() + TAPS + RECOVERY_SAMPLES)
+      @(posedge vif.clk);
+    wait_cycles(4 * SLOT_CLOCKS);
+    suppression = seen_suppression(checked_number - RECOVERY_SAMPLES + 1, RECOVERY_SAMPLES);
+    check(suppression >= RECOVERED_DB,
+          $sformatf("echo suppression %.1f dB with the transmitted stream started after rst_n, below %.1f dB",
+                    suppression, RECOVERED_DB));
+    progress($sformatf("transmitted stream started after rst_n: %.1f dB at %0d written", suppression, model.tx_count));
+
+    // Hold the set through the stop
+    stop_symbols();
+    wait_cycles(8 * SLOT_CLOCKS);
+    check_status("before the stop");
+
+    // Drop the strobes of the next stall slots, so that the restart keeps its phase
+    stall = model.delay_in_use() + BYPASS_STROBES + TAPS;
+    check(model.tx_count + stall < 1024,
+          $sformatf("the bench placed a stop of %0d samples at %0d written, where the reads reach words written since rst_n",
+                    stall, model.tx_count));
+    forever begin
+      @(posedge vif.clk);
+      #1.0;
+      if (tx_next - cycle >= 2)
+        break;
+    end
+    progress($sformatf("transmitted strobes stopped for %0d samples at %0d written, loop delay %0d",
+                       stall, model.tx_count, model.delay_in_use()));
+    fixes = fix_count;
+    errors_before = errors;
+    unwritten_before = unwritten_residuals;
+    restart = tx_next + longint'(stall) * SLOT_CLOCKS;
+    tx_next = restart;
+    while (cycle < restart)
+      @(posedge vif.clk);
+    check(fix_count == fixes, "the model fixed the pairing during the stop");
+    check(unwritten_residuals - unwritten_before > BYPASS_STROBES,
+          $sformatf("only %0d cancelled residuals read a word not written since rst_n before the restart",
+                    unwritten_residuals - unwritten_before));
+    progress($sformatf("%0d cancelled residuals read a word not written since rst_n, %0d checks failed",
+                       unwritten_residuals - unwritten_before, errors - errors_before));
+
+    // The restart is off schedule and fixes the pairing again
+    check_recovery($sformatf("the transmitted stream restarted after %0d samples", stall), fixes, errors_before);
+    check_status("after the restart");
+    check(last_schedule_error == 1, "the restart after the stop did not set SCHEDULE_ERROR");
+    check_taps("after the stop");
+  endtask
+
   task run_test();
     case (test_name)
       "workload": test_workload();
@@ -3765,6 +4028,8 @@ class tb_bench;
       "tx_schedule": test_tx_schedule();
       "tx_slip": test_tx_slip();
       "tx_burst": test_tx_burst();
+      "tx_stall": test_tx_stall();
+      "reset_pilots": test_reset_pilots();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;

@@ -8,6 +8,7 @@ module tb_pilot_unit;
   localparam int CASES = 7;
   localparam int BUDGET_CLOCKS = 30000;
   localparam int HOLD_CLOCKS = 100;
+  localparam int CLEAR_CLOCKS = 512;
 
   real  period;
   logic clk = 1'b0;
@@ -284,11 +285,21 @@ module tb_pilot_unit;
   int last_accepted_count = 0;
   int last_done_count = 0;
 
+  // Show the first three failures of each kind, told apart by their text without digits
+  int failure_kinds[string];
+
   task automatic check(bit condition, string text);
+    string kind;
+
     checks++;
     if (!condition) begin
       failures++;
-      if (failures <= 40) $display("pilot-unit: FAIL in clock %0d: %s", edges, text);
+      kind = "";
+      for (int n = 0; n < text.len() && kind.len() < 32; n++)
+        if (!(text.getc(n) inside {["0":"9"]})) kind = {kind, text.substr(n, n)};
+      if (!failure_kinds.exists(kind)) failure_kinds[kind] = 0;
+      failure_kinds[kind]++;
+      if (failure_kinds[kind] <= 3 && failures <= 200) $display("pilot-unit: FAIL in clock %0d: %s", edges, text);
     end
   endtask
 
@@ -307,6 +318,7 @@ module tb_pilot_unit;
   int         last_accepted_due = -1;
   int         last_done_due = 0;
   int         last_accept_clock = -1;
+  int         hold_end_clock = -1;
   int         out_latency = -1;
   int         write_latency = -1;
 
@@ -481,6 +493,7 @@ module tb_pilot_unit;
         if (pending_serial >= 0) pending_drop = 1'b1;
       end
 
+      if (previous_hold && hold_pilots === 1'b0) hold_end_clock = edges - 1;
       previous_ready = (pil_ready === 1'b1);
       previous_hold = (hold_pilots === 1'b1);
     end
@@ -569,19 +582,23 @@ module tb_pilot_unit;
                     name, out_queue.size(), write_queue.size(), last_done_due));
   endtask
 
-  // Wait for the clear of the spectra to end, and for the next acceptance
-  task automatic wait_cleared(string name, output int resumed);
-    int end_clock;
+  // Wait for the next acceptance after a clear of the spectra that starts
+  // in clock start, at the release of rst_n or with config_clear. pil_ready
+  // stays low until both spectra are cleared, which takes CLEAR_CLOCKS, and
+  // pilots must be accepted again after that. Twice the clear is allowed
+  // for the first acceptance, since no rule gives a time for it.
+  task automatic wait_cleared(string name, int start, output int resumed);
     int first;
 
-    while (clearing !== 1'b0) next_clock();
-    end_clock = edges;
     first = accepted_count;
-    while (accepted_count == first && edges < end_clock + 20) next_clock();
-    resumed = accepted_count > first ? accept_clock_of[first] - end_clock : -1;
-    check(resumed >= 0 && resumed <= 4,
-          $sformatf("%s: no acceptance within 4 clocks after the last clock of the clear, %0d",
-                    name, end_clock));
+    while (accepted_count == first && edges < start + 2 * CLEAR_CLOCKS) next_clock();
+    resumed = accepted_count > first ? accept_clock_of[first] - start : -1;
+    check(resumed >= 0,
+          $sformatf("%s: no pilot accepted within %0d clocks of the start of the clear in clock %0d",
+                    name, 2 * CLEAR_CLOCKS, start));
+    check(resumed < 0 || resumed >= CLEAR_CLOCKS,
+          $sformatf("%s: pilot accepted %0d clocks after the start of the clear in clock %0d, before both spectra were cleared",
+                    name, resumed, start));
   endtask
 
   // Register sets
@@ -626,7 +643,8 @@ module tb_pilot_unit;
   endtask
 
   // Raise config_clear in this clock, with a new loop delay from the next
-  task automatic clear_set(int loop_delay);
+  task automatic clear_set(int loop_delay, output int clear_clock);
+    clear_clock = edges + 1;
     config_clear = 1'b1;
     base.loop_delay = 10'(loop_delay);
     next_clock();
@@ -637,6 +655,7 @@ module tb_pilot_unit;
   // Cases
 
   task automatic case_reset_unknown();
+    int release_clock;
     int resumed;
 
     $display("pilot-unit: reset with the pilot pins unknown, and pil_valid unknown for 3 clocks after the release");
@@ -644,14 +663,15 @@ module tb_pilot_unit;
     rst_pin = 1'b0;
     repeat (5) @(negedge clk);
     rst_pin = 1'b1;
+    release_clock = edges + 1;
     repeat (3) @(negedge clk);
 
     // Offer pilots through the clear of the spectra
     start_offering();
-    wait_cleared("reset", resumed);
+    wait_cleared("reset", release_clock, resumed);
     stop_offering();
-    $display("pilot-unit: first pilot accepted in clock %0d, %0d clocks after the last clock of the clear",
-             accept_clock_of[0], resumed);
+    $display("pilot-unit: first pilot accepted in clock %0d, %0d clocks after the release in clock %0d",
+             accept_clock_of[0], resumed, release_clock);
     settle("reset");
     cases_run++;
   endtask
@@ -706,15 +726,23 @@ module tb_pilot_unit;
     stop_offering();
     settle("pil_last");
 
+    // Wait for the end of the update's hold, which stands for the transform's read of both spectra
+    while (update && hold_end_clock < clock && edges < clock + HOLD_CLOCKS + 200) next_clock();
+
     check(write_clock_of[serial] >= 0 && last_done_count == done_before + 1,
           $sformatf("pil_last pilot %0d: written in clock %0d, %0d last_done", serial, write_clock_of[serial],
                     last_done_count - done_before));
     check(arms - arms_before == update && starts - starts_before == update,
           $sformatf("%0d updates armed and %0d started, expected %0d", arms - arms_before, starts - starts_before, update));
-    check(resume_clock > done_clock && resume_clock <= done_clock + (update ? HOLD_CLOCKS + 8 : 4),
-          $sformatf("the pilot after pil_last accepted in clock %0d, with last_done in clock %0d", resume_clock, done_clock));
-    $display("pilot-unit: pil_last accepted in clock %0d, written in clock %0d, last_done in clock %0d, next pilot accepted in clock %0d",
-             clock, write_clock_of[serial], done_clock, resume_clock);
+    check(resume_clock >= 0, $sformatf("no pilot accepted within %0d clocks after the pil_last accepted in clock %0d",
+                                       HOLD_CLOCKS + 200, clock));
+    check(resume_clock < 0 || (resume_clock > write_clock_of[serial] && (!update || (hold_end_clock > clock && resume_clock > hold_end_clock))),
+          $sformatf("the pilot after the pil_last accepted in clock %0d accepted in clock %0d, with its bin written in clock %0d%s",
+                    clock, resume_clock, write_clock_of[serial],
+                    update ? $sformatf(" and the update's hold ending in clock %0d", hold_end_clock) : ""));
+    $display("pilot-unit: pil_last accepted in clock %0d, written in clock %0d, last_done in clock %0d%s, next pilot accepted in clock %0d",
+             clock, write_clock_of[serial], done_clock,
+             update ? $sformatf(", hold ending in clock %0d", hold_end_clock) : "", resume_clock);
     active = set_a;
     cases_run++;
   endtask
@@ -776,6 +804,7 @@ module tb_pilot_unit;
   task automatic case_clear(int offset, bit last);
     int serial;
     int clock;
+    int clear_clock;
     int resumed;
     int arms_before = arms;
     int starts_before = starts;
@@ -798,16 +827,16 @@ module tb_pilot_unit;
       while (!(pil_ready === 1'b0 && previous_ready)) next_clock();
       clock = edges + 1;
       serial = accepted_count;
-      clear_set(2);
+      clear_set(2, clear_clock);
       check(pil_ready === 1'b0 && accepted_count == serial,
             "clear in the clock before a ready clock: pil_ready high in the clock after the clear");
     end else begin
       wait_ready(serial, clock);
       repeat (offset) next_clock();
-      clear_set(1023);
+      clear_set(1023, clear_clock);
     end
 
-    wait_cleared("clear", resumed);
+    wait_cleared("clear", clear_clock, resumed);
     clocks(10);
     stop_offering();
     settle("clear");
@@ -833,7 +862,7 @@ module tb_pilot_unit;
         check(last_accepted_count == accepted_before,
               $sformatf("pil_last %0d clocks before config_clear raised last_accepted", offset));
     end
-    $display("pilot-unit: config_clear in clock a%s, %s in clock a: %s, last_accepted %0d, updates %0d, next pilot %0d clocks after the clear",
+    $display("pilot-unit: config_clear in clock a%s, %s in clock a: %s, last_accepted %0d, updates %0d, next pilot %0d clocks after config_clear",
              offset < 0 ? "-1" : $sformatf("+%0d", offset), offset < 0 ? "pil_ready due" : last ? "pil_last accepted" : "pilot accepted",
              fate, last_accepted_count - accepted_before, starts - starts_before, resumed);
   endtask
@@ -846,6 +875,7 @@ module tb_pilot_unit;
   endtask
 
   task automatic case_reset_offered();
+    int release_clock;
     int resumed;
 
     $display("pilot-unit: rst_n asserted in mid-clock with pil_ready high and pilots in flight");
@@ -866,12 +896,13 @@ module tb_pilot_unit;
 
     // Release it with a pilot already offered
     rst_pin = 1'b1;
+    release_clock = edges + 1;
     start_offering();
-    wait_cleared("reset in mid-clock", resumed);
+    wait_cleared("reset in mid-clock", release_clock, resumed);
     clocks(30);
     stop_offering();
     settle("reset in mid-clock");
-    $display("pilot-unit: first pilot accepted %0d clocks after the last clock of the clear", resumed);
+    $display("pilot-unit: first pilot accepted %0d clocks after the release in clock %0d", resumed, release_clock);
     cases_run++;
   endtask
 
