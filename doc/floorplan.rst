@@ -672,17 +672,17 @@ Floorplan check
 ---------------
 
 ``make check-floorplan`` reads the placed DEF and the synthesized netlist
-and holds them to the targets of the specification. It fails on any of
-these:
+and holds them to the floorplan targets of the layout. With the block's
+targets, it fails on any of these:
 
-* die width over height off 1.5 by more than 0.1%, or a core margin under
-  20 um
+* die width over height off 1.5 by more than 0.1%, a die other than
+  2,012.70 x 1,341.80 um, or a core margin under 20 um
 * starting utilization off 45% by more than one point
 * a keep-out without its hard blockage or its met1 to met3 obstructions,
   with rows or with cells
 * a macro in another orientation than the table above, outside the core,
-  not fixed, closer to another macro than the narrowest channel setting,
-  or with less rows east of the work column than ``WORK_EAST_ROWS``
+  not fixed, closer to another macro than 28 um, or with less than 14 um
+  of rows east of the work column
 * a used macro pin more than 50 um from the nearest row, a used address
   pin without its own driver within 50 um, or a read data pin whose first
   cell is not a flop within 100 um
@@ -695,6 +695,28 @@ these:
 
 It writes every used macro pin with its face and its distance to the
 nearest row to ``reports/check_floorplan.txt``.
+
+The targets of each layout are kept in a file of plain Tcl ``set``
+commands, named after the layout's sign-off level. The block's file,
+``signoff/echo_canceller.targets.tcl``, serves the faster speed grade's
+level as well, because that level signs off the same layout. The strip
+derivative has ``signoff/echo_canceller_strip.targets.tcl``. Each file
+holds the outline and its tolerances, the core margin, the keep-out's
+size, corner and layers, the starting utilization, the macro orientations
+and distances, the port edges, the clock pin's edge and its distance from
+the keep-out along that edge, the routing layers and the scan chains. The
+Makefile passes the file of the layout being checked in
+``FLOORPLAN_TARGETS``. The check fails before it reads the DEF when
+``FLOORPLAN_TARGETS`` is not set, when the file is missing, or when the
+file lacks a target or holds any other command. The cell area of the RTL
+freeze (``FREEZE_CELL_AREA``) is a measured figure, so it stays a setting.
+
+``make check-floorplan-targets-fault`` checks the same placed DEF against
+the other layout's targets (``FAULT_TARGETS``). It passes only when the
+check runs to its end and fails, with ``pins_rx_*`` and ``die_outline``
+among the failed items. Against the strip's targets, the block's DEF also
+fails ``die_aspect``, every keep-out item, the narrowest channel, the other
+port edges and ``clock_pin``.
 
 The check also holds the spare-cell field to its settings. A spare is found
 by its name (``spare_NN_KK_cell``, with the tie cell at ``KK`` 00), and the
@@ -746,3 +768,787 @@ name the cut pin and ``spare_reach`` is still reported. Note that
 writing into that build, you set ``BUILD`` to a folder of your own and take
 ``SPARE_FAULT_DEF``, ``SPARE_FAULT_NETLIST`` and ``KIT`` from the other
 build.
+
+Strip derivative
+----------------
+
+The strip derivative lays out release 1.5's RTL a second time, as
+``echo_canceller_strip``, for the compact repeater. It fills a slot along
+the south edge of that chip's die, with the sampling PLL at the slot's
+northeast corner, and it signs off with ``clk`` at 12.152 ns only. The
+macros, the faces rule and the channel rule (1.9 wires per micron) are the
+block's. The slot changes the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Strip
+   * - Die
+     - 3:2, 2,012.70 x 1,341.80 um
+     - 2:1, 2,322.0 x 1,161.0 um (2,695,842 um\ :sup:`2`)
+   * - Core, as the rows cover it
+     - 1,972.0 x 1,297.4 um
+     - 2,281.6 x 1,117.9 um (x 20.24 to 2,301.80, y 21.76 to 1,139.68)
+   * - PLL keep-out, 300 x 300 um
+     - southeast corner
+     - northeast corner
+   * - ``rx_*``, ``tx_*``, ``res_*``
+     - west and east edges
+     - south edge
+   * - Pilot link, AHB-Lite, ``hclk``
+     - north edge
+     - north edge, clear of the keep-out
+   * - ``clk``, ``rst_n``, test and scan ports
+     - south edge, beside the PLL
+     - east edge, just south of the keep-out
+   * - ``clk`` period
+     - 12.152 ns and 9.722 ns
+     - 12.152 ns
+
+The free core, less the macros and the keep-out's 279.8 x 278.7 um inside
+the core, is 953,000 um\ :sup:`2` by the rows (the floorplan script
+counts 960,143 um\ :sup:`2` from the nominal margins). The strip's
+netlist takes 450,069 um\ :sup:`2` with scan flops, so the core starts
+at 46.9% utilization.
+
+Two rows of macros run along the south and north edges, and the logic
+stands in the central band between them. Each row is 416.54 um high, so
+the band is 1,117.9 - 2 x 416.54 = 284.8 um at most. The macro edges go
+onto the global route's gcells (section Macros), which lifts the south row
+4.4 um off the core edge and lowers the north row 6.4 um, so the band is
+274.0 um high, and 264.8 um between the work banks. That is 60% of the
+block's 453.6 um.
+
+The trial layouts below were made from the release 1.5 RTL synthesized at
+12.152 ns. Each was placed, given a clock tree and routed globally with the
+flow's scripts and settings, three times with different placement seeds.
+They are not sign-off runs and carry no run number.
+
+Cell area by unit
+~~~~~~~~~~~~~~~~~
+
+The flat netlist names every register, macro and clock gate after its RTL
+instance (``g_lane[1].u_lane.*``, ``u_transform.*``), but not the gates,
+the repair buffers, the port buffers or the SRAM address drivers. Each of
+these is given the unit of the register data pin, macro input or output
+port that its output reaches through the fewest cells, and where several
+units are equally near, the unit with the most such endpoints. Buffers
+that reach only clock pins are the clock tree. Those that reach only scan
+enable, scan data, reset or set pins form the scan and reset trees. The
+tap-select multiplexers feed the lanes' operand registers, so they count
+with the lanes. The estimator is the MISO split and the spectrum unit
+together.
+
+.. list-table:: Cell area by unit after detailed placement (um\ :sup:`2`)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Release 1.5 at 9.722 ns (run 26)
+     - Release 1.4 at 12.152 ns (run 23)
+     - Strip netlist at 12.152 ns, synthesized
+     - Strip, trial layout A
+   * - transform
+     - 876
+     - 115,308
+     - 108,838
+     - 94,722
+     - 111,108
+   * - lanes
+     - 882 (540 in release 1.4)
+     - 102,212
+     - 86,572
+     - 90,292
+     - 98,600
+   * - update
+     - 1,307
+     - 74,869
+     - 72,168
+     - 68,237
+     - 73,457
+   * - coefficient bank
+     - 1,600
+     - 67,023
+     - 67,875
+     - 64,732
+     - 67,461
+   * - estimator and spectrum
+     - 829
+     - 65,966
+     - 64,049
+     - 59,551
+     - 64,848
+   * - pilot intake
+     - 389 (344)
+     - 23,380
+     - 21,740
+     - 21,531
+     - 23,434
+   * - register file and AHB-Lite slave
+     - 517
+     - 21,753
+     - 21,982
+     - 18,896
+     - 21,544
+   * - history window (delay line)
+     - 576
+     - 15,800
+     - 15,915
+     - 15,462
+     - 16,311
+   * - residual
+     - 157
+     - 10,036
+     - 10,057
+     - 8,523
+     - 10,002
+   * - history (SRAM control, address drivers)
+     - 124
+     - 5,863
+     - 5,964
+     - 4,706
+     - 6,093
+   * - sample intake
+     - 87
+     - 3,656
+     - 3,670
+     - 3,312
+     - 3,540
+   * - scan enable and reset trees, other
+     - 2
+     - 6,242
+     - 5,937
+     - 107
+     - 6,547
+   * - spare field
+     - 75 (153 in the strip)
+     - 6,600
+     - 6,600
+     - 13,464
+     - 13,464
+   * - all
+     - 7,421 (7,034, 7,499)
+     - 518,754
+     - 491,438
+     - 463,533
+     - 516,447
+
+The clock tree adds 19,753 um\ :sup:`2` in run 26's final layout and
+19,947 um\ :sup:`2` in run 23's. The strip's netlist is release 1.5's RTL,
+with the lane product stage and the pilot port registers, at release 1.4's
+clock. Synthesis builds it 4.6% smaller than release 1.5's (450,069
+against 471,559 um\ :sup:`2` with scan flops, 39,439 cells against
+44,055). Placement and repair add 11.8% to it, against 8.6% in run 26, so
+that the placed cells, spares apart, come within 2% of release 1.5's.
+
+Arrangements
+~~~~~~~~~~~~
+
+Two arrangements fit the rows. In both, the history SRAMs stand in the
+south row with their data faces north, and spectrum 0 stands flush with
+the northwest corner of the core. B is given as the trials built it, with
+the sample and residual pins in a widened channel between the history
+SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - A
+     - B
+   * - North row, west to east
+     - spectrum 0 (MY), 34 um pilot channel, spectrum 1 (R0), 72 um
+       AHB-Lite channel, work 0 (R0) with 25 um of rows above it, 40 to
+       50 um of rows to the keep-out
+     - spectrum 0 (MY), 34 um pilot channel, work 0 (R0), 90.5 um channel
+       for both read ports and the AHB-Lite ports, work 1 (MY), 226 um of
+       rows to the keep-out
+   * - South row, west to east
+     - history 0 (R180), the mouth (343 um of rows), history 1 (MX), 60 um
+       channel, work 1 (MX) with 25 um of rows below and east of it
+     - history 0 (R180), 50 um channel, history 1 (MX), 147 um of rows,
+       spectrum 1 (R180), 25 um of rows
+   * - Transform banks
+     - face each other across the band at its east end
+     - side by side in the north row
+   * - Rows outside the band
+     - the mouth (144,400 um\ :sup:`2`) and the pocket under the keep-out
+       (131,200 um\ :sup:`2`)
+     - the rows under the keep-out and east of work 1 (213,000
+       um\ :sup:`2`) and the gap between history 1 and spectrum 1 (61,800
+       um\ :sup:`2`)
+
+The trials also built three variants of A. A2 is A with a soft blockage
+over the rows between work 0 and the keep-out. A3 keeps that blockage and
+moves the mouth to the west end of the south row, so that history 0 stands
+at x 332, the history SRAMs keep the block's 28 um channel between their
+address faces, and the sample and residual pins enter the core's
+southwest corner. A4 is A3 with a 25 um channel before work 1, which makes
+the west mouth 346 um wide (history 0 at x 367, history 1 at x 1,082).
+
+Regions
+~~~~~~~
+
+The placer puts each unit where its data goes, so the trial placements
+give the regions' loads directly. Every region that holds logic places at
+55% to 67% in every trial, close to the placement density of 66%, because
+the band and the open rows together have enough rows. The three seeds of
+each arrangement agree within three points.
+
+.. list-table:: Regions of arrangement A (trial, seed 1, detailed placement)
+   :header-rows: 1
+
+   * - Region
+     - Rows (um\ :sup:`2`)
+     - Units by the data flow (um\ :sup:`2`)
+     - Density
+   * - band west, x 20 to 705
+     - 187,600
+     - lanes 68,000, coefficient bank 21,300, delay line 13,400, residual
+       5,000
+     - 62.8%
+   * - band centre, x 705 to 1,427
+     - 198,000
+     - estimator 52,800, register file 17,300, pilot intake 16,500,
+       coefficient bank 16,000
+     - 58.8%
+   * - band east, x 1,427 to 1,982
+     - 149,900
+     - update 63,100, transform 19,200, estimator 8,400
+     - 64.0%
+   * - pocket under the keep-out, x 1,982 to 2,302, y 451 to 861
+     - 131,200
+     - transform 83,300
+     - 65.6%
+   * - mouth, x 705 to 1,048, y 22 to 443
+     - 144,400
+     - coefficient bank 30,100, lanes 29,200, update 5,600, residual 4,900,
+       history address drivers 4,500, pilot intake 4,000, sample intake
+       3,500
+     - 62.6%
+   * - rows between work 0 and the keep-out, x 1,982 to 2,022
+     - 11,100
+     - transform 3,900
+     - 35.6%
+   * - channels and the pockets beside the work banks
+     - 114,900
+     - capture registers and address drivers
+     - 5%
+
+.. list-table:: Regions of arrangement B (trial, seed 1, detailed placement)
+   :header-rows: 1
+
+   * - Region
+     - Rows (um\ :sup:`2`)
+     - Units by the data flow (um\ :sup:`2`)
+     - Density
+   * - band west, x 20 to 743
+     - 197,200
+     - lanes 90,500, delay line 15,700, residual 8,900
+     - 64.6%
+   * - band centre, x 743 to 1,316, under work 0
+     - 156,200
+     - coefficient bank 63,800, lanes 7,300, register file 5,200
+     - 57.8%
+   * - band east, x 1,316 to 2,022, under work 1
+     - 192,500
+     - update 31,600, estimator 29,000, pilot intake 21,700, register file
+       14,700, transform 10,300
+     - 58.9%
+   * - under the keep-out and east of work 1, up to y 861
+     - 150,000
+     - transform 57,000, estimator 34,400
+     - 63.5%
+   * - east of work 1, above y 861
+     - 63,000
+     - transform 37,600
+     - 61.6%
+   * - gap between history 1 and spectrum 1
+     - 61,800
+     - update 37,200
+     - 63.9%
+
+.. list-table:: Regions of A4 (trial, seed 1, detailed placement)
+   :header-rows: 1
+
+   * - Region
+     - Rows (um\ :sup:`2`)
+     - Units by the data flow (um\ :sup:`2`)
+     - Density
+   * - west mouth, x 20 to 367, y 22 to 443
+     - 145,800
+     - lanes 67,000, delay line 10,500, residual 8,200
+     - 64.1%
+   * - band west, x 20 to 705
+     - 187,600
+     - coefficient bank 63,100, lanes 29,000, update 5,200, register file
+       5,200, delay line 5,100
+     - 64.7%
+   * - band centre, x 705 to 1,427
+     - 198,000
+     - estimator 57,500, pilot intake 20,400, register file 15,000, update
+       7,600
+     - 56.9%
+   * - band east, x 1,427 to 1,982
+     - 149,900
+     - update 59,300, transform 26,400
+     - 61.7%
+   * - pocket under the keep-out
+     - 131,200
+     - transform 75,200
+     - 59.0%
+
+On the band's west and centre, where the lanes, the coefficient bank, the
+delay line, the estimator and the pilot intake stand, A reaches 62.8% and
+58.8%, B 64.6% and 57.8%, and A4 64.7% and 56.9%. The block's band held
+81.5% and 72.4% there in run 26, and 76.1% and 69.2% in run 23, so
+density does not limit any arrangement. The mouth keeps A's band that low.
+Without it, band west and centre would take its 90,500 um\ :sup:`2` as
+well and reach 84%.
+
+Channels
+~~~~~~~~
+
+The channels are sized as the block's (section Channels), from the wires
+that run along them. A work bank's read port carries 42 wires, which are
+32 read data from its capture registers, eight addresses, ``csb1`` and
+``clk1``.
+
+.. list-table:: Channels of arrangement A
+   :header-rows: 1
+
+   * - Channel
+     - Wires along it
+     - Count
+     - Width needed
+     - Width set (placed)
+   * - pilot, between spectrum 0 and 1
+     - both spectrum address faces (10 each), the 45 pilot link ports
+     - 65 (65 in the trial)
+     - 34.2 um
+     - 34 um (39.6 um)
+   * - AHB-Lite, between spectrum 1 and work 0
+     - the 88 AHB-Lite ports and work 0's west face (9), and work 0's read
+       port (38 of its 42 wires) when it leaves to the west
+     - 97, or 135
+     - 51.1 um, or 71.1 um
+     - 72 um (75.0 um)
+   * - between work 0 and the keep-out
+     - work 0's read port when it leaves to the east, with the drivers of
+       its east face
+     - 38 (197 in the trial, with transform cells in these rows)
+     - 20.0 um by wires, 12.4 um by drivers
+     - what is left (39.9 um)
+   * - mouth, between history 0 and 1
+     - the 75 sample and residual ports, both history address faces (10
+       each)
+     - 95
+     - 50.0 um, the rest holds logic
+     - 343.2 um
+   * - between history 1 and work 1
+     - work 1's west face
+     - 9
+     - 12.4 um by drivers, 25 um by the faces rule
+     - 60 um (61.2 um)
+   * - east of work 1
+     - work 1's east face (4) and its read port from the south pocket
+     - 38
+     - 20.0 um
+     - 25 um (29.9 um)
+
+.. list-table:: Channels of arrangement B
+   :header-rows: 1
+
+   * - Channel
+     - Wires along it
+     - Count
+     - Width needed
+     - Width set (placed)
+   * - pilot, between spectrum 0 and work 0
+     - spectrum 0's address face, work 0's west face, the pilot link ports
+     - 64
+     - 33.7 um
+     - 34 um (38.6 um)
+   * - between work 0 and work 1
+     - the 88 AHB-Lite ports and both read ports (2 x 42)
+     - 172
+     - 90.5 um
+     - 90.5 um (92.9 um)
+   * - between history 0 and 1
+     - the 75 sample and residual ports, both history address faces
+     - 95
+     - 50.0 um
+     - 50 um (53.4 um)
+   * - east of spectrum 1
+     - its address face
+     - 10
+     - 12.4 um by drivers, 25 um by the faces rule
+     - 25 um (30.8 um)
+
+The AHB-Lite channel of A is 72 um, so it holds all 135 wires (136 at 1.9
+wires per micron) whichever way work 0's read port leaves. In the trials
+the read port left to the east, 197 nets against 26, because the
+transform stands in the pocket under the keep-out. The channel between
+history 1 and work 1 carries only work 1's write address face and needs
+25 um, so A4 gives the other 35 um to the mouth. Work 1's east face
+carries its read address, so the block's 14 um east of the work column
+would break the faces rule there, and the strip keeps 25 um. In A3 and A4
+the channel between the history SRAMs is the block's 28 um (32.7 um
+placed) for their 20 address wires and drivers, and the sample and
+residual ports need no channel.
+
+Band tracks
+~~~~~~~~~~~
+
+Wires along the band run on met1 (0.34 um pitch) and met3 (0.68 um). Less
+the global route's adjustments of 45% on met1 and 10% on met3, the band's
+274.0 um carry 443 + 363 = 806 tracks east to west, 779 between the work
+banks. The block's 453.6 um carried 1,334.
+
+.. list-table:: Nets between units of the strip's netlist
+   :header-rows: 1
+
+   * - Units
+     - Nets
+   * - coefficient bank to the lanes (active taps into the tap selects)
+     - 770
+   * - delay line to the lanes
+     - 580
+   * - lanes to the residual (lane sums)
+     - 196
+   * - coefficient bank and update (shadow writes, base taps)
+     - 103
+   * - pilot intake and estimator
+     - 86
+   * - estimator and transform (spectrum reads)
+     - 84
+   * - register file and pilot intake, update, coefficient bank
+     - 82, 72, 41
+   * - estimator and update (gains)
+     - 75
+   * - transform and update (taps)
+     - 55
+   * - history and delay line
+     - 54
+
+The two largest buses stay inside the lanes' cluster, so the placement sets
+what crosses the band. Counting the nets with pins on both sides of a
+north-south line through the band gives:
+
+.. list-table:: Nets across the band (trials, seed 1, after the clock tree)
+   :header-rows: 1
+
+   * - Layout
+     - Tracks
+     - Most nets across one line
+     - Nets across most lines
+   * - block, run 26
+     - 1,334
+     - 723 at x 705 (54%)
+     - 500 to 690 (38% to 52%)
+   * - A
+     - 806
+     - 585 at x 705 (73%)
+     - 430 to 480 (54% to 60%)
+   * - A4
+     - 806
+     - 483 at x 1,200 (60%)
+     - 360 to 480 (45% to 60%)
+   * - B
+     - 802
+     - 527 at x 850 (66%)
+     - 380 to 510 (47% to 63%)
+
+A net across a line takes at least one track there, and detours, Steiner
+branches and the cells' own pins take more. In A the most crossed line
+runs past history 0's northeast corner, where the coefficient bank in the
+mouth meets the lanes in band west. The router found 597 nets that must
+leave band west there (x 0 to 697, y 435 to 807) across 662 tracks.
+
+Trial routes
+~~~~~~~~~~~~
+
+The global route ran with the flow's settings and with every wire held to
+its tracks. The table gives the overflow after the repair on the routes
+and the worst setup slack at 12.152 ns after that repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Overflow in tracks, seeds 1, 2, 3
+     - Setup (ns)
+     - Overflow mostly in
+   * - block, run 26
+     - 758
+     - +0.44 at 9.722 ns
+     - band west and centre
+   * - A, as first built
+     - does not finish (46, 18 and 115 gcell edges short of tracks)
+     - 
+     - rows between work 0 and the keep-out, band west
+   * - A2
+     - 3,151, 5,342, 3,889
+     - -1.20, -0.01, +0.39
+     - band west and centre, east to west
+   * - A3
+     - 3,691, 3,366, 2,872
+     - +0.47, +0.33, +0.58
+     - band west and centre, east to west
+   * - A4
+     - 2,413, 2,348, 3,063
+     - +0.49, +0.73, +0.76
+     - band centre and west, east to west
+   * - B
+     - 4,145, 4,746, 3,661
+     - +0.36, +0.58, +0.52
+     - band centre under work 0, east to west
+
+Left free to take the upper layers off their tracks where it runs short,
+the router finished A with 397, 2,063 and 1,926 tracks over. In seed 1 it
+then led one net round the rows beside the keep-out, and setup fell to
+-4.85 ns on a 2,500 um detour into ``u_transform.g_mul[0].in_sin[11]``.
+Those rows are 39.9 um wide. They carry work 0's read port down to the
+transform, and the placer also put 3,900 um\ :sup:`2` of transform cells
+in them, so 197 nets crossed them. The block's run 26 routed on its
+tracks.
+
+Choice
+~~~~~~
+
+The strip is laid out as arrangement A, with the mouth at the west end of
+the south row, a 25 um channel before work 1, and the rows between work 0
+and the keep-out kept free of logic (A4).
+
+Density does not decide between the arrangements, since every region of
+every trial places at 55% to 67%, below the block's band. The band's tracks
+decide. With 806 tracks against the block's 1,334, every trial overflows
+three to seven times as much as the block, and A4 overflows least, 2,608
+tracks on average over its three seeds against 3,310 for A3, 4,127 for A2
+and 4,184 for B. A as first built does not finish on its tracks. Its rows
+beside the keep-out take transform cells and 197 nets, and the lanes'
+cluster splits round history 0's corner between band west and the mouth. A4
+keeps the cluster whole at the west end. The lanes, the delay line and the
+residual fill the west mouth, the coefficient bank stands above them in
+band west, and the most crossed line then carries 483 nets against A's 585.
+B overflows under work 0, where the coefficient bank meets the lanes. It
+also parts the spectrum SRAMs by 1,400 um, which pulls the estimator and
+the pilot intake to the east end and leaves the pilot port registers 450 to
+1,350 um from their pins.
+
+A4 still overflows three times as much as the block. The band can gain
+tracks only from its height, which the slot sets, so the layout must cut
+the demand further or win back tracks before detailed routing. The first
+things to try are these:
+
+* Keep the soft blockage over the rows between work 0 and the keep-out.
+* Lower the global route's 45% adjustment on met1 inside the band, whose
+  cells stand at 55% to 67% against the block's 69% to 82%. Every 10 points
+  give 81 tracks, and detailed routing must confirm the pin access.
+* Draw the clock tree's regions for the strip (section Clock tree below),
+  since the trials put the mouth's registers on the history SRAMs' tree.
+
+Pins
+~~~~
+
+.. list-table:: Pins of the strip (A4)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Stretch
+     - Order
+   * - south (met2)
+     - ``rx_i``, ``rx_q``, ``rx_valid``, ``res_i``, ``res_q``,
+       ``res_valid``, ``tx_i``, ``tx_q``, ``tx_valid``
+     - 75
+     - above the west mouth, x 20 to 367 (93 to 366 in the trials)
+     - ``rx`` and ``res`` bits in the west, then the strobes and ``tx``
+   * - north (met2)
+     - ``pil_*``
+     - 45
+     - above the pilot channel, x 705 to 744
+     - interleaved by the pin placer
+   * - north (met2)
+     - ``hclk``, ``hresetn`` and the AHB-Lite ports
+     - 88
+     - above the AHB-Lite channel, x 1,427 to 1,502
+     - ``haddr``, ``hclk``, ``hrdata``, ``hreadyout``, ``hresetn``,
+       ``hresp``, ``hwdata``, then the control ports
+   * - east (met3)
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 19
+     - 150 to 20 um south of the keep-out, y 711 to 841
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_out``, ``scan_in``
+       from the south
+   * - east (met3)
+     - ``clk``
+     - 1
+     - 10 um south of the keep-out, y 851
+     - 
+
+The 228 signal pins leave the west edge empty. The supply pins are the met5
+straps, as in the block.
+
+Port registers
+~~~~~~~~~~~~~~
+
+A port register is the first register of an input and the last of an
+output. The table gives its Manhattan distance from its pin.
+
+.. list-table:: Port registers and their distance from the pins
+   :header-rows: 1
+
+   * - Ports
+     - Registers
+     - Strip, trial A4, seed 1 (um)
+     - Block, run 26 (um)
+   * - ``rx_*`` (25)
+     - ``u_sample_in`` received sample and strobe
+     - 37 to 138
+     - 25 to 436
+   * - ``tx_*`` (25)
+     - ``u_sample_in`` transmitted sample and strobe
+     - 41 to 773
+     - 71 to 533
+   * - ``res_*`` (25)
+     - ``u_residual`` output registers
+     - 26 to 80
+     - 1,554 to 1,912
+   * - ``pil_*`` inputs (44)
+     - ``u_pilot_in`` port registers, ``u_sample_in.symbol_start``
+     - 449 to 776
+     - 450 to 600
+   * - ``pil_ready``
+     - ``u_pilot_in.pil_ready``
+     - 539
+     - 568
+   * - AHB-Lite inputs
+     - ``u_ahb_slave`` and ``u_regs`` registers, some behind logic
+     - 75 to 1,315
+     - 39 to 1,478
+   * - AHB-Lite outputs
+     - the read multiplexer's registers
+     - 724 to 1,217
+     - 595 to 1,406
+
+The received sample and residual registers stand in the west mouth beside
+their pins, because the residual stands there. In the block the residual
+registers stood at the west end of the band, 1.6 to 1.9 mm from their pins
+on the east edge. The transmitted sample registers spread from the pins
+towards the history SRAMs' write data, up to 773 um away.
+
+The pilot port registers stand at the foot of the pilot channel, as in the
+block, because the spectrum row is as high (the channel is 444 um long)
+and the reasons of the specification (section Speed grades) still hold.
+Inside the channel they would stand beyond the spare field's reach, and
+the pilot wires take the channel's tracks. At 12.152 ns these inputs had
++2.674 ns in run 26. The register file stands in the band's centre, so its
+registers stand up to 1.3 mm from the AHB-Lite pins, which the 20 ns of
+``hclk`` allows as in the block.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the east edge 10 um south of the keep-out, at y 851. The
+root buffer stands at the pin and a ``clkbuf_16`` trunk leads to the centre
+of the ``clk`` registers, about x 1,075 and y 517 in the trials. The trunk
+is 1,550 um long with one trunk buffer, against 1,650 um and one buffer in
+run 26. The tap buffers, the gated branches and the delay cells are built
+as in the block (section Flow).
+
+The tree's regions must be drawn again for the strip. A region is a macro
+group's bounding box and three rows round it. In the strip that box spans
+both histories with the mouth between them (1,875 registers in trial A)
+and both work banks with the whole east end (1,827 registers). The
+spectrum region then came 0.208 ns after the mean with no delay cell to
+help, and the skew grew to 0.431 ns against run 26's 0.222 ns at the same
+stage. Each region must be one macro and its three rows, with the mouth
+and the pocket on the band's tree.
+
+.. list-table:: Clock tree at the slow corner, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Block, run 26
+     - Strip, trial A
+     - Strip at sign-off (estimate)
+   * - ``clk`` mean insertion
+     - 3.878 ns (3.910 ns at sign-off)
+     - 3.922 ns
+     - about 3.95 ns
+   * - worst ``clk`` pin slew
+     - 185.9 ps (213.3 ps at sign-off)
+     - 159.4 ps
+     - about 185 ps
+   * - ``hclk`` mean insertion
+     - 3.920 ns
+     - 3.963 ns
+     - balanced to ``clk`` as in the block
+
+The sign-off figures of the strip are scaled from run 26 by the ratio of
+the trial to run 26 at the same stage. The sign-off command's clock slew of
+124.2 ps scales in the same way to about 106 ps.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the block's, with met1 rails on every row, met4 stripes of
+1.6 um at a pitch of 27.14 um and met5 straps of 1.6 um at 27.2 um, and
+the supply pins on met5. The straps run 2,281.6 um from west to east,
+against 1,972 um in the block, and the 1,117.9 um core holds about 41 of
+each net, against 47 and 48. Only met4 and met5 cross the keep-out.
+
+The sign-off drop feeds every met5 pin shape along its length. It is set
+by the path down through the stripes and rails, whose pitches do not
+change, and by the power per area, which stays about the same, so it is
+expected near the block's 0.035% (an estimate). Fed only at the ends of
+the straps, the drop grows with the strap length and with each strap's
+current, by (2,281.6 / 1,972) x (47.5 / 41) = 1.34. That gives about
+2.2% and 2.3% instead of 1.62% and 1.70% at the default activity's
+264 mW, and about 0.56% at the workload's power (estimates). The 3% limit
+then leaves less room for your grid, so feed both ends of every strap.
+
+Spare-cell field
+~~~~~~~~~~~~~~~~
+
+``scripts/spare_field.py``, run as ``make spare-field`` runs it but with
+the strip's free core of 960,143 um\ :sup:`2` and the trial's 48,321 placed
+functional cells, gives the block's reach of 320 um (``nand2_2`` at 400 um,
+less 20%) and pitch of 160 um, and at least 38 groups of 30 cells (1,140
+cells, 2.4%). The reach does not depend on the outline. The strip is closed
+at the clock that it signs off at, so its paths sit at the flow's setup
+margin of 0.35 ns, as at the block's faster grade. At that floor the script
+gives 281 um and 140 um, and at least 49 groups (1,470 cells, 3.0%), and
+the strip's field is planned at these. The lattice's middle row runs along
+the band's middle line at y 580. Its neighbours fall on the macro rows, and
+their groups move into the band, the mouth or the pocket where an allowed
+place lies within half a pitch.
+
+Scan
+~~~~
+
+The eight chains are stitched as in the block, by a snake over 100 um
+bands of the die, with the ``hclk`` flops first and one lockup latch where
+chain 0 passes to ``clk``. The strip has 12 bands of 2,322 um, against the
+block's 14 of 2,013 um. The trial chains hold 932 to 942 flops (7,499 scan
+flops with 153 spares), against run 26's 927 to 929. The scan pins stand
+on the east edge, so a chain's first and last flops lie 440 to 2,700 um
+from their pins (670 to 2,000 um in run 26). The shift runs at 20 MHz, so
+these wires matter for hold only.
+
+Synthesis clock
+~~~~~~~~~~~~~~~
+
+The strip is synthesized at 12.152 ns, its own clock (``CORE_PERIOD`` in
+``flow/strip.mk``), not at 9.722 ns. Synthesis at 9.722 ns serves the
+block's faster grade only, and the strip does not sign off there. The
+slower netlist is 4.6% smaller. On the block's layouts the faster netlist
+put 7% more cells into band west (253,100 against 236,300 um\ :sup:`2`,
+runs 26 and 23), and more cells bring more wires into a band that is
+already short of tracks. At 12.152 ns the synthesis estimate meets the
+clock with 0.04 ns to spare, and A4 kept +0.49 to +0.76 ns after the
+repair on the global routes.
