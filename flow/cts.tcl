@@ -337,6 +337,19 @@ foreach {region pattern} $patterns {
   lappend region_boxes $region [grow [macro_box $pattern] [expr {3 * $row_height}]]
 }
 
+# In the strip's rows, the macros of a group stand apart, with the band's
+# logic between them, so each macro has a box of its own
+if {$::env(MACRO_ARRANGEMENT) eq "rows"} {
+  set region_boxes {}
+  foreach {region pattern} $patterns {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        lappend region_boxes $region [grow [edges_of [$inst getBBox]] [expr {3 * $row_height}]]
+      }
+    }
+  }
+}
+
 # Region of a sink: an SRAM's by its group, a gate's by the centre of its
 # registers, a buffer's by what it drives, and a register's by its place
 proc region_of {iterm} {

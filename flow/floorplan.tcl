@@ -389,6 +389,16 @@ if {$::env(MACRO_ARRANGEMENT) eq "column"} {
     }
   }
 
+  # Keep logic out of the rows between the keep-out and the macro beside
+  # it, which carry that macro's wires past the keep-out
+  lassign $keepout_box kx0 ky0 kx1 ky1
+  foreach name [array names place] {
+    lassign $place($name) mx0 my0 mx1 my1
+    if {$my1 > $ky0 && $my0 < $ky1 && $mx1 <= $kx0 && $mx1 > $kx0 - 2 * $::env(KEEPOUT_CLEARANCE)} {
+      lappend soft_regions [list $mx1 [expr {$ky0 > $y0 ? $my0 : $y0}] $kx0 [expr {$ky0 > $y0 ? $y1 : $my1}]]
+    }
+  }
+
   # Check the band, the keep-out's clearance and the rows before every
   # used face
   set south_top [tcl::mathfunc::max {*}[lmap item $::env(SOUTH_ROW) {expr {[info exists place($item)] ? [lindex $place($item) 3] : [continue]}}]]

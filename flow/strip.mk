@@ -13,11 +13,11 @@ DIE_WIDTH = 2322.0
 DIE_HEIGHT = 1161.0
 KEEPOUT_CORNER = northeast
 MACRO_ARRANGEMENT = rows
-SOUTH_ROW = history0 * history1 60 work1 25
+SOUTH_ROW = * history0 28 history1 25 work1 25
 NORTH_ROW = spectrum0 34 spectrum1 72 work0 *
 
 # Pin map
-PIN_GROUPS = rx_*,tx_*,res_*@bottom@history0.east@history1.west \
+PIN_GROUPS = rx_*,tx_*,res_*@bottom@core.west@history0.west \
   pil_*@top@spectrum0.east@spectrum1.west \
   hclk,hresetn,hsel,haddr*,htrans*,hwrite,hsize*,hwdata*,hready,hreadyout,hrdata*,hresp@top@spectrum1.east@work0.west \
   rst_n,test_mode,scan_en,scan_in*,scan_out*@right@keepout.south-150@keepout.south-20
@@ -31,3 +31,14 @@ SPARE_AVOID =
 # group fits beside the macro's 25 um strip, and the band's groups stand
 # more than the reach away from them
 SPARE_UNSERVED = 64
+# The strip is closed at the clock that it signs off at, so its paths sit
+# at the flow's setup margin, whose detour budget gives this reach and
+# pitch (make spare-field at 0.35 ns)
+SPARE_REACH = 281
+SPARE_PITCH = 140
+
+# Global routing
+# The band has 806 tracks from east to west against the block's 1,334, and
+# its cells stand at 55 to 67% against the block's 69 to 82%, so less of
+# met1 is kept for pin access
+ROUTE_LAYER_ADJUSTMENTS = met1 0.30 met2 0.15 met3 0.1 met4 0.0

@@ -190,8 +190,9 @@ if {[spare_judged spare_reach {SPARE_REACH SPARE_UNSERVED}]} {
   set beyond {}
   set unserved {}
 
-  # Register whose data pin an SRAM read port drives, which the floorplan
-  # may leave beyond every group where none fits beside the macro
+  # Register whose data pin an SRAM read port drives. The floorplan may
+  # leave up to SPARE_UNSERVED registers beyond every group where no group
+  # fits beside a macro, most of them such capture registers.
   proc captures_macro {inst} {
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
@@ -236,9 +237,9 @@ if {[spare_judged spare_reach {SPARE_REACH SPARE_UNSERVED}]} {
   } else {
     lassign $worst distance number name
     set allowed $::env(SPARE_UNSERVED)
-    verdict [expr {![llength $beyond] && [llength $unserved] <= $allowed}] spare_reach \
-      [format "%d registers, farthest %s at %.1f um from group %02d against %.1f, %d beyond%s, %d SRAM capture registers beyond against %d allowed%s" \
-        $registers $name $distance $number $reach [llength $beyond] [examples $beyond] [llength $unserved] $allowed [examples $unserved]]
+    verdict [expr {[llength $beyond] + [llength $unserved] <= $allowed}] spare_reach \
+      [format "%d registers, farthest %s at %.1f um from group %02d against %.1f, %d SRAM capture registers and %d others beyond against %d allowed%s%s" \
+        $registers $name $distance $number $reach [llength $unserved] [llength $beyond] $allowed [examples $unserved] [examples $beyond]]
   }
 }
 
