@@ -999,3 +999,49 @@ five times the slow-corner factor. The input pins keep +5.833 ns or more at
 9.722 ns. The hold checks do not depend on the period: the worst input pin
 holds by +0.126 ns at the fast corner, and the reads by more than 4.9 ns at
 9.722 ns, down to a factor of 0.
+
+Layouts
+-------
+
+The RTL is laid out twice, and each layout is signed off on its own. The
+block is the hand-off for the current repeater chip, at 12.152 ns
+(``echo_canceller``) and 9.722 ns (``echo_canceller_bw10``). The strip
+derivative fills the compact repeater's slot along the south edge of that
+chip's die, next to the converters, with the sampling PLL at the slot's
+northeast corner, and signs off at 12.152 ns only
+(``echo_canceller_strip``). Both have the same ports, budgets, clocks,
+registers and function. The slot sets the strip's own targets, and the
+block's do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Block
+     - Strip derivative
+   * - Die
+     - 3:2, 2,012.70 x 1,341.80 um
+     - 2:1 within 1%, 2,322.0 x 1,161.0 um, inside the block's die area
+       goal of 2,673,000 to 2,705,000 um\ :sup:`2`
+   * - PLL keep-out, 300 x 300 um, no cells, macros or met1 to met3
+     - southeast corner
+     - northeast corner
+   * - ``rx_*``, ``tx_*``
+     - west edge
+     - south edge
+   * - ``res_*``
+     - east edge
+     - south edge
+   * - ``pil_*``, ``hclk`` and the AHB-Lite ports
+     - north edge
+     - north edge, clear of the keep-out
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - south edge, ``clk`` within 50 um west of the keep-out
+     - east edge, ``clk`` within 50 um south of the keep-out
+   * - ``clk`` in ``func``
+     - 12.152 ns and 9.722 ns
+     - 12.152 ns
+
+The floorplan guide derives both layouts, and the floorplan check holds
+each to these targets (``signoff/*.targets.tcl``).

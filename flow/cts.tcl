@@ -376,7 +376,22 @@ proc region_of {iterm} {
       return $region
     }
   }
-  return band
+  return [band_part [lindex $place 0]]
+}
+
+# Part of the band that a place belongs to, by its x
+proc band_part {x} {
+  global band_edges
+  if {![llength $band_edges]} {
+    return band
+  }
+  set part 1
+  foreach edge $band_edges {
+    if {$x >= $edge} {
+      incr part
+    }
+  }
+  return band$part
 }
 
 # Give each SRAM clock pin a buffer of its own
@@ -409,6 +424,19 @@ foreach iterm [loads_of $clk_net] {
   move_loads [list $iterm] [output_net $driver]
 }
 
+# Cut a long band into parts along x with equal shares of the clk
+# registers, each with a tap at its own centre, so that no tree below a tap
+# spans the whole band
+set band_edges {}
+set parts $::env(CTS_BAND_PARTS)
+if {$parts > 1} {
+  set xs [lsort -real [lmap pin [register_pins [loads_of $clk_net]] {lindex [place_of [$block findITerm [get_full_name $pin]]] 0}]]
+  for {set part 1} {$part < $parts} {incr part} {
+    lappend band_edges [lindex $xs [expr {$part * [llength $xs] / $parts}]]
+  }
+  puts "cts: band cut at x [lmap edge $band_edges {format %.0f $edge}]"
+}
+
 # Sort the sinks of clk into the regions, and find the centre of its
 # registers
 set sinks {}
@@ -430,7 +458,14 @@ set trunk [clock_trunk clk_trunk $root $centre_x $centre_y 800.0]
 # that all regions share the trunk
 set tap_nets {}
 dict for {region members} $sinks {
-  set tap($region) [clock_buffer clk_tap_$region $trunk_cell [output_net $trunk] $centre_x $centre_y]
+  if {[string match band?* $region]} {
+    set part_places [lmap pin [register_pins $members] {place_of [$block findITerm [get_full_name $pin]]}]
+    lassign [grid_point [grid_cell {*}[centre_of $part_places]]] part_x part_y
+    set branch [clock_trunk clk_branch_$region $trunk $part_x $part_y 800.0]
+    set tap($region) [clock_buffer clk_tap_$region $trunk_cell [output_net $branch] $part_x $part_y]
+  } else {
+    set tap($region) [clock_buffer clk_tap_$region $trunk_cell [output_net $trunk] $centre_x $centre_y]
+  }
   move_loads $members [output_net $tap($region)]
   lappend tap_nets [[output_net $tap($region)] getName]
   set registers($region) [register_pins $members]
@@ -463,6 +498,16 @@ foreach region [lsort [array names registers]] {
 }
 set target [mean_arrival $clk_registers]
 set tolerance [expr {$::env(CTS_MAX_SKEW) / 3.0}]
+
+# With the band in parts, the part farthest from the trunk can end later
+# than the mean, and delay cells only add, so the others wait for it
+if {$::env(CTS_BAND_PARTS) > 1} {
+  set latest [tcl::mathfunc::max {*}[lmap region [array names registers] {mean_arrival $registers($region)}]]
+  if {$latest > $target + $tolerance} {
+    puts [format "cts: the latest region ends %.3f ns after the mean, so every region is balanced to it" [expr {$latest - $target}]]
+    set target $latest
+  }
+}
 foreach region [lsort [array names registers]] {
   delay_to $tap($region) $registers($region) $target $tolerance clk_delay_$region
 }

@@ -145,6 +145,8 @@ export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SKEW = 0.15
+# Parts of the central band, each with its own tap
+export CTS_BAND_PARTS = 1
 # Setup repair works to 0.35 ns of the flow's own slack. The sign-off
 # slack came out 0.13 to 0.17 ns above the flow's on release 1.4's first
 # two layouts, so a margin of 0.1 left one of them at +0.32 ns against the

@@ -191,8 +191,8 @@ if {[spare_judged spare_reach {SPARE_REACH SPARE_UNSERVED}]} {
   set unserved {}
 
   # Register whose data pin an SRAM read port drives. The floorplan may
-  # leave up to SPARE_UNSERVED registers beyond every group where no group
-  # fits beside a macro, most of them such capture registers.
+  # leave up to SPARE_UNSERVED of them beyond every group where no group
+  # fits beside a macro, and no other register.
   proc captures_macro {inst} {
     set data [$inst findITerm D]
     if {$data eq "NULL" || [$data getNet] eq "NULL"} {
@@ -237,9 +237,9 @@ if {[spare_judged spare_reach {SPARE_REACH SPARE_UNSERVED}]} {
   } else {
     lassign $worst distance number name
     set allowed $::env(SPARE_UNSERVED)
-    verdict [expr {[llength $beyond] + [llength $unserved] <= $allowed}] spare_reach \
-      [format "%d registers, farthest %s at %.1f um from group %02d against %.1f, %d SRAM capture registers and %d others beyond against %d allowed%s%s" \
-        $registers $name $distance $number $reach [llength $unserved] [llength $beyond] $allowed [examples $unserved] [examples $beyond]]
+    verdict [expr {![llength $beyond] && [llength $unserved] <= $allowed}] spare_reach \
+      [format "%d registers, farthest %s at %.1f um from group %02d against %.1f, %d SRAM capture registers beyond against %d allowed and %d others%s%s" \
+        $registers $name $distance $number $reach [llength $unserved] $allowed [llength $beyond] [examples $unserved] [examples $beyond]]
   }
 }
 

@@ -22,7 +22,7 @@ set macro_orientations {
   spectrum {MY R0}
   work     {R0 MX}
 }
-set macro_channel 34.0
+set macro_channel 25.0
 set east_rows 25.0
 set pin_row_distance 50.0
 set address_driver_distance 50.0
