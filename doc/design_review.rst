@@ -33,7 +33,14 @@ from a review of release 1.5's timing plan (the specification, section
 Timing, Speed grades) and its pilot intake, by a reviewer who had no part in
 them and who worked the schedules, the handshake, reset, the modes and the
 constraints through them at both clocks, with unit testbenches of the
-pilot path and timing of the first routed layout. The table keeps
+pilot path and timing of the first routed layout. Rows X1 to X4 and Y1 to
+Y3 come from a review of the strip derivative's floorplan plan (the
+floorplan guide, section Strip derivative), by a reviewer who had no part
+in it and who worked the arrangement, the channels, the pins, the clock
+tree, the power grid and the port timing through it before the strip's
+layout. X1 to X4 were raised first, and Y1 to Y3 were then shown on the
+strip's floorplan and its first placement and clock tree at the plan's
+settings. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -783,4 +790,122 @@ by the plusarg of their testbench run.
      - Write run 25's record, with the class tables, the ports and hold in
        both modes.
      - the release 1.5 run record
+     - fixed
+   * - X1
+     - The floorplan check held every layout to the block's targets: the
+       3:2 die of 2,012.70 x 1,341.80 um, the keep-out in the southeast
+       corner, the sample and residual pins on the west and east edges and
+       ``clk`` on the south edge. The strip's outline, keep-out corner and
+       pin edges differ from all of them.
+     - high
+     - A targets file for each layout, named after its sign-off level and
+       passed to the check in ``FLOORPLAN_TARGETS``. The check stops when
+       the file is missing, lacks a target or holds another command.
+     - ``make check-floorplan`` on both layouts in CI;
+       ``make check-floorplan-targets-fault``, which passes only when the
+       check fails against the other layout's targets (14 items on the
+       strip's placed design, ``pins_rx_*`` and ``die_outline`` among
+       them); the sign-off fault ``block_targets_on_strip``
+     - fixed
+   * - X2
+     - The AHB-Lite channel between spectrum 1 and work 0 was given 68 um
+       for 135 wires (the 88 AHB-Lite ports, work 0's west face of 9 and
+       38 wires of its read port when it leaves to the west), which need
+       71.1 um at 1.9 wires per micron.
+     - medium
+     - ``NORTH_ROW`` gives the channel 72 um, which the gcell steps widen
+       to 75.0 um.
+     - ``make floorplan`` of the strip, whose log gives work 0's west face
+       75.0 um of rows
+     - fixed
+   * - X3
+     - The plan said that no other arrangement fits the rows. Arrangement
+       B, with both work banks in the north row and spectrum 1 at the east
+       end of the south row, fits too.
+     - medium
+     - The plan compares B with A and its variants A2 to A4, and chooses
+       A4 on the band's tracks (2,608 tracks of overflow on average
+       against 4,184 for B).
+     - the trial placements and global routes of A, A2, A3, A4 and B at
+       three seeds (the floorplan guide, section Strip derivative, Trial
+       routes)
+     - fixed
+   * - X4
+     - The plan overstated the cell area, and its average density over the
+       free core hid the band's west end, where the lanes, the coefficient
+       bank and the delay line stand.
+     - medium
+     - Cell area by unit from the strip's own netlist (450,069 um2 with
+       scan flops) and trial A's placement (516,447 um2), and the density
+       of every region of A, B and A4 (band west 62.8%, 64.6% and 64.7%).
+     - the trial placements, seed 1, after detailed placement (the
+       floorplan guide, section Strip derivative, Cell area by unit and
+       Regions)
+     - fixed
+   * - Y1
+     - The strip's targets file holds ``macro_channel`` at 34.0 um, the
+       pilot channel's setting of arrangement A, but A4's south row has
+       channels of 32.7 um between the history SRAMs (28 um set) and
+       26.7 um before work 1 (25 um set). ``make check-floorplan`` on A4's
+       placed design fails ``macro_channel`` twice and ``macro_channels``
+       (narrowest 26.7 um against 34.0 um), 62 passed and 3 failed, so the
+       strip's part of CI and its layout checks fail. The floorplan guide
+       also counts the narrowest channel among the block's failures against
+       the strip's targets, which holds only while the target stays above
+       the block's 32.7 um.
+     - high
+     - ``macro_channel`` of 25.0 um, the faces rule's width that A4 sets
+       before work 1, and the narrowest channel taken out of the guide's
+       list of the block's failures.
+     - ``make check-floorplan`` on the strip, which passes 63 of 63 on
+       A4's placed design with 25.0 um
+     - fixed in ``fc97555``
+   * - Y2
+     - The clock section puts ``clk`` at about 3.95 ns at sign-off, scaled
+       from trial A, whose regions spanned both history SRAMs with the
+       mouth and the whole east end. A4 with a box for each macro gives
+       a mean insertion of 4.823 ns at the tree stage (4.693 to 4.944 ns,
+       skew 0.251 ns, worst pin slew 153.9 ps) against run 26's 3.878 ns,
+       about 4.86 ns at sign-off by the same scaling. The registers' centre
+       moves west to x 892, y 521, so the trunk is 1,720 um, not 1,550 um,
+       and the band's tree also takes the west mouth (about 1,380
+       registers) and the pocket under the keep-out (about 510). Its median
+       register stands 749 um from the tap against 442 um in the block,
+       1,666 registers stand beyond 1,000 um against 81, and the farthest,
+       a transform register about 30 um from the ``clk`` pin, 1,729 um away.
+       ``hclk`` then takes 2.57 ns of delay cells at its root against
+       1.67 ns. The chip balances its tree to the published insertion, so
+       a figure 0.9 ns short puts the strip's registers 0.9 ns behind the
+       chip's launching flops at ss, on the inputs' hold side.
+     - medium
+     - Give the strip's clock figures from A4's tree, and its own insertion
+       delay to the chip in the integration notes (section Clock insertion
+       delay). To shorten the band's tree, make the pocket under the
+       keep-out a region of its own, tapped at the root buffer beside the
+       ``clk`` pin with delay cells to the mean, and compare the insertion
+       at the tree stage.
+     - ``make clock-report`` on the strip at the tree stage and on the
+       final layout; the release 1.6 run record, which gives the tree of
+       the first attempt and of the band cut into four parts
+       (``CTS_BAND_PARTS``), each tapped at its own centre, 4.22 ns at the
+       tree stage; the integration notes give the strip's own insertion
+     - fixed; the tree was cut by parts of the band rather than by the
+       pocket alone, since the band's tree set the insertion
+   * - Y3
+     - The plan does not say that the spare field leaves 64 registers out
+       of reach. The 32 capture registers of each work bank's outer read
+       port, in the 26.8 um of rows north of work 0 and the 31.3 um south
+       of work 1, stand about 290 to 517 um from the nearest group against
+       the reach of 281 um. A group needs 74 um between a macro and the
+       core's edge (its 24 um square and two strips of 25 um), so none fits
+       there. The floorplan check passes ``spare_reach`` only because
+       ``SPARE_UNSERVED`` allows 64, where the block's field reaches every
+       capture register.
+     - low
+     - The plan's spare section names the 64 registers, their distances
+       and the reason, and says that a metal-only change at them times the
+       spare's detour against the path's own slack, as at the faster grade.
+     - floorplan check item ``spare_reach`` (64 SRAM capture registers
+       beyond against 64 allowed, no other register); the floorplan guide,
+       section Strip derivative, Spare-cell field
      - fixed

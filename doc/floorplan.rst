@@ -715,8 +715,8 @@ freeze (``FREEZE_CELL_AREA``) is a measured figure, so it stays a setting.
 the other layout's targets (``FAULT_TARGETS``). It passes only when the
 check runs to its end and fails, with ``pins_rx_*`` and ``die_outline``
 among the failed items. Against the strip's targets, the block's DEF also
-fails ``die_aspect``, every keep-out item, the narrowest channel, the other
-port edges and ``clock_pin``.
+fails ``die_aspect``, every keep-out item, the other port edges and
+``clock_pin``.
 
 The check also holds the spare-cell field to its settings. A spare is found
 by its name (``spare_NN_KK_cell``, with the tie cell at ``KK`` 00), and the
@@ -1527,6 +1527,17 @@ the strip's field is planned at these. The lattice's middle row runs along
 the band's middle line at y 580. Its neighbours fall on the macro rows, and
 their groups move into the band, the mouth or the pocket where an allowed
 place lies within half a pitch.
+
+No group fits in the rows beside the work banks' outer read ports, 26.8 um
+north of work 0 and 31.3 um south of work 1, since a group needs 74 um
+between a macro and the core's edge (its 24 um square and a strip of 25 um
+on each side). The 64 capture registers of those two ports therefore stand
+290 to 517 um from the nearest group, beyond the reach of 281 um, where the
+block's field reaches every capture register. The field is built with
+``SPARE_UNSERVED`` at 64, and the floorplan check's ``spare_reach`` lets
+only SRAM capture registers stand beyond the reach, up to that count. A
+metal-only change at one of them takes a spare from the band and times the
+detour against the path's own slack.
 
 Scan
 ~~~~
