@@ -556,7 +556,8 @@ def main():
     note(f"tolerances: positions {POSITION_TOLERANCE_UM} um, model figures {TIMING_TOLERANCE_NS * 1000:.0f} ps + "
          f"{TIMING_TOLERANCE_SHARE * 100:.0f}%, constraint slacks {SLACK_TOLERANCE_NS * 1000:.0f} ps")
     periods = {level: re.match(r"\d+(\.\d+)?$", period) and float(period) for level, period in GRADES.items()}
-    report(DESIGN in GRADES and all(periods.values()), "speed grades given with their core periods",
+    report(GRADES and all(level == DESIGN or level.startswith(DESIGN + "_") for level in GRADES) and all(periods.values()),
+           "speed grades given with their core periods",
            ", ".join(f"{level} at {period or '?'} ns" for level, period in GRADES.items()) or "none in CHECK_GRADES")
     for path in [NETLIST_VIEW, DEF_FILE]:
         if not readable(path):
