@@ -24,7 +24,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_TOP)_$(corner).spef)
 VIEW_LIBS := $(foreach grade,$(VIEW_GRADES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(grade)_$(corner).lib))
 VIEW_SDCS := $(foreach grade,$(VIEW_GRADES),$(VIEWS)/$(grade)_func.sdc) $(VIEWS)/$(DESIGN_TOP)_shift.sdc
-VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v \
+VIEW_FILES := $(VIEWS)/$(DESIGN_TOP).gds $(VIEWS)/$(DESIGN_TOP).def $(VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).v \
   $(VIEWS)/$(DESIGN_TOP)_power.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 VIEW_LAYOUT_INPUTS := $(RESULTS)/6_final.odb flow/common.tcl flow/views.mk
 
@@ -35,8 +35,10 @@ views: $(VIEW_FILES)
 $(VIEWS) $(VIEWS_WORK):
 	mkdir -p $@
 
-# Merged layout, as sign-off reads it
+# Merged layout, as sign-off reads it, and the final DEF
 $(VIEWS)/$(DESIGN_TOP).gds: $(RESULTS)/6_final.gds | $(VIEWS)
+	cp $< $@
+$(VIEWS)/$(DESIGN_TOP).def: $(RESULTS)/6_final.def | $(VIEWS)
 	cp $< $@
 
 # Abstract and the netlists with and without supply pins

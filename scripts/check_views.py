@@ -1,6 +1,7 @@
 # Read-back check of the hand-off views
 
 import concurrent.futures
+import filecmp
 import os
 import re
 import subprocess
@@ -37,6 +38,7 @@ def override(kind, level, name):
 GDS_VIEW = view(f"{DESIGN}.gds", "CHECK_GDS")
 LEF_VIEW = view(f"{DESIGN}.lef", "CHECK_LEF")
 NETLIST_VIEW = view(f"{DESIGN}.v", "CHECK_NETLIST")
+DEF_VIEW = view(f"{DESIGN}.def", "CHECK_DEF_VIEW")
 POWER_NETLIST_VIEW = view(f"{DESIGN}_power.v", "CHECK_POWER_NETLIST")
 LIB_VIEWS = {(level, corner): view(f"{level}_{corner}.lib", override("LIB", level, corner))
              for level in GRADES for corner in CORNERS}
@@ -562,6 +564,9 @@ def main():
     for path in [NETLIST_VIEW, DEF_FILE]:
         if not readable(path):
             return
+    if readable(DEF_VIEW):
+        report(filecmp.cmp(DEF_VIEW, DEF_FILE, shallow=False), "DEF view is the final layout's DEF",
+               f"{DEF_VIEW} against {DEF_FILE}")
     try:
         _, ports, instances, header, body = netlist_ports(NETLIST_VIEW)
     except ValueError as error:
