@@ -37,10 +37,11 @@ pilot path and timing of the first routed layout. Rows X1 to X4 and Y1 to
 Y3 come from a review of the strip derivative's floorplan plan (the
 floorplan guide, section Strip derivative), by a reviewer who had no part
 in it and who worked the arrangement, the channels, the pins, the clock
-tree, the power grid and the port timing through it before the strip's
-layout. X1 to X4 were raised first, and Y1 to Y3 were then shown on the
-strip's floorplan and its first placement and clock tree at the plan's
-settings. The table keeps
+tree, the power grid and the port timing through it. X1 to X4 were raised
+first. The plan's trial placements came before the review, and the
+strip's first attempt reached global route while it ran, so Y1 to Y3 were
+shown on the strip's floorplan and on that attempt's placement and clock
+tree. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 

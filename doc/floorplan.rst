@@ -1563,3 +1563,24 @@ runs 26 and 23), and more cells bring more wires into a band that is
 already short of tracks. At 12.152 ns the synthesis estimate meets the
 clock with 0.04 ns to spare, and A4 kept +0.49 to +0.76 ns after the
 repair on the global routes.
+
+Layout
+~~~~~~
+
+The strip is laid out as A4 with three more settings in ``flow/strip.mk``,
+each from a cause found in the trials:
+
+* The global route keeps 30% of met1 for pin access, not the block's 45%,
+  since the band's cells stand at 55 to 67% against the block's 69 to 82%.
+  The band's 274 um then carry 564 + 363 = 927 tracks from east to west.
+  This setting alone took the overflow after repair from 2,447 tracks to
+  327, with every route on its tracks, and detailed routing ended with no
+  violation.
+* Each macro has its own clock-tree region, and the band's tree is cut
+  along x into four parts of equal register counts, each tapped at its own
+  centre from a branch of the trunk (``CTS_BAND_PARTS``). The insertion of
+  ``clk`` at the slow corner fell from 4.90 ns with one band tree to
+  4.29 ns at sign-off (the block: 3.91 ns).
+* The spare field takes the flow's setup margin's reach and pitch.
+
+The release 1.6 run record gives both attempts and the sign-off figures.

@@ -953,6 +953,418 @@ would give 5.9 ns and break the reads, is judged in the specification not to
 be a characterization. If the kit later brings corner views of the macros,
 time the block again with them in place of the derates.
 
+Strip derivative
+----------------
+
+The strip derivative (level ``echo_canceller_strip``, release 1.6) is the
+same design laid out for the compact repeater's slot along the south edge of
+that chip's die, with its PLL at the slot's northeast corner. Its ports,
+registers, budgets, clocks and function are the block's, so every section
+above holds for it except where this one gives its own figures. It signs
+off with ``clk`` at 12.152 ns only. Its database and views are built in
+``build/echo_canceller_strip`` by ``make VARIANT=strip``, and the figures
+below are from run 30 (``make signoff`` on a clean checkout of
+``50ae002``).
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The die is 2,322.0 x 1,161.0 um (2:1), with the core at least 20 um inside
+it. Signals use met1 to met4, and the pins lie on met2 (north and south
+edges) and met3 (east edge) at the die edge, with the block's pin shapes.
+The west edge has no pins. The sample and residual ports enter at the west
+end of the south edge, above the rows west of the history SRAMs, the pilot
+link above the channel between the spectrum SRAMs (x = 704.72 to
+744.28 um), ``hclk`` and the AHB-Lite ports above the channel between
+spectrum 1 and work 0 (x = 1,427.38 to 1,502.36 um), and the core clock,
+reset, test and scan ports on the east edge just south of the keep-out,
+``clk`` 9.8 um below it at y = 851.02 um. The table is printed by
+``scripts/pin_table.py`` from the final DEF of run 30; west and east edges
+run from south to north and north and south edges from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Direction
+     - Layer
+     - From (um)
+     - To (um)
+   * - north
+     - ``pil_ref``
+     - input
+     - met2
+     - 704.95
+     - 704.95
+   * - north
+     - ``pil_symbol_start``
+     - input
+     - met2
+     - 705.41
+     - 705.41
+   * - north
+     - ``pil_carrier[14:0]``
+     - input
+     - met2
+     - 711.85
+     - 729.79
+   * - north
+     - ``pil_valid``
+     - input
+     - met2
+     - 720.13
+     - 720.13
+   * - north
+     - ``pil_q[11:0]``
+     - input
+     - met2
+     - 726.57
+     - 744.05
+   * - north
+     - ``pil_ready``
+     - output
+     - met2
+     - 732.55
+     - 732.55
+   * - north
+     - ``pil_i[11:0]``
+     - input
+     - met2
+     - 733.01
+     - 739.91
+   * - north
+     - ``pil_p2``
+     - input
+     - met2
+     - 733.93
+     - 733.93
+   * - north
+     - ``pil_last``
+     - input
+     - met2
+     - 734.39
+     - 734.39
+   * - north
+     - ``haddr[11:0]``
+     - input
+     - met2
+     - 1427.61
+     - 1497.99
+   * - north
+     - ``hclk``
+     - input
+     - met2
+     - 1432.21
+     - 1432.21
+   * - north
+     - ``hrdata[31:0]``
+     - output
+     - met2
+     - 1432.67
+     - 1446.93
+   * - north
+     - ``hreadyout``
+     - output
+     - met2
+     - 1447.39
+     - 1447.39
+   * - north
+     - ``hresetn``
+     - input
+     - met2
+     - 1447.85
+     - 1447.85
+   * - north
+     - ``hresp``
+     - output
+     - met2
+     - 1448.31
+     - 1448.31
+   * - north
+     - ``hsize[2:0]``
+     - input
+     - met2
+     - 1448.77
+     - 1498.45
+   * - north
+     - ``hwdata[31:0]``
+     - input
+     - met2
+     - 1449.23
+     - 1463.49
+   * - north
+     - ``hwrite``
+     - input
+     - met2
+     - 1463.95
+     - 1463.95
+   * - north
+     - ``hsel``
+     - input
+     - met2
+     - 1492.93
+     - 1492.93
+   * - north
+     - ``hready``
+     - input
+     - met2
+     - 1493.39
+     - 1493.39
+   * - north
+     - ``htrans[1:0]``
+     - input
+     - met2
+     - 1494.31
+     - 1501.67
+   * - east
+     - ``rst_n``
+     - input
+     - met3
+     - 711.62
+     - 711.62
+   * - east
+     - ``scan_en``
+     - input
+     - met3
+     - 712.30
+     - 712.30
+   * - east
+     - ``test_mode``
+     - input
+     - met3
+     - 712.98
+     - 712.98
+   * - east
+     - ``scan_out[7:0]``
+     - output
+     - met3
+     - 713.66
+     - 719.78
+   * - east
+     - ``scan_in[7:0]``
+     - input
+     - met3
+     - 831.98
+     - 840.82
+   * - east
+     - ``clk``
+     - input
+     - met3
+     - 851.02
+     - 851.02
+   * - south
+     - ``rx_q[11:0]``
+     - input
+     - met2
+     - 93.15
+     - 117.99
+   * - south
+     - ``rx_i[11:0]``
+     - input
+     - met2
+     - 115.69
+     - 163.07
+   * - south
+     - ``res_q[11:0]``
+     - output
+     - met2
+     - 133.17
+     - 157.55
+   * - south
+     - ``res_i[11:0]``
+     - output
+     - met2
+     - 162.15
+     - 196.19
+   * - south
+     - ``res_valid``
+     - output
+     - met2
+     - 343.39
+     - 343.39
+   * - south
+     - ``tx_i[11:0]``
+     - input
+     - met2
+     - 354.43
+     - 365.93
+   * - south
+     - ``tx_q[11:0]``
+     - input
+     - met2
+     - 354.89
+     - 361.33
+   * - south
+     - ``tx_valid``
+     - input
+     - met2
+     - 356.27
+     - 356.27
+   * - south
+     - ``rx_valid``
+     - input
+     - met2
+     - 366.39
+     - 366.39
+
+The supplies are the block's grid, with straps that run across the whole
+core from west to east at a pitch of 27.2 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Shapes
+     - Width (um)
+     - x from (um)
+     - x to (um)
+     - y from (um)
+     - y to (um)
+   * - ``vccd1``
+     - met5
+     - 41
+     - 1.60
+     - 20.24
+     - 2301.84
+     - 48.16
+     - 1137.76
+   * - ``vssd1``
+     - met5
+     - 41
+     - 1.60
+     - 20.24
+     - 2301.84
+     - 34.56
+     - 1124.16
+
+PLL keep-out
+~~~~~~~~~~~~
+
+The keep-out is the 300 x 300 um square at the northeast corner, from
+x = 2,022.00 um to the east edge and from y = 861.00 um to the north edge,
+with the block's rules: no cells, macros or rows, and routing obstructions
+on met1 to met3. ``scripts/keepout_wires.py --corner northeast`` on run 30's
+final DEF finds no signal wire in it and 21 met4 stripes and 21 met5 straps
+of the grid across it (11 and 10 of each net), all 1.6 um wide.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the east end, and its farthest registers stand about
+2,300 um west of the pin, so the strip's trees are longer than the
+block's. Balance your tree against these figures, not the block's. They
+are the sign-off command's mean arrivals at the registers in run 30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk`` (7,266 registers, 168 spare flops among them)
+     - 4.288 ns
+     - 2.372 ns
+     - 1.559 ns
+   * - ``hclk`` (248 registers)
+     - 4.217 ns
+     - 2.376 ns
+     - 1.572 ns
+
+The clock skew is 0.458 ns by the sign-off command, and ``make
+clock-report`` gives ``clk`` arriving from 4.235 to 4.640 ns at the slow
+corner with the maximum RC rules (skew 0.405 ns) and from 1.633 to 1.873 ns
+at the fast corner (0.240 ns). The ``clk`` port registers lie within
+0.174 ns of the mean at the slow corner. The worst clock-pin slew is
+122.0 ps at the typical corner and 209.2 ps at the slow corner.
+
+Port timing
+~~~~~~~~~~~
+
+The budgets of section Port timing hold unchanged. On the views of run 30
+(``scripts/port_timing.py``), the worst figures by interface are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, corner
+     - Block, release 1.5
+     - Strip
+   * - received samples
+     - input setup, slow
+     -
+     - -2.094 ns (``rx_q[8]``)
+   * - transmitted samples
+     - input setup, slow
+     -
+     - -2.009 ns (``tx_valid``)
+   * - residual
+     - clock to output, late, slow
+     - 7.247 ns
+     - 5.597 ns (``res_q[0]``)
+   * - pilot link
+     - input setup, slow
+     - -1.523 ns
+     - -1.704 ns (``pil_carrier[0]``)
+   * - pilot link
+     - clock to output, late, slow
+     - 5.792 ns
+     - 5.896 ns (``pil_ready``)
+   * - AHB-Lite
+     - clock to output, late, slow
+     - 9.697 ns
+     - 10.086 ns (``hrdata[10]``)
+   * - AHB-Lite and ``hresetn``
+     - input setup, slow
+     - 0.851 ns
+     - 1.339 ns (``hresetn``)
+   * - received and transmitted samples
+     - input hold, fast
+     - 1.131 and 1.150 ns
+     - 1.176 and 1.280 ns
+
+The residual leaves 1.65 ns earlier than the block's, since its output
+registers stand beside their pins in the strip. Every port meets its budget
+at the slow corner, and the worst input hold at the fast corner is
++0.089 ns (``pil_carrier[6]``).
+
+Power, IR drop and SRAM timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip draws 69.73 mW on the bench workload at 82.29 MHz (the block's
+release 1.5: 69.20 mW), of which the SRAMs' stated power is 42.50 mW and
+the clock network 7.54 mW. The static drop is 0.035% of the supply. The
+edge-fed case of section Supplies and IR drop was not solved for the strip.
+Its straps are 1.16 times as long and there are 41 of each net against 47
+and 48, so the floorplan guide estimates the edge-fed drop at about 1.34
+times the block's: feed both ends of every strap.
+
+``make sram-timing`` with run 30's parasitics gives the worst read
++4.444 ns, reaching zero at a factor of 13.3 (``u_history.u_sram1``), and
+the input pins +7.973 ns or more at the slow corner. The constraints'
+factor of 2.2 helps none of the 434 paths against a factor of 1.
+
+Views
+~~~~~
+
+``make VARIANT=strip views`` writes the strip's views with the block's
+file names into ``build/echo_canceller_strip/views``, with one functional
+constraints view and one set of timing models, ``echo_canceller_strip_func.sdc``
+and ``echo_canceller_strip_slow.lib``, ``_typical.lib`` and ``_fast.lib``,
+each written in a session of its own corner, and the final DEF.
+``make VARIANT=strip check-views`` passed 58 of 58 comparisons in run 30,
+and 59 of 59 with the DEF view in run 31.
+
+Timed at the faster grade's 9.722 ns for information (``make VARIANT=strip
+grade-timing`` on run 30's parasitics), the strip misses by 1.733 ns at the
+slow corner on 1,032 endpoints, in the update, transform, lanes and pilot
+input classes, because it is synthesized at 12.152 ns. A strip for 10 MHz
+channels would take the block's release 1.5 flow (synthesis at 9.722 ns) in
+this outline.
+
 Views
 -----
 
@@ -973,6 +1385,10 @@ so you build them from the release that you integrate.
      - The merged layout that sign-off reads, with the layouts of the cells
        and SRAMs. The top cell is ``echo_canceller``, with the die's lower
        left corner at the origin.
+   * - DEF
+     - ``echo_canceller.def``
+     - The final layout's DEF, with every cell, wire and pin, as the GDS
+       was streamed from it.
    * - LEF
      - ``echo_canceller.lef``
      - An abstract of the block (``CLASS BLOCK``): the die size, every

@@ -235,6 +235,142 @@ holding only its pin's capacitance, and the sign-off command's writes none.
 Release 1.3 shows the same difference (953 against 952). The integration
 notes say so.
 
+Clock-pin slew at the slow corner
+---------------------------------
+
+This section was added after release 1.5, from a trace on the final
+databases of runs 23 and 26 made for release 1.6.
+
+The worst clock-pin slew at the slow corner rose from 179.2 ps in release
+1.4 (run 23) to 213.3 ps in release 1.5 (run 26). Both figures come from
+``make clock-report REPORT_STAGE=6_final``
+(``build/echo_canceller/reports/clock_tree_6_final_slow.txt``), which
+extracts the routed database itself. The sign-off command's ``clocks``
+check limits the slew at the typical corner only, where the worst pin read
+116.6 and 124.2 ps against 150 ps, on the same pins as at the slow corner.
+Every figure below was measured in the open timer on each release's final
+database with the slow Liberty, once with the layout tool's extraction,
+which gives 179.2 and 213.3 ps again, and once with the sign-off command's
+slow-corner parasitics (``parasitics/ss_100C_1v60.spef`` in its output
+folder).
+
+
+The worst pin moved to another part of the tree. In release 1.4 it is a
+leaf below the clock gate of the coefficient bank's lane 2
+(``u_coeff_bank.g_active[2].u_gate.u_cell``, 256 registers on 13 leaves).
+That branch did not change. In release 1.5 its worst leaf reads 182.9 ps,
+or 176.3 ps with the sign-off parasitics against 176.6 ps, and exactly 40
+gated pins lie above 170 ps in both releases. The worst pins of release 1.5
+hang on the band's ungated tree below ``clk_tap_band_out``, which grew from
+861 to 1,242 registers. Most of the new ones are the lanes' four partial
+products (331 registers) and the pilot port registers (37), all loaded
+without a clock gate. The tree builder served the larger tree with fewer
+leaves (93 against 102), so each leaf drives more registers over more
+wire. West of x = 700 um, where the lanes stand, 1,138 registers hang on 78
+leaves against 759 on 79, and 47 leaves now drive 15 to 20 registers where
+none drove more than 13.
+
+The slew at a register pin is set by the leaf driver and its load. By the
+slow Liberty, a ``clkbuf_8`` reaches the tree builder's own aim of 162.8 ps
+at about 51.5 fF, and its input slew hardly matters: at 74 fF it gives
+217 ps from a 100 ps input and 223 ps from a 750 ps one. Of the ungated
+tree's ``clkbuf_8`` leaves, 56 of 77 carry more than 51.5 fF in release 1.5
+against 3 of 83 in release 1.4. The worst, ``clkbuf_leaf_71_clk_tap_band_out``,
+drives 14 lane sample registers and 3 spare flops over 200 um of wire. In
+release 1.4 the same register, ``g_lane[0].u_lane.sample_q[7]``, stood on a
+``clkbuf_8`` leaf with 11 registers and 133 um, at 149.4 ps.
+
+.. list-table:: Worst leaves at the slow corner (load and first slew by the layout tool's extraction, second slew by the sign-off parasitics)
+   :header-rows: 1
+
+   * - Net
+     - Release
+     - Driver
+     - Registers
+     - Wire
+     - Load
+     - Slew
+   * - ``clknet_leaf_12__00399_`` (worst of 1.4, gate of ``g_active[2]``)
+     - 1.4
+     - ``buf_16``
+     - 20
+     - 226 um
+     - 103.3 fF
+     - 179.2 / 176.6 ps
+   * - ``clknet_leaf_5__00399_`` (worst leaf of the same gate)
+     - 1.5
+     - ``buf_16``
+     - 20
+     - 235 um
+     - 105.4 fF
+     - 182.9 / 176.3 ps
+   * - ``clknet_leaf_101_clk_tap_band_out`` (holds ``sample_q[7]``)
+     - 1.4
+     - ``clkbuf_8``
+     - 11
+     - 133 um
+     - 47.9 fF
+     - 149.4 / 144.7 ps
+   * - ``clknet_leaf_71_clk_tap_band_out`` (worst of 1.5, holds ``sample_q[7]``)
+     - 1.5
+     - ``clkbuf_8``
+     - 17
+     - 200 um
+     - 73.8 fF
+     - 213.3 / 198.8 ps
+   * - ``clknet_leaf_100_clk_tap_band_out`` (worst of 1.5 by the sign-off parasitics)
+     - 1.5
+     - ``clkbuf_8``
+     - 12
+     - 194 um
+     - 71.2 fF
+     - 207.1 / 200.7 ps
+
+.. list-table:: Register clock pins at the slow corner (sign-off parasitics in parentheses)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Pins over 150 ps
+     - 846 (234)
+     - 1,800 (1,134)
+   * - Pins over 170 ps
+     - 40 (20)
+     - 496 (153)
+   * - Pins over 200 ps
+     - 0 (0)
+     - 41 (20)
+   * - Ungated band tree: registers, leaves, registers a leaf
+     - 861, 102, 8.4
+     - 1,242, 93, 13.4
+   * - Ungated band tree: mean leaf load and wire
+     - 40.3 fF, 120 um
+     - 58.1 fF, 159 um
+   * - Ungated band tree: worst pin placed and routed
+     - 150.0 and 164.2 ps
+     - 185.9 and 213.3 ps
+
+The rise was made at the tree stage. On each release's tree-stage database
+with the placement estimate, the worst pin of the ungated tree reads 150.0
+and 185.9 ps, and the tree builder's summary of its last band build gives
+151.0 and 192.1 ps as its largest slew at a register. The routes then add
+14 and 27 ps. The tree settings (cells, 20 pins a leaf at most, 0.15 ns
+skew) are the same in both releases, so the change comes from the netlist
+and placement that the builder was given. Why it kept the leaf count, rather than split
+or upsize the fuller leaves past its own aim, was not traced, and its log
+does not say. As a check, the 77 ``clkbuf_8`` leaf drivers of the ungated
+tree were swapped for ``clkbuf_16`` in the timer alone, on release 1.5's
+routes: the worst pin fell to 191.5 ps (a ``clkbuf_16`` leaf of 6 spare
+flops over 432 um), the pins over 170 ps from 496 to 103 and those over
+200 ps to none, and the mean ``clk`` arrival moved by 5 ps. That swap was
+neither placed nor routed.
+
+On the strip derivative of release 1.6, with release 1.5's RTL and leaf
+settings, the worst pin reads 182.7 ps at the slow corner with one tree for
+the band and 209.2 ps with the band's tree in four parts (122.0 ps at
+typical), in run 29 of the release 1.6 run record.
+
 Not done or not checked
 -----------------------
 

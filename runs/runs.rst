@@ -264,3 +264,45 @@ and corner. Area is the area of all cells and macros.
      - run 26's
      - run 26's
      - run 26's
+   * - :doc:`28_release_1_6` (run 28, seventeen trial layouts of the strip's arrangements A, A2 to A4 and B)
+     - global route with the routes held to their tracks
+     - +0.49 to +0.76 for A4 after repair on the global routes
+     - see the record
+     - see the record
+     - 2,348 to 5,342 tracks
+     - not routed
+     - see the floorplan guide
+   * - :doc:`28_release_1_6` (run 29, the strip's attempt 1)
+     - sign-off, 29 checks passed, ``record`` not yet written
+     - +0.668 (func, slow)
+     - 0.00
+     - +0.083 (fast)
+     - global route 353 tracks
+     - 0
+     - 2,081,241 (cells and macros)
+   * - :doc:`28_release_1_6` (run 29, the strip's attempt 2)
+     - sign-off, 29 checks passed, ``record`` not yet written
+     - +0.699 (func, slow)
+     - 0.00
+     - +0.089 (fast)
+     - global route 327 tracks
+     - 0
+     - 2,081,005 (cells and macros)
+   * - :doc:`28_release_1_6` (run 30, ``make signoff --record`` on a clean checkout of ``50ae002``, release 1.6, all three levels)
+     - sign-off, ``SIGNOFF OPEN`` at each level (29 passed each, ``sdc``
+       open on tool rows)
+     - block: +2.674 at 12.152 ns, +0.244 at 9.722 ns; strip: +0.699 (func,
+       slow)
+     - 0.00
+     - block +0.069, strip +0.089 (fast)
+     - global route: block 758, strip 327 tracks
+     - 0
+     - block run 26's; strip 2,081,005 (cells and macros)
+   * - :doc:`28_release_1_6` (run 31, ``make views check-views`` of both layouts at ``5bb1ebe``, with the DEF view)
+     - the hand-off views, 80 of 80 (block) and 59 of 59 (strip)
+     - run 30's
+     - run 30's
+     - run 30's
+     - run 30's
+     - run 30's
+     - run 30's

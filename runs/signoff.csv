@@ -67,3 +67,20 @@ echo_canceller_eco2,setup_slack_ns,0.783737
 echo_canceller_eco2,synth_cells,38323
 echo_canceller_eco2,timed_endpoints,30996
 echo_canceller_eco2,wire_length_um,2.01474e+06
+echo_canceller_strip,bench_cycles,147941
+echo_canceller_strip,bench_residual_interval_clocks,9
+echo_canceller_strip,bench_residual_latency_clocks,4
+echo_canceller_strip,bench_tap_latency_symbols,2
+echo_canceller_strip,cell_area_um2,546244
+echo_canceller_strip,core_area_um2,2.55065e+06
+echo_canceller_strip,die_area_um2,2.69584e+06
+echo_canceller_strip,excepted_endpoints,288
+echo_canceller_strip,exceptions,10
+echo_canceller_strip,hold_slack_ns,0.088846
+echo_canceller_strip,max_delays_ns,29.722
+echo_canceller_strip,period_ns,12.152
+echo_canceller_strip,power_mw,69.7263
+echo_canceller_strip,setup_slack_ns,0.698799
+echo_canceller_strip,synth_cells,39433
+echo_canceller_strip,timed_endpoints,32844
+echo_canceller_strip,wire_length_um,2.16433e+06
