@@ -26,13 +26,31 @@ module ec_sram_256x32 #(
   logic        b_read_q;
   logic        a_capture_clk;
   logic        b_capture_clk;
+  logic        a_clk;
   logic        b_clk;
   logic        b_csb;
   logic [7:0]  b_macro_addr;
 
+  // Clock each used macro port through a gate of its own, enabled by the
+  // port's own enable, so that the macro sees a clock edge only in the
+  // clocks in which the port is selected. Its inputs are sampled at that
+  // edge as before, and the capture registers load in the clock after a
+  // read, so they take the same word. Every gate opens in shift.
+  ec_clock_gate u_clk0_gate (
+    .clk     (clk),
+    .enable  (a_en),
+    .scan_en (scan_en),
+    .gclk    (a_clk)
+  );
+
   // Tie off the read-only port when unused
   if (USE_READ_PORT) begin : g_read_port
-    assign b_clk = clk;
+    ec_clock_gate u_clk1_gate (
+      .clk     (clk),
+      .enable  (b_en),
+      .scan_en (scan_en),
+      .gclk    (b_clk)
+    );
     assign b_csb = ~b_en;
     assign b_macro_addr = b_addr;
   end else begin : g_no_read_port
@@ -42,7 +60,7 @@ module ec_sram_256x32 #(
   end
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (a_clk),
     .csb0   (~a_en),
     .web0   (~a_we),
     .wmask0 (4'hf),
