@@ -1045,8 +1045,9 @@ spectra, to keep the cases short.
 In every clock the bench checks ``pil_ready`` against the rules of the
 section Pilot path. It must never be high in two successive clocks, and it
 must be low while ``rst_n`` is asserted, while the spectra are cleared, from
-the clock after a ``pil_last`` acceptance until ``last_done``, and in the
-clock after ``hold_pilots``. Where pilots are offered through a clear of
+the clock after a ``pil_last`` acceptance up to and including the clock in
+which the spectrum SRAM takes that pilot's bin, and in the clock after
+``hold_pilots``. Where pilots are offered through a clear of
 the spectra, after a reset or a clearing set change, the first acceptance
 must come no sooner than 512 clocks after the clear starts, which is E1
 after a reset and the clock of ``config_clear`` after a set change. The
@@ -1055,10 +1056,15 @@ must lie an even number of clocks apart, and no bin read may share a clock
 with a bin write. Every pilot that
 leaves the intake is compared with the values that the section gives for the
 active set of the clock after its acceptance, and every bin write with the
-bin and sign class of the next pilot in order. ``last_accepted`` must come
-two clocks after each taken ``pil_last``, and ``last_done`` after the write
-of its bin. An output, write or ``last_done`` with no pilot to match fails
-the run.
+bin and sign class of the next pilot in order. The bench also watches the
+write pins of both spectrum SRAMs and pairs each write there with the next
+accepted pilot, which must reach its own bin in the SRAM of its class. A
+write that the pins were loaded with while the spectra were cleared, or in
+the clock of ``config_clear``, belongs to the clear and is not paired, and
+the wait for a ``pil_last`` pilot that a clear has lost ends with the clear.
+``last_accepted`` must come two clocks after each taken ``pil_last``, and
+``last_done`` after the write of its bin. An output, write or ``last_done``
+with no pilot to match fails the run.
 
 .. list-table::
    :header-rows: 1
@@ -1074,7 +1080,7 @@ the run.
        clocks after E1
    * - Long stretch
      - ``pil_valid`` held high for 4,000 clocks
-     - exactly 2,000 acceptances, all written
+     - at most one acceptance in every two clocks (2,000), all written
    * - Last pilot
      - ``pil_valid`` held high through a ``pil_last``, with ``UPDATE_EN`` 0
        and 1
@@ -1119,14 +1125,15 @@ after E1 and 514 or 515 after ``config_clear``, and the one after a
 You run the bench with ``make pilot-unit``, which simulates it at clk
 periods of 9.722 ns and 12.152 ns (``+period_ns``) in ``$(BUILD)/pilot_unit``.
 The target passes only when the simulator exits 0 and both logs end with
-``PILOT UNIT PASS``. Each run takes under a second for 9,927 clocks and
-84,741 checks, and shows the first three failed checks of each kind.
+``PILOT UNIT PASS``. Each run takes under a second for 9,958 clocks and
+89,248 checks, and shows the first three failed checks of each kind, and
+past 200 failed checks the first of each kind.
 ``make pilot-unit-fault`` builds a copy of the intake without the term
 ``~(taken & port_last)`` in the ``pil_ready`` update, so that ``pil_ready``
 can rise in the second clock after a ``pil_last`` acceptance.
 It passes only when both runs end on failed checks, and they do, with 5
 failed checks each, the first being ``pil_ready high after the pil_last
-accepted in clock 4569, before last_done``.
+accepted in clock 4573, before its bin was written``.
 
 ``make pilot-unit-mutants`` runs the bench at both periods on each mutant
 of ``tests/mutants/pilot_unit.tsv``, applied alone to a copy of the RTL by
@@ -1152,16 +1159,31 @@ verdict still counts the failed checks.
        clear in clock 7``
    * - ``ready_without_last_wait``
      - ``pil_ready`` without the ``pil_last`` wait
-     - ``the pilot after the pil_last accepted in clock 4569 accepted in
-       clock 4573, with its bin written in clock 4582``
+     - ``pil_ready high after the pil_last accepted in clock 4573, before
+       its bin was written``, in clock 4577
    * - ``ready_without_hold``
      - ``pil_ready`` without ``hold_pilots``
-     - ``the pilot after the pil_last accepted in clock 4631 accepted in
-       clock 4649, with its bin written in clock 4644 and the update's hold
-       ending in clock 4747``
+     - ``pil_ready high in the clock after hold_pilots``, in clock 4655
    * - ``last_wait_until_clear``
      - the ``pil_last`` wait ended only by ``config_clear``
      - ``no pilot accepted within 300 clocks after the pil_last accepted in
-       clock 4569``
+       clock 4573``
+   * - ``last_done_before_store``
+     - ``last_done`` raised from the spectrum's wait stage, two clocks
+       early, and ``pil_ready`` released in the clock of ``last_done``
+     - ``pil_ready high after the pil_last accepted in clock 4573, before
+       its bin was written``, in clock 4587, the only failed check
+   * - ``ready_every_clock``
+     - a slot in every clock
+     - ``4000 pilots accepted in 4000 clocks, more than one in every two
+       clocks allows (2000)``, together with ``pil_ready high in two
+       successive clocks``
 
-All five are caught in both runs. The rules are in ``tools/pilot_unit.mk``.
+All seven are caught in both runs. ``last_done_before_store`` is a
+two-line mutant: no single-line change was found that lets ``pil_ready``
+rise in only the clock in which the SRAM takes the bin, which only the
+SRAM-side check covers. The specification gives no lower bound on
+acceptances, so the long stretch does not catch an intake that offers
+fewer slots: one with a slot in every fourth clock passes the whole bench
+with 1,000 acceptances in the stretch, where the exact count of release 1.6
+failed it. The rules are in ``tools/pilot_unit.mk``.

@@ -286,6 +286,8 @@ module tb_pilot_unit;
   int last_done_count = 0;
 
   // Show the first three failures of each kind, told apart by their text without digits
+  // Past 200 failures only the first of each kind is shown, so that a check
+  // late in a run still shows after a flood of another kind.
   int failure_kinds[string];
 
   task automatic check(bit condition, string text);
@@ -299,13 +301,14 @@ module tb_pilot_unit;
         if (!(text.getc(n) inside {["0":"9"]})) kind = {kind, text.substr(n, n)};
       if (!failure_kinds.exists(kind)) failure_kinds[kind] = 0;
       failure_kinds[kind]++;
-      if (failure_kinds[kind] <= 3 && failures <= 200) $display("pilot-unit: FAIL in clock %0d: %s", edges, text);
+      if (failure_kinds[kind] == 1 || (failure_kinds[kind] <= 3 && failures <= 200)) $display("pilot-unit: FAIL in clock %0d: %s", edges, text);
     end
   endtask
 
   // Scoreboard state
   expected_t  out_queue[$];
   expected_t  write_queue[$];
+  expected_t  store_queue[$];
   pilot_t     pending_pilot;
   int         pending_serial = -1;
   int         pending_clock;
@@ -313,6 +316,8 @@ module tb_pilot_unit;
   bit         monitoring = 1'b0;
   bit         previous_ready = 1'b0;
   bit         previous_hold = 1'b0;
+  bit         previous_clearing = 1'b0;
+  bit         previous_clear = 1'b0;
   bit         last_window = 1'b0;
   int         last_window_from;
   int         last_accepted_due = -1;
@@ -326,6 +331,7 @@ module tb_pilot_unit;
   int         accept_clock_of[int];
   int         out_clock_of[int];
   int         write_clock_of[int];
+  int         store_clock_of[int];
   bit         dropped_of[int];
   bit         out_match_of[int];
   ec_config_t set_of[int];
@@ -335,6 +341,7 @@ module tb_pilot_unit;
   task automatic flush();
     out_queue.delete();
     write_queue.delete();
+    store_queue.delete();
     last_window = 1'b0;
     last_done_due = 0;
     if (last_accepted_due > edges) last_accepted_due = -1;
@@ -358,6 +365,8 @@ module tb_pilot_unit;
       last_accept_clock = -1;
       previous_ready = 1'b0;
       previous_hold = 1'b0;
+      previous_clearing = 1'b0;
+      previous_clear = 1'b0;
     end else if (monitoring) begin
       check(!$isunknown({pil_ready, last_accepted, pilot_valid, split_valid, last_done, clearing, hold_pilots}),
             $sformatf("unknown handshake: pil_ready %b last_accepted %b pilot_valid %b split_valid %b last_done %b clearing %b",
@@ -367,7 +376,8 @@ module tb_pilot_unit;
       check(!(pil_ready === 1'b1 && previous_ready), "pil_ready high in two successive clocks");
       check(!(pil_ready === 1'b1 && clearing === 1'b1), "pil_ready high while the spectra are cleared");
       check(!(pil_ready === 1'b1 && last_window),
-            $sformatf("pil_ready high after the pil_last accepted in clock %0d, before last_done", last_window_from - 1));
+            $sformatf("pil_ready high after the pil_last accepted in clock %0d, before its bin was written",
+                      last_window_from - 1));
       check(!(pil_ready === 1'b1 && previous_hold), "pil_ready high in the clock after hold_pilots");
 
       // Keep bin reads and writes apart
@@ -393,6 +403,7 @@ module tb_pilot_unit;
           expected.accept_clock = pending_clock;
           set_of[pending_serial] = active;
           out_queue.push_back(expected);
+          store_queue.push_back(expected);
           if (pending_pilot.last) last_accepted_due = edges + 1;
         end
         pending_serial = -1;
@@ -406,6 +417,7 @@ module tb_pilot_unit;
         accept_clock_of[accepted_count] = edges;
         out_clock_of[accepted_count] = -1;
         write_clock_of[accepted_count] = -1;
+        store_clock_of[accepted_count] = -1;
         dropped_of[accepted_count] = 1'b0;
         out_match_of[accepted_count] = 1'b0;
         pilot_of[accepted_count] = pending_pilot;
@@ -468,6 +480,34 @@ module tb_pilot_unit;
         end
       end
 
+      // Take each pilot's write at the pins of its class's SRAM
+      // The pins are loaded a clock before the SRAM takes them. A write
+      // loaded while clearing or with config_clear is skipped, since it
+      // belongs to the clear or to a pilot that the clear has lost.
+      for (int sram = 0; sram < 2; sram++) begin
+        bit         writing;
+        logic [8:0] address;
+
+        if (sram == 0) begin
+          writing = u_spectrum.u_sram0.u_macro.csb0 === 1'b0 && u_spectrum.u_sram0.u_macro.web0 === 1'b0;
+          address = u_spectrum.u_sram0.u_macro.addr0;
+        end else begin
+          writing = u_spectrum.u_sram1.u_macro.csb0 === 1'b0 && u_spectrum.u_sram1.u_macro.web0 === 1'b0;
+          address = u_spectrum.u_sram1.u_macro.addr0;
+        end
+        if (writing && !previous_clearing && !previous_clear) begin
+          check(store_queue.size() > 0, $sformatf("SRAM %0d takes a write of bin %0d with no pilot expected", sram, address));
+          if (store_queue.size() > 0) begin
+            written = store_queue.pop_front();
+            check(address === written.bin && sram == written.class_bit,
+                  $sformatf("pilot %0d reaches bin %0d of SRAM %0d, expected bin %0d of class %b",
+                            written.serial, address, sram, written.bin, written.class_bit));
+            store_clock_of[written.serial] = edges;
+            if (written.last) last_window = 1'b0;
+          end
+        end
+      end
+
       // Pair last_accepted and last_done with their pilot
       if (last_accepted === 1'b1) last_accepted_count++;
       check((last_accepted === 1'b1) == (last_accepted_due == edges),
@@ -477,7 +517,6 @@ module tb_pilot_unit;
         last_done_count++;
         check(last_done_due > 0, "last_done with no pil_last bin written");
         if (last_done_due > 0) last_done_due--;
-        last_window = 1'b0;
       end
       if (arm === 1'b1) arms++;
       if (start === 1'b1) starts++;
@@ -496,6 +535,8 @@ module tb_pilot_unit;
       if (previous_hold && hold_pilots === 1'b0) hold_end_clock = edges - 1;
       previous_ready = (pil_ready === 1'b1);
       previous_hold = (hold_pilots === 1'b1);
+      previous_clearing = (clearing === 1'b1);
+      previous_clear = (config_clear === 1'b1);
     end
   end
 
@@ -573,13 +614,14 @@ module tb_pilot_unit;
   task automatic settle(string name);
     int waited = 0;
 
-    while ((out_queue.size() > 0 || write_queue.size() > 0 || pending_serial >= 0 || last_done_due > 0) && waited < 200) begin
+    while ((out_queue.size() > 0 || write_queue.size() > 0 || store_queue.size() > 0 || pending_serial >= 0 || last_done_due > 0)
+           && waited < 200) begin
       next_clock();
       waited++;
     end
-    check(out_queue.size() == 0 && write_queue.size() == 0 && pending_serial < 0 && last_done_due == 0,
-          $sformatf("%s: %0d pilots not out of the intake, %0d not written, %0d last_done missing after 200 clocks",
-                    name, out_queue.size(), write_queue.size(), last_done_due));
+    check(out_queue.size() == 0 && write_queue.size() == 0 && store_queue.size() == 0 && pending_serial < 0 && last_done_due == 0,
+          $sformatf("%s: %0d pilots not out of the intake, %0d not written, %0d not in the SRAM, %0d last_done missing after 200 clocks",
+                    name, out_queue.size(), write_queue.size(), store_queue.size(), last_done_due));
   endtask
 
   // Wait for the next acceptance after a clear of the spectra that starts
@@ -689,8 +731,9 @@ module tb_pilot_unit;
     clocks(length);
     stop_offering();
     settle("long stretch");
-    check(accepted_count - first == length / 2,
-          $sformatf("%0d pilots accepted in %0d clocks, not %0d", accepted_count - first, length, length / 2));
+    check(accepted_count - first <= (length + 1) / 2,
+          $sformatf("%0d pilots accepted in %0d clocks, more than one in every two clocks allows (%0d)",
+                    accepted_count - first, length, (length + 1) / 2));
     check(written_count - first_written == accepted_count - first,
           $sformatf("%0d of %0d pilots written", written_count - first_written, accepted_count - first));
     $display("pilot-unit: %0d pilots accepted from clock %0d, %0d written, %0d clocks from acceptance to the intake's output and %0d more to the bin write",
@@ -740,8 +783,8 @@ module tb_pilot_unit;
           $sformatf("the pilot after the pil_last accepted in clock %0d accepted in clock %0d, with its bin written in clock %0d%s",
                     clock, resume_clock, write_clock_of[serial],
                     update ? $sformatf(" and the update's hold ending in clock %0d", hold_end_clock) : ""));
-    $display("pilot-unit: pil_last accepted in clock %0d, written in clock %0d, last_done in clock %0d%s, next pilot accepted in clock %0d",
-             clock, write_clock_of[serial], done_clock,
+    $display("pilot-unit: pil_last accepted in clock %0d, written in clock %0d, in the SRAM in clock %0d, last_done in clock %0d%s, next pilot accepted in clock %0d",
+             clock, write_clock_of[serial], store_clock_of[serial], done_clock,
              update ? $sformatf(", hold ending in clock %0d", hold_end_clock) : "", resume_clock);
     active = set_a;
     cases_run++;
