@@ -241,7 +241,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/6_final_gds.sha256
 # utilization, per corner, of a stage from the tree on
 REPORT_STAGE ?= 4_1_cts
 clock-report: $(RESULTS)/$(REPORT_STAGE).odb
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner REPORT_SPEF=$(REPORT_SPEF) \
 	    REPORT_FILE=$(REPORTS)/clock_tree_$(REPORT_STAGE)_$$corner.txt \
 	    $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$(REPORT_STAGE)_$$corner.log; \
@@ -311,6 +311,21 @@ SLEW_STAGE ?= 3_3_detail
 sram-slew: $(RESULTS)/$(SLEW_STAGE).odb
 	SLEW_STAGE=$(SLEW_STAGE) SLEW_SPEF=$(SLEW_SPEF) SLEW_REPORT=$(REPORTS)/sram_pin_slew_$(SLEW_STAGE).txt \
 	  $(LAYOUT) scripts/sram_pin_slew.tcl 2>&1 | tee $(LOGS)/sram_pin_slew_$(SLEW_STAGE).log
+
+# Static IR drop of a stage with the supplies fed only at the ends of their
+# met5 straps, beside the drop fed along them, with the typical corner's
+# parasitics of the sign-off command, or extracted with IR_RULES instead.
+# The database is no prerequisite, so that the target never rebuilds a
+# stage.
+IR_STAGE ?= 6_final
+IR_RULES ?=
+IR_SPEF ?= $(if $(IR_RULES),,$(SIGNOFF_DIR)/parasitics/tt_025C_1v80.spef)
+IR_PERIOD ?=
+IR_THREADS ?= 2
+.PHONY: ir-edge-feed
+ir-edge-feed: | $(REPORTS) $(LOGS)
+	IR_STAGE=$(IR_STAGE) IR_SPEF=$(IR_SPEF) IR_RULES=$(IR_RULES) IR_PERIOD=$(IR_PERIOD) THREADS=$(IR_THREADS) \
+	  $(LAYOUT) scripts/ir_edge_feed.tcl 2>&1 | tee $(LOGS)/ir_edge_feed_$(IR_STAGE).log
 
 # Cells that each stage adds, by cause, and the source of every buffer tree
 ACCOUNT_STAGES := 2_3_scan 2_4_spares 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 5_5_hold_fast 6_final
@@ -564,6 +579,7 @@ include tools/gate_sim.mk
 include tools/reference_sim.mk
 include tools/sim_compare.mk
 include tools/pilot_unit.mk
+include tools/macro_clock.mk
 
 # Hand-off views and their read-back check
 include flow/views.mk

@@ -18,10 +18,11 @@ foreach lib $::env(MACRO_LIBS) {
 }
 read_db $::env(RESULTS)/$stage.odb
 
-# Time the functional mode with both test pins held low. The clock is the
-# faster grade's unless IR_PERIOD gives the other, because the faster clock
-# draws the most current.
-set period [expr {[info exists ::env(IR_PERIOD)] && $::env(IR_PERIOD) ne "" ? $::env(IR_PERIOD) : 9.722}]
+# Time the functional mode with both test pins held low, with clk at the
+# period that the layout is closed at unless IR_PERIOD gives another. That is
+# the fastest clock that the layout is signed off at, which draws the most
+# current (the faster grade's for the block, the only one for the strip).
+set period [expr {[info exists ::env(IR_PERIOD)] && $::env(IR_PERIOD) ne "" ? $::env(IR_PERIOD) : $::env(CORE_PERIOD)}]
 set ::env(CORE_PERIOD) $period
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -121,6 +122,9 @@ foreach net [list $::env(POWER_NET) $::env(GROUND_NET)] {
       foreach box [$bpin getBoxes] {
         if {[[$box getTechLayer] getName] ne "met5"} {
           continue
+        }
+        if {[$box getDX] <= [$box getDY]} {
+          error "ir_edge_feed: a met5 pin shape of $net does not run along x, so its ends are not at the west and east edges"
         }
         set width [to_microns [$box getDY]]
         set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -3,8 +3,9 @@
 
 The strip derivative signs off the block's design in another slot. Its
 configuration may differ from the block's only in its build folder, its
-layout's files and the limits file that it includes, whose content must
-equal the block's limits, and it may add faults of its own. Everything
+layout's files, the limits file that it includes, whose content must
+equal the block's limits, and the bounds of its power goal, and it may add
+faults of its own. Everything
 else, the design description, modes, constraints, macros and the faults
 that both have, must be the same.
 
@@ -106,12 +107,21 @@ def main(argv):
     for table in (block, variant):
         table.pop("include", None)
         table.pop("name", None)
+
+    # Power goals: each layout has its own bounds on the same figure
+    bounds = {}
+    for label, table in (("block", block), ("variant", variant)):
+        for goal in table.get("goal", []):
+            if goal.get("figure") == "power_mw":
+                bounds[label] = {key: goal.pop(key) for key in ("min", "max") if key in goal}
+    if set(bounds) == {"block", "variant"}:
+        print(f"variant_config: power_mw goal {bounds['variant']} against the block's {bounds['block']}")
     found = differences(block, variant)
     if found:
         shown = ", ".join(found[:8]) + (" and more" if len(found) > 8 else "")
         fail(f"{variant_path} differs from {block_path} beyond the build folder and limits file at {len(found)} places: {shown}")
     names = ", ".join(fault.get("name", "?") for fault in own) or "none"
-    print(f"variant_config: PASS {variant_path} equals {block_path} but for the build folder and limits file, "
+    print(f"variant_config: PASS {variant_path} equals {block_path} but for the build folder, limits file and power goal, "
           f"with {len(block.get('mode', []))} modes, design {block.get('design')}, "
           f"{len(block.get('fault', []))} shared faults and its own faults: {names}")
 

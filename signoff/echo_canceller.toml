@@ -69,3 +69,17 @@ build = "python3 tests/faults/invert_ihp_residual_bit.py build/echo_canceller/ih
 command = "make -o build/echo_canceller/ihp/1_synth.v -o build/echo_canceller/results/6_final.v compare-ihp COMPARE_TESTS=workload"
 says = "compare_residuals: FAIL"
 needs = ["build/echo_canceller/ihp/1_synth.v", "build/echo_canceller/results/6_final.v"]
+
+# Power on the workload, with the macro clocks gated; an estimate from the
+# SRAMs' typical-only view, set so that one 512x32 gate left open fails it
+[[goal]]
+figure = "power_mw"
+max = 58.0
+
+# The macro clock check catches a macro clock gate whose enable is tied high
+[[fault]]
+name = "tied_macro_clock_enable"
+build = "python3 tests/faults/tie_macro_clock_enable.py build/echo_canceller/results/6_final.v build/echo_canceller/results/6_final.v"
+command = "make -o build/echo_canceller/results/6_final.v macro-clock"
+says = "macro-clock: FAIL, 1 of 8 pins: u_history.u_sram0.u_macro/clk0"
+needs = ["build/echo_canceller/results/6_final.v"]

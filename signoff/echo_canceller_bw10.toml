@@ -42,3 +42,9 @@ build = "python3 tests/faults/grade_run_list.py design_bw10.json"
 command = "make check-grade-design"
 says = "grade_design: FAIL"
 needs = ["design.json", "design_bw10.json"]
+
+# Power on the workload, with the macro clocks gated; an estimate from the
+# SRAMs' typical-only view, set so that one 512x32 gate left open fails it
+[[goal]]
+figure = "power_mw"
+max = 72.5

@@ -91,3 +91,17 @@ build = "python3 tests/faults/strip_core_period.py signoff/echo_canceller_strip.
 command = "make check-variant-config"
 says = "variant_config: FAIL"
 needs = ["signoff/echo_canceller.toml", "signoff/echo_canceller_strip.toml"]
+
+# Power on the workload, with the macro clocks gated; an estimate from the
+# SRAMs' typical-only view, set so that one 512x32 gate left open fails it
+[[goal]]
+figure = "power_mw"
+max = 58.5
+
+# The macro clock check catches a macro clock gate whose enable is tied high
+[[fault]]
+name = "tied_macro_clock_enable"
+build = "python3 tests/faults/tie_macro_clock_enable.py build/echo_canceller_strip/results/6_final.v build/echo_canceller_strip/results/6_final.v"
+command = "make VARIANT=strip -o build/echo_canceller_strip/results/6_final.v macro-clock"
+says = "macro-clock: FAIL, 1 of 8 pins: u_history.u_sram0.u_macro/clk0"
+needs = ["build/echo_canceller_strip/results/6_final.v"]
