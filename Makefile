@@ -327,6 +327,21 @@ ir-edge-feed: | $(REPORTS) $(LOGS)
 	IR_STAGE=$(IR_STAGE) IR_SPEF=$(IR_SPEF) IR_RULES=$(IR_RULES) IR_PERIOD=$(IR_PERIOD) THREADS=$(IR_THREADS) \
 	  $(LAYOUT) scripts/ir_edge_feed.tcl 2>&1 | tee $(LOGS)/ir_edge_feed_$(IR_STAGE).log
 
+# Power of each level by class, unit and SRAM, from the sign-off command's
+# per-instance power and the workload's activity; fails unless the classes
+# add up to the reported total
+POWER_SOURCE ?= Source: the sign-off command's power report of this build.
+.PHONY: power-tables
+power-tables: | $(REPORTS)
+	for level in $(LEVELS); do \
+	  python3 scripts/power_table.py --level $$level --instances build/signoff/$$level/power/instances.tsv \
+	    --netlist $(RESULTS)/6_final.v --report build/signoff/$$level/report.json \
+	    --limits signoff/$$level.limits.toml --liberty $(LIB_TYPICAL) \
+	    $(foreach lib,$(MACRO_LIBS),--macro-liberty $(lib)) \
+	    --activity build/signoff/$$level/activity/activity.tcl --source "$(POWER_SOURCE)" \
+	    --output $(REPORTS)/power_$$level.rst || exit 1; \
+	done
+
 # Cells that each stage adds, by cause, and the source of every buffer tree
 ACCOUNT_STAGES := 2_3_scan 2_4_spares 3_1_global 3_2_resize 4_1_cts 4_2_shift_hold 5_1_groute 5_2_route 5_3_eco_func 5_4_eco_shift 5_5_hold_fast 6_final
 cell-account: $(RESULTS)/6_final.odb
@@ -564,6 +579,7 @@ release-reports:
 	  SRAM_PERIODS="$(foreach grade,$(VIEW_GRADES),$(VIEW_PERIOD_$(grade)))"
 	$(MAKE) --no-print-directory grade-timing GRADE_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory picture
+	$(MAKE) --no-print-directory power-tables
 
 # An ECO's spare cells marked on its layout
 eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)

@@ -1,9 +1,12 @@
 # Shared steps of the layout scripts
 
-# Options that a tool adds to its repair, from its hook: setup repair on
-# the routes, and hold repair
+# Options that a tool adds to its repair and tree builds, from its hook:
+# setup repair on the routes and at the tree stage, hold repair, and every
+# tree build
 set ::routed_repair_options {}
+set ::tree_repair_options {}
 set ::hold_repair_options {}
+set ::tree_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
@@ -122,6 +125,64 @@ proc is_repeater {master} {
     }
   }
   return [expr {$inputs eq "A" && $outputs == 1}]
+}
+
+# Clock pins of the registers that an SRAM port serves: those that capture
+# its read data, or, for a port that only writes, those that launch its
+# write data, each found over wires and buffers
+proc macro_port_registers {clock_pin} {
+  if {![regexp {^(.*)/clk([0-9])$} $clock_pin -> macro port]} {
+    error "not an SRAM clock pin: $clock_pin"
+  }
+  set inst [[ord::get_db_block] findInst $macro]
+  set names [register_clocks [lmap iterm [$inst getITerms] {
+    expr {[string match "dout$port\\\[*" [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+  }] forward]
+  if {![llength $names]} {
+    set names [register_clocks [lmap iterm [$inst getITerms] {
+      expr {[string match "din$port\\\[*" [[$iterm getMTerm] getName]] ? $iterm : [continue]}
+    }] back]
+  }
+  if {![llength $names]} {
+    error "no registers found for $clock_pin"
+  }
+  return [get_pins [lsort -unique $names]]
+}
+
+# Clock pins of the registers reached from some pins, forward to their
+# loads or back to their drivers, over wires and buffers
+proc register_clocks {iterms direction} {
+  set found {}
+  for {set depth 0} {$depth < 8 && [llength $iterms]} {incr depth} {
+    set next {}
+    foreach iterm $iterms {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {$direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+          continue
+        }
+        set inst [$other getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[is_repeater $master]} {
+          lappend next [$inst findITerm [expr {$direction eq "forward" ? "X" : "A"}]]
+          continue
+        }
+        foreach pin [$inst getITerms] {
+          if {[[$pin getMTerm] getSigType] eq "CLOCK" && [$pin isInputSignal]} {
+            lappend found "[$inst getName]/[[$pin getMTerm] getName]"
+          }
+        }
+      }
+    }
+    set iterms [lmap iterm $next {expr {$iterm eq "NULL" ? [continue] : $iterm}}]
+  }
+  return $found
 }
 
 # Constant nets, also behind buffers and inverters

@@ -66,6 +66,15 @@ proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
 
+proc output_net_any {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "cts: [$inst getName] drives nothing"
+}
+
 # Output net of a cell that passes the clock on, such as a clock gate or
 # the buffer of an SRAM clock pin, or "" for a register
 proc clock_output {inst} {
@@ -82,12 +91,37 @@ proc clock_output {inst} {
   return ""
 }
 
+# Cell that drives a net, or "" for a port
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Whether a cell drives an SRAM pin, as the gate of an SRAM clock pin does
+proc drives_macro {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [loads_of [$iterm getNet]] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 # Register clock pins among some loads of clock nets, also behind gates
 proc register_pins {loads} {
   set names {}
   foreach iterm $loads {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [drives_macro $inst]} {
       continue
     }
     set output [clock_output $inst]
@@ -255,7 +289,7 @@ proc build_trees {nets} {
     error "cts: no nets to build trees on, which would rebuild every clock from its port"
   }
   clock_tree_synthesis -clk_nets $nets -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::tree_options
 }
 
 # Mean arrival at register clock pins: late at the slow corner, or early at
@@ -281,15 +315,14 @@ proc arrivals {label pins} {
     $label [llength $pins] {*}$found]
 }
 
-# Delay a buffer by cells ahead of it until the mean arrival of its
+# Delay a cell's clock input by cells ahead of it until the mean arrival of its
 # registers at the slow corner is within a tolerance of a target. Each step
 # tries every cell and keeps the longest that passes the target by no more
 # than the tolerance, or else the one that comes nearest.
-proc delay_to {buffer pins target tolerance name} {
+proc delay_to {input pins target tolerance name} {
   set db [ord::get_db]
   set cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
-  set input [$buffer findITerm A]
-  lassign [lmap dbu [$buffer getLocation] {to_microns $dbu}] x y
+  lassign [lmap dbu [[$input getInst] getLocation] {to_microns $dbu}] x y
   set number 0
   set gap [expr {$target - [mean_arrival $pins]}]
   while {$gap > $tolerance} {
@@ -362,6 +395,13 @@ proc region_of {iterm} {
       }
     }
   }
+  if {[drives_macro $inst]} {
+    foreach load [loads_of [output_net_any $inst]] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        return [region_of $load]
+      }
+    }
+  }
   set place [place_of $iterm]
   set output [clock_output $inst]
   if {$output ne ""} {
@@ -394,35 +434,45 @@ proc band_part {x} {
   return band$part
 }
 
-# Give each SRAM clock pin a buffer of its own
-# The buffer stands 5 um off the macro edge that holds the pin. The tree
-# then balances the pin as one more sink of its region's register tree, at
-# that tree's arrival, where it would otherwise put the SRAMs on an early
-# tree of their own.
+# Stand the gate of each SRAM clock pin by the pin
+# The gate stands 5 um off the macro edge that holds the pin, and the tree
+# takes its clock input as one more sink of its region's tree. The macro
+# pin itself is balanced once the trees are built.
 set clk_port [get_full_name [get_property [get_clocks clk] sources]]
 set clk_net [[$block findBTerm $clk_port] getNet]
-set sram_cell [lindex $::env(CTS_BUFFERS) 0]
-foreach iterm [loads_of $clk_net] {
-  set inst [$iterm getInst]
+set macro_gates {}
+foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  lassign [$iterm getAvgXY] found x y
-  set box [$inst getBBox]
-  set step [to_dbu 5]
-  if {$x <= [$box xMin] + $step} {
-    set x [expr {[$box xMin] - $step}]
-  } elseif {$x >= [$box xMax] - $step} {
-    set x [expr {[$box xMax] + $step}]
-  } elseif {$y <= [$box yMin] + $step} {
-    set y [expr {[$box yMin] - $step}]
-  } else {
-    set y [expr {[$box yMax] + $step}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![string match clk* [[$iterm getMTerm] getName]] || $net eq "NULL" || [is_constant $net]} {
+      continue
+    }
+    set gate [driver_of $net]
+    if {$gate eq "" || [[$gate getMaster] getName] ne $::env(CTS_MACRO_GATE)} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not behind a $::env(CTS_MACRO_GATE)"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set step [to_dbu 5]
+    if {$x <= [$box xMin] + $step} {
+      set x [expr {[$box xMin] - $step}]
+    } elseif {$x >= [$box xMax] - $step} {
+      set x [expr {[$box xMax] + $step}]
+    } elseif {$y <= [$box yMin] + $step} {
+      set y [expr {[$box yMin] - $step}]
+    } else {
+      set y [expr {[$box yMax] + $step}]
+    }
+    lassign [grid_point [grid_cell [to_microns $x] [to_microns $y]]] x y
+    $gate setLocation [to_dbu $x] [to_dbu $y]
+    $gate setPlacementStatus PLACED
+    lappend macro_gates [list $gate "[$inst getName]/[[$iterm getMTerm] getName]"]
   }
-  set name "clk_sram_[regsub -all {[^A-Za-z0-9]} "[$inst getName]_[[$iterm getMTerm] getName]" _]"
-  set driver [clock_buffer $name $sram_cell $clk_net {*}[grid_point [grid_cell [to_microns $x] [to_microns $y]]]]
-  move_loads [list $iterm] [output_net $driver]
 }
+puts "cts: [llength $macro_gates] SRAM clock gates stand by their pins"
 
 # Cut a long band into parts along x with equal shares of the clk
 # registers, each with a tap at its own centre, so that no tree below a tap
@@ -509,12 +559,46 @@ if {$::env(CTS_BAND_PARTS) > 1} {
   }
 }
 foreach region [lsort [array names registers]] {
-  delay_to $tap($region) $registers($region) $target $tolerance clk_delay_$region
+  delay_to [$tap($region) findITerm A] $registers($region) $target $tolerance clk_delay_$region
 }
 foreach region [lsort [array names registers]] {
   arrivals "region $region" $registers($region)
 }
 arrivals clk $clk_registers
+
+# Balance each SRAM clock pin against its port's registers
+# The tree times the gate's clock input as a register's, so the macro pin
+# behind it ends about a gate's delay late, which the macro inputs' hold
+# at the fast corner can't spare. Each gate climbs its branch, a buffer at
+# a time, until the pin is no longer late against the mean of the port's
+# registers, and then takes delay cells if it ends early. An early pin
+# costs only the read's half period and the inputs' setup, which have
+# over 2.5 ns to spare.
+set tree_roots [list $root {*}[lmap region [array names tap] {set tap($region)}]]
+foreach entry $macro_gates {
+  lassign $entry gate name
+  set pin [get_pins $name]
+  set port_registers [macro_port_registers $name]
+  set target [mean_arrival $port_registers]
+  set input [$gate findITerm CLK]
+  set gap [expr {[mean_arrival [list $pin]] - $target}]
+  set climbed 0
+  while {$gap > $tolerance} {
+    set net [$input getNet]
+    set driver [driver_of $net]
+    set master [$driver getMaster]
+    if {$driver eq "" || $driver in $tree_roots || ![is_repeater $master] || [string match *inv* [$master getName]]} {
+      break
+    }
+    move_loads [list $input] [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival [list $pin]] - $target}]
+    incr climbed
+  }
+  delay_to $input [list $pin] $target $tolerance "clk_delay_[regsub -all {[^A-Za-z0-9]} $name _]"
+  puts [format "cts: %s climbed %d buffers, %+.3f ns from the mean of its %d registers" \
+    $name $climbed [expr {[mean_arrival [list $pin]] - $target}] [llength $port_registers]]
+}
 
 # Build the tree of hclk from a root buffer at its pin, in the same order
 set hclk_port [get_full_name [get_property [get_clocks hclk] sources]]
@@ -532,7 +616,7 @@ build_trees [list $hclk_net]
 # where the functional mode has them asynchronous.
 estimate_parasitics -placement
 arrivals hclk $hclk_registers
-delay_to $hclk_root $hclk_registers [mean_arrival $clk_registers] $tolerance hclk_delay
+delay_to [$hclk_root findITerm A] $hclk_registers [mean_arrival $clk_registers] $tolerance hclk_delay
 arrivals hclk $hclk_registers
 detailed_placement
 
@@ -542,7 +626,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::tree_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::hold_repair_options
 detailed_placement
 check_placement -verbose

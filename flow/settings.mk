@@ -145,6 +145,8 @@ export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SKEW = 0.15
+# Clock gate in front of every used SRAM clock pin
+export CTS_MACRO_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Parts of the central band, each with its own tap
 export CTS_BAND_PARTS = 1
 # Setup repair works to 0.35 ns of the flow's own slack. The sign-off
@@ -159,7 +161,13 @@ export EXTRACT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky1
 export EXTRACT_RULES_MIN = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Global routing
-export ROUTE_LAYER_ADJUSTMENTS = met1 0.45 met2 0.15 met3 0.1 met4 0.0
+# 30% of met1 is kept for pin access. On the strip, whose band has 806
+# tracks from east to west against the block's 1,334, 45% left 2,447 tracks
+# over and 30% 327 (release 1.6). On the first block layout with the SRAM
+# clock gates, the lanes at the band's west end overflowed the horizontal
+# layers by up to 15 tracks a 20 um square, and 30% took the block from 601
+# tracks over to 186 with the detailed route clean (release 1.7).
+export ROUTE_LAYER_ADJUSTMENTS = met1 0.30 met2 0.15 met3 0.1 met4 0.0
 export CELL_AREA_LAYERS = met2
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN = 30

@@ -37,12 +37,6 @@ SPARE_UNSERVED = 64
 SPARE_REACH = 281
 SPARE_PITCH = 140
 
-# Global routing
-# The band has 806 tracks from east to west against the block's 1,334, and
-# its cells stand at 55 to 67% against the block's 69 to 82%, so less of
-# met1 is kept for pin access
-ROUTE_LAYER_ADJUSTMENTS = met1 0.30 met2 0.15 met3 0.1 met4 0.0
-
 # Clock tree
 # The band runs 2,280 um from west to east, and one tree below a tap at its
 # centre put 4.82 ns of insertion on clk at the tree stage, against the

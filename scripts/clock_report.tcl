@@ -89,7 +89,8 @@ foreach clock {clk hclk} {
   }
 }
 
-# SRAM clock pins against the mean of their clock's registers
+# SRAM clock pins against the mean of their clock's registers, and of the
+# registers that capture their read data or launch their write data
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -108,7 +109,10 @@ foreach inst [$block getInsts] {
       continue
     }
     set value [latency $pin]
-    say [format "sram %s latency %.3f ns, %+.3f from the clk mean" [get_full_name $pin] $value [expr {$value - $mean(clk)}]]
+    set port_registers [macro_port_registers [get_full_name $pin]]
+    set port_mean [lindex [stats [lmap register $port_registers {latency $register}]] 2]
+    say [format "sram %s latency %.3f ns, %+.3f from the clk mean, %+.3f from the mean of its %d registers" \
+      [get_full_name $pin] $value [expr {$value - $mean(clk)}] [expr {$value - $port_mean}] [llength $port_registers]]
   }
 }
 
