@@ -580,6 +580,7 @@ release-reports:
 	$(MAKE) --no-print-directory grade-timing GRADE_SPEF=$(SIGNOFF_DIR)/parasitics/ss_100C_1v60.spef
 	$(MAKE) --no-print-directory picture
 	$(MAKE) --no-print-directory power-tables
+	$(MAKE) --no-print-directory ir-edge-feed
 
 # An ECO's spare cells marked on its layout
 eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)

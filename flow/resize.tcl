@@ -68,6 +68,98 @@ repair_tie_fanout
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 repair_limits
 repair_timing -setup
+
+# Tie each pin behind a buffered tie to a tie cell of its own beside it
+# Setup repair puts buffers behind tie cells that hold many pins. On the
+# strip one such tree ran 700 um between two SRAMs' unused pins, and the
+# sign-off timed 0.87 ns at its far inputs against the limit of 0.75 ns,
+# while the flow's timer takes those pins as constant and sees nothing.
+if {$::env(RETIE_BUFFERED_TIES)} {
+  set tie_master [[ord::get_db] findMaster $::env(TIE_CELL)]
+  set front {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TIE_CELL)} {
+      foreach {pin value} {HI 1 LO 0} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} {
+          lappend front [list $net $value 0 [$inst getName]]
+        }
+      }
+    }
+  }
+  set emptied {}
+  set roots {}
+  set retied 0
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net value depth root
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$load isDoNotTouch]} {
+          continue
+        }
+        if {![$master isBlock] && [is_repeater $master]} {
+          lappend emptied [$load getName] $root
+          set inverted [string match *inv* [$master getName]]
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [list [$output getNet] [expr {$inverted ? !$value : $value}] [expr {$depth + 1}] $root]
+            }
+          }
+        } elseif {$depth > 0} {
+          set name "retie_[incr retied]"
+          set tie [odb::dbInst_create $block $tie_master $name]
+          set tie_net [odb::dbNet_create $block "${name}_net"]
+          [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $tie_net
+          $iterm disconnect
+          $iterm connect $tie_net
+          lassign [$iterm getAvgXY] found x y
+          $tie setLocation $x $y
+          $tie setPlacementStatus PLACED
+        }
+      }
+    }
+    set front $next
+  }
+
+  # Remove the repeaters behind ties, deepest first, and then their tie
+  # cells, wherever they now drive nothing
+  set order {}
+  foreach {repeater root} $emptied {
+    dict set order $repeater 1
+  }
+  foreach {repeater root} $emptied {
+    dict set roots $root 1
+  }
+  set removed 0
+  foreach name [concat [lreverse [dict keys $order]] [dict keys $roots]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+      continue
+    }
+    set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    set loads 0
+    foreach net $outputs {
+      foreach iterm [$net getITerms] {
+        incr loads [$iterm isInputSignal]
+      }
+    }
+    if {$loads} {
+      continue
+    }
+    foreach net $outputs {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  puts "resize: $retied pins behind buffered ties tied to cells of their own, $removed cells removed"
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_tns

@@ -14,6 +14,9 @@ export GROUND_NET = vssd1
 export SITE = unithd
 export TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 export TIE_CELL = sky130_fd_sc_hd__conb_1
+# Pins behind the buffers that setup repair puts after tie cells are tied
+# again to cells of their own (1), or left (0)
+export RETIE_BUFFERED_TIES = 0
 
 # Cells that the flow never uses: probes, low-power cells, flip-flops
 # without a plain scan twin, the clock gate without a test enable, and

@@ -42,3 +42,8 @@ SPARE_PITCH = 140
 # centre put 4.82 ns of insertion on clk at the tree stage, against the
 # block's 3.88 ns. Four parts, each with its own tap, gave 4.22 ns.
 CTS_BAND_PARTS = 4
+
+# Ties
+# A buffered tie of the first attempt with the SRAM clock gates ran 700 um
+# between two SRAMs' unused pins and broke the slew limit at sign-off
+RETIE_BUFFERED_TIES = 1
