@@ -41,7 +41,12 @@ tree, the power grid and the port timing through it. X1 to X4 were raised
 first. The plan's trial placements came before the review, and the
 strip's first attempt reached global route while it ran, so Y1 to Y3 were
 shown on the strip's floorplan and on that attempt's placement and clock
-tree. The table keeps
+tree. Rows K1 to K5 come from a review of release 1.7's power recovery
+(the specification, sections Memories and Power), by a reviewer who had no
+part in it and who read it with the requirements, the RTL, the testbench,
+the clock tree script, the run records and the SRAMs' Liberty, hunting
+faults in operation, at reset and mode changes and against the budgets.
+The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -909,4 +914,76 @@ by the plusarg of their testbench run.
      - floorplan check item ``spare_reach`` (64 SRAM capture registers
        beyond against 64 allowed, no other register); the floorplan guide,
        section Strip derivative, Spare-cell field
+     - fixed
+   * - K1
+     - The power goals would pass with a macro clock gate left always on.
+       The shares read from the RTL (work ``clk0`` about 26%, ``clk1``
+       about 21%, spectrum about 8%) give a saving of about 13.0 mW, 3.8 to
+       4.7 mW under goals of 60.0, 75.0 and 60.5 mW, while a gate whose
+       enable stays high adds only 2.0 mW on a 512x32 pin and 1.25 mW on a
+       256x32 pin, and the bench cannot see the extra edges.
+     - medium
+     - A project check counts, on the workload's activity of the final
+       netlist, each macro clock pin's rising edges in clocks where its port
+       is not selected and fails on any. The goals are 58.0, 72.5 and
+       58.5 mW, which one open 512x32 gate also fails.
+     - ``make macro-clock`` at every level, and its fault
+       ``tied_macro_clock_enable`` (the verification guide, section Macro
+       clock activity); the goals on ``power_mw`` in each level's sign-off
+       configuration
+     - fixed
+   * - K2
+     - The Liberty gives each macro clock pin the same energy in every
+       ``csb`` and ``web`` state, so the macros were not characterized per
+       state, and the sign-off adds the limits' stated macro power (27.0 mW,
+       34.0 mW at 9.722 ns), which the gates do not move. A saving stated as
+       a chip figure rests on that view.
+     - medium
+     - The saving and the goals are called estimates from the typical-only
+       view, and the stated part is kept apart as a fixed term.
+     - the specification, section Power, and the release 1.7 run record,
+       which give each level's power as stated macro, Liberty macro and
+       standard-cell parts
+     - fixed
+   * - K3
+     - The clock tree script gave each SRAM clock pin a buffer found among
+       the loads of the ``clk`` port net. Behind the new gates it finds no
+       macro there, adds no buffer and says nothing. The gate's clock input
+       is balanced as a register, and the macro pin arrives later by the
+       gate's delay (0.23 to 0.34 ns at ss, 0.07 to 0.10 ns at ff), which
+       the macro inputs' hold at ff (+0.126 ns, goal +0.05 ns) may not
+       spare.
+     - medium
+     - The script finds each used macro clock pin's gate, stops if a pin is
+       not behind one, stands the gate where the pin buffer stood, and
+       after the trees are built moves the gate's clock input up its branch
+       and adds delay cells until the macro pin itself meets the mean
+       arrival of the registers that capture its read data (or, for the
+       write port, launch its write data).
+     - the tree stage's log and ``make clock-report`` (each macro pin
+       against its port's registers at the slow, typical and fast
+       corners); ``make sram-timing`` at both periods on the final layouts
+       (the release 1.7 run record)
+     - fixed
+   * - K4
+     - The four-state reset check starts ``rst_n`` low without a falling
+       edge, so the reset synchronizer and every macro clock enable stay
+       unknown until the first rising edge of ``clk`` at 6.076 ns, and each
+       macro clock is unknown for one clock whatever the enable's logic.
+     - low
+     - The enables come from registers with an asynchronous reset, 0 during
+       reset in silicon. The one unknown pulse in simulation is named as
+       harmless, since the macro neither writes nor reads with an unknown
+       select, and the locked check is not changed.
+     - ``make reset-4state`` on the final netlists; the verification guide,
+       section Reset from a random start
+     - fixed
+   * - K5
+     - The macros' leakage was counted among the standard cells: the total
+       less the macro power is 26.697 mW, exactly registers, logic and clock
+       network, while the 0.090 mW of leakage is the six macros' own.
+     - low
+     - The leakage is listed with the macros, beside their clock pins.
+     - ``make power-tables``, which fails unless the classes add up to the
+       reported total; the specification, section Power
      - fixed

@@ -534,6 +534,16 @@ Every macro sits behind a wrapper with one clock of read latency and a capture
 register that loads only in the clock after a read. The RTL never reads and
 writes one address of one macro in the same clock.
 
+Each used macro clock pin has a clock gate of its own in the wrapper
+(``u_clk0_gate``, and ``g_read_port.u_clk1_gate`` on the work banks' read
+port), enabled by the port's enable, the inverse of its chip select, with
+``scan_en`` as its test enable. The macro sees a rising edge only in the
+clocks in which its port is selected, and in every clock in shift. The
+tied-off ports (``clk1`` of the history and spectrum macros) stay tied low.
+The enables come from registers with asynchronous reset, through the
+spectrum's ``memory0_en | xf0_hit`` select, so no macro is clocked while
+``rst_n`` is asserted.
+
 Timing
 ------
 
@@ -1045,3 +1055,240 @@ block's do not change.
 
 The floorplan guide derives both layouts, and the floorplan check holds
 each to these targets (``signoff/*.targets.tcl``).
+
+Power
+-----
+
+Power is the sign-off command's figure for the bench workload (147,941
+clocks of ``clk`` at 12.152 ns) at the typical corner, with the routed
+parasitics of that corner and the toggle rate of every pin from the
+workload's simulation of the final netlist. The command takes the power of
+every cell, the SRAMs included, from its Liberty view, and adds for each
+SRAM the stated power of the limits, which the static drop also uses:
+5.0 mW for a 512x32 and 3.5 mW for a 256x32 at 82.29 MHz, 27.00 mW in all,
+and 34.00 mW at 102.857 MHz. No design change moves that stated part.
+
+The SRAMs' Liberty views put all their internal power on the clock pins,
+13.81 pJ at each edge of a 512x32's pin and 9.59 pJ of a 256x32's, the same
+whatever ``csb`` and ``web`` are. An ungated clock pin therefore draws
+2.27 mW (512x32) or 1.58 mW (256x32) at 82.29 MHz whether or not its port is
+selected. The macro clock gates (section Memories) remove the edges in the
+clocks in which a port is not selected. The macros were not characterized
+per state, so every figure of that saving is an estimate from the
+typical-only view, not a chip figure.
+
+Release 1.6
+~~~~~~~~~~~
+
+The standard cells fall into three classes. Registers are every flop, latch
+and spare flop. The clock network is every cell on the way from ``clk`` or
+``hclk`` to a clock pin, the clock gates included. Logic is every other
+cell, the repair and hold buffers, ties and antenna diodes included. In the
+block these classes hold exactly the cells of the sign-off's sequential,
+clock and combinational groups.
+
+.. list-table:: Power on the workload by class, mW (run 30, release 1.6)
+   :header-rows: 1
+
+   * - Class
+     - ``echo_canceller``, 82.29 MHz
+     - ``echo_canceller_bw10``, 102.857 MHz
+     - ``echo_canceller_strip``, 82.29 MHz
+   * - Registers
+     - 8.06
+     - 10.06
+     - 8.34
+   * - Logic
+     - 12.16
+     - 15.20
+     - 11.35
+   * - Clock network
+     - 6.47
+     - 8.02
+     - 7.54
+   * - SRAM clock pins (Liberty)
+     - 15.40
+     - 19.25
+     - 15.40
+   * - SRAM outputs (Liberty)
+     - 0.01
+     - 0.01
+     - 0.01
+   * - SRAM leakage (Liberty)
+     - 0.09
+     - 0.09
+     - 0.09
+   * - SRAM stated power (limits)
+     - 27.00
+     - 34.00
+     - 27.00
+   * - Total, as reported
+     - 69.20
+     - 86.64
+     - 69.73
+
+The classes add up to the reported total within 0.000001 mW at all three
+levels. The standard cells leak 0.2 uW in all at the typical corner, so the
+leakage is the SRAMs'.
+
+.. list-table:: Power by unit at ``echo_canceller``, mW (run 30, release 1.6)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Logic
+     - Clock network
+     - SRAMs, Liberty and stated
+     - Total
+   * - ``u_transform``
+     - 1.10
+     - 1.83
+     - 1.02
+     - 13.34
+     - 17.29
+   * - ``u_history``
+     - 0.14
+     - 0.07
+     - 0.08
+     - 14.58
+     - 14.87
+   * - ``u_spectrum``
+     - 0.10
+     - 0.06
+     - 0.12
+     - 14.58
+     - 14.86
+   * - three lanes
+     - 4.53
+     - 8.77
+     - 0.26
+     -
+     - 13.56
+   * - ``u_update``
+     - 0.56
+     - 0.02
+     - 0.48
+     -
+     - 1.06
+   * - ten other units
+     - 1.37
+     - 0.44
+     - 0.87
+     -
+     - 2.67
+   * - clock tree and logic shared by units
+     -
+     - 0.88
+     - 3.57
+     -
+     - 4.46
+   * - spare field
+     - 0.28
+     - 0.00
+     - 0.07
+     -
+     - 0.34
+   * - output ports
+     -
+     - 0.09
+     -
+     -
+     - 0.09
+
+A cell belongs to the unit that begins its instance name. A cell that
+synthesis or the layout named afresh goes to the unit of all the cells that
+it drives, or to the shared row if they lie in several units.
+``scripts/power_table.py`` writes these tables, with the full unit rows,
+from the sign-off's per-instance power, the netlist, the limits, the
+Liberty views and the activity (``make power-tables``). It fails unless the
+classes add up to the reported total within 0.01 mW and every cell has a
+class.
+
+On the workload the ports are selected in these shares of the clocks, which
+the macro clock check counts (section Verification of the verification
+guide) against the shares read from the RTL:
+
+.. list-table:: Selected clocks of each macro port on the workload
+   :header-rows: 1
+
+   * - Macro port
+     - Selected clocks
+     - Share
+     - Share read from the RTL
+   * - history 0 ``clk0``
+     - 16,472
+     - 11.1%
+     - about 11%
+   * - history 1 ``clk0``
+     - 16,393
+     - 11.1%
+     - about 11%
+   * - spectrum 0 ``clk0``
+     - 15,318
+     - 10.4%
+     - about 8%
+   * - spectrum 1 ``clk0``
+     - 8,192
+     - 5.5%
+     - about 8%
+   * - work 0 and 1 ``clk0``
+     - 35,840 each
+     - 24.2%
+     - about 26%
+   * - work 0 and 1 ``clk1``
+     - 29,008 each
+     - 19.6%
+     - about 21%
+
+The two spectra together take the 16% read from the RTL, but the workload
+does not split them evenly. The work banks' shares lie about 7% under the
+RTL's.
+
+Causes in the standard cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Of the block's 7,422 registers, 6,128 stand behind one of the 86 clock gates
+and 1,294 are clocked from the tree at every edge, drawing 6.03 of the
+8.06 mW of the registers. These are the findings, each with its fix or the
+reason for none.
+
+* The lanes' 882 registers are on the tree, and they are busy: their
+  outputs change in about 40% of the clocks. No gate would save power.
+* The coefficient bank's ``base_tap`` and ``readback_tap`` (64 registers,
+  0.21 mW) mostly reload their own value. A gate that opens in the clock
+  after their index or the active set changes would save about 0.2 mW. It
+  was not made in this release.
+* The 75 spare flops (168 in the strip, 0.28 and 0.62 mW) are on the tree
+  by design, so that a metal change needs no clock buffer (Floorplan
+  guide), and stay.
+* The pilot and sample port registers (87, about 0.30 mW) load at every
+  clock. A gate opened by the port's strobe would put the strobe into a
+  gate enable, the path that failed at the faster grade in release 1.4, so
+  they stay on the tree.
+* The clock gates stand at the leaves. The 244 tree cells above them toggle
+  at every edge and draw 4.76 of the clock network's 6.47 mW, while the
+  gates pass 3.4% of the edges on average. The branches that feed only the
+  coefficient bank's 27 gates draw 0.15 mW, which one bank-level gate would
+  remove. It was not made in this release.
+* The band's tree has full leaves (13.4 registers a leaf against 8.4 in
+  release 1.4). The tree builder aims at a slew of 162.8 ps at the
+  registers, but it holds that aim only when it is given as an option, and
+  the flow gives none. Its leaves took release 1.5's 381 extra registers
+  without new leaves, and their worst slow-corner slew rose to 185.9 ps at
+  the tree stage. The full leaves cost no power: with the aim given, the
+  band gets 172 leaves of 7.2 registers, and the clock network draws the
+  same 16.4 mW (slow corner, default activity), while lower aims cost up
+  to 23% more. Their cost is slew at the slow corner, where no limit binds
+  (the typical-corner goal of 150 ps is met), so there is no fix for power.
+* In the lanes' shift phase the operand registers still load tap 0, and
+  the multipliers compute a product that the accumulator drops. Decoding
+  the tap select as 7 in that phase would keep the operands still, an
+  estimated 0.4 to 0.8 mW. The operand path is the block's critical path at
+  9.722 ns, so the change was left for a release that can time it.
+* The residual's sum of the three lane sums toggles at every clock and is
+  used in one of nine (0.21 mW of logic). Holding its inputs would take a
+  copy of 192 accumulator bits, so it stays.
+
+The activity gives a toggle rate for each pin over the whole workload, and
+the simulation has no delays, so glitches are not counted and the savings
+above are estimates.

@@ -804,6 +804,16 @@ The table gives the failing Verilator seeds out of 1 to 40.
    * - with every gate opened, in a copy of the RTL
      - none
 
+The macro clock gates (specification, section Memories) take their enables
+from registers with an asynchronous reset, so in silicon every macro clock
+is held low while ``rst_n`` is asserted. The four-state reset check starts
+``rst_n`` low without a falling edge, so the reset synchronizer and the
+enables stay unknown until the first rising edge of ``clk`` at 6.076 ns, and
+each macro clock is unknown for that first clock. The macro neither writes
+nor reads with an unknown chip select, and the check does not look at the
+macro clocks, so this pulse is harmless, and the locked check is run
+unchanged.
+
 Agreement of the simulators
 ---------------------------
 
@@ -979,6 +989,88 @@ runs, both in the enable of a clock gate that opens in reset:
   the check fail when ``pair_start`` loses its ``tx_slip`` term, and does
   with a trace from reset, of 75 to 111 steps in the runs so far, since
   the search does not always end at the same trace. The two targets take about six minutes. The mutant is equivalent, so it has no test.
+
+Macro clock activity
+--------------------
+
+Every used SRAM port is clocked through a clock gate of its own
+(``u_clk0_gate``, and ``g_read_port.u_clk1_gate`` on the work banks' read
+port), enabled by the port's enable, so that the macro sees a rising edge
+only in the clocks in which its chip select is asserted. A gate left open
+costs about 2 mW, and no functional test sees it, because the macro ignores
+an edge while it is not selected. ``make macro-clock`` checks the gates on
+the activity of the workload.
+
+The rule is in ``tools/macro_clock.mk``. The workload run of the design
+description (``+test=workload``) runs on the final netlist
+(``MACRO_CLOCK_NETLIST``), in the simulator with the netlist models of
+``compare-ihp``, once at the clk period of each level of the
+layout. A dump module, ``tests/power/macro_clock_dump.sv``, is compiled as
+a second top and writes the ``clk`` port and the eight pins below, each
+with its chip select, to a VCD of about 6 MB. The bench files are not
+changed. ``scripts/macro_clock_check.py`` reads the file and counts, at
+every pin, the rising edges and those at which the chip select was 1 or
+unknown. The chip select is taken as it stood before the edge's time step,
+which is the value that the macro samples. A chip select that moves in the
+edge's own time step counts as unknown. The check fails on an edge while
+the port is not selected or its select is unknown, on a clock edge to or
+from an unknown value, on a pin with no rising edge, on a pin that is not
+in the file, and on a file that it cannot read or parse. The dump module
+prints the time at which the run ended, and a file whose last time lies a
+clock or more before it is taken as cut and fails as well. The table of
+each level goes to ``$(REPORTS)/macro_clock.txt``. The check is one of the
+layout checks, so ``make signoff`` runs it for every level. Each
+simulation of 147,941 clocks takes 4 to 9 s at two threads, and the target
+takes 12 to 24 s for the block's two levels.
+
+.. list-table:: Workload at 12.152 ns on the synthesized netlist
+   :header-rows: 1
+
+   * - Pin
+     - Rising edges
+     - Selected clocks
+   * - ``u_history.u_sram0.u_macro/clk0``
+     - 16,472
+     - 11.13%
+   * - ``u_history.u_sram1.u_macro/clk0``
+     - 16,393
+     - 11.08%
+   * - ``u_spectrum.u_sram0.u_macro/clk0``
+     - 15,318
+     - 10.35%
+   * - ``u_spectrum.u_sram1.u_macro/clk0``
+     - 8,192
+     - 5.54%
+   * - ``u_transform.u_work0.u_macro/clk0`` and ``u_work1``
+     - 35,840
+     - 24.23%
+   * - ``u_transform.u_work0.u_macro/clk1`` and ``u_work1``
+     - 29,008
+     - 19.61%
+
+Every edge came with its port selected. At 9.722 ns the run has 148,034
+clocks and the counts differ by at most 17 edges. The history and spectrum
+macros' ``clk1`` pins are tied low and are not checked.
+
+On release 1.6's final netlist, which has no macro clock gates, the check
+fails at all eight pins. Each pin rises in every one of the 147,941 clocks,
+and the selected clocks are the same as above (131,469 edges while not
+selected at ``u_history.u_sram0``). ``make macro-clock-fault`` ties the
+``GATE`` pin of ``u_history.u_sram0.u_clk0_gate.u_cell`` high in a copy of
+the netlist (``tie_macro_clock_enable.py``). It passes only when the
+workload still passes and the check fails on
+``u_history.u_sram0.u_macro/clk0`` alone, for edges while not selected. On
+the synthesized netlist it fails there with 131,469 such edges, and the
+other seven pins pass.
+
+A mutant that holds a macro clock enable high changes only the macro's
+pins in clocks in which the macro is not selected, where the macro does
+nothing, so the bench cannot tell it from the design. The sign-off
+command's mutant check sets such a survivor aside as changing only a RAM's
+pins while idle, rather than proving it equivalent. Its draws of this
+release hit no macro clock enable that way (the one drawn mutant of a
+macro clock, the work bank's read clock inverted, was caught). The macro
+clock check is the test that catches such a mutant, as its fault shows.
 
 Other benches
 -------------
