@@ -327,6 +327,13 @@ ir-edge-feed: | $(REPORTS) $(LOGS)
 	IR_STAGE=$(IR_STAGE) IR_SPEF=$(IR_SPEF) IR_RULES=$(IR_RULES) IR_PERIOD=$(IR_PERIOD) THREADS=$(IR_THREADS) \
 	  $(LAYOUT) scripts/ir_edge_feed.tcl 2>&1 | tee $(LOGS)/ir_edge_feed_$(IR_STAGE).log
 
+# Leaves of a clock tree below one tap: registers a leaf, leaf load and
+# wire, and the worst clock pin slew, at the slow corner with the
+# placement estimate (LEAVES_STAGE, LEAVES_NET, LEAVES_TABLE)
+.PHONY: clock-leaves
+clock-leaves: | $(REPORTS) $(LOGS)
+	$(LAYOUT) scripts/clock_leaves.tcl 2>&1 | tee $(LOGS)/clock_leaves.log
+
 # Power of each level by class, unit and SRAM, from the sign-off command's
 # per-instance power and the workload's activity; fails unless the classes
 # add up to the reported total
