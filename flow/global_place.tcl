@@ -243,6 +243,81 @@ global_connect
 
 # Place again for timing, with the chains in
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+# Move each register that the placer left over a macro or inside a
+# blockage straight west, east, south or north, whichever is shortest, to
+# the first place with 5 um clear round the cell, where legalization takes
+# it. On the strip's first layout with the SRAM clock gates, the placer
+# left a pilot port register over the west edge of spectrum 1, and
+# legalization put it in the soft-blocked pilot channel, 344 um from the
+# nearest spare group. The fixed capture registers stay in their rows, and
+# the clock gates are placed with the tree.
+set blocked [lmap blockage [$block getBlockages] {lmap side {xMin yMin xMax yMax} {[$blockage getBBox] $side}}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocked [lmap side {xMin yMin xMax yMax} {[$inst getBBox] $side}]
+  }
+}
+set core [lmap side {xMin yMin xMax yMax} {[$block getCoreArea] $side}]
+
+# Whether a box lies in the core and clear of macros and blockages
+proc clear_place {x0 y0 x1 y1} {
+  global blocked core
+  lassign $core cx0 cy0 cx1 cy1
+  if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
+    return 0
+  }
+  foreach box $blocked {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+set step [to_dbu 2]
+set room [to_dbu 5]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [string match *dlclkp* [$master getName]]
+      || ![llength [lmap mterm [$master getMTerms] {expr {[$mterm getSigType] eq "CLOCK" ? 1 : [continue]}}]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach area $blocked {
+    lassign $area bx0 by0 bx1 by1
+    if {$x <= $bx0 || $x >= $bx1 || $y <= $by0 || $y >= $by1} {
+      continue
+    }
+    set best ""
+    foreach {dx dy} {-1 0 1 0 0 -1 0 1} {
+      for {set distance $step} {$distance <= [to_dbu 400]} {incr distance $step} {
+        set new_x [expr {[$box xMin] + $dx * $distance}]
+        set new_y [expr {[$box yMin] + $dy * $distance}]
+        if {[clear_place [expr {$new_x - $room}] [expr {$new_y - $room}] [expr {$new_x + [$box dx] + $room}] \
+              [expr {$new_y + [$box dy] + $room}]]} {
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $new_x $new_y]
+          }
+          break
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "global_place: [$inst getName] stays over a macro or blockage with no clear place within 400 um"
+      break
+    }
+    $inst setLocation {*}[lrange $best 1 2]
+    incr moved
+    puts [format "global_place: %s moved %.1f um out of %.1f %.1f %.1f %.1f" [$inst getName] \
+      [to_microns [lindex $best 0]] [to_microns $bx0] [to_microns $by0] [to_microns $bx1] [to_microns $by1]]
+    break
+  }
+}
+puts "global_place: $moved registers moved off macros and blockages"
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
