@@ -625,8 +625,12 @@ There a tap buffer for each region (the history row, the spectrum row, the
 work column, each with the three rows of capture registers beside it, and
 the central band) drives that region's tree, which the tree builder makes
 with ``clkbuf_4`` to ``clkbuf_16``, at most 20 sinks a leaf and a skew
-limit of 0.15 ns. Each SRAM clock pin has its own buffer beside the macro,
-on its region's tap, so it arrives with the region's registers. Delay cells
+limit of 0.15 ns. Each used SRAM clock pin has its own clock gate beside
+the macro (release 1.7; a buffer before), a sink of its region's tree. Once
+the trees are built, the gate's clock input climbs its branch a buffer at
+a time, and takes delay cells if it then ends early, until the macro pin
+itself arrives with the registers that capture its read data, or launch
+its write data, within the skew limit's third. Delay cells
 ahead of a tap bring each region to the mean arrival of all ``clk``
 registers. ``hclk`` gets the same build from its pin, and delay cells at its
 root bring its mean arrival to that of ``clk``, because the shift mode
@@ -638,12 +642,18 @@ repaired once more in the shift mode. ``make clock-report`` gives skew,
 insertion delay, the SRAM clock pins and the port registers against the
 mean, and the utilization, per corner.
 
-Global routing keeps 45% of met1 and 15% of met2 for pin access (met2 only
+Global routing keeps 30% of met1 and 15% of met2 for pin access (met2 only
 outside the channels), 10% of met3 and none of met4, repairs timing on the
-global routes and adds antenna diodes with a 30% margin. On the routes,
-setup repair sizes and buffers but does not rebuild logic cones: on the
-first three-lane global routes, rebuilding added 3,404 cells and removed
-1,192 for +0.72 ns, where sizing and buffering alone gave +0.83 ns. After detailed
+global routes and adds antenna diodes with a 30% margin. Up to release 1.6
+the block kept 45% of met1. On release 1.7's first block layout the lanes
+at the band's west end overflowed the horizontal layers by up to 15 tracks
+a 20 um square, and 30% took the overflow from 601 to 186 tracks with the
+detailed route clean (release 1.7 run record). On the routes, and from
+release 1.7 at the tree stage too, setup repair sizes and buffers but does
+not rebuild logic cones: on the first three-lane global routes, rebuilding
+added 3,404 cells and removed 1,192 for +0.72 ns, where sizing and
+buffering alone gave +0.83 ns, and at release 1.7's tree stage it rebuilt
+4,974 cells, 481 of them in the lanes' corner. After detailed
 routing, the design is extracted with the kit's maximum RC rules and
 repaired in the functional mode (limits, setup, hold) and then in the shift
 mode (hold, limits). Setup is repaired to 0.35 ns of the flow's own slack,
@@ -1570,8 +1580,9 @@ Layout
 The strip is laid out as A4 with three more settings in ``flow/strip.mk``,
 each from a cause found in the trials:
 
-* The global route keeps 30% of met1 for pin access, not the block's 45%,
-  since the band's cells stand at 55 to 67% against the block's 69 to 82%.
+* The global route keeps 30% of met1 for pin access, where the block kept
+  45% up to release 1.6, since the band's cells stand at 55 to 67% against
+  the block's 69 to 82%.
   The band's 274 um then carry 564 + 363 = 927 tracks from east to west.
   This setting alone took the overflow after repair from 2,447 tracks to
   327, with every route on its tracks, and detailed routing ended with no
