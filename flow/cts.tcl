@@ -416,7 +416,17 @@ proc region_of {iterm} {
       return $region
     }
   }
-  return [band_part [lindex $place 0]]
+  return [band_part [unit_x [$inst getName] [lindex $place 0]]]
+}
+
+# x of the centre of the band registers of a cell's unit, the first part
+# of its name, or the x given for a cell of no unit
+proc unit_x {name x} {
+  global unit_centre
+  if {[regexp {^([^.]+)\.} $name -> unit] && [info exists unit_centre($unit)]} {
+    return $unit_centre($unit)
+  }
+  return $x
 }
 
 # Part of the band that a place belongs to, by its x
@@ -485,6 +495,22 @@ if {$parts > 1} {
     lappend band_edges [lindex $xs [expr {$part * [llength $xs] / $parts}]]
   }
   puts "cts: band cut at x [lmap edge $band_edges {format %.0f $edge}]"
+
+  # Each unit's registers go to the part that holds their centre, since
+  # paths across a part's edge share only the trunk. On a strip layout
+  # with the SRAM clock gates, a cut through lane 0 put its multiplier's
+  # launch and capture registers on two parts, and those paths set the
+  # sign-off's worst setup slack at +0.38 ns.
+  foreach pin [register_pins [loads_of $clk_net]] {
+    if {[regexp {^([^.]+)\.} [get_full_name $pin] -> unit]} {
+      lappend unit_xs($unit) [lindex [place_of [$block findITerm [get_full_name $pin]]] 0]
+    }
+  }
+  foreach unit [lsort [array names unit_xs]] {
+    set unit_centre($unit) [expr {[tcl::mathop::+ {*}$unit_xs($unit)] / [llength $unit_xs($unit)]}]
+    puts [format "cts: unit %s, %d registers, centre at x %.0f, part %s" $unit [llength $unit_xs($unit)] \
+      $unit_centre($unit) [band_part $unit_centre($unit)]]
+  }
 }
 
 # Sort the sinks of clk into the regions, and find the centre of its
