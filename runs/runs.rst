@@ -306,3 +306,29 @@ and corner. Area is the area of all cells and macros.
      - run 30's
      - run 30's
      - run 30's
+   * - :doc:`32_release_1_7` (run 32, the block's attempt B5, at 9.722 ns)
+     - sign-off of timing alone
+     - +0.167 (func, slow)
+     - 0.00
+     - +0.080 (fast)
+     - global route 165 tracks before its repair
+     - not run
+     - run 33's
+   * - :doc:`32_release_1_7` (run 32, the strip's attempt S6)
+     - sign-off of timing alone
+     - +0.803 (func, slow)
+     - 0.00
+     - +0.096 (fast)
+     - global route 343 tracks before its repair
+     - not run
+     - run 33's
+   * - :doc:`32_release_1_7` (run 33, ``make signoff --record`` on a clean checkout of ``c30af84``, release 1.7, all three levels)
+     - sign-off, ``SIGNOFF OPEN`` at each level (29 passed each, ``sdc``
+       open on tool rows)
+     - block: +2.597 at 12.152 ns, +0.167 at 9.722 ns; strip: +0.803 (func,
+       slow)
+     - 0.00
+     - block +0.080, strip +0.096 (fast)
+     - global route: block 202, strip 316 tracks
+     - 0
+     - block 2,067,195; strip 2,074,467 (cells and macros)
