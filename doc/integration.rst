@@ -24,7 +24,11 @@ under Views). The layout figures in these notes are marked with the
 sign-off run that gave them. Release 1.1 (run 15, commit
 5cd9c9a) keeps release 1.0's outline, pins, grid and keep-out (run 10), and
 its clock insertion and SRAM timing are given from run 15. The ports and
-the rules do not depend on the number of lanes.
+the rules do not depend on the number of lanes. Release 1.7 clocks each
+used SRAM port through a clock gate of its own and rebuilds the block and
+the strip derivative (section Power and the macro clock gates). Its ports,
+pins, outlines, function and ``INFO`` are release 1.6's, and its
+databases, from run 33 (commit c30af84), are the ones to integrate.
 
 Clocks
 ------
@@ -633,6 +637,58 @@ column (x = 1,420.71 to 1,494.77 um).
 pins. ``clk`` stands 9.9 um west of the keep-out (floorplan check, run 10),
 so the PLL output reaches it by a short route.
 
+Power and the macro clock gates
+-------------------------------
+
+Each used SRAM clock pin stands behind a clock gate of its own, enabled by
+the port's chip select and opened by ``scan_en``, so the macro sees a clock
+edge only in the clocks in which its port is selected, and in every clock
+of the shift mode. Nothing changes at the block's ports. The power that the
+sign-off command reports for the bench workload holds the limits' stated
+SRAM power as a fixed term, which the static drop also uses and which no
+design change moves. The rest comes from the Liberty views, and the SRAMs'
+views are typical only and not characterized per state, so the saving of
+the gates is an estimate (run 33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - SRAMs, stated
+     - SRAMs, Liberty
+     - Standard cells
+   * - ``echo_canceller``, 82.29 MHz
+     - 55.40 mW
+     - 27.00 mW
+     - 2.35 mW
+     - 26.05 mW
+   * - ``echo_canceller_bw10``, 102.857 MHz
+     - 69.40 mW
+     - 34.00 mW
+     - 2.91 mW
+     - 32.48 mW
+   * - ``echo_canceller_strip``, 82.29 MHz
+     - 57.11 mW
+     - 27.00 mW
+     - 2.35 mW
+     - 27.76 mW
+
+Release 1.6 drew 69.20, 86.64 and 69.73 mW, with the SRAMs' Liberty part at
+15.50 and 19.35 mW. The specification, section Power, gives the figures by
+class and unit.
+
+The gates stand beside the macro pins, and the block's clock tree balances
+each macro pin against the registers that capture its read data, or launch
+its write data for the work banks' write port. In run 33 the macro pins
+arrive within 0.07 ns of those registers at the fast corner on the block
+and within 0.14 ns on the strip. At the slow corner the work banks' pins
+arrive up to 0.21 ns after their registers on the block and 0.24 ns on the
+strip, and the other pins within 0.09 ns. ``make clock-report`` gives every
+pin at the slow, typical and fast corners. The macro pins are inside the
+block, so your clock tree sees only the insertion delays of section Clock
+insertion delay.
+
 Supplies and IR drop
 --------------------
 
@@ -729,6 +785,15 @@ of the SRAMs differs). Fed at both ends of every strap, the block keeps
 within its 3% with room for your grid's own drop up to the edges. Feed both ends: a strap
 fed from one end only carries all of its current past the middle.
 
+``make ir-edge-feed`` runs the script on the final layout with the
+sign-off command's typical parasitics and ``clk`` at the layout's own
+period. On release 1.7's layout (run 33, ``clk`` at 9.722 ns, 367 mW
+modelled) the edge feed gives 42.17 mV (2.343%) on ``vccd1`` and
+44.02 mV (2.446%) on ``vssd1``, at about 1,040 x 732 um in the central
+band, and the feed along the pin shapes 2.40 and 2.50 mV. The figures of
+run 10 above were at 12.152 ns, where release 1.5's layout gave 33.79 and
+35.16 mV.
+
 PLL keep-out
 ------------
 
@@ -757,7 +822,7 @@ not against its clock pins, so treat each clock pin as a sink with the
 insertion delay below. The figure is the mean arrival at the block's
 registers, midway between the early and the late arrival, from the pin's
 edge, with parasitics extracted at each corner's RC rules. It is the sign-off
-command's figure of run 26 (release 1.5), and the port budgets count from
+command's figure of run 33 (release 1.7), and the port budgets count from
 it. The trees do not depend on the speed grade, so the figures hold at both
 clock periods. Delay cells at the root of the ``hclk`` tree bring its mean
 arrival close to that of ``clk``, because the shift mode clocks both in
@@ -771,20 +836,28 @@ phase.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` (7,173 registers, 75 spare flops among them)
-     - 3.910 ns
-     - 2.164 ns
-     - 1.432 ns
-   * - ``hclk`` (248 registers)
-     - 3.912 ns
-     - 2.167 ns
+     - 3.896 ns
+     - 2.159 ns
      - 1.430 ns
+   * - ``hclk`` (248 registers)
+     - 3.839 ns
+     - 2.182 ns
+     - 1.447 ns
+
+Release 1.6 rebuilt release 1.5's layout, whose figures (run 26) were
+3.910, 2.164 and 1.432 ns for ``clk`` and 3.912, 2.167 and 1.430 ns for
+``hclk``. Release 1.7's clock skew is 0.298 ns by the sign-off command,
+against 0.394 ns.
 
 ``make clock-report REPORT_STAGE=6_final`` gives the spread of the late
 arrival around that mean. On run 26's layout, with the maximum RC rules at
 both corners, ``clk`` arrives at its registers from 3.908 to 4.289 ns at the
 slow corner (skew 0.381 ns) and from 1.519 to 1.730 ns at the fast corner
 (skew 0.211 ns), and ``hclk`` from 3.999 to 4.122 ns (0.123 ns) and from
-1.529 to 1.576 ns (0.047 ns). The registers on ``clk`` port paths lie within
+1.529 to 1.576 ns (0.047 ns). On release 1.7's layout (run 33), ``clk``
+arrives from 3.927 to 4.225 ns at the slow corner (skew 0.298 ns) and from
+1.515 to 1.706 ns at the fast corner (0.191 ns), and ``hclk`` from 3.968 to
+4.088 ns and from 1.574 to 1.632 ns. The registers on ``clk`` port paths lie within
 0.166 ns of the mean at the slow corner. The pilot link's port registers
 stand at the foot of the channel between the spectrum SRAMs, 450 to 600 um
 of wire from their pins, wherever the placer puts them.
@@ -952,6 +1025,14 @@ than 4.9 ns at 9.722 ns, down to an early factor of 0. The macros' older TT 100 
 would give 5.9 ns and break the reads, is judged in the specification not to
 be a characterization. If the kit later brings corner views of the macros,
 time the block again with them in place of the derates.
+
+With the macro clock gates of release 1.7 (run 33's parasitics), the worst
+read has +4.432 ns at 12.152 ns and +3.217 ns at 9.722 ns (``u_work0``
+port 1), reaching zero at factors of 14.8 and 11.3, the input pins have
++8.396 ns or more at 12.152 ns and +5.966 ns or more at 9.722 ns, and the
+worst input pin holds by +0.098 ns at the fast corner (``u_history.u_sram0``
+``din0[8]``), against release 1.6's +3.257 ns and +0.126 ns. Every path
+still holds down to an early factor of 0.
 
 Strip derivative
 ----------------
@@ -1255,7 +1336,8 @@ Clock insertion delay
 ``clk`` enters at the east end, and its farthest registers stand about
 2,300 um west of the pin, so the strip's trees are longer than the
 block's. Balance your tree against these figures, not the block's. They
-are the sign-off command's mean arrivals at the registers in run 30:
+are the sign-off command's mean arrivals at the registers in run 33
+(release 1.7):
 
 .. list-table::
    :header-rows: 1
@@ -1265,20 +1347,24 @@ are the sign-off command's mean arrivals at the registers in run 30:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``clk`` (7,266 registers, 168 spare flops among them)
-     - 4.288 ns
-     - 2.372 ns
-     - 1.559 ns
+     - 4.300 ns
+     - 2.380 ns
+     - 1.561 ns
    * - ``hclk`` (248 registers)
-     - 4.217 ns
-     - 2.376 ns
-     - 1.572 ns
+     - 4.034 ns
+     - 2.286 ns
+     - 1.524 ns
 
-The clock skew is 0.458 ns by the sign-off command, and ``make
-clock-report`` gives ``clk`` arriving from 4.235 to 4.640 ns at the slow
-corner with the maximum RC rules (skew 0.405 ns) and from 1.633 to 1.873 ns
-at the fast corner (0.240 ns). The ``clk`` port registers lie within
-0.174 ns of the mean at the slow corner. The worst clock-pin slew is
-122.0 ps at the typical corner and 209.2 ps at the slow corner.
+The clock skew is 0.329 ns by the sign-off command, and ``make
+clock-report`` gives ``clk`` arriving from 4.307 to 4.634 ns at the slow
+corner with the maximum RC rules (skew 0.327 ns). The worst clock-pin slew
+is 120.1 ps at the typical corner and 196.4 ps at the slow corner. The
+strip's ``hclk`` arrives 0.266 ns before its ``clk`` at the slow corner,
+where release 1.6's arrived 0.071 ns before, so balance your ``hclk`` tree
+to the strip's own ``hclk`` figure. The ``clk`` port registers lie within
+0.125 ns of the mean at the slow corner. Release 1.6's figures (run 30) were
+4.288, 2.372 and 1.559 ns for ``clk`` and 4.217, 2.376 and 1.572 ns for
+``hclk``, with a skew of 0.458 ns.
 
 Port timing
 ~~~~~~~~~~~
@@ -1334,18 +1420,27 @@ at the slow corner, and the worst input hold at the fast corner is
 Power, IR drop and SRAM timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The strip draws 69.73 mW on the bench workload at 82.29 MHz (the block's
-release 1.5: 69.20 mW), of which the SRAMs' stated power is 42.50 mW and
-the clock network 7.54 mW. The static drop is 0.035% of the supply. The
-edge-fed case of section Supplies and IR drop was not solved for the strip.
-Its straps are 1.16 times as long and there are 41 of each net against 47
-and 48, so the floorplan guide estimates the edge-fed drop at about 1.34
-times the block's: feed both ends of every strap.
+The strip draws 57.11 mW on the bench workload at 82.29 MHz in release 1.7
+(run 33; release 1.6: 69.73 mW), of which the SRAMs draw 29.35 mW (2.35 mW
+by their Liberty views and the limits' stated 27.00 mW) and the clock
+network 7.78 mW. The static drop is 0.025% of the supply.
 
-``make sram-timing`` with run 30's parasitics gives the worst read
-+4.444 ns, reaching zero at a factor of 13.3 (``u_history.u_sram1``), and
-the input pins +7.973 ns or more at the slow corner. The constraints'
-factor of 2.2 helps none of the 434 paths against a factor of 1.
+``make VARIANT=strip ir-edge-feed`` solves the edge-fed case of section
+Supplies and IR drop on the strip's final layout, with ``clk`` at 12.152 ns
+(304 mW modelled) and a source at both ends of each of the 41 met5 pin
+shapes of each net, at x = 21.04 um and 2,301.04 um. It gives 33.41 mV
+(1.856%) on ``vccd1`` and 34.55 mV (1.919%) on ``vssd1``, at about
+1,260 x 510 um in the band between the macro rows, and the feed along the
+pin shapes 2.40 and 2.50 mV (run 33). That is about the block's drop at the
+same clock, not the 1.34 times that the floorplan guide estimated from the
+straps' length and number. Feed both ends of every strap.
+
+``make sram-timing`` with run 33's parasitics gives the worst read
++4.463 ns, reaching zero at a factor of 13.4 (``u_spectrum.u_sram0``), and
+the input pins +7.821 ns or more at the slow corner, and the worst input
+pin holds by +0.111 ns at the fast corner. The constraints' factor of 2.2
+helps none of the 434 paths against a factor of 1. Release 1.6's figures
+(run 30) were +4.444 ns and +7.973 ns.
 
 Views
 ~~~~~
@@ -1429,6 +1524,17 @@ and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
 slave's registers. Its clk insertion at the slow corner is 3.611 ns
 (run 17) against 3.606 ns.
 
+Release 1.7
+~~~~~~~~~~~
+
+Release 1.7's views come from ``make views`` on a checkout of commit
+c30af84, for the block in ``build/echo_canceller/views`` (both grades) and
+for the strip in ``build/echo_canceller_strip/views``. In run 33, ``make
+check-views`` read them back 80 of 80 (block) and 59 of 59 (strip). Die,
+pins and supply straps are release 1.6's, so the LEF pin positions are
+too, but both layouts are new. Release 1.6's views rebuild from commit
+50ae002.
+
 Release 1.5
 ~~~~~~~~~~~
 
@@ -1487,8 +1593,9 @@ of the north channel; hold repair has put delay cells in front of some of
 them.
 
 The block draws 69.20 mW on the bench workload at 82.29 MHz (release 1.4:
-66.62 mW) and 86.64 mW at 102.857 MHz, of which the SRAMs' stated power is
-42.50 and 53.35 mW. The static drop is 0.035% and 0.044% of the supply.
+66.62 mW) and 86.64 mW at 102.857 MHz, of which the SRAMs draw 42.50 and
+53.35 mW (their Liberty views 15.50 and 19.35 mW, the limits' stated power
+27.00 and 34.00 mW). The static drop is 0.035% and 0.044% of the supply.
 
 No register stage that release 1.5 adds is visible at the ports. The pins
 accept a pilot as before, but the block takes it a clock later, with the

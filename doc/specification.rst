@@ -1244,6 +1244,50 @@ The two spectra together take the 16% read from the RTL, but the workload
 does not split them evenly. The work banks' shares lie about 7% under the
 RTL's.
 
+Release 1.7
+~~~~~~~~~~~
+
+With the macro clock gates, each macro clock pin draws its energy only in
+its selected clocks. The power goals are set about 1.8 mW above the
+estimates from the RTL's shares, so that one 512x32 gate left open also
+fails them, and each level's sign-off configuration holds its own.
+
+.. list-table:: Power on the workload by part, mW (run 33, release 1.7)
+   :header-rows: 1
+
+   * - Part
+     - ``echo_canceller``
+     - ``echo_canceller_bw10``
+     - ``echo_canceller_strip``
+   * - SRAM stated power (limits)
+     - 27.00
+     - 34.00
+     - 27.00
+   * - SRAM clock pins (Liberty)
+     - 2.25
+     - 2.81
+     - 2.25
+   * - SRAM outputs and leakage (Liberty)
+     - 0.10
+     - 0.10
+     - 0.10
+   * - Standard cells
+     - 26.05
+     - 32.48
+     - 27.76
+   * - Total, as reported
+     - 55.40
+     - 69.40
+     - 57.11
+   * - Estimate from the RTL's shares
+     - about 56.2
+     - about 70.3
+     - about 56.7
+   * - Goal
+     - at most 58.0
+     - at most 72.5
+     - at most 58.5
+
 Causes in the standard cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
