@@ -1591,7 +1591,14 @@ each from a cause found in the trials:
   along x into four parts of equal register counts, each tapped at its own
   centre from a branch of the trunk (``CTS_BAND_PARTS``). The insertion of
   ``clk`` at the slow corner fell from 4.90 ns with one band tree to
-  4.29 ns at sign-off (the block: 3.91 ns).
+  4.29 ns at sign-off (the block: 3.91 ns). From release 1.7 each unit's
+  registers join the part that holds the unit's centre, since a cut
+  through lane 0 had put its multiplier's launch and capture registers on
+  two parts, with no common path below the trunk (release 1.7 run record).
 * The spare field takes the flow's setup margin's reach and pitch.
+* From release 1.7, the pins behind buffered ties are tied again to cells
+  of their own after placement repair (``RETIE_BUFFERED_TIES``), since one
+  such tie tree ran 700 um between two SRAMs' unused pins and broke the
+  slew limit at sign-off.
 
 The release 1.6 run record gives both attempts and the sign-off figures.
