@@ -2,7 +2,10 @@
 
 module ec_history
   import ec_pkg::*;
-(
+#(
+  parameter int DEPTH = 1024,
+  parameter int DELAY_LIMIT = DEPTH - 4
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -20,16 +23,22 @@ module ec_history
   output logic [23:0] window_sample
 );
 
+  // One 512-word bank for each 512 samples
+  localparam int BANKS = DEPTH / 512;
+  localparam int NUMBER_BITS = $clog2(DEPTH);
+
   logic [9:0]  delay;
-  logic [9:0]  read_number;
+  logic [NUMBER_BITS-1:0] read_number;
   logic        read_negative;
   logic        read_unwritten;
   logic        write_issue;
   logic        write_pending;
   logic        hold_load;
   logic [23:0] hold_data;
-  logic [10:0] written_count;
-  logic [1:0]  port_enable;
+  logic [NUMBER_BITS:0] written_count;
+  logic [BANKS-1:0] read_banks;
+  logic [BANKS-1:0] write_banks;
+  logic [BANKS-1:0] port_enable;
   logic        port_write;
   logic [8:0]  port_address;
   logic [23:0] write_data;
@@ -46,8 +55,8 @@ module ec_history
   always_comb begin
     if (loop_delay < 10'(DELAY_MIN)) begin
       delay = 10'(DELAY_MIN);
-    end else if (loop_delay > 10'(DELAY_MAX)) begin
-      delay = 10'(DELAY_MAX);
+    end else if (loop_delay > 10'(DELAY_LIMIT)) begin
+      delay = 10'(DELAY_LIMIT);
     end else begin
       delay = loop_delay;
     end
@@ -55,12 +64,21 @@ module ec_history
 
   // Read x(m + 2 - D) for the estimate two strobes ahead, where
   // pair_count holds m + 1
-  assign read_number = pair_count[9:0] + 10'd1 - delay;
+  assign read_number = pair_count[NUMBER_BITS-1:0] + NUMBER_BITS'(1) - delay[NUMBER_BITS-1:0];
   assign read_negative = ~pair_count[10] & ({1'b0, pair_count[9:0]} + 11'd1 < {1'b0, delay});
 
   // Read zero from a word not yet written since reset, so that an
   // undelivered sample never reaches the window
-  assign read_unwritten = ~written_count[10] & (read_number >= written_count[9:0]);
+  assign read_unwritten = ~written_count[NUMBER_BITS] & (read_number >= written_count[NUMBER_BITS-1:0]);
+
+  // Bank of the read and of the write
+  if (BANKS == 2) begin : g_two_banks
+    assign read_banks = {read_number[9], ~read_number[9]};
+    assign write_banks = {written_count[9], ~written_count[9]};
+  end else begin : g_one_bank
+    assign read_banks = 1'b1;
+    assign write_banks = 1'b1;
+  end
 
   // Write the waiting sample first and hold a strobe's sample that cannot
   // go to the port in its own clock. A window read takes the port, so a
@@ -102,21 +120,21 @@ module ec_history
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      port_enable <= 2'b00;
+      port_enable <= '0;
       port_write <= 1'b0;
       write_pending <= 1'b0;
       written_count <= '0;
     end else begin
       write_pending <= hold_load | (write_pending & history_read);
       if (history_read) begin
-        port_enable <= {read_number[9], ~read_number[9]};
+        port_enable <= read_banks;
         port_write <= 1'b0;
       end else if (write_issue) begin
-        port_enable <= {written_count[9], ~written_count[9]};
+        port_enable <= write_banks;
         port_write <= 1'b1;
-        written_count <= {written_count[10] | (&written_count[9:0]), written_count[9:0] + 10'd1};
+        written_count <= {written_count[NUMBER_BITS] | (&written_count[NUMBER_BITS-1:0]), written_count[NUMBER_BITS-1:0] + NUMBER_BITS'(1)};
       end else begin
-        port_enable <= 2'b00;
+        port_enable <= '0;
         port_write <= 1'b0;
       end
     end
@@ -137,11 +155,21 @@ module ec_history
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_zero <= 1'b1;
-      read_bank <= 1'b0;
     end else begin
       read_zero <= read_negative | read_unwritten;
-      read_bank <= read_number[9];
     end
+  end
+
+  if (BANKS == 2) begin : g_read_bank
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_bank <= 1'b0;
+      end else begin
+        read_bank <= read_number[9];
+      end
+    end
+  end else begin : g_one_read_bank
+    assign read_bank = 1'b0;
   end
 
   // Samples 0 to 511 and 512 to 1023 of each 1,024
@@ -161,21 +189,28 @@ module ec_history
     .b_rdata ()
   );
 
-  ec_sram_512x32 #(
-    .USE_READ_PORT (1'b0)
-  ) u_sram1 (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .scan_en (scan_en),
-    .a_en    (port_enable[1]),
-    .a_we    (port_write),
-    .a_addr  (port_address),
-    .a_wdata (write_word),
-    .a_rdata (read_word1),
-    .b_en    (1'b0),
-    .b_addr  (9'd0),
-    .b_rdata ()
-  );
+  // The second bank's block is named as the bank was before the depth
+  // became a parameter, so that the full-depth netlist keeps the order of
+  // its names, which the layout's pin and cell placement follow
+  if (BANKS == 2) begin : u_sram1
+    ec_sram_512x32 #(
+      .USE_READ_PORT (1'b0)
+    ) u_bank (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .scan_en (scan_en),
+      .a_en    (port_enable[1]),
+      .a_we    (port_write),
+      .a_addr  (port_address),
+      .a_wdata (write_word),
+      .a_rdata (read_word1),
+      .b_en    (1'b0),
+      .b_addr  (9'd0),
+      .b_rdata ()
+    );
+  end else begin : g_no_bank1
+    assign read_word1 = '0;
+  end
 
   // Select the newest window sample
   always_comb begin

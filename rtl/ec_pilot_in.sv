@@ -2,7 +2,9 @@
 
 module ec_pilot_in
   import ec_pkg::*;
-(
+#(
+  parameter int DELAY_LIMIT = 1020
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -147,8 +149,8 @@ module ec_pilot_in
   always_comb begin
     if (active.loop_delay < 10'(DELAY_MIN)) begin
       loop_delay = 10'(DELAY_MIN);
-    end else if (active.loop_delay > 10'(DELAY_MAX)) begin
-      loop_delay = 10'(DELAY_MAX);
+    end else if (active.loop_delay > 10'(DELAY_LIMIT)) begin
+      loop_delay = 10'(DELAY_LIMIT);
     end else begin
       loop_delay = active.loop_delay;
     end

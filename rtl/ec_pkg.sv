@@ -9,9 +9,8 @@ package ec_pkg;
   // Sample schedule
   localparam int SLOT_CLOCKS = 9;
 
-  // Loop delay limits in samples
+  // Shortest loop delay in samples
   localparam int DELAY_MIN = 4;
-  localparam int DELAY_MAX = 1020;
 
   // Bypassed strobes after a reset, rephase or delay change
   localparam int BYPASS_STROBES = TAPS + 4;

@@ -2,7 +2,9 @@
 
 module ec_regs
   import ec_pkg::*;
-(
+#(
+  parameter int HISTORY_DEPTH = 1024
+) (
   input  logic        hclk,
   input  logic        hresetn,
   input  logic        scan_en,
@@ -32,6 +34,9 @@ module ec_regs
   localparam logic [3:0] ADDR_COMMIT = 4'd8;
 
   localparam ec_config_t RESET_CONFIG = '{window: 7'(TAPS), default: '0};
+
+  // History depth as read from INFO, 1,024 samples shifted right by this
+  localparam logic [3:0] HISTORY_CODE = 4'($clog2(1024) - $clog2(HISTORY_DEPTH));
 
   logic [2:0]  ctrl;
   logic [9:0]  loop_delay;
@@ -156,7 +161,7 @@ module ec_regs
   always_comb begin
     bus_rdata = '0;
     case (bus_addr)
-      ADDR_INFO:       bus_rdata = {16'hEC04, 8'(LANES), 8'(TAPS)};
+      ADDR_INFO:       bus_rdata = {8'hEC, HISTORY_CODE, 4'h4, 8'(LANES), 8'(TAPS)};
       ADDR_CTRL:       bus_rdata[2:0] = ctrl;
       ADDR_LOOP_DELAY: bus_rdata[9:0] = loop_delay;
       ADDR_TX_DELAY:   bus_rdata[10:0] = tx_delay;

@@ -1,6 +1,13 @@
 // Echo canceller top level
 
-module echo_canceller (
+// History depth in samples, 1,024 or 512
+`ifndef EC_HISTORY_DEPTH
+`define EC_HISTORY_DEPTH 1024
+`endif
+
+module echo_canceller #(
+  parameter int HISTORY_DEPTH = `EC_HISTORY_DEPTH
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        hclk,
@@ -52,6 +59,9 @@ module echo_canceller (
 );
 
   import ec_pkg::*;
+
+  // Longest loop delay that the history holds
+  localparam int DELAY_LIMIT = HISTORY_DEPTH - 4;
 
   // Resets
   logic rst_n_clk;
@@ -191,7 +201,10 @@ module echo_canceller (
     .sum_load         (sum_load)
   );
 
-  ec_history u_history (
+  ec_history #(
+    .DEPTH       (HISTORY_DEPTH),
+    .DELAY_LIMIT (DELAY_LIMIT)
+  ) u_history (
     .clk           (clk),
     .rst_n         (rst_n_clk),
     .scan_en       (scan_en),
@@ -263,7 +276,9 @@ module echo_canceller (
   );
 
   // Pilot path
-  ec_pilot_in u_pilot_in (
+  ec_pilot_in #(
+    .DELAY_LIMIT (DELAY_LIMIT)
+  ) u_pilot_in (
     .clk             (clk),
     .rst_n           (rst_n_clk),
     .scan_en         (scan_en),
@@ -411,7 +426,9 @@ module echo_canceller (
     .read_data   (read_data)
   );
 
-  ec_regs u_regs (
+  ec_regs #(
+    .HISTORY_DEPTH (HISTORY_DEPTH)
+  ) u_regs (
     .hclk        (hclk),
     .hresetn     (hresetn),
     .scan_en     (scan_en),

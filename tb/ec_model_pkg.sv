@@ -1,7 +1,15 @@
 // Echo canceller reference model
 
+`ifndef EC_HISTORY_DEPTH
+`define EC_HISTORY_DEPTH 1024
+`endif
+
 package ec_model_pkg;
   import ec_pkg::*;
+
+  // Transmit history of the block and the longest loop delay it holds
+  localparam int HISTORY_DEPTH = `EC_HISTORY_DEPTH;
+  localparam int DELAY_LIMIT = HISTORY_DEPTH - 4;
 
   typedef struct {
     int i;
@@ -11,9 +19,9 @@ package ec_model_pkg;
   class ec_model;
     localparam real PI = 3.14159265358979323846;
 
-    // Keep four times the block's 1,024 samples so that the testbench can
-    // take an estimate some samples after its strobe.
-    localparam int HISTORY_DEPTH = 4096;
+    // Keep 4,096 samples, four times the longer history, so that the
+    // testbench can take an estimate some samples after its strobe.
+    localparam int KEPT_SAMPLES = 4096;
 
     ec_config_t cfg;
     bit         tx_slip;
@@ -27,8 +35,8 @@ package ec_model_pkg;
     cplx_t      correction[TAPS];
     int         tx_count;
 
-    local cplx_t samples[HISTORY_DEPTH];
-    local bit    read_unwritten[HISTORY_DEPTH];
+    local cplx_t samples[KEPT_SAMPLES];
+    local bit    read_unwritten[KEPT_SAMPLES];
 
     // Slot phase of the last clock and the waiting sample, for each phase
     // that the slot can have before the first received strobe after rst_n.
@@ -148,7 +156,7 @@ package ec_model_pkg;
         tx_dropped++;
         return;
       end
-      samples[tx_count % HISTORY_DEPTH] = '{sign12(i), sign12(q)};
+      samples[tx_count % KEPT_SAMPLES] = '{sign12(i), sign12(q)};
       tx_count++;
     endfunction
 
@@ -162,7 +170,7 @@ package ec_model_pkg;
 
     // Note a sample that the history read before its write, which reads zero
     function void mark_unwritten(int m);
-      read_unwritten[m % HISTORY_DEPTH] = 1;
+      read_unwritten[m % KEPT_SAMPLES] = 1;
     endfunction
 
     // Forget the reads of the last pairing when the pairing is fixed again.
@@ -173,24 +181,24 @@ package ec_model_pkg;
     endfunction
 
     function bit unwritten(int m);
-      return m >= 0 && read_unwritten[m % HISTORY_DEPTH];
+      return m >= 0 && read_unwritten[m % KEPT_SAMPLES];
     endfunction
 
     function cplx_t history(int m);
       if (m < 0) return '{0, 0};
-      if (read_unwritten[m % HISTORY_DEPTH]) return '{0, 0};
-      if (m >= tx_count || m < tx_count - HISTORY_DEPTH) begin
+      if (read_unwritten[m % KEPT_SAMPLES]) return '{0, 0};
+      if (m >= tx_count || m < tx_count - KEPT_SAMPLES) begin
         $error("ec_model: history sample %0d asked with %0d samples pushed", m, tx_count);
         return '{0, 0};
       end
-      return samples[m % HISTORY_DEPTH];
+      return samples[m % KEPT_SAMPLES];
     endfunction
 
     function int delay_in_use();
       int delay;
       delay = int'(cfg.loop_delay);
       if (delay < DELAY_MIN) return DELAY_MIN;
-      if (delay > DELAY_MAX) return DELAY_MAX;
+      if (delay > DELAY_LIMIT) return DELAY_LIMIT;
       return delay;
     endfunction
 

@@ -183,6 +183,9 @@ class tb_bench;
   localparam logic [11:0] ADDR_STATUS = 12'h024;
   localparam logic [11:0] ADDR_TAP = 12'h200;
 
+  // INFO holds the history depth as a shift of 1,024 in bits 23:20
+  localparam logic [31:0] INFO_VALUE = {8'hEC, 4'($clog2(1024 / HISTORY_DEPTH)), 4'h4, 8'(LANES), 8'(TAPS)};
+
   localparam int RING = 8192;
   localparam int SHAPE_TAPS = 41;
   localparam real BAND_EDGE = 0.40;
@@ -273,6 +276,9 @@ class tb_bench;
   longint last_fix_number = -1;
   int     fix_count = 0;
   int     unwritten_residuals = 0;
+  int     wrap_residuals = 0;
+  int     wrap_failures = 0;
+  int     residual_failures = 0;
   longint rx_cycles[$];
   longint tx_cycles[$];
 
@@ -423,6 +429,7 @@ class tb_bench;
     int     base_q;
     bit     clip;
     bit     alt_clip;
+    bit     wrap;
   } expect_t;
   expect_t expected[$];
 
@@ -1245,9 +1252,9 @@ class tb_bench;
     pair_step++;
 
     // Mark the sample that the history reads for strobe m + 2 before its write. Words
-    // read unwritten give zero only in the first 1,024 writes after rst_n, and a
+    // read unwritten give zero only in the first HISTORY_DEPTH writes after rst_n, and a
     // transmitted sample is taken as late when it comes 2 to 8 clocks after rx_valid.
-    if (m + 2 - model.delay_in_use() >= longint'(model.tx_count) && model.tx_count < 1024)
+    if (m + 2 - model.delay_in_use() >= longint'(model.tx_count) && model.tx_count < HISTORY_DEPTH)
       model.mark_unwritten(int'(m + 2 - model.delay_in_use()));
 
     if (action_valid && strobe_index == action_index)
@@ -1268,6 +1275,11 @@ class tb_bench;
     x.rx_number = current_rx;
     x.symbol = symbol_count;
     x.offset = int'(strobe_index - symbol_start_index);
+
+    // Note a cancelled residual whose window and the newest write lie on
+    // two laps of the history
+    x.wrap = !bypass && model.cfg.cancel_en && m - model.delay_in_use() - (TAPS - 1) >= 0 &&
+             (m + 1) / HISTORY_DEPTH != (m - model.delay_in_use() - (TAPS - 1)) / HISTORY_DEPTH;
     r = model.residual(signed12(vif.rx_i), signed12(vif.rx_q), int'(m), bypass);
     x.value_i = r.i;
     x.value_q = r.q;
@@ -1350,6 +1362,8 @@ class tb_bench;
     value_i = x.value_i;
     value_q = x.value_q;
     checks++;
+    if (x.wrap)
+      wrap_residuals++;
     if (!match && match_alt) begin
       model.cfg.cancel_en = cancel_new;
       cancel_switched = 1;
@@ -1359,6 +1373,9 @@ class tb_bench;
       value_q = x.alt_q;
       progress($sformatf("CANCEL_EN %0d in use from the strobe at cycle %0d", cancel_new, x.rx_cycle));
     end else if (!match) begin
+      residual_failures++;
+      if (x.wrap)
+        wrap_failures++;
       note = "";
       if (x.has_alt)
         note = $sformatf(" or (%0d, %0d)", x.alt_i, x.alt_q);
@@ -1533,7 +1550,7 @@ class tb_bench;
     ahb_result_t r;
     logic [11:0] addr;
     bus_read(ADDR_INFO, r);
-    check(!r.error && r.data == {16'hEC04, 8'(LANES), 8'(TAPS)}, $sformatf("INFO reads %08h %s", r.data, when));
+    check(!r.error && r.data == INFO_VALUE, $sformatf("INFO reads %08h, expected %08h %s", r.data, INFO_VALUE, when));
     for (int a = 1; a <= 7; a++) begin
       addr = 12'(4 * a);
       bus_read(addr, r);
@@ -2734,7 +2751,7 @@ class tb_bench;
   task test_config();
     ec_config_t a;
     ec_config_t c;
-    budget_cycles = 240000;
+    budget_cycles = HISTORY_DEPTH < 1024 ? 330000 : 240000;
     default_echo();
     channel.coupling_delay = 50;
     channel.modulator_delay = 14;
@@ -2802,6 +2819,114 @@ class tb_bench;
       check_taps("with UPDATE_EN off");
       check_status("with UPDATE_EN off");
     end
+
+    // The limits of a shorter history, left out at 1,024 samples so that
+    // the released runs keep their checks
+    if (HISTORY_DEPTH < 1024)
+      limit_delays(a);
+  endtask
+
+  // Read every tap of the block
+  task read_taps(output cplx_t taps[TAPS], output bit failed);
+    ahb_result_t r;
+    failed = 0;
+    for (int t = 0; t < TAPS; t++) begin
+      bus_read(ADDR_TAP + 12'(4 * t), r);
+      failed |= r.error || r.lost;
+      taps[t].i = int'($signed(r.data[15:0]));
+      taps[t].q = int'($signed(r.data[31:16]));
+    end
+  endtask
+
+  // Converge at the longest loop delay, then write one above it. The
+  // history read and the pilot rotation must both take the limit, so that
+  // the first update puts the echo at its own taps and not at those of the
+  // delay as written.
+  task limit_delays(ec_config_t c);
+    cplx_t taps[TAPS];
+    bit    failed;
+    int    failures_before;
+    int    updates;
+    int    live;
+    int    peak;
+    int    echo_peak;
+    real   size;
+    real   peak_size;
+    real   echo_size;
+    string when;
+
+    // The longest loop delay. Every symbol is a P2 symbol from here, since
+    // the loop overshoots on the scattered symbols of the frame after a
+    // clearing change.
+    frame_symbols = 1;
+    p2_symbols = 1;
+    c.loop_delay = 10'(DELAY_LIMIT);
+    c.window = 7'(TAPS);
+    c.cancel_en = 1;
+    c.update_en = 1;
+    channel.coupling_delay = DELAY_LIMIT;
+    failures_before = residual_failures;
+    apply_set(c);
+    while (model.cfg.loop_delay != c.loop_delay)
+      @(posedge vif.clk);
+    when = $sformatf("at loop delay %0d", DELAY_LIMIT);
+    converge(8, 12.0, when);
+    check(tap_error(0) < 0.25, $sformatf("taps %s are %.3f of the echo away", when, tap_error(0)));
+    check(residual_failures == failures_before,
+          $sformatf("%0d residuals %s differ from the model", residual_failures - failures_before, when));
+    check_status(when);
+
+    // Above the limit, from zero coefficients
+    c.loop_delay = 10'd600;
+    failures_before = residual_failures;
+    apply_set(c);
+    while (model.cfg.loop_delay != c.loop_delay)
+      @(posedge vif.clk);
+    when = $sformatf("with LOOP_DELAY 600 and transmit delay %0d", c.tx_delay);
+    progress($sformatf("loop delay in use %0d %s", model.delay_in_use(), when));
+    updates = updates_started;
+    while (updates_started == updates)
+      @(posedge vif.clk);
+    wait_symbols(1);
+    live = 0;
+    foreach (model.active[t])
+      if (model.active[t].i != 0 || model.active[t].q != 0)
+        live++;
+    check(live > 0, $sformatf("no set in use after the first update %s", when));
+
+    // Find where the block put the echo
+    read_taps(taps, failed);
+    check(!failed, $sformatf("a tap read %s ended with ERROR", when));
+    peak = 0;
+    peak_size = 0.0;
+    echo_peak = 0;
+    echo_size = 0.0;
+    for (int t = 0; t < TAPS; t++) begin
+      size = $sqrt(real'(taps[t].i) ** 2 + real'(taps[t].q) ** 2);
+      if (size > peak_size) begin
+        peak = t;
+        peak_size = size;
+      end
+      size = $sqrt(real'(channel.echo_i[t]) ** 2 + real'(channel.echo_q[t]) ** 2);
+      if (size > echo_size) begin
+        echo_peak = t;
+        echo_size = size;
+      end
+    end
+    progress($sformatf("first update %s: the block's taps peak at tap %0d with %.2f of the echo's tap %0d",
+                       when, peak, peak_size / echo_size, echo_peak));
+    check(peak == echo_peak && peak_size > 0.1 * echo_size,
+          $sformatf("the block's taps peak at tap %0d with %.2f of the echo %s, where the echo's peak is tap %0d",
+                    peak, peak_size / echo_size, when, echo_peak));
+    check_taps({"after the first update ", when});
+
+    // Converged again, LOOP_DELAY reading back as written
+    converge(4, 12.0, when);
+    check(residual_failures == failures_before,
+          $sformatf("%0d residuals %s differ from the model, which reads the history at %0d",
+                    residual_failures - failures_before, when, DELAY_LIMIT));
+    check_registers(when);
+    check_status(when);
   endtask
 
   task test_miso();
@@ -2933,22 +3058,27 @@ class tb_bench;
       check(band_error(model.active, first) < 0.12, "taps differ from those of 1K");
     end
 
-    // 32K with total delays near 512 and 1,000 samples
+    // 32K with total delays near 512 and 1,000 samples. Where the loop
+    // delay would pass the history's limit, it stops there and the
+    // transmit delay makes up the rest.
     for (int long_delay = 0; long_delay < 2; long_delay++) begin
       ec_config_t c;
       int total_delay;
+      int loop_delay;
       int updates;
       real size;
       real expected;
       total_delay = long_delay ? 1000 : 512;
-      channel.coupling_delay = total_delay - 20;
-      channel.modulator_delay = 20;
+      loop_delay = total_delay - 20 > DELAY_LIMIT ? DELAY_LIMIT : total_delay - 20;
+      channel.coupling_delay = loop_delay;
+      channel.modulator_delay = total_delay - loop_delay;
       short_symbols(720);
       next_mode = mode_32k(0);
       next_pattern = pattern(4);
       mode_change = 1;
       c = hclk_regs;
-      c.loop_delay = 10'(total_delay - 20);
+      c.loop_delay = 10'(loop_delay);
+      c.tx_delay = 11'(total_delay - loop_delay);
       c.fft_log = 3'd5;
       c.center = 15'(next_mode.center);
       c.dx_shift = 2'(next_pattern.dx_shift);
@@ -3785,7 +3915,8 @@ class tb_bench;
                      length, phase, transmit_phase(), model.delay_in_use());
     progress({what, first_writes ? $sformatf(", %0d samples written since rst_n", model.tx_count) : ""});
     if (first_writes)
-      check(model.tx_count + length < 1024, {what, ": the bench placed the burst after the first 1,024 samples"});
+      check(model.tx_count + length < HISTORY_DEPTH,
+            $sformatf("%s: the bench placed the burst after the first %0d samples", what, HISTORY_DEPTH));
     fixes = fix_count;
     errors_before = errors;
     dropped = model.tx_dropped;
@@ -3821,10 +3952,10 @@ class tb_bench;
 
   // Bursts at two transmit phases, the second the history-read clock. Each
   // case gives the slot phase of its first clock, its length and the drops.
-  task burst_cases(int first_phase, bit first_writes);
+  task burst_cases(int first_phase, bit first_writes, int first_pass, int last_pass);
     int cases[4][3];
     int base;
-    for (int pass = 0; pass < 2; pass++) begin
+    for (int pass = first_pass; pass <= last_pass; pass++) begin
       base = pass == 0 ? first_phase : 7 - first_phase;
       if (transmit_phase() != base)
         slip_tx(base - transmit_phase(),
@@ -3839,35 +3970,23 @@ class tb_bench;
   endtask
 
   // Converge, hold the set, run the bursts and check that the set is kept
-  task hold_for_bursts(int first_phase, bit first_writes);
+  task hold_for_bursts(int first_phase, bit first_writes, int first_pass = 0, int last_pass = 1);
     cplx_t kept[TAPS];
     stop_symbols();
     wait_cycles(8 * SLOT_CLOCKS);
     kept = model.active;
     check_status($sformatf("before the bursts at loop delay %0d", model.delay_in_use()));
-    burst_cases(first_phase, first_writes);
+    burst_cases(first_phase, first_writes, first_pass, last_pass);
     check(model.active == kept, "the model's coefficients changed without an update");
     check_taps($sformatf("after the bursts at loop delay %0d", model.delay_in_use()));
   endtask
 
-  task test_tx_burst();
-    ec_config_t a;
-    ec_config_t c;
-    int delays[2] = '{5, 48};
-    int steps[2] = '{1, 2};
+  // Fill every history word, then reset the clk domain with the
+  // transmitted strobes held off until the set has converged again, and
+  // start them at a transmit phase
+  task restart_on_written_history(int phase);
     int fixes;
     int errors_before;
-    budget_cycles = 200000;
-    vary_slot_samples = 1;
-    default_echo();
-    channel.coupling_delay = 4;
-    channel.modulator_delay = 20;
-    short_symbols(540);
-    a = make_set(1, 1, 4, 20, 2, 0);
-    bring_up(a, 5, 540, 60);
-
-    // Fill every history word, then reset the clk domain with the
-    // transmitted strobes held off until the set has converged again
     while (model.tx_count < 1100)
       @(posedge vif.clk);
     clk_reset(RESET_NS, "with every history word written");
@@ -3878,7 +3997,7 @@ class tb_bench;
     check(tap_error(0) < 0.3, $sformatf("taps %.3f off the echo after rst_n, before the transmitted stream",
                                         tap_error(0)));
 
-    // Start the transmitted stream at transmit phase 5
+    // Start the transmitted stream
     forever begin
       @(posedge vif.clk);
       #1.0;
@@ -3887,14 +4006,39 @@ class tb_bench;
     end
     fixes = fix_count;
     errors_before = errors;
-    tx_next = rx_next + 5;
+    tx_next = rx_next + phase;
     check_recovery("the transmitted stream started after rst_n", fixes, errors_before);
     check_status("with the transmitted stream started after rst_n");
     check(last_schedule_error == 0, "the first transmitted strobe after rst_n set SCHEDULE_ERROR");
+  endtask
 
-    // Bursts within the first 1,024 samples after rst_n, with the words of
-    // the history from before it not zero
-    hold_for_bursts(5, 1);
+  task test_tx_burst();
+    ec_config_t a;
+    ec_config_t c;
+    int delays[2] = '{5, 48};
+    int steps[2] = '{1, 2};
+    budget_cycles = 200000;
+    vary_slot_samples = 1;
+    default_echo();
+    channel.coupling_delay = 4;
+    channel.modulator_delay = 20;
+    short_symbols(540);
+    a = make_set(1, 1, 4, 20, 2, 0);
+    bring_up(a, 5, 540, 60);
+
+    // Bursts within the first HISTORY_DEPTH samples after rst_n, with the
+    // words of the history from before it not zero. The eight bursts take
+    // about 750 samples, so a shorter history gives each pass of four an
+    // rst_n of its own, and the second pass starts at its own transmit phase.
+    if (HISTORY_DEPTH >= 1024) begin
+      restart_on_written_history(5);
+      hold_for_bursts(5, 1);
+    end else begin
+      for (int pass = 0; pass < 2; pass++) begin
+        restart_on_written_history(pass == 0 ? 5 : 2);
+        hold_for_bursts(5, 1, pass, pass);
+      end
+    end
 
     // Loop delay 5, then 48, with the echo channel moved to the same
     // delay. Each set is committed with the boundaries stopped and takes
@@ -3918,19 +4062,69 @@ class tb_bench;
     check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
   endtask
 
-  // Transmitted strobes stopped for longer than the loop delay plus the
-  // uncancelled strobes, within the first 1,024 samples after rst_n and with
-  // every history word written before it. The pairing counts on through the
-  // stop, so the window reads words not written since rst_n, which read as
-  // zero, for the residuals of the cancelled strobes until the restart.
-  task test_tx_stall();
-    ec_config_t a;
+  // Stop the transmitted strobes for longer than the loop delay plus the
+  // uncancelled strobes and restart them on their old phase, within the
+  // first HISTORY_DEPTH samples after rst_n. The pairing counts on through
+  // the stop, so the window reads words not written since rst_n, which read
+  // as zero, for the residuals of the cancelled strobes until the restart.
+  // A late stop ends just short of the last word that rst_n left unwritten.
+  task stall_tx(bit late);
     int     stall;
     int     fixes;
     int     errors_before;
     int     unwritten_before;
-    real    suppression;
     longint restart;
+    string  what;
+
+    // Drop the strobes of the next stall slots, so that the restart keeps its phase
+    stall = model.delay_in_use() + BYPASS_STROBES + TAPS;
+    if (late)
+      while (model.tx_count < HISTORY_DEPTH - stall - 10)
+        @(posedge vif.clk);
+    check(model.tx_count + stall < HISTORY_DEPTH,
+          $sformatf("the bench placed a stop of %0d samples at %0d written, where the reads reach words written since rst_n",
+                    stall, model.tx_count));
+    forever begin
+      @(posedge vif.clk);
+      #1.0;
+      if (tx_next - cycle >= 2)
+        break;
+    end
+    progress($sformatf("transmitted strobes stopped for %0d samples at %0d written, loop delay %0d",
+                       stall, model.tx_count, model.delay_in_use()));
+    what = $sformatf("the transmitted stream restarted after %0d samples", stall);
+    if (late)
+      what = $sformatf("%s at %0d written", what, model.tx_count);
+    fixes = fix_count;
+    errors_before = errors;
+    unwritten_before = unwritten_residuals;
+    restart = tx_next + longint'(stall) * SLOT_CLOCKS;
+    tx_next = restart;
+    while (cycle < restart)
+      @(posedge vif.clk);
+    check(fix_count == fixes, "the model fixed the pairing during the stop");
+    check(unwritten_residuals - unwritten_before > BYPASS_STROBES,
+          $sformatf("only %0d cancelled residuals read a word not written since rst_n before the restart",
+                    unwritten_residuals - unwritten_before));
+    progress($sformatf("%0d cancelled residuals read a word not written since rst_n, %0d checks failed",
+                       unwritten_residuals - unwritten_before, errors - errors_before));
+
+    // The restart is off schedule and fixes the pairing again
+    check_recovery(what, fixes, errors_before);
+    check_status("after the restart");
+    check(last_schedule_error == 1, "the restart after the stop did not set SCHEDULE_ERROR");
+    check_taps("after the stop");
+  endtask
+
+  // Every history word written before rst_n, then the loop converged with
+  // the transmitted strobes held off, and a stop of the strobes early in
+  // the first writes after rst_n. On a history shorter than 1,024 samples a
+  // second stop comes late in them, and the reads then cross the wrap.
+  task test_tx_stall();
+    ec_config_t a;
+    int     wrap_before;
+    int     wrap_failed_before;
+    real    suppression;
     budget_cycles = 120000;
     default_echo();
     channel.coupling_delay = 48;
@@ -3974,39 +4168,27 @@ class tb_bench;
     stop_symbols();
     wait_cycles(8 * SLOT_CLOCKS);
     check_status("before the stop");
+    stall_tx(0);
+    if (HISTORY_DEPTH >= 1024)
+      return;
 
-    // Drop the strobes of the next stall slots, so that the restart keeps its phase
-    stall = model.delay_in_use() + BYPASS_STROBES + TAPS;
-    check(model.tx_count + stall < 1024,
-          $sformatf("the bench placed a stop of %0d samples at %0d written, where the reads reach words written since rst_n",
-                    stall, model.tx_count));
-    forever begin
+    // Stop again where the written count has passed half the history, then
+    // follow the reads across the wrap of the written count
+    wrap_before = wrap_residuals;
+    wrap_failed_before = wrap_failures;
+    stall_tx(1);
+    while (model.tx_count < HISTORY_DEPTH + model.delay_in_use() + TAPS + 8)
       @(posedge vif.clk);
-      #1.0;
-      if (tx_next - cycle >= 2)
-        break;
-    end
-    progress($sformatf("transmitted strobes stopped for %0d samples at %0d written, loop delay %0d",
-                       stall, model.tx_count, model.delay_in_use()));
-    fixes = fix_count;
-    errors_before = errors;
-    unwritten_before = unwritten_residuals;
-    restart = tx_next + longint'(stall) * SLOT_CLOCKS;
-    tx_next = restart;
-    while (cycle < restart)
-      @(posedge vif.clk);
-    check(fix_count == fixes, "the model fixed the pairing during the stop");
-    check(unwritten_residuals - unwritten_before > BYPASS_STROBES,
-          $sformatf("only %0d cancelled residuals read a word not written since rst_n before the restart",
-                    unwritten_residuals - unwritten_before));
-    progress($sformatf("%0d cancelled residuals read a word not written since rst_n, %0d checks failed",
-                       unwritten_residuals - unwritten_before, errors - errors_before));
-
-    // The restart is off schedule and fixes the pairing again
-    check_recovery($sformatf("the transmitted stream restarted after %0d samples", stall), fixes, errors_before);
-    check_status("after the restart");
-    check(last_schedule_error == 1, "the restart after the stop did not set SCHEDULE_ERROR");
-    check_taps("after the stop");
+    wait_cycles(8 * SLOT_CLOCKS);
+    check(wrap_residuals - wrap_before >= model.delay_in_use() + TAPS - 1,
+          $sformatf("only %0d cancelled residuals read words across the history's wrap at %0d samples",
+                    wrap_residuals - wrap_before, HISTORY_DEPTH));
+    check(wrap_failures == wrap_failed_before,
+          $sformatf("%0d of %0d cancelled residuals that read words across the history's wrap at %0d samples differ from the model",
+                    wrap_failures - wrap_failed_before, wrap_residuals - wrap_before, HISTORY_DEPTH));
+    progress($sformatf("%0d cancelled residuals read words across the history's wrap at %0d samples, %0d differ from the model",
+                       wrap_residuals - wrap_before, HISTORY_DEPTH, wrap_failures - wrap_failed_before));
+    check_taps("after the history's wrap");
   endtask
 
   task run_test();

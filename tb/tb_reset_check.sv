@@ -2,6 +2,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef EC_HISTORY_DEPTH
+`define EC_HISTORY_DEPTH 1024
+`endif
+
 module tb_reset_check;
 
   localparam real CLK_HALF = 6.076;
@@ -12,6 +16,10 @@ module tb_reset_check;
   localparam int SAMPLE_SPACING = 9;
   localparam int BUS_TIMEOUT = 200;
   localparam int SHOWN = 5;
+
+  // INFO's upper half, with the history depth as a shift of 1,024 in bits 23:20
+  localparam int HISTORY_DEPTH = `EC_HISTORY_DEPTH;
+  localparam logic [15:0] INFO_UPPER = {8'hEC, 4'($clog2(1024 / HISTORY_DEPTH)), 4'h4};
 
   localparam logic [11:0] ADDR_INFO = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -236,9 +244,9 @@ module tb_reset_check;
     fork
       begin
         read(ADDR_INFO, data, error);
-        if (error !== 1'b0 || data[31:16] !== 16'hEC04) begin
+        if (error !== 1'b0 || data[31:16] !== INFO_UPPER) begin
           errors++;
-          $display("reset-4state: INFO reads 0x%08h, not 0xEC04 in its upper half", data);
+          $display("reset-4state: INFO reads 0x%08h, not 0x%04h in its upper half", data, INFO_UPPER);
         end
         read(ADDR_CTRL, data, error);
         read(ADDR_COMMIT, data, error);

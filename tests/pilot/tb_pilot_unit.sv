@@ -2,8 +2,16 @@
 
 `timescale 1ns/1ps
 
+`ifndef EC_HISTORY_DEPTH
+`define EC_HISTORY_DEPTH 1024
+`endif
+
 module tb_pilot_unit;
   import ec_pkg::*;
+
+  // Longest loop delay that the block's history holds
+  localparam int HISTORY_DEPTH = `EC_HISTORY_DEPTH;
+  localparam int DELAY_LIMIT = HISTORY_DEPTH - 4;
 
   localparam int CASES = 7;
   localparam int BUDGET_CLOCKS = 30000;
@@ -58,7 +66,9 @@ module tb_pilot_unit;
     .rst_n_sync (rst_n)
   );
 
-  ec_pilot_in u_pilot_in (
+  ec_pilot_in #(
+    .DELAY_LIMIT (DELAY_LIMIT)
+  ) u_pilot_in (
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (1'b0),
@@ -241,7 +251,7 @@ module tb_pilot_unit;
     // Form the phase index and bin from the limited delay
     delay = int'(set.loop_delay);
     if (delay < DELAY_MIN) delay = DELAY_MIN;
-    if (delay > DELAY_MAX) delay = DELAY_MAX;
+    if (delay > DELAY_LIMIT) delay = DELAY_LIMIT;
     delay += int'(set.tx_delay);
     shift = (set.fft_log > 3'd5 ? 5 : int'(set.fft_log)) + 1;
     relative = int'(pilot.carrier) - int'(set.center);
@@ -966,7 +976,8 @@ module tb_pilot_unit;
     offered = new_pilot();
     drive_unknown();
     @(negedge clk);
-    $display("pilot-unit: clk period %.3f ns, update hold %0d clocks", period, HOLD_CLOCKS);
+    $display("pilot-unit: clk period %.3f ns, update hold %0d clocks, loop delay limited to %0d", period, HOLD_CLOCKS,
+             DELAY_LIMIT);
 
     case_reset_unknown();
     case_long_stretch(4000);
