@@ -31,7 +31,7 @@ scan-shift: $(SCAN_NETLIST) tb/tb_scan_shift.sv
 	@if [ "$$(cut -d' ' -f1 $(GATESIM)/scan/lengths.txt | paste -sd' ')" != "$$(seq -s' ' 0 $$(($(SCAN_CHAINS) - 1)))" ]; then \
 	  echo "scan-shift: FAIL, $(SCAN_REPORT) gives no length for each of chains 0 to $$(($(SCAN_CHAINS) - 1))"; exit 1; \
 	fi
-	printf '%s\n' $(GATE_MODEL_FILES) $(SCAN_NETLIST) tb/tb_scan_shift.sv > $(GATESIM)/scan/files.f
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),-D$(define)) $(GATE_MODEL_FILES) $(SCAN_NETLIST) tb/tb_scan_shift.sv > $(GATESIM)/scan/files.f
 	@start=$$(date +%s); status=0; \
 	$(GATE_SIMULATE) -f $(GATESIM)/scan/files.f --top tb_scan_shift \
 	  +lengths=$$(cut -d' ' -f2 $(GATESIM)/scan/lengths.txt | paste -sd,) > $(GATESIM)/scan/shift.log 2>&1 || status=$$?; \
@@ -44,8 +44,8 @@ scan-shift: $(SCAN_NETLIST) tb/tb_scan_shift.sv
 RESET_BENCH := tb/tb_reset_check.sv
 reset-4state: $(RTL_FILES) $(RESET_NETLIST) $(RESET_BENCH) design.json
 	mkdir -p $(GATESIM)/reset
-	printf '%s\n' $(SRAM_MODELS) tb/sky130_clock_gate_model.sv $(RTL_FILES) $(RESET_BENCH) > $(GATESIM)/reset/rtl.f
-	printf '%s\n' $(GATE_MODEL_FILES) $(RESET_NETLIST) $(RESET_BENCH) > $(GATESIM)/reset/netlist.f
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),-D$(define)) $(SRAM_MODELS) tb/sky130_clock_gate_model.sv $(RTL_FILES) $(RESET_BENCH) > $(GATESIM)/reset/rtl.f
+	printf '%s\n' $(foreach define,$(RTL_DEFINES),-D$(define)) $(GATE_MODEL_FILES) $(RESET_NETLIST) $(RESET_BENCH) > $(GATESIM)/reset/netlist.f
 	@failed=0; \
 	for view in rtl netlist; do \
 	  start=$$(date +%s); status=0; \

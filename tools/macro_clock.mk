@@ -7,6 +7,8 @@ MACRO_CLOCK_NETLIST ?= $(RESULTS)/6_final.v
 MACRO_CLOCK_LEVELS ?= $(LEVELS)
 MACRO_CLOCK_THREADS ?= 2
 MACRO_CLOCK_DUMP := tests/power/macro_clock_dump.sv
+MACRO_CLOCK_BANKS := $(if $(filter 512,$(HISTORY_DEPTH)),1,2)
+MACRO_CLOCK_PINS := $(if $(filter 512,$(HISTORY_DEPTH)),7,8)
 MACRO_CLOCK_SOURCES := scripts/macro_clock_check.py $(MACRO_CLOCK_DUMP) $(BENCH_FILES) rtl/ec_pkg.sv design.json tools/macro_clock.mk
 
 # Checked with every layout, at the clk period of each of its levels
@@ -22,7 +24,8 @@ for macro in $(MACROS); do \
   sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_DIR)/verilog/$$macro.v > $(1)/models/$$macro.v; \
   grep -q 'parameter VERBOSE = 0' $(1)/models/$$macro.v; \
 done
-{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=#$(COMPARE_FLOP_DELAY); echo -nospecify; \
+{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=#$(COMPARE_FLOP_DELAY); echo -nospecify; $(foreach define,$(RTL_DEFINES),echo -D$(define); )\
+  $(if $(filter 1,$(MACRO_CLOCK_BANKS)),echo -DMACRO_CLOCK_ONE_HISTORY_BANK;) \
   echo $(SKY130_CELL_MODELS)/primitives.v; echo $(SKY130_CELL_MODELS)/sky130_fd_sc_hd.v; \
   for macro in $(MACROS); do echo $(1)/models/$$macro.v; done; \
   echo $(2); echo rtl/ec_pkg.sv; for f in $(BENCH_FILES); do echo $$f; done; \
@@ -54,7 +57,7 @@ if [ -z "$$end" ]; then \
   echo "macro-clock: FAIL, $(3): no end time in $(1)/$(3).log" >> $(4); exit 1; \
 fi; \
 echo "macro-clock: $$(du -k $(1)/$(3).vcd | cut -f1) kB of activity in $(1)/$(3).vcd"; \
-python3 scripts/macro_clock_check.py $(1)/$(3).vcd --end-ps $$end --report $(4) \
+python3 scripts/macro_clock_check.py $(1)/$(3).vcd --end-ps $$end --report $(4) --history-banks $(MACRO_CLOCK_BANKS) \
   --title "$(3) at $(2) ns, $(5)"
 endef
 
@@ -94,7 +97,7 @@ macro-clock-fault: $(MACRO_CLOCK_NETLIST) $(MACRO_CLOCK_SOURCES) tests/faults/ti
 	failed=$$(sed -n 's/^FAIL \([^:]*\): .*/\1/p' $(MACRO_CLOCK_FAULT)/check.log | paste -sd' '); \
 	echo "$${summary:-macro-clock-fault: no verdict in $(MACRO_CLOCK_FAULT)/check.log}" | cut -c1-200; \
 	if [ $$status -eq 0 ]; then echo "macro-clock-fault: FAIL, the check passed with $(MACRO_CLOCK_FAULT_GATE) tied open"; exit 1; fi; \
-	if [ "$$summary" != "macro-clock: FAIL, 1 of 8 pins: $(MACRO_CLOCK_FAULT_PIN)" ] || [ "$$failed" != "$(MACRO_CLOCK_FAULT_PIN)" ] \
+	if [ "$$summary" != "macro-clock: FAIL, 1 of $(MACRO_CLOCK_PINS) pins: $(MACRO_CLOCK_FAULT_PIN)" ] || [ "$$failed" != "$(MACRO_CLOCK_FAULT_PIN)" ] \
 	   || ! grep -q '^FAIL $(MACRO_CLOCK_FAULT_PIN): [0-9]* edges while not selected$$' $(MACRO_CLOCK_FAULT)/check.log; then \
 	  echo "macro-clock-fault: FAIL, the check did not fail on $(MACRO_CLOCK_FAULT_PIN) alone for edges while not selected, see $(MACRO_CLOCK_FAULT)/check.log"; exit 1; \
 	fi; \

@@ -4,8 +4,12 @@
 # level joins them, with the kit's 512x32 SRAM model and the bench's clock
 # gate model, at both clk periods. A run passes only when poppy exits 0 and
 # the log ends with PILOT UNIT PASS. Include this file after tools/tools.mk,
-# whose SIMULATE it uses.
-PILOT_UNIT := $(BUILD)/pilot_unit
+# whose SIMULATE it uses. HISTORY_DEPTH other than 1,024 is passed as a
+# define, from which the bench takes the intake's loop delay limit, and the
+# logs go to a folder of that depth.
+HISTORY_DEPTH ?= 1024
+PILOT_UNIT_DEFINES := $(if $(filter-out 1024,$(HISTORY_DEPTH)),+define+EC_HISTORY_DEPTH=$(HISTORY_DEPTH))
+PILOT_UNIT := $(BUILD)/pilot_unit$(if $(PILOT_UNIT_DEFINES),_h$(HISTORY_DEPTH))
 PILOT_UNIT_PERIODS := 9.722 12.152
 PILOT_UNIT_BENCH := tests/pilot/tb_pilot_unit.sv
 PILOT_UNIT_MODELS := $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/sky130_clock_gate_model.sv
@@ -21,9 +25,9 @@ define pilot_unit_runs
 rm -f $(1)/verdicts.txt; \
 for period in $(PILOT_UNIT_PERIODS); do \
   log=$(1)/run_$$period.log; \
-  echo "$(2): clk period $$period ns"; \
+  echo "$(2): clk period $$period ns$(if $(PILOT_UNIT_DEFINES), at a history depth of $(HISTORY_DEPTH))"; \
   status=0; \
-  $(SIMULATE) -f $(1)/files.f --top tb_pilot_unit --seed 1 +period_ns=$$period > $$log 2>&1 || status=$$?; \
+  $(SIMULATE) -f $(1)/files.f --top tb_pilot_unit --seed 1 $(PILOT_UNIT_DEFINES) +period_ns=$$period > $$log 2>&1 || status=$$?; \
   verdict=$$(grep -v '^\s*$$' $$log | grep -v '^poppy:' | tail -n 1); \
   grep '^pilot-unit: FAIL' $$log | head -n 5 || true; \
   grep '^pilot-unit: [0-9]* cases' $$log || true; \

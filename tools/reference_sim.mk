@@ -52,11 +52,11 @@ compare-ihp: $(COMPARE_NETLIST) $(COMPARE_REFERENCE) rtl/ec_pkg.sv $(BENCH_FILES
 	test $$(grep -c '^\s*ihp_dff\w* #$(COMPARE_FLOP_DELAY) (' $(COMPARE)/models/sg13g2_stdcell.v) -gt 0
 
 	# List the sources of each netlist, with the kit's own clock gate model
-	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=#$(COMPARE_FLOP_DELAY); echo -nospecify; \
+	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=#$(COMPARE_FLOP_DELAY); echo -nospecify; $(foreach define,$(RTL_DEFINES),echo -D$(define); )\
 	  echo $(SKY130_CELL_MODELS)/primitives.v; echo $(SKY130_CELL_MODELS)/sky130_fd_sc_hd.v; \
 	  for macro in $(MACROS); do echo $(COMPARE)/models/$$macro.v; done; \
 	  echo $(COMPARE_NETLIST); echo rtl/ec_pkg.sv; for f in $(BENCH_FILES); do echo $$f; done; } > $(COMPARE)/sky130.f
-	{ echo -DFUNCTIONAL; echo -nospecify; \
+	{ echo -DFUNCTIONAL; echo -nospecify; $(foreach define,$(RTL_DEFINES),echo -D$(define); )\
 	  echo $(IHP_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v; echo $(COMPARE)/models/sg13g2_stdcell.v; \
 	  echo $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
 	  for macro in $(IHP_MACROS); do echo $(IHP_SRAM_MODELS)/$$macro.v; done; \

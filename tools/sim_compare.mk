@@ -49,13 +49,13 @@ compare-sims: $(RTL_FILES) $(BENCH_FILES) $(SIMS_NETLIST) $(SIMS_REFERENCE) desi
 	test $$(grep -c '^\s*ihp_dff\w* #$(COMPARE_FLOP_DELAY) (' $(SIMS)/models/sg13g2_stdcell.v) -gt 0
 
 	# List the sources of each view
-	{ for macro in $(MACROS); do echo $(SIMS)/models/$$macro.v; done; \
+	{ $(foreach define,$(RTL_DEFINES),echo -D$(define); )for macro in $(MACROS); do echo $(SIMS)/models/$$macro.v; done; \
 	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES) $(BENCH_FILES); do echo $$f; done; } > $(SIMS)/rtl.f
-	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=#$(COMPARE_FLOP_DELAY); echo -nospecify; \
+	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=#$(COMPARE_FLOP_DELAY); echo -nospecify; $(foreach define,$(RTL_DEFINES),echo -D$(define); )\
 	  echo $(SKY130_CELL_MODELS)/primitives.v; echo $(SKY130_CELL_MODELS)/sky130_fd_sc_hd.v; \
 	  for macro in $(MACROS); do echo $(SIMS)/models/$$macro.v; done; \
 	  echo $(SIMS_NETLIST); echo rtl/ec_pkg.sv; for f in $(BENCH_FILES); do echo $$f; done; } > $(SIMS)/sky130.f
-	{ echo -DFUNCTIONAL; echo -nospecify; \
+	{ echo -DFUNCTIONAL; echo -nospecify; $(foreach define,$(RTL_DEFINES),echo -D$(define); )\
 	  echo $(IHP_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v; echo $(SIMS)/models/sg13g2_stdcell.v; \
 	  echo $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v; \
 	  for macro in $(IHP_MACROS); do echo $(IHP_SRAM_MODELS)/$$macro.v; done; \

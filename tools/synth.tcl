@@ -21,8 +21,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Read the design
-read_rtl -top $::env(DESIGN_TOP) $::env(RTL_FILES)
+# Read the design, with the defines of a derivative such as its history
+# depth
+set defines [concat {*}[lmap define $::env(RTL_DEFINES) {list -define $define}]]
+read_rtl -top $::env(DESIGN_TOP) {*}$defines $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build and write

@@ -18,6 +18,7 @@ EQUIVALENCE = eqcheck
 $(BUILD)/equiv/in/reference.v: $(RTL_FILES) design.json
 	mkdir -p $(@D)
 	$(SYNTHESIZE_REFERENCE) --top $(DESIGN_TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  $(foreach define,$(RTL_DEFINES),-D $(define)) \
 	  --remove-port scan_out --findings $(BUILD)/equiv/findings.txt -o $@ $(RTL_FILES)
 
 # Prove a netlist of the layout equal to the RTL in the functional mode
@@ -33,20 +34,26 @@ equiv: $(BUILD)/equiv/in/reference.v $(EQUIV_NETLIST)
 # description, with the kit's SRAM models and the bench's clock gate model.
 # It stands in for the mutant check while that check's simulation is open.
 # BENCH_PERIOD gives another clk period, such as 9.722 for the faster grade.
+# HISTORY_DEPTH other than 1,024 compiles the RTL and the bench with that
+# history depth, and BENCH_DESIGN names the design description whose bench
+# files and runs are taken.
 SIMULATE = poppy sim
 BENCH_PERIOD ?= 12.152
-BENCH_DIR := $(BUILD)/bench4$(if $(filter-out 12.152,$(BENCH_PERIOD)),_$(BENCH_PERIOD))
-BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-bench-4state: $(RTL_FILES) $(BENCH_FILES) design.json | $(LOGS)
+HISTORY_DEPTH ?= 1024
+BENCH_DESIGN ?= design.json
+BENCH_DEFINES := $(if $(filter-out 1024,$(HISTORY_DEPTH)),+define+EC_HISTORY_DEPTH=$(HISTORY_DEPTH))
+BENCH_DIR := $(BUILD)/bench4$(if $(filter-out 12.152,$(BENCH_PERIOD)),_$(BENCH_PERIOD))$(if $(BENCH_DEFINES),_h$(HISTORY_DEPTH))
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BENCH_DESIGN)'))['bench']['files']))")
+bench-4state: $(RTL_FILES) $(BENCH_FILES) $(BENCH_DESIGN) | $(LOGS)
 	mkdir -p $(BENCH_DIR)
-	echo "bench-4state: every run at a clk period of $(BENCH_PERIOD) ns"
+	echo "bench-4state: every run$(if $(filter-out design.json,$(BENCH_DESIGN)), of $(BENCH_DESIGN)) at a clk period of $(BENCH_PERIOD) ns$(if $(BENCH_DEFINES), and a history depth of $(HISTORY_DEPTH))"
 	{ ls $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
 	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES) $(BENCH_FILES); do echo $$f; done; } > $(BENCH_DIR)/files.f
-	python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
+	python3 -c "import json; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))['bench']['plusargs']))" > $(BENCH_DIR)/runs.txt
 	passed=0; failed=0; number=0; \
 	while read -r args; do \
 	  number=$$((number + 1)); \
-	  $(SIMULATE) -f $(BENCH_DIR)/files.f --top tb_echo_canceller --seed 1 $$args +period_ns=$(BENCH_PERIOD) \
+	  $(SIMULATE) -f $(BENCH_DIR)/files.f --top tb_echo_canceller --seed 1 $(BENCH_DEFINES) $$args +period_ns=$(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/run$$number.log 2>&1 || true; \
 	  if [ "$$(grep -v '^\s*$$' $(BENCH_DIR)/run$$number.log | grep -v '^poppy:' | tail -n 1)" = "BENCH PASS" ] \
 	     && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run$$number.log; then \
@@ -67,16 +74,17 @@ bench-4state: $(RTL_FILES) $(BENCH_FILES) design.json | $(LOGS)
 MUTANT_TABLE := tests/mutants/schedule.tsv
 MUTANT_BUILD := $(BUILD)/mutants
 .PHONY: mutants-schedule
-mutants-schedule: $(RTL_FILES) $(BENCH_FILES) design.json $(MUTANT_TABLE) scripts/apply_mutant.py
+mutants-schedule: $(RTL_FILES) $(BENCH_FILES) $(BENCH_DESIGN) $(MUTANT_TABLE) scripts/apply_mutant.py
 	rm -rf $(MUTANT_BUILD)
 	mkdir -p $(MUTANT_BUILD)/clean
-	cp -r rtl tb design.json $(MUTANT_BUILD)/clean/
+	$(if $(BENCH_DEFINES),echo "mutants-schedule: $(MUTANT_TABLE) at a history depth of $(HISTORY_DEPTH)")
+	cp -r rtl tb $(sort design.json $(BENCH_DESIGN)) $(MUTANT_BUILD)/clean/
 	{ ls $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
 	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES) $(BENCH_FILES); do echo $$f; done; } > $(MUTANT_BUILD)/files.f
 	python3 scripts/apply_mutant.py $(MUTANT_TABLE) --list > $(MUTANT_BUILD)/mutants.txt
 	@files=$$(realpath $(MUTANT_BUILD)/files.f); \
 	simulate() { \
-	  ( cd $$1 && $(SIMULATE) -f $$files --top tb_echo_canceller --seed 1 +test=$$2 +period_ns=$(BENCH_PERIOD) < /dev/null 2>&1 || true ) \
+	  ( cd $$1 && $(SIMULATE) -f $$files --top tb_echo_canceller --seed 1 $(BENCH_DEFINES) +test=$$2 +period_ns=$(BENCH_PERIOD) < /dev/null 2>&1 || true ) \
 	    | grep -v -E '^ *[0-9]+ (Reading|Writing) ' > $$1/$$2.log || true; \
 	}; \
 	for test in $$(cut -f2 $(MUTANT_BUILD)/mutants.txt | tr ';' '\n' | sort -u); do \
