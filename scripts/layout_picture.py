@@ -12,7 +12,7 @@ import numpy as np
 
 MACROS = [
     ("history 0", "*u_history*u_sram0*u_macro"),
-    ("history 1", "*u_history*u_sram1*u_macro"),
+    ("history 1", "*u_history*u_sram1*u_macro"),  # absent at a history depth of 512
     ("spectrum 0", "*u_spectrum*u_sram0*u_macro"),
     ("spectrum 1", "*u_spectrum*u_sram1*u_macro"),
     ("work 0", "*u_work0*u_macro"),
@@ -314,10 +314,15 @@ def main():
     macros = []
     for label, pattern in MACROS:
         matches = [name for name in blocks if fnmatch.fnmatchcase(name, pattern)]
+        if label == "history 1" and not matches and len(blocks) == len(MACROS) - 1:
+            print(f"layout_picture: no {label}, the layout has one history bank")
+            continue
         if len(matches) != 1:
             fail(f"{len(matches)} macros match {pattern} for {label}, expected exactly one")
         macros.append((label, matches[0], blocks[matches[0]]))
         print(f"layout_picture: {label} is {matches[0]}")
+    if len(macros) != len(blocks):
+        fail(f"{len(blocks)} macros in the DEF, {len(macros)} of them named")
 
     # Find the keep-out
     keepouts = [rect for kind, soft, rect in design["blockages"] if kind == "PLACEMENT" and not soft]

@@ -4,10 +4,12 @@
 import argparse
 import sys
 
-# Used macro clock pins with the select pin of the same port
+# Used macro clock pins with the select pin of the same port; the second
+# history bank stands only at the full history depth
+SECOND_HISTORY_BANK = ("u_history.u_sram1.u_bank.u_macro", "clk0", "csb0")
 PINS = [
     ("u_history.u_sram0.u_macro", "clk0", "csb0"),
-    ("u_history.u_sram1.u_macro", "clk0", "csb0"),
+    SECOND_HISTORY_BANK,
     ("u_spectrum.u_sram0.u_macro", "clk0", "csb0"),
     ("u_spectrum.u_sram1.u_macro", "clk0", "csb0"),
     ("u_transform.u_work0.u_macro", "clk0", "csb0"),
@@ -117,6 +119,8 @@ def main():
                         help="time at which the simulation ended, which the file must reach")
     parser.add_argument("--clock", default="clk", help="the design's clock port")
     parser.add_argument("--report", help="file for the per-pin table")
+    parser.add_argument("--history-banks", type=int, choices=(1, 2), default=2,
+                        help="history banks of the netlist, two at 1,024 samples and one at 512")
     parser.add_argument("--title", default="", help="line above the table in the report")
     args = parser.parse_args()
 
@@ -142,7 +146,8 @@ def check(args):
         clock_code = clock_codes.pop()
         pins = []
         missing = []
-        for instance, clock_pin, select_pin in PINS:
+        used = [pin for pin in PINS if args.history_banks == 2 or pin != SECOND_HISTORY_BANK]
+        for instance, clock_pin, select_pin in used:
             clock = find(variables, instance, clock_pin)
             select = find(variables, instance, select_pin)
             if clock is None or select is None:

@@ -11,8 +11,10 @@ module macro_clock_dump;
 
   wire \u_history.u_sram0.u_macro/clk0 = tb_echo_canceller.dut.\u_history.u_sram0.u_macro .clk0;
   wire \u_history.u_sram0.u_macro/csb0 = tb_echo_canceller.dut.\u_history.u_sram0.u_macro .csb0;
-  wire \u_history.u_sram1.u_macro/clk0 = tb_echo_canceller.dut.\u_history.u_sram1.u_macro .clk0;
-  wire \u_history.u_sram1.u_macro/csb0 = tb_echo_canceller.dut.\u_history.u_sram1.u_macro .csb0;
+`ifndef MACRO_CLOCK_ONE_HISTORY_BANK
+  wire \u_history.u_sram1.u_bank.u_macro/clk0 = tb_echo_canceller.dut.\u_history.u_sram1.u_bank.u_macro .clk0;
+  wire \u_history.u_sram1.u_bank.u_macro/csb0 = tb_echo_canceller.dut.\u_history.u_sram1.u_bank.u_macro .csb0;
+`endif
 
   wire \u_spectrum.u_sram0.u_macro/clk0 = tb_echo_canceller.dut.\u_spectrum.u_sram0.u_macro .clk0;
   wire \u_spectrum.u_sram0.u_macro/csb0 = tb_echo_canceller.dut.\u_spectrum.u_sram0.u_macro .csb0;
