@@ -6,17 +6,24 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 
-# Layouts: the block (VARIANT=block) and the strip derivative
-# (VARIANT=strip), each in a build folder of its own, from the same scripts
+# Layouts: the block (VARIANT=block), the strip derivative (VARIANT=strip)
+# and the short-history derivative (VARIANT=h512), each in a build folder
+# of its own, from the same scripts
 VARIANT ?= block
 ifeq ($(VARIANT),strip)
 include flow/strip.mk
 BUILD ?= build/$(DESIGN_TOP)_strip
+else ifeq ($(VARIANT),h512)
+include flow/h512.mk
+BUILD ?= build/$(DESIGN_TOP)_h512
 else ifeq ($(VARIANT),block)
 BUILD ?= build/$(DESIGN_TOP)
 else
-$(error VARIANT is block or strip, not $(VARIANT))
+$(error VARIANT is block, strip or h512, not $(VARIANT))
 endif
+
+# Defines of the RTL, which set the top level's history depth
+export RTL_DEFINES := $(if $(filter-out 1024,$(HISTORY_DEPTH)),EC_HISTORY_DEPTH=$(HISTORY_DEPTH))
 
 # Every result of a build stays in its own folder. Given on the command
 # line, RESULTS or REPORTS would pair one build's stamps with another's
@@ -284,8 +291,8 @@ check-spares-fault: $(SPARE_FAULT_DEF) $(SPARE_FAULT_NETLIST)
 	exit $$status
 
 # Floorplan check of the placed design against the other layout's targets.
-# It must fail, and among its failures must be the sample pins' side and
-# the outline. The check must also run to its end, so that a crash does not
+# It must fail, and among its failures must be the items of
+# FAULT_TARGET_ITEMS. The check must also run to its end, so that a crash does not
 # pass for a failure.
 TARGETS_FAULT_DIR := $(BUILD)/targets_fault
 check-floorplan-targets-fault: $(CHECK_DEF) $(NETLIST)
@@ -299,7 +306,7 @@ check-floorplan-targets-fault: $(CHECK_DEF) $(NETLIST)
 	status=0; \
 	if ! grep -q '^check_floorplan: [0-9]* passed, [0-9]* failed' $(TARGETS_FAULT_DIR)/check_floorplan.log; then \
 	  echo "check-floorplan-targets-fault: the check stopped before its end, see $(TARGETS_FAULT_DIR)/check_floorplan.log"; status=1; fi; \
-	for item in 'pins_rx_*' die_outline; do \
+	for item in $(foreach item,$(FAULT_TARGET_ITEMS),'$(item)'); do \
 	  if ! awk -v line="FAIL $$item:" 'index($$0, line) == 1 {found = 1} END {exit !found}' $$report; then \
 	    echo "check-floorplan-targets-fault: no FAIL on $$item"; status=1; fi; \
 	done; \
@@ -444,20 +451,30 @@ check-variant-config:
 # the strip at 12.152 ns on its own
 ifeq ($(VARIANT),strip)
 LEVELS := $(DESIGN_TOP)_strip
+else ifeq ($(VARIANT),h512)
+LEVELS := $(DESIGN_TOP)_h512
 else
 LEVELS := $(DESIGN_TOP) $(DESIGN_TOP)_bw10
 endif
 LEVEL_PERIOD_$(DESIGN_TOP) := 12.152
 LEVEL_PERIOD_$(DESIGN_TOP)_bw10 := 9.722
 LEVEL_PERIOD_$(DESIGN_TOP)_strip := 12.152
+LEVEL_PERIOD_$(DESIGN_TOP)_h512 := 12.152
 
 # Floorplan targets of the layout, and the other layout's, which the
 # floorplan check must fail on
 FLOORPLAN_TARGETS := signoff/$(firstword $(LEVELS)).targets.tcl
-ifeq ($(VARIANT),strip)
+ifneq ($(filter strip h512,$(VARIANT)),)
 FAULT_TARGETS := signoff/$(DESIGN_TOP).targets.tcl
 else
 FAULT_TARGETS := signoff/$(DESIGN_TOP)_strip.targets.tcl
+endif
+# Items that must fail against the other layout's targets: the derivative
+# shares the block's pin edges, so its outline and history bank count show
+ifeq ($(VARIANT),h512)
+FAULT_TARGET_ITEMS := die_outline macro_orientation_history
+else
+FAULT_TARGET_ITEMS := pins_rx_* die_outline
 endif
 export FLOORPLAN_TARGETS
 
@@ -490,14 +507,14 @@ layout-checks: finish
 	test $$failed -eq 0
 
 # Continuous integration: the sources' sign-off checks, the bench at the
-# faster grade's clock with the schedule-check mutants, and the flow of each
-# layout through detailed placement with the netlist proof, the early
-# sign-off run of its levels and the floorplan, scan and spare-field
-# checks. The four parts run side by side, the strip's in its own build
-# folder.
+# faster grade's clock with the schedule-check mutants and the derivative's
+# mutants at its depth, and the flow of each layout through detailed
+# placement with the netlist proof, the early sign-off run of its levels
+# and the floorplan, scan and spare-field checks. The five parts run side
+# by side, each derivative's flow in its own build folder.
 CI_DEF := $(RESULTS)/3_3_detail.def
 CI_NETLIST := $(RESULTS)/3_3_detail.v
-CI_PARTS := ci-sources ci-flow ci-flow-strip ci-bench
+CI_PARTS := ci-sources ci-flow ci-flow-strip ci-flow-h512 ci-bench
 ci:
 	mkdir -p $(BUILD)
 	passed=0; failed=0; \
@@ -516,14 +533,19 @@ ci-sources:
 	signoff run signoff/$(DESIGN_TOP).toml --only lock,design,bench,mutants,coverage -j 6
 	signoff run signoff/$(DESIGN_TOP)_bw10.toml --only lock,design,bench
 	signoff run signoff/$(DESIGN_TOP)_strip.toml --only lock,design
+	signoff run signoff/$(DESIGN_TOP)_h512.toml --only lock,design,bench
 ci-flow-strip:
 	$(MAKE) --no-print-directory ci-flow VARIANT=strip
+ci-flow-h512:
+	$(MAKE) --no-print-directory ci-flow VARIANT=h512
 ci-bench:
 	$(MAKE) --no-print-directory bench-4state BENCH_PERIOD=$(GRADE_PERIOD)
 	$(MAKE) --no-print-directory mutants-schedule
 	$(MAKE) --no-print-directory mutants-schedule MUTANT_TABLE=tests/mutants/bench.tsv MUTANT_BUILD=$(BUILD)/mutants_bench
+	$(MAKE) --no-print-directory mutants-schedule HISTORY_DEPTH=512 MUTANT_TABLE=tests/mutants/h512.tsv MUTANT_BUILD=$(BUILD)/mutants_h512
 	$(MAKE) --no-print-directory pilot-unit pilot-unit-fault pilot-unit-mutants
-ifeq ($(VARIANT),strip)
+	$(MAKE) --no-print-directory pilot-unit HISTORY_DEPTH=512
+ifneq ($(filter strip h512,$(VARIANT)),)
 CI_FLOW_CHECKS := equiv early check-floorplan check-floorplan-targets-fault check-spares-fault
 else
 CI_FLOW_CHECKS := equiv early check-floorplan check-floorplan-targets-fault check-spares-fault spare-serve spare-field
@@ -539,8 +561,9 @@ ci-flow: $(CI_DEF) $(CI_NETLIST)
 	test $$failed -eq 0
 
 # Sign-off: the bench in the four-state simulator at both speed grades'
-# clocks, the schedule-check mutants, both mutant proofs with their
-# controls, the checks of the grade's design description and the strip's
+# clocks, the schedule-check mutants, the pilot unit bench, the same at the
+# short-history derivative's depth with its own mutants, both mutant proofs
+# with their controls, the checks of the grade's design description and the strip's
 # configuration, then for the block and for the strip the whole flow to GDS
 # with the project's own checks, every check of the sign-off command at
 # each of its levels, each ending with its verdict, and the release
@@ -554,9 +577,13 @@ signoff:
 	$(MAKE) mutants-schedule || status=1; \
 	$(MAKE) mutants-schedule MUTANT_TABLE=tests/mutants/bench.tsv MUTANT_BUILD=$(BUILD)/mutants_bench || status=1; \
 	$(MAKE) pilot-unit pilot-unit-fault pilot-unit-mutants || status=1; \
+	$(MAKE) bench-4state HISTORY_DEPTH=512 || status=1; \
+	$(MAKE) mutants-schedule HISTORY_DEPTH=512 MUTANT_BUILD=$(BUILD)/mutants_schedule_h512 || status=1; \
+	$(MAKE) mutants-schedule HISTORY_DEPTH=512 MUTANT_TABLE=tests/mutants/h512.tsv MUTANT_BUILD=$(BUILD)/mutants_h512 || status=1; \
+	$(MAKE) pilot-unit HISTORY_DEPTH=512 || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
 	$(MAKE) check-grade-design check-variant-config || status=1; \
-	for variant in block strip; do \
+	for variant in block strip h512; do \
 	  $(MAKE) signoff-layout VARIANT=$$variant || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: a project check or the sign-off command failed"; fi; \
@@ -571,7 +598,8 @@ signoff-layout:
 	exit $$status
 
 # The hand-off views read back with their port timing by interface, the
-# SRAM paths with the sign-off command's parasitics, the faster grade's timing table and the layout picture, once
+# SRAM paths and the macro clock pins' arrival with the sign-off command's
+# parasitics, the faster grade's timing table and the layout picture, once
 # the command has run
 SIGNOFF_DIR := build/signoff/$(firstword $(LEVELS))
 .PHONY: release-reports
@@ -588,12 +616,62 @@ release-reports:
 	$(MAKE) --no-print-directory picture
 	$(MAKE) --no-print-directory power-tables
 	$(MAKE) --no-print-directory ir-edge-feed
+	$(MAKE) --no-print-directory macro-clock-arrival || \
+	  { grep -q '^macro-clock-arrival ' tb/pending && echo "release-reports: macro-clock-arrival open, listed in tb/pending"; }
 
 # An ECO's spare cells marked on its layout
 eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
 	python3 scripts/layout_picture.py --def $(RESULTS)/6_final.def --lef $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  --highlight $(REPORTS)/eco_cells.txt --mark-label "spare cell used" \
 	  --out $(REPORTS)/layout_eco.png 2>&1 | tee $(LOGS)/picture_eco.log
+
+# Arrival of each used SRAM clock pin after routing against the mean of
+# its port's registers, at the slow, typical and fast corners, each in a
+# session of its own with the sign-off command's parasitics of the corner
+# from MACRO_ARRIVAL_SPEF_DIR. It fails on a pin that ends later than its
+# bound.
+#
+# A late pin takes its lateness from the hold of every input of its port at
+# ff and from the port's half-period read at ss. On release 1.7's block,
+# with each port's lateness added back, make sram-timing with the sign-off
+# parasitics gives the worst input hold at ff as +0.106 ns on a port that
+# writes (spectrum 1, din0[2] driven straight from its register) and
+# +0.292 ns on a read-only port (work 0, addr1[7] behind its address
+# driver). Against the goal of +0.05 ns, a pin may then end 0.055 ns late
+# at ff on a port that writes and 0.24 ns on a read-only port, beyond which
+# the goal rests on the hold buffers of the routed repair. The read keeps
+# +3.279 ns at ss at the faster grade's period with the lateness added
+# back, so the slow bound is 3.25 ns. Nothing is timed at typical, where a
+# pin's difference lies between its fast and slow ones, so typical takes
+# the slow bound.
+MACRO_ARRIVAL_STAGE ?= 6_final
+MACRO_ARRIVAL_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+MACRO_ARRIVAL_FAST_WRITE := 0.055
+MACRO_ARRIVAL_FAST_READ := 0.24
+MACRO_ARRIVAL_SLOW := 3.25
+.PHONY: macro-clock-arrival
+macro-clock-arrival: | $(REPORTS) $(LOGS)
+	passed=0; failed=0; \
+	for corner in slow typical fast; do \
+	  case $$corner in \
+	    slow) spef=ss_100C_1v60; write=$(MACRO_ARRIVAL_SLOW); read=$(MACRO_ARRIVAL_SLOW);; \
+	    typical) spef=tt_025C_1v80; write=$(MACRO_ARRIVAL_SLOW); read=$(MACRO_ARRIVAL_SLOW);; \
+	    fast) spef=ff_n40C_1v95; write=$(MACRO_ARRIVAL_FAST_WRITE); read=$(MACRO_ARRIVAL_FAST_READ);; \
+	  esac; \
+	  log=$(LOGS)/macro_clock_arrival_$$corner.log; \
+	  echo "macro-clock-arrival: $(MACRO_ARRIVAL_STAGE) at the $$corner corner"; \
+	  if ARRIVAL_STAGE=$(MACRO_ARRIVAL_STAGE) ARRIVAL_CORNER=$$corner ARRIVAL_SPEF=$(MACRO_ARRIVAL_SPEF_DIR)/$$spef.spef \
+	    ARRIVAL_BOUND_WRITE=$$write ARRIVAL_BOUND_READ=$$read \
+	    ARRIVAL_REPORT=$(REPORTS)/macro_clock_arrival_$$corner.txt \
+	    $(LAYOUT) scripts/macro_clock_arrival.tcl > $$log 2>&1 \
+	    && grep -q '^macro_clock_arrival: PASS [0-9]* pins' $$log; then verdict=PASS; passed=$$((passed + 1)); \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  grep '^macro_clock_arrival: ' $$log || true; \
+	  if [ $$verdict = FAIL ] && ! grep -q '^macro_clock_arrival: FAIL' $$log; then \
+	    echo "macro-clock-arrival: FAIL at the $$corner corner, $$(grep -m 1 '^Error' $$log || echo 'no verdict'), see $$log"; fi; \
+	done; \
+	echo "macro-clock-arrival: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

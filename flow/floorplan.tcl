@@ -93,7 +93,7 @@ proc both_edges {size} {
 }
 
 # Find the macros
-set history [find_macros $::env(HISTORY_MACROS) 2]
+set history [find_macros $::env(HISTORY_MACROS) [expr {$::env(HISTORY_DEPTH) / 512}]]
 set spectrum [find_macros $::env(SPECTRUM_MACROS) 2]
 set work [find_macros $::env(WORK_MACROS) 2]
 set large [[lindex $history 0] getMaster]
@@ -105,8 +105,10 @@ set small_height [to_microns [$small getHeight]]
 
 # Name each macro by its group and index
 foreach group {history spectrum work} {
-  foreach inst [set $group] index {0 1} {
+  set index 0
+  foreach inst [set $group] {
     set macro($group$index) $inst
+    incr index
   }
 }
 
@@ -348,9 +350,21 @@ if {$::env(MACRO_ARRANGEMENT) eq "column"} {
 
     # Keep logic out of each channel of the row and out of the rows that
     # the outer faces look onto, which hold their capture registers and
-    # drivers and carry their wires; the open gap takes logic
+    # drivers and carry their wires; the open gap takes logic, unless its
+    # row is named in FREE_GAPS, where the gap carries pins' wires
     for {set index 0} {$index < [llength $spec]} {incr index} {
       set item [lindex $spec $index]
+      if {$item eq "*" && $edge in $::env(FREE_GAPS)} {
+        set before [lindex $spec [expr {$index - 1}]]
+        set after [lindex $spec [expr {$index + 1}]]
+        set left [expr {[info exists place($before)] ? [lindex $place($before) 2] : $x0}]
+        set right [expr {[info exists place($after)] ? [lindex $place($after) 0] : $x1}]
+        set spans [lmap name [list $before $after] {expr {[info exists place($name)] ? $place($name) : [continue]}}]
+        set low [expr {$edge eq "south" ? $y0 : [tcl::mathfunc::min {*}[lmap box $spans {lindex $box 1}]]}]
+        set high [expr {$edge eq "south" ? [tcl::mathfunc::max {*}[lmap box $spans {lindex $box 3}]] : $y1}]
+        lappend soft_regions [list $left $low $right $high]
+        continue
+      }
       if {![string is double -strict $item]} {
         continue
       }

@@ -34,6 +34,9 @@ export SDC_FILE = constraints/func.sdc
 # from here
 export CORE_PERIOD = 9.722
 
+# History depth in samples: 1,024, or 512 for the short-history derivative
+export HISTORY_DEPTH = 1024
+
 # Scan flops and latches come from the flow, never from synthesis
 export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sky130_fd_sc_hd__sdf* \
   sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlrt* \
@@ -73,6 +76,8 @@ export MACRO_FACES = history0 din0*:north,addr0*:east history1 din0*:north,addr0
   work0 din0*:south,addr0*:west work1 din0*:north,addr0*:west
 export SOUTH_ROW =
 export NORTH_ROW =
+# Rows (south, north) whose open gap is kept free of logic
+export FREE_GAPS =
 export FACE_ROWS = 25
 export SOUTH_CHANNEL = 28
 export NORTH_CHANNEL = 31

@@ -89,11 +89,18 @@ proc in_channel {x y} {
 }
 
 # Lay the lattice from the middle line of the central band, so that its
-# rows fall inside the band, where the logic is
-set history_top [tcl::mathfunc::max {*}[lmap inst [find_macros $::env(HISTORY_MACROS) 2] {to_microns [[$inst getBBox] yMax]}]]
-set spectrum_bottom [tcl::mathfunc::min {*}[lmap inst [find_macros $::env(SPECTRUM_MACROS) 2] {to_microns [[$inst getBBox] yMin]}]]
+# rows fall inside the band, where the logic is. The band lies between the
+# rows of the large macros (history and spectrum), whichever group stands
+# in which row.
+set middle [expr {($y0 + $y1) / 2.0}]
+set large [concat [find_macros $::env(HISTORY_MACROS) [expr {$::env(HISTORY_DEPTH) / 512}]] \
+  [find_macros $::env(SPECTRUM_MACROS) 2]]
+set south_top [tcl::mathfunc::max {*}[lmap inst $large {
+  expr {[to_microns [[$inst getBBox] yMax]] < $middle ? [to_microns [[$inst getBBox] yMax]] : [continue]}}]]
+set north_bottom [tcl::mathfunc::min {*}[lmap inst $large {
+  expr {[to_microns [[$inst getBBox] yMin]] > $middle ? [to_microns [[$inst getBBox] yMin]] : [continue]}}]]
 set pitch $::env(SPARE_PITCH)
-set origin_y [expr {($history_top + $spectrum_bottom) / 2.0}]
+set origin_y [expr {($south_top + $north_bottom) / 2.0}]
 set first_y [expr {$origin_y - floor(($origin_y - $y0) / $pitch) * $pitch}]
 puts [format "spares: lattice rows from %.1f um, the band's middle line at %.1f um" $first_y $origin_y]
 
