@@ -673,6 +673,40 @@ macro-clock-arrival: | $(REPORTS) $(LOGS)
 	echo "macro-clock-arrival: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Guard of the routed repair against a repair gone wrong. The fault script
+# times a routed database as the functional repair does, takes every cell
+# on its worst setup path down to its weakest drive, and hands the result
+# to the guard, which must keep the start database. Its result and report
+# go to the fault folder alone. The target builds nothing, so the routed
+# database must exist. To damage another build's, set BUILD to a folder of
+# your own and GUARD_FAULT_START to that database.
+GUARD_FAULT := $(BUILD)/eco_guard_fault
+GUARD_FAULT_START ?= $(RESULTS)/5_2_route.odb
+GUARD_FAULT_STAGE := 5_3_eco_func
+.PHONY: eco-guard-fault
+eco-guard-fault:
+	if [ ! -f $(GUARD_FAULT_START) ]; then \
+	  echo "eco-guard-fault: FAIL, no routed database $(GUARD_FAULT_START)"; exit 1; fi
+	rm -rf $(GUARD_FAULT)
+	mkdir -p $(GUARD_FAULT)
+	log=$(GUARD_FAULT)/fault.log; \
+	if ! GUARD_STAGE=$(GUARD_FAULT_STAGE) GUARD_START=$(GUARD_FAULT_START) RESULTS=$(GUARD_FAULT) REPORTS=$(GUARD_FAULT) \
+	  $(LAYOUT) tests/faults/weaken_setup_path.tcl >$$log 2>&1; then \
+	  grep '^\(weaken_setup_path\|eco_guard\): ' $$log || true; \
+	  echo "eco-guard-fault: FAIL, the fault script stopped, $$(grep -m 1 '^Error' $$log || echo 'no error line'), see $$log"; \
+	  exit 1; fi; \
+	grep '^\(weaken_setup_path\|eco_guard\): ' $$log || true; \
+	status=0; \
+	line=$$(grep '^eco_guard: ' $$log || true); \
+	if [ "$$(echo "$$line" | grep -c ', start kept, ')" != 1 ]; then \
+	  echo "eco-guard-fault: FAIL, no single kept line from the guard"; status=1; fi; \
+	if [ "$$(cat $(GUARD_FAULT)/$(GUARD_FAULT_STAGE)_guard.txt 2>/dev/null)" != "$$line" ]; then \
+	  echo "eco-guard-fault: FAIL, $(GUARD_FAULT)/$(GUARD_FAULT_STAGE)_guard.txt differs from the printed line"; status=1; fi; \
+	if ! cmp -s $(GUARD_FAULT_START) $(GUARD_FAULT)/$(GUARD_FAULT_STAGE).odb; then \
+	  echo "eco-guard-fault: FAIL, $(GUARD_FAULT)/$(GUARD_FAULT_STAGE).odb is not the start database"; status=1; fi; \
+	if [ $$status -ne 0 ]; then exit 1; fi; \
+	echo "eco-guard-fault: PASS, the guard kept the start database on the weakened path"
+
 clean:
 	rm -rf $(BUILD)
 

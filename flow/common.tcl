@@ -87,6 +87,54 @@ proc save_stage {name {def 0}} {
   puts "stage $name written"
 }
 
+# Worst setup slack, worst hold slack and setup TNS of the current timing
+proc timing_figures {} {
+  return [dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
+    tns [sta::total_negative_slack -max]]
+}
+
+# Write the checkpoint of a repair stage, or keep its start database as its
+# result where a judged figure (setup, hold, tns) ends below both its start
+# value and its margin. The TNS margin is zero, so TNS counts wherever it
+# ends more negative than it started. Within 1 ps counts as met, so that
+# rounding decides nothing.
+proc save_guarded_stage {name start start_db judged} {
+  set end [timing_figures]
+  set margins [dict create setup $::env(SETUP_MARGIN) hold $::env(HOLD_MARGIN) tns 0]
+  set worse {}
+  foreach figure $judged {
+    set floor [expr {min([dict get $start $figure], [dict get $margins $figure]) - 0.001}]
+    if {[dict get $end $figure] < $floor} {
+      lappend worse $figure
+    }
+  }
+
+  # Keep the start or save the repair
+  set result $::env(RESULTS)/$name.odb
+  if {[llength $worse]} {
+    file copy -force $start_db $result
+    # Date the copy now, because file copy keeps the start's time and make
+    # would then find the result older than its stamp and run the stage again
+    file mtime $result [clock seconds]
+    set decision "start kept, [join $worse { and }] worse"
+  } else {
+    save_stage $name
+    set decision "repair saved"
+  }
+
+  # Report both sets of figures and the decision
+  set line "eco_guard: $name"
+  foreach {label figures} [list start $start end $end] {
+    append line [format " %s setup %.4f hold %.4f tns %.4f," $label \
+      [dict get $figures setup] [dict get $figures hold] [dict get $figures tns]]
+  }
+  append line " judged on [join $judged { }], $decision"
+  puts $line
+  set report [open $::env(REPORTS)/${name}_guard.txt w]
+  puts $report $line
+  close $report
+}
+
 # Microns to database units and back
 proc to_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -34,6 +34,9 @@ proc limit_violations {} {
 }
 extract
 
+# Note the figures that the repair must not lose
+set start_figures [timing_figures]
+
 # Repair limits and timing, then route the changed nets again; the
 # functional mode repairs setup and hold, the shift mode hold, and both the
 # limits
@@ -70,4 +73,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 puts "eco: [limit_violations] pins over their limits at the end"
 
 report_design_area
-save_stage $::env(ECO_TO)
+
+# Save the repair, or keep the start where it lost setup, hold or TNS
+save_guarded_stage $::env(ECO_TO) $start_figures $::env(RESULTS)/$::env(ECO_FROM).odb {setup hold tns}

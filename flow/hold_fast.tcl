@@ -17,6 +17,9 @@ proc extract {} {
 }
 extract
 
+# Note the figures that the repair must not lose
+set start_figures [timing_figures]
+
 # Repair hold by new buffers alone, with every cell kept as it is. The slow
 # corner is not loaded, so a cell sized down here would break its slew
 # limit there unseen, as a port buffer taken from buf_4 to buf_1 did.
@@ -47,4 +50,8 @@ if {[check_antennas -report_file $::env(REPORTS)/5_5_hold_fast_antenna.rpt]} {
 extract
 
 report_design_area
-save_stage 5_5_hold_fast
+
+# Judge hold and TNS only. The worst setup slack of the fast corner says
+# nothing of the slow corner's, which this stage does not load, but any
+# negative setup slack here is a real failure.
+save_guarded_stage 5_5_hold_fast $start_figures $::env(RESULTS)/5_4_eco_shift.odb {hold tns}
