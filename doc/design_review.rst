@@ -46,7 +46,12 @@ tree. Rows K1 to K5 come from a review of release 1.7's power recovery
 part in it and who read it with the requirements, the RTL, the testbench,
 the clock tree script, the run records and the SRAMs' Liberty, hunting
 faults in operation, at reset and mode changes and against the budgets.
-The table keeps
+Rows Z1 to Z3 come from a review of the short-history derivative (the
+specification, section History depth, and the floorplan guide, section
+Short-history derivative), by a reviewer who had no part in it and who
+read it with the requirements, the plan, the released RTL, specification
+and flow settings, hunting faults in operation, at limits and mode changes
+and against the budgets. The table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -986,4 +991,51 @@ by the plusarg of their testbench run.
      - The leakage is listed with the macros, beside their clock pins.
      - ``make power-tables``, which fails unless the classes add up to the
        reported total; the specification, section Power
+     - fixed
+   * - Z1
+     - The loop delay is limited in the pilot intake as well as in the
+       history. With the limit moved for the history alone, ``LOOP_DELAY``
+       600 and ``TX_DELAY`` 0 read the history at D = 508 while the
+       rotation uses T = 600, so the transformed echo lands about 92 taps
+       off and the 24-tap window misses it.
+     - high
+     - The limit, depth minus 4, is derived from the history depth at the
+       top level and passed to both units, and the model takes it from the
+       depth.
+     - the bench at a depth of 512 writes ``LOOP_DELAY`` 600 (with
+       ``TX_DELAY`` 14, since the bench's loop needs a transmitted stream)
+       and runs it through an update with the taps checked where they land
+       (``+test=config``); mutants with the intake's or the history's limit
+       left at 1,020 fail it (``tests/mutants/h512.tsv``); the verification
+       guide, section Short-history derivative
+     - fixed
+   * - Z2
+     - Against the block's measured 55.40 mW, one 512x32 macro's stated
+       5.0 mW gives about 50.4 mW, but the strip's standard cells drew
+       1.71 mW more than the block's on the same RTL, so a goal of 52.0 mW
+       fails on a layout only as different as the strip was.
+     - medium
+     - The goal is 52.8 mW in the level's own configuration, and the macro
+       clock check, which fails on any unselected edge, catches an open
+       gate.
+     - sign-off power on the workload at ``echo_canceller_h512`` and the
+       power by part in the release 1.8 run record; ``make macro-clock`` on
+       the final netlist (7 pins) with its fault
+     - fixed
+   * - Z3
+     - In the first arrangement the spectra share no span, so no estimator
+       stands between them, and the lanes, coefficient bank, delay line,
+       history control and sample intake (about 0.19 mm\ :sup:`2`) face
+       history 0 in a west band of about 683 x 393 um that also holds
+       spectrum 0's capture registers, about 72% before the tree and
+       spares.
+     - medium
+     - C1's estimator stands on the diagonal, a new C2 puts spectrum 1
+       under spectrum 0 and the history in the centre, the old C2 becomes
+       C3, the control, and each region's density is estimated from
+       release 1.7's placed unit areas with the capture registers included.
+     - the floorplan guide's density table and the three arrangements'
+       trial global routes (section Short-history derivative); the
+       placer spread every trial to 46 to 55% by column, and C3, the
+       control, overflowed least and was laid out
      - fixed

@@ -1602,3 +1602,209 @@ each from a cause found in the trials:
   slew limit at sign-off.
 
 The release 1.6 run record gives both attempts and the sign-off figures.
+
+Short-history derivative
+------------------------
+
+The short-history derivative is the block's RTL with a history depth of
+512 samples, laid out as ``echo_canceller_h512`` for the cost-down
+repeater and signed off with ``clk`` at 12.152 ns only. It keeps the
+block's rules: a 3:2 die sized by the 45% rule, the 300 x 300 um keep-out
+at the southeast corner, sample pins on the west edge, the residual on the
+east, the pilot link and AHB-Lite on the north, and ``clk``, the resets
+and the test ports on the south beside the PLL. It has five SRAMs, since
+history 1 goes with the deeper half of the history.
+
+Outline
+~~~~~~~
+
+The derivative's own netlist, synthesized at 12.152 ns, takes
+450,621 um\ :sup:`2` of cells with scan flops. With five macros
+(1,235,041 um\ :sup:`2`) the rule of section Outline gives a core of
+2,314,821 um\ :sup:`2`, so the die is 1,913.55 x 1,275.70 um
+(2,441,116 um\ :sup:`2`, under the specification's 2,500,000) and the
+core 1,873.55 x 1,235.70 um. ``DIE_WIDTH`` and ``DIE_HEIGHT`` in
+``flow/h512.mk`` hold it. The floorplan check reads 45.28% over the
+995,089 um\ :sup:`2` of free core that the rows cover.
+
+Arrangements
+~~~~~~~~~~~~
+
+The block's arrangement does not fit: its north row of two 683.1 um
+spectra and the work column needs about 1,980 um of core. Two rows do, one
+with a 512x32 SRAM and both work banks (683.1 + 479.8 + 479.8 um and
+their channels) and one with two 512x32 SRAMs and the keep-out (683.1 +
+683.1 + 280 um and their channels). The south row's macros lie 416.54 um
+high with their data faces north, the north row's face south, and the
+band between them is 383.5 um high once the macro edges are on the
+global route's gcells. Three arrangements were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - C1
+     - C2
+     - C3
+   * - North row, west to east
+     - spectrum 0 (MY), gap with the pilot pins, work 0, 25 um, work 1
+       (both R0), 90 um of rows with the AHB-Lite pins
+     - as C1
+     - 25 um of rows, work 0, channel, work 1 (both MY), gap with the
+       pilot and AHB-Lite pins, spectrum 0 (R0)
+   * - South row, west to east
+     - history 0 (R180), 34 um, spectrum 1 (MX), rows to the keep-out
+     - spectrum 1 (R180), 34 um, history 0 (MX), rows to the keep-out
+     - as C1
+   * - Estimator
+     - between the spectra's data faces on the diagonal near x 700 um,
+       since the spectra share no span
+     - in the band's west end, between the spectra
+     - by spectrum 1 and spectrum 0 in the band's centre and east
+   * - Lanes and coefficient bank
+     - facing history 0 at the band's west end
+     - facing history 0 in the centre
+     - facing history 0 at the band's west end
+
+Density by region
+~~~~~~~~~~~~~~~~~
+
+Before the trials, each arrangement's band was cut into three columns at
+the east edges of the south row's macros, and release 1.7's placed cell
+area by unit (the strip's, synthesized at the same clock) was shared out
+by the macros that each unit faces: every macro's capture registers to the
+column of that macro, the lanes, coefficient bank, delay line, history
+control and sample intake to history 0's column, the estimator half to
+each spectrum's, the transform and update half to each work bank's, the
+register file to the AHB-Lite pins' column and the residual to the east
+(``scripts/unit_areas.tcl`` gives the areas and ``scripts/region_density.py``
+the table). The columns' free area counts every row outside the macros and
+the keep-out. The placed column is the trial's own placement after repair.
+
+.. list-table:: Cell density by band column (estimate, and as the trial placed it)
+   :header-rows: 1
+
+   * - Column
+     - C1
+     - C2
+     - C3
+   * - west, x 20 to 705 um
+     - 88.3% (54.5%)
+     - 33.1% (54.7%)
+     - 93.7% (46.9%)
+   * - centre, x 705 to 1,427 um
+     - 37.3% (46.9%)
+     - 77.9% (45.7%)
+     - 42.8% (48.5%)
+   * - east, x 1,427 to 1,894 um
+     - 36.2% (49.8%)
+     - 36.2% (51.3%)
+     - 17.8% (54.5%)
+
+By the estimate, C2 alone keeps every column under 80%, and C1 and C3
+load the west column beyond what it holds. The placer does not follow the
+estimate: in every trial it spread the units over the band, and no column
+placed above 55%. As on the strip, density does not decide.
+
+Trial routes
+~~~~~~~~~~~~
+
+Each arrangement was placed, given its clock tree and routed globally with
+the flow's scripts and settings at four threads. The overflow is the
+tracks over capacity after the repair on the routes, summed over the
+congested gcell edges; the placed setup slack is ``flow/report_timing.tcl``
+in the functional mode at the slow corner, after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Overflow (edges)
+     - Worst 20 um square
+     - Placed setup
+     - Setup after global route
+   * - C1
+     - 498 tracks (215)
+     - 33 tracks at x 700, y 840
+     - +0.572 ns
+     - +0.58 ns
+   * - C2
+     - 967 tracks (594)
+     - 24 tracks at x 740, y 860
+     - +0.714 ns
+     - +0.70 ns
+   * - C3
+     - 268 tracks (210)
+     - 30 tracks at x 540, y 820
+     - +0.768 ns
+     - +0.61 ns
+
+C1 and C2 overflow most at the mouth of the north gap between spectrum 0
+and work 0, where the pilot pins, spectrum 0's address face and work 0's
+west face meet the band. C2 adds a thin spread over its band and the 34 um
+channel between its south macros, which carries the address faces of both
+and the east-west traffic between the estimator and the lanes. C3 puts the
+pins in the wide gap between work 1 and spectrum 0, and overflows in the
+25 um channel between the work banks, whose faces both carry pins.
+
+Choice
+~~~~~~
+
+The derivative is laid out as C3, which overflows least and places with
+the most slack. Two settings followed from its trial route, each at a
+cause read from the congestion map (the release 1.8 run record gives the
+attempts):
+
+* The channel between the work banks is 60 um, as between the block's
+  stacked work banks, since both faces in it carry pins. The worst square
+  fell from 30 to 16 tracks, but the sum rose to 305, most of it where the
+  gap between work 1 and spectrum 0 opens onto the band.
+* The north row's open gap is kept free of logic (``FREE_GAPS``), so that
+  its 135 um carry the pilot and AHB-Lite pins' wires. The placer had put
+  the register file and the pilot intake there. The overflow fell to 73
+  tracks on 38 edges, under the block's 202, and the detailed route
+  ended with no violation.
+
+In the final layout the placer put the transform under the work banks at
+the west end, the update and estimator in the centre, the register file
+and coefficient bank towards the east, and the lanes, delay line and
+residual at the east end beside the residual pins, away from history 0.
+The history's capture registers stay beside its data face, so the half
+period of the SRAM read is not affected; the captured sample then crosses
+about 1,300 um of the band to the delay line in a whole clock, among the
+paths that the sign-off timing covers.
+
+Pins and spare-cell field
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Pins of the derivative
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch
+   * - west
+     - ``rx_*``, ``tx_*``
+     - the band, between history 0 and work 0
+   * - east
+     - ``res_*``
+     - between the keep-out and spectrum 0
+   * - north
+     - ``pil_*``
+     - the first 80 um of the gap east of work 1
+   * - north
+     - AHB-Lite ports and ``hclk``
+     - the rest of that gap, to spectrum 0
+   * - south
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - between spectrum 1 and the keep-out
+   * - south
+     - ``clk``
+     - 10 um west of the keep-out
+
+The spare field takes the strip's reach and pitch (281 and 140 um), since
+the derivative is closed at the clock that it signs off at. The 53 capture
+registers of the work banks' outer read ports stand in the 30 um of rows
+north of the banks, where no group fits, and stay beyond the reach
+(``SPARE_UNSERVED``). The pins behind buffered ties are tied again after
+placement repair, as on the strip (``RETIE_BUFFERED_TIES``).

@@ -3,7 +3,10 @@ Echo canceller interface
 
 This page lists every port and register of the echo canceller and says what
 happens where two requests meet on one address or resource. The arithmetic
-behind the values is in the specification.
+behind the values is in the specification. Every level has the same ports
+and registers. The history depth, 1,024 samples or 512 in the short-history
+derivative, changes only the value of ``INFO`` and the limit of
+``LOOP_DELAY`` (specification, section History depth).
 
 Ports
 -----
@@ -170,7 +173,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x000
      - ``INFO``
      - RO
-     - 7:0 TAPS, 15:8 LANES, 31:16 0xEC04 (0xEC03 with ECO 2, 0xEC02 in release 1.3, 0xEC01 in release 1.1)
+     - 7:0 TAPS, 15:8 LANES, 19:16 revision (4 from release 1.4, 3 with ECO 2, 2 in release 1.3, 1 in release 1.1), 23:20 HISTORY_CODE (log2(1,024 / history depth), 0 before release 1.8), 31:24 0xEC. Reads 0xEC04_0318 at 1,024 samples and 0xEC14_0318 at 512, so the depth is 1,024 >> HISTORY_CODE.
    * - 0x004
      - ``CTRL``
      - RW
@@ -178,7 +181,7 @@ ignore writes. Every register of the ``hclk`` domain resets to 0 with
    * - 0x008
      - ``LOOP_DELAY``
      - RW
-     - 9:0 coupling delay D in samples (limited to 4..1,020 in use)
+     - 9:0 coupling delay D in samples. In use D is limited to 4 .. depth - 4, which is 4..1,020 at a history of 1,024 samples and 4..508 at 512. A value outside is used as the nearer limit.
    * - 0x00C
      - ``TX_DELAY``
      - RW

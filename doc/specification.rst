@@ -29,7 +29,7 @@ Clocks and resets
    * - Core clock
      - ``clk``
      - 12.152 ns, or 9.722 ns at the faster speed grade
-     - every datapath unit and all six SRAMs
+     - every datapath unit and every SRAM
    * - Fabric clock
      - ``hclk``
      - 20 ns
@@ -88,8 +88,9 @@ Pairing of samples
 ~~~~~~~~~~~~~~~~~~
 
 Transmitted samples are numbered from 0, the first one accepted after
-``rst_n``, and written into the 1,024-sample history. A dropped strobe (see
-Schedule errors) takes no number. A history sample with a
+``rst_n``, and written into the history, which holds the last 1,024 samples
+(512 in the short-history derivative, see History depth). A dropped strobe
+(see Schedule errors) takes no number. A history sample with a
 negative number reads as zero.
 
 For each received sample the block needs the number of the newest transmitted
@@ -114,7 +115,10 @@ n with pairing m(n) is
    y(n) = \sum_{k=0}^{TAPS-1} w_k \, x(m(n) - D - k)
 
 with coefficients ``w`` and transmit history ``x``, both complex. D is taken
-as 4 when the register holds less than 4 and as 1,020 when it holds more.
+as 4 when the register holds less than 4, and as the history depth less 4
+when it holds more than that. The limit is 1,020 samples at a depth of 1,024
+and 508 at a depth of 512. The history read and the pilot rotation (see
+Rotation and bin) limit D alike.
 
 Residual arithmetic
 ~~~~~~~~~~~~~~~~~~~
@@ -182,7 +186,7 @@ Release 1.3 did not check the transmitted schedule. ECO 2 set the bit as
 above but kept release 1.3's pairing and history, so a transmitted strobe in
 the history-read clock followed by one a clock later lost the first sample,
 and the history stayed a sample behind until ``rst_n``. From release 1.4 the
-block recovers, and ``INFO`` bits 31:16 read 0xEC04.
+block recovers, and the revision in ``INFO`` bits 19:16 reads 4.
 
 An off-schedule strobe sampled at a ``clk`` edge sets the bit at the next
 edge. One off-schedule strobe of each stream in the same clock sets it once.
@@ -215,10 +219,62 @@ and none is lost. The clearing edge is the fifth ``clk`` edge after the
 phase, or the sixth when the request's synchronizer settles late.
 
 The count came with ECO 1 and is part of the RTL from release 1.3. Release
-1.1 reads 0 in ``CLIP_COUNT`` and 0xEC01 in ``INFO``, so software can tell it
-from a block with the count. ``INFO`` bits 31:16 read 0xEC02 in release 1.3,
-0xEC03 with ECO 2, which checks the transmitted schedule, and 0xEC04 from
-release 1.4, which also recovers from a transmitted slip.
+1.1 reads 0 in ``CLIP_COUNT`` and revision 1 in ``INFO``, so software can
+tell it from a block with the count. ``INFO`` bits 31:24 read 0xEC in every
+release. The revision in bits 19:16 reads 2 in release 1.3, 3 with ECO 2,
+which checks the transmitted schedule, and 4 from release 1.4, which also
+recovers from a transmitted slip. Bits 23:20 read 0 before release 1.8 and
+give the history depth from it (see History depth).
+
+History depth
+~~~~~~~~~~~~~
+
+The history holds 1,024 transmitted samples at the levels ``echo_canceller``,
+``echo_canceller_bw10`` and ``echo_canceller_strip``, and 512 in the
+short-history derivative ``echo_canceller_h512`` (see Layouts). The
+top-level parameter ``HISTORY_DEPTH`` selects the depth. Its default is the
+define ``EC_HISTORY_DEPTH`` when that is given and 1,024 otherwise, because
+a testbench of the sign-off command cannot override a parameter. The
+derivative's design description sets the define to 512.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Depth (samples)
+     - History SRAMs
+     - Loop delay D (samples)
+     - Loop delay D (us)
+     - ``INFO``
+   * - 1,024
+     - history 0 and 1
+     - 4 to 1,020
+     - 0.4375 to 111.56
+     - 0xEC04_0318
+   * - 512
+     - history 0
+     - 4 to 508
+     - 0.4375 to 55.56
+     - 0xEC14_0318
+
+The times are at the 9.142857 MS/s of an 8 MHz channel, where a sample
+lasts 109.375 ns. The family's cost-down repeater has a loop delay of at
+most about 55 us, which the 512-sample history covers.
+
+``INFO`` bits 23:20 hold log2(1,024 / depth), so software reads the depth as
+1,024 >> ``INFO[23:20]``. The ``LOOP_DELAY`` register keeps its ten bits at
+both depths, and a value above the limit is used as the limit. The history
+read and the rotation must take the same limit. If the rotation used a
+larger D than the history read, the transformed echo would move out of the
+window: at 512 samples, with ``LOOP_DELAY`` 600 and ``TX_DELAY`` 0, it
+would land about 92 taps off.
+
+Everything else in the sample path is the same at both depths: the read and
+write schedule of the history, the pairing, the dropped strobes and every
+latency in clocks. A read of a word not written since ``rst_n`` returns
+zero, which at 512 samples can happen only before the 512th sample is
+written. The derivative's one bank wraps every 512 samples, and the read and
+the write of a slot share its read/write port in different clocks, as each
+bank does at 1,024.
 
 Pilot path
 ----------
@@ -517,7 +573,7 @@ Memories
      - Contents
      - sky130 macro
      - Ports used
-   * - history 0, 1
+   * - history 0, 1 (history 0 alone at 512 samples)
      - transmitted samples (I in bits 11:0, Q in 23:12)
      - ``sky130_sram_2kbyte_1rw1r_32x512_8``
      - read and write on the read/write port, in different clocks
@@ -529,6 +585,16 @@ Memories
      - transform banks, word z_a in bank parity(a) at word a >> 1
      - ``sky130_sram_1kbyte_1rw1r_32x256_8``
      - write on the read/write port, read on the read port
+
+The levels with a history of 1,024 samples have six SRAMs, and the
+short-history derivative has five (see History depth). The IHP SG13G2
+build takes the same parameter, so its netlist at 512 samples also has
+five macros. The first history bank is ``u_history.u_sram0.u_macro``. The
+second stands in a generate block ``u_sram1`` that holds the wrapper
+``u_bank``, so its macro is ``u_history.u_sram1.u_bank.u_macro``. The
+generate block keeps the netlist's names in the order of release 1.7, which
+the layout's pin and cell placement follow, so release 1.7's netlists and
+layouts rebuild unchanged but for these names.
 
 Every macro sits behind a wrapper with one clock of read latency and a capture
 register that loads only in the clock after a read. The RTL never reads and
@@ -1013,15 +1079,19 @@ holds by +0.126 ns at the fast corner, and the reads by more than 4.9 ns at
 Layouts
 -------
 
-The RTL is laid out twice, and each layout is signed off on its own. The
-block is the hand-off for the current repeater chip, at 12.152 ns
+The RTL is laid out three times, and each layout is signed off on its own.
+The block is the hand-off for the current repeater chip, at 12.152 ns
 (``echo_canceller``) and 9.722 ns (``echo_canceller_bw10``). The strip
 derivative fills the compact repeater's slot along the south edge of that
 chip's die, next to the converters, with the sampling PLL at the slot's
 northeast corner, and signs off at 12.152 ns only
-(``echo_canceller_strip``). Both have the same ports, budgets, clocks,
-registers and function. The slot sets the strip's own targets, and the
-block's do not change.
+(``echo_canceller_strip``). The short-history derivative is the block's
+design with a history of 512 samples (see History depth) in a smaller
+outline of its own, and signs off at 12.152 ns only
+(``echo_canceller_h512``). All of them have the same ports, budgets,
+clocks and registers, and the same function but for the history depth.
+The slot sets the strip's own targets, the derivative's netlist sets its
+outline, and the block's targets do not change.
 
 .. list-table::
    :header-rows: 1
@@ -1029,32 +1099,80 @@ block's do not change.
    * - Target
      - Block
      - Strip derivative
+     - Short-history derivative
    * - Die
      - 3:2, 2,012.70 x 1,341.80 um
      - 2:1 within 1%, 2,322.0 x 1,161.0 um, inside the block's die area
        goal of 2,673,000 to 2,705,000 um\ :sup:`2`
+     - 3:2, 1,913.55 x 1,275.70 um (2,441,116 um\ :sup:`2`), core margin
+       20 um
    * - PLL keep-out, 300 x 300 um, no cells, macros or met1 to met3
      - southeast corner
      - northeast corner
+     - southeast corner
    * - ``rx_*``, ``tx_*``
      - west edge
      - south edge
+     - west edge, between history 0 and work 0
    * - ``res_*``
      - east edge
      - south edge
+     - east edge, between the keep-out and spectrum 0
    * - ``pil_*``, ``hclk`` and the AHB-Lite ports
      - north edge
      - north edge, clear of the keep-out
+     - north edge, between work 1 and spectrum 0, with ``pil_*`` in the
+       west 80 um of that gap
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - south edge, ``clk`` within 50 um west of the keep-out
      - east edge, ``clk`` within 50 um south of the keep-out
+     - south edge, between spectrum 1 and the keep-out, ``clk`` 10 um west
+       of the keep-out
    * - ``clk`` in ``func``
      - 12.152 ns and 9.722 ns
      - 12.152 ns
+     - 12.152 ns
 
-The floorplan guide derives both layouts, and the floorplan check holds
-each to these targets (``signoff/*.targets.tcl``).
+The short-history derivative's die is sized for its own synthesized
+netlist, 450,621 um\ :sup:`2` of cells with scan flops, at 45.0% starting
+utilization beside the five macros (1,235,041 um\ :sup:`2`) and the
+keep-out's share of the core. As in the block, signals are routed on met1
+to met4 and the power grid uses met4 and met5. Its clocks, uncertainties,
+modes, port budgets, drivers and loads are the block's, with ``hclk`` at
+20 ns and both clocks at 50 ns in ``shift``. The macros are placed in two
+rows along the south and north edges:
+
+.. list-table:: Macros of the short-history derivative
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - history 0
+     - ``u_history.u_sram0.u_macro``
+     - 21.62, 26.14
+     - R180
+   * - spectrum 1
+     - ``u_spectrum.u_sram1.u_macro``
+     - 744.28, 26.14
+     - MX
+   * - work 0
+     - ``u_transform.u_work0.u_macro``
+     - 46.46, 826.20
+     - MY
+   * - work 1
+     - ``u_transform.u_work1.u_macro``
+     - 591.56, 826.20
+     - MY
+   * - spectrum 0
+     - ``u_spectrum.u_sram0.u_macro``
+     - 1,206.58, 834.36
+     - R0
+
+The floorplan guide derives the layouts, and the floorplan check holds each
+to its targets (``signoff/*.targets.tcl``).
 
 Power
 -----

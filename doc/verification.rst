@@ -287,8 +287,9 @@ and the clk edge at which the residual is loaded into ``res_i`` and
 exactly. The bench counts clk edges from the hclk edge at which the read's
 request leaves the bus side, and it accepts only the counts of a clear at
 the fifth or the sixth of them, as the specification allows. Clips that the
-read leaves are carried to the next read. ``INFO`` is expected as 0xEC04,
-also in the four-state reset check.
+read leaves are carried to the next read. ``INFO`` is expected as
+0xEC04_0318 at a history depth of 1,024 and 0xEC14_0318 at 512, also in the
+four-state reset check.
 
 ``clip`` adapts once, stops the boundaries so that the set stays fixed, and
 chooses each received sample against the model's estimate, so that a
@@ -1279,3 +1280,74 @@ acceptances, so the long stretch does not catch an intake that offers
 fewer slots: one with a slot in every fourth clock passes the whole bench
 with 1,000 acceptances in the stretch, where the exact count of release 1.6
 failed it. The rules are in ``tools/pilot_unit.mk``.
+
+Short-history derivative
+------------------------
+
+The model and the bench take the history depth from the define
+``EC_HISTORY_DEPTH`` (1,024 when it is not given), the same define that
+sets the RTL's ``HISTORY_DEPTH``. The derivative's design description,
+``design_h512.json``, gives 512, so the sign-off command builds the RTL and
+the bench at 512 for ``echo_canceller_h512``, and ``make bench-4state
+HISTORY_DEPTH=512`` does the same in the four-state simulator. The model
+limits the loop delay to the depth minus 4.
+
+At 1,024 every run keeps its checks and counts of release 1.7: the
+residual stream and the ``INFO`` and ``STATUS`` reads (``+residual_log``)
+of every run are the same before and after the change. At 512 the twelve
+runs keep every loop delay inside 4 to 508. ``modes`` splits its total delay
+of 1,000 samples into a loop delay of 508 and a transmit delay of 492, and
+``tx_burst`` resets between its passes, since its eight bursts of first
+writes (about 750 samples) no longer fit in the history. The new checks run
+at 512 only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+     - Mutant that fails it (``tests/mutants/h512.tsv``)
+   * - a loop delay of 508 run to convergence (21.4 dB)
+     - ``config``
+     - the limit one short, depth minus 5: 3,246 residuals differ
+   * - ``LOOP_DELAY`` 600 with ``TX_DELAY`` 14, clamped in the history and
+       the rotation, run through an update: the taps peak at tap 2 with
+       0.28 of the echo, and ``LOOP_DELAY`` reads back 600
+     - ``config``
+     - the pilot intake's limit left at 1,020 (the taps peak at tap 21), the
+       history's limit left at 1,020 (2,199 residuals differ), the limit
+       one long (peak at tap 1)
+   * - 72 cancelled residuals that read words across the history's wrap at
+       512 samples
+     - ``tx_stall``
+     - the written count not sticky: 69 of the 72 differ
+   * - reads of words not yet written since reset, at a second stop at 402
+       written (52 reads of unwritten words)
+     - ``tx_stall``
+     - the written count sticky at 256, and a read of the next word only
+       taken as unwritten
+   * - ``INFO`` reads 0xEC14_0318
+     - ``protocol`` and the reset check
+     - the depth code left at 0
+
+``make mutants-schedule HISTORY_DEPTH=512 MUTANT_TABLE=tests/mutants/h512.tsv``
+catches all eight, and the twenty schedule-check mutants are caught at both
+depths. The pilot intake's unit bench takes its limit from the depth and
+passes at both (89,248 checks a run); at 512 it also catches the intake's
+limit left at 1,020. ``make macro-clock`` checks seven pins at 512, where
+history 1 is absent.
+
+Runs 4, 5 and 8 change at 512: ``tx_stall`` checks 9,811 instead of 8,689
+and takes 42,987 clocks, ``tx_burst`` 32,586 instead of 25,466 in 141,937
+clocks, and ``config`` 51,736 instead of 34,194 in 229,673 clocks. The
+other runs keep their counts.
+
+The limits of these checks are these. ``TX_DELAY`` is 14 in the clamped
+case and not 0, because the bench's loop returns the residual of a sample
+not yet received when the modulator delay is 0, so the transmitted stream
+would be zeros; the echo still lands 92 taps from the window. The wrap is
+counted at a loop delay of 48 only, and the unwritten-word rule is checked
+from 402 to 502 written, not up to 511. At 1,024 a loop delay of 1,020 and
+a clamped 1,023 are covered only by the pilot unit bench. The twelve runs
+take about 110 s of processor time together at either depth, against the
+sign-off command's aim of 40 s, as before this release.
