@@ -582,6 +582,7 @@ signoff:
 	$(MAKE) mutants-schedule HISTORY_DEPTH=512 MUTANT_TABLE=tests/mutants/h512.tsv MUTANT_BUILD=$(BUILD)/mutants_h512 || status=1; \
 	$(MAKE) pilot-unit HISTORY_DEPTH=512 || status=1; \
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
+	$(MAKE) mutant-proof-history mutant-proof-history-control HISTORY_DEPTH=512 || status=1; \
 	$(MAKE) check-grade-design check-variant-config || status=1; \
 	for variant in block strip h512; do \
 	  $(MAKE) signoff-layout VARIANT=$$variant || status=1; \

@@ -988,8 +988,21 @@ runs, both in the enable of a clock gate that opens in reset:
   strobe at which the pairing is fixed, such as an off-schedule one,
   starts the count again. ``make mutant-proof-history-control`` must see
   the check fail when ``pair_start`` loses its ``tx_slip`` term, and does
-  with a trace from reset, of 75 to 111 steps in the runs so far, since
-  the search does not always end at the same trace. The two targets take about six minutes. The mutant is equivalent, so it has no test.
+  with a trace from reset, of 69 to 111 steps in the runs so far, since
+  the search does not always end at the same trace. The two targets take
+  two to six minutes. The mutant is equivalent, so it has no test.
+
+  With ``HISTORY_DEPTH=512`` the same targets build the pair at the
+  derivative's depth, in a folder of their own. The invariants follow the
+  depth, and two change in substance. The written count turns sticky at
+  512 while the transmitted count runs on, so the equality between them
+  compares the transmitted count with its bits above 8 folded into the
+  sticky bit; at 1,024 the fold changes nothing. And once the transmitted
+  count is sticky, the written count must be too, since without that the
+  induction starts from an unreachable state (1,536 sent, 511 written and
+  not sticky, a write waiting). At 512 the prove task passes at depth 4,
+  the reach task finds its trace (at step 75 in the last run), and the control fails
+  with a trace from reset at step 77, in about four minutes.
 
 Macro clock activity
 --------------------

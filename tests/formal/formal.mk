@@ -10,12 +10,12 @@ PILOT_GATE_SCRIPTS := $(PILOT_GATE_SOURCES)/prep.tcl $(PILOT_GATE_SOURCES)/cut_m
 # Mutant and control copies of the pilot input stage
 $(PILOT_GATE)/mutant/ec_pilot_in.sv: rtl/ec_pilot_in.sv
 	mkdir -p $(@D)
-	sed "296s/(stage_valid\[3\] | ~rst_n)/(stage_valid[3] | 1'b1)/" $< >$@
-	if cmp -s $< $@; then echo "pilot_gate: line 296 of $< no longer reads (stage_valid[3] | ~rst_n)"; exit 1; fi
+	sed "298s/(stage_valid\[3\] | ~rst_n)/(stage_valid[3] | 1'b1)/" $< >$@
+	if cmp -s $< $@; then echo "pilot_gate: line 298 of $< no longer reads (stage_valid[3] | ~rst_n)"; exit 1; fi
 $(PILOT_GATE)/control/ec_pilot_in.sv: $(PILOT_GATE)/mutant/ec_pilot_in.sv
 	mkdir -p $(@D)
-	sed "302s/(unrotated_phase >> unrotated_shift);/(unrotated_phase >> unrotated_shift) ^ 9'd1;/" $< >$@
-	if cmp -s $< $@; then echo "pilot_gate: line 302 of rtl/ec_pilot_in.sv no longer sets pilot_phase"; exit 1; fi
+	sed "304s/(unrotated_phase >> unrotated_shift);/(unrotated_phase >> unrotated_shift) ^ 9'd1;/" $< >$@
+	if cmp -s $< $@; then echo "pilot_gate: line 304 of rtl/ec_pilot_in.sv no longer sets pilot_phase"; exit 1; fi
 
 # Flatten each design with its multipliers cut out
 define pilot_gate_prep
@@ -45,7 +45,7 @@ mutant-proof: $(PILOT_GATE)/original.il $(PILOT_GATE)/mutant.il $(PILOT_GATE)/mi
 	status=$$(cut -d' ' -f1 $(PILOT_GATE)/pilot_gate_prove/status 2>/dev/null || echo ERROR); \
 	seconds=$$(($$(date +%s) - start)); \
 	if [ "$$status" = PASS ]; then \
-	  echo "mutant-proof: PASS, the indexed gate mutant of rtl/ec_pilot_in.sv line 296 is equivalent on the pilot path (k-induction depth 4, $$seconds s)"; \
+	  echo "mutant-proof: PASS, the indexed gate mutant of rtl/ec_pilot_in.sv line 298 is equivalent on the pilot path (k-induction depth 4, $$seconds s)"; \
 	else \
 	  echo "mutant-proof: FAIL, sby gave $$status for the indexed gate mutant after $$seconds s, see $(PILOT_GATE)/pilot_gate_prove/logfile.txt"; \
 	  exit 1; \
@@ -69,7 +69,10 @@ mutant-proof-control: $(PILOT_GATE)/original.il $(PILOT_GATE)/control.il $(PILOT
 
 # Formal proof of the history read gate mutant
 
-HISTORY_GATE := $(BUILD)/formal/history_gate
+# HISTORY_DEPTH other than 1,024 builds both histories at that depth, in a
+# folder of its own
+HISTORY_GATE := $(BUILD)/formal/history_gate$(if $(filter-out 1024,$(HISTORY_DEPTH)),_h$(HISTORY_DEPTH))
+HISTORY_GATE_AT := $(if $(filter-out 1024,$(HISTORY_DEPTH)), at a history depth of $(HISTORY_DEPTH))
 HISTORY_GATE_SOURCES := tests/formal/history_gate
 HISTORY_GATE_MODEL := tb/sky130_clock_gate_model.sv $(HISTORY_GATE_SOURCES)/history_pair.sv $(PILOT_GATE_SOURCES)/macro_stub.v
 HISTORY_GATE_CHECK := $(HISTORY_GATE_SOURCES)/make_miter.py $(HISTORY_GATE_SOURCES)/pairing_check.svh
@@ -90,8 +93,8 @@ $(HISTORY_GATE)/control/ec_sample_in.sv: rtl/ec_sample_in.sv
 
 # Flatten the pair of histories with their sample input
 define history_gate_prep
-	@echo "history_gate: preparing the $(1) pair"
-	PREP_SOURCES="$(2) $(HISTORY_GATE_MODEL)" PREP_NAME=$(1) PREP_RTLIL=$@ \
+	@echo "history_gate: preparing the $(1) pair$(HISTORY_GATE_AT)"
+	PREP_SOURCES="$(2) $(HISTORY_GATE_MODEL)" PREP_NAME=$(1) PREP_RTLIL=$@ PREP_DEPTH=$(HISTORY_DEPTH) \
 	  PREP_REGISTERS=$(HISTORY_GATE)/$(1)_registers.txt \
 	  yosys -q -l $(HISTORY_GATE)/prep_$(1).log -c $(HISTORY_GATE_SOURCES)/prep.tcl
 endef
@@ -102,12 +105,12 @@ $(HISTORY_GATE)/control.il: $(HISTORY_GATE)/control/ec_sample_in.sv $(HISTORY_GA
 
 # Add the equality of the copies and the pairing check
 $(HISTORY_GATE)/miter_%.sv: $(HISTORY_GATE)/%.il $(HISTORY_GATE_CHECK)
-	python3 $(HISTORY_GATE_SOURCES)/make_miter.py $< $(HISTORY_GATE)/$*_registers.txt \
+	python3 $(HISTORY_GATE_SOURCES)/make_miter.py $(HISTORY_DEPTH) $< $(HISTORY_GATE)/$*_registers.txt \
 	  $(HISTORY_GATE_SOURCES)/pairing_check.svh $@
 
 # Run one task, leaving its status, seconds and failing step in shell variables
 define history_gate_run
-	@echo "history_gate: running the $(1) task"
+	@echo "history_gate: running the $(1) task$(HISTORY_GATE_AT)"
 	@cp $(HISTORY_GATE_SOURCES)/history_gate.sby $(HISTORY_GATE)/history_gate.sby; \
 	rm -rf $(HISTORY_GATE)/history_gate_$(1); \
 	start=$$(date +%s); \
@@ -124,25 +127,25 @@ endef
 mutant-proof-history: $(HISTORY_GATE)/mutant.il $(HISTORY_GATE)/miter_mutant.sv
 	$(call history_gate_run,prove,mutant) \
 	if [ "$$status" != PASS ]; then \
-	  echo "mutant-proof-history: FAIL, sby gave $$status for the read gate mutant after $$seconds s, see $$log"; \
+	  echo "mutant-proof-history: FAIL$(HISTORY_GATE_AT), sby gave $$status for the read gate mutant after $$seconds s, see $$log"; \
 	  exit 1; \
 	fi; \
 	depth=$$(sed -n 's/^prove: depth //p' $(HISTORY_GATE)/history_gate.sby); \
 	echo "history_gate: prove PASS by k-induction at depth $$depth in $$seconds s"
 	$(call history_gate_run,reach,mutant) \
 	if [ "$$status" != FAIL ] || [ -z "$$step" ]; then \
-	  echo "mutant-proof-history: FAIL, sby gave $$status for the reach task after $$seconds s where a trace was expected, see $$log"; \
+	  echo "mutant-proof-history: FAIL$(HISTORY_GATE_AT), sby gave $$status for the reach task after $$seconds s where a trace was expected, see $$log"; \
 	  exit 1; \
 	fi; \
 	echo "history_gate: reach found a differing window sample at a strobe at step $$step in $$seconds s"; \
-	echo "mutant-proof-history: PASS, with the read gate mutant of rtl/ec_history.sv line 150 the strobe after every differing window sample is a pair_start"
+	echo "mutant-proof-history: PASS$(HISTORY_GATE_AT), with the read gate mutant of rtl/ec_history.sv line 150 the strobe after every differing window sample is a pair_start"
 
 # See the check fail on the mutant with pair_start lacking tx_slip
 mutant-proof-history-control: $(HISTORY_GATE)/control.il $(HISTORY_GATE)/miter_control.sv
 	$(call history_gate_run,control,control) \
 	if [ "$$status" = FAIL ] && [ -n "$$step" ]; then \
-	  echo "mutant-proof-history-control: PASS, the check fails on the control as it must, with a trace from reset to step $$step ($$seconds s)"; \
+	  echo "mutant-proof-history-control: PASS$(HISTORY_GATE_AT), the check fails on the control as it must, with a trace from reset to step $$step ($$seconds s)"; \
 	else \
-	  echo "mutant-proof-history-control: FAIL, sby gave $$status for the control after $$seconds s where a failed pairing check was expected, see $$log"; \
+	  echo "mutant-proof-history-control: FAIL$(HISTORY_GATE_AT), sby gave $$status for the control after $$seconds s where a failed pairing check was expected, see $$log"; \
 	  exit 1; \
 	fi

@@ -2,7 +2,9 @@
 
 module history_pair
   import ec_pkg::*;
-(
+#(
+  parameter int DEPTH = 1024
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -41,14 +43,20 @@ module history_pair
     .window_shift(window_shift), .sum_load()
   );
 
-  ec_history u_original (
+  ec_history #(
+    .DEPTH       (DEPTH),
+    .DELAY_LIMIT (DEPTH - 4)
+  ) u_original (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .tx_sample_i(tx_sample_i), .tx_sample_q(tx_sample_q), .tx_strobe(tx_strobe),
     .tx_drop(original_drop), .history_read(history_read), .pair_count(pair_count),
     .loop_delay(loop_delay), .window_sample(original_sample)
   );
 
-  ec_history_mutant u_mutant (
+  ec_history_mutant #(
+    .DEPTH       (DEPTH),
+    .DELAY_LIMIT (DEPTH - 4)
+  ) u_mutant (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .tx_sample_i(tx_sample_i), .tx_sample_q(tx_sample_q), .tx_strobe(tx_strobe),
     .tx_drop(mutant_drop), .history_read(history_read), .pair_count(pair_count),

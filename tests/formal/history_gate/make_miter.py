@@ -4,11 +4,16 @@
 import re
 import sys
 
-# Registers of the mutated read gate, which may differ between the copies
-MUTATED = ["read_zero", "read_bank", "u_read_gate.u_cell.enable"]
+# Registers of the mutated read gate, which may differ between the copies.
+# The bank flag is a register only with two banks.
+MUTATED = ["read_zero", "u_read_gate.u_cell.enable"]
+BANK_FLAG = "read_bank"
 
 # Outputs that must be equal in both copies at every step
 OUTPUTS = [("original_drop", "mutant_drop")]
+
+# SRAM macro pins below a copy, the second bank inside its generate block
+MACRO = r"u_sram\d(?:\.u_bank)?\.u_macro\.\w+"
 
 
 def fail(message):
@@ -35,12 +40,26 @@ def read_ports(path):
     return module, ports
 
 
-if len(sys.argv) != 5:
-    fail("usage: make_miter.py RTLIL REGISTERS CHECK MITER")
-module, ports = read_ports(sys.argv[1])
+if len(sys.argv) != 6:
+    fail("usage: make_miter.py DEPTH RTLIL REGISTERS CHECK MITER")
+depth_text, rtlil_path, registers_path, check_path, miter_path = sys.argv[1:]
+depth_bits = {"512": 9, "1024": 10}.get(depth_text)
+if not depth_bits:
+    fail(f"history depth {depth_text} is neither 512 nor 1024")
+depth = int(depth_text)
+banks = depth // 512
+if banks == 2:
+    MUTATED.append(BANK_FLAG)
+module, ports = read_ports(rtlil_path)
+
+# See that the model was built at the depth
+for name, size in (("read_number", depth_bits), ("written_count", depth_bits + 1)):
+    found = ports.get(f"u_original.{name}", (None, 0))[1]
+    if found != size:
+        fail(f"u_original.{name} has {found} bits in {rtlil_path}, where a depth of {depth} gives {size}")
 
 # Read the registers by the nets they drive
-with open(sys.argv[2]) as handle:
+with open(registers_path) as handle:
     registers = [line.strip().split("/", 1)[1].replace("$driver$", "") for line in handle if line.strip()]
 for name in registers:
     if name not in ports:
@@ -51,22 +70,25 @@ if copies["u_original"] != copies["u_mutant"]:
     fail(f"the copies differ in registers {sorted(copies['u_original'] ^ copies['u_mutant'])}")
 for name in MUTATED:
     if name not in copies["u_original"]:
-        fail(f"no register u_original.{name} in {sys.argv[2]}")
+        fail(f"no register u_original.{name} in {registers_path}")
+if banks == 1 and BANK_FLAG in copies["u_original"]:
+    fail(f"u_original.{BANK_FLAG} is a register with one bank")
 paired = sorted(copies["u_original"] - set(MUTATED))
 
 # Pair the macro pins of the copies
 pins, shared = [], []
 for name, (kind, _) in sorted(ports.items()):
-    match = re.match(r"u_original\.(u_sram\d\.u_macro\.\w+)$", name)
+    match = re.match(rf"u_original\.({MACRO})$", name)
     if not match:
         continue
     if f"u_mutant.{match.group(1)}" not in ports:
         fail(f"no mutant pin for {name}")
     (shared if kind == "input" else pins).append(match.group(1))
-if not pins or not shared:
-    fail(f"no SRAM macro pins in {module}")
+macros = {pin.rsplit(".", 1)[0] for pin in pins + shared}
+if len(macros) != banks:
+    fail(f"{len(macros)} SRAM macros in each copy of {module}, where a depth of {depth} gives {banks}")
 inputs = [name for name, (kind, _) in ports.items()
-          if kind == "input" and not re.match(r"u_(original|mutant)\.u_sram\d\.u_macro\.", name)]
+          if kind == "input" and not re.match(rf"u_(original|mutant)\.{MACRO}$", name)]
 
 
 def net(name):
@@ -81,7 +103,7 @@ def equal(first, second):
 
 
 # Read the pairing check and see that it names only nets of the model
-with open(sys.argv[3]) as handle:
+with open(check_path) as handle:
     check = handle.read()
 named = set(re.findall(r"\\(\S+)", check))
 unknown = sorted(name for name in named if name not in ports)
@@ -99,7 +121,7 @@ for name, (kind, size) in ports.items():
 lines.append(f"  {module} u_pair (")
 connections = []
 for name, (kind, _) in ports.items():
-    match = re.match(r"u_(original|mutant)\.(u_sram\d\.u_macro\.\w+)$", name)
+    match = re.match(rf"u_(original|mutant)\.({MACRO})$", name)
     if kind == "input" and match:
         connections.append(f"    .{net(name)}({net(match.group(2))})")
     else:
@@ -112,9 +134,10 @@ terms = [equal(f"u_original.{name}", f"u_mutant.{name}") for name in paired]
 terms += [equal(f"u_original.{name}", f"u_mutant.{name}") for name in pins]
 terms += [equal(first, second) for first, second in OUTPUTS]
 lines.append("  wire matched =\n    " + " &&\n    ".join(terms) + ";")
+lines.append(f"\n  localparam DEPTH = {depth};\n")
 lines.append(check)
 lines.append("endmodule")
-with open(sys.argv[4], "w") as handle:
+with open(miter_path, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print(f"make_miter: {len(paired)} register pairs, {len(pins)} SRAM pins equal and {len(shared)} shared, "
-      f"{len(named)} nets in the check, in {sys.argv[4]}")
+print(f"make_miter: depth {depth}, {len(paired)} register pairs, {len(pins)} SRAM pins equal and {len(shared)} shared, "
+      f"{len(named)} nets in the check, in {miter_path}")

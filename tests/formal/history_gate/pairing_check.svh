@@ -1,5 +1,9 @@
   // Pairing check of the history pair
 
+  // Sizes at the history depth
+  localparam NUMBER_BITS = (DEPTH == 512) ? 9 : 10;
+  localparam BANKS = DEPTH / 512;
+
   // Nets inside the model
   wire [3:0]  phase_count = \u_sample_in.phase_count ;
   wire        slot_live = \u_sample_in.slot_live ;
@@ -9,14 +13,35 @@
   wire        tx_taken = \u_sample_in.tx_taken ;
   wire [10:0] tx_seen = \u_sample_in.tx_seen ;
   wire [10:0] tx_count = \u_sample_in.tx_count ;
-  wire [10:0] written_count = \u_original.written_count ;
+  wire [NUMBER_BITS:0] written_count = \u_original.written_count ;
   wire        write_pending = \u_original.write_pending ;
-  wire [1:0]  read_now = {\u_original.read_negative | \u_original.read_unwritten , \u_original.read_number [9]};
-  wire [1:0]  original_flags = {\u_original.read_zero , \u_original.read_bank };
-  wire [1:0]  mutant_flags = {\u_mutant.read_zero , \u_mutant.read_bank };
+  wire        zero_now = \u_original.read_negative | \u_original.read_unwritten ;
 
-  function [10:0] advance(input [10:0] count);
-    advance = {count[10] | (&count[9:0]), count[9:0] + 10'd1};
+  // Read flags, with the bank flag only where there are two banks
+  wire [BANKS-1:0] read_now;
+  wire [BANKS-1:0] original_flags;
+  wire [BANKS-1:0] mutant_flags;
+
+  if (BANKS == 2) begin : g_two_banks
+    assign read_now = {zero_now, \u_original.read_number [9]};
+    assign original_flags = {\u_original.read_zero , \u_original.read_bank };
+    assign mutant_flags = {\u_mutant.read_zero , \u_mutant.read_bank };
+  end else begin : g_one_bank
+    assign read_now = zero_now;
+    assign original_flags = \u_original.read_zero ;
+    assign mutant_flags = \u_mutant.read_zero ;
+  end
+
+  function [NUMBER_BITS:0] advance(input [NUMBER_BITS:0] count);
+    advance = {count[NUMBER_BITS] | (&count[NUMBER_BITS-1:0]), count[NUMBER_BITS-1:0] + 1'b1};
+  endfunction
+
+  // Give a transmitted count in the written count's bits. With 512 words the
+  // written count wraps at 512 and sets its sticky bit there, where the
+  // transmitted count still counts to 1,024, so bit 9 joins the sticky bit.
+  // With 1,024 words the two counts are equal.
+  function [NUMBER_BITS:0] fold(input [10:0] count);
+    fold = {|count[10:NUMBER_BITS], count[NUMBER_BITS-1:0]};
   endfunction
 
   // Count the samples taken up to the last received strobe
@@ -98,14 +123,21 @@
       assert (!after_shift || phase_count == 4'd6);
       assert (tx_gap <= 4'd10);
       assert (tx_gap != 4'd0 || (tx_count == 11'd0 && pair_count == 11'd0 && !paired &&
-                                 written_count == 11'd0 && !write_pending &&
+                                 written_count == 0 && !write_pending &&
                                  taken_at_rx == 11'd0 && !taken_since_rx));
-      assert (tx_count == (write_pending ? advance(written_count) : written_count));
+      assert (fold(tx_count) == (write_pending ? advance(written_count) : written_count));
+
+      // Check that the written count is sticky once the transmitted count
+      // wraps. With 512 words the folded count cannot tell a wrapped
+      // transmitted count from one of 512 to 1,023 with a write waiting, and
+      // the induction fails without this.
+      if (BANKS == 1) assert (!tx_count[10] || written_count[NUMBER_BITS]);
+
       assert (!write_pending || tx_gap == 4'd1 || (tx_gap == 4'd2 && phase_count == 4'd3));
       assert (taken_since_rx || taken_at_rx == tx_count);
-      assert (!taken_since_rx || written_count[10] || taken_at_rx < tx_count);
+      assert (!taken_since_rx || written_count[NUMBER_BITS] || taken_at_rx < tx_count);
       assert (paired || pair_count == taken_at_rx);
-      assert (!regular || written_count[10] || pair_count <= taken_at_rx);
+      assert (!regular || written_count[NUMBER_BITS] || pair_count <= taken_at_rx);
       assert (!regular || taken_since_rx || !slot_live || tx_gap >= rx_age);
 
       // Check the read flags from the read to the shift

@@ -1,7 +1,7 @@
 # History pair model for the miter
 
-# Read the pair with the macro stub
-yosys read_slang --ignore-assertions --top history_pair {*}$::env(PREP_SOURCES)
+# Read the pair at its history depth with the macro stub
+yosys read_slang --ignore-assertions --top history_pair -G DEPTH=$::env(PREP_DEPTH) {*}$::env(PREP_SOURCES)
 yosys hierarchy -top history_pair
 yosys proc
 yosys chformal -remove
