@@ -27,8 +27,12 @@ its clock insertion and SRAM timing are given from run 15. The ports and
 the rules do not depend on the number of lanes. Release 1.7 clocks each
 used SRAM port through a clock gate of its own and rebuilds the block and
 the strip derivative (section Power and the macro clock gates). Its ports,
-pins, outlines, function and ``INFO`` are release 1.6's, and its
-databases, from run 33 (commit c30af84), are the ones to integrate.
+pins, outlines, function and ``INFO`` are release 1.6's. Release 1.8
+adds the short-history derivative, ``echo_canceller_h512``, with a
+512-sample history for the cost-down repeater (section Short-history
+derivative), and rebuilds the three other levels unchanged but for the
+names of the second history bank's cells. Their databases, from run 36,
+are the ones to integrate.
 
 Clocks
 ------
@@ -153,11 +157,13 @@ These accesses end with an ERROR response and change nothing:
 Schedule errors and the block's version
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read ``INFO`` once after reset to know which block you drive. Bits 31:16
-read 0xEC04 from release 1.4, 0xEC03 on a block with ECO 2, 0xEC02 on
-release 1.3 and 0xEC01 on release 1.1. A block that reads 0xEC03 or more
-checks the transmitted schedule, and one that reads 0xEC04 or more also
-recovers from a transmitted slip.
+Read ``INFO`` once after reset to know which block you drive. Bits 31:24
+read 0xEC. The revision in bits 19:16 reads 4 from release 1.4, 3 on a
+block with ECO 2, 2 on release 1.3 and 1 on release 1.1. A block of
+revision 3 or more checks the transmitted schedule, and one of revision 4
+or more also recovers from a transmitted slip. Bits 23:20 give the history
+depth as 1,024 >> ``INFO[23:20]``: 0 on every block with 1,024 samples, 1
+on the short-history derivative.
 
 ``STATUS.SCHEDULE_ERROR`` (bit 0) is sticky. It is set by an ``rx_valid``
 or a ``tx_valid`` strobe that is off its nine-clock schedule. The first
@@ -193,7 +199,7 @@ The block needs two delays of your loop, both in samples.
      - Range
    * - ``LOOP_DELAY``
      - transmit port to receive port (the coupling delay D)
-     - 4 to 1,020
+     - 4 to 1,020, or 4 to 508 on the short-history derivative
    * - ``TX_DELAY``
      - residual port to transmit port (the modulator path)
      - 0 to 2,047
@@ -1459,6 +1465,431 @@ slow corner on 1,032 endpoints, in the update, transform, lanes and pilot
 input classes, because it is synthesized at 12.152 ns. A strip for 10 MHz
 channels would take the block's release 1.5 flow (synthesis at 9.722 ns) in
 this outline.
+
+Short-history derivative
+------------------------
+
+The short-history derivative (level ``echo_canceller_h512``, release 1.8)
+is the block's design with a transmit history of 512 samples and one
+history SRAM, for the cost-down repeater, whose loop delay is at most about
+55 us. Its ports, registers, budgets, clocks, modes and function are the
+block's, and every section above holds for it except where this one gives
+its own figures. ``INFO`` reads 0xEC14_0318, and ``LOOP_DELAY`` takes 4 to
+508 samples (0.44 to 55.56 us at 9.142857 MS/s); a larger value is used as
+508. It signs off with ``clk`` at 12.152 ns only. Its database and views
+are built in ``build/echo_canceller_h512`` by ``make VARIANT=h512``, and
+the figures below are from run 36 unless marked.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The die is 1,913.55 x 1,275.70 um (3:2), with the core at least 20 um
+inside it, the keep-out in the southeast corner, signals on met1 to met4
+and the grid on met4 and met5, as on the block. The pins lie on met3 (west
+and east edges) and met2 (north and south edges) at the die edge, with the
+block's pin shapes.
+
+.. list-table:: SRAMs of the derivative (lower-left corner)
+   :header-rows: 1
+
+   * - SRAM
+     - Instance
+     - Place (um)
+     - Orientation
+   * - history 0
+     - ``u_history.u_sram0.u_macro``
+     - 21.62, 26.14
+     - R180
+   * - spectrum 1
+     - ``u_spectrum.u_sram1.u_macro``
+     - 744.28, 26.14
+     - MX
+   * - work 0
+     - ``u_transform.u_work0.u_macro``
+     - 46.46, 826.20
+     - MY
+   * - work 1
+     - ``u_transform.u_work1.u_macro``
+     - 591.56, 826.20
+     - MY
+   * - spectrum 0
+     - ``u_spectrum.u_sram0.u_macro``
+     - 1,206.58, 834.36
+     - R0
+
+The sample ports enter on the west edge between history 0 and work 0, the
+residual leaves on the east edge between the keep-out and spectrum 0, the
+pilot link and the AHB-Lite ports enter on the north edge in the gap
+between work 1 and spectrum 0, and ``clk`` enters on the south edge at
+x = 1,603.33 um, 10 um west of the keep-out, with the reset, test and scan
+ports west of it. The table is printed by ``scripts/pin_table.py`` from the
+final DEF; west and east edges run from south to north and north and south
+edges from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Direction
+     - Layer
+     - From (um)
+     - To (um)
+   * - west
+     - ``tx_i[11:0]``
+     - input
+     - met3
+     - 448.46
+     - 467.50
+   * - west
+     - ``tx_q[11:0]``
+     - input
+     - met3
+     - 449.14
+     - 469.54
+   * - west
+     - ``rx_i[11:0]``
+     - input
+     - met3
+     - 455.94
+     - 499.46
+   * - west
+     - ``tx_valid``
+     - input
+     - met3
+     - 483.14
+     - 483.14
+   * - west
+     - ``rx_q[11:0]``
+     - input
+     - met3
+     - 512.38
+     - 541.62
+   * - west
+     - ``rx_valid``
+     - input
+     - met3
+     - 700.74
+     - 700.74
+   * - north
+     - ``pil_symbol_start``
+     - input
+     - met2
+     - 1118.03
+     - 1118.03
+   * - north
+     - ``pil_valid``
+     - input
+     - met2
+     - 1131.37
+     - 1131.37
+   * - north
+     - ``pil_ref``
+     - input
+     - met2
+     - 1131.83
+     - 1131.83
+   * - north
+     - ``pil_ready``
+     - output
+     - met2
+     - 1132.29
+     - 1132.29
+   * - north
+     - ``pil_q[11:0]``
+     - input
+     - met2
+     - 1132.75
+     - 1137.81
+   * - north
+     - ``pil_p2``
+     - input
+     - met2
+     - 1138.27
+     - 1138.27
+   * - north
+     - ``pil_last``
+     - input
+     - met2
+     - 1138.73
+     - 1138.73
+   * - north
+     - ``pil_i[11:0]``
+     - input
+     - met2
+     - 1139.19
+     - 1144.25
+   * - north
+     - ``pil_carrier[14:0]``
+     - input
+     - met2
+     - 1144.71
+     - 1151.15
+   * - north
+     - ``haddr[11:0]``
+     - input
+     - met2
+     - 1156.67
+     - 1170.93
+   * - north
+     - ``htrans[1:0]``
+     - input
+     - met2
+     - 1157.13
+     - 1163.11
+   * - north
+     - ``hsize[2:0]``
+     - input
+     - met2
+     - 1157.59
+     - 1160.35
+   * - north
+     - ``hresetn``
+     - input
+     - met2
+     - 1158.51
+     - 1158.51
+   * - north
+     - ``hsel``
+     - input
+     - met2
+     - 1161.73
+     - 1161.73
+   * - north
+     - ``hready``
+     - input
+     - met2
+     - 1162.65
+     - 1162.65
+   * - north
+     - ``hwrite``
+     - input
+     - met2
+     - 1164.49
+     - 1164.49
+   * - north
+     - ``hreadyout``
+     - output
+     - met2
+     - 1168.63
+     - 1168.63
+   * - north
+     - ``hresp``
+     - output
+     - met2
+     - 1171.85
+     - 1171.85
+   * - north
+     - ``hwdata[31:0]``
+     - input
+     - met2
+     - 1175.99
+     - 1193.47
+   * - north
+     - ``hclk``
+     - input
+     - met2
+     - 1176.91
+     - 1176.91
+   * - north
+     - ``hrdata[31:0]``
+     - output
+     - met2
+     - 1188.87
+     - 1206.35
+   * - east
+     - ``res_i[11:0]``
+     - output
+     - met3
+     - 452.54
+     - 487.90
+   * - east
+     - ``res_q[11:0]``
+     - output
+     - met3
+     - 494.02
+     - 523.94
+   * - east
+     - ``res_valid``
+     - output
+     - met3
+     - 538.22
+     - 538.22
+   * - south
+     - ``rst_n``
+     - input
+     - met2
+     - 1427.61
+     - 1427.61
+   * - south
+     - ``test_mode``
+     - input
+     - met2
+     - 1428.07
+     - 1428.07
+   * - south
+     - ``scan_en``
+     - input
+     - met2
+     - 1428.53
+     - 1428.53
+   * - south
+     - ``scan_in[7:0]``
+     - input
+     - met2
+     - 1428.99
+     - 1593.21
+   * - south
+     - ``scan_out[7:0]``
+     - output
+     - met2
+     - 1489.71
+     - 1498.91
+   * - south
+     - ``clk``
+     - input
+     - met2
+     - 1603.33
+     - 1603.33
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply
+     - Layer
+     - Shapes
+     - Width (um)
+     - x from (um)
+     - x to (um)
+     - y from (um)
+     - y to (um)
+   * - ``vccd1``
+     - met5
+     - 45
+     - 1.60
+     - 20.24
+     - 1893.70
+     - 48.16
+     - 1246.56
+   * - ``vssd1``
+     - met5
+     - 45
+     - 1.60
+     - 20.24
+     - 1893.36
+     - 34.56
+     - 1232.96
+
+PLL keep-out
+~~~~~~~~~~~~
+
+The keep-out is the 300 x 300 um square from x = 1,613.55 um to the east
+edge and from the south edge to y = 300.00 um, with no cells, macros or
+rows and routing obstructions on met1 to met3. ``scripts/keepout_wires.py``
+on the final DEF finds the grid's 21 met4 stripes and 20 met5 straps across
+it and, unlike the block, seven signal nets routed across it on met4, which
+the keep-out's rule allows. If your PLL needs met4 clear as well, ask for a
+met4 obstruction there, which moves those nets round the square.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+Balance your tree against the derivative's own figures, the sign-off
+command's mean arrivals at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - ``clk``
+     - 4.285 ns
+     - 2.372 ns
+     - 1.575 ns
+   * - ``hclk``
+     - 4.169 ns
+     - 2.338 ns
+     - 1.555 ns
+
+The clock skew is 0.419 ns by the sign-off command, and ``make
+clock-report`` gives ``clk`` arriving from 4.238 to 4.664 ns at the slow
+corner with the maximum RC rules (7,211 registers, skew 0.426 ns). The
+worst clock-pin slew is 104.4 ps at the typical corner and 168.9 ps at the
+slow corner. ``hclk`` arrives 0.116 ns before ``clk`` at the slow corner.
+Every used SRAM clock pin ends within 0.095 ns of its port's registers at
+the slow corner and 0.022 ns at the fast corner (``make
+macro-clock-arrival``).
+
+Power, IR drop and SRAM timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative draws 51.03 mW on the bench workload at 82.29 MHz, against
+the level's goal of 52.8 mW and the plan's estimate of 50.4 mW. The five
+SRAMs take the limits' stated 22.00 mW and 2.33 mW by their Liberty views
+(2.25 mW at their clock pins, the history's one pin 0.52 mW of it), and
+the standard cells 26.70 mW: registers 8.15, logic 11.08 and the clock
+network 7.47 mW. The block's standard cells draw 26.05 mW, so the new
+layout costs 0.65 mW there. All of it rests on the SRAMs' typical-only
+views and is an estimate. The static drop is 0.026% of the supply with the
+supplies fed along their met5 pin shapes.
+
+``make VARIANT=h512 ir-edge-feed`` solves the edge-fed case of section
+Supplies and IR drop on the final layout, with ``clk`` at 12.152 ns
+(317 mW modelled) and a source at both ends of each of the 45 met5 pin
+shapes of each net. It gives 27.95 mV (1.553%) on ``vccd1`` and 27.47 mV
+(1.526%) on ``vssd1``, in the band at about x 900 um, y 580 um, against
+2.52 and 2.50 mV fed along the pin shapes. Feed both ends of every strap.
+
+``make sram-timing`` with the sign-off parasitics gives the worst SRAM read
+at the slow corner +6.114 ns (work 1's read port) and the worst input pin
+hold at the fast corner +0.110 ns (spectrum 1, ``din0[9]``).
+
+Port timing
+~~~~~~~~~~~
+
+The budgets of section Port timing hold unchanged. On the derivative's
+views (``scripts/port_timing.py``), the worst figures by interface are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Figure, corner
+     - Worst
+   * - received samples
+     - input setup, slow; input hold, fast
+     - -1.677 ns (``rx_i[5]``); 1.164 ns
+   * - transmitted samples
+     - input setup, slow; input hold, fast
+     - -2.008 ns (``tx_i[5]``); 1.304 ns
+   * - residual
+     - clock to output, late, slow; early, fast
+     - 5.772 ns (``res_i[1]``); 1.706 ns
+   * - pilot link
+     - input setup, slow; input hold, fast
+     - -2.294 ns (``pil_i[10]``); 1.311 ns
+   * - pilot link
+     - clock to output, late, slow
+     - 6.234 ns (``pil_ready``)
+   * - AHB-Lite and ``hresetn``
+     - input setup, slow; clock to output, late, slow
+     - 0.410 ns (``hresetn``); 8.783 ns (``hrdata[17]``)
+
+Every port meets its budget at the slow corner (the sign-off command's
+port checks in run 36).
+
+Views
+~~~~~
+
+``make VARIANT=h512 views`` writes the derivative's views with the block's
+file names into ``build/echo_canceller_h512/views``, with one functional
+constraints view and one set of timing models,
+``echo_canceller_h512_func.sdc`` and ``echo_canceller_h512_slow.lib``,
+``_typical.lib`` and ``_fast.lib``, each written in a session of its own
+corner, and the final DEF. ``make VARIANT=h512 check-views`` passed 59 of
+59 comparisons in run 36.
 
 Views
 -----

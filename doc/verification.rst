@@ -1001,8 +1001,8 @@ runs, both in the enable of a clock gate that opens in reset:
   count is sticky, the written count must be too, since without that the
   induction starts from an unreachable state (1,536 sent, 511 written and
   not sticky, a write waiting). At 512 the prove task passes at depth 4,
-  the reach task finds its trace (at step 75 in the last run), and the control fails
-  with a trace from reset at step 77, in about four minutes.
+  the reach task finds its trace (at steps 75 to 89 in the runs so far), and the control fails
+  with a trace from reset (at steps 75 to 77), in about four minutes.
 
 Macro clock activity
 --------------------

@@ -332,3 +332,45 @@ and corner. Area is the area of all cells and macros.
      - global route: block 202, strip 316 tracks
      - 0
      - block 2,067,195; strip 2,074,467 (cells and macros)
+   * - :doc:`34_release_1_8` (run 34, the block and the strip rebuilt from release 1.8's sources)
+     - ``6_final``, compared with release 1.7's
+     - equal to run 33's
+     - 0.00
+     - equal to run 33's
+     - equal to run 33's
+     - 0
+     - equal to run 33's
+   * - :doc:`34_release_1_8` (run 35, the derivative's trials C1, C2, C3 at four threads)
+     - global route
+     - +0.572, +0.714, +0.768 (func, slow, placed)
+     - 0.00
+     - not checked
+     - 498, 967, 268 tracks after repair
+     - not run
+     - 2.44 mm2 die each
+   * - :doc:`34_release_1_8` (run 35, the derivative's attempts A1, A2, A3)
+     - sign-off of the layout checks alone
+     - +0.627, +0.844, +1.010 (func, slow)
+     - 0.00
+     - +0.070, +0.084, +0.092 (fast)
+     - 268, 305, 73 tracks after repair
+     - 0 (A1 and A3 by the sign-off command, A2 by the router)
+     - 2,441,116 die
+   * - :doc:`34_release_1_8` (run 36, ``make signoff --record`` on a clean checkout of ``536384b``, release 1.8, all four levels)
+     - sign-off, ``SIGNOFF OPEN`` at each level (29 passed each, ``sdc``
+       open on tool rows)
+     - block: +2.597 at 12.152 ns, +0.167 at 9.722 ns; strip: +0.803;
+       derivative: +1.010 (func, slow)
+     - 0.00
+     - block +0.080, strip +0.096, derivative +0.092 (fast)
+     - global route: block 202, strip 316, derivative 73 tracks
+     - 0
+     - block 2,067,195; strip 2,074,467; derivative 1,777,453 (cells and macros)
+   * - :doc:`34_release_1_8` (run 37, the six mutant proof targets on a clean checkout of ``a3b85bd``)
+     - proofs, 6 of 6 pass at both history depths
+     - run 36's
+     - run 36's
+     - run 36's
+     - run 36's
+     - run 36's
+     - run 36's

@@ -67,6 +67,23 @@ echo_canceller_eco2,setup_slack_ns,0.783737
 echo_canceller_eco2,synth_cells,38323
 echo_canceller_eco2,timed_endpoints,30996
 echo_canceller_eco2,wire_length_um,2.01474e+06
+echo_canceller_h512,bench_cycles,147941
+echo_canceller_h512,bench_residual_interval_clocks,9
+echo_canceller_h512,bench_residual_latency_clocks,4
+echo_canceller_h512,bench_tap_latency_symbols,2
+echo_canceller_h512,cell_area_um2,542413
+echo_canceller_h512,core_area_um2,2.30798e+06
+echo_canceller_h512,die_area_um2,2.44112e+06
+echo_canceller_h512,excepted_endpoints,288
+echo_canceller_h512,exceptions,10
+echo_canceller_h512,hold_slack_ns,0.092165
+echo_canceller_h512,max_delays_ns,29.722
+echo_canceller_h512,period_ns,12.152
+echo_canceller_h512,power_mw,51.0263
+echo_canceller_h512,setup_slack_ns,1.01
+echo_canceller_h512,synth_cells,39522
+echo_canceller_h512,timed_endpoints,32616
+echo_canceller_h512,wire_length_um,2.00237e+06
 echo_canceller_strip,bench_cycles,147941
 echo_canceller_strip,bench_residual_interval_clocks,9
 echo_canceller_strip,bench_residual_latency_clocks,4
