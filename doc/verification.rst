@@ -1350,10 +1350,51 @@ passes at both (89,248 checks a run); at 512 it also catches the intake's
 limit left at 1,020. ``make macro-clock`` checks seven pins at 512, where
 history 1 is absent.
 
-Runs 4, 5 and 8 change at 512: ``tx_stall`` checks 9,811 instead of 8,689
-and takes 42,987 clocks, ``tx_burst`` 32,586 instead of 25,466 in 141,937
-clocks, and ``config`` 51,736 instead of 34,194 in 229,673 clocks. The
-other runs keep their counts.
+The checks of each run, counted by the bench, are these (the first and
+second test of a run apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - 1,024, release 1.7 and 1.8
+     - 512
+   * - 1 ``workload``
+     - 32,963 (147,941 clocks)
+     - the same
+   * - 2 ``reset_clk``, ``reset_hclk``
+     - 21,655 and 17,702
+     - the same
+   * - 3 ``reset_both``, ``tx_slip``
+     - 17,189 and 10,808
+     - the same
+   * - 4 ``reset_both``, ``tx_stall``
+     - 17,189 and 8,689 (38,456 clocks)
+     - 17,189 and 9,811 (42,987 clocks)
+   * - 5 ``reset_both``, ``tx_burst``
+     - 17,189 and 25,466 (110,404 clocks)
+     - 17,189 and 32,586 (141,937 clocks)
+   * - 6 ``reset_both``, ``reset_pilots``
+     - 17,189 and 9,923
+     - the same
+   * - 7 ``protocol``, ``miso``
+     - 11,380 and 26,083
+     - the same
+   * - 8 ``config``, ``clip``
+     - 34,194 and 5,351 (151,891 clocks)
+     - 51,736 and 5,706 (229,673 clocks)
+   * - 9 ``modes``, ``tx_schedule``
+     - 44,402 and 13,019
+     - the same counts, another residual stream
+   * - 10 ``swap``, ``spectrum``
+     - 11,165 and 26,293
+     - the same
+   * - 11 ``rephase``, ``history_stall``
+     - 35,785 and 4,692
+     - the same
+   * - 12 ``random``
+     - 37,337
+     - the same
 
 The limits of these checks are these. ``TX_DELAY`` is 14 in the clamped
 case and not 0, because the bench's loop returns the residual of a sample
