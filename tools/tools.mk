@@ -65,6 +65,30 @@ bench-4state: $(RTL_FILES) $(BENCH_FILES) $(BENCH_DESIGN) | $(LOGS)
 	echo "bench-4state: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 && test $$passed -gt 0
 
+# Elaboration of the RTL at a history depth that is neither one bank nor
+# two, which the top level's depth check must stop
+DEPTH_FAULT := $(BUILD)/depth_fault
+DEPTH_FAULT_VALUE := 768
+.PHONY: depth-check-fault
+depth-check-fault: $(RTL_FILES)
+	rm -rf $(DEPTH_FAULT)
+	mkdir -p $(DEPTH_FAULT)
+	{ ls $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v $(SRAM_DIR)/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v; \
+	  echo tb/sky130_clock_gate_model.sv; for f in $(RTL_FILES); do echo $$f; done; } > $(DEPTH_FAULT)/files.f
+	for depth in 1024 512 $(DEPTH_FAULT_VALUE); do \
+	  $(SIMULATE) -f $(DEPTH_FAULT)/files.f --top $(DESIGN_TOP) --seed 1 +define+EC_HISTORY_DEPTH=$$depth \
+	    > $(DEPTH_FAULT)/depth_$$depth.log 2>&1 && status=0 || status=$$?; \
+	  stopped=$$(grep -c "HISTORY_DEPTH is $$depth, not 512 or 1024" $(DEPTH_FAULT)/depth_$$depth.log || true); \
+	  if [ $$depth = $(DEPTH_FAULT_VALUE) ]; then \
+	    if [ $$status -eq 0 ] || [ $$stopped -eq 0 ]; then \
+	      echo "depth-check-fault: FAIL, a depth of $$depth elaborated (exit $$status), see $(DEPTH_FAULT)/depth_$$depth.log"; exit 1; fi; \
+	    echo "depth-check-fault: a depth of $$depth stops elaboration: $$(grep -m 1 'HISTORY_DEPTH is' $(DEPTH_FAULT)/depth_$$depth.log)"; \
+	  elif [ $$status -ne 0 ] || [ $$stopped -ne 0 ]; then \
+	    echo "depth-check-fault: FAIL, a depth of $$depth did not elaborate (exit $$status), see $(DEPTH_FAULT)/depth_$$depth.log"; exit 1; \
+	  else echo "depth-check-fault: a depth of $$depth elaborates"; fi; \
+	done
+	echo "depth-check-fault: PASS"
+
 # The schedule-check mutants of tests/mutants/schedule.tsv, each applied
 # alone to a copy of the sources and run with the tests that must catch it.
 # A mutant counts as caught only where a run ends on failed checks of the
