@@ -63,6 +63,11 @@ module echo_canceller #(
   // Longest loop delay that the history holds
   localparam int DELAY_LIMIT = HISTORY_DEPTH - 4;
 
+  // Stop elaboration on a history depth other than one or two banks
+  if (HISTORY_DEPTH != 512 && HISTORY_DEPTH != 1024) begin : g_depth_check
+    $error("echo_canceller: HISTORY_DEPTH is %0d, not 512 or 1024", HISTORY_DEPTH);
+  end
+
   // Resets
   logic rst_n_clk;
 
