@@ -254,6 +254,11 @@ clock-report: $(RESULTS)/$(REPORT_STAGE).odb
 	    $(LAYOUT) scripts/clock_report.tcl 2>&1 | tee $(LOGS)/clock_report_$(REPORT_STAGE)_$$corner.log; \
 	done
 
+# The same at the tree stage's end, where the SRAM clock pins were balanced
+.PHONY: clock-report-tree
+clock-report-tree:
+	$(MAKE) --no-print-directory clock-report REPORT_STAGE=4_1_cts
+
 # Floorplan and scan targets, on the placed design
 CHECK_DEF ?= $(RESULTS)/3_3_detail.def
 check-floorplan: $(CHECK_DEF) $(NETLIST)
@@ -491,7 +496,7 @@ early: $(EARLY_DEF)
 # The project's own checks of the finished layout, in order, each reported
 # and counted; scan-shift reads the chain lengths of the floorplan check.
 # The faster grade's spare field concerns the block's layout alone.
-LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report size-goals
+LAYOUT_CHECKS := timing equiv early check-floorplan scan-shift reset-4state compare-ihp compare-sims tech-map clock-report clock-report-tree tree-window-fault size-goals
 ifeq ($(VARIANT),block)
 LAYOUT_CHECKS += spare-field-grade
 endif
@@ -545,6 +550,7 @@ ci-bench:
 	$(MAKE) --no-print-directory mutants-schedule HISTORY_DEPTH=512 MUTANT_TABLE=tests/mutants/h512.tsv MUTANT_BUILD=$(BUILD)/mutants_h512
 	$(MAKE) --no-print-directory pilot-unit pilot-unit-fault pilot-unit-mutants
 	$(MAKE) --no-print-directory pilot-unit HISTORY_DEPTH=512
+	$(MAKE) --no-print-directory depth-check-fault
 ifneq ($(filter strip h512,$(VARIANT)),)
 CI_FLOW_CHECKS := equiv early check-floorplan check-floorplan-targets-fault check-spares-fault
 else
@@ -564,7 +570,8 @@ ci-flow: $(CI_DEF) $(CI_NETLIST)
 # clocks, the schedule-check mutants, the pilot unit bench, the same at the
 # short-history derivative's depth with its own mutants, both mutant proofs
 # with their controls, the checks of the grade's design description and the strip's
-# configuration, then for the block and for the strip the whole flow to GDS
+# configuration, the history depth's elaboration check on a depth of 768,
+# then for the block, the strip and the derivative the whole flow to GDS
 # with the project's own checks, every check of the sign-off command at
 # each of its levels, each ending with its verdict, and the release
 # reports. SIGNOFF_ARGS=--record writes the run's figures to
@@ -584,6 +591,7 @@ signoff:
 	$(MAKE) mutant-proof mutant-proof-control mutant-proof-history mutant-proof-history-control || status=1; \
 	$(MAKE) mutant-proof-history mutant-proof-history-control HISTORY_DEPTH=512 || status=1; \
 	$(MAKE) check-grade-design check-variant-config || status=1; \
+	$(MAKE) depth-check-fault || status=1; \
 	for variant in block strip h512; do \
 	  $(MAKE) signoff-layout VARIANT=$$variant || status=1; \
 	done; \
@@ -617,8 +625,8 @@ release-reports:
 	$(MAKE) --no-print-directory picture
 	$(MAKE) --no-print-directory power-tables
 	$(MAKE) --no-print-directory ir-edge-feed
-	$(MAKE) --no-print-directory macro-clock-arrival || \
-	  { grep -q '^macro-clock-arrival ' tb/pending && echo "release-reports: macro-clock-arrival open, listed in tb/pending"; }
+	$(MAKE) --no-print-directory macro-clock-arrival-listed
+	$(MAKE) --no-print-directory macro-clock-arrival-listed-fault
 
 # An ECO's spare cells marked on its layout
 eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(REPORTS) $(LOGS)
@@ -627,43 +635,45 @@ eco-picture: $(RESULTS)/6_final.def $(MACRO_LEFS) scripts/layout_picture.py | $(
 	  --out $(REPORTS)/layout_eco.png 2>&1 | tee $(LOGS)/picture_eco.log
 
 # Arrival of each used SRAM clock pin after routing against the mean of
-# its port's registers, at the slow, typical and fast corners, each in a
-# session of its own with the sign-off command's parasitics of the corner
-# from MACRO_ARRIVAL_SPEF_DIR. It fails on a pin that ends later than its
-# bound.
+# the registers that it is judged against (for a port that writes, those
+# that launch its data, mask, address and chip select; for a read-only
+# port, those that capture its read data), at the slow, typical and fast
+# corners, each in a session of its own with the sign-off command's
+# parasitics of the corner from MACRO_ARRIVAL_SPEF_DIR. It fails on a pin
+# that ends later than its bound.
 #
 # A late pin takes its lateness from the hold of every input of its port at
-# ff and from the port's half-period read at ss. On release 1.7's block,
-# with each port's lateness added back, make sram-timing with the sign-off
-# parasitics gives the worst input hold at ff as +0.106 ns on a port that
-# writes (spectrum 1, din0[2] driven straight from its register) and
-# +0.292 ns on a read-only port (work 0, addr1[7] behind its address
-# driver). Against the goal of +0.05 ns, a pin may then end 0.055 ns late
-# at ff on a port that writes and 0.24 ns on a read-only port, beyond which
-# the goal rests on the hold buffers of the routed repair. The read keeps
-# +3.279 ns at ss at the faster grade's period with the lateness added
-# back, so the slow bound is 3.25 ns. Nothing is timed at typical, where a
-# pin's difference lies between its fast and slow ones, so typical takes
-# the slow bound.
+# ff and from the port's half-period read at ss. The fast corner's bound is
+# the layout's own: for each kind of port, the worst input hold that make
+# sram-timing gives with the same parasitics, with that port's lateness
+# added back, less the hold goal of +0.05 ns. The read keeps +3.279 ns at
+# ss at the faster grade's period with the lateness added back (release
+# 1.7's block), so the slow bound is 3.25 ns. Nothing is timed at typical,
+# where a pin's difference lies between its fast and slow ones, so typical
+# takes the slow bound.
 MACRO_ARRIVAL_STAGE ?= 6_final
 MACRO_ARRIVAL_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
-MACRO_ARRIVAL_FAST_WRITE := 0.055
-MACRO_ARRIVAL_FAST_READ := 0.24
-MACRO_ARRIVAL_SLOW := 3.25
+MACRO_ARRIVAL_HOLD_REPORTS ?= $(wildcard $(REPORTS)/sram_timing_$(MACRO_ARRIVAL_STAGE)_fast_*.txt)
+MACRO_ARRIVAL_HOLD_GOAL := 0.05
+MACRO_ARRIVAL_SLOW ?= 3.25
+MACRO_ARRIVAL_OUT ?= $(REPORTS)
+MACRO_ARRIVAL_LOGS ?= $(LOGS)
 .PHONY: macro-clock-arrival
 macro-clock-arrival: | $(REPORTS) $(LOGS)
+	mkdir -p $(MACRO_ARRIVAL_OUT) $(MACRO_ARRIVAL_LOGS)
 	passed=0; failed=0; \
 	for corner in slow typical fast; do \
 	  case $$corner in \
-	    slow) spef=ss_100C_1v60; write=$(MACRO_ARRIVAL_SLOW); read=$(MACRO_ARRIVAL_SLOW);; \
-	    typical) spef=tt_025C_1v80; write=$(MACRO_ARRIVAL_SLOW); read=$(MACRO_ARRIVAL_SLOW);; \
-	    fast) spef=ff_n40C_1v95; write=$(MACRO_ARRIVAL_FAST_WRITE); read=$(MACRO_ARRIVAL_FAST_READ);; \
+	    slow) spef=ss_100C_1v60;; \
+	    typical) spef=tt_025C_1v80;; \
+	    fast) spef=ff_n40C_1v95;; \
 	  esac; \
-	  log=$(LOGS)/macro_clock_arrival_$$corner.log; \
+	  log=$(MACRO_ARRIVAL_LOGS)/macro_clock_arrival_$$corner.log; \
 	  echo "macro-clock-arrival: $(MACRO_ARRIVAL_STAGE) at the $$corner corner"; \
 	  if ARRIVAL_STAGE=$(MACRO_ARRIVAL_STAGE) ARRIVAL_CORNER=$$corner ARRIVAL_SPEF=$(MACRO_ARRIVAL_SPEF_DIR)/$$spef.spef \
-	    ARRIVAL_BOUND_WRITE=$$write ARRIVAL_BOUND_READ=$$read \
-	    ARRIVAL_REPORT=$(REPORTS)/macro_clock_arrival_$$corner.txt \
+	    ARRIVAL_BOUND_WRITE=$(MACRO_ARRIVAL_SLOW) ARRIVAL_BOUND_READ=$(MACRO_ARRIVAL_SLOW) \
+	    ARRIVAL_HOLD_REPORTS="$(MACRO_ARRIVAL_HOLD_REPORTS)" ARRIVAL_HOLD_GOAL=$(MACRO_ARRIVAL_HOLD_GOAL) \
+	    ARRIVAL_REPORT=$(MACRO_ARRIVAL_OUT)/macro_clock_arrival_$$corner.txt \
 	    $(LAYOUT) scripts/macro_clock_arrival.tcl > $$log 2>&1 \
 	    && grep -q '^macro_clock_arrival: PASS [0-9]* pins' $$log; then verdict=PASS; passed=$$((passed + 1)); \
 	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
@@ -673,6 +683,53 @@ macro-clock-arrival: | $(REPORTS) $(LOGS)
 	done; \
 	echo "macro-clock-arrival: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The same in the release reports, where a layout that misses passes only
+# with an entry of its own in the pending list, named after its first
+# level. macro-clock-arrival-listed-fault shows that a miss without one
+# fails: it runs the check with a slow bound of -2 ns, which no pin meets, against a
+# pending list that holds only another level's entry.
+PENDING ?= tb/pending
+MACRO_ARRIVAL_ENTRY := macro-clock-arrival/$(firstword $(LEVELS))
+.PHONY: macro-clock-arrival-listed macro-clock-arrival-listed-fault
+macro-clock-arrival-listed:
+	if $(MAKE) --no-print-directory macro-clock-arrival; then exit 0; fi; \
+	if grep -q '^$(MACRO_ARRIVAL_ENTRY) ' $(PENDING); then \
+	  echo "macro-clock-arrival-listed: $(MACRO_ARRIVAL_ENTRY) open, listed in $(PENDING)"; exit 0; fi; \
+	echo "macro-clock-arrival-listed: FAIL, $(MACRO_ARRIVAL_ENTRY) misses and $(PENDING) has no entry for it"; exit 1
+macro-clock-arrival-listed-fault:
+	fault=$(BUILD)/macro_arrival_fault; rm -rf $$fault; mkdir -p $$fault; \
+	echo "macro-clock-arrival/another_level  an entry of another level" > $$fault/pending; \
+	if $(MAKE) --no-print-directory macro-clock-arrival-listed MACRO_ARRIVAL_SLOW=-2.0 PENDING=$$fault/pending \
+	  MACRO_ARRIVAL_OUT=$$fault MACRO_ARRIVAL_LOGS=$$fault > $$fault/fault.log 2>&1; then \
+	  echo "macro-clock-arrival-listed-fault: FAIL, a miss without its own entry passed, see $$fault/fault.log"; exit 1; fi; \
+	grep '^macro_clock_arrival: FAIL [0-9]* of [0-9]* pins at the slow corner' $$fault/fault.log \
+	  || { echo "macro-clock-arrival-listed-fault: FAIL, the slow corner did not miss on its pins, see $$fault/fault.log"; exit 1; }; \
+	grep '^macro-clock-arrival-listed: FAIL' $$fault/fault.log \
+	  || { echo "macro-clock-arrival-listed-fault: FAIL, the check stopped without its verdict, see $$fault/fault.log"; exit 1; }; \
+	echo "macro-clock-arrival-listed-fault: PASS, the miss without its own entry failed"
+
+# Stop of the tree stage on a late SRAM clock pin. The fault runs the tree
+# stage on the placed database in a folder of its own, with a late limit of
+# -1 ns, which no pin can meet, and passes only when the stage stops with a
+# late pin, its figure and the net that moved it, and writes no database.
+TREE_FAULT := $(BUILD)/tree_window_fault
+TREE_FAULT_LATE := -1.0
+.PHONY: tree-window-fault
+tree-window-fault:
+	if [ ! -f $(RESULTS)/3_3_detail.odb ]; then \
+	  echo "tree-window-fault: FAIL, no placed database $(RESULTS)/3_3_detail.odb"; exit 1; fi
+	rm -rf $(TREE_FAULT)
+	mkdir -p $(TREE_FAULT)
+	cp $(RESULTS)/3_3_detail.odb $(TREE_FAULT)/
+	log=$(TREE_FAULT)/fault.log; \
+	if CTS_MACRO_LATE=$(TREE_FAULT_LATE) RESULTS=$(TREE_FAULT) REPORTS=$(TREE_FAULT) \
+	  $(LAYOUT) flow/cts.tcl >$$log 2>&1; then \
+	  echo "tree-window-fault: FAIL, the tree stage ended without a stop at a late limit of $(TREE_FAULT_LATE) ns, see $$log"; exit 1; fi; \
+	grep '^cts: STOP ' $$log || { echo "tree-window-fault: FAIL, the stage stopped without naming a late pin, $$(grep -m 1 '^Error' $$log || echo 'no error line'), see $$log"; exit 1; }; \
+	if [ -f $(TREE_FAULT)/4_1_cts.odb ]; then \
+	  echo "tree-window-fault: FAIL, the stopped stage wrote $(TREE_FAULT)/4_1_cts.odb"; exit 1; fi; \
+	echo "tree-window-fault: PASS, the tree stage stopped on a late limit of $(TREE_FAULT_LATE) ns"
 
 # Guard of the routed repair against a repair gone wrong. The fault script
 # times a routed database as the functional repair does, takes every cell

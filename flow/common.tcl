@@ -175,26 +175,59 @@ proc is_repeater {master} {
   return [expr {$inputs eq "A" && $outputs == 1}]
 }
 
-# Clock pins of the registers that an SRAM port serves: those that capture
-# its read data, or, for a port that only writes, those that launch its
-# write data, each found over wires and buffers
-proc macro_port_registers {clock_pin} {
+# Clock pins of the registers that an SRAM port serves, each found over
+# wires and buffers. The set "capture" holds those that capture the port's
+# read data, "launch" those that launch its data, mask, address and chip
+# select. The set "judged", which a pin's lateness is taken against, is the
+# launch set for a port that writes, whose input hold a late pin takes
+# from, and the capture set for a port that only reads.
+proc macro_port_registers {clock_pin {set judged}} {
   if {![regexp {^(.*)/clk([0-9])$} $clock_pin -> macro port]} {
     error "not an SRAM clock pin: $clock_pin"
   }
   set inst [[ord::get_db_block] findInst $macro]
-  set names [register_clocks [lmap iterm [$inst getITerms] {
-    expr {[string match "dout$port\\\[*" [[$iterm getMTerm] getName]] ? $iterm : [continue]}
-  }] forward]
-  if {![llength $names]} {
-    set names [register_clocks [lmap iterm [$inst getITerms] {
-      expr {[string match "din$port\\\[*" [[$iterm getMTerm] getName]] ? $iterm : [continue]}
-    }] back]
+  if {$set eq "judged"} {
+    set set [expr {[macro_port_writes $inst $port] ? "launch" : "capture"}]
+  }
+  switch -- $set {
+    capture {
+      set names [register_clocks [macro_port_iterms $inst $port {dout}] forward]
+    }
+    launch {
+      set names [register_clocks [macro_port_iterms $inst $port {din wmask addr csb web}] back]
+    }
+    default {
+      error "register set $set is not capture, launch or judged"
+    }
   }
   if {![llength $names]} {
-    error "no registers found for $clock_pin"
+    error "no $set registers found for $clock_pin"
   }
   return [get_pins [lsort -unique $names]]
+}
+
+# An SRAM port's pins of some kinds, such as din and addr, on nets that are
+# not constant
+proc macro_port_iterms {inst port kinds} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [is_constant $net]} {
+      continue
+    }
+    foreach kind $kinds {
+      if {[string match "$kind$port" $name] || [string match "$kind$port\\\[*" $name]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Whether an SRAM port writes: a data input on a net that is not constant
+proc macro_port_writes {inst port} {
+  return [expr {[llength [macro_port_iterms $inst $port {din}]] > 0}]
 }
 
 # Clock pins of the registers reached from some pins, forward to their

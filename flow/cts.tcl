@@ -592,38 +592,381 @@ foreach region [lsort [array names registers]] {
 }
 arrivals clk $clk_registers
 
-# Balance each SRAM clock pin against its port's registers
-# The tree times the gate's clock input as a register's, so the macro pin
-# behind it ends about a gate's delay late, which the macro inputs' hold
-# at the fast corner can't spare. Each gate climbs its branch, a buffer at
-# a time, until the pin is no longer late against the mean of the port's
-# registers, and then takes delay cells if it ends early. An early pin
-# costs only the read's half period and the inputs' setup, which have
-# over 2.5 ns to spare.
+# Balance the SRAM clock pins
+# The tree times a gate's clock input as a register's, so the macro pin
+# behind it ends about a gate's delay late, which the macro inputs' hold at
+# the fast corner can't spare. A gate climbs its branch, a buffer at a time,
+# which takes one buffer stage out of the pin's path each time; a pin that
+# ends early takes delay cells. A gate that climbs becomes a load of a
+# higher net, and in release 1.8 the gates balanced one after another
+# climbed onto a net shared with gates balanced before them, whose driver
+# slowed and moved those pins late again. So every gate climbs first, and
+# the climbs repeat until none helps; a shared net whose driver the climbed
+# loads slow is mended by sizing that driver or by a copy of it that takes
+# the climbed loads, beside it on the same input, so that the climbed path
+# keeps the stages that the climb took out; only then do the delay cells go
+# in. Every pin is then timed again, and the whole repeats for a pin left
+# late, for a bounded number of passes.
+#
+# The window is one-sided. A pin is late when it ends after the mean of the
+# registers that it is judged against by more than CTS_MACRO_LATE at the
+# slow corner or at the fast one: for a port that writes, the registers
+# that launch its data, mask, address and chip select, whose hold into the
+# macro a late pin takes from; for a port that only reads, those that
+# capture its read data. A pin earlier than CTS_MACRO_EARLY at the slow
+# corner takes delay cells, each the longest that leaves it not late. The
+# tolerance that balances the regions and hclk is not used here.
+# Both corners are loaded, so late arrivals are the slow corner's and early
+# ones the fast corner's; a pin and its registers are compared at the same
+# corner and the same derate.
+set macro_late $::env(CTS_MACRO_LATE)
+set macro_early $::env(CTS_MACRO_EARLY)
+set macro_passes $::env(CTS_MACRO_PASSES)
+set shared_slowdown $::env(CTS_SHARED_SLOWDOWN)
 set tree_roots [list $root {*}[lmap region [array names tap] {set tap($region)}]]
+
+# Lateness of a pin against some registers, at the slow and fast corners
+proc lateness_of {pin registers} {
+  return [list [expr {[mean_arrival [list $pin] max] - [mean_arrival $registers max]}] \
+    [expr {[mean_arrival [list $pin] min] - [mean_arrival $registers min]}]]
+}
+
+proc worst_of {lateness} {
+  return [tcl::mathfunc::max {*}$lateness]
+}
+
+proc is_late {lateness} {
+  return [expr {[worst_of $lateness] > $::macro_late + 1e-4}]
+}
+
+# Whether a gate may climb over the driver of its clock input
+proc climbable {driver} {
+  if {$driver eq "" || $driver in $::tree_roots} {
+    return 0
+  }
+  set master [$driver getMaster]
+  return [expr {[is_repeater $master] && ![string match *inv* [$master getName]]}]
+}
+
+# Pins of a gate's clock path, from its clock input up to the root: the
+# gate's input and the input of every driver above it
+proc path_pins {gate} {
+  set pins [list [$gate findITerm CLK]]
+  set net [[$gate findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_repeater [$driver getMaster]]} {
+      break
+    }
+    lappend pins [$driver findITerm A]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $pins
+}
+
+# Each stage of a gate's clock path with its net and its delay at the slow
+# corner, from the arrival at its driver's input to the next pin down
+proc path_stages {gate} {
+  set block [ord::get_db_block]
+  set pins [path_pins $gate]
+  set stages {}
+  for {set index 0} {$index + 1 < [llength $pins]} {incr index} {
+    set lower [lindex $pins $index]
+    set upper [lindex $pins $index+1]
+    set delay [expr {[mean_arrival [list [get_pins [iterm_name $lower]]] max] - [mean_arrival [list [get_pins [iterm_name $upper]]] max]}]
+    lappend stages [list [[$lower getNet] getName] $delay]
+  }
+  return $stages
+}
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Climb one gate while its pin is late and each climb makes it less late
+proc climb_gate {gate pin registers} {
+  set input [$gate findITerm CLK]
+  set lateness [lateness_of $pin $registers]
+  set climbed 0
+  while {[is_late $lateness]} {
+    set net [$input getNet]
+    set driver [driver_of $net]
+    if {![climbable $driver]} {
+      break
+    }
+    set higher [[$driver findITerm A] getNet]
+    move_loads [list $input] $higher
+    estimate_parasitics -placement
+    set after [lateness_of $pin $registers]
+    if {[worst_of $after] >= [worst_of $lateness] - 0.001} {
+      move_loads [list $input] $net
+      estimate_parasitics -placement
+      break
+    }
+    lappend ::climbed_onto([$higher getName]) [$input getInst]
+    lappend ::left_nets [$net getName]
+    set lateness $after
+    incr climbed
+  }
+  return $climbed
+}
+
+# Delay of a driver from its input to the mean arrival of some of its loads
+# at the slow corner
+proc driver_delay {driver loads} {
+  set input [get_pins [iterm_name [$driver findITerm A]]]
+  set pins [lmap iterm $loads {get_pins [iterm_name $iterm]}]
+  return [expr {[mean_arrival $pins max] - [mean_arrival [list $input] max]}]
+}
+
+# Mend a net that climbed gates slowed: size its driver among the tree's
+# buffers for the delay to its other loads that it had before the climbs,
+# or else leave the driver as it was and give the climbed loads a copy of
+# it, beside it on the same input net
+proc mend_shared_net {name} {
+  global net_loads net_delay shared_slowdown
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  set others [lmap iterm [loads_of $net] {expr {[iterm_name $iterm] in $net_loads($name) ? $iterm : [continue]}}]
+  if {$driver eq "" || ![llength $others]} {
+    return
+  }
+  set slowed [expr {[driver_delay $driver $others] - $net_delay($name)}]
+  if {$slowed <= $shared_slowdown} {
+    return
+  }
+  set original [[$driver getMaster] getName]
+  set best [list $original $slowed]
+  foreach cell $::env(CTS_BUFFERS) {
+    $driver swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    set change [expr {[driver_delay $driver $others] - $net_delay($name)}]
+    if {abs($change) < abs([lindex $best 1])} {
+      set best [list $cell $change]
+    }
+  }
+  if {abs([lindex $best 1]) <= $shared_slowdown} {
+    $driver swapMaster [$db findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    puts [format "cts: %s slowed %+.3f ns by climbed loads, its driver %s sized from %s to %s, %+.3f ns" \
+      $name $slowed [$driver getName] $original [lindex $best 0] [lindex $best 1]]
+    return
+  }
+  $driver swapMaster [$db findMaster $original]
+  set climbed [lmap iterm [loads_of $net] {expr {[iterm_name $iterm] in $net_loads($name) ? [continue] : $iterm}}]
+  lassign [lmap dbu [$driver getLocation] {to_microns $dbu}] x y
+  lassign [grid_point [grid_cell $x $y]] x y
+  set copy [clock_buffer "[$driver getName]_split" $original [[$driver findITerm A] getNet] $x $y]
+  move_loads $climbed [output_net $copy]
+  estimate_parasitics -placement
+  set change [expr {[driver_delay $driver $others] - $net_delay($name)}]
+  puts [format "cts: %s slowed %+.3f ns by climbed loads, its %d climbed loads moved to %s beside its driver, %+.3f ns" \
+    $name $slowed [llength $climbed] [$copy getName] $change]
+  lappend ::split_nets [[output_net $copy] getName]
+}
+
+# Take out buffers left driving nothing by the climbs, up their branch
+proc remove_idle_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    while {$net ne "NULL" && ![llength [loads_of $net]]} {
+      set driver [driver_of $net]
+      if {$driver eq "" || $driver in $::tree_roots || ![is_repeater [$driver getMaster]]} {
+        break
+      }
+      set higher [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $higher
+    }
+  }
+  return $removed
+}
+
+# Delay an early pin by cells ahead of its gate, each the longest that
+# leaves the pin not late at either corner, while it is earlier than the
+# early setting at the slow corner
+proc delay_pin {gate pin registers name} {
+  set db [ord::get_db]
+  set cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
+  set input [$gate findITerm CLK]
+  lassign [lmap dbu [$gate getLocation] {to_microns $dbu}] x y
+  set added 0
+  set lateness [lateness_of $pin $registers]
+  while {[lindex $lateness 0] < -$::macro_early} {
+    set net [$input getNet]
+    set delay [clock_buffer ${name}_[incr ::delay_number] [lindex $cells 0] $net $x $y]
+    move_loads [list $input] [output_net $delay]
+    set best {}
+    foreach cell $cells {
+      $delay swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set trial [lateness_of $pin $registers]
+      if {![is_late $trial] && ($best eq "" || [lindex $trial 0] > [lindex $best 1 0])} {
+        set best [list $cell $trial]
+      }
+    }
+    if {$best eq "" || [lindex $best 1 0] <= [lindex $lateness 0] + 0.001} {
+      set output [output_net $delay]
+      move_loads [list $input] $net
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    $delay swapMaster [$db findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set lateness [lindex $best 1]
+    incr added
+  }
+  return $added
+}
+
+# Each gate's pin, name, register sets and stages
+set macro_pins {}
 foreach entry $macro_gates {
   lassign $entry gate name
   set pin [get_pins $name]
-  set port_registers [macro_port_registers $name]
-  set target [mean_arrival $port_registers]
-  set input [$gate findITerm CLK]
-  set gap [expr {[mean_arrival [list $pin]] - $target}]
-  set climbed 0
-  while {$gap > $tolerance} {
-    set net [$input getNet]
-    set driver [driver_of $net]
-    set master [$driver getMaster]
-    if {$driver eq "" || $driver in $tree_roots || ![is_repeater $master] || [string match *inv* [$master getName]]} {
+  set judged($name) [macro_port_registers $name]
+  foreach set {launch capture} {
+    set register_set($name,$set) [expr {[catch {macro_port_registers $name $set} found] ? {} : $found}]
+  }
+  set kind($name) [expr {[regexp {^(.*)/clk([0-9])$} $name -> macro port]
+    && [macro_port_writes [$block findInst $macro] $port] ? "writes" : "read-only"}]
+  lappend macro_pins [list $gate $name $pin]
+}
+
+# A pin's lateness against both register sets, for the log and the report
+proc both_sets {name pin} {
+  set parts {}
+  foreach set {launch capture} {
+    if {[llength $::register_set($name,$set)]} {
+      lappend parts [format "%s %+.3f/%+.3f" $set {*}[lateness_of $pin $::register_set($name,$set)]]
+    } else {
+      lappend parts "$set none"
+    }
+  }
+  return [join $parts ", "]
+}
+
+# The loads of every net on a gate's path and their driver's delay before
+# any climb, for telling a slowed shared net
+proc note_path_nets {} {
+  global macro_pins net_loads net_delay
+  foreach entry $macro_pins {
+    lassign $entry gate name pin
+    foreach iterm [lrange [path_pins $gate] 1 end] {
+      set net [[[$iterm getInst] findITerm X] getNet]
+      set key [$net getName]
+      if {[info exists net_loads($key)]} {
+        continue
+      }
+      set loads [loads_of $net]
+      set net_loads($key) [lmap load $loads {iterm_name $load}]
+      set net_delay($key) [driver_delay [$iterm getInst] $loads]
+    }
+  }
+}
+
+set delay_number 0
+set left_nets {}
+set split_nets {}
+note_path_nets
+foreach entry $macro_pins {
+  lassign $entry gate name pin
+  puts [format "cts: %s (%s) before balancing, %+.3f/%+.3f ns slow/fast against its judged registers (%d); %s" \
+    $name $kind($name) {*}[lateness_of $pin $judged($name)] [llength $judged($name)] [both_sets $name $pin]]
+}
+for {set pass 1} {$pass <= $macro_passes} {incr pass} {
+  # Climb every gate, round after round, until no climb helps, and mend
+  # the shared nets that the climbs slowed
+  for {set round 1} {$round <= 8} {incr round} {
+    array unset climbed_onto
+    set climbs 0
+    foreach entry $macro_pins {
+      lassign $entry gate name pin
+      incr climbs [climb_gate $gate $pin $judged($name)]
+    }
+    foreach net_name [lsort [array names climbed_onto]] {
+      if {[info exists net_loads($net_name)]} {
+        mend_shared_net $net_name
+      }
+    }
+    puts "cts: pass $pass round $round, $climbs climbs"
+    if {$climbs == 0} {
       break
     }
-    move_loads [list $input] [[$driver findITerm A] getNet]
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival [list $pin]] - $target}]
-    incr climbed
   }
-  delay_to $input [list $pin] $target $tolerance "clk_delay_[regsub -all {[^A-Za-z0-9]} $name _]"
-  puts [format "cts: %s climbed %d buffers, %+.3f ns from the mean of its %d registers" \
-    $name $climbed [expr {[mean_arrival [list $pin]] - $target}] [llength $port_registers]]
+
+  # Delay cells for the early pins, then time every pin again
+  foreach entry $macro_pins {
+    lassign $entry gate name pin
+    set added [delay_pin $gate $pin $judged($name) "clk_delay_[regsub -all {[^A-Za-z0-9]} $name _]"]
+    set balance($name) [lateness_of $pin $judged($name)]
+    set stages($name) [path_stages $gate]
+    puts [format "cts: pass %d, %s at its own balance %+.3f/%+.3f ns slow/fast, %d delay cells; %s" \
+      $pass $name {*}$balance($name) $added [both_sets $name $pin]]
+  }
+  set late {}
+  foreach entry $macro_pins {
+    lassign $entry gate name pin
+    if {[is_late [lateness_of $pin $judged($name)]]} {
+      lappend late $entry
+    }
+  }
+  puts "cts: pass $pass ends with [llength $late] late SRAM clock pins"
+  if {![llength $late]} {
+    break
+  }
+}
+puts "cts: [remove_idle_buffers $left_nets] buffers left idle by the climbs removed"
+estimate_parasitics -placement
+
+# Report each pin after the last pass, and stop on a pin still late, with
+# the stage of its path that moved most since its own balance
+set report [open $::env(REPORTS)/cts_macro_pins.txt w]
+puts $report "SRAM clock pins at the tree stage, lateness against the mean of each register set, slow/fast (ns)"
+puts $report "late limit $macro_late ns at both corners, early setting $macro_early ns at the slow corner"
+set stops {}
+foreach entry $macro_pins {
+  lassign $entry gate name pin
+  set now [lateness_of $pin $judged($name)]
+  set line [format "%s %s, judged %s: at its own balance %+.3f/%+.3f, after the last pass %+.3f/%+.3f; %s" \
+    $name $kind($name) [expr {$kind($name) eq "writes" ? "launch" : "capture"}] {*}$balance($name) {*}$now [both_sets $name $pin]]
+  puts "cts: $line"
+  puts $report $line
+  if {[is_late $now]} {
+    set moved {}
+    set current [path_stages $gate]
+    foreach stage $current {
+      lassign $stage net delay
+      foreach old $stages($name) {
+        if {[lindex $old 0] eq $net && ($moved eq "" || $delay - [lindex $old 1] > [lindex $moved 1])} {
+          set moved [list $net [expr {$delay - [lindex $old 1]}]]
+        }
+      }
+    }
+    set input_net [[[$gate findITerm CLK] getNet] getName]
+    if {$moved eq "" || [lindex $moved 1] < 0.005} {
+      set cause "no stage of its path moved it since its balance, and its gate stands on $input_net"
+    } else {
+      set cause [format "moved most by %s (%+.3f ns since its balance), its gate on %s" {*}$moved $input_net]
+    }
+    lappend stops [format "%s ends %+.3f/%+.3f ns slow/fast against its registers, over the late limit of %.3f ns, %s" \
+      $name {*}$now $macro_late $cause]
+  }
+}
+close $report
+if {[llength $stops]} {
+  foreach stop $stops {
+    puts "cts: STOP $stop"
+  }
+  error "cts: [llength $stops] SRAM clock pins late after $macro_passes passes: [lindex $stops 0]"
 }
 
 # Build the tree of hclk from a root buffer at its pin, in the same order

@@ -155,6 +155,26 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SKEW = 0.15
 # Clock gate in front of every used SRAM clock pin
 export CTS_MACRO_GATE = sky130_fd_sc_hd__sdlclkp_4
+# Window of the SRAM clock pins at the tree stage, one-sided (floorplan
+# guide, section Clock tree). A pin may end no later than CTS_MACRO_LATE
+# after the mean of the registers that it is judged against, at the slow
+# and at the fast corner. After routing, with the sign-off parasitics, a
+# pin may be 0.055 ns late at ff on a port that writes, and the largest
+# move measured on release 1.8's layouts from the tree stage's end to the
+# sign-off parasitics was +0.123 ns at ss (the strip's work 1 clk1), with
+# a pin's ss to ff ratio of 2.33 and 2.45, so about +0.053 ns at ff:
+# 0.055 - 0.053 leaves 0.002 ns at ff, and at ss 0.055 x 2.33 - 0.123
+# leaves 0.005 ns, both taken as zero. A pin earlier than CTS_MACRO_EARLY
+# at ss takes delay cells; an early pin costs only the inputs' setup and
+# the read's half period, and 0.30 ns is about two of the smallest delay
+# steps (clkbuf_2, 0.12 to 0.16 ns at ss).
+export CTS_MACRO_LATE = 0.0
+export CTS_MACRO_EARLY = 0.30
+# Passes of climbs, delay cells and timing before a late pin stops the stage
+export CTS_MACRO_PASSES = 4
+# A shared net whose driver slows by more than this when gates climb onto
+# it is mended: a few buffer inputs slow a driver by about 0.02 ns
+export CTS_SHARED_SLOWDOWN = 0.03
 # Parts of the central band, each with its own tap
 export CTS_BAND_PARTS = 1
 # Setup repair works to 0.35 ns of the flow's own slack. The sign-off

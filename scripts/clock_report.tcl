@@ -90,7 +90,9 @@ foreach clock {clk hclk} {
 }
 
 # SRAM clock pins against the mean of their clock's registers, and of the
-# registers that capture their read data or launch their write data
+# registers that launch their data, mask, address and chip select and of
+# those that capture their read data. A port that writes is judged against
+# the first set, a read-only port against the second.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -109,10 +111,20 @@ foreach inst [$block getInsts] {
       continue
     }
     set value [latency $pin]
-    set port_registers [macro_port_registers [get_full_name $pin]]
-    set port_mean [lindex [stats [lmap register $port_registers {latency $register}]] 2]
-    say [format "sram %s latency %.3f ns, %+.3f from the clk mean, %+.3f from the mean of its %d registers" \
-      [get_full_name $pin] $value [expr {$value - $mean(clk)}] [expr {$value - $port_mean}] [llength $port_registers]]
+    set name [get_full_name $pin]
+    set writes [macro_port_writes $inst [string index [[$iterm getMTerm] getName] end]]
+    set parts {}
+    foreach set {launch capture} {
+      if {[catch {macro_port_registers $name $set} port_registers]} {
+        lappend parts "$set none"
+        continue
+      }
+      set port_mean [lindex [stats [lmap register $port_registers {latency $register}]] 2]
+      lappend parts [format "%s %+.3f of %d" $set [expr {$value - $port_mean}] [llength $port_registers]]
+    }
+    say [format "sram %s latency %.3f ns, %+.3f from the clk mean, %s, judged against %s registers; %s" \
+      $name $value [expr {$value - $mean(clk)}] [expr {$writes ? "writes" : "read-only"}] \
+      [expr {$writes ? "launch" : "capture"}] [join $parts ", "]]
   }
 }
 

@@ -19,7 +19,11 @@ proc say {line} {
 }
 
 # Check the settings and the input files
-foreach name {ARRIVAL_STAGE ARRIVAL_CORNER ARRIVAL_SPEF ARRIVAL_BOUND_WRITE ARRIVAL_BOUND_READ ARRIVAL_REPORT} {
+# The slow and typical corners take their bounds as given. The fast corner
+# takes them from the layout's own SRAM input hold: ARRIVAL_HOLD_REPORTS
+# are make sram-timing's fast-corner reports with the same parasitics, and
+# ARRIVAL_HOLD_GOAL the hold that the macro inputs must keep.
+foreach name {ARRIVAL_STAGE ARRIVAL_CORNER ARRIVAL_SPEF ARRIVAL_REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -30,10 +34,23 @@ set spef $::env(ARRIVAL_SPEF)
 if {$corner ni {slow typical fast}} {
   fail "ARRIVAL_CORNER is '$corner', not slow, typical or fast"
 }
-foreach kind {write read} {
-  set bound($kind) $::env(ARRIVAL_BOUND_[string toupper $kind])
-  if {![string is double -strict $bound($kind)] || $bound($kind) <= 0} {
-    fail "ARRIVAL_BOUND_[string toupper $kind] is '$bound($kind)', not a bound in ns"
+set names [expr {$corner eq "fast" ? {ARRIVAL_HOLD_REPORTS ARRIVAL_HOLD_GOAL} : {ARRIVAL_BOUND_WRITE ARRIVAL_BOUND_READ}}]
+foreach name $names {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    fail "$name is not set"
+  }
+}
+if {$corner eq "fast"} {
+  set goal $::env(ARRIVAL_HOLD_GOAL)
+  if {![string is double -strict $goal]} {
+    fail "ARRIVAL_HOLD_GOAL is '$goal', not a hold in ns"
+  }
+} else {
+  foreach kind {write read} {
+    set bound($kind) $::env(ARRIVAL_BOUND_[string toupper $kind])
+    if {![string is double -strict $bound($kind)]} {
+      fail "ARRIVAL_BOUND_[string toupper $kind] is '$bound($kind)', not a bound in ns"
+    }
   }
 }
 if {![file readable $::env(RESULTS)/$stage.odb]} {
@@ -45,6 +62,41 @@ if {![file readable $spef]} {
 file mkdir [file dirname $::env(ARRIVAL_REPORT)]
 set report [open $::env(ARRIVAL_REPORT) w]
 
+# Worst input hold of each SRAM port from the hold reports, the worst of
+# all their periods. Each report must have been timed with the same
+# parasitics, and each of its port lines must read.
+if {$corner eq "fast"} {
+  set hold_reports [lsort [string trim $::env(ARRIVAL_HOLD_REPORTS)]]
+  foreach path $hold_reports {
+    if {![file readable $path]} {
+      fail "no hold report $path"
+    }
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    if {![regexp {hold checks, parasitics from (\S+)$} [lindex $lines 0] -> used]
+        || [file normalize $used] ne [file normalize $spef]} {
+      fail "$path is not a hold report with the parasitics of $spef: [lindex $lines 0]"
+    }
+    set found 0
+    foreach line $lines {
+      if {![string match "* port * input: *" $line]} {
+        continue
+      }
+      if {![regexp {^(\S+) port ([0-9]) input: ([+-][0-9.]+) ns, (\S+), } $line -> macro port slack pin]} {
+        fail "$path has a port line that does not read: $line"
+      }
+      incr found
+      if {![info exists hold($macro/clk$port)] || $slack < [lindex $hold($macro/clk$port) 0]} {
+        set hold($macro/clk$port) [list $slack $pin [file tail $path]]
+      }
+    }
+    if {!$found} {
+      fail "$path has no input hold of any SRAM port"
+    }
+  }
+}
+
 # Load the stage at the one corner, with the corner's parasitics
 # The parasitics are read ahead of the constraints, so that the port
 # budgets count from the tree's mean arrival as these routes give it.
@@ -52,7 +104,11 @@ load_stage $stage [list $corner]
 read_spef $spef
 read_constraints_after_tree
 say "stage $stage at the $corner corner, parasitics from $spef"
-say "bound on a pin's lateness: $bound(write) ns on a port that writes, $bound(read) ns on a read-only port"
+if {$corner eq "fast"} {
+  say "bound on a pin's lateness: the worst input hold of the layout's ports of its kind, with that pin's lateness added back, less the goal of $goal ns, from [join [lmap path $hold_reports {file tail $path}] {, }]"
+} else {
+  say "bound on a pin's lateness: $bound(write) ns on a port that writes, $bound(read) ns on a read-only port"
+}
 
 # Stop unless every net with a load has its parasitics
 # The timer also lists the drivers of nets without loads, such as the
@@ -104,25 +160,20 @@ proc arrival {pin} {
   return $value
 }
 
-# Tell whether a port writes, by a data input pin on a net that is not
-# constant
-proc port_writes {inst port} {
-  foreach iterm [$inst getITerms] {
-    if {[string match "din$port\\\[*" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"
-        && ![is_constant [$iterm getNet]]} {
-      return 1
-    }
+# Lateness of each used SRAM clock pin against the mean of the registers
+# that it is judged against: for a port that writes, those that launch its
+# data, mask, address and chip select; for a read-only port, those that
+# capture its read data. Both sets are reported. Only a late pin is
+# bounded, since an early one costs only the inputs' setup and the reads'
+# hold, which have nanoseconds to spare.
+proc mean_of {registers} {
+  set sum 0.0
+  foreach register $registers {
+    set sum [expr {$sum + [arrival $register]}]
   }
-  return 0
+  return [expr {$sum / [llength $registers]}]
 }
-
-# Compare each used SRAM clock pin with its port's registers
-# Only a late pin is bounded, since an early one costs only the inputs'
-# setup and the reads' hold, which have nanoseconds to spare.
-set checked 0
-set failed 0
-set worst ""
-say "pin, its port, its arrival, the mean arrival of its port's registers, the difference (ns)"
+set pins {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -138,30 +189,74 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       say "$name tied"
       continue
     }
-    set kind [expr {[port_writes $inst $port] ? "write" : "read"}]
+    set kind [expr {[macro_port_writes $inst $port] ? "write" : "read"}]
     set pin_arrival [arrival [get_pins $name]]
     set registers [macro_port_registers $name]
-    set sum 0.0
-    foreach register $registers {
-      set sum [expr {$sum + [arrival $register]}]
+    set mean [mean_of $registers]
+    set sets {}
+    foreach set {launch capture} {
+      if {[catch {macro_port_registers $name $set} found]} {
+        lappend sets "$set none"
+      } else {
+        lappend sets [format "%s %+.3f of %d" $set [expr {$pin_arrival - [mean_of $found]}] [llength $found]]
+      }
     }
-    set mean [expr {$sum / [llength $registers]}]
-    set difference [expr {$pin_arrival - $mean}]
-    set verdict [expr {$difference > $bound($kind) ? "FAIL" : "PASS"}]
-    if {$verdict eq "FAIL"} {
-      incr failed
-    }
-    set margin [expr {$bound($kind) - $difference}]
-    if {$worst eq "" || $margin < [lindex $worst 0]} {
-      set worst [list $margin $name $difference $bound($kind)]
-    }
-    incr checked
-    say [format "%s %s: %s, %.3f, %.3f of %d registers, %+.3f" $verdict $name \
-      [expr {$kind eq "write" ? "writes" : "read-only"}] $pin_arrival $mean [llength $registers] $difference]
+    set lateness($name) [expr {$pin_arrival - $mean}]
+    lappend pins [list $name $kind $pin_arrival $mean [llength $registers] [join $sets ", "]]
   }
 }
-if {$checked == 0} {
+if {![llength $pins]} {
   fail "no used SRAM clock pin in $stage"
+}
+
+# At the fast corner, each kind's bound from its port with the worst input
+# hold, with that port's lateness added back
+if {$corner eq "fast"} {
+  foreach kind {write read} {
+    set worst_hold ""
+    foreach entry $pins {
+      lassign $entry name pin_kind
+      if {$pin_kind ne $kind} {
+        continue
+      }
+      if {![info exists hold($name)]} {
+        fail "the hold reports have no input hold for $name"
+      }
+      if {$worst_hold eq "" || [lindex $hold($name) 0] < [lindex $worst_hold 0]} {
+        set worst_hold [list {*}$hold($name) $name]
+      }
+    }
+    if {$worst_hold eq ""} {
+      continue
+    }
+    lassign $worst_hold slack hold_pin hold_report hold_name
+    set bound($kind) [expr {$slack + $lateness($hold_name) - $goal}]
+    say [format "bound on a pin that %s: %.3f ns, from %s (input hold %+.3f ns at %s in %s, lateness %+.3f ns) less %.3f ns" \
+      [expr {$kind eq "write" ? "writes" : "only reads"}] $bound($kind) $hold_name $slack $hold_pin $hold_report \
+      $lateness($hold_name) $goal]
+  }
+}
+
+# Compare each pin with its bound
+set checked 0
+set failed 0
+set worst ""
+say "pin, its port, its arrival, the mean arrival of its judged registers, the difference (ns); both register sets"
+foreach entry $pins {
+  lassign $entry name kind pin_arrival mean count sets
+  set difference $lateness($name)
+  set verdict [expr {$difference > $bound($kind) ? "FAIL" : "PASS"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  set margin [expr {$bound($kind) - $difference}]
+  if {$worst eq "" || $margin < [lindex $worst 0]} {
+    set worst [list $margin $name $difference $bound($kind)]
+  }
+  incr checked
+  say [format "%s %s: %s, %.3f, %.3f of %d %s registers, %+.3f; %s" $verdict $name \
+    [expr {$kind eq "write" ? "writes" : "read-only"}] $pin_arrival $mean $count \
+    [expr {$kind eq "write" ? "launch" : "capture"}] $difference $sets]
 }
 
 # Give the corner's verdict
