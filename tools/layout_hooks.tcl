@@ -14,8 +14,13 @@ set ::routed_repair_options {-skip_remap}
 # the routed design met by 0.01 ns (release 1.7 run record).
 set ::tree_repair_options {-skip_remap}
 
-# The tree builder's skew aim, which is its own option
+# The tree builder's skew aim, which is its own option, and with
+# CTS_TREE_WAIT at 0 its option that keeps a tree from waiting for a later
+# one to spare hold cells (CTS-0957)
 set ::tree_options [list -max_skew $::env(CTS_MAX_SKEW)]
+if {!$::env(CTS_TREE_WAIT)} {
+  lappend ::tree_options -no_tree_balance
+}
 
 # Pad only the ends that miss the hold margin. On the extracted routes of
 # the three-lane layout, 3 ends were under the margin at +0.09 ns, and the
