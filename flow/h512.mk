@@ -54,3 +54,13 @@ SPARE_PITCH = 140
 # A new layout ties the pins behind buffered ties again, because the
 # flow's timer takes tie nets as constant and repairs no slew on them
 RETIE_BUFFERED_TIES = 1
+
+# Clock tree
+# No tree waits for a later one to spare hold cells. Here the band's tree
+# was built up to 0.654 ns later than it could, and launch and capture
+# registers in the band parted 1.0 to 1.1 ns above them at ff, against 0.45
+# to 0.69 ns on the block, so the tree stage's hold repair took 324 cells
+# against the block's 85; without the wait it takes 114 (release 1.9 run
+# record). The strip keeps the wait: without it, its shift-mode hold at ff
+# came out at +0.049 ns by the sign-off command.
+CTS_TREE_WAIT = 0

@@ -153,6 +153,11 @@ export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 20
 export CTS_MAX_SKEW = 0.15
+# Whether the tree builder may build a tree to end later than it could,
+# to spare hold cells on paths into a later tree. The stage balances the
+# regions to the band afterwards in any case; the block's tree is the same
+# either way (release 1.9 run record).
+export CTS_TREE_WAIT = 1
 # Clock gate in front of every used SRAM clock pin
 export CTS_MACRO_GATE = sky130_fd_sc_hd__sdlclkp_4
 # Window of the SRAM clock pins at the tree stage, one-sided (floorplan
