@@ -601,11 +601,12 @@ arrivals clk $clk_registers
 # higher net, and in release 1.8 the gates balanced one after another
 # climbed onto a net shared with gates balanced before them, whose driver
 # slowed and moved those pins late again. So every gate climbs first, and
-# the climbs repeat until none helps; a shared net whose driver the climbed
-# loads slow is mended by sizing that driver or by a copy of it that takes
-# the climbed loads, beside it on the same input, so that the climbed path
-# keeps the stages that the climb took out; only then do the delay cells go
-# in. Every pin is then timed again, and the whole repeats for a pin left
+# the climbs repeat until none helps. A net that the climbs made slower or
+# faster to its other loads is mended: its driver is sized, or a copy of
+# it beside it on the same input takes the climbed loads, so that the
+# climbed path keeps the stages that the climb took out, or delay cells go
+# ahead of the driver of a net that a gate left. Only then do the delay
+# cells of the pins go in. Every pin is then timed again, and the whole repeats for a pin left
 # late, for a bounded number of passes.
 #
 # The window is one-sided. A pin is late when it ends after the mean of the
@@ -703,7 +704,6 @@ proc climb_gate {gate pin registers} {
       estimate_parasitics -placement
       break
     }
-    lappend ::climbed_onto([$higher getName]) [$input getInst]
     lappend ::left_nets [$net getName]
     set lateness $after
     incr climbed
@@ -719,52 +719,124 @@ proc driver_delay {driver loads} {
   return [expr {[mean_arrival $pins max] - [mean_arrival [list $input] max]}]
 }
 
-# Mend a net that climbed gates slowed: size its driver among the tree's
-# buffers for the delay to its other loads that it had before the climbs,
-# or else leave the driver as it was and give the climbed loads a copy of
-# it, beside it on the same input net
-proc mend_shared_net {name} {
-  global net_loads net_delay shared_slowdown
+# Change of a noted net's delay from a cell's input to some of its loads,
+# against the same loads' delays before the climbs
+proc net_change {name start loads} {
+  set before 0.0
+  foreach iterm $loads {
+    set before [expr {$before + [dict get $::net_delay($name) [iterm_name $iterm]]}]
+  }
+  return [expr {[driver_delay $start $loads] - $before / [llength $loads]}]
+}
+
+# Mend a net on a gate's path whose driver the climbs made slower or faster
+# to the loads that it had before them, other than the SRAM clock gates: a
+# net that a gate climbed onto is slowed by its load and wire, and a net
+# that a gate left is sped up. Size the driver among the tree's buffers for
+# that delay; failing that, give the climbed loads of a slowed net a copy
+# of the driver, beside it on the same input net, or put delay cells ahead
+# of the driver of a net sped up.
+proc mend_net {name} {
+  global net_loads shared_slowdown
   set block [ord::get_db_block]
   set db [ord::get_db]
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return
+  }
   set driver [driver_of $net]
-  set others [lmap iterm [loads_of $net] {expr {[iterm_name $iterm] in $net_loads($name) ? $iterm : [continue]}}]
+  set others [lmap iterm [loads_of $net] {expr {[dict exists $::net_delay($name) [iterm_name $iterm]] ? $iterm : [continue]}}]
   if {$driver eq "" || ![llength $others]} {
     return
   }
-  set slowed [expr {[driver_delay $driver $others] - $net_delay($name)}]
-  if {$slowed <= $shared_slowdown} {
+
+  # Time the net from its driver's input, or from the first delay cell that
+  # an earlier round put ahead of the driver
+  set start [expr {[info exists ::net_start($name)] ? [$block findInst $::net_start($name)] : $driver}]
+  set change [net_change $name $start $others]
+  if {abs($change) <= $shared_slowdown} {
     return
   }
+  set how [expr {$change > 0 ? "slowed" : "sped up"}]
+
+  # Size the driver
   set original [[$driver getMaster] getName]
-  set best [list $original $slowed]
+  set best [list $original $change]
   foreach cell $::env(CTS_BUFFERS) {
     $driver swapMaster [$db findMaster $cell]
     estimate_parasitics -placement
-    set change [expr {[driver_delay $driver $others] - $net_delay($name)}]
-    if {abs($change) < abs([lindex $best 1])} {
-      set best [list $cell $change]
+    set trial [net_change $name $start $others]
+    if {abs($trial) < abs([lindex $best 1])} {
+      set best [list $cell $trial]
     }
   }
   if {abs([lindex $best 1]) <= $shared_slowdown} {
     $driver swapMaster [$db findMaster [lindex $best 0]]
     estimate_parasitics -placement
-    puts [format "cts: %s slowed %+.3f ns by climbed loads, its driver %s sized from %s to %s, %+.3f ns" \
-      $name $slowed [$driver getName] $original [lindex $best 0] [lindex $best 1]]
+    puts [format "cts: %s %s %+.3f ns by the climbs, its driver %s sized from %s to %s, %+.3f ns" \
+      $name $how $change [$driver getName] $original [lindex $best 0] [lindex $best 1]]
     return
   }
   $driver swapMaster [$db findMaster $original]
-  set climbed [lmap iterm [loads_of $net] {expr {[iterm_name $iterm] in $net_loads($name) ? [continue] : $iterm}}]
-  lassign [lmap dbu [$driver getLocation] {to_microns $dbu}] x y
-  lassign [grid_point [grid_cell $x $y]] x y
-  set copy [clock_buffer "[$driver getName]_split" $original [[$driver findITerm A] getNet] $x $y]
-  move_loads $climbed [output_net $copy]
   estimate_parasitics -placement
-  set change [expr {[driver_delay $driver $others] - $net_delay($name)}]
-  puts [format "cts: %s slowed %+.3f ns by climbed loads, its %d climbed loads moved to %s beside its driver, %+.3f ns" \
-    $name $slowed [llength $climbed] [$copy getName] $change]
-  lappend ::split_nets [[output_net $copy] getName]
+
+  # Split a slowed net
+  if {$change > 0} {
+    set climbed [lmap iterm [loads_of $net] {expr {[dict exists $::net_delay($name) [iterm_name $iterm]] ? [continue] : $iterm}}]
+    if {![llength $climbed]} {
+      if {![info exists ::net_kept($name)]} {
+        puts [format "cts: %s slowed %+.3f ns with no climbed loads on it, left as it is" $name $change]
+        set ::net_kept($name) 1
+      }
+      return
+    }
+    lassign [lmap dbu [$driver getLocation] {to_microns $dbu}] x y
+    lassign [grid_point [grid_cell $x $y]] x y
+    set copy [clock_buffer "[$driver getName]_split" $original [[$driver findITerm A] getNet] $x $y]
+    move_loads $climbed [output_net $copy]
+    estimate_parasitics -placement
+    puts [format "cts: %s slowed %+.3f ns by the climbs, its %d climbed loads moved to %s beside its driver, %+.3f ns" \
+      $name $change [llength $climbed] [$copy getName] [net_change $name $start $others]]
+    return
+  }
+
+  # Delay the driver of a net sped up, each cell the one that brings the
+  # net nearest its delay before the climbs
+  set cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
+  set input [$start findITerm A]
+  lassign [lmap dbu [$driver getLocation] {to_microns $dbu}] x y
+  set gap $change
+  set added 0
+  while {$gap < -$shared_slowdown} {
+    set upper [$input getNet]
+    set delay [clock_buffer "[$driver getName]_delay_[incr ::delay_number]" [lindex $cells 0] $upper $x $y]
+    move_loads [list $input] [output_net $delay]
+    set best {}
+    foreach cell $cells {
+      $delay swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set trial [net_change $name $delay $others]
+      if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+        set best [list $cell $trial]
+      }
+    }
+    if {abs([lindex $best 1]) >= abs($gap)} {
+      set output [output_net $delay]
+      move_loads [list $input] $upper
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    $delay swapMaster [$db findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    set gap [lindex $best 1]
+    set input [$delay findITerm A]
+    set ::net_start($name) [$delay getName]
+    incr added
+  }
+  puts [format "cts: %s sped up %+.3f ns by the climbs, %d delay cells ahead of its driver %s, %+.3f ns" \
+    $name $change $added [$driver getName] $gap]
 }
 
 # Take out buffers left driving nothing by the climbs, up their branch
@@ -866,13 +938,20 @@ proc note_path_nets {} {
       if {[info exists net_loads($key)]} {
         continue
       }
-      set loads [loads_of $net]
+      set loads [lmap load [loads_of $net] {expr {[$load getInst] in $::gate_insts ? [continue] : $load}}]
+      if {![llength $loads]} {
+        continue
+      }
       set net_loads($key) [lmap load $loads {iterm_name $load}]
-      set net_delay($key) [driver_delay [$iterm getInst] $loads]
+      set net_delay($key) [dict create]
+      foreach load $loads {
+        dict set net_delay($key) [iterm_name $load] [driver_delay [$iterm getInst] [list $load]]
+      }
     }
   }
 }
 
+set gate_insts [lmap entry $macro_pins {lindex $entry 0}]
 set delay_number 0
 set left_nets {}
 set split_nets {}
@@ -884,18 +963,20 @@ foreach entry $macro_pins {
 }
 for {set pass 1} {$pass <= $macro_passes} {incr pass} {
   # Climb every gate, round after round, until no climb helps, and mend
-  # the shared nets that the climbs slowed
+  # the nets whose other loads the climbs moved
   for {set round 1} {$round <= 8} {incr round} {
-    array unset climbed_onto
     set climbs 0
     foreach entry $macro_pins {
       lassign $entry gate name pin
       incr climbs [climb_gate $gate $pin $judged($name)]
     }
-    foreach net_name [lsort [array names climbed_onto]] {
-      if {[info exists net_loads($net_name)]} {
-        mend_shared_net $net_name
-      }
+    set idle [remove_idle_buffers $left_nets]
+    if {$idle} {
+      estimate_parasitics -placement
+      puts "cts: $idle buffers left idle by the climbs removed"
+    }
+    foreach net_name [lsort [array names net_loads]] {
+      mend_net $net_name
     }
     puts "cts: pass $pass round $round, $climbs climbs"
     if {$climbs == 0} {
@@ -924,8 +1005,6 @@ for {set pass 1} {$pass <= $macro_passes} {incr pass} {
     break
   }
 }
-puts "cts: [remove_idle_buffers $left_nets] buffers left idle by the climbs removed"
-estimate_parasitics -placement
 
 # Report each pin after the last pass, and stop on a pin still late, with
 # the stage of its path that moved most since its own balance

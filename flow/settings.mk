@@ -177,8 +177,9 @@ export CTS_MACRO_LATE = 0.0
 export CTS_MACRO_EARLY = 0.30
 # Passes of climbs, delay cells and timing before a late pin stops the stage
 export CTS_MACRO_PASSES = 4
-# A shared net whose driver slows by more than this when gates climb onto
-# it is mended: a few buffer inputs slow a driver by about 0.02 ns
+# A net on a gate's path whose driver the climbs make slower or faster by
+# more than this, to its other loads, is mended: a few buffer inputs slow a
+# driver by about 0.02 ns
 export CTS_SHARED_SLOWDOWN = 0.03
 # Parts of the central band, each with its own tap
 export CTS_BAND_PARTS = 1
