@@ -792,8 +792,17 @@ proc mend_net {name} {
     }
     lassign [lmap dbu [$driver getLocation] {to_microns $dbu}] x y
     lassign [grid_point [grid_cell $x $y]] x y
-    set copy [clock_buffer "[$driver getName]_split" $original [[$driver findITerm A] getNet] $x $y]
+    set copy_name "[$driver getName]_split"
+    if {[$block findInst $copy_name] ne "NULL"} {
+      append copy_name _[incr ::delay_number]
+    }
+    set copy [clock_buffer $copy_name $original [[$driver findITerm A] getNet] $x $y]
     move_loads $climbed [output_net $copy]
+
+    # A copy of a tap or root is one too, which no gate climbs past
+    if {$driver in $::tree_roots} {
+      lappend ::tree_roots $copy
+    }
     estimate_parasitics -placement
     puts [format "cts: %s slowed %+.3f ns by the climbs, its %d climbed loads moved to %s beside its driver, %+.3f ns" \
       $name $change [llength $climbed] [$copy getName] [net_change $name $start $others]]
