@@ -627,12 +627,10 @@ the central band) drives that region's tree, which the tree builder makes
 with ``clkbuf_4`` to ``clkbuf_16``, at most 20 sinks a leaf and a skew
 limit of 0.15 ns. Each used SRAM clock pin has its own clock gate beside
 the macro (release 1.7; a buffer before), a sink of its region's tree. Once
-the trees are built, the gate's clock input climbs its branch a buffer at
-a time, and takes delay cells if it then ends early, until the macro pin
-itself arrives with the registers that capture its read data, or launch
-its write data, within the skew limit's third. Delay cells
-ahead of a tap bring each region to the mean arrival of all ``clk``
-registers. ``hclk`` gets the same build from its pin, and delay cells at its
+the trees are built, delay cells ahead of a tap bring each region to the
+mean arrival of all ``clk`` registers, within a third of the skew limit,
+and the SRAM clock pins are balanced in a window of their own (section
+Clock tree). ``hclk`` gets the same build from its pin, and delay cells at its
 root bring its mean arrival to that of ``clk``, because the shift mode
 clocks both in phase and hold buffers would otherwise pad every path
 between them. The constraints are then read again with
@@ -677,6 +675,126 @@ reference netlist with the instance of the same name in the sky130 netlist
 and fails on any instance left unpaired in either. ``make sram-slew``
 reports the slew at every driven SRAM address pin of a stage
 (``SLEW_STAGE``, with ``SLEW_SPEF`` for extracted parasitics).
+
+Clock tree
+----------
+
+The trees below the taps are built by the tree builder, which times a
+clock gate's input as one more register. The SRAM clock pin behind the gate
+therefore ends about a gate's delay after its registers, which the macro
+inputs' hold at the fast corner cannot spare. Each gate is moved up its
+branch, a buffer at a time, so that each move takes one buffer stage out of
+the pin's path. A pin that then ends early takes delay cells ahead of its
+gate.
+
+Balancing
+~~~~~~~~~
+
+Every gate is moved up first, round after round, and a move is kept only
+when it makes its pin less late at the slow or the fast corner. A gate that
+moves up becomes a load of a higher net, and the net that it leaves loses
+its load and wire. Buffers left without loads are removed after each
+round. Each net on a gate's path is then compared with its delays before
+any move, to the same loads other than the SRAM clock gates. A net slowed
+by more than 0.03 ns (``CTS_SHARED_SLOWDOWN``) has its driver sized among
+the tree's buffers, or, where no size brings it back, a copy of the driver
+is placed beside it on the same input net and takes the moved gates. The
+copy keeps the stage count that the move gave the gate, where a buffer in
+front of the gate would put the removed stage back. A net sped up by more
+than 0.03 ns has its driver sized, or takes delay cells ahead of its
+driver. A few buffer inputs slow a driver by about 0.02 ns, which needs no
+repair. Only when no move helps any pin do the pins' own delay cells go
+in, each the longest of the delay cells and ``clkbuf_2`` that leaves the
+pin not late at either corner. Every pin is then timed again, and the
+whole repeats, up to four passes (``CTS_MACRO_PASSES``).
+
+In release 1.8 each gate was balanced once, in turn, so the gates balanced
+late on the strip joined ``clknet_1_0__f_clk_tap_work_out``, which went
+from 2 to 5 loads, and its driver slowed from 0.405 to 0.633 ns behind the
+gates balanced before them. With all moves first, the same three gates
+slowed that net by 0.148 ns, and a copy of its driver took them. The net
+that a work bank's gate left sped up by 0.185 ns and took a delay
+cell ahead of its driver (release 1.9 run record).
+
+A pin is judged against the registers whose timing its lateness takes
+from. For a port that writes, these are the registers that launch its
+data, mask, address and chip select, whose hold into the macro a late pin
+reduces. For a read-only port they are the registers that capture its read
+data. The pin and the mean of its registers are compared at the same corner
+and derate: the late arrivals at the slow corner and the early ones at the
+fast corner, since the stage loads both.
+
+Window
+~~~~~~
+
+The window is one-sided and belongs to the SRAM clock pins alone. The
+regions and ``hclk`` keep their own tolerance of a third of the skew limit
+(0.05 ns), since the shift mode's hold between ``hclk`` and ``clk`` relies
+on it. The smallest delay step (``clkbuf_2``, 0.12 to 0.16 ns at ss) is
+wider than a window of ±0.05 ns, so a two-sided window would stop on pins
+that are only early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Meaning
+   * - ``CTS_MACRO_LATE``
+     - 0 ns
+     - latest arrival against the judged registers, at ss and at ff
+   * - ``CTS_MACRO_EARLY``
+     - 0.30 ns
+     - a pin earlier than this at ss takes delay cells
+   * - ``CTS_MACRO_PASSES``
+     - 4
+     - passes before a late pin stops the stage
+   * - ``CTS_SHARED_SLOWDOWN``
+     - 0.03 ns
+     - slowdown of a shared driver that is repaired
+
+The late limit leaves room for the drift from the tree stage to the
+sign-off parasitics. On release 1.8's strip the four work bank pins moved
++0.048, +0.048, +0.037 and +0.123 ns at ss against their registers between
+the end of the tree stage and the sign-off parasitics, most of it in the
+difference between the flow's extraction and sign-off's. A pin's lateness
+at ss was 2.33 and 2.45 times its lateness at ff on the two pins measured
+at both, so the largest drift is about +0.053 ns at ff. The tightest bound
+after routing on record was 0.055 ns at ff on a port that writes (release
+1.7's block). At ff this leaves 0.055 - 0.053 = 0.002 ns, and at ss
+0.055 x 2.33 - 0.123 = 0.005 ns, both taken as zero, so a pin may end no
+later than the mean of its registers at either corner.
+
+An early pin costs only the inputs' setup and the read's half period, which
+keep at least +5.8 ns and +2.5 ns at 9.722 ns, so a pin may end up to
+0.30 ns early, about two of the smallest delay steps, before it takes delay
+cells.
+
+A pin still late after the last pass stops the stage with the pin, its
+lateness at both corners and the stage of its path whose delay grew most
+since the pin's own balance. ``make tree-window-fault`` runs the tree stage
+on the placed database with a late limit of -1 ns and passes only when the
+stage stops in this way and writes no database.
+
+Reports
+~~~~~~~
+
+The tree stage's log gives each pin before balancing, at its own balance
+in each pass and after the last pass, at ss and ff, against both register
+sets, and ``reports/cts_macro_pins.txt`` keeps the last. ``make
+clock-report`` gives each pin against both sets at ss, tt and ff, for the
+final database (``REPORT_STAGE=6_final``) and for the tree stage's end
+(``make clock-report-tree``). ``make macro-clock-arrival`` does the same
+after routing with the sign-off parasitics of each corner.
+
+After routing, a pin is bounded at ss by the half-period read (3.25 ns,
+which holds at 9.722 ns as well) and at ff by its layout's own input hold.
+For each kind of port, the port with the worst input hold at ff that ``make
+sram-timing`` gives with the sign-off parasitics sets the bound: its hold,
+with its pin's lateness added back, less the hold goal of +0.05 ns. The
+release reports accept a miss only where ``tb/pending`` has an entry
+``macro-clock-arrival/LEVEL`` for the layout's first level, and ``make
+macro-clock-arrival-listed-fault`` shows a miss without one failing.
 
 Floorplan check
 ---------------

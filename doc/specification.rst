@@ -235,7 +235,9 @@ short-history derivative ``echo_canceller_h512`` (see Layouts). The
 top-level parameter ``HISTORY_DEPTH`` selects the depth. Its default is the
 define ``EC_HISTORY_DEPTH`` when that is given and 1,024 otherwise, because
 a testbench of the sign-off command cannot override a parameter. The
-derivative's design description sets the define to 512.
+derivative's design description sets the define to 512. Any other depth
+stops elaboration with an error, since a depth of 768 would otherwise
+build one bank with a loop delay limit of 764 (``make depth-check-fault``).
 
 .. list-table::
    :header-rows: 1

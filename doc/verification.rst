@@ -1046,7 +1046,7 @@ takes 12 to 24 s for the block's two levels.
    * - ``u_history.u_sram0.u_macro/clk0``
      - 16,472
      - 11.13%
-   * - ``u_history.u_sram1.u_macro/clk0``
+   * - ``u_history.u_sram1.u_bank.u_macro/clk0``
      - 16,393
      - 11.08%
    * - ``u_spectrum.u_sram0.u_macro/clk0``
@@ -1303,7 +1303,10 @@ sets the RTL's ``HISTORY_DEPTH``. The derivative's design description,
 ``design_h512.json``, gives 512, so the sign-off command builds the RTL and
 the bench at 512 for ``echo_canceller_h512``, and ``make bench-4state
 HISTORY_DEPTH=512`` does the same in the four-state simulator. The model
-limits the loop delay to the depth minus 4.
+limits the loop delay to the depth minus 4. ``make depth-check-fault``
+elaborates the RTL in the simulator at 1,024, 512 and 768 and passes only
+when the first two elaborate and 768 stops with the top level's error
+naming the depth. CI and ``make signoff`` run it.
 
 At 1,024 every run keeps its checks and counts of release 1.7: the
 residual stream and the ``INFO`` and ``STATUS`` reads (``+residual_log``)
