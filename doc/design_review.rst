@@ -51,7 +51,11 @@ specification, section History depth, and the floorplan guide, section
 Short-history derivative), by a reviewer who had no part in it and who
 read it with the requirements, the plan, the released RTL, specification
 and flow settings, hunting faults in operation, at limits and mode changes
-and against the budgets. The table keeps
+and against the budgets. Rows T1 to T5 come from a review of the SRAM
+clock pins' balancing after the tree (the floorplan guide, section Clock
+tree), by a reviewer who had no part in it and who read it with release
+1.8's run record, the tree stage script and the after-routing check. The
+table keeps
 each finding with its fix and the test or run that covers it. Tests are named
 by the plusarg of their testbench run.
 
@@ -1038,4 +1042,74 @@ by the plusarg of their testbench run.
        trial global routes (section Short-history derivative); the
        placer spread every trial to 46 to 55% by column, and C3, the
        control, overflowed least and was laid out
+     - fixed
+   * - T1
+     - On the strip, work 0 ``clk1``, work 1 ``clk0`` and work 1 ``clk1``
+       each gained about one gate delay (0.23 to 0.34 ns at ss) by climbing
+       one buffer. Driven from a new buffer at the higher net's driver, each
+       path would keep one buffer stage and more wire, so the pin stays 0.2
+       to 0.3 ns late, and the next climb moves the gate back onto the same
+       net.
+     - high
+     - Every gate climbs first, each climb kept only when its pin ends less
+       late, and the delay cells go in once no climb helps. A shared net
+       that the climbed gates slow by more than 0.03 ns has its driver sized
+       or a copy of the driver, beside it on the same input, takes the
+       climbed gates, which keeps the stage count of the climb.
+     - the strip's tree stage log and ``reports/cts_macro_pins.txt`` in
+       run 41, each pin at its own balance and after the last pass, with
+       ``clknet_1_0__f_clk_tap_work_out`` split for its three climbed
+       gates; run 39 found that the nets the gates leave must be mended
+       too (release 1.9 run record)
+     - fixed
+   * - T2
+     - From the tree stage's end to the sign-off parasitics the strip's work
+       bank pins moved +0.048, +0.048, +0.037 and +0.123 ns at ss, and a
+       pin's ss to ff ratio was 2.33 and 2.45. A pin left at +0.075 ns at
+       the tree stage that moves as work 1 ``clk1`` did ends near +0.085 ns
+       at ff, against 0.055 ns.
+     - high
+     - The SRAM clock pins have a one-sided window of their own, timed at
+       ss and ff at the tree stage, whose late limit of 0 ns leaves room for
+       the largest drift measured (the floorplan guide, section Clock tree).
+     - ``make macro-clock-arrival`` at ss, tt and ff with the sign-off
+       parasitics on each rebuilt layout (run 41)
+     - fixed
+   * - T3
+     - The stage judged every port that reads against its capture
+       registers, while the worst macro-input holds on record (block history
+       0 ``din0[8]``, derivative spectrum 1 ``din0[9]``) are on ports that
+       also write, whose data is launched from the band's tree.
+     - medium
+     - A port that writes is judged against the registers that launch its
+       data, mask, address and chip select, a read-only port against its
+       capture registers, the pin and the registers at the same corner.
+     - the tree stage log, ``make clock-report`` and ``make
+       macro-clock-arrival``, which give each pin against both register
+       sets (run 41)
+     - fixed
+   * - T4
+     - The release reports accepted a failing ``make macro-clock-arrival``
+       whenever ``tb/pending`` held a line starting with
+       ``macro-clock-arrival``, and that line described release 1.7's
+       strip, so a miss at any rebuilt layout would have passed as listed.
+     - medium
+     - The entry goes with the rebuilt layouts. A miss is accepted only
+       with an entry ``macro-clock-arrival/LEVEL`` of the layout's own first
+       level, and each layout's bound at ff comes from its own worst input
+       hold.
+     - ``make macro-clock-arrival-listed-fault`` in the release reports of
+       each layout (run 41): a miss with only another level's entry fails
+     - fixed
+   * - T5
+     - The stage's tolerance of ``CTS_MAX_SKEW`` / 3 (0.05 ns) also balances
+       the regions and brings ``hclk``'s root to ``clk``, so raising it
+       for the pins would move ``hclk``, and a two-sided check at 0.05 ns
+       would stop on pins that are only early, since the smallest delay
+       step is 0.12 to 0.16 ns at ss.
+     - medium
+     - The pins have their own one-sided settings (``CTS_MACRO_LATE``,
+       ``CTS_MACRO_EARLY``), and the region and ``hclk`` tolerance stays.
+     - ``make tree-window-fault``: with a late limit of -1 ns the stage
+       stops on the late pins and writes no database
      - fixed
