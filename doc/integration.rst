@@ -31,8 +31,12 @@ pins, outlines, function and ``INFO`` are release 1.6's. Release 1.8
 adds the short-history derivative, ``echo_canceller_h512``, with a
 512-sample history for the cost-down repeater (section Short-history
 derivative), and rebuilds the three other levels unchanged but for the
-names of the second history bank's cells. Their databases, from run 36,
-are the ones to integrate.
+names of the second history bank's cells. Release 1.9 balances the SRAM
+clock pins anew in the clock tree stage and rebuilds the block, the strip
+and the derivative with it; their ports, pins, outlines, function and
+``INFO`` are release 1.8's, and their clock insertion, SRAM clock pins and
+SRAM timing are given in section Release 1.9. Their databases, from
+run 41, are the ones to integrate.
 
 Clocks
 ------
@@ -1040,6 +1044,143 @@ worst input pin holds by +0.098 ns at the fast corner (``u_history.u_sram0``
 ``din0[8]``), against release 1.6's +3.257 ns and +0.126 ns. Every path
 still holds down to an early factor of 0.
 
+Release 1.9
+-----------
+
+Release 1.9 changes only how the clock tree stage balances the SRAM clock
+pins (the floorplan guide, section Clock tree), so each layout's clock
+tree, hold buffers and routes are new, while its die, pins, macro places
+and supply straps are release 1.8's. The figures below are the sign-off
+command's and the project's checks' in run 41, with the sign-off
+parasitics of each corner.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The figure is the mean arrival at the block's registers from the pin's
+edge, as in section Clock insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Skew at ss
+   * - block (both grades)
+     - ``clk``
+     - 3.963 ns
+     - 2.199 ns
+     - 1.455 ns
+     - 0.307 ns
+   * -
+     - ``hclk``
+     - 3.806 ns
+     - 2.161 ns
+     - 1.436 ns
+     -
+   * - strip
+     - ``clk``
+     - 4.320 ns
+     - 2.391 ns
+     - 1.569 ns
+     - 0.308 ns
+   * -
+     - ``hclk``
+     - 4.026 ns
+     - 2.278 ns
+     - 1.519 ns
+     -
+   * - derivative
+     - ``clk``
+     - 3.914 ns
+     - 2.167 ns
+     - 1.440 ns
+     - 0.268 ns
+   * -
+     - ``hclk``
+     - 3.867 ns
+     - 2.181 ns
+     - 1.454 ns
+     -
+
+Against release 1.8, ``clk`` arrives 0.067 ns later on the block, 0.020 ns
+later on the strip and 0.371 ns earlier on the derivative, whose tree
+builder no longer builds a tree later than it could to spare hold cells.
+The skew was 0.298, 0.329 and 0.419 ns.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+Each used SRAM clock pin ends before the mean of the registers that it is
+judged against at every corner (``make macro-clock-arrival``): for a port
+that writes, the registers that launch its data, mask, address and chip
+select; for a read-only port, those that capture its read data. The table
+gives the latest pin of each layout and corner. At ff the bound is the
+layout's own: the worst input hold of its ports of that kind, with that
+port's lateness added back, less +0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ss (bound 3.25 ns)
+     - tt
+     - ff
+     - ff bound, writing and read-only ports
+   * - block
+     - -0.134 ns (history 0)
+     - -0.062 ns
+     - -0.046 ns (history 0)
+     - 0.031 and 0.259 ns
+   * - strip
+     - -0.058 ns (work 0 ``clk1``)
+     - -0.030 ns
+     - -0.051 ns (work 1 ``clk0``)
+     - 0.012 and 0.244 ns
+   * - derivative
+     - -0.156 ns (history 0)
+     - -0.091 ns
+     - -0.061 ns (history 0)
+     - 0.008 and 0.156 ns
+
+The early pins give the macro inputs more hold and cost the reads a little
+of their half period.
+
+SRAM timing
+~~~~~~~~~~~
+
+``make sram-timing`` with the sign-off parasitics, with the factors of
+section SRAM timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst read at ss
+     - Worst input setup at ss
+     - Worst input hold at ff
+   * - block, 12.152 ns
+     - +4.462 ns (history 1)
+     - +8.123 ns
+     - +0.127 ns (history 0 ``din0[8]``)
+   * - block, 9.722 ns
+     - +3.247 ns (history 1)
+     - +5.693 ns
+     - +0.127 ns
+   * - strip
+     - +4.805 ns (work 0 port 1)
+     - +7.504 ns
+     - +0.162 ns (history 0 ``din0[23]``)
+   * - derivative
+     - +4.661 ns (history 0)
+     - +7.749 ns
+     - +0.149 ns (work 0 ``din0[18]``)
+
+Every path holds down to an early factor of 0.
+
 Strip derivative
 ----------------
 
@@ -1954,6 +2095,18 @@ gates that change their ``INFO`` bits, and that of the other ``hrdata`` bits
 and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
 slave's registers. Its clk insertion at the slow corner is 3.611 ns
 (run 17) against 3.606 ns.
+
+Release 1.9
+~~~~~~~~~~~
+
+Release 1.9's views come from ``make views`` on a checkout of commit
+f3cae57, for the block in ``build/echo_canceller/views`` (both grades), for
+the strip in ``build/echo_canceller_strip/views`` and for the derivative in
+``build/echo_canceller_h512/views``. In run 41, ``make check-views`` read
+them back 80 of 80 (block), 59 of 59 (strip) and 59 of 59 (derivative).
+Die, pins and supply straps are release 1.8's, so the LEF pin positions
+are too, but all three layouts are new. Release 1.8's
+views rebuild from commit 9ffee7e.
 
 Release 1.7
 ~~~~~~~~~~~
