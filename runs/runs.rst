@@ -374,3 +374,40 @@ and corner. Area is the area of all cells and macros.
      - run 36's
      - run 36's
      - run 36's
+   * - :doc:`38_release_1_9` (run 38, release 1.8 rebuilt from ``9ffee7e``, and three versions of the new tree stage on each layout)
+     - sign-off's slack, electrical and clock checks on each trial layout
+     - block: +2.633, +2.578 (+0.203, +0.148 at 9.722 ns); strip: +0.694,
+       +0.659, +0.776; derivative: +1.043, +0.971, +1.051 (func, slow)
+     - 0.00
+     - block +0.075, +0.096; strip +0.097, +0.049 (shift), +0.089;
+       derivative +0.088, +0.087, +0.086 (fast)
+     - block 203, 191; strip 313, 315, 307; derivative 66, 57, 77 tracks
+     - 0
+     - release 1.8's
+   * - :doc:`38_release_1_9` (run 39, ``make signoff --record`` on a clean checkout of ``4264307``, stopped after the block's levels)
+     - sign-off of the block's two levels, ``SIGNOFF OPEN`` on the ``sdc`` tool rows
+     - +2.633 at 12.152 ns, +0.203 at 9.722 ns
+     - 0.00
+     - +0.075 (fast), clock skew 0.415 ns
+     - 203 tracks
+     - 0
+     - not recorded
+   * - :doc:`38_release_1_9` (run 40, ``make signoff --record`` on a clean checkout of ``1657e1c``)
+     - ``SIGNOFF OPEN`` at each level on the ``sdc`` tool rows; make exited
+       2 on the tree stage fault's crash at the derivative
+     - run 41's
+     - run 41's
+     - run 41's
+     - run 41's
+     - run 41's
+     - run 41's
+   * - :doc:`38_release_1_9` (run 41, ``make signoff --record`` on a clean checkout of ``f3cae57``, release 1.9, all four levels)
+     - sign-off, ``SIGNOFF OPEN`` at each level (29 passed each, ``sdc``
+       open on tool rows); make exited 0 in 102 min 27 s
+     - block: +2.578 at 12.152 ns, +0.148 at 9.722 ns; strip: +0.776;
+       derivative: +1.051 (func, slow)
+     - 0.00
+     - block +0.096, strip +0.089, derivative +0.086 (fast)
+     - global route: block 191, strip 307, derivative 77 tracks
+     - 0
+     - block 2,068,563; strip 2,077,057; derivative 1,774,940 (cells and macros)
