@@ -16,8 +16,10 @@ module ec_history
   input  logic        tx_strobe,
   output logic        tx_drop,
 
-  // Window read, one per slot
+  // Window read, one per slot, and the pairing count's events
   input  logic        history_read,
+  input  logic        rx_strobe,
+  input  logic        pair_start,
   input  logic [10:0] pair_count,
   input  logic [9:0]  loop_delay,
   output logic [23:0] window_sample
@@ -26,16 +28,22 @@ module ec_history
   // One 512-word bank for each 512 samples
   localparam int BANKS = DEPTH / 512;
   localparam int NUMBER_BITS = $clog2(DEPTH);
+  localparam int LEAD_BITS = NUMBER_BITS + 2;
+  localparam logic signed [LEAD_BITS-1:0] LEAD_MAX = {1'b0, {(LEAD_BITS-1){1'b1}}};
+  localparam logic signed [LEAD_BITS-1:0] LEAD_MIN = {1'b1, {(LEAD_BITS-1){1'b0}}};
 
   logic [9:0]  delay;
   logic [NUMBER_BITS-1:0] read_number;
   logic        read_negative;
-  logic        read_unwritten;
+  logic        read_ahead;
+  logic        pending_next;
+  logic signed [LEAD_BITS-1:0] pair_lead;
+  logic        lead_clk;
   logic        write_issue;
   logic        write_pending;
   logic        hold_load;
   logic [23:0] hold_data;
-  logic [NUMBER_BITS:0] written_count;
+  logic [NUMBER_BITS-1:0] written_count;
   logic [BANKS-1:0] read_banks;
   logic [BANKS-1:0] write_banks;
   logic [BANKS-1:0] port_enable;
@@ -67,9 +75,16 @@ module ec_history
   assign read_number = pair_count[NUMBER_BITS-1:0] + NUMBER_BITS'(1) - delay[NUMBER_BITS-1:0];
   assign read_negative = ~pair_count[10] & ({1'b0, pair_count[9:0]} + 11'd1 < {1'b0, delay});
 
-  // Read zero from a word not yet written since reset, so that an
-  // undelivered sample never reaches the window
-  assign read_unwritten = ~written_count[NUMBER_BITS] & (read_number >= written_count[NUMBER_BITS-1:0]);
+  // Read zero from a word whose sample is not yet written: one never
+  // written since reset, or one above the newest write, as while the
+  // transmitted strobes stop and the pairing count runs on. The read asks
+  // for sample P + 1 - D, with P the pairing count and W the written count,
+  // so it is ahead of the writes when P - W >= D - 1. pair_lead holds P - W
+  // without wrapping: it follows each pairing step and each write, and it is
+  // set where the pairing is fixed, to the samples taken but not yet written
+  // (the waiting one). It saturates far beyond any loop delay, on both sides.
+  assign read_ahead = ~pair_lead[LEAD_BITS-1] &
+                      ({1'b0, pair_lead[LEAD_BITS-2:0]} + LEAD_BITS'(1) >= LEAD_BITS'(delay));
 
   // Bank of the read and of the write
   if (BANKS == 2) begin : g_two_banks
@@ -90,6 +105,7 @@ module ec_history
   assign tx_drop = tx_strobe & history_read & write_pending;
   assign write_issue = ~history_read & (tx_strobe | write_pending);
   assign hold_load = tx_strobe & (history_read | write_pending) & ~tx_drop;
+  assign pending_next = hold_load | (write_pending & history_read);
 
   // Both gates, and the read gate below, also open while rst_n is
   // asserted, so that the read flags take their reset at a clock edge in a
@@ -125,14 +141,14 @@ module ec_history
       write_pending <= 1'b0;
       written_count <= '0;
     end else begin
-      write_pending <= hold_load | (write_pending & history_read);
+      write_pending <= pending_next;
       if (history_read) begin
         port_enable <= read_banks;
         port_write <= 1'b0;
       end else if (write_issue) begin
         port_enable <= write_banks;
         port_write <= 1'b1;
-        written_count <= {written_count[NUMBER_BITS] | (&written_count[NUMBER_BITS-1:0]), written_count[NUMBER_BITS-1:0] + NUMBER_BITS'(1)};
+        written_count <= written_count + NUMBER_BITS'(1);
       end else begin
         port_enable <= '0;
         port_write <= 1'b0;
@@ -142,6 +158,26 @@ module ec_history
 
   always_ff @(posedge clk) begin
     port_address <= history_read ? read_number[8:0] : written_count[8:0];
+  end
+
+  // Count the pairing's lead over the writes
+  ec_clock_gate u_lead_gate (
+    .clk     (clk),
+    .enable  (rx_strobe | write_issue | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (lead_clk)
+  );
+
+  always_ff @(posedge lead_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_lead <= '0;
+    end else if (pair_start) begin
+      pair_lead <= LEAD_BITS'(pending_next);
+    end else if (rx_strobe && !write_issue && pair_lead != LEAD_MAX) begin
+      pair_lead <= pair_lead + LEAD_BITS'(1);
+    end else if (write_issue && !rx_strobe && pair_lead != LEAD_MIN) begin
+      pair_lead <= pair_lead - LEAD_BITS'(1);
+    end
   end
 
   // Keep the bank and zero flag of the read
@@ -156,7 +192,7 @@ module ec_history
     if (!rst_n) begin
       read_zero <= 1'b1;
     end else begin
-      read_zero <= read_negative | read_unwritten;
+      read_zero <= read_negative | read_ahead;
     end
   end
 

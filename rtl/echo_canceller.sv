@@ -218,6 +218,8 @@ module echo_canceller #(
     .tx_strobe     (tx_strobe),
     .tx_drop       (tx_drop),
     .history_read  (history_read),
+    .rx_strobe     (rx_strobe),
+    .pair_start    (pair_start),
     .pair_count    (pair_count),
     .loop_delay    (active.loop_delay),
     .window_sample (window_sample)

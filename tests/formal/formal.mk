@@ -83,9 +83,9 @@ HISTORY_GATE_CHECK := $(HISTORY_GATE_SOURCES)/make_miter.py $(HISTORY_GATE_SOURC
 $(HISTORY_GATE)/mutant/ec_history_mutant.sv: rtl/ec_history.sv
 	mkdir -p $(@D)
 	sed -e "3s/^module ec_history$$/module ec_history_mutant/" \
-	  -e "150s/(history_read | ~rst_n)/(history_read | rst_n)/" $< >$@
+	  -e "186s/(history_read | ~rst_n)/(history_read | rst_n)/" $< >$@
 	if [ "$$(diff $< $@ | grep -c '^>')" != 2 ]; then \
-	  echo "history_gate: lines 3 and 150 of $< no longer read module ec_history and (history_read | ~rst_n)"; exit 1; fi
+	  echo "history_gate: lines 3 and 186 of $< no longer read module ec_history and (history_read | ~rst_n)"; exit 1; fi
 $(HISTORY_GATE)/control/ec_sample_in.sv: rtl/ec_sample_in.sv
 	mkdir -p $(@D)
 	sed "137s/(off_schedule | ~paired | tx_slip | tx_rephase)/(off_schedule | ~paired | tx_rephase)/" $< >$@
@@ -138,7 +138,7 @@ mutant-proof-history: $(HISTORY_GATE)/mutant.il $(HISTORY_GATE)/miter_mutant.sv
 	  exit 1; \
 	fi; \
 	echo "history_gate: reach found a differing window sample at a strobe at step $$step in $$seconds s"; \
-	echo "mutant-proof-history: PASS$(HISTORY_GATE_AT), with the read gate mutant of rtl/ec_history.sv line 150 the strobe after every differing window sample is a pair_start"
+	echo "mutant-proof-history: PASS$(HISTORY_GATE_AT), with the read gate mutant of rtl/ec_history.sv line 186 the strobe after every differing window sample is a pair_start"
 
 # See the check fail on the mutant with pair_start lacking tx_slip
 mutant-proof-history-control: $(HISTORY_GATE)/control.il $(HISTORY_GATE)/miter_control.sv
