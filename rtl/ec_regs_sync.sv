@@ -47,7 +47,6 @@ module ec_regs_sync
   // Bring each reset into the other domain
   logic rst_n_hclk;
   logic hresetn_clk;
-  logic handshake_hclk_rst_n;
   logic handshake_clk_rst_n;
 
   ec_reset_sync u_rst_n_hclk (
@@ -64,15 +63,15 @@ module ec_regs_sync
     .rst_n_sync (hresetn_clk)
   );
 
-  assign handshake_hclk_rst_n = hresetn && rst_n_hclk;
-  assign handshake_clk_rst_n = rst_n && hresetn_clk;
-
   // Follow the clk reset in hclk
-  // The released reset goes through one more synchronizer, so that the hclk
-  // logic that reads it never sees its asynchronous assertion directly.
+  // rst_n reaches the hclk half only through this second synchronizer, and
+  // clears it synchronously, so that nothing that the AHB slave reads ever
+  // changes at the asynchronous assertion. hclk_cleared is 1 from the first
+  // clearing edge and under hresetn.
   logic clk_running;
   logic clk_running_last;
   logic resend;
+  logic hclk_cleared;
 
   ec_sync #(.RESET_VALUE(1'b1)) u_clk_running (
     .clk   (hclk),
@@ -84,8 +83,10 @@ module ec_regs_sync
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       clk_running_last <= 1'b1;
+      hclk_cleared <= 1'b1;
     end else begin
       clk_running_last <= clk_running;
+      hclk_cleared <= !clk_running;
     end
   end
 
@@ -97,8 +98,11 @@ module ec_regs_sync
   logic set_request;
   logic set_ack_hclk;
 
-  always_ff @(posedge hclk or negedge handshake_hclk_rst_n) begin
-    if (!handshake_hclk_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      send <= 1'b0;
+      set_request <= 1'b0;
+    end else if (!clk_running) begin
       send <= 1'b0;
       set_request <= 1'b0;
     end else begin
@@ -109,9 +113,12 @@ module ec_regs_sync
     end
   end
 
-  ec_sync u_set_ack_sync (
+  // The clk half's reset also clears its acknowledge. With three stages here
+  // against the two of clk_running, that change never reaches the hclk half
+  // before clk_running has fallen, so it never reads as an acknowledge.
+  ec_sync #(.STAGES(3)) u_set_ack_sync (
     .clk   (hclk),
-    .rst_n (handshake_hclk_rst_n),
+    .rst_n (hresetn),
     .d     (set_ack),
     .q     (set_ack_hclk)
   );
@@ -127,10 +134,14 @@ module ec_regs_sync
   logic       select_clock;
   logic       data_clock;
 
-  assign read_arrived = read_waiting && (read_ack_hclk == read_request);
+  assign read_arrived = read_waiting && clk_running && (read_ack_hclk == read_request);
 
-  always_ff @(posedge hclk or negedge handshake_hclk_rst_n) begin
-    if (!handshake_hclk_rst_n) begin
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      read_request <= 1'b0;
+      read_waiting <= 1'b0;
+      read_done <= 1'b0;
+    end else if (!clk_running) begin
       read_request <= 1'b0;
       read_waiting <= 1'b0;
       read_done <= 1'b0;
@@ -147,22 +158,22 @@ module ec_regs_sync
 
   ec_clock_gate u_select_gate (
     .clk     (hclk),
-    .enable  (read_start | ~handshake_hclk_rst_n),
+    .enable  (read_start | ~hresetn),
     .scan_en (scan_en),
     .gclk    (select_clock)
   );
 
-  always_ff @(posedge select_clock or negedge handshake_hclk_rst_n) begin
-    if (!handshake_hclk_rst_n) begin
+  always_ff @(posedge select_clock or negedge hresetn) begin
+    if (!hresetn) begin
       read_select <= '0;
     end else begin
       read_select <= {read_status, read_index};
     end
   end
 
-  ec_sync u_read_ack_sync (
+  ec_sync #(.STAGES(3)) u_read_ack_sync (
     .clk   (hclk),
-    .rst_n (handshake_hclk_rst_n),
+    .rst_n (hresetn),
     .d     (read_ack),
     .q     (read_ack_hclk)
   );
@@ -200,6 +211,29 @@ module ec_regs_sync
   logic       cancel_due;
   ec_config_t pending;
   logic       pending_clock;
+
+  // Hold the clk half of the handshakes after rst_n until the hclk half is
+  // clear, because a short rst_n can end before the hclk half sees it, and a
+  // toggle left from before the reset would then read as a request
+  logic hclk_cleared_clk;
+  logic rejoined;
+
+  ec_sync u_hclk_cleared_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (hclk_cleared),
+    .q     (hclk_cleared_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rejoined <= 1'b0;
+    end else if (hclk_cleared_clk) begin
+      rejoined <= 1'b1;
+    end
+  end
+
+  assign handshake_clk_rst_n = rst_n && hresetn_clk && (rejoined || test_mode);
 
   ec_sync u_set_request_sync (
     .clk   (clk),
@@ -369,15 +403,17 @@ module ec_regs_sync
 
   assign readback_index = read_target[5:0];
 
+  // Keep the result through rst_n, because the hclk half may be taking it
+  // when rst_n asserts
   ec_clock_gate u_result_gate (
     .clk     (clk),
-    .enable  (read_step[1] | ~rst_n),
+    .enable  (read_step[1] | ~hresetn_clk),
     .scan_en (scan_en),
     .gclk    (result_clock)
   );
 
-  always_ff @(posedge result_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge result_clock or negedge hresetn_clk) begin
+    if (!hresetn_clk) begin
       read_result <= '0;
     end else if (read_target[6]) begin
       read_result <= status_word;
