@@ -36,8 +36,19 @@ reason = "the slave takes SEQ as NONSEQ and BUSY as IDLE, so only htrans[1] deci
 # Crossings between clk and hclk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs_sync.set_request", "u_regs_sync.set_ack", "u_regs_sync.read_request", "u_regs_sync.read_ack"]
-reason = "the toggles of the register set and tap read handshakes, each into a two-stage synchronizer"
+from = ["u_regs_sync.set_request", "u_regs_sync.read_request"]
+reason = "the request toggles of the register set and tap read handshakes, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_sync.set_ack", "u_regs_sync.read_ack"]
+stages = 3
+reason = "the acknowledge toggles, each into a three-stage synchronizer, so that the clk half's reset of an acknowledge reaches the hclk half no earlier than clk_running falls and never reads as an acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_sync.hclk_cleared"]
+reason = "the hclk half's cleared flag into a two-stage synchronizer, for which the clk half's handshakes wait after rst_n"
 
 [[crossing]]
 scheme = "qualified"
@@ -55,15 +66,22 @@ reason = "the tap or status index stays still while its read request is in fligh
 scheme = "qualified"
 from = ["u_regs_sync.read_result"]
 to = ["u_regs_sync.read_data"]
-reason = "the read result stays still until the read is acknowledged, and hclk loads it only on the synchronized acknowledge"
+reason = "the read result stays still until the read is acknowledged, also through rst_n, which does not reset it, and hclk loads it only on the synchronized acknowledge"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_rst_sync.stage1", "u_rst_sync.stage2", "u_regs_sync.u_rst_n_hclk.stage1", "u_regs_sync.u_rst_n_hclk.stage2"]
+to = ["u_rst_sync.stage1", "u_rst_sync.stage2"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through a reset synchronizer in each domain"
+reason = "rst_n is asserted asynchronously and released through the clk domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_regs_sync.u_rst_n_hclk.stage1", "u_regs_sync.u_rst_n_hclk.stage2"]
+modes = ["func"]
+reason = "rst_n into the hclk half of the handshakes: its hclk reset synchronizer asserts at once, and its output feeds only a second synchronizer (clk_running), which clears that half at hclk edges and sets COMMIT.CLK_RESET, so that the AHB slave never sees the assertion itself"
 
 [[crossing]]
 scheme = "reset"
