@@ -699,14 +699,33 @@ proc climb_gate {gate pin registers} {
     move_loads [list $input] $higher
     estimate_parasitics -placement
     set after [lateness_of $pin $registers]
+    set steps 1
+
+    # A gate far from its branch gains nothing from a climb onto a weak
+    # driver, whose delay grows by the gate's wire, while the stronger driver
+    # above it can take that wire: look one driver further up before giving
+    # up
+    if {[worst_of $after] >= [worst_of $lateness] - 0.001} {
+      set upper [driver_of $higher]
+      if {[climbable $upper]} {
+        move_loads [list $input] [[$upper findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [lateness_of $pin $registers]
+        set steps 2
+      }
+    }
     if {[worst_of $after] >= [worst_of $lateness] - 0.001} {
       move_loads [list $input] $net
       estimate_parasitics -placement
       break
     }
     lappend ::left_nets [$net getName]
+    if {$steps == 2} {
+      puts [format "cts: %s climbs two stages at once, over %s and %s, %+.3f ns" \
+        [$gate getName] [$driver getName] [$upper getName] [expr {[worst_of $after] - [worst_of $lateness]}]]
+    }
     set lateness $after
-    incr climbed
+    incr climbed $steps
   }
   return $climbed
 }
