@@ -138,7 +138,8 @@ Register map.
 The set becomes active at the next boundary strobe (``pil_symbol_start``),
 except ``CTRL.CANCEL_EN``, which takes effect at the first ``rx_valid``
 strobe after the set arrives. A set that arrives less than 16 clocks before
-a boundary strobe can take effect there or at the next one.
+a boundary strobe, or in its clock, can take effect there or at the next
+one.
 
 A change of loop delay, transmit delay or window clears both coefficient
 sets, both spectra and the main-path gains, drops a running update and
@@ -391,7 +392,9 @@ samples) lasts 9,792 clocks, so the last pilot of symbol m must be accepted
 at most 6,156 clocks after the first sample of symbol m+1 reaches the
 receive port. For a symbol of L clocks the limit is L - 3,636 clocks. A set
 that misses its boundary is counted in ``STATUS.MISS_COUNT`` and waits for
-the next one.
+the next boundary, unless a ``pil_last`` starts another update first, which
+discards it. A demodulator that misses this limit at every symbol therefore
+gets no new set into use.
 
 ``pil_ready`` is also low from the clock after the ``pil_last`` pilot is
 accepted until the update has read both spectra, about 2,160 clocks (one

@@ -180,7 +180,9 @@ dropped: its sample is not written, takes no number and does not count in
 the pairing, and every later sample keeps its place. It still counts for the
 schedule check. A strobe is dropped only when ``tx_valid`` is high in every
 clock from one history read to the next, which no stream near its
-nine-clock schedule does.
+nine-clock schedule does. While ``rx_valid`` is stopped, the slots run on at
+the phase of the last accepted strobe, and from the release of ``rst_n``
+before the first one.
 
 Release 1.3 did not check the transmitted schedule. ECO 2 set the bit as
 above but kept release 1.3's pairing and history, so a transmitted strobe in
@@ -282,7 +284,9 @@ Pilot path
 ----------
 
 The demodulator delivers pilots in carrier order over ``pil_valid`` and
-``pil_ready``. A pilot is accepted in a clock where both are high. The block
+``pil_ready``. A pilot is accepted in a clock where both are high.
+``pil_valid`` may fall, and the pilot change, in any clock before it is
+taken. The block
 accepts at most one pilot in every two clocks: ``pil_ready`` is never high in
 two successive clocks. ``pil_ready`` is also low while ``rst_n`` is asserted,
 while the spectra are being cleared, and from the clock after the last pilot of
@@ -389,7 +393,8 @@ Update
 ------
 
 After ``pil_last`` is accepted, the block makes an update from both spectra if
-``CTRL.UPDATE_EN`` is set in the active set and no update is running. A
+``CTRL.UPDATE_EN`` is set in the active set and no update is running. An
+update starts two clocks after its ``pil_last`` is accepted. A
 ``pil_last`` that comes while an update runs starts no update. The update takes
 the spectra as they are after the pilot marked ``pil_last``, the gains G_c at
 that pilot, the active coefficient set and the active register set at its
@@ -500,10 +505,12 @@ Symbol boundary and swap
 The demodulator asserts ``pil_symbol_start`` in the clock of the ``rx_valid``
 strobe that comes four samples before the first received sample of a symbol.
 Call that strobe n. If a shadow set is ready at the clock of strobe n, it
-becomes the active set for received sample n+4 and every later sample; samples
-up to n+3 use the old set. No estimate mixes two sets. If an update is running
-and not ready at strobe n, ``STATUS.MISS_COUNT`` counts one, and its set waits
-for the next boundary.
+becomes the active set for received sample n+4 and every later sample, unless
+an update starts before that swap, which discards it. Samples up to n+3 use
+the old set. No estimate mixes two sets. If an update is running and not ready
+at strobe n, ``STATUS.MISS_COUNT`` counts one, and its set waits for the next
+boundary, unless a ``pil_last`` starts another update first, which discards
+it.
 
 ``pil_symbol_start`` is read only in a clock with an accepted ``rx_valid``
 strobe.
@@ -520,6 +527,13 @@ set is sent again after ``rst_n``. A commit while ``BUSY`` is 1 ends with an
 ERROR response and changes nothing. A new set replaces one that is still
 pending.
 
+The set arrives in the ``clk`` domain at most one ``hclk`` cycle and four
+``clk`` clocks after the ``hclk`` edge that ends the commit's data phase, or
+one clock later when a synchronizer settles late. ``BUSY`` falls three or
+four ``hclk`` cycles after the arrival. The ``clk`` side takes no set from a
+boundary strobe until the swap that follows it, so a set committed in that
+time arrives two clocks after the swap.
+
 The ``clk`` side holds the set that arrived as pending. The pending set becomes
 the active set at the next boundary strobe (``pil_symbol_start``), with these
 exceptions:
@@ -528,8 +542,8 @@ exceptions:
   set arrives, without waiting for a boundary. When a set becomes active at a
   boundary after a newer set has already arrived, the enable keeps the newer
   set's value.
-* A set that arrives less than 16 clocks before a boundary strobe may take
-  effect at that boundary or at the next one.
+* A set that arrives less than 16 clocks before a boundary strobe, or in its
+  clock, may take effect at that boundary or at the next one.
 
 When the loop delay, transmit delay or window field of the new active set
 differs from the old one (the fields as written, before any limit), both coefficient sets and both spectra are cleared, the
