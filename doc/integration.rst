@@ -74,10 +74,11 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``hresetn`` the ``hclk`` domain. Both
 are active low and asserted asynchronously. Each must be held low for at
 least 40 ns, two periods of ``hclk``. A reset of one domain alone reaches
-the other domain through a reset synchronizer whose assertion is
-asynchronous, so a pulse of that length clears both halves of every
-handshake. You can assert them together or alone, and release them in
-either order.
+the other domain through a reset synchronizer, and a pulse of that length
+clears both halves of every handshake (specification, Clocks and resets).
+The AHB slave never sees the asynchronous assertion of ``rst_n``: its
+``hclk`` half is cleared from ``COMMIT.CLK_RESET``. You can assert the resets
+together or alone, and release them in either order.
 
 At power-up, use this sequence:
 

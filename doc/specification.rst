@@ -54,9 +54,15 @@ an ``hclk`` edge. The slave accepts an address phase in the first ``hclk``
 cycle after ``hresetn`` rises.
 
 The minimum length of each reset is 40 ns, two periods of the slower clock.
-A reset of one domain alone is seen by the other domain through a reset
-synchronizer whose assertion is asynchronous, so a pulse of the minimum
-length clears both halves of every handshake.
+A reset of one domain alone reaches the other domain through a reset
+synchronizer. ``hresetn`` clears the ``clk`` half of every handshake as it
+asserts. ``rst_n`` reaches the ``hclk`` half through a second synchronizer,
+which sets ``COMMIT.CLK_RESET``, and the ``hclk`` half is cleared at the
+``hclk`` edge after ``CLK_RESET`` rises and held clear while it is 1, so that
+no AHB response changes at the asynchronous assertion. After ``rst_n`` the
+``clk`` half takes no request until the ``hclk`` half has been cleared. A
+pulse of the minimum length therefore clears both halves of every
+handshake.
 
 A reset of one domain alone has these effects:
 
@@ -91,7 +97,8 @@ Transmitted samples are numbered from 0, the first one accepted after
 ``rst_n``, and written into the history, which holds the last 1,024 samples
 (512 in the short-history derivative, see History depth). A dropped strobe
 (see Schedule errors) takes no number. A history sample with a
-negative number reads as zero.
+negative number reads as zero. So does a sample whose number lies above the
+newest transmitted sample, as while the transmitted strobes stop.
 
 For each received sample the block needs the number of the newest transmitted
 sample at or before it. The pairing is fixed once and then counted, never
