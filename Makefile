@@ -191,10 +191,16 @@ $(STAMPS)/5_4_eco_shift.sha256: $(RESULTS)/5_3_eco_func.odb flow/eco.tcl constra
 $(RESULTS)/5_4_eco_shift.odb: $(STAMPS)/5_4_eco_shift.sha256
 	ECO_MODE=shift ECO_FROM=5_3_eco_func ECO_TO=5_4_eco_shift $(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco_shift.log
 
-# Hold repair at the fast corner alone, on its own extraction
-$(STAMPS)/5_5_hold_fast.sha256: $(RESULTS)/5_4_eco_shift.odb flow/hold_fast.tcl $(LAYOUT_INPUTS)
+# Hold repair at the fast corner alone, on its own extraction, in the
+# functional mode and then in the shift mode, each in a session of its own.
+# The shift mode's repair above loads both corners with the maximum RC rules,
+# and sign-off read its hold at ff 0.045 ns below that repair's figure.
+$(STAMPS)/5_5_hold_fast.sha256: $(RESULTS)/5_4_eco_shift.odb flow/hold_fast.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
 $(RESULTS)/5_5_hold_fast.odb: $(STAMPS)/5_5_hold_fast.sha256
-	$(LAYOUT) flow/hold_fast.tcl 2>&1 | tee $(LOGS)/5_5_hold_fast.log
+	HOLD_FAST_MODE=func HOLD_FAST_FROM=5_4_eco_shift HOLD_FAST_TO=5_5_hold_fast_func \
+	  $(LAYOUT) flow/hold_fast.tcl 2>&1 | tee $(LOGS)/5_5_hold_fast_func.log
+	HOLD_FAST_MODE=shift HOLD_FAST_FROM=5_5_hold_fast_func HOLD_FAST_TO=5_5_hold_fast \
+	  $(LAYOUT) flow/hold_fast.tcl 2>&1 | tee $(LOGS)/5_5_hold_fast.log
 
 # Fill, the final database and its GDS with the cells' and SRAMs' layouts
 finish: $(RESULTS)/6_final.gds

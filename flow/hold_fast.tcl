@@ -1,8 +1,9 @@
 # Hold repair at the fast corner alone
 
 source flow/common.tcl
-load_stage 5_4_eco_shift fast
-read_constraints_after_tree constraints/func.sdc
+set mode $::env(HOLD_FAST_MODE)
+load_stage $::env(HOLD_FAST_FROM) fast constraints/$mode.sdc
+read_constraints_after_tree constraints/$mode.sdc
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 
 # Time hold at the fast corner alone with the minimum RC rules, as sign-off
@@ -39,10 +40,10 @@ puts "hold_fast: [llength $kept] cells kept from resizing during the repair"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
-set drc $::env(REPORTS)/5_5_hold_fast_drc.rpt
+set drc $::env(REPORTS)/$::env(HOLD_FAST_TO)_drc.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $drc -verbose 1
-if {[check_antennas -report_file $::env(REPORTS)/5_5_hold_fast_antenna.rpt]} {
+if {[check_antennas -report_file $::env(REPORTS)/$::env(HOLD_FAST_TO)_antenna.rpt]} {
   repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $drc -verbose 1
@@ -54,4 +55,4 @@ report_design_area
 # Judge hold and TNS only. The worst setup slack of the fast corner says
 # nothing of the slow corner's, which this stage does not load, but any
 # negative setup slack here is a real failure.
-save_guarded_stage 5_5_hold_fast $start_figures $::env(RESULTS)/5_4_eco_shift.odb {hold tns}
+save_guarded_stage $::env(HOLD_FAST_TO) $start_figures $::env(RESULTS)/$::env(HOLD_FAST_FROM).odb {hold tns}
