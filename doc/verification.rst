@@ -978,8 +978,12 @@ runs, both in the enable of a clock gate that opens in reset:
   released only after a rising ``clk`` edge, as the reset synchronizer
   does, and a loop delay that changes only in reset or in the clock after
   a shift, where the active set loads at the swap point. ``clk`` itself
-  may toggle at any step. A second task finds a trace from reset in which such a
-  sample does reach a strobe, so the check is not vacuous. That these
+  may toggle at any step. The invariants bound the pairing's lead over the
+  writes while the transmitted strobes keep their schedule (at most the
+  waiting sample, less one for a sample taken since the received strobe),
+  so that the read is then never ahead of the writes. A second task finds a
+  trace from reset in which such a sample does reach a strobe, so the check
+  is not vacuous. That these
   samples reach no cancelled residual is argued from the residual stage
   and not proved. The ``pair_start`` starts TAPS + 4 = 28 uncancelled
   residuals, its own included, and a sample shifted in before strobe r + 1
@@ -987,22 +991,19 @@ runs, both in the enable of a clock gate that opens in reset:
   window after a shift feeds the estimate two strobes ahead. Every later
   strobe at which the pairing is fixed, such as an off-schedule one,
   starts the count again. ``make mutant-proof-history-control`` must see
-  the check fail when ``pair_start`` loses its ``tx_slip`` term, and does
-  with a trace from reset, of 69 to 111 steps in the runs so far, since
-  the search does not always end at the same trace. The two targets take
-  two to six minutes. The mutant is equivalent, so it has no test.
+  the check fail when ``pair_start`` loses its ``tx_slip`` term. The reach
+  and control tasks search from reset by bounded model checking up to 200
+  steps, with an edge of ``clk`` at every step after the release and the
+  shortest loop delay, which keeps the traces short enough to find: the
+  reach trace ends at step 69 and the control's at step 75. The two targets
+  take about a minute. The mutant is equivalent, so it has no test.
 
   With ``HISTORY_DEPTH=512`` the same targets build the pair at the
-  derivative's depth, in a folder of their own. The invariants follow the
-  depth, and two change in substance. The written count turns sticky at
-  512 while the transmitted count runs on, so the equality between them
-  compares the transmitted count with its bits above 8 folded into the
-  sticky bit; at 1,024 the fold changes nothing. And once the transmitted
-  count is sticky, the written count must be too, since without that the
-  induction starts from an unreachable state (1,536 sent, 511 written and
-  not sticky, a write waiting). At 512 the prove task passes at depth 4,
-  the reach task finds its trace (at steps 75 to 89 in the runs so far), and the control fails
-  with a trace from reset (at steps 75 to 77), in about four minutes.
+  derivative's depth, in a folder of their own, and the invariants follow
+  the depth. The transmitted count's low bits equal the written count plus
+  the waiting sample at either depth. At 512 the prove task passes at depth
+  4, the reach trace ends at step 69 and the control's at step 75, in about
+  35 seconds.
 
 Macro clock activity
 --------------------

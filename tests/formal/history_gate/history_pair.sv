@@ -49,7 +49,8 @@ module history_pair
   ) u_original (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .tx_sample_i(tx_sample_i), .tx_sample_q(tx_sample_q), .tx_strobe(tx_strobe),
-    .tx_drop(original_drop), .history_read(history_read), .pair_count(pair_count),
+    .tx_drop(original_drop), .history_read(history_read), .rx_strobe(rx_strobe),
+    .pair_start(pair_start), .pair_count(pair_count),
     .loop_delay(loop_delay), .window_sample(original_sample)
   );
 
@@ -59,7 +60,8 @@ module history_pair
   ) u_mutant (
     .clk(clk), .rst_n(rst_n), .scan_en(scan_en),
     .tx_sample_i(tx_sample_i), .tx_sample_q(tx_sample_q), .tx_strobe(tx_strobe),
-    .tx_drop(mutant_drop), .history_read(history_read), .pair_count(pair_count),
+    .tx_drop(mutant_drop), .history_read(history_read), .rx_strobe(rx_strobe),
+    .pair_start(pair_start), .pair_count(pair_count),
     .loop_delay(loop_delay), .window_sample(mutant_sample)
   );
 

@@ -53,7 +53,7 @@ if banks == 2:
 module, ports = read_ports(rtlil_path)
 
 # See that the model was built at the depth
-for name, size in (("read_number", depth_bits), ("written_count", depth_bits + 1)):
+for name, size in (("read_number", depth_bits), ("written_count", depth_bits), ("pair_lead", depth_bits + 2)):
     found = ports.get(f"u_original.{name}", (None, 0))[1]
     if found != size:
         fail(f"u_original.{name} has {found} bits in {rtlil_path}, where a depth of {depth} gives {size}")

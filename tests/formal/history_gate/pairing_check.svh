@@ -13,9 +13,10 @@
   wire        tx_taken = \u_sample_in.tx_taken ;
   wire [10:0] tx_seen = \u_sample_in.tx_seen ;
   wire [10:0] tx_count = \u_sample_in.tx_count ;
-  wire [NUMBER_BITS:0] written_count = \u_original.written_count ;
+  wire [NUMBER_BITS-1:0] written_count = \u_original.written_count ;
+  wire signed [NUMBER_BITS+1:0] pair_lead = \u_original.pair_lead ;
   wire        write_pending = \u_original.write_pending ;
-  wire        zero_now = \u_original.read_negative | \u_original.read_unwritten ;
+  wire        zero_now = \u_original.read_negative | \u_original.read_ahead ;
 
   // Read flags, with the bank flag only where there are two banks
   wire [BANKS-1:0] read_now;
@@ -31,18 +32,6 @@
     assign original_flags = \u_original.read_zero ;
     assign mutant_flags = \u_mutant.read_zero ;
   end
-
-  function [NUMBER_BITS:0] advance(input [NUMBER_BITS:0] count);
-    advance = {count[NUMBER_BITS] | (&count[NUMBER_BITS-1:0]), count[NUMBER_BITS-1:0] + 1'b1};
-  endfunction
-
-  // Give a transmitted count in the written count's bits. With 512 words the
-  // written count wraps at 512 and sets its sticky bit there, where the
-  // transmitted count still counts to 1,024, so bit 9 joins the sticky bit.
-  // With 1,024 words the two counts are equal.
-  function [NUMBER_BITS:0] fold(input [10:0] count);
-    fold = {|count[10:NUMBER_BITS], count[NUMBER_BITS-1:0]};
-  endfunction
 
   // Count the samples taken up to the last received strobe
   reg [10:0] taken_at_rx;
@@ -114,6 +103,14 @@
     // where the active set loads at the swap point
     if (!first && loop_delay != past_delay) assume (!rst_n || after_shift);
 
+`ifdef MONITOR_ONLY
+    // Run the searches with an edge of clk at every step once rst_n is
+    // released, and with the shortest loop delay, which keeps their traces
+    // short enough to find
+    if (!first && rst_n && past_rst_n) assume (clk != past_clk);
+    assume (loop_delay == 10'd0);
+`endif
+
     // Check the copies, the counts and the pairing. MONITOR_ONLY leaves
     // the last check alone, for a search from reset without the invariants.
     if (!first) begin
@@ -123,21 +120,16 @@
       assert (!after_shift || phase_count == 4'd6);
       assert (tx_gap <= 4'd10);
       assert (tx_gap != 4'd0 || (tx_count == 11'd0 && pair_count == 11'd0 && !paired &&
-                                 written_count == 0 && !write_pending &&
+                                 written_count == 0 && !write_pending && pair_lead == 0 &&
                                  taken_at_rx == 11'd0 && !taken_since_rx));
-      assert (fold(tx_count) == (write_pending ? advance(written_count) : written_count));
-
-      // Check that the written count is sticky once the transmitted count
-      // wraps. With 512 words the folded count cannot tell a wrapped
-      // transmitted count from one of 512 to 1,023 with a write waiting, and
-      // the induction fails without this.
-      if (BANKS == 1) assert (!tx_count[10] || written_count[NUMBER_BITS]);
-
+      assert (tx_count[NUMBER_BITS-1:0] == written_count + write_pending);
       assert (!write_pending || tx_gap == 4'd1 || (tx_gap == 4'd2 && phase_count == 4'd3));
       assert (taken_since_rx || taken_at_rx == tx_count);
-      assert (!taken_since_rx || written_count[NUMBER_BITS] || taken_at_rx < tx_count);
       assert (paired || pair_count == taken_at_rx);
-      assert (!regular || written_count[NUMBER_BITS] || pair_count <= taken_at_rx);
+      // On schedule the pairing leads the writes by at most the waiting
+      // sample, less one for a sample taken since the received strobe, so
+      // the read is never ahead of the writes
+      assert (!regular || pair_lead <= $signed({1'b0, write_pending}) - $signed({1'b0, taken_since_rx}));
       assert (!regular || taken_since_rx || !slot_live || tx_gap >= rx_age);
 
       // Check the read flags from the read to the shift
