@@ -691,7 +691,13 @@ Balancing
 ~~~~~~~~~
 
 Every gate is moved up first, round after round, and a move is kept only
-when it makes its pin less late at the slow or the fast corner. A gate that
+when it makes its pin less late at the slow or the fast corner. Where a
+move of one stage gains nothing, a move of two stages is tried before the
+gate stops, because a gate far from its branch adds its whole wire to the
+next driver up, which may be too weak for it while the one above is not.
+The strip's work 1 read port gate stands south of its SRAM, 725 um from its
+leaf buffer, and gains 0.497 ns by climbing over the leaf and a
+``clkbuf_4`` onto a ``clkbuf_16`` (release 1.10 run record). A gate that
 moves up becomes a load of a higher net, and the net that it leaves loses
 its load and wire. Buffers left without loads are removed after each
 round. Each net on a gate's path is then compared with its delays before

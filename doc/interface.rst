@@ -280,7 +280,7 @@ Where requests meet
      - the bit is set once; the next read returns 1 and clears it
    * - tap read
      - read and ``rst_n``
-     - ERROR, at once if ``rst_n`` is already asserted, else when it asserts
+     - ERROR, at once if ``COMMIT.CLK_RESET`` is already 1, else when it rises
    * - ``STATUS`` counts
      - read and ``hresetn``
      - the transfer is lost; if ``hresetn`` reaches the ``clk`` side after the read's clearing edge, the counts that the read cleared are lost with it, so assert ``hresetn`` alone only with no ``STATUS`` read in flight
