@@ -61,9 +61,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_clk +then=reset_hclk",
+      "+test=reset_clk +then=reset_hclk,commit_reset",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+12 +then=tx_slip",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+15 +then=tx_stall",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+15 +then=tx_stall,tx_stop_wrapped",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+16 +then=tx_burst",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+22 +then=reset_pilots",
       "+test=protocol +then=miso",

@@ -168,7 +168,8 @@ package ec_model_pkg;
       return slip;
     endfunction
 
-    // Note a sample that the history read before its write, which reads zero
+    // Note a sample that the history read before its write, which reads
+    // zero, whether or not the history has wrapped
     function void mark_unwritten(int m);
       read_unwritten[m % KEPT_SAMPLES] = 1;
     endfunction
@@ -184,14 +185,29 @@ package ec_model_pkg;
       return m >= 0 && read_unwritten[m % KEPT_SAMPLES];
     endfunction
 
-    function cplx_t history(int m);
+    function cplx_t history(int m, bit stale = 0);
       if (m < 0) return '{0, 0};
-      if (read_unwritten[m % KEPT_SAMPLES]) return '{0, 0};
+      if (read_unwritten[m % KEPT_SAMPLES]) begin
+        if (stale) return stale_word(m);
+        return '{0, 0};
+      end
       if (m >= tx_count || m < tx_count - KEPT_SAMPLES) begin
         $error("ec_model: history sample %0d asked with %0d samples pushed", m, tx_count);
         return '{0, 0};
       end
       return samples[m % KEPT_SAMPLES];
+    endfunction
+
+    // Word of sample m as the last lap left it, for a read ahead of the
+    // writes: the newest sample below tx_count that shares the word, or
+    // zero where the word has not been written since rst_n
+    local function cplx_t stale_word(int m);
+      int older;
+      older = m;
+      while (older >= tx_count)
+        older -= HISTORY_DEPTH;
+      if (older < 0 || older < tx_count - KEPT_SAMPLES) return '{0, 0};
+      return samples[older % KEPT_SAMPLES];
     endfunction
 
     function int delay_in_use();
@@ -202,8 +218,9 @@ package ec_model_pkg;
       return delay;
     endfunction
 
-    // Estimate and residual
-    function cplx_t estimate(int m);
+    // Estimate and residual. With stale set, the words read ahead of the
+    // writes hold what the last lap left in them.
+    function cplx_t estimate(int m, bit stale = 0);
       longint sum_i;
       longint sum_q;
       int     delay;
@@ -213,7 +230,7 @@ package ec_model_pkg;
       sum_q = 0;
       delay = delay_in_use();
       for (int k = 0; k < TAPS; k++) begin
-        x = history(m - delay - k);
+        x = history(m - delay - k, stale);
         sum_i += longint'(active[k].i) * x.i - longint'(active[k].q) * x.q;
         sum_q += longint'(active[k].i) * x.q + longint'(active[k].q) * x.i;
       end

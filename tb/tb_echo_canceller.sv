@@ -234,6 +234,7 @@ class tb_bench;
   // Reset state seen by the monitor
   bit     in_reset = 1;
   bit     reset_seen = 0;
+  real    rst_n_fall_ns = -1.0;
   longint release_cycle = -100;
 
   // Stream driver
@@ -276,6 +277,7 @@ class tb_bench;
   longint last_fix_number = -1;
   int     fix_count = 0;
   int     unwritten_residuals = 0;
+  int     stale_residuals = 0;
   int     wrap_residuals = 0;
   int     wrap_failures = 0;
   int     residual_failures = 0;
@@ -634,6 +636,7 @@ class tb_bench;
 
   function void on_rst_n();
     reset_seen = 1;
+    rst_n_fall_ns = $realtime;
     in_reset = 1;
     model.reset();
     expected.delete();
@@ -1251,10 +1254,10 @@ class tb_bench;
     m = pair_base + pair_step;
     pair_step++;
 
-    // Mark the sample that the history reads for strobe m + 2 before its write. Words
-    // read unwritten give zero only in the first HISTORY_DEPTH writes after rst_n, and a
-    // transmitted sample is taken as late when it comes 2 to 8 clocks after rx_valid.
-    if (m + 2 - model.delay_in_use() >= longint'(model.tx_count) && model.tx_count < HISTORY_DEPTH)
+    // Mark the sample that the history reads for strobe m + 2 before its write, which
+    // reads as zero at every written count. A transmitted sample is taken as late when
+    // it comes 2 to 8 clocks after rx_valid.
+    if (m + 2 - model.delay_in_use() >= longint'(model.tx_count))
       model.mark_unwritten(int'(m + 2 - model.delay_in_use()));
 
     if (action_valid && strobe_index == action_index)
@@ -1265,8 +1268,11 @@ class tb_bench;
     bypass = bypass_left > 0;
     if (bypass_left > 0)
       bypass_left--;
-    if (!bypass && model.cfg.cancel_en && model.unwritten(int'(m) - model.delay_in_use()))
+    if (!bypass && model.cfg.cancel_en && model.unwritten(int'(m) - model.delay_in_use())) begin
       unwritten_residuals++;
+      if (model.estimate(int'(m), 1) != model.estimate(int'(m)))
+        stale_residuals++;
+    end
     received_i[current_rx % RING] = signed12(vif.rx_i);
     received_q[current_rx % RING] = signed12(vif.rx_q);
 
@@ -2442,8 +2448,9 @@ class tb_bench;
           clk_reset(RESET_NS, $sformatf("%0d cycles into a tap read", offset));
         end
       join
+      // A read that completes has reached the clk domain before rst_n
       if (!r.error)
-        check(tap_possible(offset % TAPS, r.data, r.start_ns, r.end_ns),
+        check(tap_possible(offset % TAPS, r.data, r.start_ns, r.end_ns < rst_n_fall_ns ? r.end_ns : rst_n_fall_ns - 0.001),
               $sformatf("tap read that ended before rst_n reads %08h", r.data));
       progress($sformatf("rst_n %0d cycles into a tap read: %s", offset, r.error ? "ERROR" : "OKAY"));
       after_clk_reset();
@@ -2669,6 +2676,394 @@ class tb_bench;
     converge(2, 6.0, "after hresetn in a pilot burst");
     check(model.cfg == a, "model does not hold the set in use before hresetn");
     check_status("after hresetn in a pilot burst");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // rst_n right after a commit
+
+  // Pin times of a trial's rst_n pulse and the hclk edges of its transfers.
+  // An edge this close to a pin change may fall on either side of it.
+  localparam real PIN_MARGIN_NS = 0.3;
+  real    trial_fall_ns = 1.0e30;
+  real    trial_rise_ns = 1.0e30;
+  real    trial_edges[$];
+
+  typedef struct {
+    int          number;
+    bit          write;
+    logic [11:0] addr;
+    bit          after_reset;
+    real         start_ns;
+  } bus_step_t;
+
+  // Count the trial's hclk edges after a pin change and before the edge at end_ns
+  function void edges_after(real from, real end_ns, output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (trial_edges[n]) begin
+      if (trial_edges[n] > end_ns - 0.001)
+        break;
+      if (trial_edges[n] > from + PIN_MARGIN_NS)
+        low++;
+      if (trial_edges[n] > from - PIN_MARGIN_NS)
+        high++;
+    end
+  endfunction
+
+  // CLK_RESET in a data phase that ends at the edge at end_ns: 1 from the
+  // second hclk edge after rst_n asserts, either value after the first, and
+  // 0 again from the fourth edge after the release
+  function void clk_reset_range(real end_ns, output bit can_low, output bit can_high);
+    int fall_low;
+    int fall_high;
+    int rise_low;
+    int rise_high;
+    edges_after(trial_fall_ns, end_ns, fall_low, fall_high);
+    edges_after(trial_rise_ns, end_ns, rise_low, rise_high);
+    can_low = 0;
+    can_high = 0;
+    for (int fall = fall_low; fall <= fall_high; fall++) begin
+      for (int rise = rise_low; rise <= rise_high; rise++) begin
+        if (fall == 0 || rise >= 4) begin
+          can_low = 1;
+        end else if (fall == 1) begin
+          can_low = 1;
+          can_high = 1;
+        end else begin
+          can_high = 1;
+        end
+      end
+    end
+  endfunction
+
+  // Place the edge at end_ns against the rst_n pulse
+  function string pulse_edges(real end_ns);
+    int low;
+    int high;
+    if (trial_fall_ns > end_ns)
+      return "before rst_n asserted";
+    if (trial_rise_ns > end_ns) begin
+      edges_after(trial_fall_ns, end_ns, low, high);
+      return $sformatf("at hclk edge %0d after rst_n asserted", high + 1);
+    end
+    edges_after(trial_rise_ns, end_ns, low, high);
+    return $sformatf("at hclk edge %0d after rst_n was released", high + 1);
+  endfunction
+
+  // Pick the transfer of a trial's address phase number step
+  function bus_step_t trial_step(int step, int reset_cycle, int kind);
+    bus_step_t next;
+    next.number = step;
+    next.write = step == 0 || (kind == 1 && step == reset_cycle + 2);
+    next.addr = (kind == 2 && step == 2) ? ADDR_TAP + 12'(4 * (reset_cycle % TAPS)) : ADDR_COMMIT;
+    next.after_reset = 0;
+    next.start_ns = 0.0;
+    return next;
+  endfunction
+
+  task drive_step(bus_step_t next);
+    vif.hsel = 1;
+    vif.haddr = next.addr;
+    vif.htrans = 2'b10;
+    vif.hwrite = next.write;
+    vif.hsize = 3'd2;
+  endtask
+
+  // Commit c, with BUSY read 0 just before, and read COMMIT back to back
+  // from the commit's data phase until BUSY has cleared after the resend.
+  // rst_n asserts offset_ns into hclk cycle reset_cycle after that data
+  // phase, for length_ns. Kind 1 puts a COMMIT write at the first hclk edge
+  // after the assertion. Kind 2 puts a TAP read after the first COMMIT read,
+  // which waits across the assertion, and another at the fifth hclk edge
+  // after the release, the first one that CLK_RESET no longer refuses. Each
+  // response is taken 0.1 ns before the edge that ends its data phase.
+  task commit_reset_trial(ec_config_t c, int reset_cycle, real offset_ns, real length_ns, int kind,
+                          int reads_before);
+    ahb_result_t r;
+    bus_step_t   address;
+    bus_step_t   data;
+    bit          address_valid;
+    bit          data_valid;
+    int          data_waits;
+    bit          error_first;
+    bit          ready;
+    bit          response;
+    logic [31:0] read_data;
+    real         edge_ns;
+    int          issued;
+    bit          can_low;
+    bit          can_high;
+    bit          reset_seen;
+    real         cleared_ns;
+    int          after_low;
+    int          after_high;
+    bit          busy_cleared;
+    int          quiet_reads;
+    bit          tap_after;
+    int          commit_reads;
+    int          busy_reads;
+    int          reset_reads;
+    int          low;
+    int          high;
+    real         clk_lead;
+    string       what;
+    string       outcome;
+
+    what = $sformatf("rst_n %.1f ns into hclk cycle %0d after a commit, for %.0f ns", offset_ns, reset_cycle, length_ns);
+    if (kind == 1)
+      what = {what, ", a COMMIT write after it"};
+    if (kind == 2)
+      what = {what, ", a TAP read waiting"};
+    write_set(c);
+
+    // Read the echo's largest tap
+    for (int n = 0; n < reads_before; n++) begin
+      bus_read(ADDR_TAP + 12'd8, r);
+      check(!r.error && tap_possible(2, r.data, r.start_ns, r.end_ns),
+            $sformatf("TAP[2] reads %08h%s before the commit", r.data, r.error ? " with ERROR" : ""));
+    end
+    wait_commit_slot();
+    wait_busy_clear();
+    trial_fall_ns = 1.0e30;
+    trial_rise_ns = 1.0e30;
+    trial_edges.delete();
+    outcome = "";
+    @(negedge vif.hclk);
+
+    // Take the pin times
+    fork
+      begin
+        @(negedge vif.rst_n_pin);
+        trial_fall_ns = $realtime;
+        @(posedge vif.rst_n_pin);
+        trial_rise_ns = $realtime;
+      end
+    join_none
+
+    fork
+      // Run the transfers
+      begin
+        address = trial_step(0, reset_cycle, kind);
+        drive_step(address);
+        address_valid = 1;
+        issued = 1;
+        data_valid = 0;
+        data_waits = 0;
+        error_first = 0;
+        reset_seen = 0;
+        cleared_ns = 1.0e30;
+        busy_cleared = 0;
+        quiet_reads = 0;
+        tap_after = kind == 2;
+        commit_reads = 0;
+        busy_reads = 0;
+        reset_reads = 0;
+        forever begin
+          // Sample the response
+          #(hclk_half - 0.1);
+          ready = vif.hreadyout === 1'b1;
+          response = vif.hresp === 1'b1;
+          read_data = vif.hrdata;
+          @(posedge vif.hclk);
+          edge_ns = $realtime;
+          trial_edges.push_back(edge_ns);
+
+          // End the data phase
+          if (data_valid && !ready) begin
+            data_waits++;
+            error_first |= response;
+          end else if (data_valid) begin
+            data_valid = 0;
+            if (data.number == 0) begin
+              check(!response && data_waits == 0, {"commit ended with ERROR or wait states (", what, ")"});
+              hclk_committed = hclk_regs;
+              pending_valid = 1;
+              pending_set = hclk_regs;
+              pending_cycle = cycle;
+            end else if (data.write) begin
+              check(response && error_first && data_waits == 1,
+                    $sformatf("COMMIT write ending %s was not answered with ERROR (%s)", pulse_edges(edge_ns), what));
+              outcome = {outcome, ", COMMIT write ending ", pulse_edges(edge_ns), response ? " with ERROR" : " with OKAY"};
+            end else if (data.after_reset) begin
+              check(!response && tap_possible(int'(data.addr[7:2]), read_data, data.start_ns, edge_ns),
+                    $sformatf("TAP read after CLK_RESET cleared returned %08h with hresp %0d, %s (%s)", read_data,
+                              response, pulse_edges(edge_ns), what));
+              outcome = {outcome, ", TAP read after CLK_RESET cleared ending with ", response ? "ERROR" : "OKAY"};
+            end else if (data.addr != ADDR_COMMIT) begin
+              edges_after(trial_fall_ns, edge_ns, low, high);
+              if (response)
+                check(error_first && low <= 5,
+                      $sformatf("TAP read waiting at rst_n ended with ERROR at hclk edge %0d after it asserted (%s)",
+                                high + 1, what));
+              else
+                check(!error_first && tap_possible(reset_cycle % TAPS, read_data, data.start_ns, trial_fall_ns - 0.001),
+                      $sformatf("TAP read waiting at rst_n returned %08h at hclk edge %0d after it asserted (%s)",
+                                read_data, high + 1, what));
+              outcome = {outcome, $sformatf(", TAP read ending at hclk edge %0d after the assertion with ", high + 1),
+                         response ? "ERROR" : "OKAY"};
+            end else begin
+              commit_reads++;
+              check(!response && read_data[31:2] == 30'd0,
+                    $sformatf("COMMIT read ending %s returned %08h with hresp %0d (%s)", pulse_edges(edge_ns), read_data,
+                              response, what));
+              clk_reset_range(edge_ns, can_low, can_high);
+              check(read_data[1] ? can_high : can_low,
+                    $sformatf("COMMIT.CLK_RESET reads %0d %s (%s)", read_data[1], pulse_edges(edge_ns), what));
+              if (read_data[1]) begin
+                reset_seen = 1;
+                reset_reads++;
+              end
+              if (reset_seen && !read_data[1] && cleared_ns > edge_ns)
+                cleared_ns = edge_ns;
+              edges_after(cleared_ns, edge_ns, after_low, after_high);
+
+              // Let BUSY clear from the third edge after CLK_RESET read 0, since the
+              // resend's request and acknowledge take longer
+              if (busy_cleared) begin
+                check(read_data[1:0] == 2'b00,
+                      $sformatf("COMMIT reads %08h %s, after BUSY had cleared (%s)", read_data, pulse_edges(edge_ns), what));
+              end else if (!read_data[0] && after_low >= 3) begin
+                busy_cleared = 1;
+              end else begin
+                check(read_data[0], $sformatf("COMMIT.BUSY reads 0 %s, %0d hclk edges after CLK_RESET read 0 (%s)",
+                                              pulse_edges(edge_ns), after_low, what));
+                busy_reads += int'(read_data[0]);
+              end
+            end
+          end
+
+          // Take the address phase
+          if (ready && address_valid) begin
+            data = address;
+            data.start_ns = edge_ns;
+            data_valid = 1;
+            data_waits = 0;
+            error_first = 0;
+            address_valid = 0;
+          end
+          // Drive the write data and the next address phase
+          @(negedge vif.hclk);
+          vif.hwdata = data_valid && data.write ? 32'd1 : 32'd0;
+          edges_after(trial_rise_ns, $realtime, after_low, after_high);
+          if (!address_valid) begin
+            if (tap_after && after_low >= 4) begin
+              address.number = -1;
+              address.write = 0;
+              address.addr = ADDR_TAP + 12'(4 * ((reset_cycle + 7) % TAPS));
+              address.after_reset = 1;
+              drive_step(address);
+              address_valid = 1;
+              tap_after = 0;
+            end else if (quiet_reads < 2 && issued < 120) begin
+              address = trial_step(issued, reset_cycle, kind);
+              drive_step(address);
+              address_valid = 1;
+              issued++;
+              quiet_reads += int'(busy_cleared);
+            end else begin
+              bus_idle();
+            end
+          end
+          if (!address_valid && !data_valid)
+            break;
+        end
+      end
+      // Assert rst_n
+      begin
+        repeat (reset_cycle + 2) @(posedge vif.hclk);
+        #(offset_ns);
+        clk_lead = $realtime - vif.clk_edge_time + (vif.clk ? 0.0 : clk_period / 2.0);
+        clk_reset(length_ns, $sformatf("%.1f ns into hclk cycle %0d after a commit, %.2f ns after a clk edge", offset_ns,
+                                       reset_cycle, clk_lead));
+      end
+    join
+    check(reset_seen, {"COMMIT.CLK_RESET never read 1 (", what, ")"});
+    check(busy_cleared, $sformatf("COMMIT.BUSY did not clear in %0d reads (%s)", commit_reads, what));
+    progress($sformatf("%s: BUSY 1 in %0d of %0d COMMIT reads, CLK_RESET 1 in %0d%s", what, busy_reads, commit_reads,
+                       reset_reads, outcome));
+
+    // The canceller takes up the committed set
+    wait_cycles(60);
+    check_status({"after ", what});
+    start_symbols(symbol_samples, restart_after);
+    while (model.cfg != c && cycle < release_cycle + 2000)
+      @(posedge vif.clk);
+    check(model.cfg == c, {"model does not hold the committed set after ", what});
+    while (!taps_live() && cycle < release_cycle + 4 * symbol_samples * SLOT_CLOCKS)
+      @(posedge vif.clk);
+    check(taps_live(), {"no update in use after ", what});
+    wait_cycles(20 * SLOT_CLOCKS);
+    check_taps({"after ", what});
+  endtask
+
+  function bit taps_live();
+    foreach (model.active[t])
+      if (model.active[t].i != 0 || model.active[t].q != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // rst_n alone in each of the three hclk cycles after a commit, at several
+  // points of the cycle and of the clk period, each trial with a set whose
+  // first update differs from that of the set before
+  task test_commit_reset();
+    ec_config_t a;
+    ec_config_t b;
+    ahb_result_t r;
+    int  waits;
+
+    // Trials by hclk cycle, point in it, pulse length, kind and TAP reads
+    // before the commit. The TAP trials read tap 2 first, so that the result
+    // that rst_n keeps is not zero. Every read toggles the read request, and
+    // an odd count of reads from one TAP trial's rst_n to the other's puts the
+    // request in both of its states when rst_n asserts.
+    int  cycles[6] = '{0, 1, 2, 0, 1, 2};
+    real offsets[6] = '{0.25, 0.55, 0.8, 0.7, 0.15, 0.45};
+    real lengths[6] = '{40.0, 60.0, 85.0, 75.0, 65.0, 50.0};
+    int  kinds[6] = '{0, 1, 2, 1, 2, 0};
+    int  reads_before[6] = '{0, 0, 1, 0, 1, 0};
+    budget_cycles = 100000;
+    default_echo();
+    channel.coupling_delay = 44;
+    channel.modulator_delay = 16;
+    short_symbols(540);
+    a = make_set(1, 1, 44, 16, 2, 0);
+    b = a;
+    b.step = 4'd3;
+    bring_up(a, 3, 540, 60);
+    foreach (cycles[n]) begin
+      wait_cycles(5 * n);
+      commit_reset_trial(n % 2 == 0 ? b : a, cycles[n], offsets[n] * 2.0 * hclk_half, lengths[n], kinds[n],
+                         reads_before[n]);
+    end
+    check_registers("after the commits cut by rst_n");
+
+    // A STATUS read that completes as rst_n asserts returns the status from
+    // before the assertion. rst_n comes in each of the four cycles before the
+    // read would end, after an early received strobe that sets SCHEDULE_ERROR.
+    stop_symbols();
+    bus_read(ADDR_TAP, r);
+    waits = r.waits;
+    for (int offset = waits - 4; offset < waits; offset++) begin
+      rx_early = 4;
+      wait_cycles(4 * SLOT_CLOCKS);
+      fork
+        bus_read(ADDR_STATUS, r);
+        begin
+          @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+          repeat (offset) @(posedge vif.hclk);
+          #3.0;
+          clk_reset(RESET_NS, $sformatf("%0d cycles into a STATUS read of %0d wait cycles", offset, waits));
+        end
+      join
+      if (!r.error)
+        check(r.data[0] == 1'b1, $sformatf("STATUS read that ended as rst_n asserted reads %08h, without SCHEDULE_ERROR",
+                                           r.data));
+      progress($sformatf("rst_n %0d cycles into a STATUS read: %s", offset, r.error ? "ERROR" : "OKAY"));
+      wait_busy_clear();
+      wait_cycles(60);
+      check_status("after rst_n in a STATUS read");
+    end
   endtask
 
   task test_protocol();
@@ -4064,19 +4459,10 @@ class tb_bench;
 
   // Stop the transmitted strobes for longer than the loop delay plus the
   // uncancelled strobes and restart them on their old phase, within the
-  // first HISTORY_DEPTH samples after rst_n. The pairing counts on through
-  // the stop, so the window reads words not written since rst_n, which read
-  // as zero, for the residuals of the cancelled strobes until the restart.
-  // A late stop ends just short of the last word that rst_n left unwritten.
+  // first HISTORY_DEPTH samples after rst_n. A late stop ends just short of
+  // the last word that rst_n left unwritten.
   task stall_tx(bit late);
-    int     stall;
-    int     fixes;
-    int     errors_before;
-    int     unwritten_before;
-    longint restart;
-    string  what;
-
-    // Drop the strobes of the next stall slots, so that the restart keeps its phase
+    int stall;
     stall = model.delay_in_use() + BYPASS_STROBES + TAPS;
     if (late)
       while (model.tx_count < HISTORY_DEPTH - stall - 10)
@@ -4084,30 +4470,84 @@ class tb_bench;
     check(model.tx_count + stall < HISTORY_DEPTH,
           $sformatf("the bench placed a stop of %0d samples at %0d written, where the reads reach words written since rst_n",
                     stall, model.tx_count));
-    forever begin
-      @(posedge vif.clk);
+    stop_tx(stall, late);
+  endtask
+
+  // Drop the transmitted strobes of the next stall slots, so that the
+  // restart keeps its phase. The pairing counts on through the stop, so the
+  // window reads words above the newest write, which read as zero, for the
+  // residuals of the cancelled strobes until the restart. Where the history
+  // has wrapped, those words still hold the samples of the last lap, and
+  // the residuals that these would change are counted. With burst set, the
+  // stop follows tx_valid high in every clock from a history read to the
+  // next received strobe, which fixes the pairing with the last sample
+  // still waiting for the port.
+  task stop_tx(int stall, bit note_count, bit burst = 0);
+    int     fixes;
+    int     errors_before;
+    int     unwritten_before;
+    int     stale_before;
+    bit     wrapped;
+    longint start;
+    longint restart;
+    string  what;
+    if (burst) begin
+      forever begin
+        @(posedge vif.clk);
+        #1.0;
+        if (rx_next - cycle >= 2)
+          break;
+      end
+      start = rx_next + 2;
+      restart = rx_next + transmit_phase() + longint'(stall + 1) * SLOT_CLOCKS;
+      tx_next = restart;
+      tx_extra.delete();
+      for (int n = 0; n < SLOT_CLOCKS - 1; n++)
+        tx_extra.push_back(start + n);
+      while (cycle < start + SLOT_CLOCKS - 2)
+        @(posedge vif.clk);
       #1.0;
-      if (tx_next - cycle >= 2)
-        break;
+      check(last_tx_cycle == start + SLOT_CLOCKS - 2 && last_rx_cycle == last_tx_cycle,
+            "the bench did not place the strobes from the history read to the next received strobe");
+      progress($sformatf("transmitted strobes in every clock from the history read to the next received strobe, at %0d written",
+                         model.tx_count));
+    end else begin
+      forever begin
+        @(posedge vif.clk);
+        #1.0;
+        if (tx_next - cycle >= 2)
+          break;
+      end
+      restart = tx_next + longint'(stall) * SLOT_CLOCKS;
+      tx_next = restart;
     end
+    wrapped = model.tx_count >= HISTORY_DEPTH;
     progress($sformatf("transmitted strobes stopped for %0d samples at %0d written, loop delay %0d",
                        stall, model.tx_count, model.delay_in_use()));
     what = $sformatf("the transmitted stream restarted after %0d samples", stall);
-    if (late)
+    if (note_count)
       what = $sformatf("%s at %0d written", what, model.tx_count);
     fixes = fix_count;
     errors_before = errors;
     unwritten_before = unwritten_residuals;
-    restart = tx_next + longint'(stall) * SLOT_CLOCKS;
-    tx_next = restart;
+    stale_before = stale_residuals;
     while (cycle < restart)
       @(posedge vif.clk);
     check(fix_count == fixes, "the model fixed the pairing during the stop");
     check(unwritten_residuals - unwritten_before > BYPASS_STROBES,
-          $sformatf("only %0d cancelled residuals read a word not written since rst_n before the restart",
+          $sformatf("only %0d cancelled residuals read a word above the newest write before the restart",
                     unwritten_residuals - unwritten_before));
-    progress($sformatf("%0d cancelled residuals read a word not written since rst_n, %0d checks failed",
-                       unwritten_residuals - unwritten_before, errors - errors_before));
+    if (wrapped) begin
+      check(stale_residuals - stale_before > (unwritten_residuals - unwritten_before) / 2,
+            $sformatf("only %0d of %0d cancelled residuals that read a word above the newest write would change with the word's last lap",
+                      stale_residuals - stale_before, unwritten_residuals - unwritten_before));
+      progress($sformatf("%0d cancelled residuals read a word above the newest write after the wrap, %0d of them would change with the word's last lap, %0d checks failed",
+                         unwritten_residuals - unwritten_before, stale_residuals - stale_before,
+                         errors - errors_before));
+    end else begin
+      progress($sformatf("%0d cancelled residuals read a word not written since rst_n, %0d checks failed",
+                         unwritten_residuals - unwritten_before, errors - errors_before));
+    end
 
     // The restart is off schedule and fixes the pairing again
     check_recovery(what, fixes, errors_before);
@@ -4191,6 +4631,39 @@ class tb_bench;
     check_taps("after the history's wrap");
   endtask
 
+  // Stops of the transmitted strobes once the history has wrapped, where
+  // the words above the newest write hold the samples of the last lap and
+  // must still read as zero. The second stop follows a burst that leaves a
+  // sample waiting where the pairing is fixed. The last stop outlasts twice
+  // the history, so that the reads stay ahead of the writes for longer than
+  // a count of twice the depth holds.
+  task test_tx_stop_wrapped();
+    ec_config_t a;
+    budget_cycles = 120000;
+    default_echo();
+    channel.coupling_delay = 48;
+    channel.modulator_delay = 20;
+    short_symbols(540);
+    a = make_set(1, 1, 48, 20, 2, 0);
+    bring_up(a, 4, 540, 60);
+    converge(5, 6.0, "before the stops");
+    check(model.tx_count > HISTORY_DEPTH + model.delay_in_use() + TAPS,
+          $sformatf("only %0d samples written before the stops", model.tx_count));
+
+    // Hold the set through the stops
+    stop_symbols();
+    wait_cycles(8 * SLOT_CLOCKS);
+    check_status("before the stops");
+    stop_tx(model.delay_in_use() + BYPASS_STROBES + TAPS, 1);
+    wait_cycles(20 * SLOT_CLOCKS);
+    stop_tx(model.delay_in_use() + BYPASS_STROBES + TAPS, 1, 1);
+    wait_cycles(20 * SLOT_CLOCKS);
+    stop_tx(2 * HISTORY_DEPTH + model.delay_in_use() + TAPS, 1);
+    wait_cycles(20 * SLOT_CLOCKS);
+    check_status("at the end of the wrapped stops");
+    check(last_schedule_error == 0, "SCHEDULE_ERROR set at the end, with both streams on schedule");
+  endtask
+
   task run_test();
     case (test_name)
       "workload": test_workload();
@@ -4211,7 +4684,9 @@ class tb_bench;
       "tx_slip": test_tx_slip();
       "tx_burst": test_tx_burst();
       "tx_stall": test_tx_stall();
+      "tx_stop_wrapped": test_tx_stop_wrapped();
       "reset_pilots": test_reset_pilots();
+      "commit_reset": test_commit_reset();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $finish;
@@ -4417,20 +4892,32 @@ module tb_echo_canceller;
     .scan_out         (bus.scan_out)
   );
 
-  // Run the test of +test, then the one of +then if given, each with a
-  // bench of its own
+  // Run the test of +test, then those of +then in their order (names
+  // separated by commas), each with a bench of its own
   initial begin
     string first;
-    string second;
+    string chain;
+    string names[$];
+    int    from;
     first = "workload";
-    second = "";
+    chain = "";
     void'($value$plusargs("test=%s", first));
-    void'($value$plusargs("then=%s", second));
+    void'($value$plusargs("then=%s", chain));
+    from = 0;
+    for (int n = 0; n <= chain.len(); n++) begin
+      if (n == chain.len() || chain.getc(n) == ",") begin
+        if (n > from)
+          names.push_back(chain.substr(from, n - 1));
+        from = n + 1;
+      end
+    end
     bench = new(bus);
-    bench.run(first, second == "");
-    if (bench.stopped) begin
+    bench.run(first, names.size() == 0);
+    foreach (names[n]) begin
+      if (!bench.stopped)
+        break;
       bench = new(bus);
-      bench.run(second, 1);
+      bench.run(names[n], n == names.size() - 1);
     end
   end
 
