@@ -206,6 +206,7 @@ class tb_bench;
   localparam real HCLK_NS = 20.0;
   localparam real HCLK_TOLERANCE = 0.01;
   localparam real EDGE_MARGIN_NS = 0.15;
+  localparam real RESET_MARGIN_NS = 0.3;
   int     clk_steps = 0;
   int     hclk_steps = 0;
   int     pattern_clocks = 0;
@@ -1447,6 +1448,20 @@ class tb_bench;
   //--------------------------------------------------------------------------
   // AHB-Lite master
 
+  // Wait for the hclk edge that takes an address phase. hreadyout is read
+  // in the middle of the cycle before the edge, as the master reads it,
+  // because at the edge itself one simulator gives the value after it.
+  task wait_address_taken();
+    bit ready;
+    forever begin
+      @(negedge vif.hclk);
+      ready = vif.hreadyout === 1'b1;
+      @(posedge vif.hclk);
+      if (vif.hsel && vif.htrans[1] && ready)
+        break;
+    end
+  endtask
+
   task bus_idle();
     vif.hsel = 0;
     vif.htrans = 2'b00;
@@ -1999,6 +2014,28 @@ class tb_bench;
       tx_phase += SLOT_CLOCKS;
     boundaries_on = 0;
     next_boundary_rx = NEVER;
+
+    // Keep the assertion 0.3 ns clear of every edge of both clocks. A
+    // netlist's flops switch 0.1 ns after their edge or their reset, and
+    // the reset passes two of them to reach a register, so close to an edge
+    // the RTL and the netlists would take it in different cycles.
+    // A stopped clk has no next edge.
+    for (int step = 0; step < 8; step++) begin
+      real next_clk;
+      real next_hclk;
+      next_clk = vif.clk_edge_time + vif.clk_half;
+      next_hclk = vif.hclk_edge_time + vif.hclk_half;
+      if ($realtime - vif.clk_edge_time < RESET_MARGIN_NS)
+        #(vif.clk_edge_time + RESET_MARGIN_NS - $realtime);
+      else if (next_clk > $realtime && next_clk - $realtime < RESET_MARGIN_NS)
+        #(next_clk + RESET_MARGIN_NS - $realtime);
+      else if ($realtime - vif.hclk_edge_time < RESET_MARGIN_NS)
+        #(vif.hclk_edge_time + RESET_MARGIN_NS - $realtime);
+      else if (next_hclk > $realtime && next_hclk - $realtime < RESET_MARGIN_NS)
+        #(next_hclk + RESET_MARGIN_NS - $realtime);
+      else
+        break;
+    end
     vif.rst_n = 0;
     #(length_ns);
     @(negedge vif.clk);
@@ -2103,7 +2140,7 @@ class tb_bench;
     fork
       bus_read(ADDR_TAP + 12'd8, r);
       begin
-        @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+        wait_address_taken();
         #1.0;
         clk_reset(RESET_NS, "during a tap read");
       end
@@ -2152,7 +2189,7 @@ class tb_bench;
     fork
       bus_read(ADDR_INFO, r);
       begin
-        @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+        wait_address_taken();
         #3.0;
         vif.hresetn = 0;
       end
@@ -2442,7 +2479,7 @@ class tb_bench;
       fork
         bus_read(ADDR_TAP + 12'(4 * (offset % TAPS)), r);
         begin
-          @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+          wait_address_taken();
           repeat (offset) @(posedge vif.hclk);
           #3.0;
           clk_reset(RESET_NS, $sformatf("%0d cycles into a tap read", offset));
@@ -2464,7 +2501,7 @@ class tb_bench;
       fork
         bus_read(ADDR_TAP + 12'(4 * ((offset + 3) % TAPS)), r);
         begin
-          @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+          wait_address_taken();
           repeat (offset) @(posedge vif.hclk);
           #3.0;
           vif.hresetn = 0;
@@ -3050,7 +3087,7 @@ class tb_bench;
       fork
         bus_read(ADDR_STATUS, r);
         begin
-          @(posedge vif.hclk iff (vif.hsel && vif.htrans[1] && vif.hreadyout));
+          wait_address_taken();
           repeat (offset) @(posedge vif.hclk);
           #3.0;
           clk_reset(RESET_NS, $sformatf("%0d cycles into a STATUS read of %0d wait cycles", offset, waits));
