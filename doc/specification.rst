@@ -281,9 +281,9 @@ would land about 92 taps off.
 
 Everything else in the sample path is the same at both depths: the read and
 write schedule of the history, the pairing, the dropped strobes and every
-latency in clocks. A read of a word not written since ``rst_n`` returns
-zero, which at 512 samples can happen only before the 512th sample is
-written. The derivative's one bank wraps every 512 samples, and the read and
+latency in clocks. A read of a word above the newest transmitted sample
+returns zero at either depth, as section Pairing of samples gives it. The
+derivative's one bank wraps every 512 samples, and the read and
 the write of a slot share its read/write port in different clocks, as each
 bank does at 1,024.
 
