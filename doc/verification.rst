@@ -83,6 +83,16 @@ falling ``clk`` edge falls on that grid every 2,430.5 ns, so the reset
 monitor and the model follow the ``rst_n`` that the block sees, not the
 bench's own copy.
 
+When a test asserts ``rst_n`` during a run, the bench delays the assertion
+until it lies at least 0.3 ns from every edge of ``clk`` and ``hclk``. A
+netlist's flops switch 0.1 ns after their edge or their reset, and ``rst_n``
+passes two flops before it reaches a register such as ``res_i``, so an
+assertion closer to an edge can take effect a cycle apart in the RTL and in
+the netlists. A test that asserts a reset a number of ``hclk`` cycles into a
+transfer counts from the edge that takes the address phase. The bench finds
+that edge from ``hreadyout`` as it stood at the falling edge before, which is
+where the bus master samples it.
+
 A run prints progress lines (the echo suppression of every symbol, resets,
 switches of mode) and ends with ``BENCH PASS`` only when no check failed
 and at least 1,000 checks ran. A watchdog ends every run with
@@ -92,9 +102,10 @@ Runs
 ----
 
 The twelve runs are the entries of ``bench.plusargs`` in ``design.json``,
-which is as many as the sign-off command takes. A run may go on with a
-second test after the first has passed (``+then=NAME``). The second test
-gets a bench object of its own and keeps the clocks of the first.
+which is as many as the sign-off command takes. A run may go on with
+further tests after the first has passed (``+then=NAME,NAME``), in the order
+given, each only when the one before it has passed. Each test gets a bench
+object of its own and keeps the clocks of the first.
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +116,13 @@ gets a bench object of its own and keeps the clocks of the first.
    * - 1
      - ``+test=workload``
    * - 2
-     - ``+test=reset_clk +then=reset_hclk``
+     - ``+test=reset_clk +then=reset_hclk,commit_reset``
    * - 3
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+12
        +then=tx_slip``
    * - 4
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+15
-       +then=tx_stall``
+       +then=tx_stall,tx_stop_wrapped``
    * - 5
      - ``+test=reset_both +verilator+rand+reset+2 +verilator+seed+16
        +then=tx_burst``
@@ -167,6 +178,15 @@ cannot tell from real ones, so that each run stays short.
      - writes read back, register file at reset values, the canceller keeps
        its set, a cut transfer arrives whole or not at all
      - R9, R10
+   * - ``commit_reset``
+     - ``rst_n`` alone in each of the three ``hclk`` cycles after a commit,
+       for 40 to 85 ns, with ``COMMIT`` read back to back, a ``COMMIT`` write
+       or a waiting tap read across it, then in the last cycles of a
+       ``STATUS`` read
+     - ``BUSY`` and ``CLK_RESET`` at every read, ERROR for the write,
+       ERROR or the old tap for the waiting read, the committed set in use
+       afterwards, see Reset after a commit
+     - R10
    * - ``reset_both``
      - both resets at 40 ns from the random state of a Verilator seed, in
        which the reset synchronizer starts at 0, and again mid-traffic,
@@ -249,6 +269,13 @@ cannot tell from real ones, so that each run stays short.
      - every residual through the stop and after it, see Clip count and
        history stall
      - T5
+   * - ``tx_stop_wrapped``
+     - the loop converged after the history has wrapped, then three stops of
+       the transmitted strobes: 100 samples, 100 samples after a burst, and
+       twice the history depth plus D + TAPS samples
+     - every residual through each stop and after it, see Stops after the
+       wrap
+     - T5
    * - ``random``
      - random echo, delays, main path, pattern and symbol length, then
        random commits, tap, register and status reads and early strobes
@@ -324,13 +351,18 @@ would pass, since per read an early count looks like a clear at the sixth
 edge. Outside ``clip`` the runs make no clipping residual, so there the
 check only holds the count at 0.
 
-``history_stall`` checks the residuals while the history reads words that
+A history word above the newest transmitted sample reads as zero at every
+written count (the specification, section Pairing of samples). Such a word
+was either not written since ``rst_n`` or still holds a sample of the last
+lap. ``history_stall`` checks the residuals while the history reads words that
 were not written since ``rst_n``. The section Mutants describes it. From
 release 1.4 the transmitted strobes' restart after the gap is off schedule
 and fixes the pairing again, so there the reads reach unwritten words only
 near the end of the gap, before the first tap set is in use. The test
 ``tx_stall`` keeps the pairing ahead of the writes over cancelled residuals
-instead. It runs after ``reset_both`` in run 4.
+instead, within the first writes after ``rst_n``, and ``tx_stop_wrapped``
+does so after the history has wrapped. Both run in run 4, after
+``reset_both``.
 
 ``tx_stall`` writes every history word, asserts ``rst_n`` and holds
 ``tx_valid`` off until the loop has converged again at loop delay 48, as
@@ -342,12 +374,13 @@ loop delay plus the TAPS + 4 uncancelled strobes, and restart on their old
 phase. The pairing counts on through the stop, so from about D samples into
 it the window reads words ahead of the writes. The stop lies within the
 first 1,024 samples written after ``rst_n``, which the bench checks, so every
-such word was last written before ``rst_n`` and must read as zero.
+such word was last written before ``rst_n``.
 
-The model marks each read of a word ahead of the writes when it happens,
-and forgets the marks when the pairing is fixed again, since the window
-that they filled serves only the uncancelled strobes after that. A sample
-written since is read again with its own value.
+The model marks each read of a word ahead of the writes when it happens, at
+every written count, and reads a marked word as zero. It forgets the marks
+when the pairing is fixed again, since the window that they filled serves
+only the uncancelled strobes after that. A sample written since is read
+again with its own value.
 
 .. list-table::
    :header-rows: 1
@@ -365,15 +398,99 @@ written since is read again with its own value.
        next 40 cancelled with 10 dB of echo suppression, every residual
        equal to the model's, and the taps read back
 
-On the release 1.5 RTL the test passes at both ``clk`` periods, in
-Verilator and in the four-state simulator. The stop comes at 125 samples
+On the release 1.5 RTL the test passed at both ``clk`` periods, in
+Verilator and in the four-state simulator. The stop came at 125 samples
 written (126 at 9.722 ns), 52 cancelled residuals read a word not written
-since ``rst_n``, and the suppression after the restart is 19.2 dB (18.9 dB).
-A zero flag that covers only the next word to be written fails it with 52
+since ``rst_n``, and the suppression after the restart was 19.2 dB (18.9 dB).
+A zero flag that covers only the next word to be written failed it with 52
 failed checks, the first ``residual of sample 4102 (strobe at cycle 36985,
 symbol 5) is (257, -81), model (261, -82)``, where ``history_stall`` and
-``tx_burst`` pass. The section Bench mutants lists this and the other
-mutants of the test.
+``tx_burst`` passed. That mutant edited the written count's flag, which the
+lead count of this release replaces. The section Bench mutants lists the
+test's other mutants. On this release's RTL the stop comes at 125 samples
+written (126 at 9.722 ns) as before, 52 cancelled residuals read a word not
+written since ``rst_n``, and the suppression after the restart is 20.0 dB
+(20.3 dB).
+
+Stops after the wrap
+~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.9 the history read a word above the newest write as zero
+only until the written count first wrapped, and from then on it read the
+sample that the last lap had left there. This release's history keeps the
+pairing's lead over the writes in a saturating count (``pair_lead``), which
+is set where the pairing is fixed, to the sample still waiting for the port
+if there is one. A read is zero whenever the lead is at least D - 1.
+``tx_stop_wrapped`` checks the rule after the wrap. It converges the loop
+at loop delay 48, requires 6 dB of echo suppression, and checks that more
+than the history depth plus D + TAPS samples have been written, so that
+every word the stops reach holds a sample of an earlier lap. It then stops
+the boundaries, so that the set stays fixed, and stops the transmitted
+strobes three times, each time restarting them on their old phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Stop
+     - Length
+     - What it covers
+   * - first
+     - D + 2 TAPS + 4 samples (100)
+     - words that hold the last lap's samples
+   * - second, after ``tx_valid`` high in every clock from a history read
+       to the next received strobe
+     - 100 samples
+     - a pairing fixed while the last sample still waits for the port, which
+       the lead must count
+   * - third
+     - twice the depth plus D + TAPS (2,120 samples, 1,096 at 512)
+     - reads that stay ahead of the writes for longer than a count of
+       twice the depth can hold
+
+For a stop after the wrap the model can also give the estimate that the
+last lap's samples would make, with each marked word holding the newest
+sample written to it. The bench counts the cancelled residuals whose
+estimate would then differ, so that a stop in which the two rules give the
+same residuals fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Checks
+   * - each stop
+     - every residual equal to the model's, no pairing fixed before the
+       restart, more than TAPS + 4 cancelled residuals whose newest window
+       word lies above the newest write, and more than half of those with
+       an estimate that the last lap would change
+   * - each restart
+     - as in ``tx_stall``: ``SCHEDULE_ERROR`` set, the TAPS + 4 residuals
+       from the strobe that fixes the pairing equal to the received samples,
+       at least 38 of the next 40 cancelled with 10 dB of echo suppression,
+       every residual equal to the model's, and the taps read back
+   * - the burst
+     - the bench placed the strobes in every clock from the history read to
+       the received strobe
+   * - the end
+     - ``STATUS`` read, and ``SCHEDULE_ERROR`` 0 with both streams on
+       schedule
+
+On this release's RTL the test passes at both ``clk`` periods and both
+depths in the four-state simulator. At 12.152 ns the stops come at 2,278,
+2,421 and 2,557 samples written, 52, 52 and 2,072 cancelled residuals read
+a word above the newest write, every one of them with an estimate that the
+last lap would change, and the suppression after the restarts is 15.6,
+14.6 and 14.6 dB. At 9.722 ns the stops come at 2,289, 2,443 and 2,589
+written, with 16.0, 13.3 and 14.9 dB, and at 512 the third stop has 1,048
+such residuals. On release 1.9's RTL run 4 fails in ``tx_stop_wrapped`` with
+2,179 failed checks at 12.152 ns and at 9.722 ns, and 1,155 at 512. At
+12.152 ns the first is ``residual of sample 2324 (strobe at cycle 21000,
+symbol 4) is (118, 159), model (112, 152)``, and the third stop reports
+``2072 cancelled residuals read a word above the newest write after the
+wrap, 2072 of them would change with the word's last lap, 2072 checks
+failed``.
 
 Resets in pilot traffic
 -----------------------
@@ -425,6 +542,133 @@ that ``rst_n`` does not clear (``the pilot offered in the first clk cycle
 after rst_n after the last pilot of a burst was not taken before the next
 boundary strobe``, its only failed check). The section Bench mutants lists
 these.
+
+Reset after a commit
+--------------------
+
+In this release ``rst_n`` reaches the ``hclk`` half of the register-set and
+tap-read handshakes only through the ``clk_running`` synchronizer, which sets
+``COMMIT.CLK_RESET`` and clears that half at ``hclk`` edges. The
+acknowledge synchronizers have three stages, the ``clk`` half waits after
+``rst_n`` until the ``hclk`` half is clear, and ``rst_n`` no longer clears the
+read result. The test ``commit_reset`` runs after ``reset_hclk`` in run 2. It
+asserts ``rst_n`` alone while a committed set or its acknowledge is crossing,
+and reads ``COMMIT`` in every ``hclk`` cycle from the commit until ``BUSY``
+has cleared after the resend, then twice more.
+
+The loop runs at loop delay 44. Each trial commits a set whose step differs
+from that of the set before, so the update after the trial shows which set
+is in use. ``BUSY`` must read 0 before each commit. The bench takes each
+response 0.1 ns before the edge that ends its data phase and notes the times
+at which the ``rst_n`` pin changes. A read that ends within 0.3 ns of such a
+change may count on either side of it. ``rst_n`` asserts in ``hclk`` cycle
+0, 1 or 2 after the commit's data phase, at a point of the cycle given as a
+fraction of the ``hclk`` period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 16 16 44
+
+   * - Trial
+     - Cycle
+     - Point
+     - Length (ns)
+     - Other transfer
+   * - 1
+     - 0
+     - 0.25
+     - 40
+     - none
+   * - 2
+     - 1
+     - 0.55
+     - 60
+     - a ``COMMIT`` write at the first ``hclk`` edge after the assertion
+   * - 3
+     - 2
+     - 0.8
+     - 85
+     - a ``TAP`` read after the first ``COMMIT`` read, which waits across
+       the assertion, and another at the fifth ``hclk`` edge after the
+       release
+   * - 4
+     - 0
+     - 0.7
+     - 75
+     - a ``COMMIT`` write, as in trial 2
+   * - 5
+     - 1
+     - 0.15
+     - 65
+     - two ``TAP`` reads, as in trial 3
+   * - 6
+     - 2
+     - 0.45
+     - 50
+     - none
+
+Trials 3 and 5 each read tap 2 once before the commit, so that the result
+that ``rst_n`` leaves in place is not zero. Every read of the ``clk``
+domain toggles the read request, and an odd count of such reads lies
+between the two trials' assertions, so the request stands in a different
+state at each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Transfer
+     - Checks
+   * - the commit
+     - OKAY without wait states
+   * - every ``COMMIT`` read
+     - OKAY with bits 31:2 zero. ``CLK_RESET`` as the interface description
+       gives it: 0 until the first ``hclk`` edge after the assertion, either
+       value after that edge, 1 from the second edge until the fourth edge
+       after the release, and 0 from there. ``BUSY`` 1 in every read until
+       at least the third edge after ``CLK_RESET`` reads 0 again, and 0 with
+       ``CLK_RESET`` 0 in every read after the first one that shows it
+       cleared. ``CLK_RESET`` must read 1 at least once, and
+       ``BUSY`` must clear within 120 reads.
+   * - the ``COMMIT`` write
+     - ERROR in the two-cycle form
+   * - the waiting ``TAP`` read
+     - ERROR in the two-cycle form, ending by the sixth ``hclk`` edge after
+       the assertion, or OKAY with a value that the tap had before the
+       assertion
+   * - the ``TAP`` read after the release
+     - OKAY with a value that the tap can have
+   * - after each trial
+     - ``STATUS`` read, the model in the committed set, an update in use and
+       the taps read back
+   * - after the six trials
+     - the register file read back
+
+The test then stops the boundaries and reads ``STATUS`` four times, each
+after a received strobe four clocks early, which sets ``SCHEDULE_ERROR``.
+Each read takes as many wait states as a tap read (8), and ``rst_n`` asserts
+3 ns after the 4th, 5th, 6th or 7th ``hclk`` edge after its address phase. A
+read that ends OKAY must return the bit set, since the read result is kept
+through ``rst_n``.
+
+On this release's RTL the test passes at both ``clk`` periods and both
+depths. At 12.152 ns ``BUSY`` reads 1 in 13 of 17, 13 of 17, 6 of 10, 13 of
+17, 4 of 8 and 16 of 20 ``COMMIT`` reads of the six trials, and
+``CLK_RESET`` in 4, 4, 4, 5, 2 and 5 of them. Both ``COMMIT`` writes end with
+ERROR at the third ``hclk`` edge after the assertion, and both waiting tap
+reads with ERROR at the fifth. The ``STATUS`` read ends with ERROR when
+``rst_n`` asserts after the 4th edge and with OKAY after the 5th to 7th. On
+release 1.9's RTL, where ``rst_n`` cleared the ``hclk`` half as it asserted,
+the test fails with 8 failed checks at either grade and depth. The first
+are ``COMMIT.BUSY reads 0 at hclk edge 1 after rst_n asserted, 0 hclk edges
+after CLK_RESET read 0 (rst_n 5.0 ns into hclk cycle 0 after a commit, for
+40 ns)`` and ``COMMIT write ending at hclk edge 2 after rst_n asserted was
+not answered with ERROR``.
+
+The reset sweep of ``reset_both`` also changes. A tap read that completes
+across ``rst_n`` must now return a value that the tap had before the
+assertion, no longer also the cleared one, since the read result is no
+longer reset by ``rst_n``.
 
 Transmit schedule
 -----------------
@@ -641,12 +885,12 @@ sky130 and IHP netlists.
 Bench mutants
 ~~~~~~~~~~~~~
 
-``tests/mutants/bench.tsv`` holds the mutants of ``tx_stall`` and
-``reset_pilots``, in the form of ``tests/mutants/schedule.tsv``. Some edit
-the RTL, and some edit the bench's own copy, so that the checks of the
-bench's placement of its stimulus are seen to fail too. The schedule-check
-target runs them with the table and a build folder given on the command
-line:
+``tests/mutants/bench.tsv`` holds the mutants of ``tx_stall``,
+``tx_stop_wrapped``, ``reset_pilots`` and ``commit_reset``, in the form of
+``tests/mutants/schedule.tsv``. Some edit the RTL, and some edit the
+bench's own copy, so that the checks of the bench's placement of its
+stimulus are seen to fail too. The schedule-check target runs them with the
+table and a build folder given on the command line:
 
 .. code-block:: sh
 
@@ -660,10 +904,37 @@ line:
    * - Mutant
      - Edit
      - Failed check of the test
-   * - ``unwritten_next_only``
-     - the history's zero flag set only for the next word to be written
-     - 52 residuals in the stop, the first ``residual of sample 4102
-       (strobe at cycle 36985, symbol 5) is (257, -81), model (261, -82)``
+   * - ``lead_not_set_at_pair_start``
+     - the lead over the writes not set where the pairing is fixed
+     - 463 failed checks, the first ``residual of sample 2326 (strobe at
+       cycle 21021, symbol 4) is (-53, -40), model (-54, -38)``
+   * - ``waiting_sample_not_counted``
+     - the lead set to 0 where the pairing is fixed, without the waiting
+       sample
+     - 22 failed checks from the second stop, the first ``residual of sample
+       2564 (strobe at cycle 23163, symbol 4) is (222, 120), model (216,
+       123)``
+   * - ``ahead_one_late``
+     - a read taken as ahead of the writes from a lead one larger
+     - 46 failed checks, the first ``residual of sample 2327 (strobe at
+       cycle 21030, symbol 4) is (16, -114), model (15, -113)``
+   * - ``ahead_one_early``
+     - a read taken as ahead from a lead one smaller
+     - 57 failed checks, the first in sample 2326
+   * - ``lead_not_saturated``
+     - the lead without its upper saturation, so that it wraps
+     - 72 failed checks from the third stop, the first ``residual of sample
+       4800 (strobe at cycle 43287, symbol 4) is (70, -335), model (68,
+       -338)``
+   * - ``ahead_only_below_zero``
+     - a read taken as ahead only while the lead is negative
+     - 2,178 failed checks, the first in sample 2327
+   * - ``lead_steps_swapped``
+     - the lead counting down at received strobes and up at writes
+     - 2,124 failed checks, the first in sample 2327
+   * - ``lead_gate_without_rx``
+     - the lead's clock gate not enabled by received strobes
+     - 2,178 failed checks, the first in sample 2327
    * - ``restart_error_not_enabled``
      - no status gate enable from a transmitted error, the edit of
        ``no_gate_enable_from_tx``
@@ -680,7 +951,7 @@ line:
    * - ``stall_cut_short``
      - the restart 60 samples early
      - ``the model fixed the pairing during the stop`` and ``only 0
-       cancelled residuals read a word not written since rst_n before the
+       cancelled residuals read a word above the newest write before the
        restart``
    * - ``clear_half``
      - the spectra cleared in 256 clocks
@@ -698,9 +969,41 @@ line:
      - each reset released 0.6 ns before a rising ``hclk`` edge
      - ``the bench placed no address phase in the first hclk cycle after
        rst_n in a pilot burst``, and after ``hresetn``
+   * - ``set_half_kept_in_reset``
+     - the set handshake's ``hclk`` half not cleared while ``clk_running``
+       is 0
+     - 9 failed checks, the first ``COMMIT.BUSY reads 0 at hclk edge 7
+       after rst_n was released, 1 hclk edges after CLK_RESET read 0 (rst_n
+       5.0 ns into hclk cycle 0 after a commit, for 40 ns)``
+   * - ``read_half_kept_in_reset``
+     - the read handshake's ``hclk`` half not cleared while ``clk_running``
+       is 0
+     - ``TAP read after CLK_RESET cleared returned 027e02f9 with hresp 0, at
+       hclk edge 7 after rst_n was released (rst_n 16.0 ns into hclk cycle 2
+       after a commit, for 85 ns, a TAP read waiting)``, its only failed
+       check
+   * - ``result_cleared_by_rst_n``
+     - the read result and its gate's enable reset by ``rst_n``, as in
+       release 1.9 (two edits)
+     - ``STATUS read that ended as rst_n asserted reads 00000000, without
+       SCHEDULE_ERROR``, 2 failed checks
+   * - ``busy_dropped_in_reset``
+     - ``BUSY`` without the term ``!clk_running``
+     - 21 failed checks, the first ``COMMIT.BUSY reads 0 at hclk edge 2
+       after rst_n was released, 0 hclk edges after CLK_RESET read 0 (rst_n
+       5.0 ns into hclk cycle 0 after a commit, for 40 ns)``
+   * - ``resend_not_busy``
+     - ``BUSY`` without the resend after ``rst_n``
+     - 6 failed checks, the first ``COMMIT.BUSY reads 0 at hclk edge 5 after
+       rst_n was released, 0 hclk edges after CLK_RESET read 0`` in the same
+       trial
 
-All nine are caught in the four-state simulator at 12.152 ns, after the
-unchanged copy has passed both tests.
+The eight mutants of the lead count are caught by ``tx_stop_wrapped``, the
+five of the register synchronizer by ``commit_reset``. All 21 are caught in
+the four-state simulator at 12.152 ns, after the unchanged copy has passed
+the four tests. ``unwritten_next_only``, a zero flag that covered only the
+next word to be written, has left the table, since the written count's flag
+that it edited is gone.
 
 Building the testbench
 ----------------------
@@ -748,12 +1051,33 @@ happened to pass that way, but on netlists and on the RTL as synthesis reads
 it, bus reads ended with ERROR and commits never finished. The copies cost
 the sign-off bench check about 60 s (95 s for the twelve runs against 29 s).
 
-Reads of words not written since ``rst_n`` reach cancelled residuals only
-while the transmitted strobes stop, since the strobe that ends a stop is
-off schedule and fixes the pairing again. ``tx_stall`` covers one stop of
-100 samples at one loop delay and one transmit phase. The read-gate mutant
-that ``history_stall`` caught up to release 1.3 passes it, as the proof of
-the section Mutants predicts, and is settled by that proof.
+Reads of words above the newest write reach cancelled residuals only while
+the transmitted strobes stop, since the strobe that ends a stop is off
+schedule and fixes the pairing again. ``tx_stall`` covers one stop of 100
+samples within the first writes after ``rst_n``, and ``tx_stop_wrapped``
+three stops after the wrap, all at loop delay 48. The read-gate mutant that
+``history_stall`` caught up to release 1.3 passes ``tx_stall``, as the proof
+of the section Mutants predicts, and is settled by that proof.
+
+The lead count saturates at both ends, but only the upper saturation can
+matter. The lead goes negative only while ``rx_valid`` is stopped, and the
+received strobe that ends such a stop fixes the pairing and sets the lead
+again, so no test reaches the lower limit and the table has no mutant of it.
+
+Some mutants of the register synchronizer survive ``commit_reset``:
+
+* A mutant that takes either acknowledge synchronizer back to two stages
+  survives, and so does one that drops ``clk_running`` from
+  ``read_arrived``. In zero-delay RTL simulation either protection alone
+  keeps the cleared acknowledge from reading as one, so a mutant that
+  removes only one of them is not seen.
+* ``rejoined`` forced to 1, or ``hclk_cleared`` held at 1, survives. With an
+  ``rst_n`` of 40 ns the ``clk`` half restarts before the ``hclk`` half is
+  cleared only when the release falls within about 0.2 ns of a ``clk``
+  edge, and the bench never places a release there.
+* ``read_half_kept_in_reset`` is caught by only one of the two tap-read
+  trials. Which one depends on how many reads of the ``clk`` domain came
+  before, since each read toggles the read request.
 
 With a random start of the four-state simulator's own, which no run uses,
 ``reset_both`` still failed at its first clock edge. Where the reset
@@ -820,7 +1144,7 @@ Agreement of the simulators
 
 Each bench run must take the same pilots and give the same residual stream
 in Verilator, in the four-state simulator, and on the sky130 and IHP
-netlists. Five causes made them differ, all in the bench:
+netlists. Seven causes made them differ, all in the bench:
 
 .. list-table::
    :header-rows: 1
@@ -854,6 +1178,20 @@ netlists. Five causes made them differ, all in the bench:
      - on the netlists, ``random`` failed on a strobe one clock after the
        commit, before the set could arrive
      - only strobes after ``COMMIT.BUSY`` clears must show it
+   * - ``hreadyout`` sampled at the ``hclk`` edge that takes an address
+       phase, to start an ``rst_n`` sweep
+     - Verilator gave the value after the edge, so the sweeps of
+       ``reset_both`` and ``commit_reset`` started one or two ``hclk`` edges
+       earlier there than in the four-state simulator
+     - ``hreadyout`` read at the falling edge before, as the bus master
+       reads it (the task ``wait_address_taken``)
+   * - ``rst_n`` asserted within 0.2 ns of a ``clk`` edge
+     - the assertion passes two flops to reach ``res_i``, and the
+       netlists' flops switch 0.1 ns after their edge or reset, so in the
+       ``reset_both`` sweep the RTL and the netlists took an assertion in
+       different cycles
+     - the assertion kept 0.3 ns from every edge of both clocks, see How
+       the testbench works
 
 ``make compare-sims`` checks this. The rule is in ``tools/sim_compare.mk``
 and the comparison in ``scripts/compare_runs.py``. Every run of the design
@@ -886,6 +1224,14 @@ for line. ``SIMS_TESTS`` takes some runs by their first test, and
    * - release 1.3, three lanes with the clip count, final sky130 netlist
        and IHP netlist of the same RTL (run 19)
      - 12 of 12 runs, 84,437 pilots and 1,649,104 cycles equal in all four
+       views
+   * - this release's RTL and tests, before the last two fixes of the table
+       above
+     - 7 of 12 runs equal, the ``rst_n`` sweeps of ``reset_both`` and
+       ``commit_reset`` differ
+   * - this release's RTL and tests with both fixes, the strip
+       derivative's final sky130 netlist and the IHP netlist
+     - 12 of 12 runs, 99,849 pilots and 2,062,132 cycles equal in all four
        views
 
 The check was seen to fail on two bad inputs. With the bench's old boundary
@@ -1309,7 +1655,7 @@ elaborates the RTL in the simulator at 1,024, 512 and 768 and passes only
 when the first two elaborate and 768 stops with the top level's error
 naming the depth. CI and ``make signoff`` run it.
 
-At 1,024 every run keeps its checks and counts of release 1.7: the
+At 1,024 release 1.8 kept every run's checks and counts of release 1.7: the
 residual stream and the ``INFO`` and ``STATUS`` reads (``+residual_log``)
 of every run are the same before and after the change. At 512 the twelve
 runs keep every loop delay inside 4 to 508. ``modes`` splits its total delay
@@ -1337,75 +1683,92 @@ at 512 only:
    * - 72 cancelled residuals that read words across the history's wrap at
        512 samples
      - ``tx_stall``
-     - the written count not sticky: 69 of the 72 differ
+     - none in the table now. The written count without its sticky bit
+       failed it with 69 of the 72 differing, until the lead count replaced
+       that bit.
    * - reads of words not yet written since reset, at a second stop at 402
        written (52 reads of unwritten words)
      - ``tx_stall``
-     - the written count sticky at 256, and a read of the next word only
-       taken as unwritten
+     - none in the table now. The written count sticky at 256, and a read
+       of the next word only taken as unwritten, failed it until the lead
+       count replaced the written count's flag.
+   * - reads of words above the newest write after the wrap, in three
+       stops, the last of 1,096 samples (1,048 such reads)
+     - ``tx_stop_wrapped``
+     - each of the eight mutants of the lead count of the section Bench
+       mutants, with 24 to 1,155 failed checks
    * - ``INFO`` reads 0xEC14_0318
      - ``protocol`` and the reset check
      - the depth code left at 0
 
 ``make mutants-schedule HISTORY_DEPTH=512 MUTANT_TABLE=tests/mutants/h512.tsv``
-catches all eight, and the twenty schedule-check mutants are caught at both
-depths. The pilot intake's unit bench takes its limit from the depth and
+catches all thirteen, and the twenty schedule-check mutants are caught at
+both depths. The pilot intake's unit bench takes its limit from the depth and
 passes at both (89,248 checks a run); at 512 it also catches the intake's
 limit left at 1,020. ``make macro-clock`` checks seven pins at 512, where
 history 1 is absent.
 
-The checks of each run, counted by the bench, are these (the first and
-second test of a run apart):
+The checks of each run, counted by the bench in the four-state simulator
+at 12.152 ns, are these (the tests of a run apart):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - 1,024, release 1.7 and 1.8
+     - 1,024
      - 512
    * - 1 ``workload``
-     - 32,963 (147,941 clocks)
+     - 32,969 (147,972 clocks)
      - the same
-   * - 2 ``reset_clk``, ``reset_hclk``
-     - 21,655 and 17,702
+   * - 2 ``reset_clk``, ``reset_hclk``, ``commit_reset``
+     - 21,732, 17,825 and 15,826
      - the same
    * - 3 ``reset_both``, ``tx_slip``
-     - 17,189 and 10,808
+     - 17,659 and 10,842
      - the same
-   * - 4 ``reset_both``, ``tx_stall``
-     - 17,189 and 8,689 (38,456 clocks)
-     - 17,189 and 9,811 (42,987 clocks)
+   * - 4 ``reset_both``, ``tx_stall``, ``tx_stop_wrapped``
+     - 17,659, 8,707 (38,528 clocks) and 10,310 (45,177 clocks)
+     - 17,659, 9,827 (43,056 clocks) and 8,259 (35,948 clocks)
    * - 5 ``reset_both``, ``tx_burst``
-     - 17,189 and 25,466 (110,404 clocks)
-     - 17,189 and 32,586 (141,937 clocks)
+     - 17,659 and 25,527 (110,678 clocks)
+     - 17,659 and 32,655 (142,239 clocks)
    * - 6 ``reset_both``, ``reset_pilots``
-     - 17,189 and 9,923
+     - 17,659 and 9,943
      - the same
    * - 7 ``protocol``, ``miso``
-     - 11,380 and 26,083
+     - 11,387 and 26,092
      - the same
    * - 8 ``config``, ``clip``
-     - 34,194 and 5,351 (151,891 clocks)
-     - 51,736 and 5,706 (229,673 clocks)
+     - 34,205 and 5,538 (151,928 clocks)
+     - 51,750 and 5,538 (229,714 clocks)
    * - 9 ``modes``, ``tx_schedule``
-     - 44,402 and 13,019
+     - 44,411 and 13,128
      - the same counts, another residual stream
    * - 10 ``swap``, ``spectrum``
-     - 11,165 and 26,293
+     - 11,171 and 26,302
      - the same
    * - 11 ``rephase``, ``history_stall``
-     - 35,785 and 4,692
+     - 35,850 and 4,694
      - the same
    * - 12 ``random``
-     - 37,337
+     - 37,376
      - the same
+
+Releases 1.7 to 1.9 counted fewer checks in every run, for example 32,963 in
+the workload (147,941 clocks) and 17,189 in each ``reset_both``. Release
+1.9's bench counts the same as this release's bench on this release's RTL,
+and also on release 1.9's RTL with only this release's register
+synchronizer, so the change comes from the synchronizer's timing and not
+from the bench.
 
 The limits of these checks are these. ``TX_DELAY`` is 14 in the clamped
 case and not 0, because the bench's loop returns the residual of a sample
 not yet received when the modulator delay is 0, so the transmitted stream
 would be zeros; the echo still lands 92 taps from the window. The wrap is
 counted at a loop delay of 48 only, and the unwritten-word rule is checked
-from 402 to 502 written, not up to 511. At 1,024 a loop delay of 1,020 and
-a clamped 1,023 are covered only by the pilot unit bench. The twelve runs
-take about 110 s of processor time together at either depth, against the
-sign-off command's aim of 40 s, as before this release.
+from 402 to 502 written, not up to 511. The stops after the wrap also run
+at a loop delay of 48 only. At 1,024 a loop delay of 1,020 and a clamped
+1,023 are covered only by the pilot unit bench. In the sign-off command's
+bench check of this release, run beside other simulations, the twelve runs
+took 148 s together at 1,024 and 150 s at 512, against the command's aim
+of 40 s.
