@@ -34,9 +34,12 @@ derivative), and rebuilds the three other levels unchanged but for the
 names of the second history bank's cells. Release 1.9 balances the SRAM
 clock pins anew in the clock tree stage and rebuilds the block, the strip
 and the derivative with it; their ports, pins, outlines, function and
-``INFO`` are release 1.8's, and their clock insertion, SRAM clock pins and
-SRAM timing are given in section Release 1.9. Their databases, from
-run 41, are the ones to integrate.
+``INFO`` are release 1.8's. Release 1.10 mends the history's reads ahead
+of the writes and the path of ``rst_n`` into the AHB slave, and lays the
+three out anew; their ports, pins, outlines and ``INFO`` are release 1.9's,
+and their clock insertion, SRAM clock pins and SRAM timing are given in
+section Release 1.10. Their databases, from run 43, are the ones to
+integrate.
 
 Clocks
 ------
@@ -1047,6 +1050,144 @@ port 1), reaching zero at factors of 14.8 and 11.3, the input pins have
 worst input pin holds by +0.098 ns at the fast corner (``u_history.u_sram0``
 ``din0[8]``), against release 1.6's +3.257 ns and +0.126 ns. Every path
 still holds down to an early factor of 0.
+
+Release 1.10
+------------
+
+Release 1.10 mends two faults of the RTL (the specification, sections
+Pairing of samples and Clocks and resets), so each layout is new from its
+synthesis on, while its die, pins, macro places and supply straps are
+release 1.9's. Software sees two changes: a history word above the newest
+transmitted sample reads as zero at every count, and ``COMMIT.BUSY`` stays 1
+through an ``rst_n`` that asserts right after a commit. ``BUSY`` now falls
+three or four ``hclk`` cycles after the set arrives, one cycle later than in
+release 1.9, and a tap or ``STATUS`` read ends one ``hclk`` cycle later, since
+its acknowledge passes the same three-stage synchronizer. The
+figures below are the sign-off command's and the project's checks' in run
+43, with the sign-off parasitics of each corner.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Clock
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Skew at ss
+   * - block (both grades)
+     - ``clk``
+     - 4.315 ns
+     - 2.390 ns
+     - 1.583 ns
+     - 0.435 ns
+   * -
+     - ``hclk``
+     - 4.216 ns
+     - 2.375 ns
+     - 1.577 ns
+     -
+   * - strip
+     - ``clk``
+     - 4.389 ns
+     - 2.427 ns
+     - 1.594 ns
+     - 0.395 ns
+   * -
+     - ``hclk``
+     - 4.311 ns
+     - 2.429 ns
+     - 1.607 ns
+     -
+   * - derivative
+     - ``clk``
+     - 4.447 ns
+     - 2.457 ns
+     - 1.624 ns
+     - 0.357 ns
+   * -
+     - ``hclk``
+     - 4.292 ns
+     - 2.461 ns
+     - 1.644 ns
+     -
+
+Against release 1.9, ``clk`` arrives 0.352 ns later on the block, 0.069 ns
+later on the strip and 0.533 ns later on the derivative. On the block the tree
+builder built the band's tree 0.37 ns later at the tree stage, with its
+registers spread over 0.276 ns against 0.164 ns, the latest of them in the
+transform at the band's east end.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The table gives each layout's latest pin against the mean of the registers
+that it is judged against (``make macro-clock-arrival``), and the layout's
+own bound at ff.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ss (bound 3.25 ns)
+     - tt
+     - ff
+     - ff bound, writing and read-only ports
+   * - block
+     - -0.127 ns (spectrum 1)
+     - -0.075 ns
+     - -0.060 ns (spectrum 1)
+     - 0.015 and 0.273 ns
+   * - strip
+     - +0.028 ns (work 0 ``clk1``)
+     - -0.010 ns
+     - -0.039 ns (work 0 ``clk0``)
+     - 0.025 and 0.154 ns
+   * - derivative
+     - +0.046 ns (spectrum 1)
+     - +0.042 ns
+     - +0.019 ns (work 0 ``clk0``)
+     - 0.066 and 0.155 ns
+
+The strip's work 0 read port ends 0.028 ns after its capture registers at
+ss, which costs its reads that much of their half period. The derivative's
+pins end up to 0.046 ns after their registers at ss and 0.019 ns at ff,
+within their bounds, which takes that much from their inputs' hold.
+
+SRAM timing
+~~~~~~~~~~~
+
+``make sram-timing`` with the sign-off parasitics, with the factors of
+section SRAM timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Worst read at ss
+     - Worst input setup at ss
+     - Worst input hold at ff
+   * - block, 12.152 ns
+     - +4.319 ns (history 0)
+     - +7.446 ns
+     - +0.125 ns (spectrum 1 ``din0[24]``)
+   * - block, 9.722 ns
+     - +3.104 ns (history 0)
+     - +5.016 ns
+     - +0.125 ns
+   * - strip
+     - +4.534 ns (spectrum 0)
+     - +8.053 ns
+     - +0.129 ns (spectrum 1 ``din0[19]``)
+   * - derivative
+     - +4.368 ns (spectrum 1)
+     - +8.010 ns
+     - +0.097 ns (work 0 ``din0[31]``)
+
+Every path holds down to an early factor of 0.
 
 Release 1.9
 -----------
@@ -2099,6 +2240,18 @@ gates that change their ``INFO`` bits, and that of the other ``hrdata`` bits
 and ``hreadyout`` by up to 0.11 and 0.03 ns, from the decode's load on the
 slave's registers. Its clk insertion at the slow corner is 3.611 ns
 (run 17) against 3.606 ns.
+
+Release 1.10
+~~~~~~~~~~~~
+
+Release 1.10's views come from ``make views`` on a checkout of commit
+c03e886, for the block in ``build/echo_canceller/views`` (both grades), for
+the strip in ``build/echo_canceller_strip/views`` and for the derivative in
+``build/echo_canceller_h512/views``. In run 43, ``make check-views`` read
+them back 80 of 80 (block), 59 of 59 (strip) and 59 of 59 (derivative).
+Die, pins and supply straps are release 1.9's, so the LEF pin positions
+are too, but all three layouts are new. Release 1.9's views rebuild from
+commit f3cae57.
 
 Release 1.9
 ~~~~~~~~~~~
