@@ -411,3 +411,23 @@ and corner. Area is the area of all cells and macros.
      - global route: block 191, strip 307, derivative 77 tracks
      - 0
      - block 2,068,563; strip 2,077,057; derivative 1,774,940 (cells and macros)
+   * - :doc:`42_release_1_10` (run 42, trial layouts of the mended RTL, the strip's tree stage stop and the shift mode's hold at ff)
+     - sign-off's slack, electrical, clock and crossing checks on each trial layout
+     - block: +1.658 (+2.607 on ``clk``; +0.177 at 9.722 ns); strip: +0.679;
+       derivative: +0.883 (func, slow)
+     - 0.00
+     - strip +0.056 then +0.088, derivative +0.060 then +0.097, block +0.092
+       (shift, fast)
+     - run 43's
+     - 0
+     - run 43's
+   * - :doc:`42_release_1_10` (run 43, ``make signoff --record`` on a clean checkout of ``c03e886``, release 1.10, all four levels)
+     - sign-off, ``SIGNOFF OPEN`` at each level (29 passed each, ``sdc``
+       open on tool rows); make exited 0 in 101 min 1 s
+     - block: +1.658 at 12.152 ns, +0.177 at 9.722 ns; strip: +0.679;
+       derivative: +0.883 (func, slow)
+     - 0.00
+     - block +0.092, strip +0.088, derivative +0.096 (fast)
+     - global route: block 194, strip 659, derivative 101 tracks
+     - 0
+     - block 2,068,196; strip 2,071,638; derivative 1,772,208 (cells and macros)
